@@ -13,6 +13,7 @@ module l2trk_sram #(
   input  logic              write,
   input  logic [ADDR_W-1:0] addr,
   input  logic [WIDTH-1:0]  wdata,
+  input  logic [WIDTH-1:0]  wmask,
   output logic [WIDTH-1:0]  rdata,
   output logic              rvalid,
 
@@ -69,7 +70,7 @@ module l2trk_sram #(
     if (WORDS == 256 && WIDTH == 64) begin : g_256x64
       RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK (clk), .A_MEN (mem_en), .A_WEN (mem_write), .A_REN (mem_read),
-        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM ({WIDTH{1'b1}}),
+        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM (wmask),
         .A_BIST_CLK (clk), .A_BIST_EN (mem_bist_sel), .A_BIST_MEN (mem_bist_en),
         .A_BIST_WEN (mem_bist_write), .A_BIST_REN (mem_bist_read), .A_BIST_ADDR (mem_bist_addr),
         .A_BIST_DIN (mem_bist_data), .A_BIST_BM ({WIDTH{1'b1}})
@@ -77,7 +78,7 @@ module l2trk_sram #(
     end else if (WORDS == 256 && WIDTH == 32) begin : g_256x32
       RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK (clk), .A_MEN (mem_en), .A_WEN (mem_write), .A_REN (mem_read),
-        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM ({WIDTH{1'b1}}),
+        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM (wmask),
         .A_BIST_CLK (clk), .A_BIST_EN (mem_bist_sel), .A_BIST_MEN (mem_bist_en),
         .A_BIST_WEN (mem_bist_write), .A_BIST_REN (mem_bist_read), .A_BIST_ADDR (mem_bist_addr),
         .A_BIST_DIN (mem_bist_data), .A_BIST_BM ({WIDTH{1'b1}})
@@ -85,7 +86,7 @@ module l2trk_sram #(
     end else if (WORDS == 256 && WIDTH == 16) begin : g_256x16
       RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
         .A_CLK (clk), .A_MEN (mem_en), .A_WEN (mem_write), .A_REN (mem_read),
-        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM ({WIDTH{1'b1}}),
+        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM (wmask),
         .A_BIST_CLK (clk), .A_BIST_EN (mem_bist_sel), .A_BIST_MEN (mem_bist_en),
         .A_BIST_WEN (mem_bist_write), .A_BIST_REN (mem_bist_read), .A_BIST_ADDR (mem_bist_addr),
         .A_BIST_DIN (mem_bist_data), .A_BIST_BM ({WIDTH{1'b1}})
@@ -93,7 +94,7 @@ module l2trk_sram #(
     end else begin : g_64x64
       RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
         .A_CLK (clk), .A_MEN (mem_en), .A_WEN (mem_write), .A_REN (mem_read),
-        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM ({WIDTH{1'b1}}),
+        .A_ADDR (addr), .A_DIN (wdata), .A_DLY (1'b1), .A_DOUT (mem_dout), .A_BM (wmask),
         .A_BIST_CLK (clk), .A_BIST_EN (mem_bist_sel), .A_BIST_MEN (mem_bist_en),
         .A_BIST_WEN (mem_bist_write), .A_BIST_REN (mem_bist_read), .A_BIST_ADDR (mem_bist_addr),
         .A_BIST_DIN (mem_bist_data), .A_BIST_BM ({WIDTH{1'b1}})
