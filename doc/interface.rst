@@ -1,0 +1,428 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of Rother-L2TRK. The
+behaviour behind them is in :doc:`specification`.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     -
+     - 155 MHz core clock
+   * - ``clk_smp``
+     - in
+     -
+     - 50 MHz sample clock from the front end
+   * - ``clk_ring``
+     - in
+     -
+     - 20 MHz register ring clock
+   * - ``rst_core_n``, ``rst_smp_n``, ``rst_ring_n``
+     - in
+     - async
+     - active-low resets, at least 200 ns
+   * - ``smp_i[3:0]``, ``smp_q[3:0]``, ``smp_valid``
+     - in
+     - ``clk_smp``
+     - L2 samples, two's complement
+   * - ``aid_data[95:0]``, ``aid_valid``
+     - in
+     - ``clk_core``
+     - L1 aiding message
+   * - ``aid_ready``
+     - out
+     - ``clk_core``
+     - aiding accepted (registered)
+   * - ``epoch``
+     - in
+     - ``clk_core``
+     - 1 ms epoch, one-cycle pulse
+   * - ``meas_data[63:0]``, ``meas_valid``
+     - out
+     - ``clk_core``
+     - measurement words
+   * - ``meas_ready``
+     - in
+     - ``clk_core``
+     - measurement word taken
+   * - ``ring_rx_data[7:0]``, ``ring_rx_sof``
+     - in
+     - ``clk_ring``
+     - register ring input, start of frame
+   * - ``ring_tx_data[7:0]``, ``ring_tx_sof``
+     - out
+     - ``clk_ring``
+     - register ring output
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - scan control from the chip's TAP
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in/out
+     - shift
+     - scan chains, 0 to 7 the top's, ``8+8*k`` to ``15+8*k`` bank ``k``'s
+
+Handshakes
+~~~~~~~~~~
+
+A word moves on ``meas_*`` in every cycle in which ``meas_valid`` and
+``meas_ready`` are both high. ``meas_valid`` never falls, and ``meas_data``
+never changes, until the word has moved. ``meas_ready`` loads the output
+register directly, so a word can move in every cycle.
+
+An aiding message moves in every cycle in which ``aid_valid`` and
+``aid_ready`` are both high. ``aid_ready`` is registered: the unit keeps one
+spare entry, so a message offered in the cycle after ``aid_ready`` falls is
+still taken.
+
+Aiding message
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[95:90]``
+     - channel ``c``
+   * - ``[89:88]``
+     - type: 0 rates, 1 window, 2 and 3 rejected
+   * - ``[87:64]``
+     - zero
+   * - ``[63:32]``
+     - type 0: L1 carrier rate, signed, L1 cycles per sample times 2^32
+   * - ``[31:0]``
+     - type 0: code rate, P half-chips per sample times 2^32
+   * - ``[13:8]``
+     - type 1: window length in P chips, 8 to 63
+   * - ``[5:0]``
+     - type 1: prompt chips left in the current window, or 0 to leave it
+
+A rates message is stored in the loop state and used at the channel's next
+loop update. A window message sets ``win_len`` (and ``win_left`` unless the
+field is 0) before the channel's next sample. A message with a channel of
+``4*N`` or more, a type of 2 or 3, or a window length under 8 is rejected and
+counted in ``AID_REJECTS``. The top sends a bank at most one message every
+four cycles.
+
+Measurement record
+------------------
+
+A record is ``1 + 2*4*N`` words (97 at ``LANES`` = 4).
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:48]``
+     - epoch count, mod 2^16, counting dropped records
+   * - ``[47:16]``
+     - index of the epoch sample, dropped samples counted
+   * - ``[15:8]``
+     - samples dropped by the FIFO since the previous header, saturating
+   * - ``[7:4]``
+     - records dropped since the previous header, saturating
+   * - ``[3]``
+     - an aiding message was rejected since the previous header
+   * - ``[2:0]``
+     - zero
+
+.. list-table:: Carrier word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:56]``
+     - ``cn0`` of the channel's last loop update
+   * - ``[55]``
+     - channel enabled
+   * - ``[54:48]``
+     - zero
+   * - ``[47:0]``
+     - carrier phase ``{car_cycles, car_phase}`` at the epoch sample
+
+.. list-table:: Code word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:57]``
+     - zero
+   * - ``[56:0]``
+     - code phase at the epoch sample, half-chips times 2^32
+
+Register ring
+-------------
+
+Frame
+~~~~~
+
+A frame is 24 bytes. ``ring_rx_sof`` is high with byte 0. A new frame starts
+no earlier than 24 cycles after the previous one, and the bytes between frames
+are forwarded unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - hop count, decremented by every node
+   * - 1
+     - command: bit 0 is 1 for a write and 0 for a read
+   * - 2, 3
+     - address, most significant byte first
+   * - 4 to 7
+     - write data, most significant byte first
+   * - 8 to 18
+     - idle
+   * - 19
+     - status: 0 not executed, 1 done, 2 timeout
+   * - 20 to 23
+     - read data, most significant byte first
+
+The executing node replaces bytes 19 to 23. It starts the request on the core
+bus after byte 7 and gives a timeout status if the bus has not answered
+within 32 core cycles.
+
+Address map
+~~~~~~~~~~~
+
+Address bits ``[15:12]`` select the target: 0 the top, 1 to 4 bank 0 to 3.
+The rest is the bank's ``cfg_addr``. Unmapped addresses read 0 and ignore
+writes.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - ``[31:16]`` 0x4C32, ``[7:0]`` ``LANES``
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - ``[0]`` output enable (reset 1), ``[1]`` ``BIST_START`` (write 1, reads 0)
+   * - 0x0002
+     - ``BIST_STATUS``
+     - R
+     - ``[0]`` done, ``[1]`` running, ``[16:2]`` fail bits
+   * - 0x0003
+     - ``SMP_DROPS``
+     - R
+     - samples dropped, saturating 16 bits
+   * - 0x0004
+     - ``REC_DROPS``
+     - R
+     - records dropped, saturating 16 bits
+   * - 0x0005
+     - ``AID_REJECTS``
+     - R
+     - aiding messages rejected, saturating 16 bits
+   * - 0x0006
+     - ``EPOCH_COUNT``
+     - R
+     - epochs seen, mod 2^16
+
+The fail bits are ``[2:0]`` top (carrier snapshot, code snapshot, output
+FIFO) and ``[5+3*k:3+3*k]`` bank ``k`` (window ring, weight table, loop
+state).
+
+.. list-table:: Bank registers (``cfg_addr``)
+   :header-rows: 1
+
+   * - Address
+     - Content
+   * - 0x000 to 0x0EF
+     - channel context, ``[7:4]`` local channel, ``[3:0]`` word (table below)
+   * - 0x100 to 0x1FF
+     - weight table entry, ``[15:0]``
+   * - 0x200 to 0x27F
+     - loop state, ``[6:1]`` word, ``[0]`` half (0 is bits 31:0)
+   * - 0x400 to 0x5FF
+     - window ring entry, ``[8:1]`` entry, ``[0]`` half, read only
+   * - 0x600
+     - ``LOOP_CTRL``: ``[0]`` ``LOOP_ENABLE`` (reset 1), ``[7:4]`` ``KP``, ``[11:8]`` ``KI``, ``[15:12]`` ``KC`` (reset 0)
+   * - 0x601
+     - ``CAR_IF`` (reset 0)
+   * - 0x602
+     - ring pointers: ``[7:0]`` write, ``[15:8]`` read, read only
+   * - 0x603
+     - ``AID_WINDOW_REJECTS`` in this bank, saturating 16 bits, read only
+   * - 0x604
+     - samples received, mod 2^32, read only
+
+.. list-table:: Context words
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - ``car_rate``
+   * - 1
+     - ``car_phase``
+   * - 2
+     - ``[15:0]`` ``car_cycles``
+   * - 3
+     - ``code_rate``
+   * - 4
+     - ``code_phase``
+   * - 5
+     - ``[31]`` ``enable``, ``[17:12]`` ``win_len``, ``[11:6]`` ``win_left``, ``[3]`` ``late``, ``[2]`` ``prompt``, ``[1]`` ``early``, ``[0]`` ``half``
+   * - 6
+     - ``[23:12]`` ``x1b``, ``[11:0]`` ``x1a``
+   * - 7
+     - ``[23:12]`` ``x2b``, ``[11:0]`` ``x2a``
+   * - 8
+     - ``[23:0]`` ``x1_chip``
+   * - 9
+     - ``[23:0]`` ``x2_chip``
+   * - 10, 11
+     - read 0
+   * - 12 to 15
+     - read 0
+
+The window sums cannot be read. Writing word 5 or any generator word does not
+clear them.
+
+.. list-table:: Loop state words (``4*j + w``)
+   :header-rows: 1
+
+   * - ``w``
+     - Bits 63:32
+     - Bits 31:0
+   * - 0
+     - ``F``
+     - ``AID_CAR``
+   * - 1
+     - ``[63:56]`` ``cn0``, ``[32]`` code rate received
+     - ``AID_CODE``
+   * - 2
+     - ``[63:48]`` ``count``, ``[47:32]`` ``m2[47:32]``
+     - ``m2[31:0]``
+   * - 3
+     - ``m4[63:32]``
+     - ``m4[31:0]``
+
+.. list-table:: Window ring entry
+   :header-rows: 1
+
+   * - Bits
+     - Window entry
+     - Read entry
+   * - ``[63]``
+     - 0
+     - 1
+   * - ``[62:59]``
+     - local channel
+     - local channel
+   * - ``[58]``
+     - period bit
+     - zero
+   * - ``[57:30]``
+     - zero
+     - zero
+   * - ``[29:15]``
+     - ``PI`` sum
+     - zero
+   * - ``[14:0]``
+     - ``PQ`` sum
+     - zero
+
+Bank ports
+----------
+
+Every bank input goes to a register at the port and every output comes from
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - clock and the top's synchronized core reset
+   * - ``smp_data[7:0]``, ``smp_valid``, ``smp_epoch``
+     - in
+     - sample ``{i, q}``, one-cycle strobe, epoch tag
+   * - ``aid_data[95:0]``, ``aid_valid``
+     - in
+     - aiding message with the local channel in ``[95:90]``
+   * - ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_write``, ``cfg_read``
+     - in
+     - register request, one-cycle strobe, one at a time
+   * - ``cfg_rdata[31:0]``, ``cfg_rvalid``
+     - out
+     - read data, one-cycle strobe, within 24 cycles of the request
+   * - ``obs_data[63:0]``, ``obs_valid``
+     - out
+     - observables after each epoch
+   * - ``bist_en``, ``bist_op[1:0]``, ``bist_addr[7:0]``, ``bist_pattern[1:0]``, ``bist_clear``
+     - in
+     - BIST broadcast: op 0 none, 1 write, 2 read and compare
+   * - ``bist_fail[2:0]``
+     - out
+     - sticky fail bits: window ring, weight table, loop state
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     - scan
+
+A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
+been applied.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - a channel's NCO words (context words 0 to 4)
+     - loop unit, register write
+     - The loop unit writes at its stated sample. A register write in the same
+       cycle is applied one cycle later and stands. A register write that
+       arrives between the epoch sample and the channel's observable words is
+       held until they have been sent.
+   * - a channel's window fields (context word 5)
+     - aiding window message, register write
+     - Applied in arrival order. In the same cycle the aiding goes first and
+       the register write stands.
+   * - loop state
+     - moment unit, loop unit, aiding, register access
+     - Priority in that order. A waiting request is never lost. Words 0 and 1
+       are written by half, so aiding and the loop unit never undo each
+       other's halves.
+   * - moment words of a channel
+     - moment unit, loop unit
+     - Only the moment unit writes them. The loop unit's read-and-clear is an
+       entry in the window stream, so it is ordered with the windows.
+   * - weight table
+     - loop unit, register access
+     - The loop unit goes first. A register access waits.
+   * - window ring
+     - staging queue, moment unit, register read
+     - Priority in that order. A register read takes a free cycle and never
+       stops the ring.
+   * - every SRAM
+     - functional units, BIST
+     - BIST stops the functional units first. The collar blocks functional
+       access from one cycle before ``A_BIST_EN`` rises to one cycle after it
+       falls.
