@@ -109,10 +109,11 @@ Aiding message
 
 A rates message is stored in the loop state and used at the channel's next
 loop update. A window message sets ``win_len`` (and ``win_left`` unless the
-field is 0) before the channel's next sample. A message with a channel of
-``4*N`` or more, a type of 2 or 3, or a window length under 8 is rejected and
-counted in ``AID_REJECTS``. The top sends a bank at most one message every
-four cycles.
+field is 0) before the channel's next sample. The top rejects a message with a
+channel of ``4*N`` or more or a type of 2 or 3, and counts it in
+``AID_REJECTS``. The bank rejects a window message with a length under 8 and
+counts it in its ``AID_WINDOW_REJECTS``. The top sends a bank at most one
+message every four cycles.
 
 Measurement record
 ------------------
@@ -133,7 +134,7 @@ A record is ``1 + 2*4*N`` words (97 at ``LANES`` = 4).
    * - ``[7:4]``
      - records dropped since the previous header, saturating
    * - ``[3]``
-     - an aiding message was rejected since the previous header
+     - the top rejected an aiding message since the previous header
    * - ``[2:0]``
      - zero
 
