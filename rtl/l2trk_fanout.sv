@@ -1,0 +1,147 @@
+// Sample fan-out and epoch tag
+
+module l2trk_fanout
+  import l2trk_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // epoch strobe from the port
+  input  logic        epoch,
+
+  // tracking stopped for BIST
+  input  logic        bist_stop,
+
+  // sample FIFO read side
+  input  logic        fifo_empty,
+  input  logic [15:0] fifo_entry,
+  output logic        fifo_pop,
+
+  // sample bus to the bank taps
+  output logic [7:0]  smp_data,
+  output logic        smp_valid,
+  output logic        smp_epoch,
+
+  // epoch sample to the formatter
+  output logic        epoch_strobe,
+  output logic [31:0] epoch_index,
+  output logic [7:0]  epoch_drops,
+  output logic [15:0] epoch_count,
+
+  // dropped samples in total
+  output logic [15:0] drop_total
+);
+
+  logic        epoch_in;
+  logic        epoch_pending;
+  logic [1:0]  spacing;
+  logic [7:0]  gap;
+  logic [31:0] sample_count;
+  logic [31:0] index;
+  logic [7:0]  drop_sum;
+  logic [8:0]  drop_sum_wide;
+  logic [7:0]  drops_since_epoch;
+  logic [16:0] drop_total_wide;
+
+  // take the epoch strobe at the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_in <= 1'b0;
+    end else begin
+      epoch_in <= epoch;
+    end
+  end
+
+  // read one entry at most every three cycles
+  assign fifo_pop = ~fifo_empty & (spacing == 2'd0) & ~bist_stop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing <= 2'd0;
+    end else if (fifo_pop) begin
+      spacing <= 2'd2;
+    end else if (spacing != 2'd0) begin
+      spacing <= spacing - 2'd1;
+    end
+  end
+
+  // remember epochs until the next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_pending <= 1'b0;
+    end else if (fifo_pop) begin
+      epoch_pending <= 1'b0;
+    end else if (epoch_in) begin
+      epoch_pending <= 1'b1;
+    end
+  end
+
+  // drive the sample bus
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid <= 1'b0;
+      smp_epoch <= 1'b0;
+    end else begin
+      smp_valid <= fifo_pop;
+      smp_epoch <= fifo_pop & (epoch_pending | epoch_in);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      smp_data <= fifo_entry[15:8];
+      gap <= fifo_entry[7:0];
+    end
+  end
+
+  // index the sample, counting the dropped ones before it
+  assign index = sample_count + 32'(gap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+    end else if (smp_valid) begin
+      sample_count <= index + 32'd1;
+    end
+  end
+
+  // sum the drops per epoch and in total
+  assign drop_sum_wide = {1'b0, drops_since_epoch} + {1'b0, gap};
+  assign drop_sum = drop_sum_wide[8] ? 8'hFF : drop_sum_wide[7:0];
+  assign drop_total_wide = {1'b0, drop_total} + 17'(gap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_since_epoch <= '0;
+      drop_total <= '0;
+    end else if (smp_valid) begin
+      drops_since_epoch <= smp_epoch ? 8'd0 : drop_sum;
+      drop_total <= drop_total_wide[16] ? 16'hFFFF : drop_total_wide[15:0];
+    end
+  end
+
+  // pass the epoch sample on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_strobe <= 1'b0;
+      epoch_count <= '0;
+    end else begin
+      epoch_strobe <= smp_valid & smp_epoch;
+      if (smp_valid && smp_epoch) begin
+        epoch_count <= epoch_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_valid && smp_epoch) begin
+      epoch_index <= index;
+      epoch_drops <= drop_sum;
+    end
+  end
+
+  // samples leave at least three cycles apart
+  assert property (@(posedge clk) smp_valid |-> !$past(smp_valid) && !$past(smp_valid, 2))
+    else $error("samples closer than three cycles");
+
+endmodule
