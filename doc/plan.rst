@@ -1,0 +1,491 @@
+Design plan
+===========
+
+Rother-L2TRK is built as four identical hardened banks placed around a top
+level. The bank (``l2trk_bank``) holds ``LANES`` correlator lanes and the
+per-channel work that follows them: squaring, integration, the window ring
+and the loops. It is hardened once and placed four times as ``u_bank0`` to
+``u_bank3``. The top (``l2trk``) holds everything that the banks share: the
+sample FIFO and fan-out, the aiding input, the observable collection, the
+measurement output, the register ring node and the memory BIST controller.
+This page gives the plan that the RTL, the constraints and the layout
+scripts follow. The function is in :doc:`specification` and the ports and
+registers in :doc:`interface`.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+     - SRAMs
+   * - bank
+     - ``l2trk_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 27,000 cells
+     - window ring 256x64, weight table 256x16, loop state 64x64
+   * - top
+     - ``l2trk``
+     - one
+     - 17,000 cells
+     - carrier and code snapshots 64x64, output FIFO 256x32
+
+``LANES`` is set in ``l2trk_pkg`` and may be 2 to 5. It is planned at 4,
+which gives 12 channels a bank and 48 in all. The bank's RTL is part of the
+top's design and is built without a parameter override, so both levels
+always agree on ``LANES``. The cell counts are planning figures. The
+register inventory in :doc:`inventory` replaces them with a count by unit,
+and the first synthesis replaces that with measured figures.
+
+Data flow
+---------
+
+The front end writes one sample per ``clk_smp`` cycle into the sample FIFO,
+which crosses it into ``clk_core``. The fan-out reads a sample at most every
+three core cycles, tags the first one after each ``epoch`` pulse and sends
+it on one bus along the spine to all four banks, which see it in the same
+cycle. In a bank every lane processes the sample for its three channels in
+three consecutive slots and dumps a channel's early, prompt and late sums
+whenever a window closes. The squarer weights and squares each dump, and
+the integrators add the products into the period named by the dump's period
+bit. The raw prompt sums also go through the window ring to the moment unit,
+which keeps the C/N0 moments in the loop state. After each epoch the loop
+unit serves the bank's channels one by one, writes new rates into the lane
+contexts and a new weight into the squarer, and the bank returns every
+channel's phases at the epoch sample to the top. The top writes them into
+the snapshots, and the formatter builds the record and sends it out on
+``meas_*``. Requests from the register ring reach every unit over the core
+register bus, and aiding messages reach the loop state and the lane
+contexts through the addressed bank.
+
+Clocks
+------
+
+The engine has three clocks, each named after its port. They are mutually
+asynchronous in ``func``. The window, 1 ms and epoch rates are enables, and
+no clock is divided. Clock gates are ``sg13g2_slgcp_1`` cells behind a
+wrapper, with the test enable on ``scan_en``. They are used throughout, for
+example one gate for each lane context on its own slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk_core``
+     - chip, 155 MHz
+     - 6.45 ns
+     - 50 ns
+     - banks, fan-out, FIFO read side, aiding, observables, measurement,
+       ring node core side, BIST
+   * - ``clk_smp``
+     - front end, 50 MHz
+     - 20 ns
+     - 50 ns
+     - FIFO write side
+   * - ``clk_ring``
+     - chip, 20 MHz
+     - 50 ns
+     - 50 ns
+     - ring node ring side
+
+In ``shift`` the chip's 1149.1 TAP drives all three clock ports at 20 MHz
+with ``scan_en`` high. Every clock has a setup uncertainty of 0.2 ns and a
+hold uncertainty of 0.05 ns, with 5% on-chip variation. Setup is signed off
+at the slow corner (1.08 V, 125 C) and hold at both the slow and the fast
+corner, in both modes.
+
+The only paths between the domains are the FIFO's Gray pointers, the
+FIFO's reset crossings and the ring node's request and answer handshake.
+Each of them goes through a synchronizer from the wrapper ``l2trk_sync``.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Every top
+input goes straight to a register and every top output comes straight from
+one, except ``meas_ready``, which drives the load enable of the measurement
+output registers directly. The driver is ``sg13g2_buf_2`` and the load
+20 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``clk_smp``
+     - 8 ns
+     -
+   * - ``aid_data``, ``aid_valid``, ``meas_ready``
+     - ``clk_core``
+     - 2.6 ns
+     -
+   * - ``aid_ready``, ``meas_data``, ``meas_valid``
+     - ``clk_core``
+     -
+     - 3.2 ns
+   * - ``epoch``
+     - ``clk_core``
+     - 3.5 ns
+     -
+   * - ``ring_rx_data``, ``ring_rx_sof``, ``ring_tx_data``, ``ring_tx_sof``
+     - ``clk_ring``
+     - 20 ns
+     - 22 ns
+   * - every port in ``shift``
+     - all
+     - 20 ns
+     - 22 ns
+
+Every bank input goes to a register at the bank's port and every bank output
+comes from one. A path between the top and a bank is therefore a wire with
+buffers between two registers, and the spine bus has one register stage at
+each bank's tap.
+
+Clock skew
+~~~~~~~~~~
+
+The limit is 0.6 ns of core clock skew across the hierarchy, measured flat
+with on-chip variation. The trees are built to one rule. Every core sink
+(every flop and SRAM clock pin, in the banks and the top) arrives within
+0.25 ns either side of one target latency, so two sinks differ by at most
+0.5 ns. The remaining 0.1 ns of the limit covers the common-path credit that
+a flat measurement loses below the trunk's branch points (about 0.045 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spread
+   * - a bank's own tree, from its clock pin to its sinks
+     - 0.22 ns
+   * - the top trunk, from ``clk_core`` to the four banks' clock pins
+     - 0.13 ns
+   * - every core sink against the target latency
+     - 0.25 ns either side
+   * - reserve for lost common-path credit
+     - 0.1 ns
+
+The trunk runs from the west pin along the spine. The top's own core sinks
+are balanced to the same target as the banks' sinks, that is to the trunk
+latency plus the bank's insertion delay.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a two-flop synchronizer (``l2trk_rst_sync``) in its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized in
+     - Also carried to
+   * - ``rst_core_n``
+     - ``clk_core``, in the top
+     - the four banks' ``rst_core_n`` from the same synchronizer, and the
+       FIFO write side through a two-flop synchronizer in ``clk_smp``
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - the FIFO read side through a two-flop synchronizer in ``clk_core``
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - none, the core side of the ring node finishes any request it has
+
+With ``test_mode`` high the synchronizers pass the raw reset, so that scan
+controls every flop. In ``func`` ``test_mode`` is low and static.
+
+Every reset must be held low for at least 200 ns. The slowest clock that
+has to see a reset is 50 ns (``clk_ring`` in ``func``, and every clock in
+``shift``). A reset that crosses into another domain must first be sampled
+by that domain's two-flop synchronizer, which takes up to one full period,
+and the receiving side must then hold its end of the crossing until its
+three-stage pointer synchronizer has flushed the values from before the
+reset, which is one period more than the reset synchronizer needs. That is
+two to three periods of the slowest receiving clock. Four periods, 200 ns,
+give one period of margin. In ``func`` this is 31 core cycles and 10 sample
+cycles.
+
+Test
+----
+
+Scan is full. Every flop is a scan flop, and the chains are stitched by
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Top ports
+   * - 0 to 7
+     - top
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``8+8*k`` to ``15+8*k``
+     - bank ``k``
+     - ``scan_in[15+8*k:8+8*k]`` to the bank's ``scan_in[7:0]``, and
+       likewise ``scan_out``
+
+A chain holds one clock domain. Where a top chain has to change domain, a
+lockup latch (``sg13g2_dllrq_1``) is placed at the change. A chain never ends
+on the first stage of a synchronizer, because that flop may go metastable in
+capture and would then corrupt the unload. ``scan_en`` is distributed by a
+buffer tree at each level. In capture only one of the three clock ports is
+pulsed per capture cycle, because paths from ``clk_smp`` and ``clk_ring``
+registers into ``clk_core`` registers are timed in neither mode. The
+pattern rules for chip integration are in :doc:`integration`.
+
+Memory BIST covers all 15 SRAMs through their BIST ports. The controller
+broadcasts operation, address and pattern, and a collar beside each SRAM
+compares the read data and keeps a sticky fail bit. The march runs one level
+at a time (the top, then bank 0 to 3), which keeps the SRAM current near the
+power-virus case. It starts from ``CTRL.BIST_START`` and reports in
+``BIST_STATUS``.
+
+Floorplan
+---------
+
+The die is an L, with its origin at the southwest corner. The bounding box
+is 3,160 by 2,635 um (1.2:1). The front end's ADCs take a southeast notch of
+40% of the width and height, 1,264 by 1,054 um, so the die is 7.0 mm2. The
+notch holds no cells, wires or grid of this block.
+
+A spine of top logic, 155 um high, runs the full width of the die at y 1,240
+to 1,395 um. Three banks sit side by side north of it and face south. The
+fourth sits south of it in the west arm, mirrored about the x axis so that it
+faces north. Every bank touches the spine along one full edge, and all its
+interface pins lie on that edge. In the bank's own coordinates the interface
+edge is the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_bank0``
+     - 12.5 to 1,037.5
+     - 1,395 to 2,615
+     - R0
+   * - ``u_bank1``
+     - 1,067.5 to 2,092.5
+     - 1,395 to 2,615
+     - R0
+   * - ``u_bank2``
+     - 2,122.5 to 3,147.5
+     - 1,395 to 2,615
+     - R0
+   * - ``u_bank3``
+     - 12.5 to 1,037.5
+     - 20 to 1,240
+     - MX
+   * - spine
+     - 0 to 3,160
+     - 1,240 to 1,395
+     -
+   * - band above the notch
+     - 1,896 to 3,160
+     - 1,054 to 1,240
+     -
+   * - pocket
+     - 1,067.5 to 1,896
+     - 20 to 1,240
+     -
+   * - notch
+     - 1,896 to 3,160
+     - 0 to 1,054
+     -
+
+Channels between banks are 30 um wide, the most that the plan allows, and
+every bank keeps at least 10 um from the die edges. The spine, the band and
+the pocket are the top's. The shared buses run along the spine, about
+3.2 mm, with one register stage at each bank's tap. The sample FIFO sits in
+the band near the inner corner, where the samples enter. The pocket holds
+the observable collection and the measurement formatter with the top's SRAMs,
+each SRAM with its pins facing its logic. The west end of the spine holds the
+units that own the west pins.
+
+Bank size
+~~~~~~~~~
+
+The geometry, not synthesis, sets the bank's size.
+
+Three banks and two 30 um channels must fit across the north arm with 10 um
+at each end, so 3 W + 60 + 20 <= 3,160 um and W <= 1,026.7 um. The bank is
+1,025 um wide, which leaves 12.5 um at the west and east edges.
+
+The spine leaves 2,635 - 155 = 2,480 um, 1,240 um on each side. A bank
+1,220 um high keeps 20 um from the north and south edges.
+
+The outline is 1,025 by 1,220 um, 1.25 mm2. At 62% utilization, macros
+included, it holds 0.775 mm2. The three SRAMs take 0.172 mm2 by their LEF
+sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Size (um)
+     - Area (mm2)
+   * - window ring
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 0.0932
+   * - weight table
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - 0.0281
+   * - loop state
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 0.0505
+   * - total
+     -
+     -
+     - 0.1718
+
+That leaves 0.60 mm2 for the bank's cells. A scan flop
+(``sg13g2_sdfrbpq_1``, 16.80 by 3.78 um) is 63.5 um2, so 0.60 mm2 is about
+6,500 flops and 20,000 other cells. The register inventory by unit that must
+close within it is in :doc:`inventory`.
+
+The pocket is about 830 by 1,220 um, 1.0 mm2, and holds the top's own
+logic and SRAMs by itself. The top's three SRAMs take 0.150 mm2.
+
+Inside a bank
+~~~~~~~~~~~~~
+
+The SRAMs stand in strips along the bank's west and east edges, rotated by
+90 degrees (their LEF allows R90), with their pins facing the logic. The
+window ring is on one side. The loop state and the weight table are on the
+other, 1,021 um of strip together, with the loop unit beside them. Both
+strips stop short of the interface edge, where the bank controller sits with
+the port registers. The lanes fill the middle. Note that the SRAMs block
+Metal1 to Metal4, so the lanes' dense flops border on areas that carry only
+Metal5 and the grid. Utilization there is watched for congestion and for IR
+drop.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+   * - ``smp_i``, ``smp_q``, ``smp_valid``, ``clk_smp``
+     - notch's north edge, near the inner corner
+   * - ``aid_data``, ``aid_valid``, ``aid_ready``
+     - north edge, at the channel between ``u_bank0`` and ``u_bank1``
+   * - ``meas_*``, ``epoch``, ``ring_*``
+     - west edge, at the spine
+   * - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_smp_n``, ``rst_ring_n``
+     - west edge, at the spine
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west edge, at the spine
+   * - bank interface pins
+     - the bank's south edge, on the spine
+
+No pin is placed on the notch edges. The aiding reaches the spine through the
+channel, or on TopMetal1 over a bank where the channel is full.
+
+Routing layers and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Grid
+     - Supply pins
+   * - bank
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps
+     - TopMetal1
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal1 straps over the banks, Metal5 in the spine, band and
+       pocket
+     - six taps a rail from the chip grid
+
+TopMetal2 is the chip's and stays empty. A bank blocks Metal1 to Metal5 at
+the top level, so the top's grid runs TopMetal1 straps over the banks' own
+TopMetal1 straps and distributes sideways on Metal5 in the spine, the band
+and the pocket. The straps run north to south, so mirroring about the x axis
+does not move them. The bank pitch along the north arm (1,025 um of bank
+plus 30 um of channel, 1,055 um) is a whole number of strap pitches, so the
+straps line up in every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Taps a rail
+   * - north
+     - 2
+   * - west
+     - 2
+   * - outer south
+     - 1
+   * - outer east, at the spine's east end
+     - 1
+   * - notch edges
+     - none
+
+The notch carries the front end's quiet supply, so no tap is placed on it.
+The worst drop is expected in ``u_bank2``, at the end of the long arm and
+farthest from the west taps.
+
+Power budget
+------------
+
+The static IR-drop limit is 2% per rail at 1.25 times the power-virus power.
+The drops of the two levels add, so the limit is shared between them. The
+workload run of the testbench is the power virus (every channel on,
+full-scale random samples, ring and output busy), and the drop is measured
+with its activity. A static drop scales with the current, so the limits at
+workload power are those at 1.25 times that power divided by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - At 1.25 x virus power
+     - At workload power
+   * - any cell, flat
+     - 2.0%
+     - 1.6%
+   * - inside a bank
+     - 0.6%
+     - 0.48%
+   * - top, up to a bank's supply pins
+     - 1.4%
+     - 1.12%
+   * - clock buffers and gates, flat
+     - 1.5%
+     - 1.2%
+   * - clock cells inside a bank
+     - 0.3%
+     - 0.24%
+   * - top, at a bank's pins, for that bank's clock cells
+     - 1.2%
+     - 0.96%
+
+The clock-cell split is tighter than the general one, because a bank clock
+gate at 0.6% inside the bank on top of 1.4% at its pins would see 2.0%.
+Both levels are checked on their own, and a flat script checks every cell
+and every clock cell against the flat limits.
