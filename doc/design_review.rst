@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. Findings 1 to 14 come from that
+review and findings 15 to 19 from a second review of the plan. Each row gives
+the failing case, its severity, the fix now in the design, and the run or
+check that shows it. The runs are those of the top-level testbench, selected
+with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the period latched at a fixed 10 cycles after the epoch sample,
+       a slot-2 window closed on the epoch sample reaches the integrators
+       at cycle 12 under a full-bank burst and lands in the next period,
+       while a lone window of the next sample arrives by cycle 10 and lands
+       in the ending one.
+     - serious
+     - Every dump carries the period bit of the sample that closed it, and
+       the integrators add into that period.
+     - ``+test=windows`` (windows closing on the epoch sample and the next,
+       with and without a full-bank burst), and an assertion of the bound
+   * - 2
+     - The registers that the plan committed (12 contexts, phase latches,
+       two integrator sets) come to about 8,400 scan flops, 0.53 mm2, so a
+       bank needs about 0.84 mm2 of cells and SRAMs, more than its largest
+       outline holds.
+     - serious
+     - The outline is fixed by the die at 1,025 by 1,220 um with cells
+       within 0.60 mm2. Phases are reconstructed instead of latched, the
+       weight is a shift and a saturation level, and a register inventory
+       by unit sets the budget. ``LANES`` becomes 3 if the bank does not
+       fit at 4. The inventory's estimate is over at 4 (0.82 to 0.87 mm2)
+       and at 3 (0.65 to 0.69 mm2), so this finding stays open until the
+       first synthesis.
+     - first synthesis (cells and area by unit against the inventory,
+       placed utilization at 62%)
+   * - 3
+     - A spine that ends at the inner corner (x = 1,896 um) never touches
+       the eastern bank and meets the middle one along 765 um only. A
+       southern bank 1,150 um high under a 300 um spine leaves 35 um for
+       the edge margins.
+     - serious
+     - The spine runs the full width at y 1,240 to 1,395 um and is 155 um
+       high. The FIFO sits in the band above the notch, the outer east tap
+       lands at the spine's east end, and the edge margins are at least
+       10 um.
+     - floorplan check in CI
+   * - 4
+     - With ``meas_ready`` registered, the source learns of a transfer a
+       cycle late. It shows the same word twice, or loses one when ready
+       was low.
+     - serious
+     - ``meas_ready`` drives the load enable of the output registers
+       directly. ``aid_ready`` stays registered, and the aiding unit keeps a
+       spare entry for the message offered in the cycle after it falls.
+     - ``+test=backpressure``, sign-off timing at both corners
+   * - 5
+     - ``rst_core_n`` alone with both FIFO pointers at 20 sets the read
+       pointer to 0, so 20 entries are read again and the writer never sees
+       the FIFO full. ``rst_smp_n`` alone gives 12 phantom entries.
+     - serious
+     - Either reset empties the FIFO by holding both pointers at zero, and
+       the write side drops and counts samples until both sides are out of
+       reset.
+     - ``+test=reset_core``, ``+test=reset_smp``, ``+test=reset_all``
+   * - 6
+     - BIST started from the ring while a window-ring write is in flight
+       raises ``A_MEN`` in the cycle before ``A_BIST_EN``, against the
+       macro's rule. The functional write is lost and the output FIFO sends
+       march data on ``meas_data``.
+     - serious
+     - The collar holds ``A_MEN`` and ``A_BIST_MEN`` low from one cycle
+       before ``A_BIST_EN`` rises to one cycle after it falls. The start
+       stops tracking and output first. A core reset and a reload of the
+       tables follow the march.
+     - ``+test=bist`` (started in mid-traffic, no measurement word during
+       the march), and the march on the final netlist
+   * - 7
+     - The loop unit reads channel 5's moments at cycle t and writes them
+       cleared at t+40, while a window of channel 5 that closes at t+10 is
+       added at t+14 and then erased.
+     - serious
+     - The moment unit is the only writer of the moment words. The loop
+       unit's read-and-clear is an entry in the window stream, ordered with
+       the windows.
+     - ``+test=windows`` (windows on the channel that the loop unit serves)
+   * - 8
+     - Aiding with a 1-chip window at ``LANES`` of 5 closes about one window
+       a cycle in a bank, twice what the single-port loop state can absorb,
+       so the staging queue overflows.
+     - minor
+     - A window is at least 8 P chips. The bank rejects shorter windows and
+       counts them in ``AID_WINDOW_REJECTS``.
+     - ``+test=windows`` (a 7-chip window rejected and counted)
+   * - 9
+     - Freezing the window ring for a software read over the ring (at least
+       256 us) keeps about 1,570 windows a bank from the C/N0 estimator.
+     - minor
+     - The ring is never frozen. Register reads take a free cycle of the
+       SRAM port at the lowest priority.
+     - ``+test=workload`` (ring reads of the window ring during it, C/N0
+       unchanged)
+   * - 10
+     - The bank ports carry no slot number, so a bank that loses its
+       modulo-3 count cannot find slot 0 again.
+     - minor
+     - ``smp_valid`` is a one-cycle strobe per sample, and the bank makes
+       its three slots from it.
+     - ``+test=irregular`` (FIFO with empty gaps)
+   * - 11
+     - The SRAM address hold was taken at an 8 ps clock slew. At 0.19 ns it
+       is 1.02 ns at the slow corner and 0.43 ns at the fast one.
+     - minor
+     - Hold repair on the SRAM inputs is sized at the real sink slew of the
+       tree.
+     - sign-off timing at both corners
+   * - 12
+     - The skew split added up to exactly 0.6 ns. It left nothing for the
+       common-path credit lost below the trunk (about 0.045 ns) and no
+       budget between top sinks.
+     - minor
+     - Every core sink arrives within 0.25 ns of one target latency (bank
+       tree 0.22 ns, trunk 0.13 ns), and 0.1 ns is held in reserve.
+     - flat skew script
+   * - 13
+     - A bank clock gate at 0.6% inside the bank plus 1.4% at the bank's
+       pins sees 2.0% flat against 1.5% at clock cells, while both levels
+       pass their own limits.
+     - minor
+     - Clock cells get 0.3% inside a bank and 1.2% from the top at the
+       bank's pins.
+     - flat IR script
+   * - 14
+     - A march on all 15 SRAMs at once draws about 100 mW, as much as the
+       whole power virus, concentrated under the SRAM strips.
+     - minor
+     - The march runs one level at a time.
+     - ``+test=bist`` (reports the SRAMs active at once)
+   * - 15
+     - ``rst_smp_n`` alone clears the read pointer at any moment against
+       ``clk_core`` while the fan-out runs. The empty flag can change in the
+       setup window of the fan-out's flops, which then disagree, for example
+       an epoch pending flag cleared with no sample sent, so every channel
+       misses the epoch. ``rst_core_n`` does the same on the write side.
+       Neither simulation nor timing shows it.
+     - serious
+     - Each side takes the other side's reset through a two-flop
+       synchronizer, assertion included, and holds its pointer at zero and
+       blocks transfers while it is asserted. The pointer synchronizers have
+       three stages, so the block always arrives first.
+     - ``+test=reset_smp``, ``+test=reset_core``, ``+test=reset_all`` (in
+       each cycle of a crossing)
+   * - 16
+     - With ``clk_smp`` 1 ppm fast an epoch spans 50,000.05 samples, so
+       about every 20th epoch sample comes 50,001 samples after the previous
+       one. Code phases then jump by 20 ns (6 m), and the record does not
+       say which sample was used. A model with the same tagging rule agrees
+       with the RTL.
+     - serious
+     - Every header carries the epoch sample's index, which counts dropped
+       samples through the ``gap`` field of each FIFO entry.
+     - ``+test=tracking`` (headers against the model), ``+test=reset_smp``
+       (dropped samples counted)
+   * - 17
+     - Period completion at 12 cycles leaves out the port register and the
+       lane pipeline. A sample at the bank's pins in cycle 0 dumps its last
+       slot in cycle 6, and under a full-bank burst its windows reach the
+       integrators by cycle 16, after the period was taken.
+     - serious
+     - The latency from the bank port to the last slot's dump is fixed at
+       ``D = 6`` (``DUMP_LATENCY``). The period is complete at
+       ``D + 10 = 16`` in the integrators, the loop unit, the observables
+       and the model.
+     - ``+test=windows`` (full-bank burst on the epoch sample), and an
+       assertion of the bound
+   * - 18
+     - A ring write changes a channel's carrier word by 5 kHz 240 cycles
+       after the epoch sample. The epoch phase reconstructed at cycle 270
+       with the new word is wrong by 80 x 5 kHz / 50 MHz = 0.008 cycle,
+       2 mm at L2.
+     - serious
+     - Register writes to a channel's NCO words are held from the epoch
+       sample until its observables have been sent. Loop writes take effect
+       from sample S + 128 on, and aiding rates reach the NCO only through
+       the loop unit.
+     - ``+test=ring`` (NCO write held across the epoch)
+   * - 19
+     - In scan capture the TAP pulses all three clock ports together. A
+       FIFO entry launched on ``clk_smp`` reaches a ``clk_core`` flop before
+       the later ``clk_core`` edge, so the flop takes the new value. Neither
+       mode times the path, and good parts fail the test.
+     - serious
+     - Only one of the three clock ports is pulsed per capture cycle. The
+       rule is given to chip integration for the TAP and the pattern
+       generation.
+     - no run, since the rule binds the test patterns (see
+       :doc:`integration`)
