@@ -203,4 +203,4 @@ with ``+test=``.
        rule is given to chip integration for the TAP and the pattern
        generation.
      - no run, since the rule binds the test patterns (see
-       :doc:`integration`)
+       *Integration notes*, section Test)

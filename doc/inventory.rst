@@ -3,7 +3,7 @@ Register inventory
 
 A bank has 0.60 mm2 for its cells, because its outline is fixed by the
 die at 1,025 by 1,220 um and its three SRAMs take 0.172 mm2 of the 0.775 mm2
-that 62% utilization allows (see :doc:`plan`, section Bank size). Most of
+that 62% utilization allows (*Design plan*, section Bank size). Most of
 that area goes to registers, and most registers are fixed by the
 specification. This page counts them by unit for the bank and the top, at
 ``LANES`` of 4 and 3, and checks the total against the budget.

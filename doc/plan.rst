@@ -9,8 +9,8 @@ and the loops. It is hardened once and placed four times as ``u_bank0`` to
 sample FIFO and fan-out, the aiding input, the observable collection, the
 measurement output, the register ring node and the memory BIST controller.
 This page gives the plan that the RTL, the constraints and the layout
-scripts follow. The function is in :doc:`specification` and the ports and
-registers in :doc:`interface`.
+scripts follow. The function is given in the specification, and the ports
+and registers in *Interface*.
 
 Levels
 ------
@@ -38,8 +38,8 @@ Levels
 which gives 12 channels a bank and 48 in all. The bank's RTL is part of the
 top's design and is built without a parameter override, so both levels
 always agree on ``LANES``. The cell counts are planning figures. The
-register inventory in :doc:`inventory` replaces them with a count by unit,
-and the first synthesis replaces that with measured figures.
+*Register inventory* replaces them with a count by unit, and the first
+synthesis replaces that with measured figures.
 
 Data flow
 ---------
@@ -244,7 +244,7 @@ capture and would then corrupt the unload. ``scan_en`` is distributed by a
 buffer tree at each level. In capture only one of the three clock ports is
 pulsed per capture cycle, because paths from ``clk_smp`` and ``clk_ring``
 registers into ``clk_core`` registers are timed in neither mode. The
-pattern rules for chip integration are in :doc:`integration`.
+pattern rules for chip integration are in *Integration notes*, section Test.
 
 Memory BIST covers all 15 SRAMs through their BIST ports. The controller
 broadcasts operation, address and pattern, and a collar beside each SRAM
@@ -360,7 +360,7 @@ sizes:
 That leaves 0.60 mm2 for the bank's cells. A scan flop
 (``sg13g2_sdfrbpq_1``, 16.80 by 3.78 um) is 63.5 um2, so 0.60 mm2 is about
 6,500 flops and 20,000 other cells. The register inventory by unit that must
-close within it is in :doc:`inventory`.
+close within it is given in the *Register inventory*.
 
 The pocket is about 830 by 1,220 um, 1.0 mm2, and holds the top's own
 logic and SRAMs by itself. The top's three SRAMs take 0.150 mm2.
