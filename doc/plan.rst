@@ -201,7 +201,7 @@ released through a two-flop synchronizer (``l2trk_rst_sync``) in its domain.
      - the FIFO read side through a two-flop synchronizer in ``clk_core``
    * - ``rst_ring_n``
      - ``clk_ring``
-     - none, the core side of the ring node finishes any request it has
+     - none (the ring node's core side finishes any request that it has)
 
 With ``test_mode`` high the synchronizers pass the raw reset, so that scan
 controls every flop. In ``func`` ``test_mode`` is low and static.
