@@ -64,7 +64,7 @@ Top ports
      - register ring output
    * - ``test_mode``, ``scan_en``
      - in
-     - static
+     - static in ``func``
      - scan control from the chip's TAP
    * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - in/out
@@ -113,7 +113,7 @@ field is 0) before the channel's next sample. The top rejects a message with a
 channel of ``4*N`` or more or a type of 2 or 3, and counts it in
 ``AID_REJECTS``. The bank rejects a window message with a length under 8 and
 counts it in its ``AID_WINDOW_REJECTS``. The top sends a bank at most one
-message every four cycles.
+message every eight cycles, and the bank queues four.
 
 Measurement record
 ------------------
@@ -193,8 +193,9 @@ are forwarded unchanged.
      - read data, most significant byte first
 
 The executing node replaces bytes 19 to 23. It starts the request on the core
-bus after byte 7 and gives a timeout status if the bus has not answered
-within 32 core cycles.
+bus after byte 7. The status is timeout if the bus has not answered within 32
+core cycles, or if the answer has not reached the ring side by the time byte
+19 passes (for example during a core reset).
 
 Address map
 ~~~~~~~~~~~
@@ -251,7 +252,7 @@ state).
    * - 0x000 to 0x0EF
      - channel context, ``[7:4]`` local channel, ``[3:0]`` word (table below)
    * - 0x100 to 0x1FF
-     - weight table entry, ``[15:0]``
+     - weight table entry, ``[10:7]`` shift, ``[6:0]`` level, ``[15:11]`` stored but unused
    * - 0x200 to 0x27F
      - loop state, ``[6:1]`` word, ``[0]`` half (0 is bits 31:0)
    * - 0x400 to 0x5FF
@@ -385,7 +386,11 @@ one.
      - scan
 
 A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
-been applied.
+been accepted. A held context write (see below) is accepted at once into a
+one-entry hold and applied when the hold ends; a second held write waits for
+the first, and the ring may then report a timeout although the write is still
+applied. While BIST runs, a register access to an SRAM-backed address is
+answered at once with 0 and a write there is ignored.
 
 Requests that meet
 ------------------
@@ -396,7 +401,7 @@ Requests that meet
    * - Resource
      - Requests
      - Outcome
-   * - a channel's NCO words (context words 0 to 4)
+   * - a channel's context words
      - loop unit, register write
      - The loop unit writes at its stated sample. A register write in the same
        cycle is applied one cycle later and stands. A register write that
@@ -407,7 +412,7 @@ Requests that meet
      - Applied in arrival order. In the same cycle the aiding goes first and
        the register write stands.
    * - loop state
-     - moment unit, loop unit, aiding, register access
+     - moment unit, observable return, loop unit, aiding, register access
      - Priority in that order. A waiting request is never lost. Words 0 and 1
        are written by half, so aiding and the loop unit never undo each
        other's halves.

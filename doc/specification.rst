@@ -1,7 +1,7 @@
 Rother-L2TRK specification
 ==========================
 
-Rother-L2TRK tracks the L2 P(Y) signal of up to 48 satellites without knowledge
+Rother-L2TRK tracks the L2 P(Y) signal of 48 satellites (at ``LANES`` = 4) without knowledge
 of the W code. For every channel it wipes off the L2 carrier, correlates the
 samples with early, prompt and late replicas of the P code, and sums the
 products over each W-bit window whose boundaries follow from L1 tracking. The
@@ -89,8 +89,10 @@ The FIFO holds 16 entries in flops and crosses from ``clk_smp`` to
 ``clk_core`` with Gray-coded pointers and two-flop synchronizers. An entry
 holds the sample and ``gap``, the number of samples dropped on the write side
 just before this one (saturating at 255). A sample that finds the FIFO full,
-or arrives while either side is in reset, is dropped and counted in ``gap``
-and in the total drop count (register ``SMP_DROPS``).
+or arrives while the core side is in reset, is dropped and counted in ``gap``,
+and the fan-out adds the ``gap`` values that it reads into ``SMP_DROPS``.
+Samples that arrive while the write side itself is in reset are lost without
+being counted.
 
 Each side receives the other side's reset through a two-flop synchronizer, so
 assertion reaches it synchronously. While its own reset or the synchronized
@@ -422,7 +424,7 @@ Let ``S`` be the epoch sample. The loop unit serves the local channels
 * the new carrier and code rates are used from sample ``S + 128 + 64*j`` on,
   that is, step 2 and 3 of that sample already add the new words.
 
-The last channel finishes 1,088 samples after ``S`` at ``LANES`` = 5, well
+The last channel finishes 1,024 samples after ``S`` at ``LANES`` = 5, well
 inside the 10,000-cycle budget. The next epoch must come at least 2,048
 samples after ``S``. If it comes earlier, the loop unit abandons the channels
 that it has not yet updated, and their rates stay as they were.
@@ -500,8 +502,9 @@ processed. The bank reconstructs them from the current context and the number
   If the result is negative, ``2 * 15,345,000 * 2^32`` is added.
 
 Rates do not change before sample ``S + 128`` (loop writes come later, and
-register writes to a channel's NCO words are held until its words have been
-sent), so the reconstruction is exact.
+register writes to a channel's context are held until its words have been
+sent), so the reconstruction is exact. The bank reads ``cn0`` for the carrier
+word from the loop state.
 
 Measurement record
 ------------------
@@ -510,8 +513,8 @@ The observable collector writes the carrier words into the carrier snapshot
 and the code words into the code snapshot (64x64 SRAMs, address ``c``). When
 all four banks have returned their words, the formatter writes the epoch's
 record into the output FIFO (256x32, two entries per 64-bit word, low half
-first): a header word, then for ``c = 0 .. 48-1`` (``4*N`` channels) the
-carrier word and the code word. If the FIFO has no room for the whole record
+first): a header word, then for ``c = 0 .. 4*N-1`` the carrier word and the
+code word. If the FIFO has no room for the whole record
 when the formatter starts, the record is dropped and counted in the next
 header. The output drains through ``meas_data`` with ``meas_valid`` and
 ``meas_ready``. Word formats are in :doc:`interface`.
@@ -559,7 +562,8 @@ it must clear.
      - Every bank and every top unit in ``clk_core`` return to their reset
        state, the FIFO is emptied, and the write side drops and counts
        samples until both sides are out of reset. A ring request that is
-       executing completes with status timeout.
+       executing gets status timeout, because its answer does not reach the
+       ring side by byte 19.
    * - ``rst_smp_n``
      - The FIFO is emptied and the write side drops samples until both sides
        are out of reset. Tracking goes on without samples.
