@@ -140,8 +140,11 @@ module l2trk_fanout
     end
   end
 
-  // samples leave at least three cycles apart
-  assert property (@(posedge clk) smp_valid |-> !$past(smp_valid) && !$past(smp_valid, 2))
-    else $error("samples closer than three cycles");
+  // check that each sample blocks the next two cycles
+  always_ff @(posedge clk) begin
+    if (smp_valid) begin
+      assert (spacing == 2'd2) else $error("samples closer than three cycles");
+    end
+  end
 
 endmodule

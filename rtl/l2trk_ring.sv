@@ -336,8 +336,11 @@ module l2trk_ring
   assign cfg_addr = bus_addr[11:0];
   assign cfg_wdata = bus_wdata;
 
-  // one bank request at a time
-  assert property (@(posedge clk_core) $onehot0(cfg_write | cfg_read))
-    else $error("register request to more than one bank");
+  // check one bank request at a time
+  always_ff @(posedge clk_core) begin
+    if (|(cfg_write | cfg_read)) begin
+      assert ($onehot(cfg_write | cfg_read)) else $error("register request to more than one bank");
+    end
+  end
 
 endmodule

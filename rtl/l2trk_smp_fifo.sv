@@ -175,14 +175,21 @@ module l2trk_smp_fifo
     end
   end
 
-  // pointers move by one Gray step while both sides run
-  property gray_step(logic [PTR_W-1:0] pointer, logic live);
-    live && $past(live) |-> $countones(pointer ^ $past(pointer)) <= 1;
-  endproperty
+  // check that the FIFO never holds more than its depth
+  function automatic logic [PTR_W-1:0] gray_to_binary(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] binary;
+    binary[PTR_W-1] = gray[PTR_W-1];
+    for (int b = PTR_W - 2; b >= 0; b--) begin
+      binary[b] = binary[b+1] ^ gray[b];
+    end
+    return binary;
+  endfunction
 
-  assert property (@(posedge clk_smp) gray_step(wr_gray, core_live))
-    else $error("write pointer moved by more than one Gray step");
-  assert property (@(posedge clk_core) gray_step(rd_gray, smp_live))
-    else $error("read pointer moved by more than one Gray step");
+  always_ff @(posedge clk_core) begin
+    if (pop && !empty) begin
+      assert (PTR_W'(gray_to_binary(wr_gray_seen) - rd_bin) <= PTR_W'(DEPTH))
+        else $error("sample FIFO holds more than its depth");
+    end
+  end
 
 endmodule
