@@ -1,0 +1,294 @@
+// Observable collection and measurement output unit test
+
+`timescale 1ns/1ps
+
+module meas_tb;
+
+  import l2trk_pkg::*;
+
+  localparam int RECORD_WORDS = 1 + 2 * CHANNELS;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic [BANKS-1:0][63:0] obs_data = '0;
+  logic [BANKS-1:0]       obs_valid = '0;
+  logic                   complete;
+  logic                   snap_req;
+  logic [5:0]             snap_addr;
+  logic                   snap_grant;
+  logic [63:0]            snap_carrier;
+  logic [63:0]            snap_code;
+  logic                   snap_rvalid;
+  logic                   epoch_strobe = 1'b0;
+  logic [31:0]            epoch_index = '0;
+  logic [7:0]             epoch_drops = '0;
+  logic [15:0]            epoch_count = '0;
+  logic                   aid_reject = 1'b0;
+  logic                   out_enable = 1'b1;
+  logic                   bist_stop = 1'b0;
+  logic [63:0]            meas_data;
+  logic                   meas_valid;
+  logic                   meas_ready = 1'b0;
+  logic [15:0]            rec_drops;
+  logic [1:0]             top_fail;
+  logic                   fifo_fail;
+
+  int unsigned errors = 0;
+  int unsigned words_seen = 0;
+  int unsigned records_seen = 0;
+  int          ready_percent = 50;
+
+  // what the banks sent, by epoch count
+  logic [63:0] carrier_sent [int];
+  logic [63:0] code_sent [int];
+  logic [31:0] index_sent [logic [15:0]];
+  logic [7:0]  drops_sent [logic [15:0]];
+  logic        reject_sent [logic [15:0]];
+
+  always #3.225 clk = ~clk;
+
+  l2trk_obs u_obs (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .obs_data     (obs_data),
+    .obs_valid    (obs_valid),
+    .complete     (complete),
+    .snap_req     (snap_req),
+    .snap_addr    (snap_addr),
+    .snap_grant   (snap_grant),
+    .snap_carrier (snap_carrier),
+    .snap_code    (snap_code),
+    .snap_rvalid  (snap_rvalid),
+    .bist_en      (1'b0),
+    .bist_op      (2'd0),
+    .bist_addr    (8'd0),
+    .bist_pattern (2'd0),
+    .bist_clear   (1'b0),
+    .carrier_fail (top_fail[0]),
+    .code_fail    (top_fail[1]),
+    .scan_en      (1'b0)
+  );
+
+  l2trk_meas u_meas (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .epoch_strobe (epoch_strobe),
+    .epoch_index  (epoch_index),
+    .epoch_drops  (epoch_drops),
+    .epoch_count  (epoch_count),
+    .aid_reject   (aid_reject),
+    .complete     (complete),
+    .snap_req     (snap_req),
+    .snap_addr    (snap_addr),
+    .snap_grant   (snap_grant),
+    .snap_carrier (snap_carrier),
+    .snap_code    (snap_code),
+    .snap_rvalid  (snap_rvalid),
+    .out_enable   (out_enable),
+    .bist_stop    (bist_stop),
+    .meas_data    (meas_data),
+    .meas_valid   (meas_valid),
+    .meas_ready   (meas_ready),
+    .rec_drops    (rec_drops),
+    .bist_en      (1'b0),
+    .bist_op      (2'd0),
+    .bist_addr    (8'd0),
+    .bist_pattern (2'd0),
+    .bist_clear   (1'b0),
+    .bist_fail    (fifo_fail),
+    .scan_en      (1'b0)
+  );
+
+  // take words at random
+  always @(negedge clk) begin
+    meas_ready <= ($urandom_range(0, 99) < ready_percent);
+  end
+
+  // check every word that moves against the record it belongs to
+  int          word_number = 0;
+  logic [15:0] record_epoch;
+  logic [15:0] last_epoch = '0;
+  logic [7:0]  drops_expected;
+  int          records_missing;
+  logic        reject_expected;
+  logic [63:0] expected_word;
+  logic [63:0] held_data;
+  logic        held_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (held_valid && !(meas_valid && meas_data == held_data)) begin
+      $display("FAIL word changed or vanished before it moved");
+      errors <= errors + 1;
+    end
+    held_valid <= meas_valid & ~meas_ready & ~bist_stop;
+    held_data <= meas_data;
+    if (meas_valid && bist_stop && $past(bist_stop)) begin
+      $display("FAIL word shown while BIST runs");
+      errors <= errors + 1;
+    end
+    if (meas_valid && meas_ready) begin
+      words_seen <= words_seen + 1;
+      if (word_number == 0) begin
+        record_epoch = meas_data[63:48];
+        drops_expected = 8'd0;
+        reject_expected = 1'b0;
+        records_missing = int'(record_epoch - last_epoch) - 1;
+        for (logic [15:0] epoch_number = last_epoch + 16'd1; epoch_number != record_epoch + 16'd1;
+             epoch_number++) begin
+          drops_expected = (int'(drops_expected) + int'(drops_sent[epoch_number]) > 255)
+                           ? 8'hFF : drops_expected + drops_sent[epoch_number];
+        end
+        for (logic [15:0] epoch_number = last_epoch; epoch_number != record_epoch; epoch_number++) begin
+          if (reject_sent.exists(epoch_number)) begin
+            reject_expected = reject_expected | reject_sent[epoch_number];
+          end
+        end
+        expected_word = {record_epoch, index_sent[record_epoch], drops_expected,
+                         4'(records_missing > 15 ? 15 : records_missing), reject_expected, 3'b000};
+        last_epoch = record_epoch;
+      end else if (word_number % 2 == 1) begin
+        expected_word = carrier_sent[64 * int'(record_epoch) + (word_number - 1) / 2];
+      end else begin
+        expected_word = code_sent[64 * int'(record_epoch) + (word_number - 1) / 2];
+      end
+      if (meas_data != expected_word) begin
+        $display("FAIL record %0d word %0d is %016x, expected %016x", record_epoch, word_number,
+                 meas_data, expected_word);
+        errors <= errors + 1;
+      end
+      if (word_number == RECORD_WORDS - 1) begin
+        word_number = 0;
+        records_seen <= records_seen + 1;
+      end else begin
+        word_number = word_number + 1;
+      end
+    end
+  end
+
+  // each bank sends its words for an epoch, at most one in four cycles
+  logic [15:0] bank_epoch = '0;
+  logic [BANKS-1:0] bank_start = '0;
+  logic [BANKS-1:0] bank_busy = '0;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    initial begin
+      forever begin
+        @(posedge bank_start[bank]);
+        bank_busy[bank] = 1'b1;
+        for (int word = 0; word < 2 * BANK_CHANNELS; word++) begin
+          logic [63:0] value;
+          int          key;
+          key = 64 * int'(bank_epoch) + bank * BANK_CHANNELS + word / 2;
+          value = {$urandom, $urandom};
+          if (word % 2 == 0) begin
+            carrier_sent[key] = value;
+          end else begin
+            code_sent[key] = value;
+          end
+          repeat ($urandom_range(0, 3)) @(negedge clk);
+          @(negedge clk);
+          obs_data[bank] = value;
+          obs_valid[bank] = 1'b1;
+          @(negedge clk);
+          obs_valid[bank] = 1'b0;
+          repeat (3) @(negedge clk);
+        end
+        bank_busy[bank] = 1'b0;
+      end
+    end
+  end
+
+  // one epoch: the fan-out's strobe, then every bank's words
+  task automatic send_epoch(input int gap_cycles);
+    logic [15:0] epoch_number;
+    epoch_number = epoch_count + 16'd1;
+    index_sent[epoch_number] = $urandom;
+    drops_sent[epoch_number] = ($urandom_range(0, 3) == 0) ? 8'($urandom_range(0, 200)) : 8'd0;
+    reject_sent[epoch_number] = 1'b0;
+    @(negedge clk);
+    epoch_strobe = 1'b1;
+    epoch_index = index_sent[epoch_number];
+    epoch_drops = drops_sent[epoch_number];
+    epoch_count = epoch_number;
+    @(negedge clk);
+    epoch_strobe = 1'b0;
+    repeat (20) @(negedge clk);
+    bank_epoch = epoch_number;
+    bank_start = '1;
+    @(negedge clk);
+    bank_start = '0;
+    wait (bank_busy == '0);
+    repeat (gap_cycles / 2) @(negedge clk);
+    if (gap_cycles >= 100 && $urandom_range(0, 2) == 0) begin
+      reject_sent[epoch_number] = 1'b1;
+      aid_reject = 1'b1;
+      @(negedge clk);
+      aid_reject = 1'b0;
+    end
+    repeat (gap_cycles / 2) @(negedge clk);
+  endtask
+
+  initial begin
+    int unsigned start_words;
+    $display("meas_tb: start");
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    $display("records with random ready");
+    for (int epoch_number = 0; epoch_number < 6; epoch_number++) begin
+      send_epoch(600);
+    end
+
+    $display("full rate");
+    ready_percent = 100;
+    repeat (800) @(negedge clk);
+    start_words = words_seen;
+    send_epoch(0);
+    repeat (400) @(negedge clk);
+    $display("full rate moved %0d words in 400 cycles after the last bank word", words_seen - start_words);
+    repeat (400) @(negedge clk);
+
+    $display("records dropped while nothing is taken");
+    ready_percent = 0;
+    for (int epoch_number = 0; epoch_number < 4; epoch_number++) begin
+      send_epoch(400);
+    end
+    if (rec_drops != 16'd3) begin
+      $display("FAIL %0d records dropped, expected 3", rec_drops);
+      errors++;
+    end
+    ready_percent = 30;
+    send_epoch(1500);
+
+    $display("output disabled");
+    out_enable = 1'b0;
+    send_epoch(300);
+    repeat (50) @(negedge clk);
+    if (meas_valid && meas_ready) begin
+      $display("FAIL words move while the output is disabled");
+      errors++;
+    end
+    out_enable = 1'b1;
+    send_epoch(1500);
+
+    $display("BIST stops the output");
+    ready_percent = 20;
+    send_epoch(100);
+    bist_stop = 1'b1;
+    repeat (300) @(negedge clk);
+
+    $display("meas_tb: %0d records, %0d words, %0d dropped", records_seen, words_seen, rec_drops);
+    if (records_seen < 8 || top_fail != 2'b00 || fifo_fail) begin
+      $display("FAIL only %0d records", records_seen);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
