@@ -76,7 +76,7 @@ module l2trk_bist
       next_pattern = 2'd0;
     end else begin
       next_op = second ? OP_WRITE : OP_READ;
-      next_pattern = {1'b0, element[0] ^ second};
+      next_pattern = {1'b0, ~element[0] ^ second};
     end
   end
 
