@@ -1,0 +1,16 @@
+# Command lines of the team's tools
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/null; eqcheck --version 2>/dev/null)
+
+# Synthesis, a Tcl script with the level's top and output folder as words
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout, one script a stage
+LAYOUT = laypnr -exit
+
+# Equivalence reference of the RTL
+REFERENCE = gatesyn ref --threads $(THREADS)
+
+# Equivalence check of one job file
+EQUIVALENCE = eqcheck --config
