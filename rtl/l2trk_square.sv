@@ -34,4 +34,244 @@ module l2trk_square
   output logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0]  prod_pp
 );
 
+  localparam int WEIGHTS = 2 * BANK_CHANNELS;
+  localparam int WEIGHT_W = 11;
+  localparam logic [WEIGHT_W-1:0] WEIGHT_RESET = {4'd4, 7'd127};
+  localparam int ENTRY_W = 6 * SAT_W + 3;
+  localparam int SQUARE_W = 2 * SAT_W - 1;
+  localparam int WIDE_W = 2 * SAT_W;
+  localparam int BOUND = CLOSE_BOUND - 4;
+
+  // Weights, one clock gate per channel and period
+
+  logic [WEIGHT_W-1:0] weight [WEIGHTS];
+
+  for (genvar index = 0; index < WEIGHTS; index++) begin : g_weight
+    logic                gclk;
+    logic [WEIGHT_W-1:0] value;
+
+    l2trk_clkgate u_gate (
+      .clk     (clk),
+      .enable  (weight_write && {weight_chan, weight_period} == 5'(index)),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= WEIGHT_RESET;
+      end else begin
+        value <= weight_value;
+      end
+    end
+
+    assign weight[index] = value;
+  end
+
+  // scale one sum: y = clamp(x >>> shift, -level, level)
+  function automatic logic [SAT_W-1:0] scale(input logic [SUM_W-1:0] x, input logic [WEIGHT_W-1:0] w);
+    logic signed [SUM_W-1:0] value;
+    logic signed [SUM_W-1:0] shifted;
+    logic signed [SUM_W-1:0] level;
+    value = x;
+    shifted = value >>> w[10:7];
+    level = SUM_W'(w[6:0]);
+    if (shifted > level) begin
+      return SAT_W'(level);
+    end else if (shifted < -level) begin
+      return SAT_W'(-level);
+    end else begin
+      return SAT_W'(shifted);
+    end
+  endfunction
+
+  // Dump queue: scale on arrival, then two entries per lane
+
+  logic [LANES-1:0]              head_valid;
+  logic [LANES-1:0][ENTRY_W-1:0] head;
+  logic [LANES-1:0]              pop;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [WEIGHT_W-1:0] w;
+    logic [ENTRY_W-1:0]  arriving;
+    logic [ENTRY_W-1:0]  entry [2];
+    logic [1:0]          count;
+    logic                write_slot;
+    logic                read_slot;
+    logic [1:0]          gclk;
+
+    // pick the weight of the dumping channel
+    assign w = weight[2 * (SLOTS * lane + 32'(dump_slot[lane])) + 32'(dump_period[lane])];
+
+    assign arriving = {dump_slot[lane], dump_period[lane],
+                       scale(dump_ei[lane], w), scale(dump_eq[lane], w),
+                       scale(dump_pi[lane], w), scale(dump_pq[lane], w),
+                       scale(dump_li[lane], w), scale(dump_lq[lane], w)};
+
+    for (genvar index = 0; index < 2; index++) begin : g_entry
+      logic [ENTRY_W-1:0] value;
+
+      l2trk_clkgate u_gate (
+        .clk     (clk),
+        .enable  (dump_valid[lane] && write_slot == index),
+        .scan_en (scan_en),
+        .gclk    (gclk[index])
+      );
+
+      always_ff @(posedge gclk[index]) begin
+        value <= arriving;
+      end
+
+      assign entry[index] = value;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+      end else begin
+        count <= count + 2'(dump_valid[lane]) - 2'(pop[lane]);
+        if (dump_valid[lane]) begin
+          write_slot <= !write_slot;
+        end
+        if (pop[lane]) begin
+          read_slot <= !read_slot;
+        end
+        assert (!(dump_valid[lane] && count == 2'd2 && !pop[lane]))
+          else $error("dump queue of lane %0d overflows", lane);
+      end
+    end
+
+    assign head_valid[lane] = (count != '0);
+    assign head[lane] = entry[read_slot];
+  end
+
+  // Squaring ports, each serving two lanes in turn
+
+  for (genvar port = 0; port < SQUARE_PORTS; port++) begin : g_port
+    localparam int FIRST = 2 * port;
+    localparam int SECOND = (2 * port + 1 < LANES) ? 2 * port + 1 : 2 * port;
+
+    logic                  take_first;
+    logic                  take_second;
+    logic [ENTRY_W-1:0]    taken;
+    logic [3:0]            taken_chan;
+
+    logic                  valid_b;
+    logic [3:0]            chan_b;
+    logic                  period_b;
+    logic [SQUARE_W:0]     early_b;
+    logic [SQUARE_W:0]     late_b;
+    logic [SQUARE_W-1:0]   prompt_i_b;
+    logic [SQUARE_W-1:0]   prompt_q_b;
+    logic signed [SQUARE_W-1:0] cross_b;
+
+    // alternate between the two lanes when both wait
+    if (SECOND != FIRST) begin : g_pair
+      logic last_second;
+
+      assign take_first = head_valid[FIRST] && (!head_valid[SECOND] || last_second);
+      assign take_second = head_valid[SECOND] && !take_first;
+      assign pop[SECOND] = take_second;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          last_second <= 1'b0;
+        end else if (take_first || take_second) begin
+          last_second <= take_second;
+        end
+      end
+    end else begin : g_single
+      assign take_first = head_valid[FIRST];
+      assign take_second = 1'b0;
+    end
+
+    assign pop[FIRST] = take_first;
+
+    assign taken = take_second ? head[SECOND] : head[FIRST];
+    assign taken_chan = 4'(SLOTS * (take_second ? SECOND : FIRST)) + 4'(taken[ENTRY_W-1 -: 2]);
+
+    // square the scaled sums
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_b <= 1'b0;
+      end else begin
+        valid_b <= take_first || take_second;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      logic signed [SAT_W-1:0] narrow;
+      logic signed [2*SAT_W-1:0] y [6];
+      for (int n = 0; n < 6; n++) begin
+        narrow = taken[(5 - n) * SAT_W +: SAT_W];
+        y[n] = WIDE_W'(narrow);
+      end
+      chan_b <= taken_chan;
+      period_b <= taken[ENTRY_W-3];
+      early_b <= (SQUARE_W + 1)'(y[0] * y[0]) + (SQUARE_W + 1)'(y[1] * y[1]);
+      late_b <= (SQUARE_W + 1)'(y[4] * y[4]) + (SQUARE_W + 1)'(y[5] * y[5]);
+      prompt_i_b <= SQUARE_W'(y[2] * y[2]);
+      prompt_q_b <= SQUARE_W'(y[3] * y[3]);
+      cross_b <= SQUARE_W'(y[2] * y[3]);
+    end
+
+    // combine into the loop products
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prod_valid[port] <= 1'b0;
+      end else begin
+        prod_valid[port] <= valid_b;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      prod_chan[port] <= chan_b;
+      prod_period[port] <= period_b;
+      prod_cd[port] <= PRODUCT_W'(prompt_i_b) - PRODUCT_W'(prompt_q_b);
+      prod_sd[port] <= PRODUCT_W'(cross_b) << 1;
+      prod_el[port] <= PRODUCT_W'(early_b) - PRODUCT_W'(late_b);
+      prod_pp[port] <= PRODUCT_W'(prompt_i_b) + PRODUCT_W'(prompt_q_b);
+    end
+  end
+
+  // Latency check: every dump reaches the product ports within BOUND cycles.
+  // The age counters serve only this assertion and leave no cells.
+
+  logic [BANK_CHANNELS-1:0] waiting;
+  logic [2:0]               age [BANK_CHANNELS];
+
+  for (genvar chan = 0; chan < BANK_CHANNELS; chan++) begin : g_bound
+    localparam int LANE = chan / SLOTS;
+    localparam int SLOT = chan % SLOTS;
+    localparam int PORT = LANE / 2;
+
+    logic dumped;
+    logic produced;
+
+    assign dumped = dump_valid[LANE] && dump_slot[LANE] == 2'(SLOT);
+    assign produced = prod_valid[PORT] && prod_chan[PORT] == 4'(chan);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting[chan] <= 1'b0;
+        age[chan] <= '0;
+      end else begin
+        assert (!(waiting[chan] && !produced && age[chan] == 3'(BOUND)))
+          else $error("channel %0d dump took more than %0d cycles to the products", chan, BOUND);
+        assert (!(waiting[chan] && dumped && !produced))
+          else $error("channel %0d dumped again before its products", chan);
+        if (dumped) begin
+          waiting[chan] <= 1'b1;
+          age[chan] <= 3'd1;
+        end else if (produced) begin
+          waiting[chan] <= 1'b0;
+        end else if (waiting[chan]) begin
+          age[chan] <= age[chan] + 3'd1;
+        end
+      end
+    end
+  end
+
 endmodule
