@@ -31,4 +31,140 @@ module l2trk_integ
   input  logic                                    clear_period
 );
 
+  // Accumulator groups are numbered 2*chan + period. Port p carries the
+  // channels of lanes 2p and 2p+1 only, as the squarer sends them, so each
+  // group is written from one port and needs no input multiplexer.
+
+  localparam int GROUPS = 2 * BANK_CHANNELS;
+  localparam int GROUP_W = 4 * INTEG_W;
+  localparam int PORT_CHANNELS = 2 * SLOTS;
+
+  localparam logic signed [INTEG_W:0] MOST = (INTEG_W + 1)'(2 ** (INTEG_W - 1) - 1);
+  localparam logic signed [INTEG_W:0] LEAST = -(INTEG_W + 1)'(2 ** (INTEG_W - 1));
+
+  function automatic logic [INTEG_W-1:0] accumulate(input logic [INTEG_W-1:0] start,
+                                                    input logic [PRODUCT_W-1:0] product);
+    logic signed [INTEG_W-1:0]   running;
+    logic signed [PRODUCT_W-1:0] full;
+    logic signed [INTEG_W:0]     sum;
+    running = start;
+    full = product;
+    sum = (INTEG_W + 1)'(running) + (INTEG_W + 1)'(full >>> 2);
+    if (sum > MOST) begin
+      return INTEG_W'(MOST);
+    end else if (sum < LEAST) begin
+      return INTEG_W'(LEAST);
+    end else begin
+      return INTEG_W'(sum);
+    end
+  endfunction
+
+  // The accumulators need no reset. A stale group reads as zero and its
+  // next add starts from zero, which also serves as the clear.
+
+  logic [GROUP_W-1:0] total [GROUPS];
+  logic [GROUPS-1:0]  stale;
+  logic [GROUP_W-1:0] result [SQUARE_PORTS];
+  logic [GROUPS-1:0]  add;
+  logic [GROUPS-1:0]  wipe;
+
+  // Adders, one set per port
+
+  for (genvar port = 0; port < SQUARE_PORTS; port++) begin : g_port
+    localparam int FIRST_CHAN = PORT_CHANNELS * port;
+
+    localparam int FIRST_GROUP = 2 * FIRST_CHAN;
+    localparam int PORT_GROUPS = (GROUPS - FIRST_GROUP < 2 * PORT_CHANNELS) ? GROUPS - FIRST_GROUP : 2 * PORT_CHANNELS;
+
+    logic [4:0]         group;
+    logic [GROUP_W-1:0] current;
+
+    assign group = {prod_chan[port], prod_period[port]};
+
+    // select among this port's own groups only
+    always_comb begin
+      current = '0;
+      for (int k = 0; k < PORT_GROUPS; k++) begin
+        if (32'(group) == FIRST_GROUP + k && !stale[FIRST_GROUP + k] && !wipe[FIRST_GROUP + k]) begin
+          current = total[FIRST_GROUP + k];
+        end
+      end
+    end
+
+    // add a quarter of each product, saturating
+    assign result[port] = {accumulate(current[3*INTEG_W +: INTEG_W], prod_cd[port]),
+                           accumulate(current[2*INTEG_W +: INTEG_W], prod_sd[port]),
+                           accumulate(current[1*INTEG_W +: INTEG_W], prod_el[port]),
+                           accumulate(current[0*INTEG_W +: INTEG_W], prod_pp[port])};
+
+    always_ff @(posedge clk) begin
+      if (prod_valid[port]) begin
+        assert (32'(prod_chan[port]) / PORT_CHANNELS == port)
+          else $error("integrator port %0d got channel %0d of another port", port, prod_chan[port]);
+      end
+    end
+  end
+
+  // Accumulator groups, one clock gate each
+
+  for (genvar index = 0; index < GROUPS; index++) begin : g_group
+    localparam int PORT = index / (2 * PORT_CHANNELS);
+
+    logic               gclk;
+    logic [GROUP_W-1:0] value;
+
+    assign add[index] = prod_valid[PORT] && {prod_chan[PORT], prod_period[PORT]} == 5'(index);
+    assign wipe[index] = clear && {clear_chan, clear_period} == 5'(index);
+
+    l2trk_clkgate u_gate (
+      .clk     (clk),
+      .enable  (add[index]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= result[PORT];
+    end
+
+    assign total[index] = value;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '1;
+    end else begin
+      stale <= (stale | wipe) & ~add;
+    end
+  end
+
+  // Read port
+
+  logic               read_gclk;
+  logic [4:0]         read_group;
+  logic [GROUP_W-1:0] read_value;
+
+  assign read_group = {read_chan, read_period};
+
+  l2trk_clkgate u_read_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    read_value <= '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      if (32'(read_group) == k && !stale[k]) begin
+        read_value <= total[k];
+      end
+    end
+  end
+
+  assign read_ic = read_value[3*INTEG_W +: INTEG_W];
+  assign read_is = read_value[2*INTEG_W +: INTEG_W];
+  assign read_ie = read_value[1*INTEG_W +: INTEG_W];
+  assign read_ip = read_value[0*INTEG_W +: INTEG_W];
+
 endmodule
