@@ -429,14 +429,20 @@ module l2trk_lane
   logic signed [IQ_W-1:0] wiped_i_2;
   logic signed [IQ_W-1:0] wiped_q_2;
 
+  logic signed [3:0] sample_i_2;
+  logic signed [3:0] sample_q_2;
+
+  assign sample_i_2 = stage_2.i;
+  assign sample_q_2 = stage_2.q;
+
   // wipe off the carrier
   always_comb begin
     logic signed [IQ_W-1:0] i;
     logic signed [IQ_W-1:0] q;
     logic signed [IQ_W-1:0] c;
     logic signed [IQ_W-1:0] s;
-    i = IQ_W'($signed(stage_2.i));
-    q = IQ_W'($signed(stage_2.q));
+    i = IQ_W'(sample_i_2);
+    q = IQ_W'(sample_q_2);
     c = IQ_W'(cosine(stage_2.octant));
     s = IQ_W'(sine(stage_2.octant));
     wiped_i_2 = i * c + q * s;
