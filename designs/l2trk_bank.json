@@ -1,0 +1,92 @@
+{
+  "top": "l2trk_bank",
+  "files": [
+    "rtl/l2trk_pkg.sv",
+    "rtl/l2trk_clkgate.sv",
+    "rtl/l2trk_bist_collar.sv",
+    "rtl/l2trk_sram.sv",
+    "rtl/l2trk_lane.sv",
+    "rtl/l2trk_square.sv",
+    "rtl/l2trk_integ.sv",
+    "rtl/l2trk_wring.sv",
+    "rtl/l2trk_loop.sv",
+    "rtl/l2trk_bank_ctl.sv",
+    "rtl/l2trk_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "l2trk_tb",
+    "files": [
+      "rtl/l2trk_pkg.sv",
+      "rtl/l2trk_clkgate.sv",
+      "rtl/l2trk_bist_collar.sv",
+      "rtl/l2trk_sram.sv",
+      "rtl/l2trk_sync.sv",
+      "rtl/l2trk_rst_sync.sv",
+      "rtl/l2trk_smp_fifo.sv",
+      "rtl/l2trk_fanout.sv",
+      "rtl/l2trk_aid.sv",
+      "rtl/l2trk_obs.sv",
+      "rtl/l2trk_meas.sv",
+      "rtl/l2trk_ring.sv",
+      "rtl/l2trk_bist.sv",
+      "rtl/l2trk.sv",
+      "tb/l2trk_model.sv",
+      "tb/l2trk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=tracking",
+      "+test=reset_core",
+      "+test=reset_smp",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=windows",
+      "+test=pcode",
+      "+test=irregular",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/l2trk_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/l2trk_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

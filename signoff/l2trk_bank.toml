@@ -1,0 +1,35 @@
+# Correlator bank sign-off
+include = "signoff/l2trk_bank.limits.toml"
+design = "designs/l2trk_bank.json"
+patience = 3
+
+[files]
+synth = "build/l2trk_bank/synth/l2trk_bank.v"
+def = "build/l2trk_bank/final.def"
+gds = "build/l2trk_bank/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/l2trk_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2trk_bank.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
