@@ -254,9 +254,22 @@ module meas_tb;
     for (int epoch_number = 0; epoch_number < 4; epoch_number++) begin
       send_epoch(400);
     end
-    if (rec_drops != 16'd3) begin
-      $display("FAIL %0d records dropped, expected 3", rec_drops);
-      errors++;
+    begin : drop_count
+      int held;
+      int dropped;
+      held = 0;
+      dropped = 0;
+      for (int epoch_number = 0; epoch_number < 4; epoch_number++) begin
+        if (held <= 256 - 2 * RECORD_WORDS) begin
+          held = held + 2 * RECORD_WORDS - (epoch_number == 0 ? 5 : 0);
+        end else begin
+          dropped++;
+        end
+      end
+      if (rec_drops != 16'(dropped)) begin
+        $display("FAIL %0d records dropped, expected %0d", rec_drops, dropped);
+        errors++;
+      end
     end
     ready_percent = 30;
     send_epoch(1500);
