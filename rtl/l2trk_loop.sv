@@ -1,0 +1,888 @@
+// Carrier and code loops
+
+module l2trk_loop
+  import l2trk_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // samples as they reach the bank port register
+  input  logic                      sample_valid,
+  input  logic                      sample_epoch,
+  input  logic                      sample_period,
+  input  logic                      stop,
+
+  // bank registers
+  input  logic                      loop_enable,
+  input  logic [3:0]                gain_kp,
+  input  logic [3:0]                gain_ki,
+  input  logic [3:0]                gain_kc,
+  input  logic [31:0]               car_if,
+  input  logic [BANK_CHANNELS-1:0]  chan_enable,
+
+  // integrators
+  output logic                      integ_read,
+  output logic [3:0]                integ_read_chan,
+  output logic                      integ_clear,
+  output logic [3:0]                integ_clear_chan,
+  output logic                      integ_period,
+  input  logic [INTEG_W-1:0]        integ_ic,
+  input  logic [INTEG_W-1:0]        integ_is,
+  input  logic [INTEG_W-1:0]        integ_ie,
+  input  logic [INTEG_W-1:0]        integ_ip,
+
+  // squarer weights
+  output logic                      weight_write,
+  output logic [3:0]                weight_chan,
+  output logic                      weight_period,
+  output logic [10:0]               weight_value,
+
+  // lane rate writes
+  output logic [LANES-1:0]          rate_write,
+  output logic [1:0]                rate_slot,
+  output logic [RATE_W-1:0]         rate_car,
+  output logic [RATE_W-1:0]         rate_code,
+
+  // read entries into the window stream
+  output logic                      entry_insert,
+  output logic [3:0]                entry_chan,
+
+  // moment unit, always granted
+  output logic                      moment_take,
+  input  logic                      moment_req,
+  input  logic                      moment_write,
+  input  logic [5:0]                moment_addr,
+  input  logic [63:0]               moment_wdata,
+  input  logic                      moment_count_valid,
+  input  logic                      moment_m4_valid,
+  input  logic [3:0]                moment_chan,
+
+  // observable return reads cn0 ahead of the loop unit
+  input  logic                      obs_req,
+  input  logic [5:0]                obs_addr,
+  output logic                      obs_gnt,
+
+  // controller access to the loop state
+  input  logic                      ctl_req,
+  input  logic                      ctl_write,
+  input  logic [5:0]                ctl_addr,
+  input  logic [63:0]               ctl_wdata,
+  input  logic [63:0]               ctl_wmask,
+  output logic                      ctl_gnt,
+  output logic [63:0]               state_rdata,
+
+  // controller access to the weight table
+  input  logic                      table_req,
+  input  logic                      table_write,
+  input  logic [7:0]                table_addr,
+  input  logic [15:0]               table_wdata,
+  output logic                      table_gnt,
+  output logic [15:0]               table_rdata,
+
+  // memory BIST
+  input  logic                      bist_en,
+  input  logic [1:0]                bist_op,
+  input  logic [7:0]                bist_addr,
+  input  logic [1:0]                bist_pattern,
+  input  logic                      bist_clear,
+  output logic                      bist_fail_state,
+  output logic                      bist_fail_table
+);
+
+  localparam int N = BANK_CHANNELS;
+  localparam logic [31:0] CODE_RATE_RESET = 32'h68C154CA;
+  localparam logic [31:0] AID_SCALE = 32'd13073155;
+  localparam logic [3:0] CORDIC_STEPS = 4'd14;
+
+  // Read the aiding and the frequency state 15 samples before the rate sample. That is
+  // as late as the 24-cycle multiply allows at one sample every 3 cycles, with room for
+  // the moment unit and the observable return to take the port first.
+  localparam logic [5:0] LATE_OFFSET = 6'd48;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_INTEG,
+    S_CODE_CHECK,
+    S_CODE_DIV,
+    S_CODE_KEEP,
+    S_MOMENT,
+    S_MOMENT_M4,
+    S_CN_MUL_B,
+    S_CN_SAVE,
+    S_CN_MUL_A,
+    S_CN_SETUP,
+    S_CN_CHECK,
+    S_CN_DIV,
+    S_TABLE_REQ,
+    S_TABLE_WAIT,
+    S_TABLE_DATA,
+    S_LATE,
+    S_CODE_REQ,
+    S_CODE_WAIT,
+    S_CODE_DATA,
+    S_CAR_REQ,
+    S_CAR_WAIT,
+    S_CAR_DATA,
+    S_AID_MUL,
+    S_SUM_IF,
+    S_SUM_F,
+    S_SUM_KP,
+    S_READY,
+    S_RATE,
+    S_WRITE_F,
+    S_WRITE_CN
+  } loop_state_t;
+
+  // map a local channel to its lane and slot
+  function automatic logic [2:0] chan_lane(input logic [3:0] chan);
+    return 3'(chan / 4'd3);
+  endfunction
+
+  function automatic logic [1:0] chan_slot(input logic [3:0] chan);
+    return 2'(chan % 4'd3);
+  endfunction
+
+  // arctangent table in 2^-16 cycle
+  function automatic logic [15:0] atan_step(input logic [3:0] step);
+    case (step)
+      4'd0:    return 16'd8192;
+      4'd1:    return 16'd4836;
+      4'd2:    return 16'd2555;
+      4'd3:    return 16'd1297;
+      4'd4:    return 16'd651;
+      4'd5:    return 16'd326;
+      4'd6:    return 16'd163;
+      4'd7:    return 16'd81;
+      4'd8:    return 16'd41;
+      4'd9:    return 16'd20;
+      4'd10:   return 16'd10;
+      4'd11:   return 16'd5;
+      4'd12:   return 16'd3;
+      4'd13:   return 16'd1;
+      default: return 16'd0;
+    endcase
+  endfunction
+
+  // shift that brings the second moment into 16 bits
+  function automatic logic [5:0] moment_shift(input logic [47:0] m2);
+    logic [5:0] shift;
+    shift = 6'd0;
+    for (int bit_index = 16; bit_index < 48; bit_index++) begin
+      if (m2[bit_index]) begin
+        shift = 6'(bit_index - 15);
+      end
+    end
+    return shift;
+  endfunction
+
+  loop_state_t       state;
+  logic [10:0]       sample_index;
+  logic [10:0]       index_now;
+  logic              index_step;
+  logic              start_event;
+  logic              late_event;
+  logic              commit_event;
+  logic [3:0]        event_chan;
+  logic [2:0]        insert_pipe;
+  logic              start_pending;
+  logic [3:0]        start_chan;
+  logic              late_seen;
+  logic              commit_seen;
+  logic              closed_period;
+  logic [3:0]        cur_chan;
+  logic [2:0]        cur_lane;
+  logic [1:0]        cur_slot;
+  logic [4:0]        count;
+  logic [1:0]        rate_delay;
+  logic [3:0]        cordic_step;
+  logic              cordic_busy;
+  logic              commit_states;
+  logic              update_enabled;
+
+  // arithmetic registers
+  logic              clk_arith;
+  logic              arith_enable;
+  logic signed [25:0] cordic_x;
+  logic signed [25:0] cordic_y;
+  logic [15:0]       cordic_z;
+  logic [32:0]       hi;
+  logic [31:0]       lo;
+  logic [31:0]       op;
+  logic              mul_signed;
+  logic              quotient_over;
+  logic              error_negative;
+  logic              power_invalid;
+  logic              cn0_zero;
+  logic [31:0]       freq_next;
+  logic [31:0]       car_rate;
+  logic [31:0]       code_rate;
+
+  // loop state and weight table ports
+  logic              fsm_state_req;
+  logic              fsm_state_write;
+  logic [5:0]        fsm_state_addr;
+  logic [63:0]       fsm_state_wdata;
+  logic [63:0]       fsm_state_wmask;
+  logic              fsm_gnt;
+  logic              state_mem_req;
+  logic              state_mem_write;
+  logic [5:0]        state_mem_addr;
+  logic [63:0]       state_mem_wdata;
+  logic [63:0]       state_mem_wmask;
+  logic              state_mem_rvalid;
+  logic              fsm_table_req;
+  logic              table_mem_req;
+  logic              table_mem_write;
+  logic [7:0]        table_mem_addr;
+  logic [15:0]       table_mem_wdata;
+  logic              table_mem_rvalid;
+
+  assign cur_lane = chan_lane(cur_chan);
+  assign cur_slot = chan_slot(cur_chan);
+
+  // count samples from the epoch sample, which has index 0
+  assign index_step = (sample_index == 11'h7FF) ? 1'b0 : 1'b1;
+  assign index_now = sample_epoch ? 11'd0 : sample_index + {10'd0, index_step};
+  assign event_chan = 4'(index_now[10:6] - 5'd1);
+  assign start_event = sample_valid && !sample_epoch && (index_now[5:0] == 6'd0)
+                       && (index_now[10:6] >= 5'd1) && (index_now[10:6] <= 5'(N));
+  assign late_event = sample_valid && !sample_epoch && (index_now[5:0] == LATE_OFFSET)
+                      && (index_now[10:6] == {1'b0, cur_chan} + 5'd1);
+  assign commit_event = sample_valid && !sample_epoch && (index_now[5:0] == 6'd63)
+                        && (index_now[10:6] == {1'b0, cur_chan} + 5'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= 11'h7FF;
+      closed_period <= 1'b0;
+    end else if (sample_valid && !stop) begin
+      sample_index <= index_now;
+      if (sample_epoch) begin
+        closed_period <= sample_period;
+      end
+    end
+  end
+
+  // The read entry goes in three cycles after the sample's port register, together
+  // with the sample's first dumps, so that every dump of the previous sample is ahead of it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      insert_pipe <= 3'b000;
+      entry_chan <= 4'd0;
+    end else if (!stop) begin
+      insert_pipe <= {insert_pipe[1:0], start_event};
+      if (start_event) begin
+        entry_chan <= event_chan;
+      end
+    end
+  end
+
+  assign entry_insert = insert_pipe[2] & ~stop;
+
+  assign commit_states = (state == S_RATE) || (state == S_WRITE_F) || (state == S_WRITE_CN);
+  assign update_enabled = loop_enable && chan_enable[cur_chan];
+  assign cordic_busy = (cordic_step != CORDIC_STEPS);
+
+  // sequence one channel at a time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      start_pending <= 1'b0;
+      start_chan <= 4'd0;
+      late_seen <= 1'b0;
+      commit_seen <= 1'b0;
+      cur_chan <= 4'd0;
+      count <= 5'd0;
+      rate_delay <= 2'd0;
+      cordic_step <= CORDIC_STEPS;
+    end else if (!stop) begin
+      if (cordic_busy) begin
+        cordic_step <= cordic_step + 4'd1;
+      end
+
+      if (insert_pipe[2]) begin
+        start_pending <= 1'b1;
+        start_chan <= entry_chan;
+      end
+
+      if (late_event && (state != S_IDLE)) begin
+        late_seen <= 1'b1;
+      end
+
+      if (commit_event && (state != S_IDLE)) begin
+        commit_seen <= 1'b1;
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (start_pending) begin
+            start_pending <= 1'b0;
+            late_seen <= 1'b0;
+            commit_seen <= 1'b0;
+            cur_chan <= start_chan;
+            state <= S_INTEG;
+          end
+        end
+
+        S_INTEG: begin
+          cordic_step <= 4'd0;
+          state <= S_CODE_CHECK;
+        end
+
+        S_CODE_CHECK: begin
+          count <= 5'd15;
+          state <= S_CODE_DIV;
+        end
+
+        S_CODE_DIV: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= S_CODE_KEEP;
+          end
+        end
+
+        S_CODE_KEEP: begin
+          state <= S_MOMENT;
+        end
+
+        S_MOMENT: begin
+          if (moment_count_valid && (moment_chan == cur_chan)) begin
+            state <= S_MOMENT_M4;
+          end
+        end
+
+        S_MOMENT_M4: begin
+          count <= 5'd15;
+          state <= S_CN_MUL_B;
+        end
+
+        S_CN_MUL_B: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= S_CN_SAVE;
+          end
+        end
+
+        S_CN_SAVE: begin
+          count <= 5'd15;
+          state <= S_CN_MUL_A;
+        end
+
+        S_CN_MUL_A: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= S_CN_SETUP;
+          end
+        end
+
+        S_CN_SETUP: begin
+          state <= S_CN_CHECK;
+        end
+
+        S_CN_CHECK: begin
+          count <= 5'd15;
+          state <= S_CN_DIV;
+        end
+
+        S_CN_DIV: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= S_TABLE_REQ;
+          end
+        end
+
+        S_TABLE_REQ: begin
+          state <= S_TABLE_WAIT;
+        end
+
+        S_TABLE_WAIT: begin
+          state <= S_TABLE_DATA;
+        end
+
+        S_TABLE_DATA: begin
+          state <= S_LATE;
+        end
+
+        S_LATE: begin
+          if (late_event || late_seen) begin
+            state <= S_CODE_REQ;
+          end
+        end
+
+        S_CODE_REQ: begin
+          if (fsm_gnt) begin
+            state <= S_CODE_WAIT;
+          end
+        end
+
+        S_CODE_WAIT: begin
+          state <= S_CODE_DATA;
+        end
+
+        S_CODE_DATA: begin
+          state <= S_CAR_REQ;
+        end
+
+        S_CAR_REQ: begin
+          if (fsm_gnt) begin
+            state <= S_CAR_WAIT;
+          end
+        end
+
+        S_CAR_WAIT: begin
+          state <= S_CAR_DATA;
+        end
+
+        S_CAR_DATA: begin
+          count <= 5'd23;
+          state <= S_AID_MUL;
+        end
+
+        S_AID_MUL: begin
+          count <= count - 5'd1;
+          if (count == 5'd0) begin
+            state <= S_SUM_IF;
+          end
+        end
+
+        S_SUM_IF: begin
+          state <= S_SUM_F;
+        end
+
+        S_SUM_F: begin
+          state <= S_SUM_KP;
+        end
+
+        S_SUM_KP: begin
+          state <= S_READY;
+        end
+
+        S_READY: begin
+          if (commit_event || commit_seen) begin
+            rate_delay <= commit_event ? cur_slot : 2'd0;
+            state <= update_enabled ? S_RATE : S_IDLE;
+          end
+        end
+
+        S_RATE: begin
+          rate_delay <= rate_delay - 2'd1;
+          if (rate_delay == 2'd0) begin
+            state <= S_WRITE_F;
+          end
+        end
+
+        S_WRITE_F: begin
+          if (fsm_gnt) begin
+            state <= S_WRITE_CN;
+          end
+        end
+
+        S_WRITE_CN: begin
+          if (fsm_gnt) begin
+            state <= S_IDLE;
+          end
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+
+      // An early epoch abandons the channels not yet updated. A commit in progress completes.
+      if (sample_valid && sample_epoch) begin
+        start_pending <= 1'b0;
+        if (!commit_states) begin
+          state <= S_IDLE;
+        end
+      end
+    end
+  end
+
+  // integrator read at the start and clear once read
+  assign integ_read = (state == S_IDLE) && start_pending && !stop;
+  assign integ_read_chan = start_chan;
+  assign integ_clear = (state == S_INTEG) && !stop;
+  assign integ_clear_chan = cur_chan;
+  assign integ_period = closed_period;
+
+  // commit to the lane and the squarer
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate_write[lane] = (state == S_RATE) && (rate_delay == 2'd0) && !stop && (cur_lane == 3'(lane));
+    end
+  end
+
+  assign rate_slot = cur_slot;
+  assign rate_car = car_rate;
+  assign rate_code = code_rate;
+  assign weight_write = (state == S_RATE) && (rate_delay == 2'd0) && !stop;
+  assign weight_chan = cur_chan;
+  assign weight_period = closed_period;
+  assign weight_value = cordic_x[18:8];
+
+  // Moments that nobody waits for are dropped, but never those of a channel about to start.
+  assign moment_take = ((state == S_IDLE) && !start_pending) || (state == S_MOMENT);
+
+  // phase error, half the CORDIC angle
+  logic [31:0] error_word;
+  logic [31:0] error_ki;
+  logic [31:0] error_kp;
+  assign error_word = {{17{cordic_z[15]}}, cordic_z[15:1]};
+  assign error_ki = error_word << gain_ki;
+  assign error_kp = error_word << gain_kp;
+
+  // code discriminator, clamped to 16 bits
+  logic [15:0] quotient;
+  logic [15:0] code_error;
+  logic [31:0] code_error_kc;
+  assign quotient = lo[15:0];
+
+  always_comb begin
+    if (power_invalid) begin
+      code_error = 16'd0;
+    end else if (!error_negative) begin
+      code_error = (quotient_over || quotient[15]) ? 16'h7FFF : quotient;
+    end else if (quotient_over || (quotient > 16'h8000)) begin
+      code_error = 16'h8000;
+    end else begin
+      code_error = 16'd0 - quotient;
+    end
+  end
+
+  assign code_error_kc = {{16{code_rate[15]}}, code_rate[15:0]} << gain_kc;
+
+  // C/N0 from the moment ratio
+  logic [7:0] cn0;
+
+  always_comb begin
+    if (cn0_zero || quotient_over || (quotient >= 16'd512)) begin
+      cn0 = 8'd0;
+    end else if (quotient <= 16'd257) begin
+      cn0 = 8'd255;
+    end else begin
+      cn0 = 8'(16'd512 - quotient);
+    end
+  end
+
+  // moment normalization
+  logic [5:0]  norm_shift;
+  logic [15:0] norm_m2;
+  logic [63:0] norm_m4_shifted;
+  logic [31:0] norm_m4;
+  assign norm_shift = moment_shift(state_rdata[47:0]);
+  assign norm_m2 = 16'(state_rdata[47:0] >> norm_shift);
+  assign norm_m4_shifted = state_rdata >> {car_rate[21:16], 1'b0};
+  assign norm_m4 = (norm_m4_shifted[63:32] != 32'd0) ? 32'hFFFFFFFF : norm_m4_shifted[31:0];
+
+  // shift-and-add multiply, one multiplier bit a cycle
+  logic        mul_extend;
+  logic [33:0] mul_addend;
+  logic [33:0] mul_sum;
+  assign mul_extend = mul_signed & op[31];
+  assign mul_addend = lo[0] ? {{2{mul_extend}}, op} : 34'd0;
+  assign mul_sum = {hi[32], hi} + mul_addend;
+
+  // restoring divide, one quotient bit a cycle
+  logic [32:0] div_shift;
+  logic [33:0] div_diff;
+  logic        check_over;
+  assign div_shift = {hi[31:0], lo[31]};
+  assign div_diff = {1'b0, div_shift} - {2'b0, op};
+  assign check_over = (hi >= {1'b0, op});
+
+  // CORDIC rotation toward the x axis
+  logic [25:0] cordic_x_shift;
+  logic [25:0] cordic_y_shift;
+  logic [15:0] cordic_angle;
+  assign cordic_x_shift = cordic_x >>> cordic_step;
+  assign cordic_y_shift = cordic_y >>> cordic_step;
+  assign cordic_angle = atan_step(cordic_step);
+
+  // integrator words widened for the CORDIC and the divider
+  logic [25:0] integ_ic_wide;
+  logic [25:0] integ_is_wide;
+  logic [23:0] integ_ie_mag;
+  assign integ_ic_wide = {{2{integ_ic[23]}}, integ_ic};
+  assign integ_is_wide = {{2{integ_is[23]}}, integ_is};
+  assign integ_ie_mag = integ_ie[23] ? 24'd0 - integ_ie : integ_ie;
+
+  // count times b, kept in the CORDIC x and y registers while a*a is formed
+  logic [47:0] ratio_num;
+  assign ratio_num = {cordic_y[21:0], cordic_x};
+
+  // Clock the arithmetic only while a channel is in work.
+  assign arith_enable = cordic_busy
+                        || ((state != S_IDLE) && (state != S_LATE) && (state != S_READY)
+                            && (state != S_MOMENT) && !commit_states)
+                        || ((state == S_MOMENT) && moment_count_valid);
+
+  l2trk_clkgate u_arith_gate (
+    .clk     (clk),
+    .enable  (arith_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_arith)
+  );
+
+  always_ff @(posedge clk_arith) begin
+    if (cordic_busy && !stop) begin
+      if (!cordic_y[25]) begin
+        cordic_x <= cordic_x + cordic_y_shift;
+        cordic_y <= cordic_y - cordic_x_shift;
+        cordic_z <= cordic_z + cordic_angle;
+      end else begin
+        cordic_x <= cordic_x - cordic_y_shift;
+        cordic_y <= cordic_y + cordic_x_shift;
+        cordic_z <= cordic_z - cordic_angle;
+      end
+    end
+
+    if (!stop) begin
+      case (state)
+        // load the CORDIC and the code divider from the closed integrators
+        S_INTEG: begin
+          if (integ_ic[23]) begin
+            cordic_x <= 26'd0 - integ_ic_wide;
+            cordic_y <= 26'd0 - integ_is_wide;
+            cordic_z <= 16'h8000;
+          end else begin
+            cordic_x <= integ_ic_wide;
+            cordic_y <= integ_is_wide;
+            cordic_z <= 16'h0000;
+          end
+          hi <= {13'd0, integ_ie_mag[23:4]};
+          lo <= {integ_ie_mag[3:0], 28'd0};
+          op <= {8'd0, integ_ip};
+          error_negative <= integ_ie[23];
+          power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
+          quotient_over <= 1'b0;
+          cn0_zero <= 1'b0;
+        end
+
+        S_CODE_CHECK, S_CN_CHECK: begin
+          if (check_over) begin
+            quotient_over <= 1'b1;
+          end
+        end
+
+        S_CODE_DIV, S_CN_DIV: begin
+          hi <= div_diff[33] ? div_shift : div_diff[32:0];
+          lo <= {lo[30:0], ~div_diff[33]};
+        end
+
+        // keep the code error until the late half of the update
+        S_CODE_KEEP: begin
+          code_rate <= {16'd0, code_error};
+        end
+
+        // count and normalized m2 arrive first, then m4
+        S_MOMENT: begin
+          if (moment_count_valid && (moment_chan == cur_chan)) begin
+            lo <= {16'd0, state_rdata[63:48]};
+            hi <= 33'd0;
+            car_rate <= {10'd0, norm_shift, norm_m2};
+            cn0_zero <= (state_rdata[63:48] == 16'd0) || (norm_m2 == 16'd0);
+          end
+        end
+
+        S_MOMENT_M4: begin
+          op <= norm_m4;
+          mul_signed <= 1'b0;
+        end
+
+        S_AID_MUL, S_CN_MUL_B, S_CN_MUL_A: begin
+          hi <= mul_sum[33:1];
+          lo <= {mul_sum[0], lo[31:1]};
+        end
+
+        S_CN_SAVE: begin
+          cordic_x <= {hi[9:0], lo[31:16]};
+          cordic_y <= {4'd0, hi[31:10]};
+          op <= {16'd0, car_rate[15:0]};
+          lo <= {16'd0, car_rate[15:0]};
+          hi <= 33'd0;
+        end
+
+        S_CN_SETUP: begin
+          op <= {hi[15:0], lo[31:16]};
+          hi <= {1'b0, ratio_num[39:8]};
+          lo <= {ratio_num[7:0], 24'd0};
+          quotient_over <= (ratio_num[47:40] != 8'd0);
+        end
+
+        // keep the weight and cn0 until the commit
+        S_TABLE_DATA: begin
+          cordic_x <= {7'd0, table_rdata[10:0], cn0};
+        end
+
+        S_CODE_DATA: begin
+          code_rate <= (state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET) + code_error_kc;
+        end
+
+        S_CAR_DATA: begin
+          freq_next <= state_rdata[63:32] + error_ki;
+          op <= state_rdata[31:0];
+          lo <= AID_SCALE;
+          hi <= 33'd0;
+          mul_signed <= 1'b1;
+        end
+
+        S_SUM_IF: begin
+          car_rate <= hi[31:0] + car_if;
+        end
+
+        S_SUM_F: begin
+          car_rate <= car_rate + freq_next;
+        end
+
+        S_SUM_KP: begin
+          car_rate <= car_rate + error_kp;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // loop state requests of the sequencer
+  always_comb begin
+    fsm_state_req = 1'b0;
+    fsm_state_write = 1'b0;
+    fsm_state_addr = {cur_chan, 2'd0};
+    fsm_state_wdata = {freq_next, 32'd0};
+    fsm_state_wmask = {32'hFFFFFFFF, 32'd0};
+    case (state)
+      S_CODE_REQ: begin
+        fsm_state_req = 1'b1;
+        fsm_state_addr = {cur_chan, 2'd1};
+      end
+      S_CAR_REQ: begin
+        fsm_state_req = 1'b1;
+      end
+      S_WRITE_F: begin
+        fsm_state_req = 1'b1;
+        fsm_state_write = 1'b1;
+      end
+      S_WRITE_CN: begin
+        fsm_state_req = 1'b1;
+        fsm_state_write = 1'b1;
+        fsm_state_addr = {cur_chan, 2'd1};
+        fsm_state_wdata = {cordic_x[7:0], 56'd0};
+        fsm_state_wmask = {8'hFF, 56'd0};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // loop state port: moment unit, observable return, sequencer, controller
+  assign obs_gnt = obs_req && !moment_req && !stop;
+  assign fsm_gnt = fsm_state_req && !moment_req && !obs_req && !stop;
+  assign ctl_gnt = ctl_req && !moment_req && !obs_req && !fsm_state_req && !stop;
+
+  always_comb begin
+    state_mem_req = 1'b0;
+    state_mem_write = 1'b0;
+    state_mem_addr = ctl_addr;
+    state_mem_wdata = ctl_wdata;
+    state_mem_wmask = ctl_wmask;
+    if (stop) begin
+      state_mem_req = 1'b0;
+    end else if (moment_req) begin
+      state_mem_req = 1'b1;
+      state_mem_write = moment_write;
+      state_mem_addr = moment_addr;
+      state_mem_wdata = moment_wdata;
+      state_mem_wmask = {64{1'b1}};
+    end else if (obs_req) begin
+      state_mem_req = 1'b1;
+      state_mem_addr = obs_addr;
+    end else if (fsm_state_req) begin
+      state_mem_req = 1'b1;
+      state_mem_write = fsm_state_write;
+      state_mem_addr = fsm_state_addr;
+      state_mem_wdata = fsm_state_wdata;
+      state_mem_wmask = fsm_state_wmask;
+    end else if (ctl_req) begin
+      state_mem_req = 1'b1;
+      state_mem_write = ctl_write;
+    end
+  end
+
+  l2trk_sram #(
+    .WORDS (64),
+    .WIDTH (64)
+  ) u_state (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req          (state_mem_req),
+    .write        (state_mem_write),
+    .addr         (state_mem_addr),
+    .wdata        (state_mem_wdata),
+    .wmask        (state_mem_wmask),
+    .rdata        (state_rdata),
+    .rvalid       (state_mem_rvalid),
+    .bist_en      (bist_en),
+    .bist_op      (bist_op),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail_state)
+  );
+
+  // weight table port: sequencer first, then the controller
+  assign fsm_table_req = (state == S_TABLE_REQ);
+  assign table_gnt = table_req && !fsm_table_req && !stop;
+  assign table_mem_req = (fsm_table_req || table_req) && !stop;
+  assign table_mem_write = !fsm_table_req && table_write;
+  assign table_mem_addr = fsm_table_req ? cn0 : table_addr;
+  assign table_mem_wdata = table_wdata;
+
+  l2trk_sram #(
+    .WORDS (256),
+    .WIDTH (16)
+  ) u_table (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req          (table_mem_req),
+    .write        (table_mem_write),
+    .addr         (table_mem_addr),
+    .wdata        (table_mem_wdata),
+    .wmask        (16'hFFFF),
+    .rdata        (table_rdata),
+    .rvalid       (table_mem_rvalid),
+    .bist_en      (bist_en),
+    .bist_op      (bist_op),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail_table)
+  );
+
+  // sequencer invariants
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    (state == S_MOMENT) |-> !cordic_busy)
+    else $error("loop: CORDIC still running when its registers are reused");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    (state == S_MOMENT_M4) |-> moment_m4_valid)
+    else $error("loop: m4 did not follow the count word");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    (state == S_CODE_WAIT || state == S_CAR_WAIT) |=> state_mem_rvalid)
+    else $error("loop: loop state read data missing");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    (state == S_TABLE_WAIT) |=> table_mem_rvalid)
+    else $error("loop: weight table read data missing");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    !(commit_event && (state != S_IDLE) && (state != S_READY)))
+    else $error("loop: channel %0d not ready at its rate sample", cur_chan);
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    !(insert_pipe[2] && start_pending))
+    else $error("loop: channel %0d started before the previous one", entry_chan);
+
+endmodule
