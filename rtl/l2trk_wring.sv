@@ -1,0 +1,417 @@
+// Window ring and C/N0 moments
+
+module l2trk_wring
+  import l2trk_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         stop,
+
+  // prompt sums of the lanes' dumps
+  input  logic [LANES-1:0]             dump_valid,
+  input  logic [LANES-1:0][1:0]        dump_slot,
+  input  logic [LANES-1:0]             dump_period,
+  input  logic [LANES-1:0][SUM_W-1:0]  dump_pi,
+  input  logic [LANES-1:0][SUM_W-1:0]  dump_pq,
+
+  // read entry from the loop unit
+  input  logic                         entry_insert,
+  input  logic [3:0]                   entry_chan,
+
+  // moment words in the loop state
+  input  logic [63:0]                  state_rdata,
+  input  logic                         moment_take,
+  output logic                         moment_req,
+  output logic                         moment_write,
+  output logic [5:0]                   moment_addr,
+  output logic [63:0]                  moment_wdata,
+  output logic                         moment_count_valid,
+  output logic                         moment_m4_valid,
+  output logic [3:0]                   moment_chan,
+
+  // register reads of ring entries
+  input  logic                         ring_req,
+  input  logic [7:0]                   ring_addr,
+  output logic                         ring_gnt,
+  output logic                         ring_rvalid,
+  output logic [63:0]                  ring_rdata,
+  output logic [7:0]                   ring_wptr,
+  output logic [7:0]                   ring_rptr,
+
+  // memory BIST
+  input  logic                         bist_en,
+  input  logic [1:0]                   bist_op,
+  input  logic [7:0]                   bist_addr,
+  input  logic [1:0]                   bist_pattern,
+  input  logic                         bist_clear,
+  output logic                         bist_fail
+);
+
+  localparam int DEPTH = 3;
+
+  typedef struct packed {
+    logic [3:0]       group;
+    logic [1:0]       slot;
+    logic             period;
+    logic [SUM_W-1:0] pi;
+    logic [SUM_W-1:0] pq;
+  } stage_entry_t;
+
+  typedef enum logic [2:0] {
+    M_IDLE,
+    M_PH0,
+    M_PH1,
+    M_PH2,
+    M_PH3,
+    M_PH4
+  } moment_state_t;
+
+  // staging queue: one short FIFO per lane, drained in close order
+  stage_entry_t             stage_head [LANES];
+  logic [LANES-1:0]         lane_busy;
+  logic [LANES-1:0]         lane_match;
+  logic                     read_pending;
+  logic [3:0]               read_chan;
+  logic [3:0]               read_group;
+  logic                     read_match;
+  logic [3:0]               group_in;
+  logic [3:0]               group_out;
+  logic                     any_input;
+  logic                     any_pending;
+  logic [LANES:0]           match_set;
+  logic                     last_of_group;
+  logic                     stage_write;
+  logic                     stage_take_read;
+  logic [2:0]               stage_lane;
+  logic [63:0]              stage_word;
+
+  // ring and moment unit
+  logic [7:0]               wptr;
+  logic [7:0]               rptr;
+  logic                     fetch;
+  logic [1:0]               fetch_pipe;
+  logic [1:0]               cfg_pipe;
+  logic                     mem_req;
+  logic                     mem_write;
+  logic [7:0]               mem_addr;
+  logic [63:0]              mem_rdata;
+  logic                     mem_rvalid;
+  moment_state_t            mstate;
+  logic                     entry_valid;
+  logic                     entry_kind;
+  logic [3:0]               entry_chan_q;
+  logic [21:0]              entry_power;
+  logic                     work_kind;
+  logic [3:0]               work_chan;
+  logic [43:0]              power_square;
+  logic                     moment_start;
+
+  assign any_input = (|dump_valid) | entry_insert;
+
+  // write each lane's dump into its own FIFO
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    stage_entry_t [DEPTH-1:0] fifo;
+    logic [1:0]               wr;
+    logic [1:0]               rd;
+    logic [1:0]               count;
+    logic                     pop;
+    logic                     clk_stage;
+
+    assign pop = stage_write && !stage_take_read && (stage_lane == 3'(lane));
+
+    l2trk_clkgate u_stage_gate (
+      .clk     (clk),
+      .enable  (dump_valid[lane] & ~stop),
+      .scan_en (scan_en),
+      .gclk    (clk_stage)
+    );
+
+    always_ff @(posedge clk_stage) begin
+      if (dump_valid[lane] && !stop) begin
+        fifo[wr] <= '{
+          group:  group_in,
+          slot:   dump_slot[lane],
+          period: dump_period[lane],
+          pi:     dump_pi[lane],
+          pq:     dump_pq[lane]
+        };
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wr <= 2'd0;
+        rd <= 2'd0;
+        count <= 2'd0;
+      end else if (!stop) begin
+        if (dump_valid[lane]) begin
+          wr <= (wr == 2'(DEPTH - 1)) ? 2'd0 : wr + 2'd1;
+        end
+        if (pop) begin
+          rd <= (rd == 2'(DEPTH - 1)) ? 2'd0 : rd + 2'd1;
+        end
+        count <= count + {1'b0, dump_valid[lane]} - {1'b0, pop};
+      end
+    end
+
+    assign stage_head[lane] = fifo[rd];
+    assign lane_busy[lane] = (count != 2'd0);
+    assign lane_match[lane] = lane_busy[lane] && (fifo[rd].group == group_out);
+
+    assert property (@(posedge clk) disable iff (!rst_n || stop)
+      dump_valid[lane] |-> (count != 2'(DEPTH)))
+      else $error("wring: staging FIFO of lane %0d overflows", lane);
+  end
+
+  // hold the read entry until every earlier dump has drained
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_chan <= 4'd0;
+      read_group <= 4'd0;
+      group_in <= 4'd0;
+      group_out <= 4'd0;
+    end else if (!stop) begin
+      if (any_input) begin
+        group_in <= group_in + 4'd1;
+      end
+      if (entry_insert) begin
+        read_pending <= 1'b1;
+        read_chan <= entry_chan;
+        read_group <= group_in;
+      end else if (stage_write && stage_take_read) begin
+        read_pending <= 1'b0;
+      end
+      if ((stage_write && last_of_group) || (!stage_write && any_pending)) begin
+        group_out <= group_out + 4'd1;
+      end
+    end
+  end
+
+  assign read_match = read_pending && (read_group == group_out);
+
+  // pick the read entry first, then the lowest lane of the oldest group
+  always_comb begin
+    stage_lane = 3'd0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_match[lane]) begin
+        stage_lane = 3'(lane);
+      end
+    end
+  end
+
+  assign any_pending = read_pending || (|lane_busy);
+  assign stage_write = (read_match || (|lane_match)) && !stop;
+  assign stage_take_read = read_match;
+  assign match_set = {read_match, lane_match};
+  assign last_of_group = ((match_set & (match_set - 1'b1)) == '0);
+
+  logic [32:0] stage_pick;
+
+  always_comb begin
+    stage_pick = stage_head[0][32:0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (stage_lane == 3'(lane)) begin
+        stage_pick = stage_head[lane][32:0];
+      end
+    end
+  end
+
+  always_comb begin
+    if (stage_take_read) begin
+      stage_word = {1'b1, read_chan, 59'd0};
+    end else begin
+      stage_word = {1'b0,
+                    4'(3 * stage_lane) + {2'd0, stage_pick[32:31]},
+                    stage_pick[30],
+                    28'd0,
+                    stage_pick[29:0]};
+    end
+  end
+
+  // ring pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wptr <= 8'd0;
+      rptr <= 8'd0;
+    end else begin
+      if (stage_write) begin
+        wptr <= wptr + 8'd1;
+      end
+      if (fetch) begin
+        rptr <= rptr + 8'd1;
+      end
+    end
+  end
+
+  assign ring_wptr = wptr;
+  assign ring_rptr = rptr;
+
+  // ring port: staging queue, moment unit, register reads
+  assign fetch = !stop && (rptr != wptr) && !stage_write
+                 && (fetch_pipe == 2'b00) && !entry_valid;
+  assign ring_gnt = ring_req && !stage_write && !fetch && !stop;
+  assign mem_req = stage_write || fetch || ring_gnt;
+  assign mem_write = stage_write;
+  assign mem_addr = stage_write ? wptr : (fetch ? rptr : ring_addr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pipe <= 2'b00;
+      cfg_pipe <= 2'b00;
+    end else begin
+      fetch_pipe <= {fetch_pipe[0], fetch};
+      cfg_pipe <= {cfg_pipe[0], ring_gnt};
+    end
+  end
+
+  assign ring_rvalid = cfg_pipe[1];
+  assign ring_rdata = mem_rdata;
+
+  l2trk_sram #(
+    .WORDS (256),
+    .WIDTH (64)
+  ) u_ring (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req          (mem_req),
+    .write        (mem_write),
+    .addr         (mem_addr),
+    .wdata        (stage_word),
+    .wmask        ({64{1'b1}}),
+    .rdata        (mem_rdata),
+    .rvalid       (mem_rvalid),
+    .bist_en      (bist_en),
+    .bist_op      (bist_op),
+    .bist_addr    (bist_addr),
+    .bist_pattern (bist_pattern),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail)
+  );
+
+  // prompt power of the fetched entry, from the sums shifted right by 4
+  logic signed [10:0] power_i;
+  logic signed [10:0] power_q;
+  logic [21:0]        power_i_sq;
+  logic [21:0]        power_q_sq;
+  assign power_i = mem_rdata[29:19];
+  assign power_q = mem_rdata[14:4];
+  assign power_i_sq = 22'(power_i * power_i);
+  assign power_q_sq = 22'(power_q * power_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_kind <= 1'b0;
+      entry_chan_q <= 4'd0;
+      entry_power <= 22'd0;
+    end else if (!stop) begin
+      if (fetch_pipe[1]) begin
+        entry_valid <= 1'b1;
+        entry_kind <= mem_rdata[63];
+        entry_chan_q <= mem_rdata[62:59];
+        entry_power <= power_i_sq + power_q_sq;
+      end else if (moment_start) begin
+        entry_valid <= 1'b0;
+      end
+    end
+  end
+
+  // A read entry waits until the loop unit can take the moments it returns.
+  assign moment_start = entry_valid && (!entry_kind || moment_take)
+                        && ((mstate == M_IDLE) || (mstate == M_PH4));
+
+  // read, update and write back the moment words, one free cycle in five
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mstate <= M_IDLE;
+      work_kind <= 1'b0;
+      work_chan <= 4'd0;
+    end else if (!stop) begin
+      case (mstate)
+        M_PH0:   mstate <= M_PH1;
+        M_PH1:   mstate <= M_PH2;
+        M_PH2:   mstate <= M_PH3;
+        M_PH3:   mstate <= M_PH4;
+        default: mstate <= M_IDLE;
+      endcase
+      if (moment_start) begin
+        mstate <= M_PH0;
+        work_kind <= entry_kind;
+        work_chan <= entry_chan_q;
+      end
+    end
+  end
+
+  // square the power in two halves, m*m = m*m[10:0] + (m*m[21:11] << 11)
+  always_ff @(posedge clk) begin
+    if (!stop) begin
+      if (mstate == M_PH1) begin
+        power_square <= 44'(entry_power * entry_power[10:0]);
+      end else if (mstate == M_PH2) begin
+        power_square <= power_square + (44'(entry_power * entry_power[21:11]) << 11);
+      end
+    end
+  end
+
+  logic [15:0] count_next;
+  assign count_next = (state_rdata[63:48] == 16'hFFFF) ? 16'hFFFF : state_rdata[63:48] + 16'd1;
+
+  always_comb begin
+    moment_req = 1'b0;
+    moment_write = 1'b0;
+    moment_addr = {work_chan, 2'd2};
+    moment_wdata = 64'd0;
+    if (!stop) begin
+      case (mstate)
+        M_PH0: begin
+          moment_req = 1'b1;
+        end
+        M_PH1: begin
+          moment_req = 1'b1;
+          moment_addr = {work_chan, 2'd3};
+        end
+        M_PH2: begin
+          moment_req = 1'b1;
+          moment_write = 1'b1;
+          if (!work_kind) begin
+            moment_wdata = {count_next, state_rdata[47:0] + {26'd0, entry_power}};
+          end
+        end
+        M_PH3: begin
+          moment_req = 1'b1;
+          moment_write = 1'b1;
+          moment_addr = {work_chan, 2'd3};
+          if (!work_kind) begin
+            moment_wdata = state_rdata + {20'd0, power_square};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign moment_count_valid = (mstate == M_PH2) && work_kind && !stop;
+  assign moment_m4_valid = (mstate == M_PH3) && work_kind && !stop;
+  assign moment_chan = work_chan;
+
+  // ring invariants
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    entry_insert |-> !read_pending)
+    else $error("wring: read entry inserted before the previous one drained");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    stage_write |-> (8'(wptr + 8'd1) != rptr))
+    else $error("wring: window ring overflows");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    !(any_pending && !stage_write))
+    else $error("wring: staging queue stalled with entries pending");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop)
+    fetch_pipe[1] |-> mem_rvalid)
+    else $error("wring: ring read data missing");
+
+endmodule
