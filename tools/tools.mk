@@ -9,8 +9,5 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout, one script a stage
 LAYOUT = laypnr -exit
 
-# Equivalence reference of the RTL
-REFERENCE = gatesyn ref --threads $(THREADS)
-
-# Equivalence check of one job file
-EQUIVALENCE = eqcheck --config
+# Equivalence of one level's netlist with its RTL: reference, job file and check
+EQUIVALENCE_LEVEL = tools/equivalence.sh
