@@ -1,0 +1,128 @@
+# Rother-L2TRK implementation flow
+
+THREADS ?= 8
+BUILD := build
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW := slow_1p08V_125C
+MEMORIES := 256x64 256x16 64x64 256x32
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW).lib
+MEMORY_LIBS := $(foreach m,$(MEMORIES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(SLOW).lib)
+TECH_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(MEMORIES),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+
+# Sources, the package first
+RTL_FILES ?= rtl/l2trk_pkg.sv $(filter-out rtl/l2trk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Levels
+BANK := l2trk_bank
+TOP := l2trk
+BANK_DIR := $(BUILD)/$(BANK)
+TOP_DIR := $(BUILD)/$(TOP)
+BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(BANK_DIR)/abstract/$(BANK)_slow.lib $(BANK_DIR)/abstract/$(BANK)_fast.lib
+FLOW_COMMON := flow/common.tcl
+
+# Write a stage's input hash, and touch the file only when the hash changes,
+# so that a stage reruns when the content of its inputs changes, not their dates
+define hash_inputs
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sed 's| .*/| |' | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+# Environment of the layout stages of one level
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=constraints/$(1).sdc \
+  THREADS=$(THREADS) SIGNOFF_MODE=func
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/synth.hash: FORCE | $(4)
+	$$(call hash_inputs,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3))
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
+	@mkdir -p $(BUILD)/$(1)/synth
+	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_RTL="$$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
+	  SYNTH_LIBS="$$(CELL_LIB) $$(MEMORY_LIBS) $(3)" SYNTH_LEFS="$$(TECH_LEFS)" SYNTH_BLACKBOX="$(2)" \
+	  $$(SYNTHESIZE) $(1) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log; cat $(BUILD)/$(1)/synth/units.rpt
+endef
+$(eval $(call synthesis_rules,$(BANK),,,))
+$(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS)))
+
+# Layout stages: level, stage, scripts, earlier outputs, extra environment
+define layout_rules
+$(BUILD)/$(1)/$(2).hash: FORCE | $(4)
+	$$(call hash_inputs,$(3) $(FLOW_COMMON) constraints/$(1).sdc $(4),$(5))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	$$(call layout_env,$(1)) $(5) $$(LAYOUT) flow/$(2)$(6).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -h '^record:' $(BUILD)/$(1)/$(2).log || true
+endef
+$(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
+$(eval $(call layout_rules,$(BANK),place,flow/place.tcl,$(BANK_DIR)/floorplan.odb,,))
+$(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
+$(eval $(call layout_rules,$(TOP),place,flow/place.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+
+# Bank abstract and timing views
+$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/place.odb
+	$(call hash_inputs,flow/abstract.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/place.odb,)
+# One session a corner, since a view written with several corners loaded takes the slow clock-to-output
+$(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
+	for corner in slow fast; do \
+	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Stage names
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top flow
+synth-bank: $(BANK_DIR)/synth/$(BANK).v
+floorplan-bank: $(BANK_DIR)/floorplan.odb
+place-bank: $(BANK_DIR)/place.odb
+abstract-bank: $(BANK_VIEWS)
+synth-top: $(TOP_DIR)/synth/$(TOP).v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.odb
+flow: place-bank abstract-bank place-top
+
+# Layout pictures of the placed levels, drawn from their DEF
+.PHONY: picture
+picture: $(BANK_DIR)/$(BANK).png $(TOP_DIR)/$(TOP).png
+define picture_rule
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place.odb flow/picture.tcl
+	$$(call layout_env,$(1)) $(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "picture: $$@"
+endef
+$(eval $(call picture_rule,$(BANK),))
+$(eval $(call picture_rule,$(TOP),BLOCKS=$(BANK)))
+
+# Floorplan and scan rules on the placed levels
+.PHONY: check-floorplan
+check-floorplan: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
+	$(call layout_env,$(BANK)) DEF=$(BANK_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
+	  bank=$${PIPESTATUS[0]}; \
+	  $(call layout_env,$(TOP)) BLOCKS=$(BANK) DEF=$(TOP_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
+	  top=$${PIPESTATUS[0]}; \
+	  [ $$bank -eq 0 ] && [ $$top -eq 0 ]
+
+# Early sign-off of constraints and taps on each placed level
+.PHONY: early
+early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
+	status=0; \
+	for level in $(BANK) $(TOP); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def --out $(BUILD)/signoff/$$level.early -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# Equivalence of each level's placed netlist with the RTL
+.PHONY: eqcheck
+eqcheck: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
+	THREADS=$(THREADS) $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/place.v $(BANK_DIR)/synth/stages $(BANK_DIR)/eqcheck \
+	  "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core"
+	THREADS=$(THREADS) $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/place.v $(TOP_DIR)/synth/stages $(TOP_DIR)/eqcheck \
+	  "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" "clk_core clk_smp clk_ring"

@@ -1,0 +1,71 @@
+# Shared set-up of the layout stages
+
+foreach name {LEVEL BUILD_DIR BUILD_ROOT SDC THREADS PDK_ROOT FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    error "common.tcl: $name is not set"
+  }
+}
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_files [dict get {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+} $corner]
+set memories {256x64 256x16 64x64 256x32}
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells, memories and hardened blocks
+proc read_physical {} {
+  global platform kit memories blocks
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach memory $memories {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${memory}_c2_bm_bist.lef
+  }
+  foreach block $blocks {
+    read_lef $::env(BUILD_ROOT)/$block/abstract/$block.lef
+  }
+}
+
+proc read_timing {} {
+  global kit corner corner_files memories blocks
+  lassign $corner_files cells macros
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  foreach memory $memories {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_$macros.lib
+  }
+  foreach block $blocks {
+    read_liberty $::env(BUILD_ROOT)/$block/abstract/${block}_${corner}.lib
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+}
+
+# Read a saved stage with its constraints
+proc load_stage {stage} {
+  global build platform
+  read_db $build/$stage.odb
+  read_timing
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+# Print a stage's figures and add them to the level's record
+proc record {stage args} {
+  global build
+  set line "$stage [join $args { }]"
+  puts "record: $line"
+  set handle [open $build/figures.txt a]
+  puts $handle $line
+  close $handle
+}

@@ -1,0 +1,77 @@
+# Tracking engine top-level power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# The TopMetal1 straps repeat the banks' own (4 um on a 42.2 um pitch, VSS at
+# 13.7 um and VDD at 34.8 um in the bank's frame), shifted by the banks' x of
+# 12.5 um plus whole bank pitches, so that they lie on every bank's straps.
+# Metal5 spreads the supply sideways in the spine, the band and the pocket,
+# where the banks block it.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 15.12 -spacing 6.36 -offset 1.29
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 42.2 -offset 20.92
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Upright memories
+# Their Metal4 supply pins run north to south and the Metal5 straps cross
+# them. The straps' pitch of 15.12 um puts a strap of each net within every
+# pin group of at least 17 um, the narrowest being VDDARRAY (19 um).
+define_pdn_grid -name upright_memory -macro -cells {RM_IHPSG13_.*} -orient {R0 MX MY R180} -halo 5.0 -grid_over_boundary
+add_pdn_connect -grid upright_memory -layers {Metal4 Metal5}
+
+# Turned memories
+# Their pins run east to west under the TopMetal1 straps.
+define_pdn_grid -name turned_memory -macro -cells {RM_IHPSG13_.*} -orient {R90 R270 MXR90 MYR90} -halo 5.0 -grid_over_boundary
+add_pdn_connect -grid turned_memory -layers {Metal4 TopMetal1}
+
+pdngen
+
+# Banks
+# The top's straps stop at each bank. Lay a strap of the same width over each
+# of the bank's TopMetal1 supply pins, from edge to edge, where it meets the
+# top's straps on both sides.
+set block [ord::get_db_block]
+set laid 0
+foreach bank [$block getInsts] {
+  set master [$bank getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  set outline [$bank getBBox]
+  set transform [$bank getTransform]
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      continue
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach pin [[$iterm getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {[$layer getName] ne "TopMetal1"} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $rect
+        odb::dbSBox_create $wire $layer [$rect xMin] [$outline yMin] [$rect xMax] [$outline yMax] STRIPE
+        incr laid
+      }
+    }
+  }
+}
+puts "grid: $laid straps laid over the banks' supply pins"
+
+# Check that every shape and supply pin is joined
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning

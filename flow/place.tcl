@@ -1,0 +1,46 @@
+# Timing-driven placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage floorplan
+
+# Target density of the free rows, a little over the level's utilization
+set density [dict get {l2trk_bank 0.72 l2trk 0.55} $level]
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Global placement, timing-driven
+global_placement -timing_driven -density $density -random_seed 1
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup and legalize again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
+report_checks -path_delay max -format end -group_path_count 200 > $build/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+record place wns_ns [format %.3f $wns] tns_ns [format %.3f $tns] utilization_pct [format %.1f $utilization] instances [llength [$block getInsts]]
+
+save_stage place
+write_verilog $build/place.v
