@@ -277,7 +277,7 @@ the XOR of the stages named by the exponents of each polynomial:
 
    * - Register
      - Polynomial
-     - Initial state, stages 1 to 12
+     - Initial state, stages 12 to 1
      - Short cycle
    * - X1A
      - 1 + X^6 + X^8 + X^11 + X^12
@@ -296,7 +296,11 @@ the XOR of the stages named by the exponents of each polynomial:
      - 010101010100
      - 4093 chips
 
-A register returns to its initial state after its short cycle. X1A runs 3750
+The initial state is written with stage 12 first, so X1A starts with stages
+4, 7 and 10 set (0x248 with bit ``n-1`` for stage ``n``). With this order the
+first chips of PRN 1, 2 and 3 are 4444, 4000 and 4222 in octal, as the
+interface specification publishes. A register returns to its initial state
+after its short cycle. X1A runs 3750
 short cycles per X1 epoch (15,345,000 chips). X1B, after 3749 short cycles,
 is held in the final state of its last cycle until X1A ends its 3750th cycle,
 and both then restart from their initial states. X2A and X2B form the X2

@@ -55,14 +55,14 @@ module l2trk_lane
   localparam int IQ_W = 6;
 
   // P-code generator constants
-  localparam logic [11:0] X1A_INIT = 12'h124;
-  localparam logic [11:0] X1B_INIT = 12'h2AA;
-  localparam logic [11:0] X2A_INIT = 12'hA49;
-  localparam logic [11:0] X2B_INIT = 12'h2AA;
-  localparam logic [11:0] X1A_FINAL = 12'hF12;
-  localparam logic [11:0] X1B_FINAL = 12'hA55;
-  localparam logic [11:0] X2A_FINAL = 12'hEA4;
-  localparam logic [11:0] X2B_FINAL = 12'h855;
+  localparam logic [11:0] X1A_INIT = 12'h248;
+  localparam logic [11:0] X1B_INIT = 12'h554;
+  localparam logic [11:0] X2A_INIT = 12'h925;
+  localparam logic [11:0] X2B_INIT = 12'h554;
+  localparam logic [11:0] X1A_FINAL = 12'h124;
+  localparam logic [11:0] X1B_FINAL = 12'h2AA;
+  localparam logic [11:0] X2A_FINAL = 12'hC92;
+  localparam logic [11:0] X2B_FINAL = 12'h2AA;
   localparam logic [CHIP_W-1:0] X1_LAST = 24'd15344999;
   localparam logic [CHIP_W-1:0] X2_LAST = 24'd15345036;
   localparam logic [CHIP_W-1:0] X1B_HOLD = 24'd15344656;

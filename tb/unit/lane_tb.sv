@@ -42,10 +42,10 @@ module lane_tb;
 
   // Reference model written from the specification
 
-  localparam logic [11:0] X1A_INIT = 12'b000100100100;
-  localparam logic [11:0] X1B_INIT = 12'b001010101010;
-  localparam logic [11:0] X2A_INIT = 12'b101001001001;
-  localparam logic [11:0] X2B_INIT = 12'b001010101010;
+  localparam logic [11:0] X1A_INIT = 12'b001001001000;
+  localparam logic [11:0] X1B_INIT = 12'b010101010100;
+  localparam logic [11:0] X2A_INIT = 12'b100100100101;
+  localparam logic [11:0] X2B_INIT = 12'b010101010100;
 
   typedef struct {
     logic        enable;
