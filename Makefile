@@ -26,7 +26,7 @@ BANK := l2trk_bank
 TOP := l2trk
 BANK_DIR := $(BUILD)/$(BANK)
 TOP_DIR := $(BUILD)/$(TOP)
-BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(BANK_DIR)/abstract/$(BANK)_slow.lib $(BANK_DIR)/abstract/$(BANK)_fast.lib
+BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(foreach corner,slow fast typ,$(BANK_DIR)/abstract/$(BANK)_$(corner).lib)
 FLOW_COMMON := flow/common.tcl
 
 # Write a stage's input hash, and touch the file only when the hash changes,
@@ -73,7 +73,7 @@ $(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/place.odb
 	$(call hash_inputs,flow/abstract.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/place.odb,)
 # One session a corner, since a view written with several corners loaded takes the slow clock-to-output
 $(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
 	done

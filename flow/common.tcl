@@ -13,6 +13,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corner_files [dict get {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
 } $corner]
 set memories {256x64 256x16 64x64 256x32}
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
