@@ -39,6 +39,11 @@ foreach unit [dict keys $units] {
     error "floorplan: memory of $unit has no place in the bank's strips"
   }
 }
+foreach unit {u_wring u_loop} {
+  if {![dict exists $units $unit]} {
+    error "floorplan: the bank has no memory in $unit"
+  }
+}
 
 # Place the strips
 # The window ring stands along the west edge and the loop unit's memories along

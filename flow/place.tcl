@@ -27,9 +27,30 @@ check_placement
 # Report
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $build/place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+# List the worst paths with their depth in cells
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set handle [open $build/place_depth.rpt w]
+puts $handle [format "%-60s %-60s %5s %8s" startpoint endpoint depth slack_ns]
+foreach end [find_timing_paths -path_delay max -group_path_count 40 -sort_by_slack] {
+  set pins [lreverse [[$end path] pins]]
+  while {[llength $pins] > 1 && [get_full_name [lindex $pins 0]] in $clock_ports} {
+    set pins [lrange $pins 1 end]
+  }
+  set cells {}
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [lindex $cells end] ne [get_full_name $inst]} {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  puts $handle [format "%-60s %-60s %5d %8.3f" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]] \
+    [expr {max(0, [llength $cells] - 2)}] [sta::time_sta_ui [$end slack]]]
+}
+close $handle
+
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set block [ord::get_db_block]
