@@ -36,8 +36,10 @@ module l2trk_fanout
   logic        epoch_pending;
   logic [1:0]  spacing;
   logic [7:0]  gap;
-  logic [31:0] sample_count;
+  logic [31:0] index_next;
   logic [31:0] index;
+  logic        index_ready;
+  logic        index_epoch;
   logic [7:0]  drop_sum;
   logic [8:0]  drop_sum_wide;
   logic [7:0]  drops_since_epoch;
@@ -95,13 +97,25 @@ module l2trk_fanout
   end
 
   // index the sample, counting the dropped ones before it
-  assign index = sample_count + 32'(gap);
+  // The index takes two cycles, an add and then an increment, which the
+  // three-cycle sample spacing allows.
+  always_ff @(posedge clk) begin
+    if (smp_valid) begin
+      index <= index_next + 32'(gap);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_count <= '0;
-    end else if (smp_valid) begin
-      sample_count <= index + 32'd1;
+      index_ready <= 1'b0;
+      index_epoch <= 1'b0;
+      index_next <= '0;
+    end else begin
+      index_ready <= smp_valid;
+      index_epoch <= smp_valid & smp_epoch;
+      if (index_ready) begin
+        index_next <= index + 32'd1;
+      end
     end
   end
 
@@ -126,16 +140,18 @@ module l2trk_fanout
       epoch_strobe <= 1'b0;
       epoch_count <= '0;
     end else begin
-      epoch_strobe <= smp_valid & smp_epoch;
-      if (smp_valid && smp_epoch) begin
+      epoch_strobe <= index_epoch;
+      if (index_epoch) begin
         epoch_count <= epoch_count + 16'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (smp_valid && smp_epoch) begin
+    if (index_epoch) begin
       epoch_index <= index;
+    end
+    if (smp_valid && smp_epoch) begin
       epoch_drops <= drop_sum;
     end
   end

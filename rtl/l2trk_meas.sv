@@ -151,8 +151,19 @@ module l2trk_meas
   end
 
   // start a record when every bank is complete, or drop it when it cannot fit
+  // The room is judged on the count of the cycle before, which only the
+  // prefetch lowers in the meantime, to keep the drop counters off the
+  // pointer subtraction path.
   assign fifo_count = write_pointer - read_pointer;
-  assign record_fits = (fifo_count <= 9'(FIFO_ENTRIES - RECORD_ENTRIES));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_fits <= 1'b1;
+    end else begin
+      record_fits <= (fifo_count <= 9'(FIFO_ENTRIES - RECORD_ENTRIES));
+    end
+  end
+
   assign record_start = (format_state == FORMAT_IDLE) & complete_pending & ~bist_stop;
   assign record_drop = record_start & ~record_fits;
 

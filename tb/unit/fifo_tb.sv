@@ -150,26 +150,35 @@ module fifo_tb;
     end
   end
 
+  logic [7:0] data_last;
+  logic       reset_seen_last;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       have_offset <= 1'b0;
-    end else if (smp_valid_out) begin
-      reads <= reads + 1;
-      drops_seen <= drops_seen + u_fanout.gap;
-      if (!have_offset || smp_reset_seen) begin
-        offset <= smp_data - u_fanout.index[7:0];
-        have_offset <= 1'b1;
-      end else if (u_fanout.gap != 8'hFF && smp_data != 8'(u_fanout.index[7:0] + offset)) begin
-        $display("FAIL sample %0d at index %0d, offset %0d", smp_data, u_fanout.index, offset);
+    end else begin
+      if (smp_valid_out) begin
+        reads <= reads + 1;
+        drops_seen <= drops_seen + u_fanout.gap;
+        data_last <= smp_data;
+        reset_seen_last <= smp_reset_seen;
+      end
+      if (u_fanout.index_ready) begin
+        if (!have_offset || reset_seen_last) begin
+          offset <= data_last - u_fanout.index[7:0];
+          have_offset <= 1'b1;
+        end else if (u_fanout.gap != 8'hFF && data_last != 8'(u_fanout.index[7:0] + offset)) begin
+          $display("FAIL sample %0d at index %0d, offset %0d", data_last, u_fanout.index, offset);
+          errors <= errors + 1;
+        end
+        if (u_fanout.index_epoch) begin
+          epoch_index_seen <= u_fanout.index;
+        end
+      end
+      if (epoch_strobe && epoch_index != epoch_index_seen) begin
+        $display("FAIL epoch index %0d, epoch sample at %0d", epoch_index, epoch_index_seen);
         errors <= errors + 1;
       end
-      if (smp_epoch) begin
-        epoch_index_seen <= u_fanout.index;
-      end
-    end
-    if (epoch_strobe && epoch_index != epoch_index_seen) begin
-      $display("FAIL epoch index %0d, epoch sample at %0d", epoch_index, epoch_index_seen);
-      errors <= errors + 1;
     end
   end
 
