@@ -36,10 +36,373 @@ module l2trk_bank
   output logic [2:0]  bist_fail,
 
   // scan
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
+
+  localparam int N = BANK_CHANNELS;
+
+  // BIST broadcast after the port register
+  logic                                  mem_bist_en;
+  logic [1:0]                            mem_bist_op;
+  logic [7:0]                            mem_bist_addr;
+  logic [1:0]                            mem_bist_pattern;
+  logic                                  mem_bist_clear;
+
+  // lane side
+  logic                                  proc_valid;
+  logic [1:0]                            proc_slot;
+  logic [3:0]                            proc_i;
+  logic [3:0]                            proc_q;
+  logic                                  proc_period;
+  logic [LANES-1:0]                      ctx_write;
+  logic [1:0]                            ctx_slot;
+  logic [3:0]                            ctx_word;
+  logic [31:0]                           ctx_wdata;
+  logic [LANES-1:0]                      rate_write;
+  logic [1:0]                            rate_slot;
+  logic [RATE_W-1:0]                     rate_car;
+  logic [RATE_W-1:0]                     rate_code;
+  logic [1:0]                            rd_slot;
+  logic [3:0]                            rd_word;
+  logic [LANES-1:0][31:0]                rd_data;
+  logic [LANES-1:0]                      dump_valid;
+  logic [LANES-1:0][1:0]                 dump_slot;
+  logic [LANES-1:0]                      dump_period;
+  logic [LANES-1:0][SUM_W-1:0]           dump_ei;
+  logic [LANES-1:0][SUM_W-1:0]           dump_eq;
+  logic [LANES-1:0][SUM_W-1:0]           dump_pi;
+  logic [LANES-1:0][SUM_W-1:0]           dump_pq;
+  logic [LANES-1:0][SUM_W-1:0]           dump_li;
+  logic [LANES-1:0][SUM_W-1:0]           dump_lq;
+
+  // squarer and integrators
+  logic                                  weight_write;
+  logic [3:0]                            weight_chan;
+  logic                                  weight_period;
+  logic [10:0]                           weight_value;
+  logic [SQUARE_PORTS-1:0]               prod_valid;
+  logic [SQUARE_PORTS-1:0][3:0]          prod_chan;
+  logic [SQUARE_PORTS-1:0]               prod_period;
+  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0] prod_cd;
+  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0] prod_sd;
+  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0] prod_el;
+  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0] prod_pp;
+  logic                                  integ_read;
+  logic [3:0]                            integ_read_chan;
+  logic                                  integ_clear;
+  logic [3:0]                            integ_clear_chan;
+  logic                                  integ_period;
+  logic [INTEG_W-1:0]                    integ_ic;
+  logic [INTEG_W-1:0]                    integ_is;
+  logic [INTEG_W-1:0]                    integ_ie;
+  logic [INTEG_W-1:0]                    integ_ip;
+
+  // loop unit side
+  logic                                  sample_valid;
+  logic                                  sample_epoch;
+  logic                                  sample_period;
+  logic                                  loop_enable;
+  logic [3:0]                            gain_kp;
+  logic [3:0]                            gain_ki;
+  logic [3:0]                            gain_kc;
+  logic [31:0]                           car_if;
+  logic [N-1:0]                          chan_enable;
+  logic                                  entry_insert;
+  logic [3:0]                            entry_chan;
+  logic                                  moment_take;
+  logic                                  moment_req;
+  logic                                  moment_write;
+  logic [5:0]                            moment_addr;
+  logic [63:0]                           moment_wdata;
+  logic                                  moment_count_valid;
+  logic                                  moment_m4_valid;
+  logic [3:0]                            moment_chan;
+  logic                                  obs_req;
+  logic [5:0]                            obs_addr;
+  logic                                  obs_gnt;
+  logic                                  state_req;
+  logic                                  state_write;
+  logic [5:0]                            state_addr;
+  logic [63:0]                           state_wdata;
+  logic [63:0]                           state_wmask;
+  logic                                  state_gnt;
+  logic [63:0]                           state_rdata;
+  logic                                  table_req;
+  logic                                  table_write;
+  logic [7:0]                            table_addr;
+  logic [15:0]                           table_wdata;
+  logic                                  table_gnt;
+  logic [15:0]                           table_rdata;
+
+  // window ring side
+  logic                                  ring_req;
+  logic [7:0]                            ring_addr;
+  logic                                  ring_gnt;
+  logic [63:0]                           ring_rdata;
+  logic [7:0]                            ring_wptr;
+  logic [7:0]                            ring_rptr;
+
+  // Scan chains are stitched after placement, so the RTL leaves them open.
+  assign scan_out = 8'd0;
+
+  l2trk_bank_ctl u_ctl (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .smp_data         (smp_data),
+    .smp_valid        (smp_valid),
+    .smp_epoch        (smp_epoch),
+    .aid_data         (aid_data),
+    .aid_valid        (aid_valid),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write),
+    .cfg_read         (cfg_read),
+    .cfg_rdata        (cfg_rdata),
+    .cfg_rvalid       (cfg_rvalid),
+    .obs_data         (obs_data),
+    .obs_valid        (obs_valid),
+    .bist_en          (bist_en),
+    .bist_op          (bist_op),
+    .bist_addr        (bist_addr),
+    .bist_pattern     (bist_pattern),
+    .bist_clear       (bist_clear),
+    .mem_bist_en      (mem_bist_en),
+    .mem_bist_op      (mem_bist_op),
+    .mem_bist_addr    (mem_bist_addr),
+    .mem_bist_pattern (mem_bist_pattern),
+    .mem_bist_clear   (mem_bist_clear),
+    .proc_valid       (proc_valid),
+    .proc_slot        (proc_slot),
+    .proc_i           (proc_i),
+    .proc_q           (proc_q),
+    .proc_period      (proc_period),
+    .ctx_write        (ctx_write),
+    .ctx_slot         (ctx_slot),
+    .ctx_word         (ctx_word),
+    .ctx_wdata        (ctx_wdata),
+    .rd_slot          (rd_slot),
+    .rd_word          (rd_word),
+    .rd_data          (rd_data),
+    .sample_valid     (sample_valid),
+    .sample_epoch     (sample_epoch),
+    .sample_period    (sample_period),
+    .loop_enable      (loop_enable),
+    .gain_kp          (gain_kp),
+    .gain_ki          (gain_ki),
+    .gain_kc          (gain_kc),
+    .car_if           (car_if),
+    .chan_enable      (chan_enable),
+    .obs_req          (obs_req),
+    .obs_addr         (obs_addr),
+    .obs_gnt          (obs_gnt),
+    .state_req        (state_req),
+    .state_write      (state_write),
+    .state_addr       (state_addr),
+    .state_wdata      (state_wdata),
+    .state_wmask      (state_wmask),
+    .state_gnt        (state_gnt),
+    .state_rdata      (state_rdata),
+    .table_req        (table_req),
+    .table_write      (table_write),
+    .table_addr       (table_addr),
+    .table_wdata      (table_wdata),
+    .table_gnt        (table_gnt),
+    .table_rdata      (table_rdata),
+    .ring_req         (ring_req),
+    .ring_addr        (ring_addr),
+    .ring_gnt         (ring_gnt),
+    .ring_rdata       (ring_rdata),
+    .ring_wptr        (ring_wptr),
+    .ring_rptr        (ring_rptr)
+  );
+
+  // correlator lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    l2trk_lane u_lane (
+      .clk         (clk_core),
+      .rst_n       (rst_core_n),
+      .scan_en     (scan_en),
+      .proc_valid  (proc_valid),
+      .proc_slot   (proc_slot),
+      .proc_i      (proc_i),
+      .proc_q      (proc_q),
+      .proc_period (proc_period),
+      .ctx_write   (ctx_write[lane]),
+      .ctx_slot    (ctx_slot),
+      .ctx_word    (ctx_word),
+      .ctx_wdata   (ctx_wdata),
+      .rate_write  (rate_write[lane]),
+      .rate_slot   (rate_slot),
+      .rate_car    (rate_car),
+      .rate_code   (rate_code),
+      .rd_slot     (rd_slot),
+      .rd_word     (rd_word),
+      .rd_data     (rd_data[lane]),
+      .dump_valid  (dump_valid[lane]),
+      .dump_slot   (dump_slot[lane]),
+      .dump_period (dump_period[lane]),
+      .dump_ei     (dump_ei[lane]),
+      .dump_eq     (dump_eq[lane]),
+      .dump_pi     (dump_pi[lane]),
+      .dump_pq     (dump_pq[lane]),
+      .dump_li     (dump_li[lane]),
+      .dump_lq     (dump_lq[lane])
+    );
+  end
+
+  l2trk_square u_square (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .dump_valid    (dump_valid),
+    .dump_slot     (dump_slot),
+    .dump_period   (dump_period),
+    .dump_ei       (dump_ei),
+    .dump_eq       (dump_eq),
+    .dump_pi       (dump_pi),
+    .dump_pq       (dump_pq),
+    .dump_li       (dump_li),
+    .dump_lq       (dump_lq),
+    .weight_write  (weight_write),
+    .weight_chan   (weight_chan),
+    .weight_period (weight_period),
+    .weight_value  (weight_value),
+    .prod_valid    (prod_valid),
+    .prod_chan     (prod_chan),
+    .prod_period   (prod_period),
+    .prod_cd       (prod_cd),
+    .prod_sd       (prod_sd),
+    .prod_el       (prod_el),
+    .prod_pp       (prod_pp)
+  );
+
+  l2trk_integ u_integ (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .prod_valid   (prod_valid),
+    .prod_chan    (prod_chan),
+    .prod_period  (prod_period),
+    .prod_cd      (prod_cd),
+    .prod_sd      (prod_sd),
+    .prod_el      (prod_el),
+    .prod_pp      (prod_pp),
+    .read_valid   (integ_read),
+    .read_chan    (integ_read_chan),
+    .read_period  (integ_period),
+    .read_ic      (integ_ic),
+    .read_is      (integ_is),
+    .read_ie      (integ_ie),
+    .read_ip      (integ_ip),
+    .clear        (integ_clear),
+    .clear_chan   (integ_clear_chan),
+    .clear_period (integ_period)
+  );
+
+  l2trk_wring u_wring (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
+    .stop               (mem_bist_en),
+    .dump_valid         (dump_valid),
+    .dump_slot          (dump_slot),
+    .dump_period        (dump_period),
+    .dump_pi            (dump_pi),
+    .dump_pq            (dump_pq),
+    .entry_insert       (entry_insert),
+    .entry_chan         (entry_chan),
+    .state_rdata        (state_rdata),
+    .moment_take        (moment_take),
+    .moment_req         (moment_req),
+    .moment_write       (moment_write),
+    .moment_addr        (moment_addr),
+    .moment_wdata       (moment_wdata),
+    .moment_count_valid (moment_count_valid),
+    .moment_m4_valid    (moment_m4_valid),
+    .moment_chan        (moment_chan),
+    .ring_req           (ring_req),
+    .ring_addr          (ring_addr),
+    .ring_gnt           (ring_gnt),
+    .ring_rdata         (ring_rdata),
+    .ring_wptr          (ring_wptr),
+    .ring_rptr          (ring_rptr),
+    .bist_en            (mem_bist_en),
+    .bist_op            (mem_bist_op),
+    .bist_addr          (mem_bist_addr),
+    .bist_pattern       (mem_bist_pattern),
+    .bist_clear         (mem_bist_clear),
+    .bist_fail          (bist_fail[0])
+  );
+
+  l2trk_loop u_loop (
+    .clk                (clk_core),
+    .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
+    .sample_valid       (sample_valid),
+    .sample_epoch       (sample_epoch),
+    .sample_period      (sample_period),
+    .stop               (mem_bist_en),
+    .loop_enable        (loop_enable),
+    .gain_kp            (gain_kp),
+    .gain_ki            (gain_ki),
+    .gain_kc            (gain_kc),
+    .car_if             (car_if),
+    .chan_enable        (chan_enable),
+    .integ_read         (integ_read),
+    .integ_read_chan    (integ_read_chan),
+    .integ_clear        (integ_clear),
+    .integ_clear_chan   (integ_clear_chan),
+    .integ_period       (integ_period),
+    .integ_ic           (integ_ic),
+    .integ_is           (integ_is),
+    .integ_ie           (integ_ie),
+    .integ_ip           (integ_ip),
+    .weight_write       (weight_write),
+    .weight_chan        (weight_chan),
+    .weight_period      (weight_period),
+    .weight_value       (weight_value),
+    .rate_write         (rate_write),
+    .rate_slot          (rate_slot),
+    .rate_car           (rate_car),
+    .rate_code          (rate_code),
+    .entry_insert       (entry_insert),
+    .entry_chan         (entry_chan),
+    .moment_take        (moment_take),
+    .moment_req         (moment_req),
+    .moment_write       (moment_write),
+    .moment_addr        (moment_addr),
+    .moment_wdata       (moment_wdata),
+    .moment_count_valid (moment_count_valid),
+    .moment_m4_valid    (moment_m4_valid),
+    .moment_chan        (moment_chan),
+    .obs_req            (obs_req),
+    .obs_addr           (obs_addr),
+    .obs_gnt            (obs_gnt),
+    .ctl_req            (state_req),
+    .ctl_write          (state_write),
+    .ctl_addr           (state_addr),
+    .ctl_wdata          (state_wdata),
+    .ctl_wmask          (state_wmask),
+    .ctl_gnt            (state_gnt),
+    .state_rdata        (state_rdata),
+    .table_req          (table_req),
+    .table_write        (table_write),
+    .table_addr         (table_addr),
+    .table_wdata        (table_wdata),
+    .table_gnt          (table_gnt),
+    .table_rdata        (table_rdata),
+    .bist_en            (mem_bist_en),
+    .bist_op            (mem_bist_op),
+    .bist_addr          (mem_bist_addr),
+    .bist_pattern       (mem_bist_pattern),
+    .bist_clear         (mem_bist_clear),
+    .bist_fail_state    (bist_fail[2]),
+    .bist_fail_table    (bist_fail[1])
+  );
 
 endmodule

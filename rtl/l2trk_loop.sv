@@ -281,7 +281,9 @@ module l2trk_loop
   assign entry_insert = insert_pipe[2] & ~stop;
 
   assign commit_states = (state == S_RATE) || (state == S_WRITE_F) || (state == S_WRITE_CN);
-  assign update_enabled = loop_enable && chan_enable[cur_chan];
+  logic [15:0] enable_wide;
+  assign enable_wide = 16'(chan_enable);
+  assign update_enabled = loop_enable && enable_wide[cur_chan];
   assign cordic_busy = (cordic_step != CORDIC_STEPS);
 
   // sequence one channel at a time

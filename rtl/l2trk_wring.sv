@@ -34,7 +34,6 @@ module l2trk_wring
   input  logic                         ring_req,
   input  logic [7:0]                   ring_addr,
   output logic                         ring_gnt,
-  output logic                         ring_rvalid,
   output logic [63:0]                  ring_rdata,
   output logic [7:0]                   ring_wptr,
   output logic [7:0]                   ring_rptr,
@@ -91,7 +90,6 @@ module l2trk_wring
   logic [7:0]               rptr;
   logic                     fetch;
   logic [1:0]               fetch_pipe;
-  logic [1:0]               cfg_pipe;
   logic                     mem_req;
   logic                     mem_write;
   logic [7:0]               mem_addr;
@@ -259,14 +257,11 @@ module l2trk_wring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_pipe <= 2'b00;
-      cfg_pipe <= 2'b00;
     end else begin
       fetch_pipe <= {fetch_pipe[0], fetch};
-      cfg_pipe <= {cfg_pipe[0], ring_gnt};
     end
   end
 
-  assign ring_rvalid = cfg_pipe[1];
   assign ring_rdata = mem_rdata;
 
   l2trk_sram #(
