@@ -2,6 +2,7 @@
 # Equivalence of a level's last netlist with the RTL
 #
 # Usage: equivalence.sh LEVEL NETLIST STAGES WORK "RTL FILES" "LIBERTY FILES" "BLACK BOXES" "CLOCKS"
+# with THREADS and DEFINES (macros as NAME=VALUE) from the environment.
 # Writes the reference and the job file into WORK (a real folder, since the
 # checker refuses paths through a link) and runs the checker there.
 set -euo pipefail
@@ -18,11 +19,15 @@ box_options=()
 for box in $boxes; do
   box_options+=(--blackbox "$box")
 done
+define_options=()
+for define in ${DEFINES:-}; do
+  define_options+=(-D "$define")
+done
 lib_options=()
 for lib in $libs; do
   lib_options+=(--lib "$(realpath "$lib")")
 done
-(cd "$root" && gatesyn ref --top "$level" "${lib_options[@]}" "${box_options[@]}" --threads "$threads" \
+(cd "$root" && gatesyn ref --top "$level" "${lib_options[@]}" "${box_options[@]}" "${define_options[@]}" --threads "$threads" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl) > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 cp "$(realpath "$netlist")" "$work/in/net.v"

@@ -3,7 +3,7 @@
 # Words: TOP OUTDIR. The environment gives the sources and libraries:
 # SYNTH_RTL (files, package first), SYNTH_SDC, SYNTH_LIBS (standard cells
 # first, macros last), SYNTH_LEFS, SYNTH_BLACKBOX (modules hardened apart),
-# SYNTH_THREADS.
+# SYNTH_DEFINES (macros as NAME=VALUE), SYNTH_THREADS.
 
 lassign $argv top out
 foreach name {SYNTH_RTL SYNTH_SDC SYNTH_LIBS SYNTH_LEFS SYNTH_THREADS} {
@@ -53,6 +53,11 @@ puts "synth.tcl: units of $top: $units"
 set options {}
 foreach box $boxes {
   lappend options -blackbox $box
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend options -define $define
+  }
 }
 read_rtl -top $top {*}$options {*}$::env(SYNTH_RTL)
 if {[llength $units]} {
