@@ -18,8 +18,10 @@ MEMORY_LIBS := $(foreach m,$(MEMORIES),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)
 TECH_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach m,$(MEMORIES),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 
-# Sources, the package first
+# Sources, the package first, and the lanes a bank if not the package's
 RTL_FILES ?= rtl/l2trk_pkg.sv $(filter-out rtl/l2trk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANES ?=
+RTL_DEFINES := $(if $(LANES),L2TRK_LANES=$(LANES))
 
 # Levels
 BANK := l2trk_bank
@@ -44,11 +46,11 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=constrai
 # Synthesis
 define synthesis_rules
 $(BUILD)/$(1)/synth.hash: FORCE | $(4)
-	$$(call hash_inputs,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3))
+	$$(call hash_inputs,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3) $$(RTL_DEFINES))
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $(BUILD)/$(1)/synth
 	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_RTL="$$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
-	  SYNTH_LIBS="$$(CELL_LIB) $$(MEMORY_LIBS) $(3)" SYNTH_LEFS="$$(TECH_LEFS)" SYNTH_BLACKBOX="$(2)" \
+	  SYNTH_LIBS="$$(CELL_LIB) $$(MEMORY_LIBS) $(3)" SYNTH_LEFS="$$(TECH_LEFS)" SYNTH_BLACKBOX="$(2)" SYNTH_DEFINES="$$(RTL_DEFINES)" \
 	  $$(SYNTHESIZE) $(1) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log; cat $(BUILD)/$(1)/synth/units.rpt
 endef
@@ -122,7 +124,7 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 # Equivalence of each level's placed netlist with the RTL
 .PHONY: eqcheck
 eqcheck: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
-	THREADS=$(THREADS) $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/place.v $(BANK_DIR)/synth/stages $(BANK_DIR)/eqcheck \
+	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/place.v $(BANK_DIR)/synth/stages $(BANK_DIR)/eqcheck \
 	  "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core"
-	THREADS=$(THREADS) $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/place.v $(TOP_DIR)/synth/stages $(TOP_DIR)/eqcheck \
+	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/place.v $(TOP_DIR)/synth/stages $(TOP_DIR)/eqcheck \
 	  "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" "clk_core clk_smp clk_ring"
