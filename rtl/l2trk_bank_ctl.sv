@@ -145,6 +145,7 @@ module l2trk_bank_ctl
   logic [63:0]          aid_word_q;
   logic                 cfg_write_q;
   logic                 cfg_read_q;
+  logic                 cfg_is_write;
   logic [11:0]          cfg_addr_q;
   logic [31:0]          cfg_wdata_q;
 
@@ -159,6 +160,7 @@ module l2trk_bank_ctl
       aid_word_q <= 64'd0;
       cfg_write_q <= 1'b0;
       cfg_read_q <= 1'b0;
+      cfg_is_write <= 1'b0;
       cfg_addr_q <= 12'd0;
       cfg_wdata_q <= 32'd0;
       mem_bist_en <= 1'b0;
@@ -181,6 +183,7 @@ module l2trk_bank_ctl
       cfg_write_q <= cfg_write;
       cfg_read_q <= cfg_read;
       if (cfg_write || cfg_read) begin
+        cfg_is_write <= cfg_write;
         cfg_addr_q <= cfg_addr;
         cfg_wdata_q <= cfg_wdata;
       end
@@ -396,7 +399,7 @@ module l2trk_bank_ctl
 
   // loop state: aiding before register access
   assign state_req = aid_req || (cstate == C_STATE);
-  assign state_write = aid_req || cfg_write_q;
+  assign state_write = aid_req || cfg_is_write;
 
   always_comb begin
     if (aid_req) begin
@@ -412,7 +415,7 @@ module l2trk_bank_ctl
   end
 
   assign table_req = (cstate == C_TABLE);
-  assign table_write = cfg_write_q;
+  assign table_write = cfg_is_write;
   assign table_addr = cfg_addr_q[7:0];
   assign table_wdata = cfg_wdata_q[15:0];
   assign ring_req = (cstate == C_RING);
@@ -539,7 +542,7 @@ module l2trk_bank_ctl
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end else if (state_granted) begin
-            if (cfg_write_q) begin
+            if (cfg_is_write) begin
               cfg_rvalid <= 1'b1;
               cstate <= C_IDLE;
             end else begin
@@ -554,7 +557,7 @@ module l2trk_bank_ctl
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end else if (table_granted) begin
-            if (cfg_write_q) begin
+            if (cfg_is_write) begin
               cfg_rvalid <= 1'b1;
               cstate <= C_IDLE;
             end else begin
@@ -694,15 +697,24 @@ module l2trk_bank_ctl
   logic [57:0] obs_minuend;
   logic [57:0] obs_difference;
   logic [38:0] obs_product;
+  logic        obs_low_step;
+  logic        obs_code_step;
+  logic [6:0]  obs_count_part;
+  logic [57:0] obs_sign_fix;
 
   logic [15:0] enable_wide;
   assign enable_wide = 16'(enable_mirror);
   assign obs_enabled = enable_wide[obs_chan];
-  assign obs_minuend = obs_data[57:0];
-  assign obs_product = (ostate == O_CAR_SUB_LOW || ostate == O_CODE_SUB_LOW)
-                       ? 39'(obs_rate * obs_count[3:0])
-                       : 39'(obs_rate * obs_count[6:4]) << 4;
-  assign obs_difference = obs_minuend - {19'd0, obs_product};
+  assign obs_minuend = obs_code_step ? obs_data[57:0] : {10'd0, obs_data[47:0]};
+  assign obs_low_step = (ostate == O_CAR_SUB_LOW) || (ostate == O_CODE_SUB_LOW);
+  assign obs_code_step = (ostate == O_CODE_SUB_LOW) || (ostate == O_CODE_SUB_HIGH);
+  assign obs_count_part = obs_low_step ? {3'd0, obs_count[3:0]} : {obs_count[6:4], 4'd0};
+  assign obs_product = 39'(obs_rate * obs_count_part);
+
+  // The carrier rate is signed: n*sext48(rate) = n*rate - n*2^32 for a negative rate.
+  assign obs_sign_fix = (obs_rate[31] && !obs_code_step)
+                        ? {19'd0, obs_count_part, 32'd0} : 58'd0;
+  assign obs_difference = obs_minuend - {19'd0, obs_product} + obs_sign_fix;
 
   always_comb begin
     obs_rd_use = 1'b0;

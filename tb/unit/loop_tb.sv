@@ -439,6 +439,9 @@ module loop_tb;
     logic [63:0] word;
     errors = 0;
     checks = 0;
+    // start high so that the reset has a falling edge in every simulator
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     sample_valid = 1'b0;
     sample_epoch = 1'b0;
