@@ -1,0 +1,1599 @@
+// Tracking engine testbench
+
+`timescale 1ns / 1ps
+
+module l2trk_tb;
+
+  import l2trk_pkg::*;
+  import l2trk_model::*;
+
+  localparam int RING_LATENCY = 2;
+  localparam int FRAME_BYTES = 24;
+  localparam int EPOCH_SPACING = 2100;
+
+  // ports
+  logic         clk_core;
+  logic         clk_smp;
+  logic         clk_ring;
+  logic         rst_core_n;
+  logic         rst_smp_n;
+  logic         rst_ring_n;
+  logic [3:0]   smp_i;
+  logic [3:0]   smp_q;
+  logic         smp_valid;
+  logic [95:0]  aid_data;
+  logic         aid_valid;
+  logic         aid_ready;
+  logic         epoch;
+  logic [63:0]  meas_data;
+  logic         meas_valid;
+  logic         meas_ready;
+  logic [7:0]   ring_rx_data;
+  logic         ring_rx_sof;
+  logic [7:0]   ring_tx_data;
+  logic         ring_tx_sof;
+  logic         test_mode;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  l2trk dut (.*);
+
+  // run control
+  string test_name;
+  int errors = 0;
+  int checked_words = 0;
+  int unknown_words = 0;
+  int records_checked = 0;
+  real core_period = 6.45;
+  Engine model;
+  bit drivers_on = 1;
+  bit monitors_on = 0;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40) $display("ERROR %0t ns %s", $realtime, msg);
+  endfunction
+
+  // clocks with independent phases
+  initial begin
+    int unsigned phase;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.45;
+    phase = $urandom % 1000;
+    clk_core = 0;
+    #(phase * 0.001 * core_period);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    int unsigned phase = $urandom % 1000;
+    clk_smp = 0;
+    #(phase * 0.02);
+    forever #10.0 clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    int unsigned phase = $urandom % 1000;
+    clk_ring = 0;
+    #(phase * 0.05);
+    forever #25.0 clk_ring = ~clk_ring;
+  end
+
+  // Samples -------------------------------------------------------------
+
+  bit smp_run = 0;
+  bit smp_from_model = 1;
+  int smp_sent = 0;
+  int smp_stop_at = 32'h7FFF_FFFF;
+  int smp_gap_percent = 0;
+  int smp_total = 0;
+  int smp_during_reset = 0;
+  realtime smp_first_time = 0;
+  realtime smp_last_time = 0;
+
+  always @(negedge clk_smp) if (drivers_on) begin
+    bit drive = 0;
+    if (smp_run && !(smp_gap_percent > 0 && ($urandom % 100) < smp_gap_percent)) begin
+      if (!smp_from_model) drive = 1;
+      else if (smp_sent < smp_stop_at && smp_sent < model.samples.size()) drive = 1;
+    end
+    if (drive) begin
+      if (smp_from_model) {smp_i, smp_q} <= model.samples[smp_sent];
+      else {smp_i, smp_q} <= 8'($urandom);
+      smp_valid <= 1;
+      smp_sent++;
+      if (smp_total == 0) smp_first_time = $realtime;
+      smp_total++;
+      smp_last_time = $realtime;
+      if (rst_smp_n !== 1'b1 || rst_core_n !== 1'b1) smp_during_reset++;
+    end else begin
+      smp_valid <= 0;
+      {smp_i, smp_q} <= 8'($urandom);
+    end
+  end
+
+  function automatic void add_random_samples(int count);
+    for (int n = 0; n < count; n++) model.add_sample(4'($urandom), 4'($urandom));
+  endfunction
+
+  function automatic void add_zero_samples(int count);
+    for (int n = 0; n < count; n++) model.add_sample(0, 0);
+  endfunction
+
+  // Synthetic satellites: each is a channel context whose prompt chip and
+  // carrier phase shape the samples; noise keeps the quantizer busy.
+  Channel satellite [$];
+  int satellite_amplitude [$];
+
+  function automatic void add_signal_samples(int count, int noise);
+    for (int n = 0; n < count; n++) begin
+      real si = 0.0, sq = 0.0, angle;
+      int qi, qq;
+      bit [5:0][14:0] dump;
+      for (int s = 0; s < satellite.size(); s++) begin
+        angle = 2.0 * 3.14159265358979 * real'(satellite[s].car_phase) / 4294967296.0;
+        si += (satellite[s].prompt ? -1.0 : 1.0) * satellite_amplitude[s] * $cos(angle);
+        sq += (satellite[s].prompt ? -1.0 : 1.0) * satellite_amplitude[s] * $sin(angle);
+        void'(satellite[s].step(0, 0, dump));
+      end
+      qi = $rtoi(si + (si >= 0 ? 0.5 : -0.5)) + int'($urandom % (2 * noise + 1)) - noise;
+      qq = $rtoi(sq + (sq >= 0 ? 0.5 : -0.5)) + int'($urandom % (2 * noise + 1)) - noise;
+      if (qi > 7) qi = 7;
+      if (qi < -8) qi = -8;
+      if (qq > 7) qq = 7;
+      if (qq < -8) qq = -8;
+      model.add_sample(4'(qi), 4'(qq));
+    end
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_samples_sent(int position);
+    while (smp_sent < position) @(negedge clk_smp);
+  endtask
+
+  // Stop before a position and let the FIFO drain.
+  task automatic pause_at(int position);
+    smp_stop_at = position;
+    wait_samples_sent(position);
+    wait_core(24);
+  endtask
+
+  task automatic resume();
+    smp_stop_at = 32'h7FFF_FFFF;
+  endtask
+
+  // Epoch --------------------------------------------------------------
+
+  task automatic pulse_epoch();
+    @(negedge clk_core);
+    epoch <= 1;
+    @(negedge clk_core);
+    epoch <= 0;
+  endtask
+
+  // Epoch on a known sample: the FIFO is empty when the pulse comes.
+  task automatic epoch_at(int position);
+    pause_at(position);
+    model.mark_epoch(position);
+    pulse_epoch();
+    wait_core(2);
+    resume();
+  endtask
+
+  // Register ring ----------------------------------------------------------
+
+  class Frame;
+    bit [7:0] bytes [FRAME_BYTES];
+    bit [7:0] back [FRAME_BYTES];
+    bit done;
+    bit lost;
+    int exec_position;
+  endclass
+
+  Frame ring_pending [$];
+  Frame ring_flight [$];
+  bit [8:0] ring_history [$];
+  int ring_tx_pos = -1;
+  Frame ring_tx_frame;
+  int ring_since_sof = 100;
+  int ring_rx_pos = -1;
+  Frame ring_rx_frame;
+  int ring_hold = 0;
+  int ring_frames = 0;
+
+  always @(negedge clk_ring) if (drivers_on) begin
+    bit [8:0] sent;
+
+    // received side, compared with what was sent two cycles earlier
+    if (!monitors_on) begin
+      ring_rx_pos = -1;
+    end else if (rst_ring_n !== 1'b1) begin
+      if (ring_tx_sof !== 1'b0 || ring_tx_data !== 8'h00)
+        fail($sformatf("ring output %b/%h during ring reset", ring_tx_sof, ring_tx_data));
+      ring_hold = 8;
+      ring_rx_pos = -1;
+      foreach (ring_flight[k]) ring_flight[k].lost = 1;
+      ring_flight.delete();
+      if (ring_tx_frame != null) ring_tx_frame.lost = 1;
+    end else if (ring_hold > 0) begin
+      ring_hold--;
+      if (ring_hold == 0) begin
+        foreach (ring_flight[k]) ring_flight[k].lost = 1;
+        ring_flight.delete();
+        ring_rx_pos = -2;
+      end
+    end else if (ring_history.size() >= RING_LATENCY) begin
+      sent = ring_history[ring_history.size() - RING_LATENCY];
+      if (ring_rx_pos == -2) begin
+        // after a reset, wait for the first frame that was sent whole
+        if (ring_tx_sof === 1'b1 && sent[8] && ring_flight.size() > 0) begin
+          ring_rx_frame = ring_flight.pop_front();
+          ring_rx_pos = 0;
+        end
+      end else if (ring_rx_pos < 0) begin
+        if (ring_tx_sof !== sent[8]) fail($sformatf("ring sof %b, sent %b two cycles earlier", ring_tx_sof, sent[8]));
+        else if (!sent[8] && ring_tx_data !== sent[7:0])
+          fail($sformatf("idle byte %h forwarded as %h", sent[7:0], ring_tx_data));
+        if (ring_tx_sof === 1'b1) begin
+          if (ring_flight.size() == 0) fail("ring frame returned that was never sent");
+          else begin
+            ring_rx_frame = ring_flight.pop_front();
+            ring_rx_pos = 0;
+          end
+        end
+      end else begin
+        if (ring_tx_sof !== 1'b0) fail($sformatf("ring sof inside a frame at byte %0d", ring_rx_pos));
+      end
+      if (ring_rx_pos >= 0 && ring_rx_frame != null) begin
+        bit [7:0] expected = sent[7:0];
+        bit replaced = ring_rx_frame.bytes[0] == 0 && ring_rx_pos >= 19;
+        if (ring_rx_pos == 0) expected = sent[7:0] - 8'd1;
+        ring_rx_frame.back[ring_rx_pos] = ring_tx_data;
+        if (!replaced && ring_tx_data !== expected)
+          fail($sformatf("ring frame byte %0d is %h, expected %h", ring_rx_pos, ring_tx_data, expected));
+        ring_rx_pos++;
+        if (ring_rx_pos == FRAME_BYTES) begin
+          ring_rx_frame.done = 1;
+          ring_rx_pos = -1;
+          ring_rx_frame = null;
+        end
+      end
+    end
+
+    // sending side
+    ring_since_sof++;
+    if (ring_tx_pos < 0 && ring_since_sof >= FRAME_BYTES && ring_pending.size() > 0) begin
+      ring_tx_frame = ring_pending.pop_front();
+      ring_tx_pos = 0;
+      ring_since_sof = 0;
+    end
+    if (ring_tx_pos >= 0) begin
+      sent = {ring_tx_pos == 0, ring_tx_frame.bytes[ring_tx_pos]};
+      if (ring_tx_pos == 0) begin
+        if (!ring_tx_frame.lost) ring_flight.push_back(ring_tx_frame);
+        ring_frames++;
+      end
+      if (ring_tx_pos == 8) ring_tx_frame.exec_position = smp_sent;
+      ring_tx_pos++;
+      if (ring_tx_pos == FRAME_BYTES) begin
+        ring_tx_pos = -1;
+        ring_tx_frame = null;
+      end
+    end else begin
+      sent = {1'b0, 8'($urandom)};
+    end
+    ring_rx_sof <= sent[8];
+    ring_rx_data <= sent[7:0];
+    ring_history.push_back(sent);
+    if (ring_history.size() > 8) void'(ring_history.pop_front());
+  end
+
+  function automatic Frame make_frame(bit write, bit [15:0] addr, bit [31:0] data, bit [7:0] hop);
+    Frame f = new();
+    foreach (f.bytes[k]) f.bytes[k] = 8'($urandom);
+    f.bytes[0] = hop;
+    f.bytes[1] = {f.bytes[1][7:1], write};
+    f.bytes[2] = addr[15:8];
+    f.bytes[3] = addr[7:0];
+    {f.bytes[4], f.bytes[5], f.bytes[6], f.bytes[7]} = data;
+    f.bytes[19] = 8'h00;
+    return f;
+  endfunction
+
+  task automatic ring_send(Frame f);
+    int waited = 0;
+    ring_pending.push_back(f);
+    while (!f.done && !f.lost && waited < 400) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (!f.done && !f.lost) begin
+      fail("ring frame never returned");
+      f.lost = 1;
+    end
+  endtask
+
+  task automatic ring_access(bit write, bit [15:0] addr, bit [31:0] wdata,
+                             output bit [7:0] status, output bit [31:0] rdata);
+    Frame f = make_frame(write, addr, wdata, 0);
+    ring_send(f);
+    status = f.lost ? 8'hFF : f.back[19];
+    rdata = {f.back[20], f.back[21], f.back[22], f.back[23]};
+  endtask
+
+  // Write through the ring and give the write to the model at a sample position.
+  task automatic ring_write(bit [15:0] addr, bit [31:0] data, int position = -1);
+    bit [7:0] status;
+    bit [31:0] rdata;
+    ring_access(1, addr, data, status, rdata);
+    if (status != 1) fail($sformatf("ring write %h status %0d", addr, status));
+    if (rdata != 0) fail($sformatf("ring write %h returned data %h", addr, rdata));
+    if (position == -1) position = smp_sent;
+    if (position >= 0) model.cfg_write(addr, data, position);
+  endtask
+
+  task automatic ring_read(bit [15:0] addr, output bit [31:0] data);
+    bit [7:0] status;
+    ring_access(0, addr, 0, status, data);
+    if (status != 1) fail($sformatf("ring read %h status %0d", addr, status));
+  endtask
+
+  task automatic ring_expect(bit [15:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    ring_read(addr, data);
+    if (data !== expected) fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // Read a bank register and compare it with the model once the model is at the same sample.
+  task automatic ring_expect_model(bit [15:0] addr, string what);
+    bit [31:0] data, expected;
+    bit known;
+    ring_read(addr, data);
+    model.run_to(smp_sent);
+    expected = model.bank[addr[15:12] - 1].cfg_read(addr[11:0], known);
+    if (known && data !== expected) fail($sformatf("%s (%h) reads %h, model %h", what, addr, data, expected));
+  endtask
+
+  function automatic bit [15:0] bank_addr(int b, int cfg);
+    return 16'((b + 1) << 12 | cfg);
+  endfunction
+
+  function automatic bit [15:0] context_addr(int c, int word);
+    return bank_addr(c / BANK_CHANNELS, ((c % BANK_CHANNELS) << 4) | word);
+  endfunction
+
+  function automatic bit [15:0] loop_addr(int c, int word, int half);
+    return bank_addr(c / BANK_CHANNELS, 'h200 | (((4 * (c % BANK_CHANNELS) + word) << 1) | half));
+  endfunction
+
+  // Aiding -----------------------------------------------------------------
+
+  bit [95:0] aid_queue [$];
+  bit [95:0] aid_taken [$];
+  int aid_gap_percent = 0;
+  bit aid_to_model = 1;
+
+  always @(negedge clk_core) if (drivers_on) begin
+    if (monitors_on && rst_core_n !== 1'b1 && aid_ready === 1'b1) fail("aid_ready high during core reset");
+    if (aid_valid === 1'b1 && aid_ready === 1'b1 && rst_core_n === 1'b1) begin
+      aid_taken.push_back(aid_data);
+      if (aid_to_model) model.aid(aid_data, smp_sent);
+      void'(aid_queue.pop_front());
+      aid_valid <= 0;
+      if (aid_queue.size() > 0 && !(aid_gap_percent > 0 && ($urandom % 100) < aid_gap_percent)) begin
+        aid_data <= aid_queue[0];
+        aid_valid <= 1;
+      end
+    end else if (aid_valid !== 1'b1) begin
+      if (aid_queue.size() > 0 && !(aid_gap_percent > 0 && ($urandom % 100) < aid_gap_percent)) begin
+        aid_data <= aid_queue[0];
+        aid_valid <= 1;
+      end
+    end
+  end
+
+  function automatic bit [95:0] aid_rates(int c, bit [31:0] l1_rate, bit [31:0] code_rate);
+    return {6'(c), 2'd0, 24'd0, l1_rate, code_rate};
+  endfunction
+
+  function automatic bit [95:0] aid_window(int c, int length, int left);
+    return {6'(c), 2'd1, 24'd0, 32'd0, 18'd0, 6'(length), 2'd0, 6'(left)};
+  endfunction
+
+  task automatic aid_send_all();
+    int waited = 0;
+    while ((aid_queue.size() > 0 || aid_valid === 1'b1) && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000) fail("aiding messages were not taken");
+    wait_core(16);
+  endtask
+
+  // Measurement output ------------------------------------------------------
+
+  bit [63:0] meas_current [$];
+  bit [63:0] meas_records [$][$];
+  int meas_ready_percent = 100;
+  bit meas_moved_last = 1;
+  bit meas_valid_last = 0;
+  bit [63:0] meas_data_last;
+  int meas_words = 0;
+  bit meas_forbidden = 0;
+  int meas_partial = 0;
+
+  always @(negedge clk_core) if (drivers_on) begin
+    if (!monitors_on) begin
+      meas_valid_last = 0;
+    end else if (rst_core_n !== 1'b1) begin
+      if (meas_valid === 1'b1) fail("meas_valid high during core reset");
+      if (meas_current.size() > 0) meas_partial = meas_current.size();
+      meas_current.delete();
+      meas_valid_last = 0;
+    end else begin
+      if (meas_valid_last && !meas_moved_last) begin
+        if (meas_valid !== 1'b1) fail("meas_valid fell before the word moved");
+        else if (meas_data !== meas_data_last) fail("meas_data changed before the word moved");
+      end
+      meas_moved_last = meas_valid === 1'b1 && meas_ready === 1'b1;
+      meas_valid_last = meas_valid === 1'b1;
+      meas_data_last = meas_data;
+      if (meas_moved_last) begin
+        if (meas_forbidden) fail("measurement word left while the memory test ran");
+        meas_current.push_back(meas_data);
+        meas_words++;
+        if (meas_current.size() == RECORD_WORDS) begin
+          meas_records.push_back(meas_current);
+          meas_current.delete();
+        end
+      end
+    end
+    meas_ready <= (($urandom % 100) < meas_ready_percent);
+  end
+
+  // Record checks --------------------------------------------------------
+
+  int last_epoch_count = -1;
+  int dropped_records = 0;
+  bit phase_mode = 0;
+  bit check_drop_field = 1;
+  bit [63:0] phase_base [];
+  int phase_base_index;
+  int phase_drops = 0;
+  bit [31:0] phase_car_rate [CHANNELS];
+  bit [31:0] phase_code_rate [CHANNELS];
+
+  function automatic void check_header(bit [63:0] h, bit [63:0] expected, bit first);
+    int count = h[63:48];
+    if (!first && last_epoch_count >= 0) begin
+      int gap = (count - last_epoch_count - 1) & 16'hFFFF;
+      int field = gap > 15 ? 15 : gap;
+      if (h[7:4] != field) fail($sformatf("records dropped field %0d, epoch count moved by %0d", h[7:4], gap + 1));
+      dropped_records += gap;
+    end
+    last_epoch_count = count;
+    if (h[2:0] != 0) fail($sformatf("header low bits %b", h[2:0]));
+    if (!phase_mode) begin
+      if (count != ((expected[63:48] + dropped_records) & 16'hFFFF))
+        fail($sformatf("epoch count %0d, expected %0d", count, (expected[63:48] + dropped_records) & 16'hFFFF));
+      if (check_drop_field && h[15:8] != 0) fail($sformatf("samples dropped field %0d", h[15:8]));
+      if (h[3] != expected[3]) fail($sformatf("aiding reject bit %0d, expected %0d", h[3], expected[3]));
+    end
+  endfunction
+
+  function automatic void check_record(bit [63:0] words [$]);
+    int index = words[0][47:16];
+    record_t r;
+    if (phase_mode) begin
+      check_phases(words);
+      return;
+    end
+    if (!model.epoch_marks.exists(index)) begin
+      if (index < model.position) begin
+        fail($sformatf("record at sample %0d: the model has already passed it", index));
+        return;
+      end
+      model.mark_epoch(index);
+    end
+    if (index >= model.samples.size()) begin
+      fail($sformatf("record at sample %0d, only %0d samples were sent", index, model.samples.size()));
+      return;
+    end
+    model.run_to(index + 1);
+    r = model.records[index];
+    check_header(words[0], r.header, 0);
+    for (int k = 1; k < RECORD_WORDS; k++) begin
+      int c = (k - 1) / 2;
+      bit [63:0] mask = '1;
+      if (!r.known[k]) begin
+        unknown_words++;
+        continue;
+      end
+      if (k % 2 == 1 && !r.cn0_known[c]) mask[63:56] = 0;
+      if (((words[k] ^ r.words[k]) & mask) != 0)
+        fail($sformatf("record %0d channel %0d %s word %h, model %h", index, c,
+                       k % 2 ? "carrier" : "code", words[k], r.words[k]));
+      checked_words++;
+    end
+    records_checked++;
+  endfunction
+
+  // After a reset that drops an unknown number of samples, every channel must
+  // still have advanced by one common number of samples at its constant rates.
+  function automatic void check_phases(bit [63:0] words [$]);
+    int index = words[0][47:16];
+    longint unsigned code0, code1, steps;
+    bit [47:0] carrier;
+    longint unsigned code;
+    int counted;
+
+    check_header(words[0], 0, 0);
+    code0 = phase_base[2][56:0];
+    code1 = words[2][56:0];
+    steps = ((code1 + CODE_MODULUS - code0) % CODE_MODULUS) / phase_code_rate[0];
+    if ((steps * phase_code_rate[0]) % CODE_MODULUS != (code1 + CODE_MODULUS - code0) % CODE_MODULUS)
+      fail($sformatf("record %0d: channel 0 code phase is not a whole number of samples", index));
+    for (int c = 0; c < CHANNELS; c++) begin
+      carrier = phase_base[1 + 2 * c][47:0] + 48'(steps) * {{16{phase_car_rate[c][31]}}, phase_car_rate[c]};
+      code = (phase_base[2 + 2 * c][56:0] + steps * phase_code_rate[c]) % CODE_MODULUS;
+      if (words[1 + 2 * c][55:0] != {1'b1, 7'b0, carrier})
+        fail($sformatf("record %0d channel %0d carrier %h, expected %h after %0d samples", index, c,
+                       words[1 + 2 * c][55:0], carrier, steps));
+      if (words[2 + 2 * c] != {7'b0, code[56:0]})
+        fail($sformatf("record %0d channel %0d code %h, expected %h after %0d samples", index, c,
+                       words[2 + 2 * c], code, steps));
+      checked_words += 2;
+    end
+    counted = index - phase_base_index - int'(steps);
+    if (counted < 0) fail($sformatf("record %0d: %0d samples processed but the index moved by %0d", index, steps,
+                                    index - phase_base_index));
+    if (words[0][15:8] != (counted > 255 ? 255 : counted))
+      fail($sformatf("record %0d: samples dropped field %0d, index and phases give %0d", index, words[0][15:8], counted));
+    phase_drops += counted;
+    $display("  record %0d: %0d samples since the last, %0d dropped and counted", index, steps, counted);
+    phase_base = new[RECORD_WORDS];
+    foreach (words[k]) phase_base[k] = words[k];
+    phase_base_index = index;
+    records_checked++;
+  endfunction
+
+  // Start phase checks from a record, or from the reset state (index -1).
+  function automatic void phase_start(bit [63:0] words [$]);
+    phase_base = new[RECORD_WORDS];
+    if (words.size() == 0) begin
+      phase_base[0] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        phase_base[1 + 2 * c] = 0;
+        phase_base[2 + 2 * c] = 0;
+        phase_car_rate[c] = 0;
+        phase_code_rate[c] = CODE_RATE_RESET;
+      end
+      phase_base_index = -1;
+    end else begin
+      foreach (words[k]) phase_base[k] = words[k];
+      phase_base_index = words[0][47:16];
+      for (int c = 0; c < CHANNELS; c++) begin
+        phase_car_rate[c] = model.bank[c / BANK_CHANNELS].ctx[c % BANK_CHANNELS].car_rate;
+        phase_code_rate[c] = model.bank[c / BANK_CHANNELS].ctx[c % BANK_CHANNELS].code_rate;
+      end
+    end
+    phase_mode = 1;
+  endfunction
+
+  bit [63:0] last_record [$];
+  bit [63:0] no_record [$];
+
+  always @(negedge clk_core) begin
+    if (meas_records.size() > 0) begin
+      last_record = meas_records.pop_front();
+      check_record(last_record);
+    end
+  end
+
+  task automatic wait_records(int count, int limit_us = 200);
+    realtime start = $realtime;
+    while (records_checked < count && $realtime - start < limit_us * 1000.0) wait_core(16);
+    if (records_checked < count) fail($sformatf("only %0d of %0d records arrived", records_checked, count));
+  endtask
+
+  // Resets ---------------------------------------------------------------
+
+  task automatic reset_all_domains(int length_ns);
+    rst_core_n = 0;
+    rst_smp_n = 0;
+    rst_ring_n = 0;
+    #(length_ns * 1.0);
+    rst_ring_n = 1;
+    #($urandom % 50);
+    rst_smp_n = 1;
+    #($urandom % 20);
+    rst_core_n = 1;
+    wait_core(40);
+    repeat (6) @(negedge clk_ring);
+  endtask
+
+  task automatic drive_idle();
+    smp_valid = 0;
+    smp_i = 0;
+    smp_q = 0;
+    aid_valid = 0;
+    aid_data = 0;
+    epoch = 0;
+    meas_ready = 1;
+    ring_rx_sof = 0;
+    ring_rx_data = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+  endtask
+
+  // Common set-up ------------------------------------------------------
+
+  task automatic check_identity();
+    ring_expect(16'h0000, {16'h4C32, 8'h00, 8'(LANES)}, "ID");
+  endtask
+
+  task automatic loop_setup(int b, bit enable, int kp, int ki, int kc, bit [31:0] car_if);
+    ring_write(bank_addr(b, 'h600), {16'b0, 4'(kc), 4'(ki), 4'(kp), 3'b0, enable});
+    if (enable) ring_write(bank_addr(b, 'h601), car_if);
+  endtask
+
+  // Give every channel of a bank a known loop state.
+  task automatic loop_state_setup(int b);
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int c = b * BANK_CHANNELS + j;
+      ring_write(loop_addr(c, 0, 1), 32'($urandom) >>> 12);
+      aid_queue.push_back(aid_rates(c, 32'($signed($urandom % 4000) - 2000) * 32'd4096,
+                                    CODE_RATE_RESET + 32'($urandom % 20000) - 32'd10000));
+    end
+  endtask
+
+  // Window-ring reads, checked against the model at the end of the run.
+  typedef struct {
+    int bank;
+    int write_pointer;
+    int position;
+    int entry;
+    bit [63:0] data;
+  } ring_read_t;
+  ring_read_t window_reads [$];
+
+  task automatic read_window_entry(int b, int back);
+    bit [31:0] pointers, low, high;
+    Frame f;
+    ring_read_t r;
+    f = make_frame(0, bank_addr(b, 'h602), 0, 0);
+    ring_send(f);
+    if (f.lost || f.back[19] != 1) begin
+      fail("ring pointer read failed");
+      return;
+    end
+    pointers = {f.back[20], f.back[21], f.back[22], f.back[23]};
+    r.bank = b;
+    r.write_pointer = pointers[7:0];
+    r.position = f.exec_position;
+    r.entry = (pointers[7:0] - back) & 255;
+    ring_read(bank_addr(b, 'h400 | (r.entry << 1)), low);
+    ring_read(bank_addr(b, 'h400 | (r.entry << 1) | 1), high);
+    r.data = {high, low};
+    window_reads.push_back(r);
+  endtask
+
+  function automatic void check_window_reads(int back);
+    int checked = 0;
+    foreach (window_reads[k]) begin
+      ring_read_t r = window_reads[k];
+      Bank bk = model.bank[r.bank];
+      int approx, total, best = -1;
+      if (r.position >= bk.ring_count_at.size()) begin
+        fail("window-ring read beyond the samples that the model processed");
+        continue;
+      end
+      approx = bk.ring_count_at[r.position];
+      for (total = approx - 200; total <= approx + 200; total++)
+        if (total >= back && (total & 255) == r.write_pointer && (best < 0 || (total > approx ? total - approx : approx - total) < (best > approx ? best - approx : approx - best)))
+          best = total;
+      if (best < 0) begin
+        fail($sformatf("bank %0d write pointer %0d does not fit %0d entries written", r.bank, r.write_pointer, approx));
+        continue;
+      end
+      if (!bk.ring_known[best - back]) continue;
+      if (r.data !== bk.ring[best - back])
+        fail($sformatf("bank %0d window-ring entry %0d reads %h, model %h", r.bank, r.entry, r.data, bk.ring[best - back]));
+      checked++;
+    end
+    $display("  %0d window-ring entries read and checked", checked);
+  endfunction
+
+  // Tests ----------------------------------------------------------------
+
+  task automatic start_run();
+    drive_idle();
+    reset_all_domains(400);
+    monitors_on = 1;
+    check_identity();
+  endtask
+
+  // Position at which the loop pass of an epoch has finished in every bank.
+  function automatic int pass_end(int epoch_position);
+    return epoch_position + 128 + 64 * BANK_CHANNELS + 64;
+  endfunction
+
+  // Prompt-chip starts of a copy of a channel, from a position on.
+  function automatic void chip_starts(Channel source, int from, int count, ref int list [$]);
+    Channel c = source.copy();
+    bit [5:0][14:0] dump;
+    list.delete();
+    for (int p = from; p < from + count; p++) begin
+      void'(c.step(0, 0, dump));
+      if (c.chip_start) list.push_back(p);
+    end
+  endfunction
+
+  function automatic int find_in(ref int list [$], input int value);
+    foreach (list[k]) if (list[k] == value) return k;
+    return -1;
+  endfunction
+
+  // Read both halves of a window-ring entry and compare them with the model.
+  task automatic expect_ring_entry(int b, int index, string what);
+    bit [31:0] low, high;
+    ring_read(bank_addr(b, 'h400 | ((index & 255) << 1)), low);
+    ring_read(bank_addr(b, 'h400 | ((index & 255) << 1) | 1), high);
+    if ({high, low} !== model.bank[b].ring[index])
+      fail($sformatf("%s: bank %0d ring entry %0d reads %h, model %h", what, b, index, {high, low},
+                     model.bank[b].ring[index]));
+    else
+      $display("  %s: bank %0d entry %0d = %h", what, b, index, {high, low});
+  endtask
+
+  task automatic expect_ring_pointer(int b);
+    bit [31:0] pointers;
+    ring_read(bank_addr(b, 'h602), pointers);
+    model.run_to(smp_sent);
+    if (pointers[7:0] != (model.bank[b].ring.size() & 255) || pointers[15:8] != pointers[7:0])
+      fail($sformatf("bank %0d ring pointers %h with %0d entries written and drained", b, pointers[15:0],
+                     model.bank[b].ring.size()));
+  endtask
+
+  task automatic read_samples_received(output int count);
+    bit [31:0] value;
+    count = 32'h7FFF_FFFF;
+    for (int b = 0; b < BANKS; b++) begin
+      ring_read(bank_addr(b, 'h604), value);
+      if (int'(value) < count) count = value;
+    end
+  endtask
+
+  // workload: every channel on, full-scale noise, ring and output busy
+  task automatic test_workload();
+    int total, received, first, epochs = 4;
+    bit [31:0] drops;
+    bit ring_busy = 1;
+    real msps;
+    start_run();
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0100_0000 * b);
+    for (int b = 0; b < BANKS; b++) loop_state_setup(b);
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 7) % 56, 1 + c % 8));
+    aid_send_all();
+    $display("set-up done after %0d ring frames", ring_frames);
+
+    first = EPOCH_SPACING;
+    total = first + (epochs - 1) * EPOCH_SPACING + 64 * BANK_CHANNELS + 400;
+    add_random_samples(total);
+    smp_run = 1;
+    $display("FIGURE busy_start_ns %0d", int'($realtime));
+    fork
+      begin
+        int b = 0;
+        while (ring_busy) begin
+          read_window_entry(b, 64);
+          b = (b + 1) % BANKS;
+        end
+      end
+      begin
+        for (int k = 0; k < epochs; k++) begin
+          wait_samples_sent(first + k * EPOCH_SPACING);
+          pulse_epoch();
+          $display("epoch %0d near sample %0d", k + 1, smp_sent);
+        end
+        wait_samples_sent(total);
+        ring_busy = 0;
+      end
+    join
+    $display("FIGURE busy_end_ns %0d", int'($realtime));
+    wait_core(40);
+    wait_records(epochs);
+
+    // throughput after the FIFO has drained
+    read_samples_received(received);
+    msps = real'(received) / ((smp_last_time - smp_first_time + 20.0) / 1000.0);
+    $display("FIGURE channel_msps %0.2f", msps);
+    if (received != smp_total) fail($sformatf("banks received %0d of %0d samples", received, smp_total));
+    if (msps < 50.0) fail($sformatf("throughput %0.2f MSa/s per channel", msps));
+    ring_read(16'h0003, drops);
+    $display("FIGURE samples_dropped %0d", drops);
+    if (drops != 0) fail($sformatf("%0d samples dropped", drops));
+    model.run_to(smp_sent);
+    check_window_reads(64);
+  endtask
+
+  // pcode: correlate against loaded PRN states and decode the chips
+  task automatic test_pcode();
+    int fd, prn, published [int], prns [$], channels [$];
+    string line;
+    bit [31:0] code_rate = 32'h1000_0000;
+    start_run();
+
+    fd = $fopen("tests/cases/pcode_first_chips.txt", "r");
+    if (fd == 0) begin
+      fail("tests/cases/pcode_first_chips.txt not found");
+      return;
+    end
+    while ($fgets(line, fd)) begin
+      int value, p;
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %o", p, value) == 2) begin
+        published[p] = value;
+        prns.push_back(p);
+      end
+    end
+    $fclose(fd);
+
+    // model generator against the published chips
+    foreach (prns[k]) begin
+      pcode_t g = pcode_prn(prns[k]);
+      int value = 0;
+      for (int t = 0; t < 12; t++) begin
+        value = (value << 1) | pcode_chip(g);
+        g = pcode_step(g);
+      end
+      $display("  PRN %0d first chips by the specification's generator %04o, published %04o", prns[k], value,
+               published[prns[k]]);
+    end
+
+    // load PRN states into channels 0 to 2 of banks 0 and 1
+    for (int k = 0; k < 6 && k < prns.size(); k++) begin
+      int c = (k / 3) * BANK_CHANNELS + k % 3;
+      pcode_t g = pcode_prn(prns[k]);
+      bit chip0 = pcode_chip(g);
+      channels.push_back(c);
+      ring_write(context_addr(c, 3), code_rate, 0);
+      ring_write(context_addr(c, 7), {8'b0, g.x2b, g.x2a}, 0);
+      ring_write(context_addr(c, 9), {8'b0, g.x2_chip}, 0);
+      ring_write(context_addr(c, 5), {1'b1, 13'b0, 6'd8, 6'd8, 2'b0, 1'b0, chip0, chip0, 1'b1}, 0);
+      ring_expect_model(context_addr(c, 5), "context word 5");
+      ring_expect_model(context_addr(c, 7), "context word 7");
+    end
+
+    // chip t spans samples 32t-1 to 32t+30; its middle carries a weight of 2^(t mod 8)
+    for (int s = 0; s < 600; s++) begin
+      int t = (s + 1) / 32, offset = (s + 1) % 32, weight = 1 << (t % 8), i = 0;
+      if (offset >= 5 && offset < 29 && t < 16) begin
+        int used = (offset - 5) * 7;
+        if (used < weight) i = (weight - used) > 7 ? 7 : weight - used;
+      end
+      model.add_sample(4'(i), 4'(0));
+    end
+    smp_run = 1;
+    pause_at(600);
+    model.run_to(600);
+    for (int b = 0; b < 2; b++) expect_ring_pointer(b);
+
+    foreach (channels[k]) begin
+      int c = channels[k], b = c / BANK_CHANNELS, j = c % BANK_CHANNELS, windows = 0, chips = 0;
+      for (int e = 0; e < model.bank[b].ring.size() && windows < 2; e++) begin
+        bit [63:0] entry = model.bank[b].ring[e];
+        bit [31:0] low, high;
+        int x;
+        if (entry[63] || entry[62:59] != j) continue;
+        ring_read(bank_addr(b, 'h400 | (e << 1)), low);
+        ring_read(bank_addr(b, 'h400 | (e << 1) | 1), high);
+        if ({high, low} !== entry) fail($sformatf("PRN %0d window %0d: ring entry %h, model %h", prns[k], windows, {high, low}, entry));
+        x = int'(signed'(low[29:15])) / 2;
+        if (int'(signed'(low[14:0])) != -x) fail($sformatf("PRN %0d window %0d: PQ %0d against PI %0d", prns[k], windows, int'(signed'(low[14:0])), 2 * x));
+        chips |= (((255 - x) / 2) & 255) << (8 * windows);
+        windows++;
+      end
+      if (windows < 2) fail($sformatf("PRN %0d: %0d windows found", prns[k], windows));
+      begin
+        int first12 = 0;
+        for (int t = 0; t < 12; t++) first12 = (first12 << 1) | ((chips >> t) & 1);
+        $display("  channel %0d PRN %0d: design correlates %04o, published %04o", c, prns[k], first12, published[prns[k]]);
+        if (first12 != published[prns[k]])
+          fail($sformatf("PRN %0d first 12 chips %04o, published %04o", prns[k], first12, published[prns[k]]));
+      end
+    end
+
+    // one epoch, to see the loaded generators in the record
+    add_random_samples(200);
+    resume();
+    epoch_at(650);
+    wait_samples_sent(800);
+    wait_records(1);
+  endtask
+
+  // tracking: aided loops over several epochs with the loop registers set through the ring
+  task automatic test_tracking();
+    int spacing = 2060, epochs = 5, first = 200, pass_pause;
+    int epoch_position [$];
+    start_run();
+
+    // two satellites and the channels that follow them
+    for (int s = 0; s < 2; s++) begin
+      Channel sat = new();
+      pcode_t g = pcode_prn(3 + 4 * s);
+      sat.car_rate = 32'h0040_0000 + 32'h0011_0000 * s;
+      sat.code_rate = CODE_RATE_RESET + 32'd900 * s;
+      {sat.gen.x2b, sat.gen.x2a, sat.gen.x2_chip} = {g.x2b, g.x2a, g.x2_chip};
+      satellite.push_back(sat);
+      satellite_amplitude.push_back(3);
+    end
+    for (int b = 0; b < 2; b++) begin
+      loop_setup(b, 0, 0, 0, 0, 32'h0);
+      loop_state_setup(b);
+    end
+    for (int b = 2; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    aid_send_all();
+    for (int k = 0; k < 4; k++) begin
+      int c = (k % 2) * BANK_CHANNELS + k / 2;
+      pcode_t g = pcode_prn(3 + 4 * (k / 2));
+      ring_write(context_addr(c, 0), satellite[k / 2].car_rate + 32'h0000_2000 * (k + 1), 0);
+      ring_write(context_addr(c, 7), {8'b0, g.x2b, g.x2a}, 0);
+      ring_write(context_addr(c, 9), {8'b0, g.x2_chip}, 0);
+      ring_write(loop_addr(c, 0, 1), 32'h0, 0);
+      aid_queue.push_back(aid_rates(c, (satellite[k / 2].car_rate + 32'h100) * 77 / 60, satellite[k / 2].code_rate + 32'd300));
+    end
+    aid_send_all();
+
+    for (int k = 0; k < epochs; k++) epoch_position.push_back(first + spacing * k);
+    add_signal_samples(first + 300, 2);
+    smp_run = 1;
+    epoch_at(epoch_position[0]);
+
+    for (int k = 1; k < epochs; k++) begin
+      int target = epoch_position[k], written = 0;
+      pass_pause = pass_end(epoch_position[k - 1]);
+      add_signal_samples(pass_pause + 100 - model.samples.size(), 2);
+      pause_at(pass_pause);
+
+      // loop set-up changes, all at one known sample
+      if (k == 1) begin
+        loop_setup(0, 1, 6, 2, 5, 32'h0000_0000);
+        loop_setup(1, 1, 5, 3, 6, 32'h0001_0000);
+      end
+      if (k == 2) begin
+        ring_write(bank_addr(0, 'h600), {16'b0, 4'd4, 4'd1, 4'd7, 3'b0, 1'b1});
+        ring_write(bank_addr(1, 'h601), 32'h0002_0000);
+        aid_queue.push_back(aid_rates(0, (satellite[0].car_rate + 32'h180) * 77 / 60, satellite[0].code_rate + 32'd100));
+        aid_queue.push_back(aid_window(1, 24, 3));
+        aid_queue.push_back(aid_window(BANK_CHANNELS, 40, 0));
+        aid_send_all();
+      end
+      if (k == 3) begin
+        ring_write(bank_addr(1, 'h600), {16'b0, 4'd2, 4'd0, 4'd3, 3'b0, 1'b1});
+        aid_queue.push_back(aid_rates(BANK_CHANNELS + 1, (satellite[1].car_rate - 32'h80) * 77 / 60, satellite[1].code_rate));
+        aid_send_all();
+      end
+      ring_expect_model(bank_addr(0, 'h600), "LOOP_CTRL");
+      ring_expect_model(loop_addr(0, 0, 1), "loop state F");
+      ring_expect_model(loop_addr(BANK_CHANNELS + 1, 1, 0), "loop state AID_CODE");
+      resume();
+
+      // run the model over the next pass and load the weight-table entries it will read
+      add_signal_samples(pass_end(target) + 200 - model.samples.size(), 2);
+      model.mark_epoch(target);
+      model.run_to(pass_end(target));
+      pause_at(target);
+      for (int b = 0; b < 2; b++) begin
+        for (int j = 0; j < BANK_CHANNELS; j++) begin
+          int e = model.bank[b].cn0[j];
+          if (!model.bank[b].cn0_known[j] || model.bank[b].table_position[e] != -1) continue;
+          ring_write(bank_addr(b, 'h100 | e), table_value(e), -2);
+          model.bank[b].table_position[e] = target;
+          written++;
+        end
+      end
+      $display("epoch %0d at sample %0d, %0d weight-table entries loaded", k + 1, target, written);
+      epoch_at(target);
+    end
+    wait_samples_sent(pass_end(epoch_position[epochs - 1]));
+    wait_records(epochs);
+  endtask
+
+  // windows: closes on the epoch sample and the next, bursts, the channel in service, short windows
+  task automatic test_windows();
+    int starts_bank0 [$], starts_shift [$], candidates [$];
+    int s1 = -1, s2 = -1, s3, shift_index = -1, left, p;
+    Channel shifted = new();
+    start_run();
+    for (int b = 0; b < BANKS; b++) loop_setup(b, b % 2 == 0, 4, 1, 3, 32'h0000_8000);
+    loop_state_setup(0);
+    loop_state_setup(2);
+
+    // bank 2 staggered, bank 1 short windows
+    for (int j = 0; j < BANK_CHANNELS; j++) aid_queue.push_back(aid_window(2 * BANK_CHANNELS + j, 20, 20 - j));
+    aid_queue.push_back(aid_window(BANK_CHANNELS, 7, 3));
+    aid_queue.push_back(aid_window(BANK_CHANNELS + 1, 8, 3));
+    aid_send_all();
+
+    // bank 3 channel 0 runs one sample behind the rest
+    shifted.code_phase = -CODE_RATE_RESET;
+    shifted.half = 1;
+    chip_starts(model.bank[0].ctx[0], 0, 6000, starts_bank0);
+    chip_starts(shifted, 0, 6000, starts_shift);
+    foreach (starts_bank0[k]) begin
+      if ((k + 1) % 20 != 0 || starts_bank0[k] < 2000) continue;
+      if (s1 < 0 && find_in(starts_shift, starts_bank0[k] + 1) >= 0) begin
+        s1 = starts_bank0[k];
+        shift_index = find_in(starts_shift, s1 + 1);
+      end else if (s1 >= 0 && s2 < 0 && starts_bank0[k] >= s1 + EPOCH_SPACING) begin
+        s2 = starts_bank0[k] - 1;
+      end
+    end
+    if (s1 < 0 || s2 < 0) begin
+      fail("no burst sample found for the window cases");
+      return;
+    end
+    s3 = s2 + EPOCH_SPACING;
+    left = shift_index % 20 + 1;
+    ring_write(context_addr(3 * BANK_CHANNELS, 4), -CODE_RATE_RESET, 0);
+    ring_write(context_addr(3 * BANK_CHANNELS, 5), {1'b1, 13'b0, 6'd20, 6'(left), 4'b0001}, 0);
+    $display("bursts on samples %0d and %0d, epochs at %0d, %0d and %0d", s1, s2 + 1, s1, s2, s3);
+
+    add_random_samples(s1 + 60);
+    smp_run = 1;
+    epoch_at(s1);
+    pause_at(s1 + 40);
+    model.run_to(s1 + 40);
+    begin
+      int seen [4];
+      seen = '{0, 0, 0, 0};
+      for (int b = 0; b < BANKS; b++) begin
+        for (int e = 0; e < model.bank[b].ring.size(); e++) begin
+          bit [63:0] entry = model.bank[b].ring[e];
+          if (entry[63]) continue;
+          if (model.bank[b].ring_count_at[s1] > e && (s1 == 0 || model.bank[b].ring_count_at[s1 - 1] <= e)) begin
+            if (b == 0 && (seen[0] == 0 || entry[62:59] == 4'(BANK_CHANNELS - 1))) expect_ring_entry(b, e, "burst on the epoch sample");
+            if (b == 2) expect_ring_entry(b, e, "lone window on the epoch sample");
+            seen[b]++;
+          end
+          if (b == 3 && model.bank[b].ring_count_at[s1 + 1] > e && model.bank[b].ring_count_at[s1] <= e)
+            begin expect_ring_entry(b, e, "lone window on the next sample"); seen[3]++; end
+        end
+      end
+      if (seen[0] != BANK_CHANNELS || seen[2] != 1 || seen[3] != 1)
+        fail($sformatf("window cases at the first epoch: burst %0d, lone %0d, next %0d", seen[0], seen[2], seen[3]));
+    end
+    add_random_samples(s2 + 900 - model.samples.size());
+    resume();
+
+    // channels of bank 2 closing on and just before their own read entries
+    model.run_to(s1 + 50);
+    pause_at(pass_end(s1));
+    model.run_to(smp_sent);
+    chip_starts(model.bank[2].ctx[0], smp_sent, s2 + 1000 - smp_sent, starts_bank0);
+    for (int j = 0; j < BANK_CHANNELS && candidates.size() < 2; j++) begin
+      int target = s2 + 64 + 64 * j - (candidates.size() == 0 ? 0 : 1);
+      int index = find_in(starts_bank0, target);
+      if (index < 0 || j < 2) continue;
+      candidates.push_back(j);
+      candidates.push_back(target);
+    end
+    if (candidates.size() < 4) fail("no channel closes on or next to its read entry");
+    resume();
+    epoch_at(s2);
+    for (int k = 0; k + 1 < candidates.size(); k += 2) begin
+      int j = candidates[k], target = candidates[k + 1], from = target - 150, chips;
+      pause_at(from);
+      model.run_to(from);
+      chip_starts(model.bank[2].ctx[j], from, 200, starts_bank0);
+      chips = find_in(starts_bank0, target) + 1;
+      aid_queue.push_back(aid_window(2 * BANK_CHANNELS + j, 30, chips));
+      aid_send_all();
+      resume();
+      $display("bank 2 channel %0d closes on sample %0d, its read entry comes before sample %0d", j, target,
+               s2 + 64 + 64 * j);
+    end
+    pause_at(s2 + 40);
+    model.run_to(s2 + 40);
+    for (int e = model.bank[0].ring_count_at[s2]; e < model.bank[0].ring_count_at[s2 + 1]; e++)
+      if (e == model.bank[0].ring_count_at[s2] || e == model.bank[0].ring_count_at[s2 + 1] - 1)
+        expect_ring_entry(0, e, "burst on the next sample");
+    resume();
+
+    // read entries in the window stream and the moments left behind
+    add_random_samples(s3 + 300 - model.samples.size());
+    pause_at(pass_end(s2) + 20);
+    model.run_to(smp_sent);
+    for (int k = 0; k + 1 < candidates.size(); k += 2) begin
+      int j = candidates[k];
+      for (int e = 0; e < model.bank[2].ring.size(); e++) begin
+        bit [63:0] entry = model.bank[2].ring[e];
+        if (entry[63] && entry[62:59] == j && model.bank[2].ring.size() - e < 200) begin
+          expect_ring_entry(2, e - 1, "before the read entry");
+          expect_ring_entry(2, e, "read entry");
+          expect_ring_entry(2, e + 1, "after the read entry");
+        end
+      end
+      for (int h = 0; h < 4; h++) ring_expect_model(loop_addr(2 * BANK_CHANNELS + j, 2 + h / 2, h % 2), "moments");
+    end
+    ring_expect_model(bank_addr(1, 'h603), "AID_WINDOW_REJECTS");
+    ring_expect_model(context_addr(BANK_CHANNELS, 5), "rejected window");
+    ring_expect_model(context_addr(BANK_CHANNELS + 1, 5), "eight-chip window");
+    resume();
+    epoch_at(s3);
+    wait_samples_sent(s3 + 200);
+    wait_records(3);
+  endtask
+
+  // irregular: samples with empty cycles between them
+  task automatic test_irregular();
+    int total = 3 * EPOCH_SPACING + 600;
+    start_run();
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int k = 0; k < 6; k++) ring_write(context_addr(k * 9 % CHANNELS, 0), 32'h0123_4567 * (k + 1), 0);
+    for (int k = 0; k < 3; k++) ring_write(context_addr(k * 17 % CHANNELS, 3), CODE_RATE_RESET + 32'h0010_0000 * (k + 1), 0);
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 13) % 56, 1 + c % 5));
+    aid_send_all();
+    add_random_samples(total);
+    smp_gap_percent = 35;
+    smp_run = 1;
+    fork
+      begin
+        for (int k = 0; k < 3; k++) begin
+          wait_samples_sent(500 + k * EPOCH_SPACING);
+          if (k == 1) begin
+            // two pulses before the next read count as one epoch
+            pause_at(smp_sent);
+            model.mark_epoch(smp_sent);
+            pulse_epoch();
+            wait_core(3);
+            pulse_epoch();
+            resume();
+          end else begin
+            pulse_epoch();
+          end
+        end
+      end
+      begin
+        int b = 0;
+        while (smp_sent < total - 100) begin
+          read_window_entry(b, 48);
+          b = (b + 1) % BANKS;
+        end
+      end
+    join
+    wait_samples_sent(total);
+    wait_core(40);
+    wait_records(3);
+    model.run_to(smp_sent);
+    check_window_reads(48);
+    ring_expect_model(bank_addr(3, 'h604), "samples received");
+  endtask
+
+  // backpressure: random meas_ready and aiding, one record dropped on purpose
+  task automatic test_backpressure();
+    int top_rejects = 0, window_rejects [BANKS], held = 0, fit = 128 / RECORD_WORDS, epochs = fit + 4;
+    bit [95:0] last_rates [int];
+    bit [31:0] value;
+    start_run();
+    for (int b = 0; b < BANKS; b++) begin
+      loop_setup(b, 0, 0, 0, 0, 0);
+      window_rejects[b] = 0;
+    end
+    for (int k = 0; k < 400; k++) begin
+      int kind = $urandom % 6, c = $urandom % CHANNELS;
+      bit [95:0] m;
+      case (kind)
+        0, 1: begin
+          m = aid_rates(c, $urandom, $urandom);
+          last_rates[c] = m;
+        end
+        2: begin
+          m = aid_window(c, $urandom % 8, $urandom % 64);
+          window_rejects[c / BANK_CHANNELS]++;
+        end
+        3: m = aid_window(c, 8 + $urandom % 56, 0);
+        4: begin
+          m = aid_rates(c, $urandom, $urandom);
+          m[89:88] = 2 + $urandom % 2;
+          top_rejects++;
+        end
+        default: begin
+          m = aid_rates(c, $urandom, $urandom);
+          m[95:90] = 6'(CHANNELS + $urandom % (64 - CHANNELS));
+          top_rejects++;
+        end
+      endcase
+      aid_queue.push_back(m);
+    end
+    aid_gap_percent = 60;
+    meas_ready_percent = 35;
+    add_random_samples(epochs * EPOCH_SPACING + 600);
+    smp_run = 1;
+    for (int k = 0; k < epochs; k++) begin
+      wait_samples_sent(300 + k * EPOCH_SPACING);
+      if (k == 1) meas_ready_percent = 0;
+      if (k == 2 + fit) meas_ready_percent = 35;
+      pulse_epoch();
+    end
+    wait_samples_sent(epochs * EPOCH_SPACING + 600);
+    aid_send_all();
+    meas_ready_percent = 50;
+    wait_records(epochs - 1);
+    if (dropped_records != 1) fail($sformatf("%0d records dropped, expected 1", dropped_records));
+    ring_expect(16'h0004, 1, "REC_DROPS");
+    ring_expect(16'h0005, top_rejects, "AID_REJECTS");
+    for (int b = 0; b < BANKS; b++) ring_expect(bank_addr(b, 'h603), window_rejects[b], "AID_WINDOW_REJECTS");
+    foreach (last_rates[c]) begin
+      ring_expect(loop_addr(c, 0, 0), last_rates[c][63:32], "AID_CAR");
+      ring_expect(loop_addr(c, 1, 0), last_rates[c][31:0], "AID_CODE");
+    end
+    $display("  %0d aiding messages taken, %0d rejected by the top", aid_taken.size(), top_rejects);
+    if (aid_taken.size() != 400) fail($sformatf("%0d of 400 aiding messages taken", aid_taken.size()));
+  endtask
+
+  // Common traffic for the reset runs: loops off, some rates changed, records checked.
+  task automatic reset_traffic_setup();
+    start_run();
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int k = 0; k < 4; k++) ring_write(context_addr(k * 13 % CHANNELS, 0), 32'h0765_4321 * (k + 1), 0);
+    ring_write(context_addr(5, 3), CODE_RATE_RESET + 32'h0003_0000, 0);
+    add_random_samples(6 * EPOCH_SPACING);
+    smp_run = 1;
+  endtask
+
+  task automatic epochs_from(int first, int count);
+    for (int k = 0; k < count; k++) begin
+      wait_samples_sent(first + k * EPOCH_SPACING);
+      pulse_epoch();
+    end
+  endtask
+
+  // Assert a reset just after the ring node has taken byte 7 of a bank read.
+  task automatic ring_read_then_reset(int which, int delay_core, output Frame f);
+    f = make_frame(0, bank_addr(1, 'h604), 0, 0);
+    ring_pending.push_back(f);
+    while (!(ring_tx_frame == f && ring_tx_pos == 8)) @(negedge clk_ring);
+    @(posedge clk_ring);
+    #1;
+    repeat (delay_core) @(posedge clk_core);
+    smp_during_reset = 0;
+    case (which)
+      0: rst_core_n = 0;
+      1: rst_smp_n = 0;
+      2: rst_ring_n = 0;
+      default: {rst_core_n, rst_smp_n, rst_ring_n} = 0;
+    endcase
+  endtask
+
+  task automatic test_reset_core();
+    Frame f;
+    bit [31:0] drops;
+    int driven;
+    reset_traffic_setup();
+    for (int k = 0; k < 30; k++) aid_queue.push_back(aid_window(k, 8 + k, 0));
+    aid_to_model = 0;
+    epochs_from(EPOCH_SPACING, 2);
+    wait_records(1);
+    wait (meas_words >= RECORD_WORDS + 30);
+    ring_read_then_reset(0, 0, f);
+    #200;
+    rst_core_n = 1;
+    driven = smp_during_reset;
+    $display("core reset of 200 ns with %0d words of the record out, %0d samples sent during it", meas_words - RECORD_WORDS, driven);
+    phase_start(no_record);
+    last_epoch_count = 0;
+    aid_queue.push_back(aid_window(0, 30, 0));
+    while (!(f.done || f.lost)) @(negedge clk_ring);
+    if (f.back[19] != 2) fail($sformatf("ring request during the core reset ended with status %0d, expected 2 (timeout)", f.back[19]));
+    for (int b = 0; b < BANKS; b++) ring_write(bank_addr(b, 'h600), 0, -2);
+    epochs_from(smp_sent + 600, 2);
+    wait_samples_sent(smp_sent + 300);
+    wait_records(3);
+    ring_read(16'h0003, drops);
+    if (drops != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", drops, phase_drops));
+    if (phase_drops < driven - 4 || phase_drops > driven + 8)
+      fail($sformatf("%0d samples dropped and counted, %0d were sent during the reset", phase_drops, driven));
+    if (meas_partial == 0) fail("the core reset did not meet a record on the output");
+  endtask
+
+  task automatic test_reset_smp();
+    Frame f;
+    bit [31:0] drops;
+    int driven, processed;
+    reset_traffic_setup();
+    epochs_from(EPOCH_SPACING, 2);
+    wait_records(2);
+    phase_start(last_record);
+    wait_samples_sent(smp_sent + 300);
+    smp_during_reset = 0;
+    rst_smp_n = 0;
+    #200;
+    rst_smp_n = 1;
+    driven = smp_during_reset;
+    $display("sample reset of 200 ns, %0d samples sent during it", driven);
+    epochs_from(smp_sent + 1200, 2);
+    wait_samples_sent(smp_sent + 300);
+    wait_records(4);
+    processed = phase_base_index + 1 - phase_drops;
+    if (processed > smp_total - driven) fail($sformatf("%0d samples processed, only %0d could be taken", processed, smp_total - driven));
+    if (phase_drops > driven + 8) fail($sformatf("%0d samples counted as dropped, %0d sent during the reset", phase_drops, driven));
+    ring_read(16'h0003, drops);
+    if (drops != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", drops, phase_drops));
+  endtask
+
+  task automatic test_reset_ring();
+    Frame f, first;
+    bit [31:0] value;
+    reset_traffic_setup();
+    epochs_from(EPOCH_SPACING, 1);
+    fork
+      begin
+        epochs_from(2 * EPOCH_SPACING, 2);
+      end
+      begin
+        wait_samples_sent(EPOCH_SPACING + 500);
+        f = make_frame(1, bank_addr(3, 'h601), 32'h1357_9BDF, 0);
+        ring_pending.push_back(f);
+        while (!(ring_tx_frame == f && ring_tx_pos == 8)) @(negedge clk_ring);
+        @(posedge clk_ring);
+        #1;
+        rst_ring_n = 0;
+        ring_tx_pos = -1;
+        ring_tx_frame = null;
+        ring_since_sof = 100;
+        first = make_frame(0, 16'h0000, 0, 0);
+        ring_pending.push_front(first);
+        #200;
+        @(negedge clk_ring);
+        #1;
+        rst_ring_n = 1;
+        model.cfg_write(bank_addr(3, 'h601), 32'h1357_9BDF, smp_sent);
+        repeat (40) @(negedge clk_ring);
+        check_identity();
+        ring_expect(bank_addr(3, 'h601), 32'h1357_9BDF, "CAR_IF written by the request cut by the ring reset");
+        ring_expect(bank_addr(0, 'h600), 0, "LOOP_CTRL");
+      end
+    join
+    wait_samples_sent(3 * EPOCH_SPACING + 300);
+    wait_records(3);
+  endtask
+
+  task automatic test_reset_all();
+    Frame f;
+    // every input starts without a value; judge nothing until the resets act
+    monitors_on = 0;
+    #300;
+    drive_idle();
+    drivers_on = 1;
+    reset_all_domains(200);
+    monitors_on = 1;
+    check_identity();
+    smp_from_model = 0;
+    smp_run = 1;
+    for (int k = 0; k < 12; k++) begin
+      ring_read_then_reset(3, k, f);
+      #200;
+      {rst_ring_n, rst_smp_n, rst_core_n} = '1;
+      repeat (6) @(negedge clk_ring);
+      check_identity();
+      ring_expect(bank_addr(k % BANKS, 'h600), 1, "LOOP_CTRL after the resets");
+    end
+    smp_run = 0;
+    wait_core(40);
+    reset_all_domains(200);
+    model.core_reset();
+    smp_from_model = 1;
+    smp_sent = 0;
+    smp_total = 0;
+    last_epoch_count = -1;
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    add_random_samples(2 * EPOCH_SPACING + 400);
+    smp_run = 1;
+    epoch_at(100);
+    epoch_at(100 + EPOCH_SPACING);
+    wait_samples_sent(2 * EPOCH_SPACING + 400);
+    wait_records(2);
+    ring_expect(16'h0003, 0, "SMP_DROPS");
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] status, drops;
+    realtime start;
+    int sent_before, cycles;
+    start_run();
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    add_random_samples(EPOCH_SPACING + 1000);
+    smp_run = 1;
+    epochs_from(300, 1);
+    wait (meas_words >= 10);
+
+    // start in mid-traffic, with the record still leaving
+    ring_write(16'h0001, 32'h3, -2);
+    start = $realtime;
+    meas_forbidden = 1;
+    sent_before = smp_total;
+    do begin
+      repeat (40) @(negedge clk_ring);
+      ring_read(16'h0002, status);
+    end while (!status[0] && $realtime - start < 200000.0);
+    cycles = int'(($realtime - start) / core_period);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (!status[0]) fail("memory test not done");
+    if (status[1]) fail("memory test still running when done");
+    if (status[16:2] != 0) fail($sformatf("memory test fail bits %b", status[16:2]));
+    if (cycles < 5 * 10 * 256) fail($sformatf("march over five levels one at a time took only %0d cycles", cycles));
+    ring_read(16'h0003, drops);
+    if (drops < smp_total - sent_before - 48 || drops > smp_total - sent_before)
+      fail($sformatf("SMP_DROPS %0d with %0d samples sent during the test", drops, smp_total - sent_before));
+
+    // core reset, then tracking from cleared memories
+    smp_run = 0;
+    wait_core(40);
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    wait_core(40);
+    meas_forbidden = 0;
+    model.core_reset();
+    model.bist_clear();
+    smp_sent = 0;
+    smp_total = 0;
+    last_epoch_count = -1;
+    ring_expect_model(bank_addr(2, 'h140), "weight table after the memory test");
+    ring_expect_model(loop_addr(5, 1, 1), "loop state after the memory test");
+    for (int c = 0; c < CHANNELS; c += 7) aid_queue.push_back(aid_rates(c, 32'h0003_0000 * c, CODE_RATE_RESET + c));
+    aid_send_all();
+    add_random_samples(3 * EPOCH_SPACING + 1000);
+    smp_run = 1;
+    for (int k = 0; k < 3; k++) epoch_at(200 + k * EPOCH_SPACING);
+    wait_samples_sent(pass_end(200 + 2 * EPOCH_SPACING));
+    wait_records(3);
+  endtask
+
+  task automatic test_ring();
+    Frame f;
+    bit [31:0] value, word5;
+    int c0 = BANK_CHANNELS - 1, c1 = 2 * BANK_CHANNELS - 1, position;
+    start_run();
+
+    // map, read-only and unmapped addresses, frames for other nodes
+    ring_expect(16'h0001, 1, "CTRL");
+    ring_write(16'h0000, 32'hFFFF_FFFF, -2);
+    check_identity();
+    ring_write(16'h0007, 32'h1234_5678, -2);
+    ring_expect(16'h0007, 0, "unmapped top address");
+    ring_write(bank_addr(0, 'h700), 32'h1234_5678, -2);
+    ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
+    ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
+    ring_expect(16'h5000, 0, "unmapped target");
+    f = make_frame(1, bank_addr(2, 'h601), 32'hDEAD_BEEF, 3);
+    ring_send(f);
+    if (f.back[0] != 2) fail($sformatf("hop count 3 returned as %0d", f.back[0]));
+    ring_expect(bank_addr(2, 'h601), 0, "CAR_IF after a frame for another node");
+    for (int b = 0; b < 3; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    loop_setup(3, 1, 3, 1, 2, 32'h0000_4000);
+    loop_state_setup(3);
+    aid_send_all();
+    for (int e = 0; e < 4; e++) ring_write(bank_addr(3, 'h100 | e), table_value(e), 0);
+    for (int e = 250; e < 256; e++) ring_write(bank_addr(3, 'h100 | e), table_value(e), 0);
+
+    add_random_samples(4 * EPOCH_SPACING);
+    smp_run = 1;
+
+    // NCO writes between the epoch sample and the observables are held
+    for (int k = 0; k < 2; k++) begin
+      int c = k == 0 ? c0 : c1, word = k == 0 ? 1 : 4;
+      wait_samples_sent(300 + k * EPOCH_SPACING);
+      f = make_frame(1, context_addr(c, word), 32'h8000_0000 + 32'h0100_0000 * k, 0);
+      ring_pending.push_back(f);
+      while (!(ring_tx_frame == f && ring_tx_pos == 6)) @(negedge clk_ring);
+      @(negedge clk_core);
+      epoch <= 1;
+      smp_stop_at = smp_sent + 1;
+      @(negedge clk_core);
+      epoch <= 0;
+      wait_samples_sent(smp_stop_at);
+      while (!(f.done || f.lost)) @(negedge clk_ring);
+      if (f.back[19] != 1) fail("NCO write status");
+      position = smp_sent;
+      model.cfg_write(context_addr(c, word), 32'h8000_0000 + 32'h0100_0000 * k, position);
+      wait_records(k + 1);
+      resume();
+    end
+
+    // window word: aiding and register write in arrival order
+    pause_at(smp_sent + 400);
+    model.run_to(smp_sent);
+    word5 = model.bank[0].ctx[3].read_word(5);
+    aid_queue.push_back(aid_window(3, 30, 5));
+    aid_send_all();
+    ring_write(context_addr(3, 5), {word5[31:18], 6'd25, 6'd9, word5[5:0]});
+    ring_expect_model(context_addr(3, 5), "window word after aiding then register write");
+    ring_write(context_addr(4, 5), {word5[31:18], 6'd25, 6'd9, word5[5:0]});
+    aid_queue.push_back(aid_window(4, 33, 0));
+    aid_send_all();
+    ring_expect_model(context_addr(4, 5), "window word after register write then aiding");
+
+    // loop state: halves written by aiding and by the ring
+    aid_queue.push_back(aid_rates(3 * BANK_CHANNELS + 2, 32'h0000_1111, CODE_RATE_RESET + 32'd77));
+    aid_send_all();
+    ring_write(loop_addr(3 * BANK_CHANNELS + 2, 0, 0), 32'h0000_2222);
+    ring_expect_model(loop_addr(3 * BANK_CHANNELS + 2, 0, 0), "AID_CAR written by the ring after aiding");
+    ring_expect_model(loop_addr(3 * BANK_CHANNELS + 2, 1, 0), "AID_CODE from aiding");
+    ring_write(loop_addr(3 * BANK_CHANNELS + 3, 0, 1), 32'h0000_0010);
+    aid_queue.push_back(aid_rates(3 * BANK_CHANNELS + 3, 32'h0000_3333, CODE_RATE_RESET));
+    aid_send_all();
+    ring_expect_model(loop_addr(3 * BANK_CHANNELS + 3, 0, 1), "F kept after aiding");
+
+    // a rejected message shows once in the next header
+    aid_queue.push_back(aid_window(CHANNELS + 1, 20, 0));
+    aid_send_all();
+    ring_expect(16'h0005, 1, "AID_REJECTS");
+    resume();
+
+    // the weight table and the window ring read while the loop unit of bank 3 runs
+    epochs_from(300 + 2 * EPOCH_SPACING, 1);
+    for (int k = 0; k < 8; k++) begin
+      ring_expect(bank_addr(3, 'h100 | (k % 4)), table_value(k % 4), "weight table during the loop pass");
+      if (k % 2 == 0) read_window_entry(3, 40);
+    end
+    epochs_from(300 + 3 * EPOCH_SPACING, 1);
+    wait_samples_sent(4 * EPOCH_SPACING - 100);
+    wait_records(4);
+    model.run_to(smp_sent);
+    check_window_reads(40);
+  endtask
+
+  task automatic run_test(string name);
+    $display("test %s, %0d lanes, core period %0.3f ns", name, LANES, core_period);
+    case (name)
+      "workload": test_workload();
+      "tracking": test_tracking();
+      "pcode": test_pcode();
+      "windows": test_windows();
+      "irregular": test_irregular();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_smp": test_reset_smp();
+      "reset_ring": test_reset_ring();
+      "reset_all": test_reset_all();
+      "bist": test_bist();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Watchdog and verdict ------------------------------------------------
+
+  int watchdog_us = 2000;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    drivers_on = test_name != "reset_all";
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    model = new();
+    run_test(test_name);
+    wait_core(200);
+    $display("checked %0d record words in %0d records (%0d words not predictable), %0d ring frames",
+             checked_words, records_checked, unknown_words, ring_frames);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // stop a run that hangs
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("watchdog after %0d us in test %s", watchdog_us, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
