@@ -118,7 +118,7 @@ message every eight cycles, and the bank queues four.
 Measurement record
 ------------------
 
-A record is ``1 + 2*4*N`` words (97 at ``LANES`` = 4).
+A record is ``1 + 2*4*N`` words (49 at ``LANES`` = 2, 97 at 4).
 
 .. list-table:: Header word
    :header-rows: 1

@@ -1,7 +1,7 @@
 Rother-L2TRK specification
 ==========================
 
-Rother-L2TRK tracks the L2 P(Y) signal of 48 satellites (at ``LANES`` = 4) without knowledge
+Rother-L2TRK tracks the L2 P(Y) signal of 24 satellites (at ``LANES`` = 2) without knowledge
 of the W code. For every channel it wipes off the L2 carrier, correlates the
 samples with early, prompt and late replicas of the P code, and sums the
 products over each W-bit window whose boundaries follow from L1 tracking. The
@@ -20,7 +20,7 @@ Organization
 ------------
 
 The engine has four identical banks and a top level. The sizing parameter
-``LANES`` (lanes per bank, 2 to 5, built at 4) is set in ``l2trk_pkg``. Each
+``LANES`` (lanes per bank, 2 to 5, built at 2, see :doc:`inventory`) is set in ``l2trk_pkg``. Each
 lane serves three channels, one per slot, so a bank has ``N = 3*LANES``
 channels. The global channel number is ``c = N*bank + 3*lane + slot`` and the
 local number inside a bank is ``j = 3*lane + slot``.

@@ -1,7 +1,7 @@
 // Tracking engine parameters
 
 `ifndef L2TRK_LANES
-`define L2TRK_LANES 4
+`define L2TRK_LANES 2
 `endif
 
 package l2trk_pkg;
