@@ -152,6 +152,7 @@ module l2trk
     .pop        (fifo_pop),
     .empty      (fifo_empty),
     .entry      (fifo_entry),
+    .drop_total (smp_drops),
     .scan_en    (scan_en)
   );
 
@@ -169,8 +170,7 @@ module l2trk
     .epoch_strobe (epoch_strobe),
     .epoch_index  (epoch_index),
     .epoch_drops  (epoch_drops),
-    .epoch_count  (epoch_count),
-    .drop_total   (smp_drops)
+    .epoch_count  (epoch_count)
   );
 
   // aiding input

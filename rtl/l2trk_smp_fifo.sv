@@ -20,6 +20,9 @@ module l2trk_smp_fifo
   output logic        empty,
   output logic [15:0] entry,
 
+  // dropped samples in total
+  output logic [15:0] drop_total,
+
   input  logic        scan_en
 );
 
@@ -38,6 +41,11 @@ module l2trk_smp_fifo
   logic             full;
   logic             accept;
   logic [PTR_W-1:0] wr_bin_next;
+  logic             drop;
+  logic             core_live_last;
+  logic [7:0]       drop_events;
+  logic [7:0]       drop_events_next;
+  logic [7:0]       drop_events_gray;
 
   // read side state
   logic             smp_live;
@@ -45,10 +53,24 @@ module l2trk_smp_fifo
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] wr_gray_seen;
   logic [PTR_W-1:0] rd_bin_next;
+  logic [7:0]       drop_events_seen;
+  logic [7:0]       drops_seen;
+  logic [7:0]       drops_last;
+  logic [7:0]       drops_new;
+  logic [16:0]      drop_total_sum;
 
   // storage
   logic [15:0]      store [DEPTH];
   logic [DEPTH-1:0] store_clk;
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int b = 6; b >= 0; b--) begin
+      binary[b] = binary[b+1] ^ gray[b];
+    end
+    return binary;
+  endfunction
 
   // take the samples at the port
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
@@ -116,6 +138,29 @@ module l2trk_smp_fifo
     end
   end
 
+  // count drop events for the core side, from zero at the start of a core reset
+  // The core side accumulates the differences, so the count only has to
+  // cover the drops of one core reset, as the gap does.
+  assign drop = in_valid & ~accept;
+  assign drop_events_next = drop_events + 8'd1;
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      core_live_last <= 1'b0;
+      drop_events <= '0;
+      drop_events_gray <= '0;
+    end else begin
+      core_live_last <= core_live;
+      if (core_live_last && !core_live) begin
+        drop_events <= {7'd0, drop};
+        drop_events_gray <= {7'd0, drop};
+      end else if (drop) begin
+        drop_events <= drop_events_next;
+        drop_events_gray <= drop_events_next ^ (drop_events_next >> 1);
+      end
+    end
+  end
+
   // store the entry behind its own clock gate
   for (genvar e = 0; e < DEPTH; e++) begin : g_store
     l2trk_clkgate u_gate (
@@ -157,6 +202,36 @@ module l2trk_smp_fifo
     );
   end
 
+  for (genvar b = 0; b < 8; b++) begin : g_drop_sync
+    l2trk_sync #(
+      .STAGES      (3),
+      .RESET_VALUE (1'b0)
+    ) u_sync (
+      .clk   (clk_core),
+      .rst_n (rst_core_n),
+      .d     (drop_events_gray[b]),
+      .q     (drop_events_seen[b])
+    );
+  end
+
+  // add the new drops while the sample side runs
+  assign drops_seen = gray_to_binary(drop_events_seen);
+
+  assign drops_new = drops_seen - drops_last;
+  assign drop_total_sum = {1'b0, drop_total} + 17'(drops_new);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drops_last <= '0;
+      drop_total <= '0;
+    end else begin
+      drops_last <= drops_seen;
+      if (smp_live) begin
+        drop_total <= drop_total_sum[16] ? 16'hFFFF : drop_total_sum[15:0];
+      end
+    end
+  end
+
   // read while both sides run
   assign empty = ~smp_live | (rd_gray == wr_gray_seen);
   assign entry = store[rd_bin[3:0]];
@@ -176,18 +251,9 @@ module l2trk_smp_fifo
   end
 
   // check that the FIFO never holds more than its depth
-  function automatic logic [PTR_W-1:0] gray_to_binary(input logic [PTR_W-1:0] gray);
-    logic [PTR_W-1:0] binary;
-    binary[PTR_W-1] = gray[PTR_W-1];
-    for (int b = PTR_W - 2; b >= 0; b--) begin
-      binary[b] = binary[b+1] ^ gray[b];
-    end
-    return binary;
-  endfunction
-
   always_ff @(posedge clk_core) begin
     if (pop && !empty) begin
-      assert (PTR_W'(gray_to_binary(wr_gray_seen) - rd_bin) <= PTR_W'(DEPTH))
+      assert (PTR_W'(gray_to_binary(8'(wr_gray_seen))) - rd_bin <= PTR_W'(DEPTH))
         else $error("sample FIFO holds more than its depth");
     end
   end

@@ -68,6 +68,7 @@ module fifo_tb;
     .pop        (fifo_pop),
     .empty      (fifo_empty),
     .entry      (fifo_entry),
+    .drop_total (drop_total),
     .scan_en    (1'b0)
   );
 
@@ -85,8 +86,7 @@ module fifo_tb;
     .epoch_strobe (epoch_strobe),
     .epoch_index  (epoch_index),
     .epoch_drops  (epoch_drops),
-    .epoch_count  (epoch_count),
-    .drop_total   (drop_total)
+    .epoch_count  (epoch_count)
   );
 
   // send numbered samples, counting every one offered
@@ -113,6 +113,15 @@ module fifo_tb;
       end
       last_written <= {u_fifo.in_i, u_fifo.in_q};
       have_written <= 1'b1;
+    end
+  end
+
+  // count every sample offered while the sample side runs
+  int offered = 0;
+
+  always @(posedge clk_smp) begin
+    if (rst_smp_n && smp_valid) begin
+      offered <= offered + 1;
     end
   end
 
@@ -150,24 +159,27 @@ module fifo_tb;
     end
   end
 
+  int         gaps_since_reset = 0;
   logic [7:0] data_last;
   logic       reset_seen_last;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       have_offset <= 1'b0;
+      gaps_since_reset <= 0;
     end else begin
       if (smp_valid_out) begin
         reads <= reads + 1;
         drops_seen <= drops_seen + u_fanout.gap;
+        gaps_since_reset <= gaps_since_reset + u_fanout.gap;
         data_last <= smp_data;
         reset_seen_last <= smp_reset_seen;
       end
       if (u_fanout.index_ready) begin
-        if (!have_offset || reset_seen_last) begin
+        if (!have_offset || reset_seen_last || u_fanout.gap == 8'hFF) begin
           offset <= data_last - u_fanout.index[7:0];
           have_offset <= 1'b1;
-        end else if (u_fanout.gap != 8'hFF && data_last != 8'(u_fanout.index[7:0] + offset)) begin
+        end else if (data_last != 8'(u_fanout.index[7:0] + offset)) begin
           $display("FAIL sample %0d at index %0d, offset %0d", data_last, u_fanout.index, offset);
           errors <= errors + 1;
         end
@@ -244,6 +256,28 @@ module fifo_tb;
     pulse_epoch();
     pulse_epoch();
     core_cycles(20);
+    if (drop_total != 16'(drops_seen)) begin
+      $display("FAIL SMP_DROPS %0d, the gaps add up to %0d", drop_total, drops_seen);
+      errors++;
+    end
+
+    $display("long stop of the reader");
+    begin : long_stop
+      logic [15:0] drops_before;
+      int          offered_before;
+      drops_before = drop_total;
+      offered_before = offered;
+      stall = 1'b1;
+      core_cycles(3000);
+      if (int'(drop_total - drops_before) < offered - offered_before - 20
+          || int'(drop_total - drops_before) > offered - offered_before) begin
+        $display("FAIL SMP_DROPS moved by %0d while %0d samples came", drop_total - drops_before,
+                 offered - offered_before);
+        errors++;
+      end
+      stall = 1'b0;
+      core_cycles(100);
+    end
 
     $display("resets one at a time");
     for (int round = 0; round < 12; round++) begin
@@ -254,6 +288,10 @@ module fifo_tb;
       stall = 1'b0;
       core_cycles(150);
       pulse_epoch();
+      if (round % 3 != 1 && drop_total != 16'(gaps_since_reset)) begin
+        $display("FAIL SMP_DROPS %0d after a core reset, the gaps add up to %0d", drop_total, gaps_since_reset);
+        errors++;
+      end
       if (round % 3 == 2) begin
         stall = 1'b1;
       end
