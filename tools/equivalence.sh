@@ -1,74 +1,101 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last netlist with the RTL
 #
-# Usage: equivalence.sh LEVEL NETLIST STAGES WORK "RTL FILES" "LIBERTY FILES" "BLACK BOXES" "CLOCKS"
+# Usage: equivalence.sh LEVEL SYNTH_NETLIST LAST_NETLIST STAGES WORK "RTL FILES" "LIBERTY FILES" "BLACK BOXES" "CLOCKS" "RESETS"
 # with THREADS and DEFINES (macros as NAME=VALUE) from the environment.
-# Writes the reference and the job file into WORK (a real folder, since the
-# checker refuses paths through a link) and runs the checker there.
+# Two jobs: the RTL against the synthesized netlist, guided by the synthesis
+# stages, then the synthesized netlist against the last one register by
+# register. Each runs in WORK, a real folder, since the checker refuses
+# paths through a link and inputs in its own folder.
 set -euo pipefail
-level=$1 netlist=$2 stages=$3 work=$4 rtl=$5 libs=$6 boxes=$7 clocks=$8
+level=$1 synthesized=$2 last=$3 stages=$4 work=$5 rtl=$6 libs=$7 boxes=$8 clocks=$9 resets=${10}
 threads=${THREADS:-8}
 
-root=$(pwd)
 work=$(realpath -m "$work")
 rm -rf "$work"
 mkdir -p "$work/in"
 
 echo "equivalence: writing the reference of $level"
-box_options=()
+options=()
 for box in $boxes; do
-  box_options+=(--blackbox "$box")
+  options+=(--blackbox "$box")
 done
-define_options=()
 for define in ${DEFINES:-}; do
-  define_options+=(-D "$define")
+  options+=(-D "$define")
 done
-lib_options=()
 for lib in $libs; do
-  lib_options+=(--lib "$(realpath "$lib")")
+  options+=(--lib "$(realpath "$lib")")
 done
-(cd "$root" && gatesyn ref --top "$level" "${lib_options[@]}" "${box_options[@]}" "${define_options[@]}" --threads "$threads" \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl) > "$work/ref.log" 2>&1 \
+gatesyn ref --top "$level" "${options[@]}" --threads "$threads" \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
-cp "$(realpath "$netlist")" "$work/in/net.v"
+cp "$(realpath "$synthesized")" "$work/in/synth.v"
+cp "$(realpath "$last")" "$work/in/last.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
-# The golden's unknowns are free where the findings name them
+# The golden's unknowns may take any value where the findings name them
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
   golden_x=dont_care
 fi
 
-list() { local first=1; printf '['; for word in "$@"; do [ $first = 1 ] || printf ', '; printf "'%s'" "$word"; first=0; done; printf ']'; }
-{
-  echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
-  echo "liberty_files: $(list $(for lib in $libs; do realpath "$lib"; done))"
-  echo "mode: replace"
-  echo "golden_x: $golden_x"
-  echo "coarse_cells: true"
-  echo "clock: $(list $clocks)"
-  echo "hints: ['in/stages']"
-  echo "constants: {scan_en: 0}"
-  if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
-    echo "control_rule: off"
-  fi
-  echo "budget_wall_s: 1800"
-  echo "threads: $threads"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-} > "$work/job.yaml"
+list() {
+  local first=1
+  printf '['
+  for word in "$@"; do
+    [ $first = 1 ] || printf ', '
+    printf "'%s'" "$word"
+    first=0
+  done
+  printf ']'
+}
+map() {
+  local first=1
+  printf '{'
+  for word in "$@"; do
+    [ $first = 1 ] || printf ', '
+    printf '%s: 0' "$word"
+    first=0
+  done
+  printf '}'
+}
 
-echo "equivalence: checking $netlist against the RTL"
+# Write one job: name, golden, candidate, then lines of its own
+job() {
+  local name=$1 golden=$2 candidate=$3
+  shift 3
+  {
+    echo "input_paths:"
+    echo "  - ['in/$golden', 'in/ref.v.boxes']"
+    echo "  - ['in/$candidate', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    echo "liberty_files: $(list $(for lib in $libs; do realpath "$lib"; done))"
+    echo "clock: $(list $clocks)"
+    echo "constants: {scan_en: 0}"
+    if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
+      echo "control_rule: off"
+    fi
+    echo "budget_wall_s: 1200"
+    echo "threads: $threads"
+    echo "report_json: 'report_$name.json'"
+    echo "log_file: 'eqcheck_$name.log'"
+    printf '%s\n' "$@"
+  } > "$work/job_$name.yaml"
+}
+job rtl ref.v synth.v "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']" \
+  "reset: $(map $resets)" "reset_cycles: 4"
+job layout synth.v last.v "registers: paired" "mode: strict"
+
 cd "$work"
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-if [ $status -ne 0 ]; then
-  echo "equivalence: $level FAILED (exit $status), see $work/run.log"
-  exit 1
-fi
+for name in rtl layout; do
+  echo "equivalence: $level, job $name"
+  status=0
+  eqcheck --config "job_$name.yaml" > "run_$name.log" 2>&1 || status=$?
+  grep -h 'Verdict' "run_$name.log" || tail -5 "run_$name.log"
+  if [ $status -ne 0 ]; then
+    echo "equivalence: $level FAILED in job $name (exit $status), see $work/run_$name.log"
+    exit 1
+  fi
+done
 echo "equivalence: $level PASSED"
