@@ -17,6 +17,23 @@ sdc = ["constraints/l2trk_bank.sdc"]
 name = "shift"
 sdc = ["constraints/l2trk_bank.sdc"]
 
+# port budgets: a register in the spine, buffered wire and the port register
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
 # memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
