@@ -1,5 +1,5 @@
 # Tracking engine top-level sign-off
-include = "signoff/l2trk.limits.toml"
+include = ["signoff/l2trk.limits.toml", "flow/l2trk_taps.toml"]
 design = "designs/l2trk.json"
 patience = 3
 
@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "l2trk_bank"
 lef = "build/l2trk_bank/abstract/l2trk_bank.lef"
 gds = "build/l2trk_bank/final.gds"
-lib = { slow = "build/l2trk_bank/abstract/l2trk_bank_slow.lib", fast = "build/l2trk_bank/abstract/l2trk_bank_fast.lib" }
+lib = { slow = "build/l2trk_bank/abstract/l2trk_bank_slow.lib", typical = "build/l2trk_bank/abstract/l2trk_bank_typ.lib", fast = "build/l2trk_bank/abstract/l2trk_bank_fast.lib" }
 
 # scan
 [[inserted]]
