@@ -7,7 +7,9 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_physical
 read_def $build/$stage.def
 
-# Draw cells, macros and pins without the supply nets
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 800 [file normalize $build/$level.png]
+# Draw cells, macros and pins; leave out the supply layers
+set hidden {}
+foreach layer {Metal1 Metal5 TopMetal1} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 600 {*}$hidden [file normalize $build/$level.png]
