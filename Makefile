@@ -129,3 +129,8 @@ eqcheck: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/place.v \
 	  $(TOP_DIR)/synth/stages $(TOP_DIR)/eqcheck "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
 	  "clk_core clk_smp clk_ring" "rst_core_n rst_smp_n rst_ring_n"
+
+# Landing checks, the README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
