@@ -17,6 +17,9 @@ set corner_files [dict get {
 } $corner]
 set memories {256x64 256x16 64x64 256x32}
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+
+# Signal routing of each level; TopMetal2 is the chip's
+set routing_layers [dict get {l2trk_bank Metal2-Metal5 l2trk Metal2-TopMetal1} $level]
 set_thread_count $::env(THREADS)
 
 # Read the technology, cells, memories and hardened blocks
@@ -52,6 +55,7 @@ proc load_stage {stage} {
   read_timing
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
+  set_routing_layers -signal $::routing_layers
 }
 
 # Save a stage as a database and a DEF

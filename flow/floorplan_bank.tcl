@@ -23,7 +23,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal $routing_layers
 
 # Group the memories by unit
 set block [ord::get_db_block]

@@ -24,12 +24,12 @@ set core [list $inset_x $inset_y [expr {$notch_x0 - $inset_x}] $inset_y \
   [expr {$width - $inset_x}] [expr {$height - $inset_y}] $inset_x [expr {$height - $inset_y}]]
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
-# Routing tracks on the cells' grid; TopMetal2 stays the chip's
+# Routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-set_routing_layers -signal Metal2-TopMetal1
+set_routing_layers -signal $routing_layers
 
 # Keep the notch empty of cells, wires and grid
 set block [ord::get_db_block]
