@@ -174,6 +174,10 @@ foreach bterm [$block getBTerms] {
 }
 check pins [expr {$wrong == 0}] "$wrong pins off their edge or above $top_layer"
 
+# Routing layers in the flow's settings
+lassign [split $routing_layers -] low high
+check routing [expr {$high eq $top_layer}] "signal routing $low to $high, top layer $top_layer"
+
 # Supply pins and grid layers
 set wrong {}
 foreach net [$block getNets] {
