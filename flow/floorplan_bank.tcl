@@ -79,7 +79,7 @@ proc place_strip {insts side} {
 place_strip [dict get $units u_wring] west
 place_strip [dict get $units u_loop] east
 
-# Keep cells out of a halo around each macro, wider on the pin side
+# Keep cells out of a halo round each memory
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 

@@ -30,6 +30,7 @@ report_design_area
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $build/place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $build/place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.rpt
+
 # List the worst paths with their depth in cells
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
 set handle [open $build/place_depth.rpt w]
@@ -51,6 +52,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 40 -sort_by_sla
 }
 close $handle
 
+# Record slack and utilization, macros included
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set block [ord::get_db_block]
