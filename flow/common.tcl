@@ -48,6 +48,37 @@ proc read_timing {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 }
 
+# Read the level's synthesized netlist with its constraints
+proc load_netlist {} {
+  global level platform
+  read_physical
+  read_timing
+  read_verilog $::env(NETLIST)
+  link_design $level
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+}
+
+# Make routing tracks on the cells' grid
+proc make_level_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  set_routing_layers -signal $::routing_layers
+}
+
+# Join the supply pins of cells and memories to VDD and VSS
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
 # Read a saved stage with its constraints
 proc load_stage {stage} {
   global build platform

@@ -3,12 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the netlist
-read_physical
-read_timing
-read_verilog $::env(NETLIST)
-link_design $level
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+load_netlist
 
 # Outline
 # Three banks side by side across the north arm set the width, the spine and
@@ -18,12 +13,8 @@ set height 1220.0
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 5.28 7.56 [expr {$width - 5.28}] [expr {$height - 7.56}]] -site CoreSite
 
-# Routing tracks on the cells' grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-set_routing_layers -signal $routing_layers
+# Routing tracks
+make_level_tracks
 
 # Group the memories by unit
 set block [ord::get_db_block]

@@ -3,12 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the netlist
-read_physical
-read_timing
-read_verilog $::env(NETLIST)
-link_design $level
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
+load_netlist
 
 # Outline
 # An L: the bounding box less the front end's notch at the southeast corner.
@@ -24,12 +19,8 @@ set core [list $inset_x $inset_y [expr {$notch_x0 - $inset_x}] $inset_y \
   [expr {$width - $inset_x}] [expr {$height - $inset_y}] $inset_x [expr {$height - $inset_y}]]
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
-# Routing tracks on the cells' grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-set_routing_layers -signal $routing_layers
+# Routing tracks
+make_level_tracks
 
 # Keep the notch empty of cells, wires and grid
 set block [ord::get_db_block]

@@ -1,13 +1,7 @@
 # Correlator bank power grid
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+connect_supplies
 
 # Rails and straps
 # Metal5 straps lie between two rails, never over one, and stay 1.2 um wide:
