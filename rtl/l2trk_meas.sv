@@ -66,6 +66,7 @@ module l2trk_meas
   logic [7:0]    drops_pending;
   logic [8:0]    drops_sum;
   logic [3:0]    records_pending;
+  logic          reject_seen;
   logic          reject_pending;
   logic          complete_pending;
 
@@ -117,25 +118,34 @@ module l2trk_meas
   end
 
   // collect the header flags since the last header
+  // A rejected message counts for the record of the next epoch sample, so
+  // the flag is moved over at the epoch strobe.
   assign drops_sum = {1'b0, drops_pending} + {1'b0, epoch_drops};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drops_pending <= '0;
       records_pending <= '0;
+      reject_seen <= 1'b0;
       reject_pending <= 1'b0;
       rec_drops <= '0;
     end else begin
       if (format_state == FORMAT_HEADER_LOW) begin
         drops_pending <= epoch_strobe ? epoch_drops : 8'd0;
-        reject_pending <= aid_reject;
-      end else begin
-        if (epoch_strobe) begin
-          drops_pending <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
-        end
-        if (aid_reject) begin
-          reject_pending <= 1'b1;
-        end
+      end else if (epoch_strobe) begin
+        drops_pending <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
+      end
+
+      if (epoch_strobe) begin
+        reject_seen <= aid_reject;
+      end else if (aid_reject) begin
+        reject_seen <= 1'b1;
+      end
+
+      if (epoch_strobe) begin
+        reject_pending <= reject_pending | reject_seen;
+      end else if (format_state == FORMAT_HEADER_LOW) begin
+        reject_pending <= 1'b0;
       end
 
       if (format_state == FORMAT_HEADER_LOW) begin

@@ -127,12 +127,14 @@ module l2trk_smp_fifo
     end
   end
 
-  // count dropped samples into the next entry
+  // count dropped samples into the next entry, from zero at the start of a core reset
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       gap <= '0;
     end else if (accept) begin
       gap <= '0;
+    end else if (core_live_last && !core_live) begin
+      gap <= {7'd0, in_valid};
     end else if (in_valid && gap != 8'hFF) begin
       gap <= gap + 8'd1;
     end

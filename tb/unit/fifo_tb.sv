@@ -102,7 +102,7 @@ module fifo_tb;
   int unsigned writes = 0;
 
   always @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
+    if (!rst_smp_n || !u_fifo.core_live) begin
       have_written <= 1'b0;
     end else if (u_fifo.accept) begin
       writes <= writes + 1;
