@@ -125,9 +125,9 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 .PHONY: eqcheck
 eqcheck: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/place.v \
-	  $(BANK_DIR)/synth/stages $(BANK_DIR)/eqcheck "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n"
+	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n"
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/place.v \
-	  $(TOP_DIR)/synth/stages $(TOP_DIR)/eqcheck "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
+	  $(TOP_DIR)/synth/stages $(TOP_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
 	  "clk_core clk_smp clk_ring" "rst_core_n rst_smp_n rst_ring_n"
 
 # Landing checks, the README's test command
