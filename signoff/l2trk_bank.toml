@@ -44,6 +44,10 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# the top's output FIFO, for the bench that tests the bank where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
