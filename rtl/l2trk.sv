@@ -152,7 +152,6 @@ module l2trk
     .pop        (fifo_pop),
     .empty      (fifo_empty),
     .entry      (fifo_entry),
-    .drop_total (smp_drops),
     .scan_en    (scan_en)
   );
 
@@ -170,7 +169,8 @@ module l2trk
     .epoch_strobe (epoch_strobe),
     .epoch_index  (epoch_index),
     .epoch_drops  (epoch_drops),
-    .epoch_count  (epoch_count)
+    .epoch_count  (epoch_count),
+    .drop_total   (smp_drops)
   );
 
   // aiding input

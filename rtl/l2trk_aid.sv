@@ -22,7 +22,7 @@ module l2trk_aid
   input  logic             scan_en
 );
 
-  localparam int BANK_SPACING = 4;
+  localparam int BANK_SPACING = 8;
 
   // input stage
   logic [95:0]            in_data;
@@ -53,8 +53,8 @@ module l2trk_aid
   logic [1:0]             head_bank_next;
   logic                   head_leave_next;
 
-  logic [BANKS-1:0][1:0]  spacing;
-  logic [BANKS-1:0][1:0]  spacing_next;
+  logic [BANKS-1:0][2:0]  spacing;
+  logic [BANKS-1:0][2:0]  spacing_next;
 
   // take the port into the input stage while ready
   l2trk_clkgate u_in_gate (
@@ -96,7 +96,7 @@ module l2trk_aid
   end
 
   // dispatch the head, or drop it when rejected
-  assign head_leave = head_full & (head_reject | (spacing[head_bank] == 2'd0));
+  assign head_leave = head_full & (head_reject | (spacing[head_bank] == 3'd0));
   assign move = in_full & (~head_full | head_leave);
 
   always_comb begin
@@ -112,11 +112,11 @@ module l2trk_aid
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_valid[bank]) begin
-        spacing_next[bank] = 2'(BANK_SPACING - 1);
-      end else if (spacing[bank] != 2'd0) begin
-        spacing_next[bank] = spacing[bank] - 2'd1;
+        spacing_next[bank] = 3'(BANK_SPACING - 1);
+      end else if (spacing[bank] != 3'd0) begin
+        spacing_next[bank] = spacing[bank] - 3'd1;
       end else begin
-        spacing_next[bank] = 2'd0;
+        spacing_next[bank] = 3'd0;
       end
     end
   end
@@ -139,7 +139,7 @@ module l2trk_aid
   assign head_full_next = move | (head_full & ~head_leave);
   assign head_reject_next = move ? in_reject : head_reject;
   assign head_bank_next = move ? in_bank : head_bank;
-  assign head_leave_next = head_full_next & (head_reject_next | (spacing_next[head_bank_next] == 2'd0));
+  assign head_leave_next = head_full_next & (head_reject_next | (spacing_next[head_bank_next] == 3'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,7 +26,10 @@ module l2trk_fanout
   output logic        epoch_strobe,
   output logic [31:0] epoch_index,
   output logic [7:0]  epoch_drops,
-  output logic [15:0] epoch_count
+  output logic [15:0] epoch_count,
+
+  // dropped samples in total
+  output logic [15:0] drop_total
 );
 
   logic        epoch_in;
@@ -40,6 +43,7 @@ module l2trk_fanout
   logic [7:0]  drop_sum;
   logic [8:0]  drop_sum_wide;
   logic [7:0]  drops_since_epoch;
+  logic [16:0] drop_total_wide;
 
   // take the epoch strobe at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,15 +119,18 @@ module l2trk_fanout
     end
   end
 
-  // sum the drops per epoch
+  // sum the drops per epoch and in total
   assign drop_sum_wide = {1'b0, drops_since_epoch} + {1'b0, gap};
   assign drop_sum = drop_sum_wide[8] ? 8'hFF : drop_sum_wide[7:0];
+  assign drop_total_wide = {1'b0, drop_total} + 17'(gap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drops_since_epoch <= '0;
+      drop_total <= '0;
     end else if (smp_valid) begin
       drops_since_epoch <= smp_epoch ? 8'd0 : drop_sum;
+      drop_total <= drop_total_wide[16] ? 16'hFFFF : drop_total_wide[15:0];
     end
   end
 

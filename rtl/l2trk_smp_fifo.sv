@@ -20,9 +20,6 @@ module l2trk_smp_fifo
   output logic        empty,
   output logic [15:0] entry,
 
-  // dropped samples in total
-  output logic [15:0] drop_total,
-
   input  logic        scan_en
 );
 
@@ -41,11 +38,7 @@ module l2trk_smp_fifo
   logic             full;
   logic             accept;
   logic [PTR_W-1:0] wr_bin_next;
-  logic             drop;
   logic             core_live_last;
-  logic [7:0]       drop_events;
-  logic [7:0]       drop_events_next;
-  logic [7:0]       drop_events_gray;
 
   // read side state
   logic             smp_live;
@@ -53,11 +46,6 @@ module l2trk_smp_fifo
   logic [PTR_W-1:0] rd_gray;
   logic [PTR_W-1:0] wr_gray_seen;
   logic [PTR_W-1:0] rd_bin_next;
-  logic [7:0]       drop_events_seen;
-  logic [7:0]       drops_seen;
-  logic [7:0]       drops_last;
-  logic [7:0]       drops_new;
-  logic [16:0]      drop_total_sum;
 
   // storage
   logic [15:0]      store [DEPTH];
@@ -130,6 +118,14 @@ module l2trk_smp_fifo
   // count dropped samples into the next entry, from zero at the start of a core reset
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
+      core_live_last <= 1'b0;
+    end else begin
+      core_live_last <= core_live;
+    end
+  end
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
       gap <= '0;
     end else if (accept) begin
       gap <= '0;
@@ -137,29 +133,6 @@ module l2trk_smp_fifo
       gap <= {7'd0, in_valid};
     end else if (in_valid && gap != 8'hFF) begin
       gap <= gap + 8'd1;
-    end
-  end
-
-  // count drop events for the core side, from zero at the start of a core reset
-  // The core side accumulates the differences, so the count only has to
-  // cover the drops of one core reset, as the gap does.
-  assign drop = in_valid & ~accept;
-  assign drop_events_next = drop_events + 8'd1;
-
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      core_live_last <= 1'b0;
-      drop_events <= '0;
-      drop_events_gray <= '0;
-    end else begin
-      core_live_last <= core_live;
-      if (core_live_last && !core_live) begin
-        drop_events <= {7'd0, drop};
-        drop_events_gray <= {7'd0, drop};
-      end else if (drop) begin
-        drop_events <= drop_events_next;
-        drop_events_gray <= drop_events_next ^ (drop_events_next >> 1);
-      end
     end
   end
 
@@ -202,36 +175,6 @@ module l2trk_smp_fifo
       .d     (wr_gray[b]),
       .q     (wr_gray_seen[b])
     );
-  end
-
-  for (genvar b = 0; b < 8; b++) begin : g_drop_sync
-    l2trk_sync #(
-      .STAGES      (3),
-      .RESET_VALUE (1'b0)
-    ) u_sync (
-      .clk   (clk_core),
-      .rst_n (rst_core_n),
-      .d     (drop_events_gray[b]),
-      .q     (drop_events_seen[b])
-    );
-  end
-
-  // add the new drops while the sample side runs
-  assign drops_seen = gray_to_binary(drop_events_seen);
-
-  assign drops_new = drops_seen - drops_last;
-  assign drop_total_sum = {1'b0, drop_total} + 17'(drops_new);
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      drops_last <= '0;
-      drop_total <= '0;
-    end else begin
-      drops_last <= drops_seen;
-      if (smp_live) begin
-        drop_total <= drop_total_sum[16] ? 16'hFFFF : drop_total_sum[15:0];
-      end
-    end
   end
 
   // read while both sides run

@@ -83,7 +83,7 @@ module aid_tb;
         logic [95:0] message;
         int          channel;
         delivered <= delivered + 1;
-        if (cycle - last_dispatch[bank] < 4) begin
+        if (cycle - last_dispatch[bank] < 8) begin
           $display("FAIL bank %0d got messages %0d cycles apart", bank, cycle - last_dispatch[bank]);
           errors <= errors + 1;
         end

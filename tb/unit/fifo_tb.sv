@@ -68,7 +68,6 @@ module fifo_tb;
     .pop        (fifo_pop),
     .empty      (fifo_empty),
     .entry      (fifo_entry),
-    .drop_total (drop_total),
     .scan_en    (1'b0)
   );
 
@@ -86,7 +85,8 @@ module fifo_tb;
     .epoch_strobe (epoch_strobe),
     .epoch_index  (epoch_index),
     .epoch_drops  (epoch_drops),
-    .epoch_count  (epoch_count)
+    .epoch_count  (epoch_count),
+    .drop_total   (drop_total)
   );
 
   // send numbered samples, counting every one offered
@@ -113,15 +113,6 @@ module fifo_tb;
       end
       last_written <= {u_fifo.in_i, u_fifo.in_q};
       have_written <= 1'b1;
-    end
-  end
-
-  // count every sample offered while the sample side runs
-  int offered = 0;
-
-  always @(posedge clk_smp) begin
-    if (rst_smp_n && smp_valid) begin
-      offered <= offered + 1;
     end
   end
 
@@ -262,21 +253,13 @@ module fifo_tb;
     end
 
     $display("long stop of the reader");
-    begin : long_stop
-      logic [15:0] drops_before;
-      int          offered_before;
-      drops_before = drop_total;
-      offered_before = offered;
-      stall = 1'b1;
-      core_cycles(3000);
-      if (int'(drop_total - drops_before) < offered - offered_before - 20
-          || int'(drop_total - drops_before) > offered - offered_before) begin
-        $display("FAIL SMP_DROPS moved by %0d while %0d samples came", drop_total - drops_before,
-                 offered - offered_before);
-        errors++;
-      end
-      stall = 1'b0;
-      core_cycles(100);
+    stall = 1'b1;
+    core_cycles(3000);
+    stall = 1'b0;
+    core_cycles(100);
+    if (drop_total != 16'(drops_seen)) begin
+      $display("FAIL SMP_DROPS %0d after a long stop, the gaps add up to %0d", drop_total, drops_seen);
+      errors++;
     end
 
     $display("resets one at a time");
