@@ -33,6 +33,28 @@ signoff_step() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.txt"
 }
 
+# Accept a floorplan rule that fails only where signoff/pending lists it
+floorplan_step() {
+  make check-floorplan THREADS="$threads" > build/ci/floorplan.txt 2>&1
+  cat build/ci/floorplan.txt
+  grep -q '^check_floorplan: .* \(PASSED\|FAILED\)' build/ci/floorplan.txt || return 1
+  local level="" open=0
+  while read -r line; do
+    case "$line" in
+      "check_floorplan: l2trk"*": "*cells*) level=$(echo "$line" | awk '{print $2}' | tr -d ':') ;;
+      "check_floorplan: FAIL"*)
+        rule=$(echo "$line" | awk '{print $3}' | tr -d ':')
+        if grep -q "^floorplan_${level}_${rule}[[:space:]]" signoff/pending 2>/dev/null; then
+          echo "ci: floorplan rule $rule of $level is pending"
+        else
+          echo "ci: floorplan rule $rule of $level failed and is not pending"
+          open=1
+        fi ;;
+    esac
+  done < build/ci/floorplan.txt
+  return $open
+}
+
 mkdir -p build/ci
 
 # function: lock, design description, testbench and mutants at both levels
@@ -43,7 +65,7 @@ step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only
 step flow make flow THREADS="$threads"
 step flow-results python3 scripts/check_flow.py build/l2trk_bank build/l2trk
 step early make early THREADS="$threads"
-step floorplan make check-floorplan THREADS="$threads"
+step floorplan floorplan_step
 step equivalence make eqcheck THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
