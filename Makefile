@@ -66,9 +66,9 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@grep -h '^record:' $(BUILD)/$(1)/$(2).log || true
 endef
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
-$(eval $(call layout_rules,$(BANK),place,flow/place.tcl,$(BANK_DIR)/floorplan.odb,,))
+$(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
 $(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
-$(eval $(call layout_rules,$(TOP),place,flow/place.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 
 # Bank abstract and timing views
 $(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/place.odb

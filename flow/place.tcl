@@ -12,6 +12,9 @@ buffer_ports -inputs -outputs
 # Global placement, timing-driven
 global_placement -timing_driven -density $density -random_seed 1
 
+# Stitch the scan chains by where the flops stand
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
