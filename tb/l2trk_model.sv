@@ -17,10 +17,10 @@ package l2trk_model;
   localparam longint unsigned CODE_MODULUS = 64'd2 * 64'd15345000 * 64'h1_0000_0000;
 
   // P-code generator
-  localparam bit [11:0] X1A_INIT = 12'h124;
-  localparam bit [11:0] X1B_INIT = 12'h2AA;
-  localparam bit [11:0] X2A_INIT = 12'hA49;
-  localparam bit [11:0] X2B_INIT = 12'h2AA;
+  localparam bit [11:0] X1A_INIT = 12'h248;
+  localparam bit [11:0] X1B_INIT = 12'h554;
+  localparam bit [11:0] X2A_INIT = 12'h925;
+  localparam bit [11:0] X2B_INIT = 12'h554;
 
   typedef struct packed {
     bit [23:0] x2_chip;
@@ -876,6 +876,13 @@ package l2trk_model;
           bank[b].process(int'(signed'(s[7:4])), int'(signed'(s[3:0])), is_epoch, position);
         if (is_epoch) take_record(position);
         position++;
+      end
+
+      // events due before the next sample are visible to register reads
+      if (position == limit) begin
+        for (int k = 0; k < events.size(); k++)
+          if (events[k].position <= position) apply(events[k]);
+        events = events.find with (item.position > position);
       end
     endfunction
 

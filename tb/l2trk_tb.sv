@@ -92,7 +92,8 @@ module l2trk_tb;
   realtime smp_last_time = 0;
 
   always @(negedge clk_smp) if (drivers_on) begin
-    bit drive = 0;
+    bit drive;
+    drive = 0;
     if (smp_run && !(smp_gap_percent > 0 && ($urandom % 100) < smp_gap_percent)) begin
       if (!smp_from_model) drive = 1;
       else if (smp_sent < smp_stop_at && smp_sent < model.samples.size()) drive = 1;
@@ -248,8 +249,10 @@ module l2trk_tb;
         if (ring_tx_sof !== 1'b0) fail($sformatf("ring sof inside a frame at byte %0d", ring_rx_pos));
       end
       if (ring_rx_pos >= 0 && ring_rx_frame != null) begin
-        bit [7:0] expected = sent[7:0];
-        bit replaced = ring_rx_frame.bytes[0] == 0 && ring_rx_pos >= 19;
+        bit [7:0] expected;
+        bit replaced;
+        expected = sent[7:0];
+        replaced = ring_rx_frame.bytes[0] == 0 && ring_rx_pos >= 19;
         if (ring_rx_pos == 0) expected = sent[7:0] - 8'd1;
         ring_rx_frame.back[ring_rx_pos] = ring_tx_data;
         if (!replaced && ring_tx_data !== expected)
@@ -602,6 +605,9 @@ module l2trk_tb;
   // Resets ---------------------------------------------------------------
 
   task automatic reset_all_domains(int length_ns);
+    // give each reset a falling edge, also from the start of the run
+    {rst_core_n, rst_smp_n, rst_ring_n} = '1;
+    #5;
     rst_core_n = 0;
     rst_smp_n = 0;
     rst_ring_n = 0;
@@ -634,6 +640,13 @@ module l2trk_tb;
 
   task automatic check_identity();
     ring_expect(16'h0000, {16'h4C32, 8'h00, 8'(LANES)}, "ID");
+  endtask
+
+  task automatic check_reset_values();
+    int c = $urandom % CHANNELS;
+    ring_expect(context_addr(c, 3), CODE_RATE_RESET, "code_rate after reset");
+    ring_expect(context_addr(c, 5), 32'h8001_4500, "context word 5 after reset");
+    ring_expect(bank_addr(c / BANK_CHANNELS, 'h600), 1, "LOOP_CTRL after reset");
   endtask
 
   task automatic loop_setup(int b, bit enable, int kp, int ki, int kc, bit [31:0] car_if);
@@ -712,9 +725,15 @@ module l2trk_tb;
 
   task automatic start_run();
     drive_idle();
+
+    // Pulse the resets twice: Verilator starts every flop at zero, so a reset
+    // synchronizer that starts asserted gives the flops behind it no falling
+    // edge on the first pulse, and flops on a gated clock then keep zeros.
+    reset_all_domains(200);
     reset_all_domains(400);
     monitors_on = 1;
     check_identity();
+    check_reset_values();
   endtask
 
   // Position at which the loop pass of an epoch has finished in every bank.
@@ -1550,24 +1569,106 @@ module l2trk_tb;
     check_window_reads(40);
   endtask
 
-  task automatic run_test(string name);
-    $display("test %s, %0d lanes, core period %0.3f ns", name, LANES, core_period);
-    case (name)
-      "workload": test_workload();
-      "tracking": test_tracking();
-      "pcode": test_pcode();
-      "windows": test_windows();
-      "irregular": test_irregular();
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
-      "reset_smp": test_reset_smp();
-      "reset_ring": test_reset_ring();
-      "reset_all": test_reset_all();
-      "bist": test_bist();
-      "ring": test_ring();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  // One process per run keeps each test in its own compiled unit.
+  bit test_started = 0;
+  int tests_done = 0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "tracking") begin
+      test_tracking();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "pcode") begin
+      test_pcode();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "windows") begin
+      test_windows();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "irregular") begin
+      test_irregular();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_smp") begin
+      test_reset_smp();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bist") begin
+      test_bist();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      tests_done++;
+    end
+  end
+
 
   // Watchdog and verdict ------------------------------------------------
 
@@ -1578,7 +1679,13 @@ module l2trk_tb;
     drivers_on = test_name != "reset_all";
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     model = new();
-    run_test(test_name);
+    $display("test %s, %0d lanes, core period %0.3f ns", test_name, LANES, core_period);
+    case (test_name)
+      "workload", "tracking", "pcode", "windows", "irregular", "backpressure",
+      "reset_core", "reset_smp", "reset_ring", "reset_all", "bist", "ring": test_started = 1;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_started) wait (tests_done > 0);
     wait_core(200);
     $display("checked %0d record words in %0d records (%0d words not predictable), %0d ring frames",
              checked_words, records_checked, unknown_words, ring_frames);
