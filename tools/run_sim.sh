@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Run the top-level testbench in Poppy, one run per test.
+#   LANES=2|4|5  TESTS="a b"  SEED=N
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+lanes=${LANES:-}
+seed=${SEED:-1}
+work=/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$work"
+
+# file list
+{
+  echo "+define+FUNCTIONAL"
+  [ -n "$lanes" ] && echo "+define+L2TRK_LANES=$lanes"
+  for m in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
+    echo "$sram/RM_IHPSG13_1P_$m.v"
+  done
+  echo tb/models/sg13g2_slgcp_1.sv
+  python3 -c 'import json; print("\n".join(json.load(open("designs/l2trk.json"))["files"]))'
+  echo tb/l2trk_model.sv
+  echo tb/l2trk_tb.sv
+} > "$work/files.f"
+tests=${TESTS:-$(python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/l2trk.json"))["bench"]["plusargs"]))')}
+
+status=0
+for t in $tests; do
+  start=$(date +%s.%N)
+  poppy sim -f "$work/files.f" --top l2trk_tb --seed "$seed" --build-threads 3 --threads 1 \
+    --timescale 1ns/1ps +test="$t" +period_ns=6.45 > "$work/$t.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E "BENCH (PASS|FAIL)" "$work/$t.log" | tail -1 || true)
+  grep -q "^BENCH PASS$" "$work/$t.log" && ! grep -q "BENCH FAIL" "$work/$t.log" || status=1
+  printf "%-14s %7.2f s  %s\n" "$t" "$seconds" "${verdict:-no verdict}"
+done
+exit $status
