@@ -359,10 +359,11 @@ module l2trk
       end
     end
 
-    // BIST broadcast, gated outside a march
+    // BIST broadcast, gated outside a march and open during reset, so that a
+    // reset that is low from the start still clears the taps
     l2trk_clkgate u_bist_gate (
       .clk     (clk_core),
-      .enable  (bist_running),
+      .enable  (bist_running || !core_rst_n),
       .scan_en (scan_en),
       .gclk    (bist_clk)
     );

@@ -594,10 +594,12 @@ module l2trk_lane
     assign load[G_X2_CHIP] = word_here[9] || (back_here && stage_2.step && !mask_2[M_X2_CHIP]);
     assign load[G_SUMS] = valid_3 && (slot_3 == slot);
 
+    // Open the gates during reset. A simulator that starts with the reset
+    // already low sees no reset edge, and only a clock edge applies it then.
     for (genvar group = 0; group < GROUPS; group++) begin : g_gate
       l2trk_clkgate u_gate (
         .clk     (clk),
-        .enable  (load[group]),
+        .enable  (load[group] || !rst_n),
         .scan_en (scan_en),
         .gclk    (gclk[group])
       );

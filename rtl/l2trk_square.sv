@@ -50,9 +50,11 @@ module l2trk_square
     logic                gclk;
     logic [WEIGHT_W-1:0] value;
 
+    // Open the gate during reset, as in the lane, so that a reset that is low
+    // from the start still reaches the weight.
     l2trk_clkgate u_gate (
       .clk     (clk),
-      .enable  (weight_write && {weight_chan, weight_period} == 5'(index)),
+      .enable  ((weight_write && {weight_chan, weight_period} == 5'(index)) || !rst_n),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
