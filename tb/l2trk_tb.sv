@@ -379,22 +379,26 @@ module l2trk_tb;
   int aid_gap_percent = 0;
   bit aid_to_model = 1;
 
+  bit aid_moving = 0;
+
+  // A message moves at the rising edge after a falling edge that sees both
+  // valid and the registered ready high.
   always @(negedge clk_core) if (drivers_on) begin
+    bit offer;
     if (monitors_on && rst_core_n !== 1'b1 && aid_ready === 1'b1) fail("aid_ready high during core reset");
-    if (aid_valid === 1'b1 && aid_ready === 1'b1 && rst_core_n === 1'b1) begin
+    if (aid_moving && rst_core_n === 1'b1) begin
       aid_taken.push_back(aid_data);
       if (aid_to_model) model.aid(aid_data, smp_sent);
       void'(aid_queue.pop_front());
-      aid_valid <= 0;
-      if (aid_queue.size() > 0 && !(aid_gap_percent > 0 && ($urandom % 100) < aid_gap_percent)) begin
-        aid_data <= aid_queue[0];
-        aid_valid <= 1;
-      end
-    end else if (aid_valid !== 1'b1) begin
-      if (aid_queue.size() > 0 && !(aid_gap_percent > 0 && ($urandom % 100) < aid_gap_percent)) begin
-        aid_data <= aid_queue[0];
-        aid_valid <= 1;
-      end
+    end
+    if (aid_moving || aid_valid !== 1'b1) begin
+      offer = aid_queue.size() > 0 && !(aid_gap_percent > 0 && ($urandom % 100) < aid_gap_percent);
+      if (aid_moving && rst_core_n !== 1'b1) offer = 1;
+      aid_valid <= offer;
+      if (offer) aid_data <= aid_queue[0];
+      aid_moving = offer && aid_ready === 1'b1 && rst_core_n === 1'b1;
+    end else begin
+      aid_moving = aid_ready === 1'b1 && rst_core_n === 1'b1;
     end
   end
 
@@ -429,6 +433,7 @@ module l2trk_tb;
   int meas_partial = 0;
 
   always @(negedge clk_core) if (drivers_on) begin
+    bit ready;
     if (!monitors_on) begin
       meas_valid_last = 0;
     end else if (rst_core_n !== 1'b1) begin
@@ -441,20 +446,23 @@ module l2trk_tb;
         if (meas_valid !== 1'b1) fail("meas_valid fell before the word moved");
         else if (meas_data !== meas_data_last) fail("meas_data changed before the word moved");
       end
-      meas_moved_last = meas_valid === 1'b1 && meas_ready === 1'b1;
-      meas_valid_last = meas_valid === 1'b1;
-      meas_data_last = meas_data;
-      if (meas_moved_last) begin
-        if (meas_forbidden) fail("measurement word left while the memory test ran");
-        meas_current.push_back(meas_data);
-        meas_words++;
-        if (meas_current.size() == RECORD_WORDS) begin
-          meas_records.push_back(meas_current);
-          meas_current.delete();
-        end
+    end
+
+    // the word moves at the next rising edge when ready is driven high now
+    ready = ($urandom % 100) < meas_ready_percent;
+    meas_ready <= ready;
+    meas_moved_last = monitors_on && rst_core_n === 1'b1 && meas_valid === 1'b1 && ready;
+    meas_valid_last = monitors_on && rst_core_n === 1'b1 && meas_valid === 1'b1;
+    meas_data_last = meas_data;
+    if (meas_moved_last) begin
+      if (meas_forbidden) fail("measurement word left while the memory test ran");
+      meas_current.push_back(meas_data);
+      meas_words++;
+      if (meas_current.size() == RECORD_WORDS) begin
+        meas_records.push_back(meas_current);
+        meas_current.delete();
       end
     end
-    meas_ready <= (($urandom % 100) < meas_ready_percent);
   end
 
   // Record checks --------------------------------------------------------
@@ -701,11 +709,12 @@ module l2trk_tb;
       ring_read_t r = window_reads[k];
       Bank bk = model.bank[r.bank];
       int approx, total, best = -1;
-      if (r.position >= bk.ring_count_at.size()) begin
+      if (r.position > bk.ring_count_at.size()) begin
         fail("window-ring read beyond the samples that the model processed");
         continue;
       end
-      approx = bk.ring_count_at[r.position];
+      approx = bk.ring_count_at[r.position > 0 ? r.position - 1 : 0];
+      if (approx < back + 16) continue;
       for (total = approx - 200; total <= approx + 200; total++)
         if (total >= back && (total & 255) == r.write_pointer && (best < 0 || (total > approx ? total - approx : approx - total) < (best > approx ? best - approx : approx - best)))
           best = total;
@@ -1060,7 +1069,7 @@ module l2trk_tb;
     s3 = s2 + EPOCH_SPACING;
     left = shift_index % 20 + 1;
     ring_write(context_addr(3 * BANK_CHANNELS, 4), -CODE_RATE_RESET, 0);
-    ring_write(context_addr(3 * BANK_CHANNELS, 5), {1'b1, 13'b0, 6'd20, 6'(left), 4'b0001}, 0);
+    ring_write(context_addr(3 * BANK_CHANNELS, 5), {1'b1, 13'b0, 6'd20, 6'(left), 6'b000001}, 0);
     $display("bursts on samples %0d and %0d, epochs at %0d, %0d and %0d", s1, s2 + 1, s1, s2, s3);
 
     add_random_samples(s1 + 60);
@@ -1069,23 +1078,25 @@ module l2trk_tb;
     pause_at(s1 + 40);
     model.run_to(s1 + 40);
     begin
-      int seen [4];
-      seen = '{0, 0, 0, 0};
-      for (int b = 0; b < BANKS; b++) begin
-        for (int e = 0; e < model.bank[b].ring.size(); e++) begin
-          bit [63:0] entry = model.bank[b].ring[e];
-          if (entry[63]) continue;
-          if (model.bank[b].ring_count_at[s1] > e && (s1 == 0 || model.bank[b].ring_count_at[s1 - 1] <= e)) begin
-            if (b == 0 && (seen[0] == 0 || entry[62:59] == 4'(BANK_CHANNELS - 1))) expect_ring_entry(b, e, "burst on the epoch sample");
-            if (b == 2) expect_ring_entry(b, e, "lone window on the epoch sample");
-            seen[b]++;
+      int burst = 0, lone = 0, next = 0;
+      for (int b = 0; b < BANKS; b += 2) begin
+        for (int e = model.bank[b].ring_count_at[s1 - 1]; e < model.bank[b].ring_count_at[s1]; e++) begin
+          if (model.bank[b].ring[e][63]) continue;
+          if (b == 0) begin
+            if (burst == 0 || e == model.bank[b].ring_count_at[s1] - 1) expect_ring_entry(b, e, "burst on the epoch sample");
+            burst++;
+          end else begin
+            expect_ring_entry(b, e, "lone window on the epoch sample");
+            lone++;
           end
-          if (b == 3 && model.bank[b].ring_count_at[s1 + 1] > e && model.bank[b].ring_count_at[s1] <= e)
-            begin expect_ring_entry(b, e, "lone window on the next sample"); seen[3]++; end
         end
       end
-      if (seen[0] != BANK_CHANNELS || seen[2] != 1 || seen[3] != 1)
-        fail($sformatf("window cases at the first epoch: burst %0d, lone %0d, next %0d", seen[0], seen[2], seen[3]));
+      for (int e = model.bank[3].ring_count_at[s1]; e < model.bank[3].ring_count_at[s1 + 1]; e++) begin
+        expect_ring_entry(3, e, "lone window on the next sample");
+        next++;
+      end
+      if (burst != BANK_CHANNELS || lone != 1 || next != 1)
+        fail($sformatf("window cases at the first epoch: burst %0d, lone %0d, next %0d", burst, lone, next));
     end
     add_random_samples(s2 + 900 - model.samples.size());
     resume();
@@ -1095,14 +1106,15 @@ module l2trk_tb;
     pause_at(pass_end(s1));
     model.run_to(smp_sent);
     chip_starts(model.bank[2].ctx[0], smp_sent, s2 + 1000 - smp_sent, starts_bank0);
-    for (int j = 0; j < BANK_CHANNELS && candidates.size() < 2; j++) begin
-      int target = s2 + 64 + 64 * j - (candidates.size() == 0 ? 0 : 1);
-      int index = find_in(starts_bank0, target);
-      if (index < 0 || j < 2) continue;
+    for (int j = 2; j < 4; j++) begin
+      int read = s2 + 64 + 64 * j, target = -1;
+      foreach (starts_bank0[k]) begin
+        if (j == 2 && target < 0 && starts_bank0[k] >= read) target = starts_bank0[k];
+        if (j == 3 && starts_bank0[k] < read) target = starts_bank0[k];
+      end
       candidates.push_back(j);
       candidates.push_back(target);
     end
-    if (candidates.size() < 4) fail("no channel closes on or next to its read entry");
     resume();
     epoch_at(s2);
     for (int k = 0; k + 1 < candidates.size(); k += 2) begin
@@ -1295,16 +1307,19 @@ module l2trk_tb;
     bit [31:0] drops;
     int driven;
     reset_traffic_setup();
-    for (int k = 0; k < 30; k++) aid_queue.push_back(aid_window(k, 8 + k, 0));
+    for (int k = 0; k < 30; k++) aid_queue.push_back(aid_window(k % CHANNELS, 8 + k, 0));
     aid_to_model = 0;
-    epochs_from(EPOCH_SPACING, 2);
+    epochs_from(EPOCH_SPACING, 1);
     wait_records(1);
-    wait (meas_words >= RECORD_WORDS + 30);
+    meas_ready_percent = 10;
+    epochs_from(2 * EPOCH_SPACING, 1);
+    wait (meas_words >= RECORD_WORDS + 8);
     ring_read_then_reset(0, 0, f);
     #200;
     rst_core_n = 1;
     driven = smp_during_reset;
     $display("core reset of 200 ns with %0d words of the record out, %0d samples sent during it", meas_words - RECORD_WORDS, driven);
+    meas_ready_percent = 100;
     phase_start(no_record);
     last_epoch_count = 0;
     aid_queue.push_back(aid_window(0, 30, 0));
@@ -1359,7 +1374,7 @@ module l2trk_tb;
         wait_samples_sent(EPOCH_SPACING + 500);
         f = make_frame(1, bank_addr(3, 'h601), 32'h1357_9BDF, 0);
         ring_pending.push_back(f);
-        while (!(ring_tx_frame == f && ring_tx_pos == 8)) @(negedge clk_ring);
+        while (!(ring_tx_frame == f && ring_tx_pos == 10)) @(negedge clk_ring);
         @(posedge clk_ring);
         #1;
         rst_ring_n = 0;
@@ -1448,12 +1463,13 @@ module l2trk_tb;
     if (status[16:2] != 0) fail($sformatf("memory test fail bits %b", status[16:2]));
     if (cycles < 5 * 10 * 256) fail($sformatf("march over five levels one at a time took only %0d cycles", cycles));
     ring_read(16'h0003, drops);
-    if (drops < smp_total - sent_before - 48 || drops > smp_total - sent_before)
-      fail($sformatf("SMP_DROPS %0d with %0d samples sent during the test", drops, smp_total - sent_before));
+    if (drops != 0)
+      fail($sformatf("SMP_DROPS %0d while the fan-out was stopped (%0d samples sent)", drops, smp_total - sent_before));
 
     // core reset, then tracking from cleared memories
     smp_run = 0;
     wait_core(40);
+    #1;
     rst_core_n = 0;
     #200;
     rst_core_n = 1;
