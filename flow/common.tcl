@@ -84,9 +84,73 @@ proc load_stage {stage} {
   global build platform
   read_db $build/$stage.odb
   read_timing
+  set ::clock_tree_built [expr {$stage ni {floorplan place}}]
   read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
   set_routing_layers -signal $::routing_layers
+}
+
+# Read a saved stage timed in both modes at the slow and the fast corner
+# Setup binds at the slow corner and hold at the fast one, and shift mode adds
+# the hold checks of the scan paths.
+proc load_stage_scenes {stage} {
+  global build platform kit memories blocks
+  read_db $build/$stage.odb
+  set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+  set libraries {}
+  foreach {name cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+    foreach memory $memories {
+      lappend files $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_$macros.lib
+    }
+    foreach block $blocks {
+      lappend files $::env(BUILD_ROOT)/$block/abstract/${block}_$name.lib
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    dict set libraries $name $files
+  }
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+  read_constraints
+  foreach mode {func shift} {
+    foreach name {slow fast} {
+      define_scene ${name}_$mode -mode $mode -liberty [dict get $libraries $name]
+    }
+  }
+  set_scene slow_func
+  source $platform/setRC.tcl
+  set_routing_layers -signal $::routing_layers
+}
+
+# Read the constraints of both modes, the functional mode last
+proc read_constraints {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(SDC)
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+
+# Worst setup and hold slack, total negative setup slack and utilization
+proc stage_figures {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller]} {
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  list wns_ns [format %.3f [sta::worst_slack -max]] tns_ns [format %.3f [sta::total_negative_slack -max]] \
+    hold_ns [format %.3f [sta::worst_slack -min]] utilization_pct [format %.1f [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
 }
 
 # Save a stage as a database and a DEF

@@ -1,0 +1,40 @@
+# Clock tree and repair
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage_scenes place
+file delete $build/cts_latency.rpt
+
+# Build the trees
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
+# most eight sinks. The skew limit keeps each tree within its share of the
+# flat skew budget.
+set max_skew [dict get {l2trk_bank 0.2 l2trk 0.12} $level]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Report the tree
+foreach scene {slow_func fast_func} {
+  report_clock_latency -scenes $scene -include_internal_latency -digits 3 >> $build/cts_latency.rpt
+  report_clock_skew -scenes $scene -digits 3 >> $build/cts_latency.rpt
+}
+record cts_tree {*}[stage_figures]
+
+# Repair setup, then hold
+# The memories' data and address inputs take a larger hold margin, since
+# their hold times grow most between the estimate and extraction.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/cts_hold.rpt
+record cts {*}[stage_figures]
+
+save_stage cts
