@@ -67,12 +67,38 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 endef
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
 $(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
+$(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl,$(BANK_DIR)/place.odb,,))
+$(eval $(call layout_rules,$(BANK),grt,flow/grt.tcl,$(BANK_DIR)/cts.odb,,))
+$(eval $(call layout_rules,$(BANK),route,flow/route.tcl,$(BANK_DIR)/grt.odb,,))
+$(eval $(call layout_rules,$(BANK),final,flow/final.tcl,$(BANK_DIR)/route.odb,,))
 $(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
 $(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl,$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/route.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+
+# Layout streams: the DEF with the kit's cells and memories, and at the top the bank's stream
+GDS_TECH := $(PLATFORM)/sg13g2.lyt
+GDS_MAP := $(PLATFORM)/sg13g2.map
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+memory_files = $(foreach m,$(2),$(KIT)/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(m)_c2_bm_bist.$(1))
+BANK_MEMORIES := 256x64 256x16 64x64
+TOP_MEMORIES := 64x64 256x32
+define gds_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
+	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd out=$$@ -rd top=$(1) -rd tech=$(GDS_TECH) -rd layer_map=$(GDS_MAP) \
+	  -rd "lefs=$(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call memory_files,lef,$(2)) $(3)" \
+	  -rd "layouts=$(CELL_GDS) $(call memory_files,gds,$(2)) $(4)" -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@cat $(BUILD)/$(1)/gds.log
+endef
+$(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,))
+$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(BANK_DIR)/abstract/$(BANK).lef,$(BANK_DIR)/final.gds))
 
 # Bank abstract and timing views
-$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/place.odb
-	$(call hash_inputs,flow/abstract.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/place.odb,)
+$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
+	$(call hash_inputs,flow/abstract.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
 # One session a corner, since a view written with several corners loaded takes the slow clock-to-output
 $(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
 	for corner in slow fast typ; do \
@@ -81,22 +107,24 @@ $(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
 	done
 
 # Stage names
-.PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top flow
+LAYOUT_STAGES := floorplan place cts grt route final
+.PHONY: synth-bank abstract-bank synth-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank $(stage)-top)
 synth-bank: $(BANK_DIR)/synth/$(BANK).v
-floorplan-bank: $(BANK_DIR)/floorplan.odb
-place-bank: $(BANK_DIR)/place.odb
 abstract-bank: $(BANK_VIEWS)
 synth-top: $(TOP_DIR)/synth/$(TOP).v
-floorplan-top: $(TOP_DIR)/floorplan.odb
-place-top: $(TOP_DIR)/place.odb
-flow: place-bank abstract-bank place-top
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-bank: $(BANK_DIR)/$(stage).odb))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 
-# Layout pictures of the placed levels, drawn from their DEF
+# Both levels through detailed routing and their streams, and the whole flow
+route: $(BANK_DIR)/final.gds $(BANK_VIEWS) $(TOP_DIR)/final.gds
+flow: route
+
+# Layout pictures of the routed levels, drawn from their DEF
 .PHONY: picture
 picture: $(BANK_DIR)/$(BANK).png $(TOP_DIR)/$(TOP).png
 define picture_rule
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place.odb flow/picture.tcl
-	$$(call layout_env,$(1)) $(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	$$(call layout_env,$(1)) $(2) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@echo "picture: $$@"
 endef

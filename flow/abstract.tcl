@@ -1,7 +1,7 @@
 # Bank abstract and timing view
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage place
+load_stage final
 file mkdir $build/abstract
 
 # Abstract, with Metal1 to Metal5 blocked over the whole bank
@@ -20,6 +20,6 @@ if {$corner eq "slow"} {
   close $handle
 }
 
-# Timing view of this corner, from placement parasitics
-estimate_parasitics -placement
+# Timing view of this corner, from extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib

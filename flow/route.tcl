@@ -1,0 +1,19 @@
+# Detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage_scenes grt
+
+# Route, curing antennas at the end
+set layers [split $routing_layers -]
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1
+
+# Report
+detailed_route -check_only -output_drc $build/route_check.rpt
+set handle [open $build/route_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $build/route_antennas.rpt]
+estimate_parasitics -global_routing
+record route {*}[stage_figures] router_violations $violations antennas $antennas
+
+save_stage route
