@@ -204,6 +204,7 @@ module l2trk_tb;
   Frame ring_rx_frame;
   int ring_hold = 0;
   int ring_frames = 0;
+  bit ring_send_hold = 0;
 
   always @(negedge clk_ring) if (drivers_on) begin
     bit [8:0] sent;
@@ -268,7 +269,7 @@ module l2trk_tb;
 
     // sending side
     ring_since_sof++;
-    if (ring_tx_pos < 0 && ring_since_sof >= FRAME_BYTES && ring_pending.size() > 0) begin
+    if (ring_tx_pos < 0 && ring_since_sof >= FRAME_BYTES && ring_pending.size() > 0 && !ring_send_hold) begin
       ring_tx_frame = ring_pending.pop_front();
       ring_tx_pos = 0;
       ring_since_sof = 0;
@@ -1247,9 +1248,11 @@ module l2trk_tb;
     add_random_samples(epochs * EPOCH_SPACING + 600);
     smp_run = 1;
     for (int k = 0; k < epochs; k++) begin
-      wait_samples_sent(300 + k * EPOCH_SPACING);
+      // hold the output long enough for exactly one record to find no room
+      wait_samples_sent(300 + k * EPOCH_SPACING - EPOCH_SPACING / 2);
       if (k == 1) meas_ready_percent = 0;
       if (k == 2 + fit) meas_ready_percent = 35;
+      wait_samples_sent(300 + k * EPOCH_SPACING);
       pulse_epoch();
     end
     wait_samples_sent(epochs * EPOCH_SPACING + 600);
@@ -1378,15 +1381,15 @@ module l2trk_tb;
         @(posedge clk_ring);
         #1;
         rst_ring_n = 0;
+        ring_send_hold = 1;
         ring_tx_pos = -1;
         ring_tx_frame = null;
         ring_since_sof = 100;
         first = make_frame(0, 16'h0000, 0, 0);
         ring_pending.push_front(first);
         #200;
-        @(negedge clk_ring);
-        #1;
         rst_ring_n = 1;
+        ring_send_hold = 0;
         model.cfg_write(bank_addr(3, 'h601), 32'h1357_9BDF, smp_sent);
         repeat (40) @(negedge clk_ring);
         check_identity();
@@ -1410,7 +1413,7 @@ module l2trk_tb;
     check_identity();
     smp_from_model = 0;
     smp_run = 1;
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 24; k++) begin
       ring_read_then_reset(3, k, f);
       #200;
       {rst_ring_n, rst_smp_n, rst_core_n} = '1;
