@@ -76,10 +76,13 @@ foreach bank $banks {
 }
 
 # Place the memories in the pocket between the southern bank and the notch
-# The observable snapshots stand along the pocket's north and south ends, each
-# with its pins facing the pocket's middle, where the collection and the
-# formatter sit. The output FIFO stands along the notch, turned so that its
-# pins face west.
+# The memories block Metal1 to Metal4, so none stands along the pocket's north
+# end, where the pocket's logic meets the spine: a snapshot there cut the
+# pocket off from the spine and overflowed the global routes around its ends.
+# One snapshot stands along the south end with its pins facing north, the
+# other upright along the west side with its pins facing east, and the output
+# FIFO along the notch with its pins facing west. The collection and the
+# formatter sit between them, open to the spine.
 set pocket_x0 [expr {$edge_x + $bank_width + $channel}]
 set pocket_x1 $notch_x0
 set pocket_y0 [expr {$spine_y0 - $bank_height}]
@@ -89,12 +92,21 @@ set snapshots [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 if {[llength $snapshots] != 2 || [llength [dict get $memories u_meas]] != 1 || [dict size $memories] != 2} {
   error "floorplan: expected two memories in u_obs and one in u_meas"
 }
-lassign $snapshots north south
-set snapshot_height [ord::dbu_to_microns [[$north getMaster] getHeight]]
-place_macro -macro_name [$north getName] -orientation R0 \
-  -location [list [expr {$pocket_x0 + $halo}] [expr {$pocket_y1 - $halo - $snapshot_height}]]
+lassign $snapshots upright south
+set snapshot_height [ord::dbu_to_microns [[$south getMaster] getHeight]]
 place_macro -macro_name [$south getName] -orientation MX \
   -location [list [expr {$pocket_x0 + $halo}] [expr {$pocket_y0 + $halo}]]
+# The upright snapshot's Metal4 supply pins run east to west and meet only
+# the TopMetal1 straps. Its narrowest group, VDDARRAY along its west edge, is
+# 18.9 um wide: centre the first VDD strap past the halo on it. The VDD straps
+# lie 34.8 um into every bank on a 42.2 um pitch.
+set strap_pitch 42.2
+set vdd_strap [expr {$edge_x + 34.8}]
+set array_group 18.9
+set strap [expr {$vdd_strap + ceil(($pocket_x0 + $halo + $array_group / 2 - $vdd_strap) / $strap_pitch) * $strap_pitch}]
+set upright_x [expr {$strap - $array_group / 2}]
+place_macro -macro_name [$upright getName] -orientation R90 \
+  -location [list $upright_x [expr {$pocket_y0 + 2 * $halo + $snapshot_height}]]
 set fifo [lindex [dict get $memories u_meas] 0]
 set fifo_across [ord::dbu_to_microns [[$fifo getMaster] getHeight]]
 set fifo_along [ord::dbu_to_microns [[$fifo getMaster] getWidth]]
@@ -115,9 +127,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 50
 # aiding on the north edge above the channel between the first two banks, and
 # everything else on the west edge at the spine.
 set sample_ports [lsort -dictionary [lmap port [get_ports {smp_* clk_smp}] {get_name $port}]]
+# The router takes the notch for an obstruction, so the sample pins keep the
+# Metal4 spacing of 0.21 um from its edge.
 set x [expr {$notch_x0 + 20.0}]
 foreach port $sample_ports {
-  place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$notch_y1 + 0.5}]] -pin_size {0.2 1.0}
+  place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$notch_y1 + 0.71}]] -pin_size {0.2 1.0}
   set x [expr {$x + 1.92}]
 }
 set channel_x [expr {$edge_x + $bank_width + $channel / 2}]
