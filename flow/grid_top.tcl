@@ -8,20 +8,24 @@ connect_supplies
 # 13.7 um and VDD at 34.8 um in the bank's frame), shifted by the banks' x of
 # 12.5 um plus whole bank pitches, so that they lie on every bank's straps.
 # Metal5 spreads the supply sideways in the spine, the band and the pocket,
-# where the banks block it.
+# where the banks block it. Its straps run along the spine, where Metal3 and
+# Metal5 carry the western banks' buses, about 600 nets past x = 1,030 um in
+# 155 um. One pair every 60.48 um leaves those layers to the buses.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 15.12 -spacing 6.36 -offset 1.29
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 60.48 -spacing 6.36 -offset 1.29
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 42.2 -offset 20.92
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Upright memories
-# Their Metal4 supply pins run north to south and the Metal5 straps cross
-# them. The straps' pitch of 15.12 um puts a strap of each net within every
-# pin group of at least 17 um, the narrowest being VDDARRAY (19 um).
+# Their Metal4 supply pins run north to south and Metal5 straps of their own
+# cross them. The straps' pitch of 15.12 um puts a strap of each net within
+# every pin group of at least 17 um, the narrowest being VDDARRAY (19 um).
 define_pdn_grid -name upright_memory -macro -cells {RM_IHPSG13_.*} -orient {R0 MX MY R180} -halo 5.0 -grid_over_boundary
+add_pdn_stripe -grid upright_memory -layer Metal5 -width 1.2 -pitch 15.12 -spacing 6.36 -offset 1.29
 add_pdn_connect -grid upright_memory -layers {Metal4 Metal5}
+add_pdn_connect -grid upright_memory -layers {Metal5 TopMetal1}
 
 # Turned memories
 # Their pins run east to west under the TopMetal1 straps.

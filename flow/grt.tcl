@@ -4,12 +4,17 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage_scenes cts
 
 # Routing capacity
-# Leave most of Metal2 and half of Metal3 to pin access, which is what slows
-# detailed routing, and take a little off the upper layers.
-set upper [dict get {l2trk_bank Metal4-Metal5 l2trk Metal4-TopMetal1} $level]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment $upper 0.15
+# Leave most of Metal2 and half of Metal3 to pin access in the bank, which is
+# what slows detailed routing. The top has sparse pins but about 600 nets
+# along the spine past the western banks, which only its Metal3 and Metal5
+# can carry, so it keeps most of those layers for wires.
+set adjustments [dict get {
+  l2trk_bank {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+  l2trk {Metal2 0.4 Metal3 0.0 Metal4 0.1 Metal5 0.0 TopMetal1 0.1}
+} $level]
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Route
 global_route -congestion_report_file $build/grt_congestion.rpt -verbose
