@@ -38,9 +38,10 @@ with ``+test=``.
        within 0.60 mm2. Phases are reconstructed instead of latched, the
        weight is a shift and a saturation level, and a register inventory
        by unit sets the budget. ``LANES`` becomes 3 if the bank does not
-       fit at 4. The inventory's estimate is over at 4 (0.82 to 0.87 mm2)
-       and at 3 (0.65 to 0.69 mm2), so this finding stays open until the
-       first synthesis.
+       fit at 4. The first synthesis measured 0.97 mm2 of cells at 4, 0.80
+       at 3 and 0.58 at 2, so the engine is built at ``LANES`` of 2 (24
+       channels), within the range that the requirements accept. The bank
+       places at 71.6% against 62%, which stays open.
      - first synthesis (cells and area by unit against the inventory,
        placed utilization at 62%)
    * - 3

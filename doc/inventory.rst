@@ -293,7 +293,20 @@ estimate at 3 has no margin either, the first synthesis is run at both
 values. A bank that does not fit at 3 changes the architecture and goes
 through the design review again.
 
-The first synthesis must confirm:
+Measured
+~~~~~~~~
+
+The first synthesis (run 001 in ``runs/``) measured the bank at 0.578 mm2 of
+cells before scan at ``LANES`` of 2, 0.802 at 3 and 0.971 at 4. The lanes are
+as estimated (1,279 flops and about 0.116 mm2 each), but the shared units
+(integrators, squarer, window ring, loop unit and controller) take about
+0.45 mm2, more than this inventory allowed for them. ``LANES`` of 3 therefore
+does not fit, and the engine is built at ``LANES`` of 2 (24 channels), the
+lowest value that the requirements accept. The placed bank then reaches
+71.6% utilization against the 62% target, which stays open until the shared
+units are made smaller.
+
+The first synthesis was to confirm:
 
 * the flop count of every unit against the tables above, at ``LANES`` of 4
   and 3
