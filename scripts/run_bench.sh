@@ -33,7 +33,7 @@ echo "building in $work${lanes:+ with $lanes lanes}"
 defines=(-DFUNCTIONAL)
 [ -n "$lanes" ] && defines+=(-DL2TRK_LANES="$lanes")
 verilator --binary --timing -j 3 --top-module l2trk_tb -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique --assert \
   "${defines[@]}" ${OPT:+-CFLAGS "$OPT"} --Mdir "$work/obj" -o l2trk_tb "${sources[@]}" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; exit 1; }
 

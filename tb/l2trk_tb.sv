@@ -381,12 +381,16 @@ module l2trk_tb;
   bit aid_to_model = 1;
 
   bit aid_moving = 0;
+  realtime core_reset_time = 0;
+
+  always @(negedge rst_core_n) core_reset_time = $realtime;
 
   // A message moves at the rising edge after a falling edge that sees both
   // valid and the registered ready high.
   always @(negedge clk_core) if (drivers_on) begin
     bit offer;
-    if (monitors_on && rst_core_n !== 1'b1 && aid_ready === 1'b1) fail("aid_ready high during core reset");
+    if (monitors_on && rst_core_n !== 1'b1 && aid_ready === 1'b1)
+      fail($sformatf("aid_ready high %0.2f ns into a core reset", $realtime - core_reset_time));
     if (aid_moving && rst_core_n === 1'b1) begin
       aid_taken.push_back(aid_data);
       if (aid_to_model) model.aid(aid_data, smp_sent);
@@ -438,7 +442,7 @@ module l2trk_tb;
     if (!monitors_on) begin
       meas_valid_last = 0;
     end else if (rst_core_n !== 1'b1) begin
-      if (meas_valid === 1'b1) fail("meas_valid high during core reset");
+      if (meas_valid === 1'b1) fail($sformatf("meas_valid high %0.2f ns into a core reset", $realtime - core_reset_time));
       if (meas_current.size() > 0) meas_partial = meas_current.size();
       meas_current.delete();
       meas_valid_last = 0;
@@ -614,9 +618,8 @@ module l2trk_tb;
   // Resets ---------------------------------------------------------------
 
   task automatic reset_all_domains(int length_ns);
-    // give each reset a falling edge, also from the start of the run
-    {rst_core_n, rst_smp_n, rst_ring_n} = '1;
-    #5;
+    // keep the assertion off the clock edges at which the monitors sample
+    if ($realtime > 0) #1;
     rst_core_n = 0;
     rst_smp_n = 0;
     rst_ring_n = 0;
