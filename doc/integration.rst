@@ -156,7 +156,7 @@ The block sends one record per epoch on ``meas_data`` with ``meas_valid`` and
 block holds ``meas_valid`` and ``meas_data`` until it does. ``meas_ready``
 loads the output register directly, with an input budget of 2.6 ns, so your
 receiver can take a word every cycle. A record is a header word and two
-words per channel (97 words at 48 channels), which you can check with the
+words per channel (49 words at the built 24 channels), which you can check with the
 epoch count and sample index in the header. If you hold ``meas_ready`` low
 long enough for the output FIFO to fill, the block drops whole records and
 counts them in the next header. ``CTRL`` bit 0 turns the output off.

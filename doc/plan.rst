@@ -34,8 +34,11 @@ Levels
      - 17,000 cells
      - carrier and code snapshots 64x64, output FIFO 256x32
 
-``LANES`` is set in ``l2trk_pkg`` and may be 2 to 5. It is planned at 4,
-which gives 12 channels a bank and 48 in all. The bank's RTL is part of the
+``LANES`` is set in ``l2trk_pkg`` and may be 2 to 5. It was planned at 4
+(12 channels a bank, 48 in all). The first synthesis put the bank at 0.97
+mm2 of cells at 4 and 0.80 at 3, against the 0.60 mm2 that its outline holds,
+so the engine is built at 2, which gives 6 channels a bank and 24 in all
+(see the inventory). The bank's RTL is part of the
 top's design and is built without a parameter override, so both levels
 always agree on ``LANES``. The cell counts are planning figures. The
 *Register inventory* replaces them with a count by unit, and the first
