@@ -449,7 +449,8 @@ module l2trk_tb;
     end else begin
       if (meas_valid_last && !meas_moved_last) begin
         if (meas_valid !== 1'b1) fail("meas_valid fell before the word moved");
-        else if (meas_data !== meas_data_last) fail("meas_data changed before the word moved");
+        else if (meas_data !== meas_data_last)
+          fail($sformatf("meas_data changed from %h to %h before the word moved", meas_data_last, meas_data));
       end
     end
 
@@ -940,7 +941,8 @@ module l2trk_tb;
       end
     end
 
-    // one epoch, to see the loaded generators in the record
+    // one epoch, to see the loaded generators in the record; the loop state was never written
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
     add_random_samples(200);
     resume();
     epoch_at(650);
