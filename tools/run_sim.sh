@@ -27,11 +27,14 @@ tests=${TESTS:-$(python3 -c 'import json; print(" ".join(p.split("=")[1] for p i
 status=0
 for t in $tests; do
   start=$(date +%s.%N)
+  code=0
   poppy sim -f "$work/files.f" --top l2trk_tb --seed "$seed" --build-threads 3 --threads 1 \
-    --timescale 1ns/1ps +test="$t" +period_ns=6.45 > "$work/$t.log" 2>&1 || true
+    --timescale 1ns/1ps +test="$t" +period_ns=6.45 > "$work/$t.log" 2>&1 || code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "BENCH (PASS|FAIL)" "$work/$t.log" | tail -1 || true)
-  grep -q "^BENCH PASS$" "$work/$t.log" && ! grep -q "BENCH FAIL" "$work/$t.log" || status=1
+  # an assertion or \$error in the design fails the run even when the bench passes
+  if [ "$code" != 0 ]; then verdict="$verdict, simulator exit $code"; status=1; fi
+  [ "$(grep -E 'BENCH (PASS|FAIL)' "$work/$t.log" | tail -1)" = "BENCH PASS" ] || status=1
   printf "%-14s %7.2f s  %s\n" "$t" "$seconds" "${verdict:-no verdict}"
 done
 exit $status
