@@ -6,8 +6,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/n
 # Synthesis, a Tcl script with the level's top and output folder as words
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout, one script a stage
-LAYOUT = laypnr -exit
+# Layout, one script a stage, with the tool's own settings in a hook file
+LAYOUT_HOOK_FILES := tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOK_FILES) laypnr -exit
 
 # Equivalence of one level's netlist with its RTL: reference, job file and check
 EQUIVALENCE_LEVEL = tools/equivalence.sh
