@@ -29,7 +29,7 @@ TOP := l2trk
 BANK_DIR := $(BUILD)/$(BANK)
 TOP_DIR := $(BUILD)/$(TOP)
 BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(foreach corner,slow fast typ,$(BANK_DIR)/abstract/$(BANK)_$(corner).lib)
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK_FILES)
 
 # Write a stage's input hash, and touch the file only when the hash changes,
 # so that a stage reruns when the content of its inputs changes, not their dates
@@ -79,6 +79,7 @@ $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK
 $(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/route.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 
 # Layout streams: the DEF with the kit's cells and memories, and at the top the bank's stream
+# KLayout finds LEF and GDS files from the DEF's folder, so the bank's are given whole.
 GDS_TECH := $(PLATFORM)/sg13g2.lyt
 GDS_MAP := $(PLATFORM)/sg13g2.map
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -94,7 +95,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
 	@cat $(BUILD)/$(1)/gds.log
 endef
 $(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,))
-$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(BANK_DIR)/abstract/$(BANK).lef,$(BANK_DIR)/final.gds))
+$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds)))
 
 # Bank abstract and timing views
 $(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb

@@ -22,6 +22,12 @@ set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
 set routing_layers [dict get {l2trk_bank Metal2-Metal5 l2trk Metal2-TopMetal1} $level]
 set_thread_count $::env(THREADS)
 
+# Steps that the layout tool may add to, in a hook file of its own
+proc after_wire_values {} {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Read the technology, cells, memories and hardened blocks
 proc read_physical {} {
   global platform kit memories blocks
@@ -57,6 +63,7 @@ proc load_netlist {} {
   link_design $level
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
+  after_wire_values
 }
 
 # Make routing tracks on the cells' grid
@@ -90,6 +97,7 @@ proc load_stage {stage} {
     set_propagated_clock [all_clocks]
   }
   source $platform/setRC.tcl
+  after_wire_values
   set_routing_layers -signal $::routing_layers
 }
 
@@ -123,6 +131,7 @@ proc load_stage_scenes {stage} {
   }
   set_scene slow_func
   source $platform/setRC.tcl
+  after_wire_values
   set_routing_layers -signal $::routing_layers
 }
 

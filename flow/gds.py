@@ -23,7 +23,7 @@ if missing:
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-config = options.lefdef_config
+config = options.lefdef_config.dup()
 config.map_file = layer_map
 config.lef_files = lefs.split()
 config.macro_layout_files = layouts.split()
@@ -33,9 +33,42 @@ config.produce_placement_blockages = False
 config.produce_regions = False
 config.produce_obstructions = False
 config.produce_blockages = False
+options.lefdef_config = config
 print(f"gds: reading {def_file} with {len(config.lef_files)} LEF and {len(config.macro_layout_files)} GDS files")
-layout = pya.Layout()
+layout = pya.Layout(True)
 layout.read(def_file, options)
+
+# Merge copies that came in under new names from several streams
+# Each memory's stream, and the bank's, holds cells of the same names, which
+# the reader keeps apart as NAME$1 and so on. A copy whose shapes and
+# instances equal its original's is replaced by the original.
+signatures = {}
+
+
+def signature(cell):
+    index = cell.cell_index()
+    if index not in signatures:
+        parts = []
+        for layer in layout.layer_indexes():
+            shapes = sorted(str(shape) for shape in cell.shapes(layer).each())
+            if shapes:
+                info = layout.get_info(layer)
+                parts.append((info.layer, info.datatype, tuple(shapes)))
+        children = sorted((signature(layout.cell(inst.cell_index)), str(inst.cplx_trans), inst.size()) for inst in cell.each_inst())
+        signatures[index] = hash((tuple(parts), tuple(children)))
+    return signatures[index]
+
+
+merged = 0
+for copy in [cell for cell in layout.each_cell() if re.search(r"\$\d+$", cell.name)]:
+    original = layout.cell(re.sub(r"\$\d+$", "", copy.name))
+    if original is None or signature(original) != signature(copy):
+        continue
+    for parent in list(copy.each_parent_inst()):
+        parent.child_inst().cell_index = original.cell_index()
+    copy.prune_cell()
+    merged += 1
+print(f"gds: merged {merged} copies of equal cells")
 
 # Refuse a cell that has no layout
 # The memories' own GDS holds a few empty cells of their bit-cell kit.
