@@ -24,6 +24,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the bank's memories, since the bank's RTL stands in the top's design
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 [[macro]]
 name = "l2trk_bank"
 lef = "build/l2trk_bank/abstract/l2trk_bank.lef"
