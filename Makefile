@@ -132,12 +132,12 @@ endef
 $(eval $(call picture_rule,$(BANK),))
 $(eval $(call picture_rule,$(TOP),BLOCKS=$(BANK)))
 
-# Floorplan and scan rules on the placed levels
+# Floorplan and scan rules on the routed levels
 .PHONY: check-floorplan
-check-floorplan: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
-	$(call layout_env,$(BANK)) DEF=$(BANK_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
+check-floorplan: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(call layout_env,$(BANK)) DEF=$(BANK_DIR)/final.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
 	  bank=$${PIPESTATUS[0]}; \
-	  $(call layout_env,$(TOP)) BLOCKS=$(BANK) DEF=$(TOP_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
+	  $(call layout_env,$(TOP)) BLOCKS=$(BANK) DEF=$(TOP_DIR)/final.def openroad -no_init -exit scripts/check_floorplan.tcl | grep '^check_floorplan'; \
 	  top=$${PIPESTATUS[0]}; \
 	  [ $$bank -eq 0 ] && [ $$top -eq 0 ]
 

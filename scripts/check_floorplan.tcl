@@ -212,6 +212,148 @@ check scan [expr {[llength $plain] == 0}] "[llength $plain] flops or latches wit
 set loads [llength [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
 check scan_enable [expr {$loads <= 8}] "scan_en drives $loads pins before its buffer tree"
 
+# Scan chains
+# Follow each chain from its scan input, through buffers, scan flops and the
+# banks' own chains, to a scan output, and trace each flop's clock to its port.
+proc loads_through_buffers {net} {
+  set loads {}
+  set front [list [list $net 0]]
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net inverted
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend loads [list port [$bterm getName] $inverted]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          lappend next [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } else {
+          lappend loads [list pin $iterm $inverted]
+        }
+      }
+    }
+    set front [lmap item $next {expr {[lindex $item 0] eq "NULL" ? [continue] : $item}}]
+  }
+  return $loads
+}
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return "none"
+    }
+    set net [$input getNet]
+  }
+  return "none"
+}
+set chain_faults {}
+set stitched 0
+set listed {}
+set handle [open $::env(BUILD_DIR)/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain (\d+) } $line -> number]} {
+    dict set listed $number {}
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    dict lappend listed $number $name
+  }
+}
+close $handle
+set scan_flops [llength [lmap inst $cells {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? 1 : [continue]}}]]
+set chain_count [expr {$level eq "l2trk" ? 40 : 8}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set blocks_passed {}
+  set inversions 0
+  set order {}
+  set end ""
+  while {$end eq ""} {
+    set loads [loads_through_buffers $net]
+    set scan_loads {}
+    foreach load $loads {
+      lassign $load kind object
+      if {$kind eq "port"} {
+        if {[string match scan_out* $object]} {
+          lappend scan_loads $load
+        }
+      } elseif {[[$object getMTerm] getName] eq "SCD" || ([[[$object getInst] getMaster] isBlock] && [string match scan_in* [[$object getMTerm] getName]])} {
+        lappend scan_loads $load
+      }
+    }
+    if {[llength $scan_loads] != 1} {
+      set end "a branch or a dead end after $length flops ([join [lmap load $loads {expr {[lindex $load 0] eq "port" ? [lindex $load 1] : "[[[lindex $load 1] getInst] getName]/[[[lindex $load 1] getMTerm] getName]"}}] {, }])"
+      break
+    }
+    lassign [lindex $scan_loads 0] kind object inverted
+    incr inversions $inverted
+    if {$kind eq "port"} {
+      set end $object
+    } elseif {[[$object getMTerm] getName] eq "SCD"} {
+      set inst [$object getInst]
+      incr length
+      lappend order [string map {\\ {}} [$inst getName]]
+      lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set inst [$object getInst]
+      set bit [string map {scan_in scan_out} [[$object getMTerm] getName]]
+      lappend blocks_passed "[$inst getName]/[[$object getMTerm] getName]"
+      set net [[$inst findITerm $bit] getNet]
+    }
+    if {$length > $scan_flops} {
+      set end "a loop"
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  incr stitched $length
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at $end"
+  } elseif {$chain < 8 && ($length == 0 || [llength $blocks_passed] || [llength $clocks] != 1)} {
+    lappend chain_faults "chain $chain has $length flops, clocks [join $clocks], blocks [join $blocks_passed]"
+  } elseif {$chain < 8 && (![dict exists $listed $chain] || [dict get $listed $chain] ne $order)} {
+    lappend chain_faults "chain $chain differs from scan_chains.txt"
+  } elseif {$chain >= 8 && ($length || $blocks_passed ne [list "u_bank[expr {($chain - 8) / 8}]/scan_in\[[expr {($chain - 8) % 8}]\]"])} {
+    lappend chain_faults "chain $chain passes $length flops and [join $blocks_passed]"
+  } else {
+    puts "check_floorplan:   chain $chain: $length flops on [join $clocks][join $blocks_passed], $inversions inversions"
+  }
+}
+if {$stitched != $scan_flops} {
+  lappend chain_faults "$stitched of $scan_flops scan flops are on a chain"
+}
+check chains [expr {[llength $chain_faults] == 0}] "$chain_count chains, $stitched scan flops[expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]"
+
 # Level rules
 if {$level eq "l2trk"} {
   # Empty notch
