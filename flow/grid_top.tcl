@@ -37,8 +37,12 @@ pdngen
 # Banks
 # The top's straps stop at each bank. Lay a strap of the same width over each
 # of the bank's TopMetal1 supply pins, from edge to edge, where it meets the
-# top's straps on both sides.
+# top's straps on both sides. Carry it on across the margin between the bank
+# and the core's north or south edge, where the taps sit and no row holds the
+# top's own straps.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set margin [expr {round(30.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set laid 0
 foreach bank [$block getInsts] {
   set master [$bank getMaster]
@@ -46,6 +50,8 @@ foreach bank [$block getInsts] {
     continue
   }
   set outline [$bank getBBox]
+  set strap_y0 [expr {[$outline yMin] - [$core yMin] < $margin ? [$core yMin] : [$outline yMin]}]
+  set strap_y1 [expr {[$core yMax] - [$outline yMax] < $margin ? [$core yMax] : [$outline yMax]}]
   set transform [$bank getTransform]
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
@@ -62,7 +68,7 @@ foreach bank [$block getInsts] {
         set rect [odb::Rect]
         $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         $transform apply $rect
-        odb::dbSBox_create $wire $layer [$rect xMin] [$outline yMin] [$rect xMax] [$outline yMax] STRIPE
+        odb::dbSBox_create $wire $layer [$rect xMin] $strap_y0 [$rect xMax] $strap_y1 STRIPE
         incr laid
       }
     }
