@@ -147,6 +147,20 @@ proc read_constraints {} {
   }
 }
 
+# Earliest and latest core clock arrival at the sinks of the slow corner, and
+# their spread, from a report of report_clock_latency
+proc clock_figures {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set start [string first "Clock clk_core" $text]
+  set text [string range $text $start [string first " skew" $text $start]]
+  if {$start < 0 || ![regexp {([-\d.]+) +([-\d.]+) latency\n *([-\d.]+)} $text -> early late spread]} {
+    error "clock_figures: no core clock latency in $report"
+  }
+  list latency_ns $early-$late skew_ns $spread
+}
+
 # Worst setup and hold slack, total negative setup slack and utilization
 proc stage_figures {} {
   set block [ord::get_db_block]
@@ -169,10 +183,13 @@ proc save_stage {stage} {
   write_def $build/$stage.def
 }
 
-# Print a stage's figures and add them to the level's record
+# Print a stage's figures and add them to the level's record, with the
+# seconds since the stage began
+set stage_start [clock milliseconds]
 proc record {stage args} {
-  global build
-  set line "$stage [join $args { }]"
+  global build stage_start
+  set seconds [format %.1f [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+  set line "$stage [join $args { }] seconds $seconds"
   puts "record: $line"
   set handle [open $build/figures.txt a]
   puts $handle $line

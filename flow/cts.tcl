@@ -21,7 +21,7 @@ foreach scene {slow_func fast_func} {
   report_clock_latency -scenes $scene -include_internal_latency -digits 3 >> $build/cts_latency.rpt
   report_clock_skew -scenes $scene -digits 3 >> $build/cts_latency.rpt
 }
-record cts_tree {*}[stage_figures]
+record cts_tree {*}[stage_figures] {*}[clock_figures $build/cts_latency.rpt]
 
 # Repair setup, then hold
 # The memories' data and address inputs take a larger hold margin, since

@@ -21,4 +21,4 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 foreach scene {slow_func fast_func} {
   report_clock_latency -scenes $scene -include_internal_latency -digits 3 >> $build/final_latency.rpt
 }
-record final {*}[stage_figures]
+record final {*}[stage_figures] {*}[clock_figures $build/final_latency.rpt]

@@ -37,6 +37,9 @@ check_placement
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/grt_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 3 > $build/grt_hold.rpt
-record grt {*}[stage_figures]
+set handle [open $build/grt_congestion.rpt]
+set overflow [regexp -all -line {^violation type} [read $handle]]
+close $handle
+record grt {*}[stage_figures] overflow_edges $overflow
 
 save_stage grt
