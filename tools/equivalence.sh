@@ -33,6 +33,30 @@ cp "$(realpath "$synthesized")" "$work/in/synth.v"
 cp "$(realpath "$last")" "$work/in/last.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
+# Take the scan outputs off copies of both netlists for the layout job: the
+# synthesized netlist ties them low and the stitched chains drive them, while
+# scan_en held at 0 keeps the chains out of every other output and register
+echo "equivalence: taking scan_out off the netlists of the layout job"
+python3 - "$level" "$work/in/synth.v" "$work/in/synth_unscanned.v" "$work/in/last.v" "$work/in/last_unscanned.v" <<'PYTHON'
+import re
+import sys
+
+level = sys.argv[1]
+for source, target in zip(sys.argv[2::2], sys.argv[3::2]):
+    text = open(source).read()
+    start = re.search(rf"^module \\?{re.escape(level)} ?\(", text, re.M)
+    if not start:
+        sys.exit(f"equivalence: no module {level} in {source}")
+    end = text.index("endmodule", start.start())
+    header_end = text.index(");", start.start())
+    header = text[start.start():header_end]
+    header, count = re.subn(r"\s*\bscan_out,|,\s*\bscan_out\b(?=\s*$)", "", header)
+    body, declared = re.subn(r"\boutput (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", text[header_end:end])
+    if count != 1 or declared != 1:
+        sys.exit(f"equivalence: scan_out is not a port of {level} in {source}")
+    open(target, "w").write(text[:start.start()] + header + body + text[end:])
+PYTHON
+
 # The golden's unknowns may take any value where the findings name them
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
@@ -85,7 +109,7 @@ job() {
 }
 job rtl ref.v synth.v "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']" \
   "reset: $(map $resets)" "reset_cycles: 4"
-job layout synth.v last.v "registers: paired" "mode: strict"
+job layout synth_unscanned.v last_unscanned.v "registers: paired" "mode: strict"
 
 cd "$work"
 for name in rtl layout; do
