@@ -150,12 +150,12 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 	done; \
 	exit $$status
 
-# Equivalence of each level's placed netlist with the RTL
+# Equivalence of each level's routed netlist with the RTL
 .PHONY: eqcheck
-eqcheck: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
-	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/place.v \
+eqcheck: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
+	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/final.v \
 	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n"
-	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/place.v \
+	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final.v \
 	  $(TOP_DIR)/synth/stages $(TOP_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
 	  "clk_core clk_smp clk_ring" "rst_core_n rst_smp_n rst_ring_n"
 
