@@ -164,12 +164,28 @@ module l2trk_aid
     end
   end
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check that no message is overwritten or sent to two banks
   always_ff @(posedge clk) begin
-    if (in_full && aid_ready) begin
+    if (checks_on && in_full && aid_ready) begin
       assert (move) else $error("aiding input stage overwritten");
     end
-    if (|bank_valid) begin
+    if (checks_on && |bank_valid) begin
       assert ($onehot(bank_valid)) else $error("aiding dispatched to more than one bank");
     end
   end

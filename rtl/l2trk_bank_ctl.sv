@@ -945,27 +945,43 @@ module l2trk_bank_ctl
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(cfg_busy && !cfg_rvalid && (cfg_age >= 5'd23)))
     else $error("bank_ctl: register request not answered within 24 cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     cfg_request |-> (cstate == C_IDLE))
     else $error("bank_ctl: register request while one is in progress");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     smp_valid_q |-> !slot1_q && !slot2_q)
     else $error("bank_ctl: samples closer than three cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     aid_rates |-> !aid_held || aid_fifo_push)
     else $error("bank_ctl: aiding queue overflows");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     epoch_now |-> (ostate == O_IDLE))
     else $error("bank_ctl: epoch sample before the last observables were sent");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (ostate == O_CAR_SUB_LOW || ostate == O_CODE_SUB_LOW) |-> !obs_valid)
     else $error("bank_ctl: observable word changed while valid");
 

@@ -187,9 +187,25 @@ module l2trk_bist
 
   assign status = {fail_bits, running, done};
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check one level at a time
   always_ff @(posedge clk) begin
-    if (|level_en) begin
+    if (checks_on && |level_en) begin
       assert ($onehot(level_en)) else $error("more than one BIST level enabled");
     end
   end

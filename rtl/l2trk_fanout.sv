@@ -156,9 +156,25 @@ module l2trk_fanout
     end
   end
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check that each sample blocks the next two cycles
   always_ff @(posedge clk) begin
-    if (smp_valid) begin
+    if (checks_on && smp_valid) begin
       assert (spacing == 2'd2) else $error("samples closer than three cycles");
     end
   end

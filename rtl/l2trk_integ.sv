@@ -70,6 +70,22 @@ module l2trk_integ
 
   // Adders, one set per port
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   for (genvar port = 0; port < SQUARE_PORTS; port++) begin : g_port
     localparam int FIRST_CHAN = PORT_CHANNELS * port;
 
@@ -98,7 +114,7 @@ module l2trk_integ
                            accumulate(current[0*INTEG_W +: INTEG_W], prod_pp[port])};
 
     always_ff @(posedge clk) begin
-      if (prod_valid[port]) begin
+      if (checks_on && prod_valid[port]) begin
         assert (32'(prod_chan[port]) / PORT_CHANNELS == port)
           else $error("integrator port %0d got channel %0d of another port", port, prod_chan[port]);
       end

@@ -862,28 +862,44 @@ module l2trk_loop
     .bist_fail    (bist_fail_table)
   );
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // sequencer invariants
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_MOMENT) |-> !cordic_busy)
     else $error("loop: CORDIC still running when its registers are reused");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_MOMENT_M4) |-> moment_m4_valid)
     else $error("loop: m4 did not follow the count word");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_CODE_WAIT || state == S_CAR_WAIT) |=> state_mem_rvalid)
     else $error("loop: loop state read data missing");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_TABLE_WAIT) |=> table_mem_rvalid)
     else $error("loop: weight table read data missing");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     !(commit_event && (state != S_IDLE) && (state != S_READY)))
     else $error("loop: channel %0d not ready at its rate sample", cur_chan);
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     !(insert_pipe[2] && start_pending))
     else $error("loop: channel %0d started before the previous one", entry_chan);
 

@@ -361,9 +361,25 @@ module l2trk_meas
     end
   end
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check that the queue never overflows
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (checks_on && push) begin
       assert (queue_count != 2'd2 || pop) else $error("output queue overflow");
     end
   end

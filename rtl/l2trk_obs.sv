@@ -58,6 +58,22 @@ module l2trk_obs
   logic [BANKS-1:0]       done_next;
   logic                   code_rvalid;
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // take each bank's word beside its own clock gate
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     l2trk_clkgate u_gate (
@@ -102,7 +118,7 @@ module l2trk_obs
 
     // check that a word is written before the bank's next one
     always_ff @(posedge clk) begin
-      if (obs_valid[bank] && held_full[bank]) begin
+      if (checks_on && obs_valid[bank] && held_full[bank]) begin
         assert (written[bank]) else $error("observable word overwritten before it was written");
       end
     end
@@ -201,7 +217,7 @@ module l2trk_obs
 
   // check that both snapshots answer together
   always_ff @(posedge clk) begin
-    if (snap_rvalid) begin
+    if (checks_on && snap_rvalid) begin
       assert (code_rvalid) else $error("snapshot reads out of step");
     end
   end

@@ -336,9 +336,25 @@ module l2trk_ring
   assign cfg_addr = bus_addr[11:0];
   assign cfg_wdata = bus_wdata;
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check one bank request at a time
   always_ff @(posedge clk_core) begin
-    if (|(cfg_write | cfg_read)) begin
+    if (checks_on && |(cfg_write | cfg_read)) begin
       assert ($onehot(cfg_write | cfg_read)) else $error("register request to more than one bank");
     end
   end

@@ -195,9 +195,25 @@ module l2trk_smp_fifo
     end
   end
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   // check that the FIFO never holds more than its depth
   always_ff @(posedge clk_core) begin
-    if (pop && !empty) begin
+    if (checks_on && pop && !empty) begin
       assert (PTR_W'(gray_to_binary(8'(wr_gray_seen))) - rd_bin <= PTR_W'(DEPTH))
         else $error("sample FIFO holds more than its depth");
     end

@@ -93,6 +93,22 @@ module l2trk_square
   logic [LANES-1:0][ENTRY_W-1:0] head;
   logic [LANES-1:0]              pop;
 
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [WEIGHT_W-1:0] w;
     logic [ENTRY_W-1:0]  arriving;
@@ -140,8 +156,10 @@ module l2trk_square
         if (pop[lane]) begin
           read_slot <= !read_slot;
         end
-        assert (!(dump_valid[lane] && count == 2'd2 && !pop[lane]))
-          else $error("dump queue of lane %0d overflows", lane);
+        if (checks_on) begin
+          assert (!(dump_valid[lane] && count == 2'd2 && !pop[lane]))
+            else $error("dump queue of lane %0d overflows", lane);
+        end
       end
     end
 
@@ -260,10 +278,12 @@ module l2trk_square
         waiting[chan] <= 1'b0;
         age[chan] <= '0;
       end else begin
-        assert (!(waiting[chan] && !produced && age[chan] == 3'(BOUND)))
-          else $error("channel %0d dump took more than %0d cycles to the products", chan, BOUND);
-        assert (!(waiting[chan] && dumped && !produced))
-          else $error("channel %0d dumped again before its products", chan);
+        if (checks_on) begin
+          assert (!(waiting[chan] && !produced && age[chan] == 3'(BOUND)))
+            else $error("channel %0d dump took more than %0d cycles to the products", chan, BOUND);
+          assert (!(waiting[chan] && dumped && !produced))
+            else $error("channel %0d dumped again before its products", chan);
+        end
         if (dumped) begin
           waiting[chan] <= 1'b1;
           age[chan] <= 3'd1;

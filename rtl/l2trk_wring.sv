@@ -108,6 +108,22 @@ module l2trk_wring
   assign any_input = (|dump_valid) | entry_insert;
 
   // write each lane's dump into its own FIFO
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
     stage_entry_t [DEPTH-1:0] fifo;
     logic [1:0]               wr;
@@ -157,7 +173,7 @@ module l2trk_wring
     assign lane_busy[lane] = (count != 2'd0);
     assign lane_match[lane] = lane_busy[lane] && (fifo[rd].group == group_out);
 
-    assert property (@(posedge clk) disable iff (!rst_n || stop)
+    assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
       dump_valid[lane] |-> (count != 2'(DEPTH)))
       else $error("wring: staging FIFO of lane %0d overflows", lane);
   end
@@ -393,19 +409,19 @@ module l2trk_wring
   assign moment_chan = work_chan;
 
   // ring invariants
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     entry_insert |-> !read_pending)
     else $error("wring: read entry inserted before the previous one drained");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     stage_write |-> (8'(wptr + 8'd1) != rptr))
     else $error("wring: window ring overflows");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     !(any_pending && !stage_write))
     else $error("wring: staging queue stalled with entries pending");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop)
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     fetch_pipe[1] |-> mem_rvalid)
     else $error("wring: ring read data missing");
 
