@@ -268,7 +268,9 @@ foreach chain $chains {
   remove_unloaded $tie_net
 
   # Buffer the scan input at its port
-  insert_buffer -net scan_in\[$index\] -buffer_cell sg13g2_buf_2 -buffer_name scan_in_buffer
+  # Keep the buffer from the repairs, which took one out where the first flop
+  # stood near the port.
+  set_dont_touch [insert_buffer -net scan_in\[$index\] -buffer_cell sg13g2_buf_2 -buffer_name scan_in_buffer]
 
   puts "scan_stitch: chain $index in $clock, [llength $order] flops"
   incr index
