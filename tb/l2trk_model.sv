@@ -138,6 +138,19 @@ package l2trk_model;
     return g;
   endfunction
 
+  // Generator state at any pair of epoch counters
+  function automatic pcode_t pcode_at(int x1_chip, int x2_chip);
+    pcode_t g;
+    prepare_finals();
+    g.x1_chip = x1_chip;
+    g.x2_chip = x2_chip;
+    g.x1a = advance_register(0, x1_chip % 4092);
+    g.x1b = advance_register(1, (x1_chip < X1B_HOLD - 1 ? x1_chip : X1B_HOLD - 1) % 4093);
+    g.x2a = advance_register(2, (x2_chip < X2A_HOLD - 1 ? x2_chip : X2A_HOLD - 1) % 4092);
+    g.x2b = advance_register(3, (x2_chip < X2B_HOLD - 1 ? x2_chip : X2B_HOLD - 1) % 4093);
+    return g;
+  endfunction
+
   // Carrier replica
   function automatic int cos_table(int k);
     int t [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
@@ -232,7 +245,7 @@ package l2trk_model;
   // Weight table contents that the testbench writes, one fixed value per entry
   function automatic bit [15:0] table_value(int entry);
     bit [3:0] shift = 4'(1 + entry % 5);
-    bit [6:0] level = 7'(24 + (entry * 37) % 100);
+    bit [6:0] level = 7'(64 + entry * 37);
     return {5'b0, shift, level};
   endfunction
 

@@ -856,7 +856,7 @@ module l2trk_tb;
 
   // pcode: correlate against loaded PRN states and decode the chips
   task automatic test_pcode();
-    int fd, prn, published [int], prns [$], channels [$];
+    int fd, prn, published [int], prns [$], channels [$], first, position;
     string line;
     bit [31:0] code_rate = 32'h1000_0000;
     start_run();
@@ -948,12 +948,56 @@ module l2trk_tb;
     epoch_at(650);
     wait_samples_sent(800);
     wait_records(1);
+
+    // bank 0 generators a few chips before the epoch ends, the hold points, the short cycle ends and a carry into bit 20
+    wait_core(24);
+    model.run_to(smp_sent);
+    first = model.bank[0].ring.size();
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int lane = j / 3, slot = j % 3, x1, x2;
+      pcode_t g;
+      case (slot)
+        0: x1 = (lane % 2 == 0 ? X1_EPOCH : X1B_HOLD) - 3 - 2 * j;
+        1: x1 = 4093 * (3 + lane) - 3 - j;
+        default: x1 = (lane % 2 == 0 ? X1_EPOCH - 2 * j : 4092 * (2 + lane) - j) - 3;
+      endcase
+      case (slot)
+        0: x2 = (lane % 2 == 0 ? X2_EPOCH : X2B_HOLD) - 4 - j;
+        1: x2 = (lane % 2 == 0 ? X2A_HOLD : 4093 * (5 + lane)) - 5 - j;
+        default: x2 = 32'h10_0000 - 3 - j;
+      endcase
+      g = pcode_at(x1, x2);
+      ring_write(context_addr(j, 3), 32'h8000_0000);
+      ring_write(context_addr(j, 6), {8'b0, g.x1b, g.x1a});
+      ring_write(context_addr(j, 7), {8'b0, g.x2b, g.x2a});
+      ring_write(context_addr(j, 8), {8'b0, g.x1_chip});
+      ring_write(context_addr(j, 9), {8'b0, g.x2_chip});
+      ring_write(context_addr(j, 5), {1'b1, 13'b0, 6'd8, 6'(1 + j % 8), 6'b0});
+    end
+    position = smp_sent;
+    add_random_samples(650 + EPOCH_SPACING + 200 - model.samples.size());
+    resume();
+
+    // check every window of bank 0 and the generator words across the ends
+    pause_at(position + 200);
+    model.run_to(smp_sent);
+    $display("  %0d window-ring entries of bank 0 across the generator ends", model.bank[0].ring.size() - first);
+    for (int e = first; e < model.bank[0].ring.size(); e++) expect_ring_entry(0, e, "generator ends");
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int w = 6; w < 10; w++) ring_expect_model(context_addr(j, w), $sformatf("channel %0d generator word %0d", j, w));
+    resume();
+    epoch_at(650 + EPOCH_SPACING);
+    wait_samples_sent(650 + EPOCH_SPACING + 200);
+    wait_records(2);
   endtask
 
   // tracking: aided loops over several epochs with the loop registers set through the ring
   task automatic test_tracking();
     int spacing = 2060, epochs = 5, first = 200, pass_pause;
     int epoch_position [$];
+    int follow [$] = '{0, BANK_CHANNELS, 1, BANK_CHANNELS + 1, 3 * BANK_CHANNELS, 3 * BANK_CHANNELS + 1,
+                       3 * BANK_CHANNELS + 2};
+    int follow_satellite [$] = '{0, 0, 1, 1, 0, 1, 0};
     start_run();
 
     // two satellites and the channels that follow them
@@ -966,20 +1010,20 @@ module l2trk_tb;
       satellite.push_back(sat);
       satellite_amplitude.push_back(3);
     end
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       loop_setup(b, 0, 0, 0, 0, 32'h0);
-      loop_state_setup(b);
+      if (b != 2) loop_state_setup(b);
     end
-    for (int b = 2; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
     aid_send_all();
-    for (int k = 0; k < 4; k++) begin
-      int c = (k % 2) * BANK_CHANNELS + k / 2;
-      pcode_t g = pcode_prn(3 + 4 * (k / 2));
-      ring_write(context_addr(c, 0), satellite[k / 2].car_rate + 32'h0000_2000 * (k + 1), 0);
+    for (int k = 0; k < follow.size(); k++) begin
+      int c = follow[k], s = follow_satellite[k];
+      pcode_t g = pcode_prn(3 + 4 * s);
+      ring_write(context_addr(c, 0), satellite[s].car_rate + 32'h0000_2000 * (k + 1), 0);
       ring_write(context_addr(c, 7), {8'b0, g.x2b, g.x2a}, 0);
       ring_write(context_addr(c, 9), {8'b0, g.x2_chip}, 0);
       ring_write(loop_addr(c, 0, 1), 32'h0, 0);
-      aid_queue.push_back(aid_rates(c, (satellite[k / 2].car_rate + 32'h100) * 77 / 60, satellite[k / 2].code_rate + 32'd300));
+      aid_queue.push_back(aid_rates(c, (satellite[s].car_rate + 32'h100) * 77 / 60, satellite[s].code_rate + 32'd300));
+      if (c >= 3 * BANK_CHANNELS) aid_queue.push_back(aid_window(c, 63, 0));
     end
     aid_send_all();
 
@@ -998,6 +1042,7 @@ module l2trk_tb;
       if (k == 1) begin
         loop_setup(0, 1, 6, 2, 5, 32'h0000_0000);
         loop_setup(1, 1, 5, 3, 6, 32'h0001_0000);
+        loop_setup(3, 1, 6, 2, 5, 32'h0000_0000);
       end
       if (k == 2) begin
         ring_write(bank_addr(0, 'h600), {16'b0, 4'd4, 4'd1, 4'd7, 3'b0, 1'b1});
@@ -1022,7 +1067,7 @@ module l2trk_tb;
       model.mark_epoch(target);
       model.run_to(pass_end(target));
       pause_at(target);
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         for (int j = 0; j < BANK_CHANNELS; j++) begin
           int e = model.bank[b].cn0[j];
           if (!model.bank[b].cn0_known[j] || model.bank[b].table_position[e] != -1) continue;
@@ -1347,7 +1392,7 @@ module l2trk_tb;
   task automatic test_reset_smp();
     Frame f;
     bit [31:0] drops;
-    int driven, processed;
+    int driven, processed, position, lost;
     reset_traffic_setup();
     epochs_from(EPOCH_SPACING, 2);
     wait_records(2);
@@ -1367,6 +1412,18 @@ module l2trk_tb;
     if (phase_drops > driven + 8) fail($sformatf("%0d samples counted as dropped, %0d sent during the reset", phase_drops, driven));
     ring_read(16'h0003, drops);
     if (drops != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", drops, phase_drops));
+
+    // Samples sent during the sample reset are lost, and so are the two
+    // captured while its synchronizer releases and the few left in the FIFO.
+    position = smp_sent + 200;
+    epoch_at(position);
+    wait_samples_sent(position + 300);
+    wait_records(5);
+    lost = position - phase_base_index;
+    $display("  epoch sample %0d has index %0d: %0d samples lost, %0d sent during the reset", position,
+             phase_base_index, lost, driven);
+    if (lost < driven - 1 || lost > driven + 6)
+      fail($sformatf("%0d samples lost without a count, %0d were sent during the sample reset", lost, driven));
   endtask
 
   task automatic test_reset_ring();
@@ -1578,6 +1635,24 @@ module l2trk_tb;
     aid_queue.push_back(aid_window(CHANNELS + 1, 20, 0));
     aid_send_all();
     ring_expect(16'h0005, 1, "AID_REJECTS");
+    resume();
+
+    // moment count held at its ceiling while windows close, with m2 and m4 wrapping
+    position = pass_end(300 + EPOCH_SPACING);
+    pause_at(position > smp_sent ? position : smp_sent);
+    for (int b = 0; b < BANKS; b++) begin
+      int c = b * BANK_CHANNELS + 1;
+      ring_write(loop_addr(c, 2, 0), 32'hFFFF_F000);
+      ring_write(loop_addr(c, 2, 1), {16'd65533, 16'hFFFF});
+      ring_write(loop_addr(c, 3, 0), 32'hFFF0_0000);
+      ring_write(loop_addr(c, 3, 1), 32'hFFFF_FFFF);
+    end
+    position = smp_sent + 500;
+    resume();
+    pause_at(position);
+    for (int b = 0; b < BANKS; b++)
+      for (int h = 0; h < 4; h++)
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + 1, 2 + h / 2, h % 2), "moments at the count ceiling");
     resume();
 
     // the weight table and the window ring read while the loop unit of bank 3 runs
