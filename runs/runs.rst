@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner in
+``func`` from the flow's own timing (ideal clocks at placement, propagated
+after the tree, extracted wires after routing), hold at both corners. Area is
+the placed or routed utilization of the core, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - c3129b3
+     - bank
+     - synthesis at 2, 3 and 4 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.578 / 0.802 / 0.971 mm2 of cells
+   * - 002
+     - 7151129
+     - bank
+     - placement
+     - +0.214
+     - 0
+     - 
+     - 
+     - 
+     - 71.6%
+   * - 002
+     - 7151129
+     - top
+     - placement
+     - +0.287
+     - 0
+     - 
+     - 
+     - 
+     - 65.2%
+   * - 003
+     - 6666a48
+     - bank
+     - detailed route, GDS
+     - +0.221
+     - 0
+     - +0.093
+     - 101 edges at global route, 0 after
+     - 0
+     - 73.4%
+   * - 003
+     - 6666a48
+     - top
+     - detailed route, GDS
+     - +0.189
+     - 0
+     - +0.081
+     - 8 edges at global route, 0 after
+     - 0
+     - 65.3%
