@@ -998,6 +998,7 @@ module l2trk_tb;
     int follow [$] = '{0, BANK_CHANNELS, 1, BANK_CHANNELS + 1, 3 * BANK_CHANNELS, 3 * BANK_CHANNELS + 1,
                        3 * BANK_CHANNELS + 2};
     int follow_satellite [$] = '{0, 0, 1, 1, 0, 1, 0};
+    int loaded [$];
     start_run();
 
     // two satellites and the channels that follow them
@@ -1073,9 +1074,12 @@ module l2trk_tb;
           if (!model.bank[b].cn0_known[j] || model.bank[b].table_position[e] != -1) continue;
           ring_write(bank_addr(b, 'h100 | e), table_value(e), -2);
           model.bank[b].table_position[e] = target;
+          loaded.push_back(b << 8 | e);
           written++;
         end
       end
+      foreach (loaded[n]) ring_expect(bank_addr(loaded[n] >> 8, 'h100 | (loaded[n] & 255)), table_value(loaded[n] & 255), "weight table entry");
+      loaded.delete();
       $display("epoch %0d at sample %0d, %0d weight-table entries loaded", k + 1, target, written);
       epoch_at(target);
     end
