@@ -35,18 +35,26 @@ def main(folders):
     failures = 0
     for folder in folders:
         level = pathlib.Path(folder).name
-        record = last_record(folder, "place")
-        try:
-            wns = float(record["wns_ns"])
-        except (KeyError, ValueError):
-            raise SystemExit(f"check_flow: {level}: no readable wns_ns in the place record")
-        listed = f"{level}:slack" in keys or f"{level}:slack:setup/func/slow_1p08V_125C" in keys
-        if wns < 0 and not listed:
-            print(f"check_flow: {level}: placed WNS {wns:.3f} ns is negative and not pending")
+        for stage in ("place", "final"):
+            record = last_record(folder, stage)
+            for figure, check in (("wns_ns", "setup"), ("hold_ns", "hold")):
+                if stage == "place" and figure == "hold_ns":
+                    continue
+                try:
+                    slack = float(record[figure])
+                except (KeyError, ValueError):
+                    raise SystemExit(f"check_flow: {level}: no readable {figure} in the {stage} record")
+                listed = f"{level}:slack" in keys or f"flow_{level}_{stage}_{check}" in keys
+                if slack < 0 and not listed:
+                    print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns is negative and not pending")
+                    failures += 1
+                else:
+                    state = "pending" if slack < 0 else "met"
+                    print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns ({state})")
+        violations = last_record(folder, "route").get("router_violations")
+        if violations != "0":
+            print(f"check_flow: {level}: {violations} router violations")
             failures += 1
-        else:
-            state = "pending" if wns < 0 else "met"
-            print(f"check_flow: {level}: placed WNS {wns:.3f} ns ({state}), utilization {record.get('utilization_pct', '?')}%")
     return 1 if failures else 0
 
 
