@@ -432,7 +432,7 @@ module l2trk_tb;
   int meas_ready_percent = 100;
   bit meas_moved_last = 1;
   bit meas_valid_last = 0;
-  bit [63:0] meas_data_last;
+  logic [63:0] meas_data_last;
   int meas_words = 0;
   bit meas_forbidden = 0;
   int meas_partial = 0;
