@@ -69,3 +69,23 @@ the placed or routed utilization of the core, SRAMs included.
      - 8 edges at global route, 0 after
      - 0
      - 65.3%
+   * - 004
+     - da878a0
+     - bank
+     - whole sign-off, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 73.4%
+   * - 005
+     - da878a0
+     - top
+     - whole sign-off, IR drop fails
+     - +0.205
+     - 0
+     - +0.068
+     - 
+     - 0
+     - 65.3%
