@@ -151,8 +151,8 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 	exit $$status
 
 # Equivalence of each level's routed netlist with the RTL
-.PHONY: eqcheck
-eqcheck: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
+.PHONY: equivalence
+equivalence: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/final.v \
 	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n"
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final.v \

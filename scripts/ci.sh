@@ -66,7 +66,7 @@ step flow make flow THREADS="$threads"
 step flow-results python3 scripts/check_flow.py build/l2trk_bank build/l2trk
 step early make early THREADS="$threads"
 step floorplan floorplan_step
-step equivalence make eqcheck THREADS="$threads"
+step equivalence make equivalence THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
