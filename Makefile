@@ -163,3 +163,7 @@ equivalence: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# The project's own sign-off checks, one make include each
+-include scripts/flat.mk
+-include scripts/simulation.mk
