@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Control outputs after reset from an unknown state
+#   RESET_NS=N  length of the reset pulse (default 200)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=${WORK:-/var/cache/l2trk/scratch/reset_x}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+reset_ns=${RESET_NS:-200}
+start=$(date +%s)
+
+fail() {
+  echo "reset_x: FAIL $*"
+  exit 1
+}
+
+# list the sources
+mkdir -p "$work" || fail "cannot make $work"
+{
+  echo "+define+FUNCTIONAL"
+  for memory in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
+    echo "$sram/RM_IHPSG13_1P_$memory.v"
+  done
+  echo tb/models/sg13g2_slgcp_1.sv
+  python3 -c 'import json; print("\n".join(json.load(open("designs/l2trk.json"))["files"]))'
+  echo tb/reset_x_tb.sv
+} > "$work/files.f" || fail "cannot list the sources"
+for file in $(grep -v '^+' "$work/files.f"); do
+  [ -s "$file" ] || fail "missing $file"
+done
+
+# simulate
+echo "reset_x: simulating the RTL in $work, resets low for $reset_ns ns"
+code=0
+tools/simulate.sh rtl "$work/files.f" reset_x_tb "$work/sim.log" +reset_ns="$reset_ns" || code=$?
+grep '^reset_x: ' "$work/sim.log"
+seconds=$(( $(date +%s) - start ))
+
+# judge
+if [ "$code" = 0 ] && grep -q '^reset_x: [0-9]* samples, every control output known' "$work/sim.log"; then
+  echo "reset_x: PASS control outputs known after a $reset_ns ns reset, $seconds s"
+else
+  grep -iE 'error|assert' "$work/sim.log" | head -5
+  echo "reset_x: FAIL simulator exit $code, $seconds s, log $work/sim.log"
+  exit 1
+fi
