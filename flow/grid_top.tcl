@@ -42,8 +42,24 @@ pdngen
 # top's own straps.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set margin [expr {round(30.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {round(30.0 * $dbu)}]
+
+# Read the taps
+set taps {}
+set stream [open [file join [file dirname [info script]] l2trk_taps.toml]]
+foreach {match x y} [regexp -all -inline {\["TopMetal1", *([0-9.]+), *([0-9.]+)\]} [read $stream]] {
+  lappend taps [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $stream
+
+# Lay the straps
+# A tap's whole current runs along the one strap under it to the middle of
+# the bank, so that strap is laid 16 um wide instead of 4. Two adjacent feed
+# straps of opposite nets still stand 5.1 um apart.
+set feed_width [expr {round(16.0 * $dbu)}]
 set laid 0
+set fed 0
 foreach bank [$block getInsts] {
   set master [$bank getMaster]
   if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
@@ -68,13 +84,25 @@ foreach bank [$block getInsts] {
         set rect [odb::Rect]
         $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         $transform apply $rect
-        odb::dbSBox_create $wire $layer [$rect xMin] $strap_y0 [$rect xMax] $strap_y1 STRIPE
+        set strap_x0 [$rect xMin]
+        set strap_x1 [$rect xMax]
+        foreach tap $taps {
+          lassign $tap x y
+          if {$x >= $strap_x0 && $x <= $strap_x1 && $y >= $strap_y0 && $y <= $strap_y1} {
+            set middle [expr {($strap_x0 + $strap_x1) / 2}]
+            set strap_x0 [expr {$middle - $feed_width / 2}]
+            set strap_x1 [expr {$middle + $feed_width / 2}]
+            incr fed
+            break
+          }
+        }
+        odb::dbSBox_create $wire $layer $strap_x0 $strap_y0 $strap_x1 $strap_y1 STRIPE
         incr laid
       }
     }
   }
 }
-puts "grid: $laid straps laid over the banks' supply pins"
+puts "grid: $laid straps laid over the banks' supply pins, $fed of them under taps"
 
 # Check that every shape and supply pin is joined
 check_power_grid -net VDD -floorplanning
