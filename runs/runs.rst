@@ -89,3 +89,23 @@ the placed or routed utilization of the core, SRAMs included.
      - 
      - 0
      - 65.3%
+   * - 006
+     - 1d5697c
+     - top
+     - detailed route, GDS, IR trial with the east taps at the spine's east end (1.11% and 1.12%)
+     - +0.159
+     - 0
+     - +0.088
+     - 2 edges at global route, 0 after
+     - 0
+     - 65.3%
+   * - 006
+     - 1d5697c
+     - top
+     - detailed route, GDS, IR passes (0.67% and 0.77%)
+     - +0.185
+     - 0
+     - +0.078
+     - 5 edges at global route, 0 after
+     - 0
+     - 65.4%
