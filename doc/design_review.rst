@@ -51,9 +51,10 @@ with ``+test=``.
        the edge margins.
      - serious
      - The spine runs the full width at y 1,240 to 1,395 um and is 155 um
-       high. The FIFO sits in the band above the notch, the outer east tap
-       lands at the spine's east end, and the edge margins are at least
-       10 um.
+       high. The FIFO sits in the band above the notch, and the edge
+       margins are at least 10 um. The outer east tap first landed at the
+       spine's east end and later moved up the same edge to the middle of
+       ``u_bank2`` to cut its IR drop.
      - floorplan check in CI
    * - 4
      - With ``meas_ready`` registered, the source learns of a transfer a

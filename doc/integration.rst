@@ -114,7 +114,8 @@ supply.
 
 Supply enters on TopMetal1 from six taps a rail: two on the north edge, two
 on the west edge, one on the outer south edge and one on the outer east edge
-at the spine's east end. The block's own grid runs up to TopMetal1.
+at the middle of the north-eastern bank. Each tap lands on a 16 um TopMetal1
+strap, and ``flow/l2trk_taps.toml`` gives its coordinates. The block's own grid runs up to TopMetal1.
 TopMetal2 is left to you, for the chip grid and for routing over the block.
 The IR-drop budget assumes that the chip grid holds each tap at its nominal
 level, so your grid's own drop at the taps comes on top of the block's

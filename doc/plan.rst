@@ -444,14 +444,20 @@ straps line up in every bank.
      - 2
    * - outer south
      - 1
-   * - outer east, at the spine's east end
+   * - outer east, at the middle of ``u_bank2``
      - 1
    * - notch edges
      - none
 
 The notch carries the front end's quiet supply, so no tap is placed on it.
-The worst drop is expected in ``u_bank2``, at the end of the long arm and
-farthest from the west taps.
+Each tap stands on a TopMetal1 strap that runs north and south over a bank,
+and the top widens the strap under each tap to 16 um. The west and east taps
+stand at the mid-height of the bank beside them, and the north taps over the
+quarter points of ``u_bank1``, the only bank that no side tap reaches. The
+plan first put the east tap at the spine's east end, 686 um below the middle
+of ``u_bank2``. That gave 2.0% of drop on VDD at the bank's middle, so the tap
+moved up the same edge (run 006 in ``runs/``). The coordinates are in
+``flow/l2trk_taps.toml``.
 
 Power budget
 ------------
