@@ -1,0 +1,50 @@
+# Flat timing and skew across the hierarchy
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_SPEF := $(foreach level,$(BANK) $(TOP),$(BUILD)/$(level)/flat/slow.spef $(BUILD)/$(level)/flat/fast.spef)
+.PHONY: flat flat-timing flat-skew
+
+# Extract one level at both corners
+define flat_parasitics_rule
+$(BUILD)/$(1)/flat/slow.spef $(BUILD)/$(1)/flat/fast.spef &: $(BUILD)/$(1)/final.odb scripts/flat_timing.tcl $(2)
+	@mkdir -p $(BUILD)/$(1)/flat
+	FLAT_STEP=extract FLAT_LEVEL=$(1) BUILD=$(BUILD) openroad -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	  > $(BUILD)/$(1)/flat/extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/flat/extract.log; echo "flat_extract: FAIL $(1)"; exit 1; }
+	@grep -h '^flat_extract' $(BUILD)/$(1)/flat/extract.log
+endef
+$(eval $(call flat_parasitics_rule,$(BANK),))
+$(eval $(call flat_parasitics_rule,$(TOP),$(BANK_VIEWS)))
+
+# Run flat sessions side by side, each given as scene=checks (func_slow=timing+skew)
+# A session that stops before its result line fails that check.
+define flat_sessions
+@mkdir -p $(FLAT_DIR)
+@sessions="$(1)"; threads=$$(( $(THREADS) / $(words $(1)) )); [ $$threads -ge 1 ] || threads=1; \
+for session in $$sessions; do \
+  scene=$${session%%=*}; checks=$${session#*=}; \
+  ( FLAT_STEP=check FLAT_CHECKS="$${checks//+/ }" SIGNOFF_MODE=$${scene%%_*} CORNER=$${scene#*_} BUILD=$(BUILD) THREADS=$$threads \
+      sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$$scene.log | grep --line-buffered '^flat_'; \
+    echo $${PIPESTATUS[0]} > $(FLAT_DIR)/$$scene.status ) & \
+done; \
+wait; \
+echo "flat: results"; \
+status=0; \
+for session in $$sessions; do \
+  scene=$${session%%=*}; checks=$${session#*=}; \
+  [ "$$(cat $(FLAT_DIR)/$$scene.status 2>/dev/null)" = 0 ] || status=1; \
+  for check in $${checks//+/ }; do \
+    grep -h "^flat_$$check: \(PASS\|FAIL\) $$scene " $(FLAT_DIR)/$$scene.log \
+      || { echo "flat_$$check: FAIL $$scene gave no result, see $(FLAT_DIR)/$$scene.log"; status=1; }; \
+  done; \
+done; \
+exit $$status
+endef
+
+flat-timing: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(TOP)/final.odb $(FLAT_SPEF)
+	$(call flat_sessions,func_slow=timing func_fast=timing shift_slow=timing shift_fast=timing)
+
+flat-skew: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(TOP)/final.odb $(FLAT_SPEF)
+	$(call flat_sessions,func_slow=skew func_fast=skew)
+
+flat: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(TOP)/final.odb $(FLAT_SPEF)
+	$(call flat_sessions,func_slow=timing+skew func_fast=timing+skew shift_slow=timing shift_fast=timing)
