@@ -167,3 +167,11 @@ ci:
 # The project's own sign-off checks, one make include each
 -include scripts/flat.mk
 -include scripts/simulation.mk
+
+# Whole sign-off: both levels from a clean build, the bank first, then the
+# project's own checks
+.PHONY: signoff
+signoff: flow
+	signoff run signoff/$(BANK).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) flat simulation check-floorplan THREADS=$(THREADS)
