@@ -109,3 +109,13 @@ the placed or routed utilization of the core, SRAMs included.
      - 5 edges at global route, 0 after
      - 0
      - 65.4%
+   * - 007
+     - 1043113
+     - all, flat
+     - flat timing and skew
+     - +0.116
+     - 0
+     - +0.063
+     - 
+     - 
+     - skew 0.518 ns, 10 pins outside the window at slow
