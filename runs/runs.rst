@@ -119,3 +119,23 @@ the placed or routed utilization of the core, SRAMs included.
      - 
      - 
      - skew 0.518 ns, 10 pins outside the window at slow
+   * - 008
+     - 1043113
+     - bank
+     - whole sign-off, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.093
+     - 
+     - 0
+     - 73.4%
+   * - 008
+     - 1043113
+     - top
+     - whole sign-off, crossings failed, then listed
+     - +0.075
+     - 0
+     - +0.076
+     - 
+     - 0
+     - 65.3%
