@@ -37,5 +37,6 @@ The top's crossing check failed on one scan output:
 
 The rebuilt tree moved a different flop to the end of the sample clock's
 chain. The entry for scan outputs now names that flop, and the crossing check
-passes (10 of 10 items). A rerun of the whole top sign-off with the entry was
-started at the end of this session; its verdict is not recorded here.
+passes (10 of 10 items). The whole top sign-off was then run again with the
+entry and ended in SIGNOFF PASS with 29 checks passed, the levels check
+finding the bank's passing run on the same GDS and RTL.

@@ -132,7 +132,7 @@ the placed or routed utilization of the core, SRAMs included.
    * - 008
      - 1043113
      - top
-     - whole sign-off, crossings failed, then listed
+     - whole sign-off, SIGNOFF PASS after the crossings were listed
      - +0.075
      - 0
      - +0.076
