@@ -35,22 +35,19 @@ def main(folders):
     failures = 0
     for folder in folders:
         level = pathlib.Path(folder).name
-        for stage in ("place", "final"):
+        for stage, figure, check in (("place", "wns_ns", "setup"), ("final", "wns_ns", "setup"), ("final", "hold_ns", "hold")):
             record = last_record(folder, stage)
-            for figure, check in (("wns_ns", "setup"), ("hold_ns", "hold")):
-                if stage == "place" and figure == "hold_ns":
-                    continue
-                try:
-                    slack = float(record[figure])
-                except (KeyError, ValueError):
-                    raise SystemExit(f"check_flow: {level}: no readable {figure} in the {stage} record")
-                listed = f"{level}:slack" in keys or f"flow_{level}_{stage}_{check}" in keys
-                if slack < 0 and not listed:
-                    print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns is negative and not pending")
-                    failures += 1
-                else:
-                    state = "pending" if slack < 0 else "met"
-                    print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns ({state})")
+            try:
+                slack = float(record[figure])
+            except (KeyError, ValueError):
+                raise SystemExit(f"check_flow: {level}: no readable {figure} in the {stage} record")
+            listed = f"{level}:slack" in keys or f"flow_{level}_{stage}_{check}" in keys
+            if slack < 0 and not listed:
+                print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns is negative and not pending")
+                failures += 1
+            else:
+                state = "pending" if slack < 0 else "met"
+                print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns ({state})")
         violations = last_record(folder, "route").get("router_violations")
         if violations != "0":
             print(f"check_flow: {level}: {violations} router violations")
