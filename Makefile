@@ -28,7 +28,8 @@ BANK := l2trk_bank
 TOP := l2trk
 BANK_DIR := $(BUILD)/$(BANK)
 TOP_DIR := $(BUILD)/$(TOP)
-BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(foreach corner,slow fast typ,$(BANK_DIR)/abstract/$(BANK)_$(corner).lib)
+BANK_VIEWS := $(BANK_DIR)/abstract/$(BANK).lef $(foreach corner,slow fast typ,$(BANK_DIR)/abstract/$(BANK)_$(corner).lib) \
+  $(BANK_DIR)/abstract/$(BANK)_clock.txt
 FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK_FILES)
 
 # Write a stage's input hash, and touch the file only when the hash changes,
@@ -76,7 +77,22 @@ $(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TO
 $(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl,$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
-$(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/route.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+
+# Bank clock balance at the top, timed on the sign-off extraction of the routed top
+$(TOP_DIR)/balance.hash: FORCE | $(TOP_DIR)/route.odb $(BANK_VIEWS)
+	$(call hash_inputs,flow/balance.tcl flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl $(FLOW_COMMON) constraints/$(TOP).sdc $(TOP_DIR)/route.odb $(BANK_VIEWS),)
+$(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.hash
+	$(call layout_env,$(TOP)) BLOCKS=$(BANK) DEF=$(TOP_DIR)/route.def SLOW_SPEF=$(TOP_DIR)/route_slow.spef NETLIST=$(TOP_DIR)/route_slow.v \
+	  openroad -no_init -exit -threads $(THREADS) flow/slow_parasitics.tcl > $(TOP_DIR)/balance_figures.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/balance_figures.log; exit 1; }
+	$(call layout_env,$(TOP)) BLOCKS=$(BANK) NETLIST=$(TOP_DIR)/route_slow.v SLOW_SPEF=$(TOP_DIR)/route_slow.spef \
+	  CLOCK_FIGURE=$(TOP_DIR)/route_clock.txt sta -no_init -exit flow/clock_figure.tcl >> $(TOP_DIR)/balance_figures.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/balance_figures.log; exit 1; }
+	@rm -f $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_slow.v
+	$(call layout_env,$(TOP)) BLOCKS=$(BANK) TOP_CLOCK_FIGURE=$(TOP_DIR)/route_clock.txt $(LAYOUT) flow/balance.tcl \
+	  > $(TOP_DIR)/balance.log 2>&1 || { tail -20 $(TOP_DIR)/balance.log; exit 1; }
+	@grep -h '^record:' $(TOP_DIR)/balance.log || true
+$(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/balance.odb $(BANK_VIEWS),BLOCKS=$(BANK) ROUTED_STAGE=balance,))
 
 # Layout streams: the DEF with the kit's cells and memories, and at the top the bank's stream
 # KLayout finds LEF and GDS files from the DEF's folder, so the bank's are given whole.
@@ -99,22 +115,31 @@ $(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(B
 
 # Bank abstract and timing views
 $(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
-	$(call hash_inputs,flow/abstract.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
+	$(call hash_inputs,flow/abstract.tcl flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
 # One session a corner, since a view written with several corners loaded takes the slow clock-to-output
 $(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
 	for corner in slow fast typ; do \
 	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
+	$(call layout_env,$(BANK)) DEF=$(BANK_DIR)/final.def SLOW_SPEF=$(BANK_DIR)/abstract/slow.spef \
+	  openroad -no_init -exit -threads $(THREADS) flow/slow_parasitics.tcl > $(BANK_DIR)/clock_figure.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/clock_figure.log; exit 1; }
+	$(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 NETLIST=$(BANK_DIR)/final.v SLOW_SPEF=$(BANK_DIR)/abstract/slow.spef \
+	  CLOCK_FIGURE=$(BANK_DIR)/abstract/$(BANK)_clock.txt sta -no_init -exit flow/clock_figure.tcl >> $(BANK_DIR)/clock_figure.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/clock_figure.log; exit 1; }
+	@rm -f $(BANK_DIR)/abstract/slow.spef
+	@grep -h '^clock_figure:' $(BANK_DIR)/clock_figure.log
 
 # Stage names
 LAYOUT_STAGES := floorplan place cts grt route final
-.PHONY: synth-bank abstract-bank synth-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank $(stage)-top)
+TOP_STAGES := $(LAYOUT_STAGES) balance
+.PHONY: synth-bank abstract-bank synth-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank) $(foreach stage,$(TOP_STAGES),$(stage)-top)
 synth-bank: $(BANK_DIR)/synth/$(BANK).v
 abstract-bank: $(BANK_VIEWS)
 synth-top: $(TOP_DIR)/synth/$(TOP).v
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-bank: $(BANK_DIR)/$(stage).odb))
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
+$(foreach stage,$(TOP_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 
 # Both levels through detailed routing and their streams, and the whole flow
 route: $(BANK_DIR)/final.gds $(BANK_VIEWS) $(TOP_DIR)/final.gds

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage_scenes route
+load_stage_scenes [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "route"}]
 file delete $build/final_latency.rpt
 
 # Fill the rows

@@ -48,10 +48,14 @@ def main(folders):
             else:
                 state = "pending" if slack < 0 else "met"
                 print(f"check_flow: {level}: {stage} {check} slack {slack:.3f} ns ({state})")
-        violations = last_record(folder, "route").get("router_violations")
-        if violations != "0":
-            print(f"check_flow: {level}: {violations} router violations")
-            failures += 1
+        # The top's clock balance routes its changed nets again
+        for stage in ("route", "balance") if level == "l2trk" else ("route",):
+            violations = last_record(folder, stage).get("router_violations")
+            if violations != "0":
+                print(f"check_flow: {level}: {stage}: {violations} router violations")
+                failures += 1
+            else:
+                print(f"check_flow: {level}: {stage}: no router violations")
     return 1 if failures else 0
 
 

@@ -32,41 +32,8 @@ proc need_file {check path} {
   }
 }
 
-# Copy a SPEF for the flat netlist
-# The layouts are flat and keep slashes inside names, which the reader would
-# take for hierarchy. Each slash in the name map is escaped, the divider is
-# set back to a slash, and the capacitance unit takes the corner's scale.
-proc convert_spef {source_path target_path scale} {
-  set source [open $source_path]
-  set target [open $target_path.new w]
-  set scaled 0
-  set names 0
-  while {[gets $source line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      if {$scale ne ""} {
-        set line "*C_UNIT $scale PF"
-      }
-      set scaled 1
-    } elseif {[string match {\*DIVIDER *} $line]} {
-      set line "*DIVIDER /"
-    } elseif {[string match {\*NAME_MAP*} $line]} {
-      set names 1
-    } elseif {$names && [regexp {^\*[0-9]+ } $line]} {
-      regsub -all {([^\\])/} $line {\1\\/} line
-    } elseif {$names && [string match {\**} $line]} {
-      puts $target $line
-      break
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$scaled} {
-    fail flat_extract "no C_UNIT line in $source_path"
-  }
-  file rename -force $target_path.new $target_path
-}
+# SPEF conversion, shared with the flow
+source [file join [file dirname [info script]] .. flow spef.tcl]
 
 # Extract one level, or take a newer sign-off run's parasitics
 # The rules are nominal. Sign-off scales their capacitance by 1.12 for the slow
@@ -87,7 +54,9 @@ if {$::env(FLAT_STEP) eq "extract"} {
   if {$reuse} {
     foreach corner {slow fast} {
       puts "flat_extract: taking $signoff/$corner.spef"
-      convert_spef $signoff/$corner.spef $folder/$corner.spef ""
+      if {[catch {convert_spef $signoff/$corner.spef $folder/$corner.spef 1.0} message]} {
+        fail flat_extract $message
+      }
     }
     puts "flat_extract: wrote $folder/slow.spef and fast.spef in [seconds] s"
     exit 0
@@ -116,7 +85,9 @@ if {$::env(FLAT_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $rules
   write_spef $folder/nominal.spef
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    convert_spef $folder/nominal.spef $folder/$corner.spef $scale
+    if {[catch {convert_spef $folder/nominal.spef $folder/$corner.spef $scale} message]} {
+      fail flat_extract $message
+    }
   }
   file delete $folder/nominal.spef
   puts "flat_extract: wrote $folder/slow.spef and fast.spef in [seconds] s"
