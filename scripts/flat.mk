@@ -6,7 +6,7 @@ FLAT_SPEF := $(foreach level,$(BANK) $(TOP),$(BUILD)/$(level)/flat/slow.spef $(B
 
 # Extract one level at both corners
 define flat_parasitics_rule
-$(BUILD)/$(1)/flat/slow.spef $(BUILD)/$(1)/flat/fast.spef &: $(BUILD)/$(1)/final.odb scripts/flat_timing.tcl $(2)
+$(BUILD)/$(1)/flat/slow.spef $(BUILD)/$(1)/flat/fast.spef &: $(BUILD)/$(1)/final.odb scripts/flat_timing.tcl flow/spef.tcl $(2)
 	@mkdir -p $(BUILD)/$(1)/flat
 	FLAT_STEP=extract FLAT_LEVEL=$(1) BUILD=$(BUILD) openroad -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	  > $(BUILD)/$(1)/flat/extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/flat/extract.log; echo "flat_extract: FAIL $(1)"; exit 1; }
@@ -48,3 +48,14 @@ flat-skew: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(TOP)/final.odb $(FLAT_SPEF)
 
 flat: $(BUILD)/$(BANK)/final.odb $(BUILD)/$(TOP)/final.odb $(FLAT_SPEF)
 	$(call flat_sessions,func_slow=timing+skew func_fast=timing+skew shift_slow=timing shift_fast=timing)
+
+# Flat static IR drop from both levels' sign-off results
+SIGNOFF_DIR ?= $(BUILD)/signoff
+BANK_DEF ?= $(BANK_DIR)/final.def
+TOP_DEF ?= $(TOP_DIR)/final.def
+.PHONY: flat-ir
+flat-ir:
+	python3 scripts/flat_ir.py --signoff $(SIGNOFF_DIR) --bank $(BANK) --top $(TOP) \
+	  --bank-def $(BANK_DEF) --top-def $(TOP_DEF) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+flat: flat-ir
