@@ -10,7 +10,6 @@ bank_netlist=${BANK_NETLIST:-$build/l2trk_bank/final.v}
 top_chains=${TOP_CHAINS:-$build/l2trk/scan_chains.txt}
 bank_chains=${BANK_CHAINS:-$build/l2trk_bank/scan_chains.txt}
 work=${WORK:-/var/cache/l2trk/scratch/scan_shift}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 start=$(date +%s)
 
 fail() {
@@ -29,29 +28,10 @@ echo "scan_shift: chain lengths from $top_chains and $bank_chains"
 python3 scripts/scan_shift.py "$top_chains" "$bank_chains" "$top_netlist" "$bank_netlist" > "$work/lengths.txt" \
   || fail "chain files disagree with themselves or the netlists"
 
-# Give the flops' outputs 10 ps in a copy of the cell models. With zero delay
-# everywhere, a flop behind more clock buffers than the flop feeding it can
-# sample the new value in some simulators and lose a bit of the chain.
-echo "scan_shift: cell models with a delay on Q"
-awk '
-  /^module / { sequential = ($2 ~ /^sg13g2_(s?df|dl[hl])/) }
-  sequential && /^[ \t]*buf \(Q(_N)?, / { sub(/buf \(/, "buf #0.01 (") }
-  { print }
-' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/cells.v" || fail "cannot copy the cell models"
-grep -q 'buf #0.01 (Q' "$work/cells.v" || fail "no flop output found in the cell models"
-
-# list the sources
-{
-  echo "+define+FUNCTIONAL"
-  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "$work/cells.v"
-  for memory in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_$memory.v"
-  done
-  echo "$bank_netlist"
-  echo "$top_netlist"
-  echo tb/scan_shift_tb.sv
-} > "$work/files.f"
+# list the sources, with the cell models given a delay on Q
+echo "scan_shift: sources in $work/files.f"
+scripts/netlist_sources.sh "$work" "$bank_netlist" "$top_netlist" > "$work/files.f" || fail "cannot list the sources"
+echo tb/scan_shift_tb.sv >> "$work/files.f"
 
 # simulate
 echo "scan_shift: simulating in $work"

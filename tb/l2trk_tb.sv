@@ -256,6 +256,8 @@ module l2trk_tb;
         replaced = ring_rx_frame.bytes[0] == 0 && ring_rx_pos >= 19;
         if (ring_rx_pos == 0) expected = sent[7:0] - 8'd1;
         ring_rx_frame.back[ring_rx_pos] = ring_tx_data;
+        if ($isunknown(ring_tx_data))
+          $display("ring frame %h byte %0d returned as %b", {ring_rx_frame.bytes[2], ring_rx_frame.bytes[3]}, ring_rx_pos, ring_tx_data);
         if (!replaced && ring_tx_data !== expected)
           fail($sformatf("ring frame byte %0d is %h, expected %h", ring_rx_pos, ring_tx_data, expected));
         ring_rx_pos++;
@@ -1527,6 +1529,7 @@ module l2trk_tb;
     end while (!status[0] && $realtime - start < 200000.0);
     cycles = int'(($realtime - start) / core_period);
     $display("FIGURE bist_cycles %0d", cycles);
+    $display("bist status: done %b, running %b, fail bits %b", status[0], status[1], status[16:2]);
     if (!status[0]) fail("memory test not done");
     if (status[1]) fail("memory test still running when done");
     if (status[16:2] != 0) fail($sformatf("memory test fail bits %b", status[16:2]));
