@@ -57,9 +57,13 @@ floorplan_step() {
 
 mkdir -p build/ci
 
-# function: lock, design description, testbench and mutants at both levels
-step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.toml --only lock,design,bench,mutants
-step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,mutants
+# function: lock, design description, testbench, coverage and mutants at both levels
+# Coverage is held since RTL freeze.
+step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.toml --only lock,design,bench,coverage,mutants
+step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,coverage,mutants
+
+# RTL simulations of the project's own: window close bound and reset to known outputs
+step rtl-simulation make window-close reset-x
 
 # layout: both levels at full size as far as the flow goes
 step flow make flow THREADS="$threads"

@@ -44,10 +44,12 @@ status=0
 : > "$work/summary.txt"
 for t in $tests; do
   start=$(date +%s.%N)
-  "$work/obj/l2trk_tb" +test="$t" +seed="$seed" "${runtime[@]}" +period_ns=6.45 > "$work/$t.log" 2>&1 || true
+  code=0
+  "$work/obj/l2trk_tb" +test="$t" +seed="$seed" "${runtime[@]}" +period_ns=6.45 > "$work/$t.log" 2>&1 || code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(grep -E "BENCH (PASS|FAIL)" "$work/$t.log" | tail -1 || true)
-  [ "$(tail -1 "$work/$t.log")" = "BENCH PASS" ] || status=1
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$work/$t.log" | tail -1 || true)
+  # The simulator prints its own summary after the verdict.
+  [ "$code" = 0 ] && [ "$verdict" = "BENCH PASS" ] || status=1
   printf "%-14s %6.2f s  %s\n" "$t" "$seconds" "${verdict:-no verdict}" | tee -a "$work/summary.txt"
 done
 exit $status
