@@ -157,6 +157,13 @@ endef
 $(eval $(call picture_rule,$(BANK),))
 $(eval $(call picture_rule,$(TOP),BLOCKS=$(BANK)))
 
+# Cell area of the bank by unit and kind, at the floorplan, placement and routed stages
+.PHONY: area
+area: $(BANK_DIR)/final.odb
+	for stage in floorplan place final; do \
+	  $(call layout_env,$(BANK)) STAGE=$$stage openroad -no_init -exit flow/area.tcl | grep '^area:' || exit 1; \
+	done
+
 # Floorplan and scan rules on the routed levels
 .PHONY: check-floorplan
 check-floorplan: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
