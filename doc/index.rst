@@ -2,7 +2,7 @@ Rother-L2TRK
 ============
 
 Rother-L2TRK is the L2 semi-codeless tracking engine of a dual-frequency
-geodetic receiver, in IHP SG13G2 at 155 MHz. It tracks 48 channels in four
+geodetic receiver, in IHP SG13G2 at 155 MHz. It tracks 24 channels (two lanes a bank) in four
 identical banks and returns the carrier and code phase of every channel at
 each 1 ms epoch.
 

@@ -183,6 +183,14 @@ The trunk runs from the west pin along the spine. The top's own core sinks
 are balanced to the same target as the banks' sinks, that is to the trunk
 latency plus the bank's insertion delay.
 
+A bank's timing view tells the top's tree builder only the bank's earliest
+and latest sink, without derates, so the tree leaves the banks early. The
+bank's view step therefore records the mean clock arrival of the bank's
+sinks at the slow corner, and a stage after the top's routing extracts the
+top, compares each bank's clock pin arrival plus that mean with the mean of
+the top's own sinks, and adds one buffer at a bank's clock pin where that
+brings the two nearer. Run 010 gives the figures.
+
 Resets
 ------
 
@@ -319,6 +327,16 @@ the band near the inner corner, where the samples enter. The pocket holds
 the observable collection and the measurement formatter with the top's SRAMs,
 each SRAM with its pins facing its logic. The west end of the spine holds the
 units that own the west pins.
+
+The layout keeps the pocket's north end, where its logic meets the spine,
+free of SRAMs, because an SRAM there cut the pocket off from the spine and
+overflowed the global routes around it. One snapshot SRAM lies along the
+pocket's south end with its pins facing north, the other stands upright
+along the west side with its pins facing east, and the output FIFO's SRAM
+lies along the notch with its pins facing west. The top's Metal5 straps are
+one pair every 60.48 um, so that the buses along the spine keep most of
+Metal3 and Metal5. The sample pins sit 0.21 um (the Metal4 spacing) above
+the notch's edge, because the router takes the notch for an obstruction.
 
 Bank size
 ~~~~~~~~~
