@@ -23,11 +23,11 @@ the placed or routed utilization of the core, SRAMs included.
      - c3129b3
      - bank
      - synthesis at 2, 3 and 4 lanes
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 0.578 / 0.802 / 0.971 mm2 of cells
    * - 002
      - 7151129
@@ -35,9 +35,9 @@ the placed or routed utilization of the core, SRAMs included.
      - placement
      - +0.214
      - 0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 71.6%
    * - 002
      - 7151129
@@ -45,9 +45,9 @@ the placed or routed utilization of the core, SRAMs included.
      - placement
      - +0.287
      - 0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 65.2%
    * - 003
      - 6666a48
@@ -76,7 +76,7 @@ the placed or routed utilization of the core, SRAMs included.
      - +0.235
      - 0
      - +0.093
-     - 
+     -
      - 0
      - 73.4%
    * - 005
@@ -86,7 +86,7 @@ the placed or routed utilization of the core, SRAMs included.
      - +0.205
      - 0
      - +0.068
-     - 
+     -
      - 0
      - 65.3%
    * - 006
@@ -116,8 +116,8 @@ the placed or routed utilization of the core, SRAMs included.
      - +0.116
      - 0
      - +0.063
-     - 
-     - 
+     -
+     -
      - skew 0.518 ns, 10 pins outside the window at slow
    * - 008
      - 1043113
@@ -126,7 +126,7 @@ the placed or routed utilization of the core, SRAMs included.
      - +0.235
      - 0
      - +0.093
-     - 
+     -
      - 0
      - 73.4%
    * - 008
@@ -136,6 +136,46 @@ the placed or routed utilization of the core, SRAMs included.
      - +0.075
      - 0
      - +0.076
-     - 
+     -
      - 0
      - 65.3%
+   * - 009
+     - 5e3ae47
+     - bank
+     - area study: flow and synthesis measures to placement and routing
+     - +0.221
+     - 0
+     - +0.093
+     -
+     - 0
+     - 73.4% present, 71.4% best measure (not taken)
+   * - 010
+     - 5e3ae47
+     - top, flat
+     - bank clock balance stage after routing; flat timing and skew
+     - +0.016 flat
+     - 0
+     - +0.055 flat
+     -
+     - 0
+     - skew 0.445 ns, offsets +0.210/-0.234 ns at slow
+   * - 011
+     - 5e3ae47
+     - bank
+     - whole sign-off, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.093
+     -
+     - 0
+     - 73.4%
+   * - 011
+     - 5e3ae47
+     - top
+     - whole sign-off, SIGNOFF PASS, own checks pass but utilization
+     - +0.075
+     - 0
+     - +0.076
+     -
+     - 0
+     - 65.4%
