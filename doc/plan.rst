@@ -516,3 +516,14 @@ The clock-cell split is tighter than the general one, because a bank clock
 gate at 0.6% inside the bank on top of 1.4% at its pins would see 2.0%.
 Both levels are checked on their own, and a flat script checks every cell
 and every clock cell against the flat limits.
+
+RTL freeze
+----------
+
+The RTL is frozen at its commit 66238f2. An RTL change from then on needs a
+reason from a sign-off report, a review finding or a failing test, which its
+commit message and the run record in ``runs/`` give. Coverage and mutants run
+at both levels in every landing check. The measured outlines, which join the
+limits, are the bank's 1,025 by 1,220 um at 73.4% routed utilization and the
+top's L of 3,160 by 2,635 um less the 1,264 by 1,054 um notch (6.994 mm2),
+from run 011.
