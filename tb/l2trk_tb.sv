@@ -1578,6 +1578,12 @@ module l2trk_tb;
     ring_write(bank_addr(0, 'h700), 32'h1234_5678, -2);
     ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
     ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = BANK_CHANNELS; j < 16; j += 15 - BANK_CHANNELS) begin
+        ring_expect(bank_addr(b, (j << 4) | 3), 0, "code_rate of a channel beyond the bank's");
+        if (b == 0) ring_expect(bank_addr(b, (j << 4) | 5), 0, "word 5 of a channel beyond the bank's");
+      end
+    end
     ring_expect(16'h5000, 0, "unmapped target");
     f = make_frame(1, bank_addr(2, 'h601), 32'hDEAD_BEEF, 3);
     ring_send(f);
