@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=tracking",
       "+test=reset_core",
-      "+test=reset_smp",
+      "+test=reset_smp+overflow",
       "+test=reset_ring",
       "+test=reset_all",
       "+test=backpressure",
@@ -64,7 +64,7 @@
       "+test=windows",
       "+test=pcode",
       "+test=irregular",
-      "+test=ring"
+      "+test=ring+holds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,11 +65,13 @@ module l2trk_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  real smp_half_period = 10.0;
+
   initial begin
     int unsigned phase = $urandom % 1000;
     clk_smp = 0;
     #(phase * 0.02);
-    forever #10.0 clk_smp = ~clk_smp;
+    forever #(smp_half_period) clk_smp = ~clk_smp;
   end
 
   initial begin
@@ -1681,104 +1683,229 @@ module l2trk_tb;
     check_window_reads(40);
   endtask
 
-  // One process per run keeps each test in its own compiled unit.
-  bit test_started = 0;
+  // Start again from reset, for a test that follows another in the same run.
+  task automatic restart_run();
+    smp_run = 0;
+    resume();
+    while (ring_pending.size() > 0 || ring_tx_frame != null || aid_queue.size() > 0) wait_core(16);
+    wait_core(100);
+    start_run();
+    model.core_reset();
+    smp_sent = 0;
+    smp_total = 0;
+    smp_from_model = 1;
+    smp_gap_percent = 0;
+    smp_half_period = 10.0;
+    aid_to_model = 1;
+    aid_gap_percent = 0;
+    meas_ready_percent = 100;
+    meas_forbidden = 0;
+    phase_mode = 0;
+    phase_drops = 0;
+    check_drop_field = 1;
+    last_epoch_count = -1;
+    dropped_records = 0;
+  endtask
+
+  // holds: a context write to the last channel of each bank that arrives between
+  // the epoch sample and the channel's observables is held, then applied
+  task automatic test_holds();
+    Frame f;
+    int first_record, position, words [BANKS] = '{0, 3, 1, 4};
+    bit [31:0] values [BANKS] = '{32'h0123_4567, CODE_RATE_RESET + 32'h0040_0000, 32'h9000_0000, 32'hC000_0000};
+    restart_run();
+    first_record = records_checked;
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    add_random_samples((BANKS + 1) * EPOCH_SPACING + 400);
+    smp_run = 1;
+
+    for (int b = 0; b < BANKS; b++) begin
+      int c = b * BANK_CHANNELS + BANK_CHANNELS - 1;
+      wait_samples_sent(300 + b * EPOCH_SPACING);
+      $display("held write to channel %0d word %0d", c, words[b]);
+      f = make_frame(1, context_addr(c, words[b]), values[b], 0);
+      ring_pending.push_back(f);
+
+      // pulse the epoch as the frame passes byte 6, and stop the samples after the next one
+      while (!(ring_tx_frame == f && ring_tx_pos == 6)) @(negedge clk_ring);
+      @(negedge clk_core);
+      epoch <= 1;
+      smp_stop_at = smp_sent + 1;
+      @(negedge clk_core);
+      epoch <= 0;
+      wait_samples_sent(smp_stop_at);
+      while (!(f.done || f.lost)) @(negedge clk_ring);
+      if (f.back[19] != 1) fail($sformatf("held write to channel %0d ended with status %0d", c, f.back[19]));
+      position = smp_sent;
+      model.cfg_write(context_addr(c, words[b]), values[b], position);
+      wait_records(first_record + b + 1);
+      resume();
+    end
+
+    // the written words, in the next record and read back
+    epochs_from(300 + BANKS * EPOCH_SPACING, 1);
+    wait_samples_sent((BANKS + 1) * EPOCH_SPACING + 400);
+    wait_records(first_record + BANKS + 1);
+    for (int b = 0; b < BANKS; b++)
+      ring_expect_model(context_addr(b * BANK_CHANNELS + BANK_CHANNELS - 1, words[b]), "word after a held write");
+  endtask
+
+  // overflow: the front end runs faster than the fan-out reads, so the FIFO
+  // fills and drops samples; every sample sent is received or counted
+  task automatic test_overflow();
+    bit [31:0] drops;
+    int first_record, received, position;
+    restart_run();
+    first_record = records_checked;
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int k = 0; k < 4; k++) ring_write(context_addr(k * 11 % CHANNELS, 0), 32'h0531_0975 * (k + 1), 0);
+    add_random_samples(5 * EPOCH_SPACING);
+    smp_run = 1;
+    epoch_at(200);
+    wait_records(first_record + 1);
+    phase_start(last_record);
+
+    for (int k = 0; k < 2; k++) begin
+      // bursts at 100 and 250 MSa/s
+      smp_half_period = k == 0 ? 5.0 : 2.0;
+      wait_samples_sent(smp_sent + 1500);
+      smp_half_period = 10.0;
+
+      // an epoch on a known sample once the full FIFO has drained
+      pause_at(smp_sent);
+      wait_core(60);
+      position = smp_sent;
+      epoch_at(position);
+      wait_records(first_record + 2 + k);
+      if (phase_base_index != position)
+        fail($sformatf("epoch sample %0d has index %0d after the FIFO overflowed", position, phase_base_index));
+    end
+
+    pause_at(smp_sent + 50);
+    read_samples_received(received);
+    ring_read(16'h0003, drops);
+    $display("  %0d samples sent, %0d received, %0d dropped", smp_total, received, drops);
+    if (drops < 1000) fail($sformatf("only %0d samples dropped by the bursts", drops));
+    if (received + drops != smp_total)
+      fail($sformatf("%0d samples received and %0d dropped, %0d sent", received, drops, smp_total));
+    if (drops != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", drops, phase_drops));
+  endtask
+
+  // One process per test keeps each test in its own compiled unit. A run can
+  // name several tests joined by '+', which then run one after the other
+  // until one fails.
+  typedef enum {
+    NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
+    TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
+    TEST_OVERFLOW
+  } test_t;
+  test_t test_plan [$];
+  string plan_names [$];
+  test_t test_now = NO_TEST;
   int tests_done = 0;
 
+  function automatic test_t test_of(string name);
+    case (name)
+      "workload": return TEST_WORKLOAD;
+      "tracking": return TEST_TRACKING;
+      "pcode": return TEST_PCODE;
+      "windows": return TEST_WINDOWS;
+      "irregular": return TEST_IRREGULAR;
+      "backpressure": return TEST_BACKPRESSURE;
+      "reset_core": return TEST_RESET_CORE;
+      "reset_smp": return TEST_RESET_SMP;
+      "reset_ring": return TEST_RESET_RING;
+      "reset_all": return TEST_RESET_ALL;
+      "bist": return TEST_BIST;
+      "ring": return TEST_RING;
+      "holds": return TEST_HOLDS;
+      "overflow": return TEST_OVERFLOW;
+      default: return NO_TEST;
+    endcase
+  endfunction
+
   initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      tests_done++;
-    end
+    wait (test_now == TEST_WORKLOAD);
+    if (errors == 0) test_workload();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "tracking") begin
-      test_tracking();
-      tests_done++;
-    end
+    wait (test_now == TEST_TRACKING);
+    if (errors == 0) test_tracking();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "pcode") begin
-      test_pcode();
-      tests_done++;
-    end
+    wait (test_now == TEST_PCODE);
+    if (errors == 0) test_pcode();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "windows") begin
-      test_windows();
-      tests_done++;
-    end
+    wait (test_now == TEST_WINDOWS);
+    if (errors == 0) test_windows();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "irregular") begin
-      test_irregular();
-      tests_done++;
-    end
+    wait (test_now == TEST_IRREGULAR);
+    if (errors == 0) test_irregular();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      tests_done++;
-    end
+    wait (test_now == TEST_BACKPRESSURE);
+    if (errors == 0) test_backpressure();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      tests_done++;
-    end
+    wait (test_now == TEST_RESET_CORE);
+    if (errors == 0) test_reset_core();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reset_smp") begin
-      test_reset_smp();
-      tests_done++;
-    end
+    wait (test_now == TEST_RESET_SMP);
+    if (errors == 0) test_reset_smp();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reset_ring") begin
-      test_reset_ring();
-      tests_done++;
-    end
+    wait (test_now == TEST_RESET_RING);
+    if (errors == 0) test_reset_ring();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "reset_all") begin
-      test_reset_all();
-      tests_done++;
-    end
+    wait (test_now == TEST_RESET_ALL);
+    if (errors == 0) test_reset_all();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "bist") begin
-      test_bist();
-      tests_done++;
-    end
+    wait (test_now == TEST_BIST);
+    if (errors == 0) test_bist();
+    tests_done++;
   end
 
   initial begin
-    wait (test_started);
-    if (test_name == "ring") begin
-      test_ring();
-      tests_done++;
-    end
+    wait (test_now == TEST_RING);
+    if (errors == 0) test_ring();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_HOLDS);
+    if (errors == 0) test_holds();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_OVERFLOW);
+    if (errors == 0) test_overflow();
+    tests_done++;
   end
 
 
@@ -1787,17 +1914,29 @@ module l2trk_tb;
   int watchdog_us = 2000;
 
   initial begin
+    string name = "";
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        if (test_of(name) == NO_TEST) fail($sformatf("unknown test %s", name));
+        test_plan.push_back(test_of(name));
+        plan_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name[k]};
+      end
+    end
     drivers_on = test_name != "reset_all";
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     model = new();
     $display("test %s, %0d lanes, core period %0.3f ns", test_name, LANES, core_period);
-    case (test_name)
-      "workload", "tracking", "pcode", "windows", "irregular", "backpressure",
-      "reset_core", "reset_smp", "reset_ring", "reset_all", "bist", "ring": test_started = 1;
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (test_started) wait (tests_done > 0);
+    if (errors == 0) begin
+      foreach (test_plan[k]) begin
+        if (k > 0) $display("test %s", plan_names[k]);
+        test_now = test_plan[k];
+        wait (tests_done == k + 1);
+      end
+    end
     wait_core(200);
     $display("checked %0d record words in %0d records (%0d words not predictable), %0d ring frames",
              checked_words, records_checked, unknown_words, ring_frames);
