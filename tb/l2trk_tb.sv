@@ -191,6 +191,7 @@ module l2trk_tb;
   class Frame;
     bit [7:0] bytes [FRAME_BYTES];
     bit [7:0] back [FRAME_BYTES];
+    logic [7:0] raw [FRAME_BYTES];
     bit done;
     bit lost;
     int exec_position;
@@ -258,6 +259,7 @@ module l2trk_tb;
         replaced = ring_rx_frame.bytes[0] == 0 && ring_rx_pos >= 19;
         if (ring_rx_pos == 0) expected = sent[7:0] - 8'd1;
         ring_rx_frame.back[ring_rx_pos] = ring_tx_data;
+        ring_rx_frame.raw[ring_rx_pos] = ring_tx_data;
         if ($isunknown(ring_tx_data))
           $display("ring frame %h byte %0d returned as %b", {ring_rx_frame.bytes[2], ring_rx_frame.bytes[3]}, ring_rx_pos, ring_tx_data);
         if (!replaced && ring_tx_data !== expected)
@@ -347,6 +349,14 @@ module l2trk_tb;
     bit [7:0] status;
     ring_access(0, addr, 0, status, data);
     if (status != 1) fail($sformatf("ring read %h status %0d", addr, status));
+  endtask
+
+  // Read a register as it came back, unknown bits included.
+  task automatic ring_read_raw(bit [15:0] addr, output logic [31:0] data);
+    Frame f = make_frame(0, addr, 0, 0);
+    ring_send(f);
+    if (f.raw[19] !== 8'd1) fail($sformatf("ring read %h status %b", addr, f.raw[19]));
+    data = {f.raw[20], f.raw[21], f.raw[22], f.raw[23]};
   endtask
 
   task automatic ring_expect(bit [15:0] addr, bit [31:0] expected, string what);
@@ -1510,7 +1520,8 @@ module l2trk_tb;
   endtask
 
   task automatic test_bist();
-    bit [31:0] status, drops;
+    logic [31:0] status;
+    bit [31:0] drops;
     realtime start;
     int sent_before, cycles;
     start_run();
@@ -1527,14 +1538,15 @@ module l2trk_tb;
     sent_before = smp_total;
     do begin
       repeat (40) @(negedge clk_ring);
-      ring_read(16'h0002, status);
-    end while (!status[0] && $realtime - start < 200000.0);
+      ring_read_raw(16'h0002, status);
+    end while (status[0] !== 1'b1 && $realtime - start < 200000.0);
     cycles = int'(($realtime - start) / core_period);
     $display("FIGURE bist_cycles %0d", cycles);
     $display("bist status: done %b, running %b, fail bits %b", status[0], status[1], status[16:2]);
-    if (!status[0]) fail("memory test not done");
-    if (status[1]) fail("memory test still running when done");
-    if (status[16:2] != 0) fail($sformatf("memory test fail bits %b", status[16:2]));
+    if (status[0] !== 1'b1) fail("memory test not done");
+    if (status[1] !== 1'b0) fail("memory test still running when done");
+    if (status[16:2] !== 0) fail($sformatf("memory test fail bits %b", status[16:2]));
+    if ($isunknown(status)) fail($sformatf("BIST_STATUS has unknown bits: %b", status));
     if (cycles < 5 * 10 * 256) fail($sformatf("march over five levels one at a time took only %0d cycles", cycles));
     ring_read(16'h0003, drops);
     if (drops != 0)
