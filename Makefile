@@ -203,7 +203,8 @@ ci:
 # Whole sign-off: both levels from a clean build, the bank first, then the
 # project's own checks
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff: flow
-	signoff run signoff/$(BANK).toml -j $(THREADS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat simulation check-floorplan THREADS=$(THREADS)
