@@ -179,3 +179,33 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 012
+     - dcca556
+     - bank, top
+     - tests for the mutant survivors, function checks only
+     -
+     -
+     -
+     -
+     -
+     - mutants 86.7%/95% bank, 93.3%/100% top
+   * - 013
+     - eed0d36
+     - bank
+     - whole sign-off with the new tests, SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.093
+     -
+     - 0
+     - 73.4%
+   * - 013
+     - eed0d36
+     - top
+     - whole sign-off with the new tests, SIGNOFF PASS
+     - +0.075
+     - 0
+     - +0.076
+     -
+     - 0
+     - 65.4%

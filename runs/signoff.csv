@@ -4,7 +4,7 @@ l2trk,bench_busy_end_ns,236825
 l2trk,bench_busy_start_ns,49610
 l2trk,bench_channel_msps,50
 l2trk,bench_samples_dropped,0
-l2trk,cell_area_um2,238904
+l2trk,cell_area_um2,238989
 l2trk,core_area_um2,4.32125e+06
 l2trk,die_area_um2,8.3266e+06
 l2trk,excepted_endpoints,1220
@@ -12,11 +12,11 @@ l2trk,exceptions,14
 l2trk,hold_slack_ns,0.075924
 l2trk,max_delays_ns,31.45
 l2trk,period_ns,6.45
-l2trk,power_mw,138.745
-l2trk,setup_slack_ns,0.075066
+l2trk,power_mw,138.792
+l2trk,setup_slack_ns,0.075086
 l2trk,synth_cells,6611
 l2trk,timed_endpoints,13233
-l2trk,wire_length_um,1.85108e+06
+l2trk,wire_length_um,1.85112e+06
 l2trk_bank,bench_bist_cycles,13302
 l2trk_bank,bench_busy_end_ns,236825
 l2trk_bank,bench_busy_start_ns,49610
