@@ -111,16 +111,11 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 if {[llength $touched] > 0} {
-  set layers [split $routing_layers -]
-  detailed_route -output_drc $build/balance_drc.rpt -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]
+  detailed_route {*}[detailed_route_options balance]
 }
 
 # Report
-detailed_route -check_only -output_drc $build/balance_check.rpt
-set handle [open $build/balance_check.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set antennas [check_antennas -report_file $build/balance_antennas.rpt]
+set routing [routing_figures balance]
 estimate_parasitics -global_routing
-record balance {*}[stage_figures] router_violations $violations antennas $antennas
+record balance {*}[stage_figures] {*}$routing
 save_stage balance

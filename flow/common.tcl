@@ -195,3 +195,20 @@ proc record {stage args} {
   puts $handle $line
   close $handle
 }
+
+# Detailed route options of a stage, on the level's layers
+proc detailed_route_options {stage} {
+  global build routing_layers
+  set layers [split $routing_layers -]
+  list -output_drc $build/${stage}_drc.rpt -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]
+}
+
+# Router violations and antennas of a routed stage, for its record
+proc routing_figures {stage} {
+  global build
+  detailed_route -check_only -output_drc $build/${stage}_check.rpt
+  set handle [open $build/${stage}_check.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  list router_violations $violations antennas [check_antennas -report_file $build/${stage}_antennas.rpt]
+}

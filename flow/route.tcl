@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage_scenes grt
 
 # Route, curing antennas at the end
-set layers [split $routing_layers -]
-set route_options [list -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] -verbose 1]
+set route_options [list {*}[detailed_route_options route] -verbose 1]
 detailed_route {*}$route_options
 
 # Add diodes where the route left antennas, and route those nets again
@@ -17,12 +16,8 @@ if {[check_antennas] > 0} {
 }
 
 # Report
-detailed_route -check_only -output_drc $build/route_check.rpt
-set handle [open $build/route_check.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set antennas [check_antennas -report_file $build/route_antennas.rpt]
+set routing [routing_figures route]
 estimate_parasitics -global_routing
-record route {*}[stage_figures] router_violations $violations antennas $antennas
+record route {*}[stage_figures] {*}$routing
 
 save_stage route
