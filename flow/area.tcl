@@ -157,20 +157,24 @@ if {$stage eq "floorplan"} {
 }
 
 # Write the tables, area in um2 and counts
+proc write_table {handle title table format} {
+  global units kinds
+  puts $handle $title
+  puts $handle [format "%-14s %s %10s" kind [join [lmap unit $units {format %10s $unit}]] total]
+  foreach kind $kinds {
+    set row {}
+    set total 0
+    foreach unit $units {
+      set value [fetch $table $unit,$kind 0]
+      lappend row [format $format $value]
+      set total [expr {$total + $value}]
+    }
+    puts $handle [format "%-14s %s $format" $kind [join $row] $total]
+  }
+}
 set units [lsort $units]
 set handle [open $build/area_$stage.rpt w]
-puts $handle "Cell area in um2 at $stage"
-puts $handle [format "%-14s %s %10s" kind [join [lmap unit $units {format %10s $unit}]] total]
-foreach kind $kinds {
-  set row {}
-  set total 0.0
-  foreach unit $units {
-    set value [fetch $sum $unit,$kind 0.0]
-    lappend row [format %10.0f $value]
-    set total [expr {$total + $value}]
-  }
-  puts $handle [format "%-14s %s %10.0f" $kind [join $row] $total]
-}
+write_table $handle "Cell area in um2 at $stage" $sum %10.0f
 set row {}
 set all 0.0
 foreach unit $units {
@@ -185,17 +189,6 @@ foreach unit $units {
 }
 puts $handle [format "%-14s %s %10.0f" cells [join $row] $all]
 puts $handle ""
-puts $handle "Instances at $stage"
-puts $handle [format "%-14s %s %10s" kind [join [lmap unit $units {format %10s $unit}]] total]
-foreach kind $kinds {
-  set row {}
-  set total 0
-  foreach unit $units {
-    set value [fetch $count $unit,$kind 0]
-    lappend row [format %10d $value]
-    incr total $value
-  }
-  puts $handle [format "%-14s %s %10d" $kind [join $row] $total]
-}
+write_table $handle "Instances at $stage" $count %10d
 close $handle
 puts "area: cells [format %.0f $all] um2 at $stage, written to $build/area_$stage.rpt"
