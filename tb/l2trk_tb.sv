@@ -1577,6 +1577,25 @@ module l2trk_tb;
     wait_records(3);
   endtask
 
+  // Send a context write that reaches the bank between the epoch sample and
+  // the channel's observables, so that the bank holds it
+  task automatic held_write(int c, int word, bit [31:0] value);
+    Frame f = make_frame(1, context_addr(c, word), value, 0);
+    ring_pending.push_back(f);
+
+    // pulse the epoch as the frame passes byte 6, and stop the samples after the next one
+    while (!(ring_tx_frame == f && ring_tx_pos == 6)) @(negedge clk_ring);
+    @(negedge clk_core);
+    epoch <= 1;
+    smp_stop_at = smp_sent + 1;
+    @(negedge clk_core);
+    epoch <= 0;
+    wait_samples_sent(smp_stop_at);
+    while (!(f.done || f.lost)) @(negedge clk_ring);
+    if (f.back[19] != 1) fail($sformatf("held write to channel %0d ended with status %0d", c, f.back[19]));
+    model.cfg_write(context_addr(c, word), value, smp_sent);
+  endtask
+
   task automatic test_ring();
     Frame f;
     bit [31:0] value, word5;
@@ -1617,19 +1636,7 @@ module l2trk_tb;
     for (int k = 0; k < 2; k++) begin
       int c = k == 0 ? c0 : c1, word = k == 0 ? 1 : 4;
       wait_samples_sent(300 + k * EPOCH_SPACING);
-      f = make_frame(1, context_addr(c, word), 32'h8000_0000 + 32'h0100_0000 * k, 0);
-      ring_pending.push_back(f);
-      while (!(ring_tx_frame == f && ring_tx_pos == 6)) @(negedge clk_ring);
-      @(negedge clk_core);
-      epoch <= 1;
-      smp_stop_at = smp_sent + 1;
-      @(negedge clk_core);
-      epoch <= 0;
-      wait_samples_sent(smp_stop_at);
-      while (!(f.done || f.lost)) @(negedge clk_ring);
-      if (f.back[19] != 1) fail("NCO write status");
-      position = smp_sent;
-      model.cfg_write(context_addr(c, word), 32'h8000_0000 + 32'h0100_0000 * k, position);
+      held_write(c, word, 32'h8000_0000 + 32'h0100_0000 * k);
       wait_records(k + 1);
       resume();
     end
@@ -1722,8 +1729,7 @@ module l2trk_tb;
   // holds: a context write to the last channel of each bank that arrives between
   // the epoch sample and the channel's observables is held, then applied
   task automatic test_holds();
-    Frame f;
-    int first_record, position, words [BANKS] = '{0, 3, 1, 4};
+    int first_record, words [BANKS] = '{0, 3, 1, 4};
     bit [31:0] values [BANKS] = '{32'h0123_4567, CODE_RATE_RESET + 32'h0040_0000, 32'h9000_0000, 32'hC000_0000};
     restart_run();
     first_record = records_checked;
@@ -1735,21 +1741,7 @@ module l2trk_tb;
       int c = b * BANK_CHANNELS + BANK_CHANNELS - 1;
       wait_samples_sent(300 + b * EPOCH_SPACING);
       $display("held write to channel %0d word %0d", c, words[b]);
-      f = make_frame(1, context_addr(c, words[b]), values[b], 0);
-      ring_pending.push_back(f);
-
-      // pulse the epoch as the frame passes byte 6, and stop the samples after the next one
-      while (!(ring_tx_frame == f && ring_tx_pos == 6)) @(negedge clk_ring);
-      @(negedge clk_core);
-      epoch <= 1;
-      smp_stop_at = smp_sent + 1;
-      @(negedge clk_core);
-      epoch <= 0;
-      wait_samples_sent(smp_stop_at);
-      while (!(f.done || f.lost)) @(negedge clk_ring);
-      if (f.back[19] != 1) fail($sformatf("held write to channel %0d ended with status %0d", c, f.back[19]));
-      position = smp_sent;
-      model.cfg_write(context_addr(c, words[b]), values[b], position);
+      held_write(c, words[b], values[b]);
       wait_records(first_record + b + 1);
       resume();
     end
