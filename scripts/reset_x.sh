@@ -5,7 +5,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 work=${WORK:-/var/cache/l2trk/scratch/reset_x}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 reset_ns=${RESET_NS:-200}
 start=$(date +%s)
 
@@ -17,12 +16,7 @@ fail() {
 # list the sources
 mkdir -p "$work" || fail "cannot make $work"
 {
-  echo "+define+FUNCTIONAL"
-  for memory in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
-    echo "$sram/RM_IHPSG13_1P_$memory.v"
-  done
-  echo tb/models/sg13g2_slgcp_1.sv
-  python3 -c 'import json; print("\n".join(json.load(open("designs/l2trk.json"))["files"]))'
+  scripts/rtl_sources.sh
   echo tb/reset_x_tb.sv
 } > "$work/files.f" || fail "cannot list the sources"
 for file in $(grep -v '^+' "$work/files.f"); do

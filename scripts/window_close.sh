@@ -7,7 +7,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 work=${WORK:-/var/cache/l2trk/scratch/window}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tests=${TESTS:-windows workload tracking pcode irregular backpressure ring}
 start=$(date +%s)
 
@@ -24,12 +23,7 @@ bound=${BOUND:-$(sed -nE 's/^ *localparam int CLOSE_BOUND = ([0-9]+);.*/\1/p' rt
 # list the sources
 mkdir -p "$work" || fail "cannot make $work"
 {
-  echo "+define+FUNCTIONAL"
-  for memory in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
-    echo "$sram/RM_IHPSG13_1P_$memory.v"
-  done
-  echo tb/models/sg13g2_slgcp_1.sv
-  python3 -c 'import json; print("\n".join(json.load(open("designs/l2trk.json"))["files"]))'
+  scripts/rtl_sources.sh
   echo tb/l2trk_model.sv
   echo tb/l2trk_tb.sv
   echo tb/window_close_monitor.sv
