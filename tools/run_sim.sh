@@ -7,18 +7,11 @@ cd "$(dirname "$0")/.."
 lanes=${LANES:-}
 seed=${SEED:-1}
 work=/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
 # file list
 {
-  echo "+define+FUNCTIONAL"
-  [ -n "$lanes" ] && echo "+define+L2TRK_LANES=$lanes"
-  for m in core_behavioral_bm_bist 256x64_c2_bm_bist 256x16_c2_bm_bist 64x64_c2_bm_bist 256x32_c2_bm_bist; do
-    echo "$sram/RM_IHPSG13_1P_$m.v"
-  done
-  echo tb/models/sg13g2_slgcp_1.sv
-  python3 -c 'import json; print("\n".join(json.load(open("designs/l2trk.json"))["files"]))'
+  scripts/rtl_sources.sh "$lanes"
   echo tb/l2trk_model.sv
   echo tb/l2trk_tb.sv
 } > "$work/files.f"
