@@ -58,6 +58,18 @@ endef
 $(eval $(call synthesis_rules,$(BANK),,,))
 $(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS)))
 
+# Core clock figures of a routed level at the slow corner: level, extra
+# environment, DEF, netlist to write (empty: the level's final.v), figure
+# file, log. The extraction runs on the DEF and the timer reads it from the
+# netlist, as the flat checks do.
+define clock_figures
+	$(call layout_env,$(1)) $(2) DEF=$(3) SLOW_SPEF=$(BUILD)/$(1)/clock_slow.spef $(if $(4),NETLIST=$(4)) \
+	  openroad -no_init -exit -threads $(THREADS) flow/slow_parasitics.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	$(call layout_env,$(1)) $(2) NETLIST=$(or $(4),$(BUILD)/$(1)/final.v) SLOW_SPEF=$(BUILD)/$(1)/clock_slow.spef \
+	  CLOCK_FIGURE=$(5) sta -no_init -exit flow/clock_figure.tcl >> $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@rm -f $(BUILD)/$(1)/clock_slow.spef
+endef
+
 # Layout stages: level, stage, scripts, earlier outputs, extra environment
 define layout_rules
 $(BUILD)/$(1)/$(2).hash: FORCE | $(4)
@@ -82,13 +94,8 @@ $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK
 $(TOP_DIR)/balance.hash: FORCE | $(TOP_DIR)/route.odb $(BANK_VIEWS)
 	$(call hash_inputs,flow/balance.tcl flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl $(FLOW_COMMON) constraints/$(TOP).sdc $(TOP_DIR)/route.odb $(BANK_VIEWS),)
 $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.hash
-	$(call layout_env,$(TOP)) BLOCKS=$(BANK) DEF=$(TOP_DIR)/route.def SLOW_SPEF=$(TOP_DIR)/route_slow.spef NETLIST=$(TOP_DIR)/route_slow.v \
-	  openroad -no_init -exit -threads $(THREADS) flow/slow_parasitics.tcl > $(TOP_DIR)/balance_figures.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/balance_figures.log; exit 1; }
-	$(call layout_env,$(TOP)) BLOCKS=$(BANK) NETLIST=$(TOP_DIR)/route_slow.v SLOW_SPEF=$(TOP_DIR)/route_slow.spef \
-	  CLOCK_FIGURE=$(TOP_DIR)/route_clock.txt sta -no_init -exit flow/clock_figure.tcl >> $(TOP_DIR)/balance_figures.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/balance_figures.log; exit 1; }
-	@rm -f $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_slow.v
+	$(call clock_figures,$(TOP),BLOCKS=$(BANK),$(TOP_DIR)/route.def,$(TOP_DIR)/route_slow.v,$(TOP_DIR)/route_clock.txt,$(TOP_DIR)/balance_figures.log)
+	@rm -f $(TOP_DIR)/route_slow.v
 	$(call layout_env,$(TOP)) BLOCKS=$(BANK) TOP_CLOCK_FIGURE=$(TOP_DIR)/route_clock.txt $(LAYOUT) flow/balance.tcl \
 	  > $(TOP_DIR)/balance.log 2>&1 || { tail -20 $(TOP_DIR)/balance.log; exit 1; }
 	@grep -h '^record:' $(TOP_DIR)/balance.log || true
@@ -122,13 +129,7 @@ $(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
 	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
-	$(call layout_env,$(BANK)) DEF=$(BANK_DIR)/final.def SLOW_SPEF=$(BANK_DIR)/abstract/slow.spef \
-	  openroad -no_init -exit -threads $(THREADS) flow/slow_parasitics.tcl > $(BANK_DIR)/clock_figure.log 2>&1 \
-	  || { tail -20 $(BANK_DIR)/clock_figure.log; exit 1; }
-	$(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 NETLIST=$(BANK_DIR)/final.v SLOW_SPEF=$(BANK_DIR)/abstract/slow.spef \
-	  CLOCK_FIGURE=$(BANK_DIR)/abstract/$(BANK)_clock.txt sta -no_init -exit flow/clock_figure.tcl >> $(BANK_DIR)/clock_figure.log 2>&1 \
-	  || { tail -20 $(BANK_DIR)/clock_figure.log; exit 1; }
-	@rm -f $(BANK_DIR)/abstract/slow.spef
+	$(call clock_figures,$(BANK),SDC_FOR_VIEWS=1,$(BANK_DIR)/final.def,,$(BANK_DIR)/abstract/$(BANK)_clock.txt,$(BANK_DIR)/clock_figure.log)
 	@grep -h '^clock_figure:' $(BANK_DIR)/clock_figure.log
 
 # Stage names
