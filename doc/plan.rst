@@ -386,6 +386,89 @@ close within it is given in the *Register inventory*.
 The pocket is about 830 by 1,220 um, 1.0 mm2, and holds the top's own
 logic and SRAMs by itself. The top's three SRAMs take 0.150 mm2.
 
+Bank area budget
+~~~~~~~~~~~~~~~~
+
+At 62% the bank's core (1,014.24 by 1,202.04 um, 1.219 mm2) holds 0.756 mm2,
+so the cells must fit in 0.584 mm2 beside the three SRAMs. That is the routed
+area, with the clock tree, the repair buffers and the scan flops. The first
+full pass routed 0.723 mm2 (73.4%, run 009). The budget below gives each unit
+its share of 0.584 mm2 and the change that brings it there. Units are routed
+cell area in um2, measured with ``make area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Run 009
+     - Budget
+     - Change
+   * - lanes, two
+     - 280,400
+     - 240,000
+     - pipeline registers cut to the basis in the inventory (114 a lane,
+       not 238), context fields that load on one slot behind clock gates
+       instead of load multiplexers
+   * - integrators
+     - 113,300
+     - 96,000
+     - one selection multiplexer serves both the products and the loop
+       unit's read, which waits for a cycle without a product
+   * - squarer
+     - 66,500
+     - 54,000
+     - weights and pipeline registers behind clock gates, one stage of
+       scaled values only
+   * - window ring and moments
+     - 71,900
+     - 52,000
+     - one multiplier for ``a*a``, ``b*b`` and the two halves of ``m*m`` in
+       turn, since the moment unit spends five cycles on each entry's read
+       and write of the loop state anyway, and staging entries behind clock
+       gates
+   * - loop unit
+     - 85,500
+     - 64,000
+     - one adder and one shifter shared by the CORDIC steps and the rate
+       sums, which run in different states of the schedule
+   * - bank controller
+     - 90,400
+     - 66,000
+     - registers counted against the interface, the observable step
+       multiplier narrowed to the range of its operands, register groups
+       behind clock gates
+   * - port buffers and trees
+     - 16,000
+     - 12,000
+     - fewer gated sinks on the core clock and shorter ``scan_en`` trees
+   * - total
+     - 723,000
+     - 584,000
+     -
+
+The estimates in run 009 put the lane, loop, window ring and observable
+changes at 2.3 to 4.5 points, and the inferred clock gates at 2 points, so
+the changes above are expected to reach about 66% and leave a gap of about
+0.05 mm2. No smaller design of the integrators closes that gap within the
+specification. Their closed set in an SRAM was considered and rejected for
+these reasons:
+
+* The loop state SRAM is full at ``LANES`` = 5 (four words for each of 15
+  channels), and the window ring would have to give up half its entries.
+* A channel's closed accumulators can only leave the flops when its first
+  product of the new period arrives, or when the bank knows that none of its
+  old products is still in the pipeline. Each copy takes two writes on a
+  single port. At ``LANES`` = 3 and more, two products arrive a cycle and the
+  copies of the fourth and later channels end after their products have
+  waited more than the 10 cycles that the specification allows from window
+  close to integrator (channel ``k`` is copied at cycle ``1 + 2k`` and its
+  product arrives at ``8 + k/2``). At ``LANES`` = 5 the 30 copies and the
+  15 staging writes of a burst also overrun the 24 cycles before the next
+  burst, so the staging queue would have to grow by as much as it saves.
+
+The result of this attempt is recorded in ``runs/`` against the budget,
+unit by unit.
+
 Inside a bank
 ~~~~~~~~~~~~~
 

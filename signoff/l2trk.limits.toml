@@ -94,3 +94,8 @@ min = 50.0
 [[goal]]
 figure = "bench_samples_dropped"
 max = 0
+
+# outline at RTL freeze: the L's bounding box, 3,160 by 2,635 um
+[[goal]]
+figure = "die_area_um2"
+max = 8326600

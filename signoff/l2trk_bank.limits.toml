@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: three banks across the north arm and two bank heights
+# beside the spine fix it at 1,025 by 1,220 um, which holds the bank at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 1250500
