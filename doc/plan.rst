@@ -598,7 +598,21 @@ workload power are those at 1.25 times that power divided by 1.25.
 The clock-cell split is tighter than the general one, because a bank clock
 gate at 0.6% inside the bank on top of 1.4% at its pins would see 2.0%.
 Both levels are checked on their own, and a flat script checks every cell
-and every clock cell against the flat limits.
+and every clock cell against the flat limits. It adds each bank cell's drop
+in the bank's own run to the top's drop at that bank.
+
+The top's run loads each bank as one instance with the bank's whole power.
+The solver draws that current from the top's TopMetal1 straps at the nodes
+on one line across the bank's centre, shared among the straps by their
+resistance, and it reports one voltage for the bank on that line. In run 013
+the current in every strap over ``u_bank1`` changes only at y = 2,003.6 um.
+The real bank draws its current along the whole length of its straps. For a
+bank fed from one end with a uniform load, as ``u_bank1`` is from the north
+taps, the drop at the far end equals that of the whole current drawn at the
+middle, so the figure on the centre line stands for the far end. A load that
+is not uniform breaks that equality, so the flat script also judges a bound:
+every bank cell fed at the top's worst drop anywhere, against the same
+limits (1.003% at 1.25 times workload power in run 013).
 
 RTL freeze
 ----------

@@ -369,9 +369,10 @@ def main():
         # can read lower than the top's grid along the bank's edges.
         top_worst = max(drops[args.top][name][0] for name in top["logic"])
         bank_clock_worst = max(drops[args.bank][name][0] for name in bank["clock"])
+        bound = SCALE * (top_worst + bank_worst) / nominal * 100
+        clock_bound = SCALE * (top_worst + bank_clock_worst) / nominal * 100
         say(f"{rail}: with every bank fed at the top's worst drop ({top_worst * 1e3:.3f} mV), bank cells would see "
-            f"{SCALE * (top_worst + bank_worst) / nominal * 100:.3f} %, clock cells "
-            f"{SCALE * (top_worst + bank_clock_worst) / nominal * 100:.3f} % (not judged)")
+            f"{bound:.3f} % (limit {CELL_LIMIT_PCT} %), clock cells {clock_bound:.3f} % (limit {CLOCK_LIMIT_PCT} %)")
 
         if len(cells.level_worst) != len(defs) or len(clocks.level_worst) != len(defs):
             raise Unusable(f"{rail} gave no result")
@@ -384,17 +385,23 @@ def main():
             say(f"{rail}: worst {label} {percent:.3f} % at {name} in {level}, limit {tally.limit} %")
         say(f"{rail}: {cells.over} of {cells.count} cells over {CELL_LIMIT_PCT} %, "
             f"{clocks.over} of {clocks.count} clock cells over {CLOCK_LIMIT_PCT} %")
-        results[rail] = (cells, clocks)
+        results[rail] = (cells, clocks, bound, clock_bound)
 
     # Report the verdict
-    figures = ", ".join(f"{rail} {cells.worst[0]:.3f} % (clock {clocks.worst[0]:.3f} %)"
-                        for rail, (cells, clocks) in results.items())
+    figures = ", ".join(f"{rail} {cells.worst[0]:.3f} % (clock {clocks.worst[0]:.3f} %, "
+                        f"bound {bound:.3f} % and {clock_bound:.3f} %)"
+                        for rail, (cells, clocks, bound, clock_bound) in results.items())
     breaches = []
-    for rail, (cells, clocks) in results.items():
+    for rail, (cells, clocks, bound, clock_bound) in results.items():
         if cells.over:
             breaches.append(f"{cells.over} {rail} cells over {CELL_LIMIT_PCT} %")
         if clocks.over:
             breaches.append(f"{clocks.over} {rail} clock cells over {CLOCK_LIMIT_PCT} %")
+        if bound > CELL_LIMIT_PCT:
+            breaches.append(f"the {rail} bound with every bank at the top's worst drop over {CELL_LIMIT_PCT} %")
+        if clock_bound > CLOCK_LIMIT_PCT:
+            breaches.append(f"the {rail} clock bound with every bank at the top's worst drop "
+                            f"over {CLOCK_LIMIT_PCT} %")
     if breaches:
         say(f"FAIL at {SCALE} x workload power, {figures}, with {' and '.join(breaches)}")
         return 1
