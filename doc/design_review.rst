@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings 1 to 14 come from that
-review and findings 15 to 19 from a second review of the plan. Each row gives
+review, findings 15 to 19 from a second review of the plan, and findings 20
+to 28 from the review of the bank area budget. Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
 with ``+test=``.
@@ -206,3 +207,94 @@ with ``+test=``.
        generation.
      - no run, since the rule binds the test patterns (see
        *Integration notes*, section Test)
+   * - 20
+     - The area budget needs 140,000 um2 of savings, 11.5 points, but the
+       changes that it listed were estimated at 4.3 to 6.5 points, which
+       leaves the bank at 67 to 69%. The budget column did not follow from
+       the changes.
+     - serious
+     - The integrators' closed set moves into the loop state at ``LANES`` =
+       2 (finding 21), and each budget row follows its change. The run
+       total is corrected to 724,000 um2.
+     - the bank area run in ``runs/``, against the budget by unit
+   * - 21
+     - The argument against a closed set in an SRAM used the loop state's
+       use at ``LANES`` = 5 and a copy order that raced the epoch burst. At
+       ``LANES`` = 2 the loop state has 40 free words, the epoch burst adds
+       into the set being closed, and with every channel closing on the next
+       sample the copies end by cycle 16 against deadlines of 17 to 19.
+     - moderate
+     - At ``LANES`` = 2 one set stays in flops and the closed set is copied
+       into loop state words 24 to 35, channels without a dump on the epoch
+       sample first. Both sets stay in flops at 3 and more.
+     - ``+test=windows`` (full-bank burst on the epoch sample and the next)
+       with the window close assertion
+   * - 22
+     - At ``LANES`` = 5, with windows of 8 chips at one half-chip a sample,
+       the bank makes 15 ring entries in 48 cycles, and the moment unit
+       clears 9.6. The ring overflows after about 2,300 cycles, windows are
+       lost, and the loop state is left one cycle in five for every other
+       user.
+     - serious
+     - At ``LANES`` = 4 and 5 ``code_rate`` must stay at or below 2^31,
+       which halves the window rate. The specification gives the moment
+       unit's load at each value of ``LANES``.
+     - a run at ``LANES`` = 5 with every channel at the highest code rate
+       and the shortest window, with the ring overflow assertion
+   * - 23
+     - Under a full-bank burst the moment unit holds the loop state for 30
+       cycles. Aiding writes, which rank above register access in the
+       bank controller, can then keep a register read of the loop state
+       waiting past the 24 cycles that the bank's port allows.
+     - moderate
+     - The bank's register bound is checked by an assertion in every run. A
+       test puts register reads of the loop state and aiding at its highest
+       rate on a full-bank burst.
+     - ``+test=state_load`` (register reads and aiding on a burst)
+   * - 24
+     - A core reset leaves the loop state SRAM as it was, with a moment
+       update cut in half and the code rate received flag set, while the
+       specification said every unit returns to its reset state and used the
+       reset value of ``code_rate`` until a code rate was received since
+       reset.
+     - serious
+     - The specification says that no reset clears an SRAM, that the flag is
+       bit 32 of loop state word 1, and that software rewrites the loop
+       state words after a core reset.
+     - ``+test=reset_core`` (loop state read back after the reset, then
+       rewritten)
+   * - 25
+     - After an early epoch the loop unit abandons the channels that it has
+       not reached, so their closed sums are never read or cleared. When
+       their set opens again one period later, the new products add onto
+       the old sums.
+     - serious
+     - When the period bit toggles, every channel's accumulators in the set
+       that opens start from zero.
+     - ``+test=early_epoch`` (an epoch 300 samples after the previous one,
+       then the period after next against the model)
+   * - 26
+     - Two budget rows lay below the inventory's own rule of 78.5 to 83.5
+       um2 a flop with its logic: the integrators with both sets in flops,
+       and the bank controller with its aiding queue of four.
+     - moderate
+     - The integrators' row assumes the closed set in the loop state, and
+       the bank controller's row is raised to 74,000 um2 with a reserve of
+       30,000 in the total.
+     - the bank area run in ``runs/``
+   * - 27
+     - Sharing one adder and one shifter in the loop unit stretches each
+       CORDIC step, and with full-length divisions one channel could take
+       more than the 192 cycles between two channels' services.
+     - minor
+     - The loop unit's cycle count per channel is measured and stated.
+     - ``+test=tracking`` (every channel updated on schedule), and an
+       assertion of the schedule
+   * - 28
+     - A bank's register access to an SRAM-backed address was said to read
+       0 while BIST runs, but a bank only knows of BIST from its own
+       ``bist_en``, which rises up to 12,800 cycles after the start.
+     - minor
+     - The interface says that a bank answers 0 while its own ``bist_en`` is
+       high and reaches the SRAM before that.
+     - ``+test=bist``

@@ -389,8 +389,9 @@ A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
 been accepted. A held context write (see below) is accepted at once into a
 one-entry hold and applied when the hold ends; a second held write waits for
 the first, and the ring may then report a timeout although the write is still
-applied. While BIST runs, a register access to an SRAM-backed address is
-answered at once with 0 and a write there is ignored.
+applied. While the bank's ``bist_en`` is high, a register access to an
+SRAM-backed address is answered at once with 0 and a write there is ignored.
+Before the bank's own march begins, such an access still reaches the SRAM.
 
 Requests that meet
 ------------------

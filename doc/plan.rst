@@ -378,7 +378,9 @@ sizes:
      -
      - 0.1718
 
-That leaves 0.60 mm2 for the bank's cells. A scan flop
+That leaves 0.60 mm2 for the bank's cells on the outline. Utilization is
+measured over the core, which lies 5 to 9 um inside the outline, and
+there the cells must fit in 0.584 mm2 (see `Bank area budget`_). A scan flop
 (``sg13g2_sdfrbpq_1``, 16.80 by 3.78 um) is 63.5 um2, so 0.60 mm2 is about
 6,500 flops and 20,000 other cells. The register inventory by unit that must
 close within it is given in the *Register inventory*.
@@ -393,8 +395,10 @@ At 62% the bank's core (1,014.24 by 1,202.04 um, 1.219 mm2) holds 0.756 mm2,
 so the cells must fit in 0.584 mm2 beside the three SRAMs. That is the routed
 area, with the clock tree, the repair buffers and the scan flops. The first
 full pass routed 0.723 mm2 (73.4%, run 009). The budget below gives each unit
-its share of 0.584 mm2 and the change that brings it there. Units are routed
-cell area in um2, measured with ``make area``.
+its share and the change that brings it there. Units are routed cell area in
+um2, measured with ``make area``. A flop with its logic takes 78.5 to 83.5
+um2 by the rule of the *Register inventory*, and routing added about a fifth
+to the synthesized area in run 009.
 
 .. list-table::
    :header-rows: 1
@@ -407,13 +411,15 @@ cell area in um2, measured with ``make area``.
      - 280,400
      - 240,000
      - pipeline registers cut to the basis in the inventory (114 a lane,
-       not 238), context fields that load on one slot behind clock gates
-       instead of load multiplexers
+       not 238), and context fields that load on one slot behind clock
+       gates wherever synthesis still builds load multiplexers
    * - integrators
      - 113,300
-     - 96,000
-     - one selection multiplexer serves both the products and the loop
-       unit's read, which waits for a cycle without a product
+     - 52,000
+     - at ``LANES`` = 2, one set of accumulators in flops and the closed set
+       in the loop state SRAM (see below); at 3 and more, both sets in flops
+       with one selection multiplexer for the products and the loop unit's
+       read
    * - squarer
      - 66,500
      - 54,000
@@ -423,17 +429,16 @@ cell area in um2, measured with ``make area``.
      - 71,900
      - 52,000
      - one multiplier for ``a*a``, ``b*b`` and the two halves of ``m*m`` in
-       turn, since the moment unit spends five cycles on each entry's read
-       and write of the loop state anyway, and staging entries behind clock
-       gates
+       turn within the moment unit's five cycles, and staging entries behind
+       clock gates
    * - loop unit
      - 85,500
-     - 64,000
+     - 70,000
      - one adder and one shifter shared by the CORDIC steps and the rate
-       sums, which run in different states of the schedule
+       sums, which run in different states, and the copy of the closed set
    * - bank controller
      - 90,400
-     - 66,000
+     - 74,000
      - registers counted against the interface, the observable step
        multiplier narrowed to the range of its operands, register groups
        behind clock gates
@@ -441,33 +446,52 @@ cell area in um2, measured with ``make area``.
      - 16,000
      - 12,000
      - fewer gated sinks on the core clock and shorter ``scan_en`` trees
+   * - reserve
+     -
+     - 30,000
+     -
    * - total
-     - 723,000
+     - 724,000
      - 584,000
      -
 
-The estimates in run 009 put the lane, loop, window ring and observable
-changes at 2.3 to 4.5 points, and the inferred clock gates at 2 points, so
-the changes above are expected to reach about 66% and leave a gap of about
-0.05 mm2. No smaller design of the integrators closes that gap within the
-specification. Their closed set in an SRAM was considered and rejected for
-these reasons:
+Run 009 estimated the lane, loop, window ring and observable changes at 2.3
+to 4.5 points and inferred clock gates at 2, so those changes alone would
+leave the bank at 67 to 69%. The closed set in the loop state saves about
+0.05 mm2 more (about 656 flops with the read register), which is what the
+62% target needs.
 
-* The loop state SRAM is full at ``LANES`` = 5 (four words for each of 15
-  channels), and the window ring would have to give up half its entries.
-* A channel's closed accumulators can only leave the flops when its first
-  product of the new period arrives, or when the bank knows that none of its
-  old products is still in the pipeline. Each copy takes two writes on a
-  single port. At ``LANES`` = 3 and more, two products arrive a cycle and the
-  copies of the fourth and later channels end after their products have
-  waited more than the 10 cycles that the specification allows from window
-  close to integrator (channel ``k`` is copied at cycle ``1 + 2k`` and its
-  product arrives at ``8 + k/2``). At ``LANES`` = 5 the 30 copies and the
-  15 staging writes of a burst also overrun the 24 cycles before the next
-  burst, so the staging queue would have to grow by as much as it saves.
+Closed set in the loop state
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The result of this attempt is recorded in ``runs/`` against the budget,
-unit by unit.
+At ``LANES`` = 2 the loop state uses 24 of its 64 words, so the closed set
+(two words a channel) takes words 24 to 35. Each channel has one set of four
+accumulators in flops and a fresh flag.
+
+1. When the epoch sample reaches the bank, a copy sequencer takes the loop
+   state port at the highest priority, once the moment unit has finished
+   the entry in hand (at most four cycles).
+2. It copies first the channels that did not dump on the epoch sample, since
+   their sums are final, in slot order and then lane order. It copies a
+   channel that dumped on the epoch sample once that product has been added,
+   by cycle 12. That channel cannot dump again before cycle 48.
+3. A copy is two masked writes. It sets the channel's fresh flag, so that
+   the channel's next product loads ``sat24(p >>> 2)`` instead of adding,
+   and no clear is written.
+4. A product of the new period whose channel has not been copied waits in
+   the squarer's queue.
+5. The loop unit reads a channel's closed set from the loop state, two reads
+   at the start of its service.
+
+With every channel closing on the sample after the epoch sample, the copies
+start in cycle 5 and channel ``i`` is copied by cycle ``6 + 2i``. Its
+product is added in cycle ``max(10 + i, 7 + 2i)``, that is in cycles 10 to 17,
+against the bound of ``D + 10`` after its own sample (cycles 17 to 19). The
+observables are delayed by at most 12 cycles against their 300.
+
+At ``LANES`` = 3 and more the copies do not finish in time (30 writes at one
+a cycle at ``LANES`` = 5 against the deadline at cycle 19), and the loop state
+is full at 5. There both sets stay in flops.
 
 Inside a bank
 ~~~~~~~~~~~~~

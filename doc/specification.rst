@@ -389,7 +389,10 @@ Window close to integrator takes at most 10 cycles, with every channel of the
 bank closing on one sample. The ending period is therefore complete in cycle
 ``D + 10 = 16`` after the epoch sample was valid at the bank's pins. The loop
 unit reads the closed set and clears each channel's accumulators after it has
-read them, before the set is used again one period later.
+read them, before the set is used again one period later. When the period bit
+toggles, every channel's accumulators in the set that opens also start from
+zero. A channel that the loop unit abandoned after an early epoch therefore
+carries no sums into the period after next.
 
 Window ring and C/N0 moments
 ----------------------------
@@ -397,8 +400,16 @@ Window ring and C/N0 moments
 Every dump also sends its raw prompt sums to the window ring. A staging queue
 of flops takes all dumps of a full bank burst in one sample and writes them,
 in close order (slot order, then lane order within a cycle), into the 256x64
-window ring SRAM. Nothing is dropped: the ring drains much faster than
-windows close. The ring entry formats are in :doc:`interface`.
+window ring SRAM. The ring entry formats are in :doc:`interface`.
+
+The moment unit takes five cycles for an entry. A channel closes a window at
+most once every 16 samples (8 chips at one half-chip a sample), which is 48
+cycles, so the bank makes at most ``3*LANES`` entries in 48 cycles. At
+``LANES`` = 2 the moment unit is busy 30 cycles in 48 and the ring holds at
+most one burst. At ``LANES`` = 4 and 5 it cannot keep up with that rate, so
+there ``code_rate`` must stay at or below 2^31 (0.5 half-chip a sample, 12.5
+Mchip/s at 50 MSa/s, against 10.23 nominal), which halves the window rate and
+keeps the moment unit busy at most 75 cycles in 96 at ``LANES`` = 5.
 
 The moment unit reads the ring in order. For a window entry of channel ``j``
 it forms ``a = PI >>> 4`` and ``b = PQ >>> 4`` (11 bits each),
@@ -466,8 +477,9 @@ Code loop
 1. ``d = (IE * 4096) / IP``, truncated towards zero and clamped to a signed
    16-bit value, or 0 when ``IP <= 0``.
 2. ``code_rate = (AID_CODE + (sext32(d) << KC)) mod 2^32``, with ``AID_CODE``
-   the code rate from the aiding. If no code rate has been received since
-   reset, ``AID_CODE`` is the reset value of ``code_rate``.
+   the code rate from the aiding. If the channel's code rate received flag
+   (loop state word 1, bit 32) is 0, ``AID_CODE`` is the reset value of
+   ``code_rate``.
 
 ``KP``, ``KI`` and ``KC`` are 4-bit shifts and ``CAR_IF`` the 32-bit carrier
 rate of the L2 intermediate frequency, all bank registers.
@@ -536,8 +548,9 @@ Memory BIST
 -----------
 
 Writing 1 to ``CTRL.BIST_START`` starts the march. It stops the fan-out, the
-window ring, the loop units, the formatter and the output at once, and they
-stay stopped until the next ``rst_core_n``. The march runs one level at a
+formatter and the output at once. A bank's window ring and loop unit stop
+when that bank's march begins, and with no samples they have no work before
+then. Everything stays stopped until the next ``rst_core_n``. The march runs one level at a
 time: the top's three SRAMs, then bank 0 to 3. For each level the controller
 raises that level's ``bist_en``, waits two cycles, runs March C- (write 0 up;
 read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1
@@ -567,7 +580,7 @@ it must clear.
        state, the FIFO is emptied, and the write side drops and counts
        samples until both sides are out of reset. A ring request that is
        executing gets status timeout, because its answer does not reach the
-       ring side by byte 19.
+       ring side by byte 19. The SRAMs keep their contents (see below).
    * - ``rst_smp_n``
      - The FIFO is emptied and the write side drops samples until both sides
        are out of reset. Tracking goes on without samples.
@@ -575,6 +588,13 @@ it must clear.
      - The ring node's ``clk_ring`` side returns to its reset state and
        frames in flight are lost. ``ring_tx_sof`` is low and ``ring_tx_data``
        is 0 during reset. The core side finishes any request it has.
+
+No reset clears an SRAM. After ``rst_core_n`` the loop state words, the
+weight table and the window ring hold what they held, and a channel's moment
+words may hold an update that the reset cut in half. Software therefore
+rewrites every channel's loop state words (bank registers 0x200 to 0x27F),
+which also clears the code rate received flag, as it reloads the weight
+table.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``aid_ready`` is low, ``meas_valid`` is low, and samples are dropped.
