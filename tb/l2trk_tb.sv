@@ -1519,19 +1519,59 @@ module l2trk_tb;
     ring_expect(16'h0003, 0, "SMP_DROPS");
   endtask
 
+  function automatic bit contains(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++) begin
+      if (text.substr(start, start + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Fail bit of the SRAM that +sram_fault_at names when the simulation takes
+  // faulty SRAM models, none without a fault, unknown for a place that names
+  // no SRAM.
+  function automatic logic [14:0] expected_bist_fails();
+    string place;
+    int base = 0;
+    if (!$test$plusargs("sram_fault=")) return '0;
+    if (!$value$plusargs("sram_fault_at=%s", place)) return 'x;
+    for (int b = 0; b < BANKS; b++) begin
+      if (contains(place, $sformatf("u_bank%0d", b))) base = 3 + 3 * b;
+    end
+    if (base == 0) begin
+      if (contains(place, "u_carrier")) return 15'(1);
+      if (contains(place, "u_code")) return 15'(2);
+      if (contains(place, "u_fifo")) return 15'(4);
+    end else begin
+      if (contains(place, "u_ring")) return 15'(1) << base;
+      if (contains(place, "u_table")) return 15'(2) << base;
+      if (contains(place, "u_state")) return 15'(4) << base;
+    end
+    return 'x;
+  endfunction
+
   task automatic test_bist();
     logic [31:0] status;
+    logic [14:0] expected;
     bit [31:0] drops;
     realtime start;
     int sent_before, cycles;
+    expected = expected_bist_fails();
+    if ($isunknown(expected)) fail("+sram_fault_at names no SRAM");
     start_run();
-    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
-    add_random_samples(EPOCH_SPACING + 1000);
-    smp_run = 1;
-    epochs_from(300, 1);
-    wait (meas_words >= 10);
 
-    // start in mid-traffic, with the record still leaving
+    // With a faulty SRAM the march starts from idle, since the traffic
+    // before it would already read the fault.
+    if (expected == 0) begin
+      for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+      add_random_samples(EPOCH_SPACING + 1000);
+      smp_run = 1;
+      epochs_from(300, 1);
+      wait (meas_words >= 10);
+    end else begin
+      $display("bist: faulty SRAM model, expecting fail bits %b", expected);
+    end
+
+    // start the march, in mid-traffic with the record still leaving when no fault is injected
     ring_write(16'h0001, 32'h3, -2);
     start = $realtime;
     meas_forbidden = 1;
@@ -1545,12 +1585,13 @@ module l2trk_tb;
     $display("bist status: done %b, running %b, fail bits %b", status[0], status[1], status[16:2]);
     if (status[0] !== 1'b1) fail("memory test not done");
     if (status[1] !== 1'b0) fail("memory test still running when done");
-    if (status[16:2] !== 0) fail($sformatf("memory test fail bits %b", status[16:2]));
+    if (status[16:2] !== expected) fail($sformatf("memory test fail bits %b, expected %b", status[16:2], expected));
     if ($isunknown(status)) fail($sformatf("BIST_STATUS has unknown bits: %b", status));
     if (cycles < 5 * 10 * 256) fail($sformatf("march over five levels one at a time took only %0d cycles", cycles));
     ring_read(16'h0003, drops);
     if (drops != 0)
       fail($sformatf("SMP_DROPS %0d while the fan-out was stopped (%0d samples sent)", drops, smp_total - sent_before));
+    if (expected != 0) return;
 
     // core reset, then tracking from cleared memories
     smp_run = 0;
