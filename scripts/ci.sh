@@ -62,8 +62,9 @@ mkdir -p build/ci
 step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.toml --only lock,design,bench,coverage,mutants
 step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,coverage,mutants
 
-# RTL simulations of the project's own: window close bound and reset to known outputs
-step rtl-simulation make window-close reset-x
+# RTL simulations of the project's own: window close bound, reset to known
+# outputs and the march with faulty SRAMs
+step rtl-simulation make window-close reset-x bist-faults-rtl
 
 # layout: both levels at full size as far as the flow goes
 step flow make flow THREADS="$threads"

@@ -1,14 +1,20 @@
-# Scan shift, memory march, reset and window close simulations
+# Scan shift, memory march and faults, reset and window close simulations
 
-.PHONY: simulation scan-shift march reset-x window-close
+.PHONY: simulation scan-shift march bist-faults bist-faults-rtl reset-x window-close
 
-simulation: scan-shift march reset-x window-close
+simulation: scan-shift march bist-faults reset-x window-close
 
 scan-shift: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 	BUILD=$(BUILD) scripts/scan_shift.sh
 
 march: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 	BUILD=$(BUILD) scripts/march.sh
+
+bist-faults: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
+	BUILD=$(BUILD) scripts/bist_faults.sh
+
+bist-faults-rtl:
+	BUILD=$(BUILD) SIMULATIONS=rtl scripts/bist_faults.sh
 
 reset-x:
 	scripts/reset_x.sh
