@@ -63,8 +63,8 @@ step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.
 step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,coverage,mutants
 
 # RTL simulations of the project's own: window close bound, reset to known
-# outputs and the march with faulty SRAMs
-step rtl-simulation make window-close reset-x bist-faults-rtl
+# outputs, the march with faulty SRAMs and the unit testbenches
+step rtl-simulation make window-close reset-x bist-faults-rtl unit-benches
 
 # layout: both levels at full size as far as the flow goes
 step flow make flow THREADS="$threads"

@@ -1,8 +1,8 @@
-# Scan shift, memory march and faults, reset and window close simulations
+# Scan shift, memory march and faults, reset, window close and unit simulations
 
-.PHONY: simulation scan-shift march bist-faults bist-faults-rtl reset-x window-close
+.PHONY: simulation scan-shift march bist-faults bist-faults-rtl reset-x window-close unit-benches
 
-simulation: scan-shift march bist-faults reset-x window-close
+simulation: scan-shift march bist-faults reset-x window-close unit-benches
 
 scan-shift: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 	BUILD=$(BUILD) scripts/scan_shift.sh
@@ -21,3 +21,6 @@ reset-x:
 
 window-close:
 	scripts/window_close.sh
+
+unit-benches:
+	BUILD=$(BUILD) scripts/unit_benches.sh

@@ -219,9 +219,11 @@ module bank_tb;
     logic [31:0] freq_old [N];
     int epoch_sample;
     int rejects_before;
+    logic [3:0] held_covered;
     errors = 0;
     checks = 0;
     cycle = 0;
+    held_covered = '0;
     // start high so that the reset has a falling edge in every simulator
     rst_n = 1'b1;
     #1;
@@ -393,6 +395,56 @@ module bank_tb;
     cfg_rd(12'h602, value);
     bist_en = 1'b0;
     repeat (4) @(negedge clk);
+
+    // A write held across the epoch must not show in a read answered before
+    // the channel's last word has left. Back-to-back reads wait for the word's
+    // own context reads and then answer in step with it, so each pass sends one
+    // read, a cycle later after the last carrier word than the pass before.
+    // The samples stop after the epoch sample to keep the word's timing fixed.
+    $display("bank_tb: held write against the last observable word");
+    cfg_wr(12'h600, 32'h0);
+    obs_words.delete();
+    for (int pass = 0; pass < 8; pass++) begin
+      logic [31:0] previous;
+      logic [31:0] held;
+      int          answered;
+      int          offset;
+      string       when;
+      string       shown;
+      held = 32'h5A00_0000 + 32'(pass);
+      cfg_rd(ctx_addr(N - 1, 0), previous);
+      epoch_sample = samples_sent + 40;
+      epoch_index = epoch_sample;
+      sampling = 1'b1;
+      wait_samples(epoch_sample + 1);
+      sampling = 1'b0;
+      repeat (4) @(negedge clk);
+      cfg_wr(ctx_addr(N - 1, 0), held);
+      while (obs_words.size() < 2 * N - 1) @(negedge clk);
+      repeat (pass) @(negedge clk);
+      cfg_rd(ctx_addr(N - 1, 0), value);
+      answered = cycle;
+      while (obs_words.size() < 2 * N) @(negedge clk);
+      obs_words.delete();
+      offset = obs_last_cycle - answered;
+      if (offset > 0) when = $sformatf("%0d cycles before", offset);
+      else if (offset < 0) when = $sformatf("%0d cycles after", -offset);
+      else when = "with";
+      shown = "old value";
+      if (value === held) shown = "held write applied";
+      $display("bank_tb: pass %0d, read answered %s the last word, %s", pass, when, shown);
+      checks += 2;
+      if (value !== previous && value !== held) begin
+        fail($sformatf("channel %0d car_rate read %08h, neither %08h nor the held %08h", N - 1, value, previous, held));
+      end else if (value === held && offset >= 0) begin
+        fail($sformatf("held write shows in a read answered %0d cycles before the last word", offset));
+      end
+      if (offset >= 0 && offset < 4) held_covered[offset] = 1'b1;
+      cfg_rd(ctx_addr(N - 1, 0), value);
+      if (value !== held) fail($sformatf("held write %08h not applied after the words, read %08h", held, value));
+    end
+    checks++;
+    if (held_covered !== 4'hF) fail($sformatf("reads answered in the last four cycles up to the word: %b", held_covered));
 
     $display("bank_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
