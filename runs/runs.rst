@@ -209,3 +209,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - 759d629
+     - bank, top
+     - memory test with faulty SRAM models and the mutant survivors, own
+       simulations and the sign-off's design and bench checks only
+     -
+     -
+     -
+     -
+     -
+     - 16 of 16 SRAM faults reported alone, RTL and routed
