@@ -6,9 +6,11 @@ file delete $build/cts_latency.rpt
 
 # Build the trees
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
-# most eight sinks. The skew limit keeps each tree within its share of the
-# flat skew budget.
-set max_skew [dict get {l2trk_bank 0.2 l2trk 0.12} $level]
+# most eight sinks. The tree builder judges the skew limit without the 5%
+# derates and stops balancing once the tree is within it. The bank's limit is
+# therefore set well under its share of the flat skew, because the derates
+# add about 0.15 ns across its 1.3 ns of insertion delay.
+set max_skew [dict get {l2trk_bank 0.1 l2trk 0.12} $level]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 
 # Time the ports against the built tree
