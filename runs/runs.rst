@@ -209,3 +209,23 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - ff0cab0
+     - bank
+     - clock tree bound at 0.1 ns, detailed route, GDS, bank spread 0.278 ns
+     - +0.226
+     - 0
+     - +0.091
+     - 785 edges at global route, 0 after
+     - 0
+     - 73.3%
+   * - 014
+     - ff0cab0
+     - top, flat
+     - detailed route, GDS, flat timing and skew
+     - +0.159 flat
+     - 0
+     - +0.036 flat
+     - 2 edges at global route, 0 after
+     - 0
+     - skew 0.378 ns, offsets +0.203/-0.175 ns at slow
