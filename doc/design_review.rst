@@ -130,8 +130,8 @@ with ``+test=``.
        common-path credit lost below the trunk (about 0.045 ns) and no
        budget between top sinks.
      - minor
-     - Every core sink arrives within 0.25 ns of one target latency (bank
-       tree 0.22 ns, trunk 0.13 ns), and 0.1 ns is held in reserve.
+     - Every core sink arrives within 0.25 ns of one target latency (split
+       in the plan, section Clock skew), and 0.1 ns is held in reserve.
      - flat skew script
    * - 13
      - A bank clock gate at 0.6% inside the bank plus 1.4% at the bank's

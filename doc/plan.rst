@@ -165,19 +165,50 @@ with on-chip variation. The trees are built to one rule. Every core sink
 0.5 ns. The remaining 0.1 ns of the limit covers the common-path credit that
 a flat measurement loses below the trunk's branch points (about 0.045 ns).
 
+Each side of the window is shared by three parts. The 5% derates set a
+sink's early arrival apart from its late one by about 13% of its insertion
+delay, and with about 2.1 ns from ``clk_core`` to the sinks at the slow
+corner that takes half of each side. The rest is shared by the spread of a
+level's own tree about the level's mean and by that mean against the
+target. A tree's spread is therefore counted at the midpoints of its sinks'
+early and late arrivals.
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Spread
-   * - a bank's own tree, from its clock pin to its sinks
-     - 0.22 ns
-   * - the top trunk, from ``clk_core`` to the four banks' clock pins
-     - 0.13 ns
-   * - every core sink against the target latency
+     - Budget
+     - Measured, slow (run 014)
+   * - on-chip variation, half a sink's early-late difference less half the
+       root's common-path credit
+     - 0.13 ns either side
+     - 0.120 ns at the latest sink, 0.123 ns at the earliest
+   * - a bank's own tree, midpoint spread of its sinks
+     - 0.14 ns
+     - 0.093 ns
+   * - the top's own sinks, midpoint spread
+     - 0.14 ns
+     - 0.135 ns
+   * - a level's mean against the target
+     - 0.05 ns either side
+     - -0.017 to +0.031 ns
+   * - every core sink against the target
      - 0.25 ns either side
+     - -0.175 to +0.203 ns, skew 0.378 ns
    * - reserve for lost common-path credit
      - 0.1 ns
+     -
+
+At the fast corner the flat skew is 0.233 ns, with every sink within
+-0.127 to +0.106 ns of the target.
+
+The bank's own latency report reads from the earliest early to the latest
+late arrival at its clock pin, 0.278 ns at the slow corner. About 0.18 ns of
+that is the derates on the bank's 1.3 ns of insertion delay, which the first
+row already counts on the whole path. The tree builder judges its skew bound
+without derates and stops balancing once the tree is within it, so the
+bound is well under a tree's budget: 0.1 ns in the bank and 0.12 ns at the
+top.
 
 The trunk runs from the west pin along the spine. The top's own core sinks
 are balanced to the same target as the banks' sinks, that is to the trunk
