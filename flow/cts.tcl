@@ -9,7 +9,8 @@ file delete $build/cts_latency.rpt
 # most eight sinks. The tree builder judges the skew limit without the 5%
 # derates and stops balancing once the tree is within it. The bank's limit is
 # therefore set well under its share of the flat skew, because the derates
-# add about 0.15 ns across its 1.3 ns of insertion delay.
+# set a sink's early and late arrival 0.14 to 0.20 ns apart across its 1.3 ns
+# of insertion delay.
 set max_skew [dict get {l2trk_bank 0.1 l2trk 0.12} $level]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 
