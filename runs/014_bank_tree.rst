@@ -224,8 +224,8 @@ flat setup path is now a bank's aiding word register to ``scan_out[31]``.
 
 Scan shift, the march on the routed netlists and equivalence of both levels
 passed on this build. The floorplan check failed only on the bank's
-utilization, as before (73.3% against 62%). Global routing
-left 785 overflowing edges in the bank, against 101 before, which detailed
-routing cleared with no violation and no antenna fault. Not run: the whole
+utilization, as before (73.3% against 62%). Global routing left 785
+overflowing edges in the bank, against 101 before, which detailed routing
+cleared with no violation and no antenna fault. Not run: the whole
 sign-off of either level, the top's own sign-off, and the flat IR check,
 which reads a whole sign-off's results.
