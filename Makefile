@@ -120,25 +120,50 @@ endef
 $(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,))
 $(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds)))
 
-# Bank abstract and timing views
-$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
-	$(call hash_inputs,flow/abstract.tcl flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
-# One session a corner, since a view written with several corners loaded takes the slow clock-to-output
-$(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
+# Timing views of a level in one mode: level, extra environment, mode
+# One session a corner, since a view written with several corners loaded takes
+# the slow clock-to-output. The functional slow session also writes the
+# abstract.
+define timing_views
 	for corner in slow fast typ; do \
-	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
+	  $(call layout_env,$(1)) $(2) SDC_FOR_VIEWS=1 SIGNOFF_MODE=$(3) CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
+	    > $(BUILD)/$(1)/abstract_$(3)_$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/abstract_$(3)_$$corner.log; exit 1; }; \
 	done
+endef
+
+# Complete an abstract's pins and obstructions from the routed level: level, extra environment
+define finish_abstract
+	$(call layout_env,$(1)) $(2) openroad -python -no_init -exit flow/finish_abstract.py \
+	  > $(BUILD)/$(1)/finish_abstract.log 2>&1 || { tail -20 $(BUILD)/$(1)/finish_abstract.log; exit 1; }
+	@grep -h '^finish_abstract:' $(BUILD)/$(1)/finish_abstract.log
+endef
+ABSTRACT_SCRIPTS := flow/abstract.tcl flow/finish_abstract.py $(FLOW_COMMON)
+
+# Bank abstract and timing views, which the top's flow reads
+$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
+	$(call hash_inputs,$(ABSTRACT_SCRIPTS) flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
+$(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
+	$(call timing_views,$(BANK),,func)
+	$(call finish_abstract,$(BANK),)
 	$(call clock_figures,$(BANK),SDC_FOR_VIEWS=1,$(BANK_DIR)/final.def,,$(BANK_DIR)/abstract/$(BANK)_clock.txt,$(BANK_DIR)/clock_figure.log)
 	@grep -h '^clock_figure:' $(BANK_DIR)/clock_figure.log
+
+# Top abstract and timing views
+TOP_ABSTRACT := $(TOP_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typ,$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
+$(TOP_DIR)/abstract.hash: FORCE | $(TOP_DIR)/final.odb $(BANK_VIEWS)
+	$(call hash_inputs,$(ABSTRACT_SCRIPTS) constraints/$(TOP).sdc $(TOP_DIR)/final.odb $(BANK_VIEWS),)
+$(TOP_ABSTRACT) &: $(TOP_DIR)/abstract.hash
+	$(call timing_views,$(TOP),BLOCKS=$(BANK),func)
+	$(call finish_abstract,$(TOP),BLOCKS=$(BANK))
 
 # Stage names
 LAYOUT_STAGES := floorplan place cts grt route final
 TOP_STAGES := $(LAYOUT_STAGES) balance
-.PHONY: synth-bank abstract-bank synth-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank) $(foreach stage,$(TOP_STAGES),$(stage)-top)
+.PHONY: synth-bank abstract-bank synth-top abstract-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank) $(foreach stage,$(TOP_STAGES),$(stage)-top)
 synth-bank: $(BANK_DIR)/synth/$(BANK).v
 abstract-bank: $(BANK_VIEWS)
 synth-top: $(TOP_DIR)/synth/$(TOP).v
+abstract-top: $(TOP_ABSTRACT)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-bank: $(BANK_DIR)/$(stage).odb))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 

@@ -1,25 +1,17 @@
-# Bank abstract and timing view
+# Abstract and timing view of a level
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage final
 file mkdir $build/abstract
+set mode $::env(SIGNOFF_MODE)
 
-# Abstract, with Metal1 to Metal5 blocked over the whole bank
-# TopMetal1 carries only the bank's supply straps, which the abstract shows as
-# pins. Drop its blockage so that the top can lay its straps on them and route
-# between them.
-if {$corner eq "slow"} {
-  set lef $build/abstract/$level.lef
-  write_abstract_lef -bloat_occupied_layers $lef
-  set handle [open $lef]
-  set text [read $handle]
-  close $handle
-  set text [regsub {\n *LAYER TopMetal1 ;\n *RECT [^;]*;(?=\n *END\n)} $text ""]
-  set handle [open $lef w]
-  puts -nonewline $handle $text
-  close $handle
+# Abstract, written once with the functional slow view
+if {$corner eq "slow" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
 }
 
-# Timing view of this corner, from extracted parasitics
+# Timing view of this mode and corner, from extracted parasitics
+# The functional views keep their names, since the top's flow reads them.
+set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
+write_timing_model -library_name $name $build/abstract/$name.lib
