@@ -171,6 +171,71 @@ $(foreach stage,$(TOP_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 route: $(BANK_DIR)/final.gds $(BANK_VIEWS) $(TOP_DIR)/final.gds
 flow: route
 
+# Hand-off views of both levels under build/views/LEVEL, with a manifest
+# Each file's record holds the stage and commit that made it, and the manifest
+# adds its checksum.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_COMMIT = $$(git describe --always --abbrev=7 --dirty)
+define made
+	@mkdir -p $(dir $(firstword $(1)))made
+	@commit=$(VIEW_COMMIT) && for file in $(1); do echo "$(2) $$commit" > $$(dirname $$file)/made/$$(basename $$file); done
+endef
+
+# Views of one level: level, extra environment, block views that its flow
+# reads, blocks
+block_shift_views = $(foreach block,$(1),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/abstract/$(block)_shift_$(corner).lib))
+define views_rules
+$(BUILD)/$(1)/shift.hash: FORCE | $(BUILD)/$(1)/final.odb $(3) $(call block_shift_views,$(4))
+	$$(call hash_inputs,$$(ABSTRACT_SCRIPTS) constraints/$(1).sdc $(BUILD)/$(1)/final.odb $(3) $(call block_shift_views,$(4)),)
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_shift_$(corner).lib) &: $(BUILD)/$(1)/shift.hash
+	$$(call timing_views,$(1),$(2),shift)
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+	$$(call made,$$@,gds)
+$(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+	$$(call made,$$@,abstract)
+$(VIEWS)/$(1)/$(1)_func_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib $(VIEWS)/$(1)/$(1).lef flow/library_area.py
+	python3 flow/library_area.py $(1) $$< $(VIEWS)/$(1)/$(1).lef $$@
+	$$(call made,$$@,timing_model)
+$(VIEWS)/$(1)/$(1)_shift_%.lib: $(BUILD)/$(1)/abstract/$(1)_shift_%.lib $(VIEWS)/$(1)/$(1).lef flow/library_area.py
+	python3 flow/library_area.py $(1) $$< $(VIEWS)/$(1)/$(1).lef $$@
+	$$(call made,$$@,timing_model)
+
+$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: \
+    $(BUILD)/$(1)/final.odb flow/view_parasitics.tcl flow/spef.tcl $(FLOW_COMMON) $(3)
+	$$(call layout_env,$(1)) $(2) VIEWS_DIR=$(VIEWS)/$(1) openroad -no_init -exit -threads $$(THREADS) flow/view_parasitics.tcl \
+	  > $(BUILD)/$(1)/view_parasitics.log 2>&1 || { tail -20 $(BUILD)/$(1)/view_parasitics.log; exit 1; }
+	@grep -h '^view_parasitics:' $(BUILD)/$(1)/view_parasitics.log
+	$$(call made,$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v,netlist)
+	$$(call made,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef),parasitics)
+
+$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1).sdc flow/view_constraints.tcl $(VIEWS)/$(1)/$(1).v $(3) $(call block_shift_views,$(4)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef)
+	for step in write check; do \
+	  $$(call layout_env,$(1)) $(2) SIGNOFF_MODE=$$* VIEWS_DIR=$(VIEWS)/$(1) VIEW_STEP=$$$$step sta -no_init -exit flow/view_constraints.tcl \
+	    > $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log 2>&1 || { tail -20 $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log; exit 1; }; \
+	  grep -h '^view_constraints:' $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log; \
+	done
+	$$(call made,$$@,constraints)
+
+$(1)_VIEW_FILES := $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .pg.v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_func_$(corner).lib _shift_$(corner).lib _$(corner).spef))
+$(VIEWS)/$(1)/manifest.csv: $$($(1)_VIEW_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py $$@ $$($(1)_VIEW_FILES)
+endef
+$(eval $(call views_rules,$(BANK),,,))
+$(eval $(call views_rules,$(TOP),BLOCKS=$(BANK),$(BANK_VIEWS),$(BANK)))
+
+# Read the top's views as the chip would
+.PHONY: views
+views: $(VIEWS)/$(BANK)/manifest.csv $(VIEWS)/$(TOP)/manifest.csv
+	BUILD=$(BUILD) bash scripts/check_views.sh $(TOP) $(BANK)
+
 # Layout pictures of the routed levels, drawn from their DEF
 .PHONY: picture
 picture: $(BANK_DIR)/$(BANK).png $(TOP_DIR)/$(TOP).png

@@ -48,8 +48,9 @@ proc read_timing {} {
   foreach memory $memories {
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_$macros.lib
   }
+  set view [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift" ? "shift_$corner" : $corner}]
   foreach block $blocks {
-    read_liberty $::env(BUILD_ROOT)/$block/abstract/${block}_${corner}.lib
+    read_liberty $::env(BUILD_ROOT)/$block/abstract/${block}_$view.lib
   }
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 }
