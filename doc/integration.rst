@@ -124,30 +124,86 @@ limits.
 Hand-off views
 --------------
 
-The Makefile builds the views for both levels, the top and the bank. You need
-the top's views, and the bank's only for a check inside the top.
+``make views`` builds the views of the top and the bank under
+``build/views/l2trk`` and ``build/views/l2trk_bank``, then reads the
+top's back as the chip would. You need the top's views, and the bank's only
+for a check inside the top. Each folder holds a ``manifest.csv`` that gives
+every file with the stage and commit that made it and its SHA-256.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - full layout, banks and SRAMs merged
+     - ``l2trk.gds``
+     - the routed layout as signed off, with the kit's cells, the fill
+       cells, the SRAMs and the four banks merged, and no metal fill
    * - LEF
-     - abstract with pins, obstructions and supply pins on TopMetal1
+     - ``l2trk.lef``
+     - abstract of class ``BLOCK`` with signal pins (direction, use and
+       antenna figures), ``VDD`` and ``VSS`` on every TopMetal1 strap,
+       obstructions on Metal1 to TopMetal1 over the L, and the L on
+       ``OVERLAP``
    * - Liberty
-     - timing model at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-       corners
+     - ``l2trk_func_slow.lib`` and so on, six in all
+     - timing model of each mode at the slow, typical and fast corners
    * - netlist
-     - Verilog of the top and the bank
+     - ``l2trk.v``, ``l2trk.pg.v``
+     - Verilog of the routed level without fill cells, the second with
+       supply pins
    * - SPEF
-     - extracted parasitics of each level
+     - ``l2trk_slow.spef``, ``l2trk_typ.spef``, ``l2trk_fast.spef``
+     - parasitics of the routed level at the extraction corners of
+       sign-off
    * - SDC
-     - one file for ``func`` and one for ``shift``
+     - ``l2trk_func.sdc``, ``l2trk_shift.sdc``
+     - the level's constraints in each mode, with the reason for every
+       exception
+
+Each Liberty file holds one cell, ``l2trk``, with setup and hold at the
+port registers, clock-to-output, the insertion delay of each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``), the capacitance of
+every pin with its wire to the first cell, the supply pins and the outline's
+area (6.994 mm2). The ``func`` models hold ``scan_en`` and ``test_mode`` at
+0. The ``shift`` models hold both at 1 with every clock at 20 MHz, so they
+time the scan chains and the resets that bypass the synchronizers. The
+models are written without a driving cell on the inputs, so you add your
+own driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - SPEF
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance 1.12 times nominal (max RC)
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance 0.88 times nominal (min RC)
 
 Note that the kit's fast SRAM models are characterized at -55 C, and they
 are used together with the cells' -40 C library at the fast corner.
+
+A pin's antenna figures are the gate and diffusion area that its net reaches
+inside the block, given on the highest layer that the net uses there. Your
+router checks the wire that it adds against them.
+
+The SDC files constrain the block's own netlist and SPEF, as its sign-off
+does. The port budgets count from the clock arrival at one register of each
+clock (``-reference_pin``), which the file names. When you time the block by
+its Liberty model, leave the reference pins out, because the model's arcs
+already count from the clock pins.
 
 Measurements
 ------------

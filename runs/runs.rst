@@ -209,3 +209,13 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - 568bdb6
+     - bank, top
+     - hand-off views (``make views``), the top's read back in the timer and KLayout
+     -
+     -
+     -
+     -
+     -
+     - outline areas 1.2505 and 6.994 mm2 in the timing views
