@@ -120,31 +120,121 @@ endef
 $(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,))
 $(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds)))
 
-# Bank abstract and timing views
-$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
-	$(call hash_inputs,flow/abstract.tcl flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl $(FLOW_COMMON) constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
-# One session a corner, since a view written with several corners loaded takes the slow clock-to-output
-$(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
+# Timing views of a level in one mode: level, extra environment, mode
+# One session a corner, since a view written with several corners loaded takes
+# the slow clock-to-output. The functional slow session also writes the
+# abstract.
+define timing_views
 	for corner in slow fast typ; do \
-	  $(call layout_env,$(BANK)) SDC_FOR_VIEWS=1 CORNER=$$corner $(LAYOUT) flow/abstract.tcl > $(BANK_DIR)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(BANK_DIR)/abstract_$$corner.log; exit 1; }; \
+	  $(call layout_env,$(1)) $(2) SDC_FOR_VIEWS=1 SIGNOFF_MODE=$(3) CORNER=$$corner $(LAYOUT) flow/abstract.tcl \
+	    > $(BUILD)/$(1)/abstract_$(3)_$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/abstract_$(3)_$$corner.log; exit 1; }; \
 	done
+endef
+
+# Complete an abstract's pins and obstructions from the routed level: level, extra environment
+define finish_abstract
+	$(call layout_env,$(1)) $(2) openroad -python -no_init -exit flow/finish_abstract.py \
+	  > $(BUILD)/$(1)/finish_abstract.log 2>&1 || { tail -20 $(BUILD)/$(1)/finish_abstract.log; exit 1; }
+	@grep -h '^finish_abstract:' $(BUILD)/$(1)/finish_abstract.log
+endef
+ABSTRACT_SCRIPTS := flow/abstract.tcl flow/finish_abstract.py $(FLOW_COMMON)
+
+# Bank abstract and timing views, which the top's flow reads
+$(BANK_DIR)/abstract.hash: FORCE | $(BANK_DIR)/final.odb
+	$(call hash_inputs,$(ABSTRACT_SCRIPTS) flow/slow_parasitics.tcl flow/spef.tcl flow/clock_figure.tcl constraints/$(BANK).sdc $(BANK_DIR)/final.odb,)
+$(BANK_VIEWS) &: $(BANK_DIR)/abstract.hash
+	$(call timing_views,$(BANK),,func)
+	$(call finish_abstract,$(BANK),)
 	$(call clock_figures,$(BANK),SDC_FOR_VIEWS=1,$(BANK_DIR)/final.def,,$(BANK_DIR)/abstract/$(BANK)_clock.txt,$(BANK_DIR)/clock_figure.log)
 	@grep -h '^clock_figure:' $(BANK_DIR)/clock_figure.log
+
+# Top abstract and timing views
+TOP_ABSTRACT := $(TOP_DIR)/abstract/$(TOP).lef $(foreach corner,slow fast typ,$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
+$(TOP_DIR)/abstract.hash: FORCE | $(TOP_DIR)/final.odb $(BANK_VIEWS)
+	$(call hash_inputs,$(ABSTRACT_SCRIPTS) constraints/$(TOP).sdc $(TOP_DIR)/final.odb $(BANK_VIEWS),)
+$(TOP_ABSTRACT) &: $(TOP_DIR)/abstract.hash
+	$(call timing_views,$(TOP),BLOCKS=$(BANK),func)
+	$(call finish_abstract,$(TOP),BLOCKS=$(BANK))
 
 # Stage names
 LAYOUT_STAGES := floorplan place cts grt route final
 TOP_STAGES := $(LAYOUT_STAGES) balance
-.PHONY: synth-bank abstract-bank synth-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank) $(foreach stage,$(TOP_STAGES),$(stage)-top)
+.PHONY: synth-bank abstract-bank synth-top abstract-top route flow $(foreach stage,$(LAYOUT_STAGES),$(stage)-bank) $(foreach stage,$(TOP_STAGES),$(stage)-top)
 synth-bank: $(BANK_DIR)/synth/$(BANK).v
 abstract-bank: $(BANK_VIEWS)
 synth-top: $(TOP_DIR)/synth/$(TOP).v
+abstract-top: $(TOP_ABSTRACT)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-bank: $(BANK_DIR)/$(stage).odb))
 $(foreach stage,$(TOP_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 
 # Both levels through detailed routing and their streams, and the whole flow
 route: $(BANK_DIR)/final.gds $(BANK_VIEWS) $(TOP_DIR)/final.gds
 flow: route
+
+# Hand-off views of both levels under build/views/LEVEL, with a manifest
+# Each file's record holds the stage and commit that made it, and the manifest
+# adds its checksum.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_COMMIT = $$(git describe --always --abbrev=7 --dirty)
+define made
+	@mkdir -p $(dir $(firstword $(1)))made
+	@commit=$(VIEW_COMMIT) && for file in $(1); do echo "$(2) $$commit" > $$(dirname $$file)/made/$$(basename $$file); done
+endef
+
+# Views of one level: level, extra environment, block views that its flow
+# reads, blocks
+block_shift_views = $(foreach block,$(1),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(block)/abstract/$(block)_shift_$(corner).lib))
+define views_rules
+$(BUILD)/$(1)/shift.hash: FORCE | $(BUILD)/$(1)/final.odb $(3) $(call block_shift_views,$(4))
+	$$(call hash_inputs,$$(ABSTRACT_SCRIPTS) constraints/$(1).sdc $(BUILD)/$(1)/final.odb $(3) $(call block_shift_views,$(4)),)
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_shift_$(corner).lib) &: $(BUILD)/$(1)/shift.hash
+	$$(call timing_views,$(1),$(2),shift)
+
+$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+	$$(call made,$$@,gds)
+$(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+	$$(call made,$$@,abstract)
+$(VIEWS)/$(1)/$(1)_func_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib $(VIEWS)/$(1)/$(1).lef flow/library_area.py
+	python3 flow/library_area.py $(1) $$< $(VIEWS)/$(1)/$(1).lef $$@
+	$$(call made,$$@,timing_model)
+$(VIEWS)/$(1)/$(1)_shift_%.lib: $(BUILD)/$(1)/abstract/$(1)_shift_%.lib $(VIEWS)/$(1)/$(1).lef flow/library_area.py
+	python3 flow/library_area.py $(1) $$< $(VIEWS)/$(1)/$(1).lef $$@
+	$$(call made,$$@,timing_model)
+
+$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: \
+    $(BUILD)/$(1)/final.odb flow/view_parasitics.tcl flow/spef.tcl $(FLOW_COMMON) $(3)
+	$$(call layout_env,$(1)) $(2) VIEWS_DIR=$(VIEWS)/$(1) openroad -no_init -exit -threads $$(THREADS) flow/view_parasitics.tcl \
+	  > $(BUILD)/$(1)/view_parasitics.log 2>&1 || { tail -20 $(BUILD)/$(1)/view_parasitics.log; exit 1; }
+	@grep -h '^view_parasitics:' $(BUILD)/$(1)/view_parasitics.log
+	$$(call made,$(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).pg.v,netlist)
+	$$(call made,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef),parasitics)
+
+$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1).sdc flow/view_constraints.tcl $(VIEWS)/$(1)/$(1).v $(3) $(call block_shift_views,$(4)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef)
+	for step in write check; do \
+	  $$(call layout_env,$(1)) $(2) SIGNOFF_MODE=$$* VIEWS_DIR=$(VIEWS)/$(1) VIEW_STEP=$$$$step sta -no_init -exit flow/view_constraints.tcl \
+	    > $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log 2>&1 || { tail -20 $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log; exit 1; }; \
+	  grep -h '^view_constraints:' $(BUILD)/$(1)/view_constraints_$$*_$$$$step.log; \
+	done
+	$$(call made,$$@,constraints)
+
+$(1)_VIEW_FILES := $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v .pg.v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_func_$(corner).lib _shift_$(corner).lib _$(corner).spef))
+$(VIEWS)/$(1)/manifest.csv: $$($(1)_VIEW_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py $$@ $$($(1)_VIEW_FILES)
+endef
+$(eval $(call views_rules,$(BANK),,,))
+$(eval $(call views_rules,$(TOP),BLOCKS=$(BANK),$(BANK_VIEWS),$(BANK)))
+
+# Read the top's views as the chip would
+.PHONY: views
+views: $(VIEWS)/$(BANK)/manifest.csv $(VIEWS)/$(TOP)/manifest.csv
+	BUILD=$(BUILD) bash scripts/check_views.sh $(TOP) $(BANK)
 
 # Layout pictures of the routed levels, drawn from their DEF
 .PHONY: picture

@@ -240,3 +240,13 @@ the placed or routed utilization of the core, SRAMs included.
      - 2 edges at global route, 0 after
      - 0
      - skew 0.378 ns, offsets +0.203/-0.175 ns at slow
+   * - 016
+     - 568bdb6
+     - bank, top
+     - hand-off views (``make views``), the top's read back in the timer and KLayout
+     -
+     -
+     -
+     -
+     -
+     - outline areas 1.2505 and 6.994 mm2 in the timing views
