@@ -201,6 +201,9 @@ ci:
 -include scripts/flat.mk
 -include scripts/simulation.mk
 
+# Tables of the integration notes
+include scripts/integration.mk
+
 # Whole sign-off: both levels from a clean build, the bank first, then the
 # project's own checks
 .PHONY: signoff
