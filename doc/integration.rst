@@ -2,13 +2,80 @@ Integration notes
 =================
 
 Rother-L2TRK reaches you as one hard block, ``l2trk``, with its four banks
-already placed inside it. It fills an L-shaped outline of 3,160 by 2,635 um
-around the front end's ADCs, which sit in the 1,264 by 1,054 um notch at its
-southeast corner. You connect three clocks, three resets, the sample
-interface from the front end, the aiding and measurement interfaces, the
-register ring and the scan controls of the chip's TAP. This page lists what
-the chip must provide and what it receives. The ports and formats are in
-*Interface*, and the floorplan and budgets in the *Design plan*.
+already placed inside it. It fills an L-shaped outline around the front
+end's ADCs, which sit in the notch at its southeast corner. You connect
+three clocks, three resets, the sample interface from the front end, the
+aiding and measurement interfaces, the register ring, the supply taps and
+the scan controls of the chip's TAP. This page gives what the chip must
+provide and what it receives. The ports and formats are in *Interface*, and
+the floorplan and budgets in the *Design plan*.
+
+The tables of layout and sign-off figures on this page are generated from a
+signed-off build by ``make integration-tables``, and each names the run that
+it comes from. Figures that rest on a bank's abstract are marked as
+estimates where they appear and are listed in `Estimates`_.
+
+Outline
+-------
+
+The block is an L, with its origin at the southwest corner.
+
+.. include:: integration_tables.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
+
+The notch belongs to the front end. The block places nothing in it, neither
+cells, wires nor grid. The notch carries the front end's quiet supply, so
+the block has no supply tap on the notch's edges, and its only pins there
+are those of the sample interface on the notch's north edge.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The samples and ``clk_smp`` enter on
+the notch's north edge near the inner corner, where the sample FIFO sits,
+and the aiding on the north edge at the channel between ``u_bank0`` and
+``u_bank1``. Everything else is on the west edge at the spine (y 1,240 to
+1,395 um).
+
+.. include:: integration_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+The sample pins sit 0.21 um (the Metal4 spacing) above the notch's edge.
+
+Supply
+------
+
+Supply enters on TopMetal1 through six taps a rail. Each tap stands on one
+of the block's TopMetal1 straps, which is 16 um wide along the bank that it
+runs over. The sign-off's IR analysis feeds the block at exactly these
+points (``flow/l2trk_taps.toml``), so connect your grid to every one of
+them. The table gives each tap's current at workload power,
+which is the power-virus case, and at 1.25 times that power, for which the
+IR limits are set.
+
+.. include:: integration_tables.rst
+   :start-after: .. taps-start
+   :end-before: .. taps-end
+
+The drop limits of the block assume that your grid holds each tap at its
+nominal level, so your grid's own drop at the taps comes on top of them.
+The block's share of the 2% budget at 1.25 times workload power is 1.4% up
+to a bank's supply pins and 0.6% inside a bank (see the *Design plan*,
+section Power budget).
+
+The top's own grid has the layers below. Each bank has its own grid of
+Metal1 rails and Metal5 and TopMetal1 straps, and the top's TopMetal1 straps
+run over the banks' own (see the *Design plan*, section Routing layers and
+grid).
+
+.. include:: integration_tables.rst
+   :start-after: .. grid-start
+   :end-before: .. grid-end
+
+TopMetal2 is left to you, for the chip grid and for routing over the block.
+Your TopMetal2 grid reaches the taps through TopVia2.
 
 Clocks
 ------
@@ -19,49 +86,198 @@ Clocks
    * - Port
      - Frequency
      - Source
-     - Pin side
+     - In ``shift``
    * - ``clk_core``
      - 155 MHz
      - chip clock generator
-     - west
+     - 20 MHz from the TAP
    * - ``clk_smp``
      - 50 MHz
      - front end, with the samples
-     - notch's north edge
+     - 20 MHz from the TAP
    * - ``clk_ring``
      - 20 MHz
      - chip, shared with the register ring
-     - west
+     - 20 MHz from the TAP
 
-The three clocks are asynchronous to each other, and the block needs no
-phase relation between them. ``clk_smp`` must be the clock that launches
-``smp_i``, ``smp_q`` and ``smp_valid``, because they are timed against it
-with an input delay of 8 ns. The sample rate must not exceed the rate at
-which the fan-out reads (155/3 = 51.7 MSa/s), or samples are dropped and
-counted. In scan shift the TAP drives all three ports at 20 MHz.
+The three clocks are asynchronous to each other in ``func``, and the block
+needs no phase relation between them. ``clk_smp`` must be the clock that
+launches ``smp_i``, ``smp_q`` and ``smp_valid``. The sample rate must not
+exceed the rate at which the fan-out reads (155/3 = 51.7 MSa/s), or samples
+are dropped and counted.
 
 The ``epoch`` input is a one-cycle pulse in ``clk_core`` every 1 ms. Two
 epochs must be at least 2,048 samples apart, or the loops skip the channels
 that they have not reached.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the insertion delay from each port to its sinks, the flop
+clock pins and both clock pins of every SRAM, in ``func``. The earliest and
+latest arrivals carry the 5% derates, and the mean is taken over the
+midpoints of the sinks' early and late arrivals. The last column is the reference that the port
+budgets count from (see `Port budgets`_).
+
+.. include:: integration_tables.rst
+   :start-after: .. insertion-start
+   :end-before: .. insertion-end
+
+Each clock's own sinks are balanced inside the block, so your tree only has
+to deliver each port's edge.
+
+Skew between the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rule depends on the mode:
+
+* In ``func`` the clocks are asynchronous, and any skew between the ports
+  is allowed.
+* In scan shift the TAP drives all three ports from one 20 MHz source.
+  Your tree must deliver the edge at the ``clk_smp`` and ``clk_ring``
+  ports within the window below of its arrival at the ``clk_core`` port.
+  The scan inputs and outputs of chains 6 and 7 are timed against
+  ``clk_core`` although their flops run on ``clk_ring`` and ``clk_smp``,
+  and the window keeps those paths met.
+* In scan capture only one port is pulsed in a cycle, so the skew between
+  the ports does not matter (see `Test`_).
+
+.. include:: integration_tables.rst
+   :start-after: .. window-start
+   :end-before: .. window-end
+
+Port budgets
+------------
+
+Every top input goes straight to a register and every top output comes
+straight from one, except ``meas_ready``, which drives the load enable of
+the measurement output registers directly. The budgets below are the time
+that your side of each path may take. An input budget is the latest
+arrival of the input at the block's pin after the clock edge, and an output
+budget is the time from the block's pin to your capturing register, setup
+included. Both count from the edge as it arrives at the block's port
+registers on average, the last column of the insertion delay table. The
+minimum delays are 0, so your paths must not be faster than the clock
+arrival at the port registers. The budgets assume an ``sg13g2_buf_2``
+driving every input and a load of 20 fF on every output. Time the chip with
+the block's Liberty views (see `Hand-off views`_), which hold the block's
+side of each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func`` input (ns)
+     - ``func`` output (ns)
+     - ``shift`` input (ns)
+     - ``shift`` output (ns)
+   * - samples
+     - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``clk_smp``
+     - 8.0
+     -
+     - 20.0
+     -
+   * - aiding
+     - ``aid_data``, ``aid_valid`` in, ``aid_ready`` out
+     - ``clk_core``
+     - 2.6
+     - 3.2
+     - 20.0
+     - 22.0
+   * - epoch
+     - ``epoch``
+     - ``clk_core``
+     - 3.5
+     -
+     - 20.0
+     -
+   * - measurements
+     - ``meas_ready`` in, ``meas_data``, ``meas_valid`` out
+     - ``clk_core``
+     - 2.6
+     - 3.2
+     - 20.0
+     - 22.0
+   * - register ring
+     - ``ring_rx_data``, ``ring_rx_sof`` in, ``ring_tx_data``,
+       ``ring_tx_sof`` out
+     - ``clk_ring``
+     - 20.0
+     - 22.0
+     - 20.0
+     - 22.0
+   * - scan
+     - ``scan_in`` in, ``scan_out`` out
+     - ``clk_core``
+     - 2.6
+     - 3.2
+     - 20.0
+     - 22.0
+
+The resets are asynchronous and have no hold relation to any clock. The
+block brings a reset from its port to every flop that it reaches within
+6.45 ns in ``func`` and 25 ns in ``shift``, where ``test_mode`` bypasses the
+synchronizers. In test, therefore, change a reset at least 25 ns before the
+next clock edge. ``test_mode`` and ``scan_en`` are timed as constants in
+each mode.
 
 Resets
 ------
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_smp_n`` and
 ``rst_ring_n``). Each is asserted asynchronously and released inside the
-block through a synchronizer, so you can drive it from any clock or none.
-Every reset must be held low for at least 200 ns. You may assert any reset
-alone, at any time, and the specification gives what each does. After power-up
-assert all three together.
+block through a two-flop synchronizer, so you can drive it from any clock
+or none. Every reset must be held low for at least 200 ns, four
+``clk_ring`` periods, with the clocks running, because a reset that crosses
+into another domain is sampled there by that domain's own synchronizer.
+
+After power-up, start the three clocks and assert all three resets
+together. You may release them in any order. A port takes transfers only
+when the logic behind it is out of reset: samples need both ``rst_smp_n``
+and ``rst_core_n`` released, and a ring request needs ``rst_ring_n`` to be
+forwarded and ``rst_core_n`` to be executed.
+
+You may assert any reset alone, at any time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect of this reset alone
+   * - ``rst_core_n``
+     - The banks and every top unit in ``clk_core`` return to their reset
+       state, and the sample FIFO is emptied. The write side drops and
+       counts samples until both sides are out of reset. A ring request
+       that is executing gets status timeout.
+   * - ``rst_smp_n``
+     - The sample FIFO is emptied, and the write side drops samples until
+       both sides are out of reset. Tracking goes on without samples.
+   * - ``rst_ring_n``
+     - The ring side of the register ring node returns to its reset state,
+       and frames in flight are lost. ``ring_tx_sof`` is low and
+       ``ring_tx_data`` is 0 during reset. The core side finishes any
+       request that it has.
+
+No reset clears an SRAM. After ``rst_core_n`` the loop state words, the
+weight tables and the window rings hold what they held, and a channel's
+moment words may hold an update that the reset cut in half. Software must
+therefore rewrite every channel's loop state words (bank registers 0x200 to
+0x27F), which also clears the code rate received flag, and reload the
+weight tables (see `Software duties`_).
 
 Test
 ----
 
 The chip's 1149.1 TAP controls scan through ``test_mode``, ``scan_en``,
-``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0 to 7 are the top's and
-chains ``8+8*k`` to ``15+8*k`` are bank ``k``'s. The bank chains are much
-longer than the top's (about 1,300 flops against about 300, an estimate
-until synthesis), so they set the shift time.
+``scan_in[39:0]`` and ``scan_out[39:0]``. Scan is full, and the chains are
+stitched by placement.
+
+.. include:: integration_tables.rst
+   :start-after: .. scan-start
+   :end-before: .. scan-end
 
 .. list-table::
    :header-rows: 1
@@ -77,87 +293,70 @@ until synthesis), so they set the shift time.
    * - scan shift
      - 1
      - 1
-     - all three at 20 MHz
+     - all three at 20 MHz, within the window in `Skew between the ports`_
    * - scan capture
      - 1
      - 0
      - only one of the three pulsed per capture cycle
 
-Note the capture rule. Paths from ``clk_smp`` and ``clk_ring``
-registers into ``clk_core`` registers are timed in neither mode, because the
-clocks are asynchronous in ``func`` and ``scan_en`` is high in ``shift``. If
-two clock ports are pulsed in one capture cycle, data launched on the short
+Note the capture rule. Paths from ``clk_smp`` and ``clk_ring`` registers
+into ``clk_core`` registers are timed in neither mode, because the clocks
+are asynchronous in ``func`` and ``scan_en`` is high in ``shift``. If two
+clock ports are pulsed in one capture cycle, data launched on the short
 ``clk_smp`` tree reaches a ``clk_core`` flop before the later ``clk_core``
 edge, and good parts fail. Set up the pattern generator to pulse one clock
 port per capture cycle.
 
-Memory BIST runs from the register ring, as described below.
+With ``test_mode`` high the reset synchronizers pass the raw resets, so
+scan controls every flop.
 
-Floorplan and supply
---------------------
+Memory BIST
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Side
-   * - samples and ``clk_smp``
-     - notch's north edge, near the inner corner
-   * - aiding
-     - north edge
-   * - measurements, epoch, ring, ``clk_core``, ``clk_ring``, resets, test
-     - west edge, at the spine (y 1,240 to 1,395 um)
-
-The block places nothing in the notch, neither cells, wires nor grid, and
-has no pins on the notch edges. The notch carries the front end's quiet
-supply.
-
-Supply enters on TopMetal1 from six taps a rail: two on the north edge, two
-on the west edge, one on the outer south edge and one on the outer east edge
-at the middle of the north-eastern bank. Each tap lands on a 16 um TopMetal1
-strap, and ``flow/l2trk_taps.toml`` gives its coordinates. The block's own grid runs up to TopMetal1.
-TopMetal2 is left to you, for the chip grid and for routing over the block.
-The IR-drop budget assumes that the chip grid holds each tap at its nominal
-level, so your grid's own drop at the taps comes on top of the block's
-limits.
-
-Hand-off views
---------------
-
-The Makefile builds the views for both levels, the top and the bank. You need
-the top's views, and the bank's only for a check inside the top.
+Memory BIST covers all 15 SRAMs and runs from the register ring. It
+destroys the contents of every SRAM, so run it with tracking stopped and
+expect to reload the tables afterwards.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - full layout, banks and SRAMs merged
-   * - LEF
-     - abstract with pins, obstructions and supply pins on TopMetal1
-   * - Liberty
-     - timing model at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-       corners
-   * - netlist
-     - Verilog of the top and the bank
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - one file for ``func`` and one for ``shift``
+   * - Address
+     - Register
+     - Bits
+   * - 0x0001
+     - ``CTRL``
+     - ``[1]`` ``BIST_START``, write 1 to start, reads 0; ``[0]`` output
+       enable
+   * - 0x0002
+     - ``BIST_STATUS``
+     - ``[0]`` done, ``[1]`` running, ``[16:2]`` fail bits
 
-Note that the kit's fast SRAM models are characterized at -55 C, and they
-are used together with the cells' -40 C library at the fast corner.
+1. Write 1 to ``CTRL.BIST_START`` (0x3 to ``CTRL`` keeps the output
+   enable set). The fan-out, formatter and output stop at once, each
+   bank's window ring and loop unit stop when that bank's march begins,
+   and no measurement word leaves until the next core reset.
+2. Read ``BIST_STATUS`` until bit 0 (done) is set. The march runs March C-
+   on the top's SRAMs first and then on bank 0 to 3, one level at a time,
+   with ten operations on each of 256 addresses.
+3. Read the 15 fail bits in ``BIST_STATUS[16:2]``. A fail bit is sticky and
+   names one SRAM, as below.
+4. Assert ``rst_core_n`` for at least 200 ns.
+5. Reload the weight tables, the loop registers, the loop state and the
+   channel contexts.
+
+.. include:: integration_tables.rst
+   :start-after: .. memory-start
+   :end-before: .. memory-end
 
 Measurements
 ------------
 
-The block sends one record per epoch on ``meas_data`` with ``meas_valid`` and
-``meas_ready``. A word moves in each cycle in which both are high, and the
-block holds ``meas_valid`` and ``meas_data`` until it does. ``meas_ready``
-loads the output register directly, with an input budget of 2.6 ns, so your
-receiver can take a word every cycle. A record is a header word and two
-words per channel (49 words at the built 24 channels), which you can check with the
+The block sends one record per epoch on ``meas_data`` with ``meas_valid``
+and ``meas_ready``. A word moves in each cycle in which both are high, and
+the block holds ``meas_valid`` and ``meas_data`` until it does.
+``meas_ready`` loads the output register directly, so your receiver can
+take a word every cycle. A record is a header word and two words per
+channel (49 words at the built 24 channels), which you can check with the
 epoch count and sample index in the header. If you hold ``meas_ready`` low
 long enough for the output FIFO to fill, the block drops whole records and
 counts them in the next header. ``CTRL`` bit 0 turns the output off.
@@ -166,38 +365,68 @@ Aiding
 ------
 
 You send L1 aiding as 96-bit messages on ``aid_data`` with ``aid_valid``. A
-message moves in each cycle in which ``aid_valid`` and ``aid_ready`` are both
-high. ``aid_ready`` comes from a register, so the block still takes a message
-that you offer in the cycle after it falls. A rates message (type 0) takes
-effect at the channel's next loop update. A window message (type 1) sets the
-channel's window before its next sample. Messages with a bad channel or type,
-and windows shorter than 8 chips, are rejected and counted.
+message moves in each cycle in which ``aid_valid`` and ``aid_ready`` are
+both high. ``aid_ready`` comes from a register, so the block still takes a
+message that you offer in the cycle after it falls. A rates message (type
+0) takes effect at the channel's next loop update. A window message (type
+1) sets the channel's window before its next sample. Messages with a bad
+channel or type, and windows shorter than 8 chips, are rejected and
+counted.
 
 Register ring
 -------------
 
-The node sits on the chip's 8-bit register ring in ``clk_ring`` and forwards
-every byte two cycles later. You address it by hop count. A read or a write
-completes within the 24-byte frame, with the status in byte 19. Addresses
-0x1000 to 0x4FFF reach bank 0 to 3.
+The node sits on the chip's 8-bit register ring in ``clk_ring`` and
+forwards every byte two cycles later. You address it by hop count. A read
+or a write completes within the 24-byte frame, with the status in byte 19.
+Addresses 0x1000 to 0x4FFF reach bank 0 to 3.
 
-Memory BIST
------------
+Hand-off views
+--------------
 
-BIST destroys the contents of every SRAM, so run it with tracking stopped
-and expect to reload the tables afterwards.
+``make views`` builds the hand-off views of each level from its routed
+layout into ``build/views/LEVEL/``, the top's under ``build/views/l2trk/``.
+You need the top's views. The bank's serve only for a check inside the
+top.
 
-1. Write 1 to ``CTRL.BIST_START`` (address 0x0001, bit 1). The fan-out,
-   window rings, loop units, formatter and output stop at once, and no
-   measurement word leaves until the next core reset.
-2. Read ``BIST_STATUS`` (0x0002) until bit 0 (done) is set. The march runs
-   the top's SRAMs first and then bank 0 to 3, with ten operations on
-   each of 256 addresses at every level.
-3. Read the 15 fail bits in ``BIST_STATUS[16:2]``. The first three are the
-   top's carrier snapshot, code snapshot and output FIFO, and each bank
-   follows with its window ring, weight table and loop state.
-4. Assert ``rst_core_n`` for at least 200 ns.
-5. Reload the weight tables, the loop registers and the channel contexts.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the full layout, banks and SRAMs merged
+   * - LEF
+     - the abstract, with pins, obstructions and the supply pins on
+       TopMetal1
+   * - Liberty
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C) corners
+   * - netlist
+     - Verilog, with and without supply pins
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - the constraints of ``func`` and of ``shift``
+   * - manifest
+     - the list of the level's view files
+
+Note that the kit's fast SRAM models are characterized at -55 C, and they
+are used together with the cells' -40 C library at the fast corner.
+
+Estimates
+---------
+
+These figures rest on a bank's abstract and are estimates:
+
+* the tap currents and the IR drop, because the top's analysis takes each
+  bank as one load tied to its supply pins;
+* the mean clock arrival at the port registers, which the sign-off takes
+  with the banks by their timing views.
+
+The pins, outline, grid, insertion delays, shift window, scan chains and
+memory test come from both levels' own layouts and netlists, and no figure
+on this page rests on a typical-only SRAM model.
 
 Software duties
 ---------------
@@ -218,8 +447,13 @@ Week rollover
 Weight table
    Each bank's 256-entry weight table maps ``cn0`` to a weight
    ``{shift[3:0], level[6:0]}``. Its contents are software's and must be
-   loaded after every core reset. Until a loop update writes a weight, the
-   squarer uses its reset weight (shift 4, level 127).
+   loaded after every core reset and every BIST run. Until a loop update
+   writes a weight, the squarer uses its reset weight (shift 4, level 127).
+
+Loop state after a core reset
+   The loop state SRAM keeps its words across ``rst_core_n``. Software
+   rewrites every channel's loop state words (bank registers 0x200 to
+   0x27F) after every core reset and every BIST run.
 
 C/N0 in dB-Hz
    The ``cn0`` field is an index, 0 for noise alone and 255 for a strong
