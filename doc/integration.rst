@@ -236,7 +236,7 @@ into another domain is sampled there by that domain's own synchronizer.
 
 After power-up, start the three clocks and assert all three resets
 together. You may release them in any order. A port takes transfers only
-when the logic behind it is out of reset: samples need both ``rst_smp_n``
+when the logic behind it is out of reset. Samples need both ``rst_smp_n``
 and ``rst_core_n`` released, and a ring request needs ``rst_ring_n`` to be
 forwarded and ``rst_core_n`` to be executed.
 
@@ -323,13 +323,27 @@ expect to reload the tables afterwards.
    * - Address
      - Register
      - Bits
+     - Meaning
    * - 0x0001
      - ``CTRL``
-     - ``[1]`` ``BIST_START``, write 1 to start, reads 0; ``[0]`` output
-       enable
+     - ``[1]``
+     - ``BIST_START``, write 1 to start the march, reads 0
+   * - 0x0001
+     - ``CTRL``
+     - ``[0]``
+     - output enable, reset 1
    * - 0x0002
      - ``BIST_STATUS``
-     - ``[0]`` done, ``[1]`` running, ``[16:2]`` fail bits
+     - ``[0]``
+     - done
+   * - 0x0002
+     - ``BIST_STATUS``
+     - ``[1]``
+     - running
+   * - 0x0002
+     - ``BIST_STATUS``
+     - ``[16:2]``
+     - fail bits, one an SRAM
 
 1. Write 1 to ``CTRL.BIST_START`` (0x3 to ``CTRL`` keeps the output
    enable set). The fan-out, formatter and output stop at once, each
@@ -420,9 +434,9 @@ Estimates
 These figures rest on a bank's abstract and are estimates:
 
 * the tap currents and the IR drop, because the top's analysis takes each
-  bank as one load tied to its supply pins;
+  bank as one load tied to its supply pins
 * the mean clock arrival at the port registers, which the sign-off takes
-  with the banks by their timing views.
+  with the banks by their timing views
 
 The pins, outline, grid, insertion delays, shift window, scan chains and
 memory test come from both levels' own layouts and netlists, and no figure
