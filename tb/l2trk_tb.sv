@@ -1612,7 +1612,7 @@ module l2trk_tb;
     ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
     ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
     for (int b = 0; b < BANKS; b++) begin
-      for (int j = BANK_CHANNELS; j < 16; j += 15 - BANK_CHANNELS) begin
+      for (int j = BANK_CHANNELS; j < 16; j += BANK_CHANNELS < 15 ? 15 - BANK_CHANNELS : 1) begin
         ring_expect(bank_addr(b, (j << 4) | 3), 0, "code_rate of a channel beyond the bank's");
         if (b == 0) ring_expect(bank_addr(b, (j << 4) | 5), 0, "word 5 of a channel beyond the bank's");
       end
