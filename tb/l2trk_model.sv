@@ -674,10 +674,15 @@ package l2trk_model;
           obs_cn0_known[j] = cn0_known[j];
         end
 
-        // a pass still running is abandoned
-        for (int j = 0; j < N; j++) if (!pass_done[j]) ctx[j].known = 0;
+        // A pass still running is abandoned and its channels keep their
+        // rates. The set that opens starts from zero, since the loop unit
+        // has not cleared the abandoned channels in it.
         pass_bit = period;
         period = ~period;
+        for (int j = 0; j < N; j++) begin
+          for (int k = 0; k < 4; k++) integ[period][j][k] = 0;
+          integ_known[period][j] = 1;
+        end
         pass_active = 1;
         pass_start = n;
         pass_position = position;
