@@ -453,10 +453,12 @@ package l2trk_model;
     int window_rejects;
     int received;
 
-    // window ring stream since reset
+    // window ring stream since reset, and the SRAM's words, which a reset keeps
     bit [63:0] ring [$];
     bit ring_known [$];
     int ring_count_at [$];
+    bit [63:0] ring_image [256];
+    bit ring_image_known [256];
 
     // loop pass in progress
     bit pass_active;
@@ -479,7 +481,10 @@ package l2trk_model;
     function new(int b);
       index = b;
       for (int j = 0; j < N; j++) ctx[j] = new();
-      for (int e = 0; e < 256; e++) table_position[e] = -1;
+      for (int e = 0; e < 256; e++) begin
+        table_position[e] = -1;
+        ring_image_known[e] = 0;
+      end
       for (int j = 0; j < N; j++) begin
         freq_known[j] = 0;
         aid_car_known[j] = 0;
@@ -491,9 +496,11 @@ package l2trk_model;
       core_reset();
     endfunction
 
-    // Return every flop to its reset state; SRAM contents stay.
-    function void core_reset();
+    // Return every flop to its reset state; SRAM contents stay. A moment
+    // update may be cut in half unless the bench let the bank go idle first.
+    function void core_reset(bit idle = 0);
       for (int j = 0; j < N; j++) begin
+        if (!idle) m_known[j] = 0;
         ctx[j].reset();
         for (int b = 0; b < 2; b++) begin
           weight[b][j] = '{from_table: 0, entry: 0, pass_position: 0, value: {4'd4, 7'd127}, known: 1};
@@ -530,7 +537,30 @@ package l2trk_model;
         {freq_known[j], aid_car_known[j], aid_code_known[j], received_known[j], cn0_known[j]} = '1;
         m_known[j] = 4'hF;
       end
-      for (int e = 0; e < 256; e++) table_position[e] = -2;
+      for (int e = 0; e < 256; e++) begin
+        table_position[e] = -2;
+        ring_image[e] = 0;
+        ring_image_known[e] = 1;
+      end
+    endfunction
+
+    function void ring_push(bit [63:0] entry, bit known);
+      ring_image[ring.size() & 255] = entry;
+      ring_image_known[ring.size() & 255] = known;
+      ring.push_back(entry);
+      ring_known.push_back(known);
+    endfunction
+
+    // The bench lost step with the bank: every SRAM word is unknown.
+    function void forget_memories();
+      for (int j = 0; j < N; j++) begin
+        {freq_known[j], aid_car_known[j], aid_code_known[j], received_known[j], cn0_known[j]} = '0;
+        m_known[j] = 0;
+      end
+      for (int e = 0; e < 256; e++) begin
+        table_position[e] = -1;
+        ring_image_known[e] = 0;
+      end
     endfunction
 
     function bit [15:0] table_entry(int e);
@@ -581,8 +611,7 @@ package l2trk_model;
       integ_known[b][j] &= known & w_known;
 
       // window ring and moments
-      ring.push_back({1'b0, 4'(j), b, 28'b0, s[2], s[3]});
-      ring_known.push_back(known);
+      ring_push({1'b0, 4'(j), b, 28'b0, s[2], s[3]}, known);
       a = sext15(s[2]) >>> 4;
       bq = sext15(s[3]) >>> 4;
       m = a * a + bq * bq;
@@ -593,8 +622,7 @@ package l2trk_model;
     endfunction
 
     function void read_entry(int j);
-      ring.push_back({1'b1, 4'(j), 59'b0});
-      ring_known.push_back(1);
+      ring_push({1'b1, 4'(j), 59'b0}, 1);
       pass_count[j] = m_count[j];
       pass_m2[j] = m2[j];
       pass_m4[j] = m4[j];
@@ -758,6 +786,10 @@ package l2trk_model;
           default: begin known = m_known[j] == 4'hF; return m4[j][63:32]; end
         endcase
       end
+      if (addr >= 12'h400 && addr < 12'h600) begin
+        known = ring_image_known[addr[8:1]];
+        return addr[0] ? ring_image[addr[8:1]][63:32] : ring_image[addr[8:1]][31:0];
+      end
       if (addr == 12'h600) return {16'b0, kc, ki, kp, 3'b0, loop_enable};
       if (addr == 12'h601) return car_if;
       if (addr == 12'h603) return window_rejects > 65535 ? 65535 : window_rejects;
@@ -816,8 +848,8 @@ package l2trk_model;
       core_reset();
     endfunction
 
-    function void core_reset();
-      for (int b = 0; b < BANKS; b++) bank[b].core_reset();
+    function void core_reset(bit idle = 0);
+      for (int b = 0; b < BANKS; b++) bank[b].core_reset(idle);
       samples.delete();
       epoch_marks.delete();
       events.delete();
@@ -830,6 +862,10 @@ package l2trk_model;
 
     function void bist_clear();
       for (int b = 0; b < BANKS; b++) bank[b].bist_clear();
+    endfunction
+
+    function void forget_memories();
+      for (int b = 0; b < BANKS; b++) bank[b].forget_memories();
     endfunction
 
     function void add_sample(bit [3:0] i, bit [3:0] q);

@@ -1709,7 +1709,12 @@ module l2trk_tb;
     while (ring_pending.size() > 0 || ring_tx_frame != null || aid_queue.size() > 0) wait_core(16);
     wait_core(100);
     start_run();
-    model.core_reset();
+
+    // The SRAMs keep what the last test left in them, which the model knows
+    // only if it followed every sample and message of that test.
+    if (phase_mode || !aid_to_model || !smp_from_model) model.forget_memories();
+    else model.run_to(smp_sent);
+    model.core_reset(1);
     smp_sent = 0;
     smp_total = 0;
     smp_from_model = 1;
