@@ -71,7 +71,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=tracking",
+      "+test=tracking+early_epoch",
       "+test=reset_core",
       "+test=reset_smp+overflow",
       "+test=reset_ring",

@@ -54,7 +54,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=tracking",
+      "+test=tracking+early_epoch",
       "+test=reset_core",
       "+test=reset_smp+overflow",
       "+test=reset_ring",

@@ -1339,6 +1339,71 @@ module l2trk_tb;
     if (aid_taken.size() != 400) fail($sformatf("%0d of 400 aiding messages taken", aid_taken.size()));
   endtask
 
+  // Review tests of the bank ----------------------------------------------
+
+  // early_epoch: an epoch 300 samples after the previous one abandons the
+  // channels that the loop unit has not reached, and their closed sums must
+  // not reach the period after next
+  task automatic test_early_epoch();
+    int epochs [4] = '{700, 1000, 1000 + EPOCH_SPACING, 1000 + 2 * EPOCH_SPACING};
+    int first_record, unread, loaded = 0;
+    restart_run();
+    first_record = records_checked;
+    unread = (epochs[1] - epochs[0] - 1) / 64;
+    $display("epochs at %0d and %0d: channels %0d to %0d of each bank are not read", epochs[0], epochs[1], unread,
+             BANK_CHANNELS - 1);
+
+    // loops on, known loop state and moments for the channels of the first pass
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0080_0000 * b);
+    for (int b = 0; b < BANKS; b++) begin
+      loop_state_setup(b);
+      for (int j = 0; j < unread; j++)
+        for (int h = 0; h < 4; h++) ring_write(loop_addr(b * BANK_CHANNELS + j, 2 + h / 2, h % 2), 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 5) % 24, 1 + c % 7));
+    aid_send_all();
+
+    // load the weight-table entries that the first pass picks
+    add_random_samples(epochs[3] + 300);
+    foreach (epochs[k]) model.mark_epoch(epochs[k]);
+    model.run_to(epochs[1] + 1);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        for (int p = 0; p < 2; p++) begin
+          weight_t w = model.bank[b].weight[p][j];
+          if (!w.from_table || model.bank[b].table_position[w.entry] != -1) continue;
+          ring_write(bank_addr(b, 'h100 | w.entry), table_value(w.entry), -2);
+          model.bank[b].table_position[w.entry] = 0;
+          loaded++;
+        end
+      end
+    end
+    $display("  %0d weight-table entries loaded", loaded);
+
+    // the early epoch, then a normal period
+    smp_run = 1;
+    for (int k = 0; k < 3; k++) begin
+      pause_at(epochs[k]);
+      pulse_epoch();
+      wait_core(2);
+      resume();
+    end
+
+    // rates from the period after next, then its observables
+    pause_at(pass_end(epochs[2]));
+    for (int j = unread - 1; j < BANK_CHANNELS; j++) begin
+      ring_expect_model(context_addr(j, 0), $sformatf("channel %0d carrier rate after the period after next", j));
+      ring_expect_model(context_addr(j, 3), $sformatf("channel %0d code rate after the period after next", j));
+    end
+    resume();
+    pause_at(epochs[3]);
+    pulse_epoch();
+    wait_core(2);
+    resume();
+    wait_samples_sent(epochs[3] + 300);
+    wait_records(first_record + 4);
+  endtask
+
   // Common traffic for the reset runs: loops off, some rates changed, records checked.
   task automatic reset_traffic_setup();
     start_run();
@@ -1805,6 +1870,7 @@ module l2trk_tb;
   // until one fails.
   typedef enum {
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
+    TEST_EARLY_EPOCH,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
     TEST_OVERFLOW
   } test_t;
@@ -1821,6 +1887,7 @@ module l2trk_tb;
       "windows": return TEST_WINDOWS;
       "irregular": return TEST_IRREGULAR;
       "backpressure": return TEST_BACKPRESSURE;
+      "early_epoch": return TEST_EARLY_EPOCH;
       "reset_core": return TEST_RESET_CORE;
       "reset_smp": return TEST_RESET_SMP;
       "reset_ring": return TEST_RESET_RING;
@@ -1866,6 +1933,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_BACKPRESSURE);
     if (errors == 0) test_backpressure();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_EARLY_EPOCH);
+    if (errors == 0) test_early_epoch();
     tests_done++;
   end
 
