@@ -76,7 +76,7 @@
       "+test=reset_smp+overflow",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=backpressure",
+      "+test=backpressure+state_load",
       "+test=bist",
       "+test=windows",
       "+test=pcode",

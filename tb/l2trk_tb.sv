@@ -1404,6 +1404,138 @@ module l2trk_tb;
     wait_records(first_record + 4);
   endtask
 
+  // state_load: register reads of the loop state, back to back through the
+  // ring, and aiding at the highest rate that the top allows, while every
+  // channel of each bank closes its windows on one sample
+  task automatic test_state_load();
+    int epoch_load = 400, epoch_loop = 400 + EPOCH_SPACING, reads = 32;
+    int first_record, load_start, load_end, taken, bursts = 0, unknown = 0;
+    realtime load_time;
+    bit aiding = 1;
+    bit [15:0] addresses [BANKS][$];
+    Frame frames [$];
+    restart_run();
+    first_record = records_checked;
+
+    // Loops off keep every context equal to the others, so each window closes
+    // on the same sample in every channel.
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 4, 1, 3, 0);
+    for (int b = 0; b < BANKS; b++) begin
+      loop_state_setup(b);
+      for (int j = 0; j < BANK_CHANNELS; j++)
+        ring_write(loop_addr(b * BANK_CHANNELS + j, 1, 1), {8'(16 * j + b), 23'b0, 1'b1});
+    end
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, MIN_WINDOW_CHIPS, MIN_WINDOW_CHIPS));
+    aid_send_all();
+
+    // Aiding goes to the even channels, so the words read are those that
+    // nothing writes during the load: all of words 0 and 1 of the odd
+    // channels, F and the cn0 half of the even ones.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        int c = b * BANK_CHANNELS + j;
+        addresses[b].push_back(loop_addr(c, 0, 1));
+        addresses[b].push_back(loop_addr(c, 1, 1));
+        if (j % 2 == 1) begin
+          addresses[b].push_back(loop_addr(c, 0, 0));
+          addresses[b].push_back(loop_addr(c, 1, 0));
+        end
+      end
+    end
+
+    add_random_samples(pass_end(epoch_loop) + 100);
+    smp_run = 1;
+    wait_samples_sent(50);
+    load_start = smp_sent;
+    load_time = $realtime;
+    taken = aid_taken.size();
+    fork
+      begin
+        int n = 0;
+        while (aiding) begin
+          if (aid_queue.size() < 2) begin
+            int b = n % BANKS, j = 2 * ((n / BANKS) % ((BANK_CHANNELS + 1) / 2));
+            aid_queue.push_back(aid_rates(b * BANK_CHANNELS + j, $urandom, CODE_RATE_RESET + 32'($urandom % 65536)));
+            n++;
+          end
+          @(negedge clk_core);
+        end
+      end
+      begin
+        wait_samples_sent(epoch_load);
+        pulse_epoch();
+      end
+      begin
+        int waited = 0;
+        for (int k = 0; k < reads; k++) begin
+          int b = k % BANKS;
+          Frame f = make_frame(0, addresses[b][(k / BANKS * 3 + b) % addresses[b].size()], 0, 0);
+          frames.push_back(f);
+          ring_pending.push_back(f);
+        end
+        foreach (frames[k]) begin
+          while (!frames[k].done && !frames[k].lost && waited < 30 * (reads + 4)) begin
+            @(negedge clk_ring);
+            waited++;
+          end
+        end
+        aiding = 0;
+      end
+    join
+    load_end = smp_sent;
+    load_time = $realtime - load_time;
+    aid_send_all();
+
+    // every read answered in time and right
+    model.run_to(smp_sent);
+    foreach (frames[k]) begin
+      bit [15:0] addr = {frames[k].bytes[2], frames[k].bytes[3]};
+      bit [31:0] data = {frames[k].back[20], frames[k].back[21], frames[k].back[22], frames[k].back[23]}, expected;
+      bit known;
+      if (!frames[k].done || frames[k].lost) begin
+        fail($sformatf("loop state read %h under load never returned", addr));
+        continue;
+      end
+      if (frames[k].back[19] != 1) fail($sformatf("loop state read %h under load ended with status %0d", addr, frames[k].back[19]));
+      expected = model.bank[addr[15:12] - 1].cfg_read(addr[11:0], known);
+      if (!known) unknown++;
+      else if (data !== expected) fail($sformatf("loop state read %h under load returned %h, model %h", addr, data, expected));
+    end
+    for (int p = load_start; p < load_end; p++)
+      if (model.bank[0].ring_count_at[p] - model.bank[0].ring_count_at[p - 1] >= BANK_CHANNELS) bursts++;
+    $display("  %0d loop state reads from sample %0d to %0d (%0d not predictable), %0d full-bank bursts, %0d aiding messages, one a bank every %0.1f cycles",
+             reads, load_start, load_end, unknown, bursts, aid_taken.size() - taken,
+             BANKS * load_time / core_period / (aid_taken.size() - taken));
+    if (bursts == 0) fail("no full-bank burst during the load");
+
+    // the last aiding of each channel and the moments, with the samples stopped
+    pause_at(smp_sent);
+    wait_core(100);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j += 2) begin
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, 0, 0), "AID_CAR after the load");
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, 1, 0), "AID_CODE after the load");
+      end
+    end
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int h = 0; h < 4; h++) ring_expect_model(loop_addr(j, 2 + h / 2, h % 2), "moments after the load");
+
+    // the next loop update takes the last aiding
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 4, 1, 3, 32'h0040_0000);
+    resume();
+    epoch_at(epoch_loop);
+    pause_at(pass_end(epoch_loop));
+    for (int b = 0; b < BANKS; b += BANKS - 1) begin
+      for (int j = 0; j < BANK_CHANNELS; j += 2) begin
+        ring_expect_model(context_addr(b * BANK_CHANNELS + j, 0), "carrier rate from the aiding");
+        ring_expect_model(context_addr(b * BANK_CHANNELS + j, 3), "code rate from the aiding");
+      end
+    end
+    resume();
+    wait_samples_sent(pass_end(epoch_loop) + 100);
+    wait_records(first_record + 2);
+  endtask
+
   // Common traffic for the reset runs: loops off, some rates changed, records checked.
   task automatic reset_traffic_setup();
     start_run();
@@ -1870,7 +2002,7 @@ module l2trk_tb;
   // until one fails.
   typedef enum {
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
-    TEST_EARLY_EPOCH,
+    TEST_EARLY_EPOCH, TEST_STATE_LOAD,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
     TEST_OVERFLOW
   } test_t;
@@ -1888,6 +2020,7 @@ module l2trk_tb;
       "irregular": return TEST_IRREGULAR;
       "backpressure": return TEST_BACKPRESSURE;
       "early_epoch": return TEST_EARLY_EPOCH;
+      "state_load": return TEST_STATE_LOAD;
       "reset_core": return TEST_RESET_CORE;
       "reset_smp": return TEST_RESET_SMP;
       "reset_ring": return TEST_RESET_RING;
@@ -1939,6 +2072,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_EARLY_EPOCH);
     if (errors == 0) test_early_epoch();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_STATE_LOAD);
+    if (errors == 0) test_state_load();
     tests_done++;
   end
 
