@@ -78,7 +78,7 @@
       "+test=reset_all",
       "+test=backpressure+state_load",
       "+test=bist",
-      "+test=windows",
+      "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
       "+test=ring+holds"

@@ -239,8 +239,8 @@ with ``+test=``.
      - At ``LANES`` = 4 and 5 ``code_rate`` must stay at or below 2^31,
        which halves the window rate. The specification gives the moment
        unit's load at each value of ``LANES``.
-     - a run at ``LANES`` = 5 with every channel at the highest code rate
-       and the shortest window, with the ring overflow assertion
+     - ``+test=window_rate`` at ``LANES`` = 5 (every channel at the highest
+       code rate and the shortest window), with the ring overflow assertion
    * - 23
      - Under a full-bank burst the moment unit holds the loop state for 30
        cycles. Aiding writes, which rank above register access in the

@@ -1536,6 +1536,58 @@ module l2trk_tb;
     wait_records(first_record + 2);
   endtask
 
+  // window_rate: every channel at the highest code rate that the
+  // specification allows at this LANES, with the shortest window, for longer
+  // than the window ring would last at one window in 16 samples
+  task automatic test_window_rate();
+    bit [31:0] rate = LANES >= 4 ? 32'h8000_0000 : 32'hFFFF_FFFF;
+    int epochs [2] = '{500, 500 + EPOCH_SPACING}, first_record, total;
+    bit ring_busy = 1;
+    restart_run();
+    void'($value$plusargs("window_code_rate=%h", rate));
+    first_record = records_checked;
+    total = pass_end(epochs[1]) + 100;
+    $display("every channel at code rate %h with %0d-chip windows for %0d samples", rate, MIN_WINDOW_CHIPS, total);
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_write(context_addr(c, 3), rate, 0);
+      aid_queue.push_back(aid_window(c, MIN_WINDOW_CHIPS, MIN_WINDOW_CHIPS));
+    end
+    aid_send_all();
+
+    add_random_samples(total);
+    smp_run = 1;
+    fork
+      begin
+        int b = 0;
+        while (ring_busy) begin
+          read_window_entry(b, 64);
+          b = (b + 1) % BANKS;
+        end
+      end
+      begin
+        foreach (epochs[k]) begin
+          wait_samples_sent(epochs[k]);
+          pulse_epoch();
+        end
+        wait_samples_sent(total);
+        ring_busy = 0;
+      end
+    join
+    wait_core(200);
+    wait_records(first_record + 2);
+
+    // ring drained, entries and moments as the model has them
+    model.run_to(smp_sent);
+    $display("  %0d window-ring entries in bank 0", model.bank[0].ring.size());
+    check_window_reads(64);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_ring_pointer(b);
+      for (int h = 0; h < 4; h++)
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + BANK_CHANNELS - 1, 2 + h / 2, h % 2), "moments at the highest window rate");
+    end
+  endtask
+
   // Common traffic for the reset runs: loops off, some rates changed, records checked.
   task automatic reset_traffic_setup();
     start_run();
@@ -2002,7 +2054,7 @@ module l2trk_tb;
   // until one fails.
   typedef enum {
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
-    TEST_EARLY_EPOCH, TEST_STATE_LOAD,
+    TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
     TEST_OVERFLOW
   } test_t;
@@ -2021,6 +2073,7 @@ module l2trk_tb;
       "backpressure": return TEST_BACKPRESSURE;
       "early_epoch": return TEST_EARLY_EPOCH;
       "state_load": return TEST_STATE_LOAD;
+      "window_rate": return TEST_WINDOW_RATE;
       "reset_core": return TEST_RESET_CORE;
       "reset_smp": return TEST_RESET_SMP;
       "reset_ring": return TEST_RESET_RING;
@@ -2078,6 +2131,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_STATE_LOAD);
     if (errors == 0) test_state_load();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_WINDOW_RATE);
+    if (errors == 0) test_window_rate();
     tests_done++;
   end
 
