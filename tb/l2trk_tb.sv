@@ -1654,6 +1654,79 @@ module l2trk_tb;
     if (phase_drops < driven - 4 || phase_drops > driven + 8)
       fail($sformatf("%0d samples dropped and counted, %0d were sent during the reset", phase_drops, driven));
     if (meas_partial == 0) fail("the core reset did not meet a record on the output");
+    reset_loop_state();
+  endtask
+
+  // Loop state across a core reset: every word reads back as it was, then
+  // software rewrites the words, and the next update takes AID_CODE only
+  // where the code rate received flag is set
+  task automatic reset_loop_state();
+    int b = 2, first_record, position = 300;
+    $display("loop state across a core reset, bank %0d", b);
+    restart_run();
+    first_record = records_checked;
+    for (int k = 0; k < BANKS; k++) loop_setup(k, 0, 0, 0, 0, 0);
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int c = b * BANK_CHANNELS + j;
+      ring_write(loop_addr(c, 0, 1), $urandom);
+      ring_write(loop_addr(c, 1, 1), {8'($urandom), 24'b0});
+      aid_queue.push_back(aid_rates(c, $urandom, $urandom));
+    end
+    ring_write(bank_addr(b, 'h100 | 99), table_value(99));
+    aid_send_all();
+
+    // one pass clears the moments, which then count windows until the samples stop
+    add_random_samples(pass_end(position) + 200);
+    smp_run = 1;
+    epoch_at(position);
+    pause_at(pass_end(position) + 200);
+    wait_records(first_record + 1);
+    wait_core(100);
+    model.run_to(smp_sent);
+
+    // core reset with the bank idle
+    smp_run = 0;
+    #1;
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    wait_core(40);
+    model.core_reset(1);
+    resume();
+    smp_sent = 0;
+    smp_total = 0;
+    last_epoch_count = -1;
+    for (int k = 0; k < BANKS; k++) if (k != b) loop_setup(k, 0, 0, 0, 0, 0);
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int h = 0; h < ((j == 0 || j == BANK_CHANNELS - 1) ? 8 : 4); h++)
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, h / 2, h % 2), $sformatf("channel %0d loop state word %0d.%0d after the core reset", j, h / 2, h % 2));
+    ring_expect_model(bank_addr(b, 'h100 | 99), "weight table after the core reset");
+    for (int h = 0; h < 4; h++) ring_expect_model(bank_addr(b, 'h400 | h), "window ring after the core reset");
+
+    // rewrite every word; odd channels keep the flag
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int c = b * BANK_CHANNELS + j;
+      ring_write(loop_addr(c, 0, 0), 32'($signed($urandom % 4000) - 2000) * 32'd4096);
+      ring_write(loop_addr(c, 0, 1), 32'($urandom) >>> 12);
+      ring_write(loop_addr(c, 1, 0), CODE_RATE_RESET + 32'h0004_0000 + 32'(j));
+      ring_write(loop_addr(c, 1, 1), {31'b0, 1'(j % 2)});
+      for (int h = 0; h < 4; h++) ring_write(loop_addr(c, 2 + h / 2, h % 2), 0);
+    end
+    loop_setup(b, 1, 4, 1, 3, 32'h0010_0000);
+
+    // the first update after the rewrite, read back and in the next record
+    add_random_samples(position + EPOCH_SPACING + 300);
+    smp_run = 1;
+    epoch_at(position);
+    pause_at(pass_end(position));
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      ring_expect_model(context_addr(b * BANK_CHANNELS + j, 3), $sformatf("channel %0d code rate, flag %0d", j, j % 2));
+      ring_expect_model(context_addr(b * BANK_CHANNELS + j, 0), $sformatf("channel %0d carrier rate", j));
+    end
+    resume();
+    epoch_at(position + EPOCH_SPACING);
+    wait_samples_sent(position + EPOCH_SPACING + 300);
+    wait_records(first_record + 3);
   endtask
 
   task automatic test_reset_smp();
