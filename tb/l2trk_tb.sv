@@ -1841,6 +1841,46 @@ module l2trk_tb;
     ring_expect(16'h0003, 0, "SMP_DROPS");
   endtask
 
+  // A bank's SRAM-backed registers read 0 while its own bist_en is high, and
+  // reach the SRAM before its march begins. The bench cannot see bist_en, so
+  // it times the levels from the start, which lies 30 to 140 cycles before
+  // the start's ring write returns. A level takes 2 + 10*256 + 4 cycles.
+  task automatic bist_bank_access(realtime start);
+    localparam int LEVEL_CYCLES = 2 + 10 * 256 + 4;
+    localparam int ENTRY = 'h5A;
+    for (int level = 0; level <= BANKS; level++) begin
+      realtime low = start + (level * LEVEL_CYCLES + 40) * core_period;
+      realtime high = start + ((level + 1) * LEVEL_CYCLES - 160) * core_period;
+      while ($realtime < low) @(negedge clk_core);
+      if (level > 0) begin
+        int b = level - 1;
+        bist_timed_access(0, bank_addr(b, 'h100 | ENTRY), 0, 0, low, high, $sformatf("bank %0d weight table in its march", b));
+        bist_timed_access(0, loop_addr(b * BANK_CHANNELS, 1, 1), 0, 0, low, high, $sformatf("bank %0d loop state in its march", b));
+        bist_timed_access(0, bank_addr(b, 'h401), 0, 0, low, high, $sformatf("bank %0d window ring in its march", b));
+      end
+      if (level < BANKS) begin
+        bist_timed_access(1, bank_addr(level, 'h100 | ENTRY), 16'h0ACE + level, 0, low, high,
+                          $sformatf("bank %0d weight table write before its march", level));
+        bist_timed_access(0, bank_addr(level, 'h100 | ENTRY), 0, 16'h0ACE + level, low, high,
+                          $sformatf("bank %0d weight table before its march", level));
+      end
+    end
+  endtask
+
+  task automatic bist_timed_access(bit write, bit [15:0] addr, bit [31:0] data, bit [31:0] expected,
+                                   realtime low, realtime high, string what);
+    bit [7:0] status;
+    bit [31:0] rdata;
+    realtime sent = $realtime;
+    ring_access(write, addr, data, status, rdata);
+    if (sent < low || $realtime > high)
+      fail($sformatf("%s from %0.0f to %0.0f ns falls outside its level, %0.0f to %0.0f ns", what, sent, $realtime, low, high));
+    else if (status != 1 || rdata !== expected)
+      fail($sformatf("%s (%h): status %0d, data %h, expected %h", what, addr, status, rdata, expected));
+    else
+      $display("  %s (%h): %h", what, addr, rdata);
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     bit [31:0] drops;
@@ -1856,6 +1896,9 @@ module l2trk_tb;
     // start in mid-traffic, with the record still leaving
     ring_write(16'h0001, 32'h3, -2);
     start = $realtime;
+    fork
+      bist_bank_access(start);
+    join_none
     meas_forbidden = 1;
     sent_before = smp_total;
     do begin
