@@ -54,14 +54,14 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=tracking",
+      "+test=tracking+early_epoch",
       "+test=reset_core",
       "+test=reset_smp+overflow",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=backpressure",
+      "+test=backpressure+state_load",
       "+test=bist",
-      "+test=windows",
+      "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
       "+test=ring+holds"

@@ -1339,6 +1339,255 @@ module l2trk_tb;
     if (aid_taken.size() != 400) fail($sformatf("%0d of 400 aiding messages taken", aid_taken.size()));
   endtask
 
+  // Review tests of the bank ----------------------------------------------
+
+  // early_epoch: an epoch 300 samples after the previous one abandons the
+  // channels that the loop unit has not reached, and their closed sums must
+  // not reach the period after next
+  task automatic test_early_epoch();
+    int epochs [4] = '{700, 1000, 1000 + EPOCH_SPACING, 1000 + 2 * EPOCH_SPACING};
+    int first_record, unread, loaded = 0;
+    restart_run();
+    first_record = records_checked;
+    unread = (epochs[1] - epochs[0] - 1) / 64;
+    $display("epochs at %0d and %0d: channels %0d to %0d of each bank are not read", epochs[0], epochs[1], unread,
+             BANK_CHANNELS - 1);
+
+    // loops on, known loop state and moments for the channels of the first pass
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0080_0000 * b);
+    for (int b = 0; b < BANKS; b++) begin
+      loop_state_setup(b);
+      for (int j = 0; j < unread; j++)
+        for (int h = 0; h < 4; h++) ring_write(loop_addr(b * BANK_CHANNELS + j, 2 + h / 2, h % 2), 0);
+    end
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 5) % 24, 1 + c % 7));
+    aid_send_all();
+
+    // load the weight-table entries that the first pass picks
+    add_random_samples(epochs[3] + 300);
+    foreach (epochs[k]) model.mark_epoch(epochs[k]);
+    model.run_to(epochs[1] + 1);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        for (int p = 0; p < 2; p++) begin
+          weight_t w = model.bank[b].weight[p][j];
+          if (!w.from_table || model.bank[b].table_position[w.entry] != -1) continue;
+          ring_write(bank_addr(b, 'h100 | w.entry), table_value(w.entry), -2);
+          model.bank[b].table_position[w.entry] = 0;
+          loaded++;
+        end
+      end
+    end
+    $display("  %0d weight-table entries loaded", loaded);
+
+    // the early epoch, then a normal period
+    smp_run = 1;
+    for (int k = 0; k < 3; k++) begin
+      pause_at(epochs[k]);
+      pulse_epoch();
+      wait_core(2);
+      resume();
+    end
+
+    // rates from the period after next, then its observables
+    pause_at(pass_end(epochs[2]));
+    for (int j = unread - 1; j < BANK_CHANNELS; j++) begin
+      ring_expect_model(context_addr(j, 0), $sformatf("channel %0d carrier rate after the period after next", j));
+      ring_expect_model(context_addr(j, 3), $sformatf("channel %0d code rate after the period after next", j));
+    end
+    resume();
+    pause_at(epochs[3]);
+    pulse_epoch();
+    wait_core(2);
+    resume();
+    wait_samples_sent(epochs[3] + 300);
+    wait_records(first_record + 4);
+  endtask
+
+  // state_load: register reads of the loop state, back to back through the
+  // ring, and aiding at the highest rate that the top allows, while every
+  // channel of each bank closes its windows on one sample
+  task automatic test_state_load();
+    int epoch_load = 400, epoch_loop = 400 + EPOCH_SPACING, reads = 32;
+    int first_record, load_start, load_end, taken, bursts = 0, unknown = 0;
+    realtime load_time;
+    bit aiding = 1;
+    bit [15:0] addresses [BANKS][$];
+    Frame frames [$];
+    restart_run();
+    first_record = records_checked;
+
+    // Loops off keep every context equal to the others, so each window closes
+    // on the same sample in every channel.
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 4, 1, 3, 0);
+    for (int b = 0; b < BANKS; b++) begin
+      loop_state_setup(b);
+      for (int j = 0; j < BANK_CHANNELS; j++)
+        ring_write(loop_addr(b * BANK_CHANNELS + j, 1, 1), {8'(16 * j + b), 23'b0, 1'b1});
+    end
+    for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, MIN_WINDOW_CHIPS, MIN_WINDOW_CHIPS));
+    aid_send_all();
+
+    // Aiding goes to the even channels, so the words read are those that
+    // nothing writes during the load: all of words 0 and 1 of the odd
+    // channels, F and the cn0 half of the even ones.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        int c = b * BANK_CHANNELS + j;
+        addresses[b].push_back(loop_addr(c, 0, 1));
+        addresses[b].push_back(loop_addr(c, 1, 1));
+        if (j % 2 == 1) begin
+          addresses[b].push_back(loop_addr(c, 0, 0));
+          addresses[b].push_back(loop_addr(c, 1, 0));
+        end
+      end
+    end
+
+    add_random_samples(pass_end(epoch_loop) + 100);
+    smp_run = 1;
+    wait_samples_sent(50);
+    load_start = smp_sent;
+    load_time = $realtime;
+    taken = aid_taken.size();
+    fork
+      begin
+        int n = 0;
+        while (aiding) begin
+          if (aid_queue.size() < 2) begin
+            int b = n % BANKS, j = 2 * ((n / BANKS) % ((BANK_CHANNELS + 1) / 2));
+            aid_queue.push_back(aid_rates(b * BANK_CHANNELS + j, $urandom, CODE_RATE_RESET + 32'($urandom % 65536)));
+            n++;
+          end
+          @(negedge clk_core);
+        end
+      end
+      begin
+        wait_samples_sent(epoch_load);
+        pulse_epoch();
+      end
+      begin
+        int waited = 0;
+        for (int k = 0; k < reads; k++) begin
+          int b = k % BANKS;
+          Frame f = make_frame(0, addresses[b][(k / BANKS * 3 + b) % addresses[b].size()], 0, 0);
+          frames.push_back(f);
+          ring_pending.push_back(f);
+        end
+        foreach (frames[k]) begin
+          while (!frames[k].done && !frames[k].lost && waited < 30 * (reads + 4)) begin
+            @(negedge clk_ring);
+            waited++;
+          end
+        end
+        aiding = 0;
+      end
+    join
+    load_end = smp_sent;
+    load_time = $realtime - load_time;
+    aid_send_all();
+
+    // every read answered in time and right
+    model.run_to(smp_sent);
+    foreach (frames[k]) begin
+      bit [15:0] addr = {frames[k].bytes[2], frames[k].bytes[3]};
+      bit [31:0] data = {frames[k].back[20], frames[k].back[21], frames[k].back[22], frames[k].back[23]}, expected;
+      bit known;
+      if (!frames[k].done || frames[k].lost) begin
+        fail($sformatf("loop state read %h under load never returned", addr));
+        continue;
+      end
+      if (frames[k].back[19] != 1) fail($sformatf("loop state read %h under load ended with status %0d", addr, frames[k].back[19]));
+      expected = model.bank[addr[15:12] - 1].cfg_read(addr[11:0], known);
+      if (!known) unknown++;
+      else if (data !== expected) fail($sformatf("loop state read %h under load returned %h, model %h", addr, data, expected));
+    end
+    for (int p = load_start; p < load_end; p++)
+      if (model.bank[0].ring_count_at[p] - model.bank[0].ring_count_at[p - 1] >= BANK_CHANNELS) bursts++;
+    $display("  %0d loop state reads from sample %0d to %0d (%0d not predictable), %0d full-bank bursts, %0d aiding messages, one a bank every %0.1f cycles",
+             reads, load_start, load_end, unknown, bursts, aid_taken.size() - taken,
+             BANKS * load_time / core_period / (aid_taken.size() - taken));
+    if (bursts == 0) fail("no full-bank burst during the load");
+
+    // the last aiding of each channel and the moments, with the samples stopped
+    pause_at(smp_sent);
+    wait_core(100);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j += 2) begin
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, 0, 0), "AID_CAR after the load");
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, 1, 0), "AID_CODE after the load");
+      end
+    end
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int h = 0; h < 4; h++) ring_expect_model(loop_addr(j, 2 + h / 2, h % 2), "moments after the load");
+
+    // the next loop update takes the last aiding
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 4, 1, 3, 32'h0040_0000);
+    resume();
+    epoch_at(epoch_loop);
+    pause_at(pass_end(epoch_loop));
+    for (int b = 0; b < BANKS; b += BANKS - 1) begin
+      for (int j = 0; j < BANK_CHANNELS; j += 2) begin
+        ring_expect_model(context_addr(b * BANK_CHANNELS + j, 0), "carrier rate from the aiding");
+        ring_expect_model(context_addr(b * BANK_CHANNELS + j, 3), "code rate from the aiding");
+      end
+    end
+    resume();
+    wait_samples_sent(pass_end(epoch_loop) + 100);
+    wait_records(first_record + 2);
+  endtask
+
+  // window_rate: every channel at the highest code rate that the
+  // specification allows at this LANES, with the shortest window, for longer
+  // than the window ring would last at one window in 16 samples
+  task automatic test_window_rate();
+    bit [31:0] rate = LANES >= 4 ? 32'h8000_0000 : 32'hFFFF_FFFF;
+    int epochs [2] = '{500, 500 + EPOCH_SPACING}, first_record, total;
+    bit ring_busy = 1;
+    restart_run();
+    void'($value$plusargs("window_code_rate=%h", rate));
+    first_record = records_checked;
+    total = pass_end(epochs[1]) + 100;
+    $display("every channel at code rate %h with %0d-chip windows for %0d samples", rate, MIN_WINDOW_CHIPS, total);
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_write(context_addr(c, 3), rate, 0);
+      aid_queue.push_back(aid_window(c, MIN_WINDOW_CHIPS, MIN_WINDOW_CHIPS));
+    end
+    aid_send_all();
+
+    add_random_samples(total);
+    smp_run = 1;
+    fork
+      begin
+        int b = 0;
+        while (ring_busy) begin
+          read_window_entry(b, 64);
+          b = (b + 1) % BANKS;
+        end
+      end
+      begin
+        foreach (epochs[k]) begin
+          wait_samples_sent(epochs[k]);
+          pulse_epoch();
+        end
+        wait_samples_sent(total);
+        ring_busy = 0;
+      end
+    join
+    wait_core(200);
+    wait_records(first_record + 2);
+
+    // ring drained, entries and moments as the model has them
+    model.run_to(smp_sent);
+    $display("  %0d window-ring entries in bank 0", model.bank[0].ring.size());
+    check_window_reads(64);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_ring_pointer(b);
+      for (int h = 0; h < 4; h++)
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + BANK_CHANNELS - 1, 2 + h / 2, h % 2), "moments at the highest window rate");
+    end
+  endtask
+
   // Common traffic for the reset runs: loops off, some rates changed, records checked.
   task automatic reset_traffic_setup();
     start_run();
@@ -1405,6 +1654,79 @@ module l2trk_tb;
     if (phase_drops < driven - 4 || phase_drops > driven + 8)
       fail($sformatf("%0d samples dropped and counted, %0d were sent during the reset", phase_drops, driven));
     if (meas_partial == 0) fail("the core reset did not meet a record on the output");
+    reset_loop_state();
+  endtask
+
+  // Loop state across a core reset: every word reads back as it was, then
+  // software rewrites the words, and the next update takes AID_CODE only
+  // where the code rate received flag is set
+  task automatic reset_loop_state();
+    int b = 2, first_record, position = 300;
+    $display("loop state across a core reset, bank %0d", b);
+    restart_run();
+    first_record = records_checked;
+    for (int k = 0; k < BANKS; k++) loop_setup(k, 0, 0, 0, 0, 0);
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int c = b * BANK_CHANNELS + j;
+      ring_write(loop_addr(c, 0, 1), $urandom);
+      ring_write(loop_addr(c, 1, 1), {8'($urandom), 24'b0});
+      aid_queue.push_back(aid_rates(c, $urandom, $urandom));
+    end
+    ring_write(bank_addr(b, 'h100 | 99), table_value(99));
+    aid_send_all();
+
+    // one pass clears the moments, which then count windows until the samples stop
+    add_random_samples(pass_end(position) + 200);
+    smp_run = 1;
+    epoch_at(position);
+    pause_at(pass_end(position) + 200);
+    wait_records(first_record + 1);
+    wait_core(100);
+    model.run_to(smp_sent);
+
+    // core reset with the bank idle
+    smp_run = 0;
+    #1;
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    wait_core(40);
+    model.core_reset(1);
+    resume();
+    smp_sent = 0;
+    smp_total = 0;
+    last_epoch_count = -1;
+    for (int k = 0; k < BANKS; k++) if (k != b) loop_setup(k, 0, 0, 0, 0, 0);
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int h = 0; h < ((j == 0 || j == BANK_CHANNELS - 1) ? 8 : 4); h++)
+        ring_expect_model(loop_addr(b * BANK_CHANNELS + j, h / 2, h % 2), $sformatf("channel %0d loop state word %0d.%0d after the core reset", j, h / 2, h % 2));
+    ring_expect_model(bank_addr(b, 'h100 | 99), "weight table after the core reset");
+    for (int h = 0; h < 4; h++) ring_expect_model(bank_addr(b, 'h400 | h), "window ring after the core reset");
+
+    // rewrite every word; odd channels keep the flag
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      int c = b * BANK_CHANNELS + j;
+      ring_write(loop_addr(c, 0, 0), 32'($signed($urandom % 4000) - 2000) * 32'd4096);
+      ring_write(loop_addr(c, 0, 1), 32'($urandom) >>> 12);
+      ring_write(loop_addr(c, 1, 0), CODE_RATE_RESET + 32'h0004_0000 + 32'(j));
+      ring_write(loop_addr(c, 1, 1), {31'b0, 1'(j % 2)});
+      for (int h = 0; h < 4; h++) ring_write(loop_addr(c, 2 + h / 2, h % 2), 0);
+    end
+    loop_setup(b, 1, 4, 1, 3, 32'h0010_0000);
+
+    // the first update after the rewrite, read back and in the next record
+    add_random_samples(position + EPOCH_SPACING + 300);
+    smp_run = 1;
+    epoch_at(position);
+    pause_at(pass_end(position));
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      ring_expect_model(context_addr(b * BANK_CHANNELS + j, 3), $sformatf("channel %0d code rate, flag %0d", j, j % 2));
+      ring_expect_model(context_addr(b * BANK_CHANNELS + j, 0), $sformatf("channel %0d carrier rate", j));
+    end
+    resume();
+    epoch_at(position + EPOCH_SPACING);
+    wait_samples_sent(position + EPOCH_SPACING + 300);
+    wait_records(first_record + 3);
   endtask
 
   task automatic test_reset_smp();
@@ -1549,6 +1871,46 @@ module l2trk_tb;
     return 'x;
   endfunction
 
+  // A bank's SRAM-backed registers read 0 while its own bist_en is high, and
+  // reach the SRAM before its march begins. The bench cannot see bist_en, so
+  // it times the levels from the start, which lies 30 to 140 cycles before
+  // the start's ring write returns. A level takes 2 + 10*256 + 4 cycles.
+  task automatic bist_bank_access(realtime start);
+    localparam int LEVEL_CYCLES = 2 + 10 * 256 + 4;
+    localparam int ENTRY = 'h5A;
+    for (int level = 0; level <= BANKS; level++) begin
+      realtime low = start + (level * LEVEL_CYCLES + 40) * core_period;
+      realtime high = start + ((level + 1) * LEVEL_CYCLES - 160) * core_period;
+      while ($realtime < low) @(negedge clk_core);
+      if (level > 0) begin
+        int b = level - 1;
+        bist_timed_access(0, bank_addr(b, 'h100 | ENTRY), 0, 0, low, high, $sformatf("bank %0d weight table in its march", b));
+        bist_timed_access(0, loop_addr(b * BANK_CHANNELS, 1, 1), 0, 0, low, high, $sformatf("bank %0d loop state in its march", b));
+        bist_timed_access(0, bank_addr(b, 'h401), 0, 0, low, high, $sformatf("bank %0d window ring in its march", b));
+      end
+      if (level < BANKS) begin
+        bist_timed_access(1, bank_addr(level, 'h100 | ENTRY), 16'h0ACE + level, 0, low, high,
+                          $sformatf("bank %0d weight table write before its march", level));
+        bist_timed_access(0, bank_addr(level, 'h100 | ENTRY), 0, 16'h0ACE + level, low, high,
+                          $sformatf("bank %0d weight table before its march", level));
+      end
+    end
+  endtask
+
+  task automatic bist_timed_access(bit write, bit [15:0] addr, bit [31:0] data, bit [31:0] expected,
+                                   realtime low, realtime high, string what);
+    bit [7:0] status;
+    bit [31:0] rdata;
+    realtime sent = $realtime;
+    ring_access(write, addr, data, status, rdata);
+    if (sent < low || $realtime > high)
+      fail($sformatf("%s from %0.0f to %0.0f ns falls outside its level, %0.0f to %0.0f ns", what, sent, $realtime, low, high));
+    else if (status != 1 || rdata !== expected)
+      fail($sformatf("%s (%h): status %0d, data %h, expected %h", what, addr, status, rdata, expected));
+    else
+      $display("  %s (%h): %h", what, addr, rdata);
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     logic [14:0] expected;
@@ -1574,6 +1936,9 @@ module l2trk_tb;
     // start the march, in mid-traffic with the record still leaving when no fault is injected
     ring_write(16'h0001, 32'h3, -2);
     start = $realtime;
+    fork
+      bist_bank_access(start);
+    join_none
     meas_forbidden = 1;
     sent_before = smp_total;
     do begin
@@ -1653,7 +2018,7 @@ module l2trk_tb;
     ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
     ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
     for (int b = 0; b < BANKS; b++) begin
-      for (int j = BANK_CHANNELS; j < 16; j += 15 - BANK_CHANNELS) begin
+      for (int j = BANK_CHANNELS; j < 16; j += BANK_CHANNELS < 15 ? 15 - BANK_CHANNELS : 1) begin
         ring_expect(bank_addr(b, (j << 4) | 3), 0, "code_rate of a channel beyond the bank's");
         if (b == 0) ring_expect(bank_addr(b, (j << 4) | 5), 0, "word 5 of a channel beyond the bank's");
       end
@@ -1750,7 +2115,12 @@ module l2trk_tb;
     while (ring_pending.size() > 0 || ring_tx_frame != null || aid_queue.size() > 0) wait_core(16);
     wait_core(100);
     start_run();
-    model.core_reset();
+
+    // The SRAMs keep what the last test left in them, which the model knows
+    // only if it followed every sample and message of that test.
+    if (phase_mode || !aid_to_model || !smp_from_model) model.forget_memories();
+    else model.run_to(smp_sent);
+    model.core_reset(1);
     smp_sent = 0;
     smp_total = 0;
     smp_from_model = 1;
@@ -1841,6 +2211,7 @@ module l2trk_tb;
   // until one fails.
   typedef enum {
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
+    TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
     TEST_OVERFLOW
   } test_t;
@@ -1857,6 +2228,9 @@ module l2trk_tb;
       "windows": return TEST_WINDOWS;
       "irregular": return TEST_IRREGULAR;
       "backpressure": return TEST_BACKPRESSURE;
+      "early_epoch": return TEST_EARLY_EPOCH;
+      "state_load": return TEST_STATE_LOAD;
+      "window_rate": return TEST_WINDOW_RATE;
       "reset_core": return TEST_RESET_CORE;
       "reset_smp": return TEST_RESET_SMP;
       "reset_ring": return TEST_RESET_RING;
@@ -1902,6 +2276,24 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_BACKPRESSURE);
     if (errors == 0) test_backpressure();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_EARLY_EPOCH);
+    if (errors == 0) test_early_epoch();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_STATE_LOAD);
+    if (errors == 0) test_state_load();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_WINDOW_RATE);
+    if (errors == 0) test_window_rate();
     tests_done++;
   end
 
