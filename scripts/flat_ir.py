@@ -244,10 +244,13 @@ def main():
     parser.add_argument("--top", default="l2trk")
     parser.add_argument("--bank-def", default=os.environ.get("BANK_DEF"))
     parser.add_argument("--top-def", default=os.environ.get("TOP_DEF"))
+    parser.add_argument("--drops", help="write each instance's drop on both rails to this file")
     parser.add_argument("--lef", default=os.environ.get("CELL_LEF", os.path.join(
         os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef")))
     args = parser.parse_args()
     signoff = Path(args.signoff)
+    if args.drops and os.path.exists(args.drops):
+        os.remove(args.drops)
     defs = {args.bank: args.bank_def or f"build/{args.bank}/final.def",
             args.top: args.top_def or f"build/{args.top}/final.def"}
 
@@ -294,6 +297,7 @@ def main():
 
     results = {}
     nominal = None
+    flat_drops = {}
     for rail in RAILS:
         say(f"{rail}: reading the sign-off results")
         volts = {}
@@ -332,6 +336,14 @@ def main():
             ", ".join(f"{name} {pins[name] * 1e3:.3f} mV" for name in banks))
         bank_worst = max(drops[args.bank][name][0] for name in bank["logic"])
         say(f"{rail}: worst drop inside {args.bank} on its own, {bank_worst * 1e3:.3f} mV")
+
+        # Keep every instance's flat drop, memories included, for the timing check
+        for name, (drop, _, _) in drops[args.top].items():
+            if name not in banks:
+                flat_drops.setdefault(name, {})[rail] = SCALE * drop / nominal * 100
+        for placement in banks:
+            for name, (drop, _, _) in drops[args.bank].items():
+                flat_drops.setdefault(f"{placement}/{name}", {})[rail] = SCALE * (pins[placement] + drop) / nominal * 100
 
         cells = Tally(CELL_LIMIT_PCT)
         clocks = Tally(CLOCK_LIMIT_PCT)
@@ -385,6 +397,17 @@ def main():
         say(f"{rail}: {cells.over} of {cells.count} cells over {CELL_LIMIT_PCT} %, "
             f"{clocks.over} of {clocks.count} clock cells over {CLOCK_LIMIT_PCT} %")
         results[rail] = (cells, clocks)
+
+    # Write the drops
+    if args.drops:
+        partial = [name for name, rails in flat_drops.items() if len(rails) != len(RAILS)]
+        if partial:
+            raise Unusable(f"{len(partial)} instances have a drop on one rail only ({partial[0]})")
+        with open(args.drops, "w") as handle:
+            handle.write("instance\tvdd_pct\tvss_pct\n")
+            for name in sorted(flat_drops):
+                handle.write(f"{name}\t{flat_drops[name]['VDD']:.5f}\t{flat_drops[name]['VSS']:.5f}\n")
+        say(f"wrote the drops of {len(flat_drops)} instances at {SCALE} x workload power to {args.drops}")
 
     # Report the verdict
     figures = ", ".join(f"{rail} {cells.worst[0]:.3f} % (clock {clocks.worst[0]:.3f} %)"
