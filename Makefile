@@ -203,9 +203,11 @@ ci:
 
 # Whole sign-off: both levels from a clean build, the bank first, then the
 # project's own checks
+# The own checks keep going past a failing one, so that every pending item
+# is measured again.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff: flow
 	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) flat simulation check-floorplan THREADS=$(THREADS)
+	$(MAKE) -k flat ir-timing simulation check-floorplan THREADS=$(THREADS)

@@ -55,7 +55,45 @@ BANK_DEF ?= $(BANK_DIR)/final.def
 TOP_DEF ?= $(TOP_DIR)/final.def
 .PHONY: flat-ir
 flat-ir:
+	@mkdir -p $(FLAT_DIR)
 	python3 scripts/flat_ir.py --signoff $(SIGNOFF_DIR) --bank $(BANK) --top $(TOP) \
-	  --bank-def $(BANK_DEF) --top-def $(TOP_DEF) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+	  --bank-def $(BANK_DEF) --top-def $(TOP_DEF) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --drops $(FLAT_DIR)/ir_drops.tsv
 
 flat: flat-ir
+
+# Setup and hold with each cell's static drop, at each level and flat
+# Sessions are given as level:mode:corner and read their views from IR_BUILD.
+# A session that stops before its result line fails its scene.
+IR_BUILD ?= $(BUILD)
+IR_TIMING_DIR := $(BUILD)/ir_timing
+ir_scenes = $(foreach mode,func shift,$(foreach corner,slow fast,$(1):$(mode):$(corner)))
+define ir_sessions
+@sessions="$(1)"; threads=$$(( $(THREADS) / $(words $(1)) )); [ $$threads -ge 1 ] || threads=1; \
+for session in $$sessions; do \
+  IFS=: read -r level mode corner <<< "$$session"; \
+  scene=$${level}_$${mode}_$$corner; \
+  ( IR_LEVEL=$$level SIGNOFF_MODE=$$mode CORNER=$$corner BUILD=$(IR_BUILD) IR_DROPS=$(FLAT_DIR)/ir_drops.tsv \
+      IR_TIMING_DIR=$(IR_TIMING_DIR) THREADS=$$threads sta -no_init -exit scripts/ir_timing.tcl 2>&1 \
+      | tee $(IR_TIMING_DIR)/$$scene.log | grep --line-buffered '^ir_timing'; \
+    echo $${PIPESTATUS[0]} > $(IR_TIMING_DIR)/$$scene.status ) & \
+done; \
+wait
+endef
+
+# Run one level at a time, then list every scene's result
+.PHONY: ir-timing
+ir-timing: flat-ir $(if $(filter $(BUILD),$(IR_BUILD)),$(FLAT_SPEF) $(BANK_VIEWS))
+	@mkdir -p $(IR_TIMING_DIR)
+	@rm -f $(IR_TIMING_DIR)/*.status $(IR_TIMING_DIR)/*.log
+	$(call ir_sessions,$(call ir_scenes,$(BANK)))
+	$(call ir_sessions,$(call ir_scenes,$(TOP)))
+	$(call ir_sessions,$(call ir_scenes,flat))
+	@echo "ir_timing: results"; \
+	status=0; \
+	for scene in $(subst :,_,$(call ir_scenes,$(BANK)) $(call ir_scenes,$(TOP)) $(call ir_scenes,flat)); do \
+	  [ "$$(cat $(IR_TIMING_DIR)/$$scene.status 2>/dev/null)" = 0 ] || status=1; \
+	  grep -h "^ir_timing: \(PASS\|FAIL\) $$scene " $(IR_TIMING_DIR)/$$scene.log 2>/dev/null \
+	    || { echo "ir_timing: FAIL $$scene gave no result, see $(IR_TIMING_DIR)/$$scene.log"; status=1; }; \
+	done; \
+	exit $$status
