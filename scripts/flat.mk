@@ -97,3 +97,8 @@ ir-timing: flat-ir $(if $(filter $(BUILD),$(IR_BUILD)),$(FLAT_SPEF) $(BANK_VIEWS
 	    || { echo "ir_timing: FAIL $$scene gave no result, see $(IR_TIMING_DIR)/$$scene.log"; status=1; }; \
 	done; \
 	exit $$status
+
+# Delay sensitivity to the supply over the worst paths, for the figures of ir-timing
+.PHONY: supply-sensitivity
+supply-sensitivity:
+	BUILD=$(IR_BUILD) OUT=$(IR_TIMING_DIR)/sensitivity THREADS=$(THREADS) bash scripts/supply_sensitivity.sh
