@@ -600,6 +600,95 @@ gate at 0.6% inside the bank on top of 1.4% at its pins would see 2.0%.
 Both levels are checked on their own, and a flat script checks every cell
 and every clock cell against the flat limits.
 
+Supply drop in timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup is signed off at 1.08 V, but a cell sees that supply less the static
+drop of both rails where it sits. No slack may be given up to the grid, so
+setup and hold must still pass at each level and flat, in both modes, with
+every cell slowed by its own drop. A cell's drop is the sum of its VDD and
+VSS drops at 1.25 times workload power, as the flat IR check finds them. The
+worst is 1.80% of the supply, at a top clock buffer in the pocket. The drop
+is taken as the same fraction of the supply at either corner, because the
+supply current is almost all switching current, which scales with the
+supply.
+
+The sensitivity S is the percent of delay that a drop of 1% of the supply
+adds at the corner's voltage. The kit's libraries give two points of the
+curve at each corner. No slow library exists at a third voltage, and the
+typical pair (1.20 and 1.50 V) is at another process corner and
+temperature. Over the 40 worst paths of every path group of the bank, the
+top and the flat run in ``func``, cell delays and setup times are 1.58 to
+1.60 times longer at 1.08 V than at 1.35 V. A straight line through the two
+points gives S = 1.46 to 1.49. The delay rises faster as the supply falls,
+so the slope at 1.08 V is steeper than that line. Its shape comes from the
+kit's transistor models. A chain of nine cells simulated at the ss corner
+and 125 C from 0.96 to 1.48 V follows the alpha-power law, delay
+proportional to V / (V - Vt)^a, within 0.2%, with Vt = 0.538 V and a =
+1.66. The chain's delay ratio between the two voltages is 1.57, close to the
+libraries'. The law's slope at 1.08 V is 1.59 times its straight line, and
+that factor is applied to the paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Library pair
+     - Delay ratio
+     - Straight line
+     - Vt, a
+     - Curve factor
+     - S used
+   * - slow, 125 C
+     - 1.08 and 1.35 V
+     - 1.58 to 1.60
+     - 1.46 to 1.49
+     - 0.538 V, 1.66
+     - 1.59
+     - 2.38
+   * - fast, -40 C
+     - 1.32 and 1.65 V
+     - 1.42 to 1.44
+     - 1.18 to 1.22
+     - 0.623 V, 1.50
+     - 1.52
+     - 1.86
+
+S is the largest figure over the paths of the three runs, setup and hold
+taken apart (run 014). Each cell's late delay derate and late check derate
+become the constraints' own times 1 + S x drop / 100, which is 4.3% more at
+the worst drop at the slow corner. The SRAMs have no second library at
+either corner and take the cells' figure. Wires are not derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slowed by the drop
+     - Not slowed
+   * - setup, recovery
+     - launch clock, data, setup and recovery times
+     - capture clock
+   * - hold, removal
+     - capture clock
+     - launch clock, data, hold and removal times
+
+This is the worst case of each check, since the drop under the two clock
+branches need not be the same. The common part of both clock paths is
+credited back. The kit's hold and removal times are negative and grow in
+magnitude as the supply falls, so leaving them is the safe side. A port
+budget counts from its reference register, which is slowed with the launch
+side for an input. For an output the reference stands for the capture
+clock, so the check holds it where it was without the drop.
+
+The bank alone takes each cell at the worst of its four placements, which
+is ``u_bank1``, whose pins the top's grid feeds at 1.71% of drop, both
+rails together. The top takes each bank's timing view at the worst drop of
+that bank's cells. A view's own setup and hold times are not scaled, so the
+flat run is the one that covers a bank's clock tree against the top's.
+``make ir-timing`` runs all twelve scenes and ``make supply-sensitivity``
+derives S again.
+
 RTL freeze
 ----------
 
