@@ -209,3 +209,13 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - eed0d36
+     - bank, top, flat
+     - timing with the grid's static drop, on run 013's build
+     - -0.072 bank, -0.070 top, -0.072 flat
+     - -1.34, -1.21, -2.53
+     - +0.049
+     -
+     -
+     - 55, 28 and 83 endpoints failing
