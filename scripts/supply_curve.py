@@ -15,7 +15,8 @@ CORNERS = {
 }
 
 # Stages: cell, pins after the output and input, extra load
-# Side inputs hold each gate open, so that every stage passes the edge.
+# Side inputs hold each gate open, so that every stage passes the edge. The
+# mux passes A0 with its select low.
 STAGES = [
     ("sg13g2_inv_1", "", "5f"),
     ("sg13g2_nand2_1", "vdd", "5f"),
@@ -46,11 +47,7 @@ def deck(kit, model, temperature, volts):
         f"vin n0 0 pulse(0 {volts} 0.5n 0.1n 0.1n 4n 8n)",
     ]
     for index, (cell, side, load) in enumerate(STAGES, 1):
-        # The mux passes A0 with S low; its pins are A0 A1 S after X
-        if cell.startswith("sg13g2_mux2"):
-            pins = f"n{index} n{index - 1} {side.split()[0]} {side.split()[1]}"
-        else:
-            pins = f"n{index} n{index - 1} {side}".strip()
+        pins = f"n{index} n{index - 1} {side}".strip()
         lines.append(f"x{index} {pins} vdd 0 {cell}")
         lines.append(f"c{index} n{index} 0 {load}")
     lines += [
