@@ -250,3 +250,13 @@ the placed or routed utilization of the core, SRAMs included.
      -
      -
      - outline areas 1.2505 and 6.994 mm2 in the timing views
+   * - 017
+     - eed0d36
+     - bank, top, flat
+     - timing with the grid's static drop, on run 013's build
+     - -0.072 bank, -0.070 top, -0.072 flat
+     - -1.34, -1.21, -2.53
+     - +0.049
+     -
+     -
+     - 55, 28 and 83 endpoints failing
