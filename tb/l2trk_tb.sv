@@ -820,6 +820,7 @@ module l2trk_tb;
     int total, received, first, epochs = 4;
     bit [31:0] drops;
     bit ring_busy = 1;
+    longint span_ps;
     real msps;
     start_run();
     for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0100_0000 * b);
@@ -856,11 +857,15 @@ module l2trk_tb;
     wait_records(epochs);
 
     // throughput after the FIFO has drained
+    // Compare in whole picoseconds, because a steady 50 MSa/s meets the bar
+    // exactly and the quotient in floating point can land just below it.
     read_samples_received(received);
-    msps = real'(received) / ((smp_last_time - smp_first_time + 20.0) / 1000.0);
+    span_ps = longint'((smp_last_time - smp_first_time) * 1000.0) + 20_000;
+    msps = real'(received) * 1.0e6 / real'(span_ps);
     $display("FIGURE channel_msps %0.2f", msps);
     if (received != smp_total) fail($sformatf("banks received %0d of %0d samples", received, smp_total));
-    if (msps < 50.0) fail($sformatf("throughput %0.2f MSa/s per channel", msps));
+    if (longint'(received) * 20_000 < span_ps)
+      fail($sformatf("throughput %0.2f MSa/s per channel, %0d samples in %0d ps", msps, received, span_ps));
     ring_read(16'h0003, drops);
     $display("FIGURE samples_dropped %0d", drops);
     if (drops != 0) fail($sformatf("%0d samples dropped", drops));
