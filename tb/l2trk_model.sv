@@ -545,6 +545,9 @@ package l2trk_model;
     endfunction
 
     function void ring_push(bit [63:0] entry, bit known);
+      // A channel with unknown rates closes its windows on unknown samples,
+      // so from then on no entry has a known place in the ring.
+      foreach (ctx[j]) known &= ctx[j].known;
       ring_image[ring.size() & 255] = entry;
       ring_image_known[ring.size() & 255] = known;
       ring.push_back(entry);
