@@ -676,6 +676,30 @@ module l2trk_tb;
     ring_expect(bank_addr(c / BANK_CHANNELS, 'h600), 1, "LOOP_CTRL after reset");
   endtask
 
+  // Run the memory test and reset the core, so that every SRAM word reads
+  // zero. A test whose loops run from power-up needs this, because moment
+  // words and weight-table entries that were never written read unknown in
+  // the four-state simulator, and the ring writes to load them all would
+  // take over a millisecond.
+  task automatic clear_memories();
+    logic [31:0] status;
+    realtime start = $realtime;
+    ring_write(16'h0001, 32'h3, -2);
+    do begin
+      repeat (40) @(negedge clk_ring);
+      ring_read_raw(16'h0002, status);
+    end while (status[0] !== 1'b1 && $realtime - start < 200000.0);
+    if (status[0] !== 1'b1 || status[16:2] !== '0) fail($sformatf("memory test before the traffic: status %b", status));
+    #1;
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    wait_core(40);
+    model.core_reset();
+    model.bist_clear();
+    $display("memories cleared by the memory test in %0.1f us", ($realtime - start) / 1000.0);
+  endtask
+
   task automatic loop_setup(int b, bit enable, int kp, int ki, int kc, bit [31:0] car_if);
     ring_write(bank_addr(b, 'h600), {16'b0, 4'(kc), 4'(ki), 4'(kp), 3'b0, enable});
     if (enable) ring_write(bank_addr(b, 'h601), car_if);
@@ -823,6 +847,7 @@ module l2trk_tb;
     longint span_ps;
     real msps;
     start_run();
+    clear_memories();
     for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0100_0000 * b);
     for (int b = 0; b < BANKS; b++) loop_state_setup(b);
     for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 7) % 56, 1 + c % 8));
@@ -2012,6 +2037,7 @@ module l2trk_tb;
     bit [31:0] value, word5;
     int c0 = BANK_CHANNELS - 1, c1 = 2 * BANK_CHANNELS - 1, position;
     start_run();
+    clear_memories();
 
     // map, read-only and unmapped addresses, frames for other nodes
     ring_expect(16'h0001, 1, "CTRL");
