@@ -52,7 +52,7 @@ module l2trk_tb;
 
   function automatic void fail(string msg);
     errors++;
-    if (errors <= 40) $display("ERROR %0t ns %s", $realtime, msg);
+    if (errors <= 40) $display("ERROR %0.3f ns %s", $realtime, msg);
   endfunction
 
   // clocks with independent phases
