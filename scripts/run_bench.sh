@@ -5,6 +5,7 @@
 #   SEED=N        random seed
 #   RANDOM_START=1  start flops, memories and bench variables from random values
 #   WORK=DIR      build and log folder (default under /var/cache/l2trk/scratch)
+#   BUILD_THREADS=N  jobs of the build (default 3)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,7 +34,7 @@ tests=${TESTS:-$(python3 -c 'import json; print(" ".join(p.split("=")[1] for p i
 echo "building in $work${lanes:+ with $lanes lanes}"
 defines=(-DFUNCTIONAL)
 [ -n "$lanes" ] && defines+=(-DL2TRK_LANES="$lanes")
-verilator --binary --timing -j 3 --top-module l2trk_tb -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${BUILD_THREADS:-3}" --top-module l2trk_tb -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --x-initial unique --x-assign unique --assert \
   "${defines[@]}" ${OPT:+-CFLAGS "$OPT"} --Mdir "$work/obj" -o l2trk_tb "${sources[@]}" > "$work/build.log" 2>&1 \
   || { tail -30 "$work/build.log"; exit 1; }
