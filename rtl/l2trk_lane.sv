@@ -79,15 +79,13 @@ module l2trk_lane
   localparam int G_CAR_PHASE = 2;
   localparam int G_CAR_CYCLES = 3;
   localparam int G_CODE_PHASE = 4;
-  localparam int G_WINDOW = 5;
-  localparam int G_LEFT = 6;
-  localparam int G_CHIPS = 7;
-  localparam int G_X1 = 8;
-  localparam int G_X2 = 9;
-  localparam int G_X1_CHIP = 10;
-  localparam int G_X2_CHIP = 11;
-  localparam int G_SUMS = 12;
-  localparam int GROUPS = 13;
+  localparam int G_CONTROL = 5;
+  localparam int G_X1 = 6;
+  localparam int G_X2 = 7;
+  localparam int G_X1_CHIP = 8;
+  localparam int G_X2_CHIP = 9;
+  localparam int G_SUMS = 10;
+  localparam int GROUPS = 11;
 
   // fields that a context write takes over from a proc in flight
   localparam int M_CAR_PHASE = 0;
@@ -315,6 +313,8 @@ module l2trk_lane
     logic                 car_sign;
     logic [PHASE_W-1:0]   code_phase;
     logic                 carry;
+    logic                 new_chip;
+    logic                 step;
     logic                 close;
     logic [3:0]           chips;
     logic [WINDOW_W-1:0]  win_left;
@@ -344,6 +344,8 @@ module l2trk_lane
     stage_0.car_sign = car_rate_0[RATE_W-1];
     stage_0.code_phase = code_sum_0[PHASE_W-1:0];
     stage_0.carry = carry_0;
+    stage_0.new_chip = new_chip_0;
+    stage_0.step = step_0;
     stage_0.close = close_0;
     stage_0.chips = chips_new_0;
     stage_0.win_left = win_left_new_0;
@@ -383,14 +385,8 @@ module l2trk_lane
   logic [CHIP_W-1:0]    x1_chip_next;
   logic [CHIP_W-1:0]    x2_chip_next;
   logic [1:0]           slot_2;
-  logic                 new_chip_2;
-  logic                 step_2;
 
   assign slot_2 = stage_2.slot;
-
-  // recover the chip and generator steps from the carry and the new half
-  assign new_chip_2 = stage_2.carry && stage_2.chips[0];
-  assign step_2 = stage_2.carry && !stage_2.chips[0];
 
   // carry into the whole cycles
   assign car_cycles_next = car_cycles[slot_2] + {CYCLE_W{stage_2.car_sign}} + CYCLE_W'(stage_2.car_carry);
@@ -583,7 +579,7 @@ module l2trk_lane
     assign load_enable = word_here[5];
     assign load_window = word_here[5] || window_here;
     assign load_left = word_here[5] || (window_here && window_left_given)
-                    || (back_here && new_chip_2 && !mask_2[M_WIN_LEFT]);
+                    || (back_here && stage_2.new_chip && !mask_2[M_WIN_LEFT]);
     assign load_chips = word_here[5] || (back_here && stage_2.carry && !mask_2[M_CHIPS]);
 
     assign load[G_CAR_RATE] = word_here[0] || rate_here;
@@ -591,13 +587,11 @@ module l2trk_lane
     assign load[G_CAR_PHASE] = word_here[1] || (back_here && !mask_2[M_CAR_PHASE]);
     assign load[G_CAR_CYCLES] = word_here[2] || (back_here && !mask_2[M_CAR_CYCLES]);
     assign load[G_CODE_PHASE] = word_here[4] || (back_here && !mask_2[M_CODE_PHASE]);
-    assign load[G_WINDOW] = load_window;
-    assign load[G_LEFT] = load_left;
-    assign load[G_CHIPS] = load_chips;
-    assign load[G_X1] = word_here[6] || (back_here && step_2 && !mask_2[M_X1]);
-    assign load[G_X2] = word_here[7] || (back_here && step_2 && !mask_2[M_X2]);
-    assign load[G_X1_CHIP] = word_here[8] || (back_here && step_2 && !mask_2[M_X1_CHIP]);
-    assign load[G_X2_CHIP] = word_here[9] || (back_here && step_2 && !mask_2[M_X2_CHIP]);
+    assign load[G_CONTROL] = load_window || load_left || load_chips;
+    assign load[G_X1] = word_here[6] || (back_here && stage_2.step && !mask_2[M_X1]);
+    assign load[G_X2] = word_here[7] || (back_here && stage_2.step && !mask_2[M_X2]);
+    assign load[G_X1_CHIP] = word_here[8] || (back_here && stage_2.step && !mask_2[M_X1_CHIP]);
+    assign load[G_X2_CHIP] = word_here[9] || (back_here && stage_2.step && !mask_2[M_X2_CHIP]);
     assign load[G_SUMS] = valid_3 && (slot_3 == slot);
 
     // Open the gates during reset. A simulator that starts with the reset
@@ -651,38 +645,33 @@ module l2trk_lane
       end
     end
 
-    // The enable shares the window gate, since word 5 loads both.
-    always_ff @(posedge gclk[G_WINDOW] or negedge rst_n) begin
+    always_ff @(posedge gclk[G_CONTROL] or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 1'b1;
         win_len_q <= WINDOW_RESET;
+        win_left_q <= WINDOW_RESET;
+        half_q <= 1'b0;
+        chips_q <= '0;
       end else begin
         if (load_enable) begin
           enable_q <= ctx_wdata[31];
         end
-        win_len_q <= word_here[5] ? ctx_wdata[17:12] : ctx_wdata[13:8];
-      end
-    end
-
-    always_ff @(posedge gclk[G_LEFT] or negedge rst_n) begin
-      if (!rst_n) begin
-        win_left_q <= WINDOW_RESET;
-      end else if (word_here[5]) begin
-        win_left_q <= ctx_wdata[11:6];
-      end else if (window_here && window_left_given) begin
-        win_left_q <= ctx_wdata[5:0];
-      end else begin
-        win_left_q <= stage_2.win_left;
-      end
-    end
-
-    always_ff @(posedge gclk[G_CHIPS] or negedge rst_n) begin
-      if (!rst_n) begin
-        half_q <= 1'b0;
-        chips_q <= '0;
-      end else begin
-        half_q <= word_here[5] ? ctx_wdata[0] : stage_2.chips[0];
-        chips_q <= word_here[5] ? ctx_wdata[3:1] : stage_2.chips[3:1];
+        if (load_window) begin
+          win_len_q <= word_here[5] ? ctx_wdata[17:12] : ctx_wdata[13:8];
+        end
+        if (load_left) begin
+          if (word_here[5]) begin
+            win_left_q <= ctx_wdata[11:6];
+          end else if (window_here && window_left_given) begin
+            win_left_q <= ctx_wdata[5:0];
+          end else begin
+            win_left_q <= stage_2.win_left;
+          end
+        end
+        if (load_chips) begin
+          half_q <= word_here[5] ? ctx_wdata[0] : stage_2.chips[0];
+          chips_q <= word_here[5] ? ctx_wdata[3:1] : stage_2.chips[3:1];
+        end
       end
     end
 
