@@ -73,31 +73,19 @@ module l2trk_square
   end
 
   // scale one sum: y = clamp(x >>> shift, -level, level)
-  // The clamp compares only the low SAT_W bits of the shifted sum. When a bit
-  // of x above them differs from the sign, the shifted sum lies beyond +-128
-  // and clamps by its sign alone.
   function automatic logic [SAT_W-1:0] scale(input logic [SUM_W-1:0] x, input logic [WEIGHT_W-1:0] w);
-    logic [3:0]              shift;
-    logic signed [SAT_W-1:0] low;
-    logic signed [SAT_W-1:0] level;
-    logic                    fits;
-    shift = w[10:7];
-    low = SAT_W'($signed(x) >>> shift);
-    level = SAT_W'(w[6:0]);
-    fits = 1'b1;
-    for (int k = SAT_W - 1; k < SUM_W - 1; k++) begin
-      if (k >= SAT_W - 1 + int'(shift) && x[k] != x[SUM_W-1]) begin
-        fits = 1'b0;
-      end
-    end
-    if (!fits) begin
-      return x[SUM_W-1] ? -level : level;
-    end else if (low > level) begin
-      return level;
-    end else if (low < -level) begin
-      return -level;
+    logic signed [SUM_W-1:0] value;
+    logic signed [SUM_W-1:0] shifted;
+    logic signed [SUM_W-1:0] level;
+    value = x;
+    shifted = value >>> w[10:7];
+    level = SUM_W'(w[6:0]);
+    if (shifted > level) begin
+      return SAT_W'(level);
+    end else if (shifted < -level) begin
+      return SAT_W'(-level);
     end else begin
-      return low;
+      return SAT_W'(shifted);
     end
   endfunction
 
