@@ -375,11 +375,6 @@ value. The products are:
      - ``PI*PI + PQ*PQ``
      - prompt power
 
-Because ``level`` is at most 127, every ``y`` lies within -127 and 127 and a
-square is at most 16,129. ``cd`` and ``pp`` therefore fit in 15 bits and
-``sd`` and ``el`` in 16, and the squarer holds them at those widths and
-extends them to ``PRODUCT_W`` bits at its ports.
-
 Integrators
 -----------
 
