@@ -209,3 +209,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - 539c1ab
+     - bank
+     - squarer with one stage of scaled values, bank through detailed route,
+       mutants 25 of 30, change reverted
+     - +0.133
+     - 0
+     - +0.093
+     - 98 edges at global route, 0 after
+     - 0
+     - 73.2%
