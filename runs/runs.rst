@@ -260,3 +260,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      -
      - 55, 28 and 83 endpoints failing
+   * - 018
+     - 539c1ab
+     - bank
+     - squarer with one stage of scaled values, bank through detailed route,
+       mutants 25 of 30, change reverted
+     - +0.133
+     - 0
+     - +0.093
+     - 98 edges at global route, 0 after
+     - 0
+     - 73.2%
