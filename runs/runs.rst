@@ -240,3 +240,13 @@ the placed or routed utilization of the core, SRAMs included.
      - 2 edges at global route, 0 after
      - 0
      - skew 0.378 ns, offsets +0.203/-0.175 ns at slow
+   * - 016
+     - 345e05a
+     - bank
+     - controller area, detailed route, not taken (mutants under the bar); with the window ring's change (9997753) 70.8%
+     - +0.194
+     - 0
+     - +0.094
+     - 266 edges at global route, 0 after
+     - 0
+     - 72.1%
