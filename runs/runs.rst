@@ -271,3 +271,13 @@ the placed or routed utilization of the core, SRAMs included.
      - 98 edges at global route, 0 after
      - 0
      - 73.2%
+   * - 019
+     - 345e05a
+     - bank
+     - controller area, detailed route, not taken (mutants under the bar); with the window ring's change (9997753) 70.8%
+     - +0.194
+     - 0
+     - +0.094
+     - 266 edges at global route, 0 after
+     - 0
+     - 72.1%
