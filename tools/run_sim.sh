@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Run the top-level testbench in Poppy, one run per test.
 #   LANES=2|4|5  TESTS="a b"  SEED=N
+#   WORK=DIR             build and log folder (default under /var/cache/l2trk/scratch)
+#   SIM_BUILD_THREADS=N  threads of the build (default 3)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 lanes=${LANES:-}
 seed=${SEED:-1}
-work=/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}
+work=${WORK:-/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}}
 mkdir -p "$work"
 
 # file list
@@ -21,7 +23,7 @@ status=0
 for t in $tests; do
   start=$(date +%s.%N)
   code=0
-  poppy sim -f "$work/files.f" --top l2trk_tb --seed "$seed" --build-threads 3 --threads 1 \
+  poppy sim -f "$work/files.f" --top l2trk_tb --seed "$seed" --build-threads "${SIM_BUILD_THREADS:-3}" --threads 1 \
     --timescale 1ns/1ps +test="$t" +period_ns=6.45 > "$work/$t.log" 2>&1 || code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "BENCH (PASS|FAIL)" "$work/$t.log" | tail -1 || true)
