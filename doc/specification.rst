@@ -391,6 +391,17 @@ bank closing on one sample. The ending period is therefore complete in cycle
 unit reads the closed set and clears each channel's accumulators after it has
 read them, before the set is used again one period later.
 
+The loop unit reads a channel's set at the start of the channel's service,
+through the selection of the channel's squarer port and in a cycle without a
+product on that port, so products never wait. A port carries six channels at
+most, and a channel dumps at most once every 16 samples (a window of at least
+8 chips at no more than one half-chip a sample), that is once in 48 cycles,
+so its products are at least 48 - 10 = 38 cycles apart and a port is busy for
+at most six cycles in a row. A read therefore waits six cycles at most at any
+``LANES``. That is small beside the 189 cycles (63 samples) from a read entry
+to the channel's rate sample, and at ``LANES`` = 5 the last read (``j`` = 14,
+at sample ``S + 960``) still comes long after the period is complete.
+
 Window ring and C/N0 moments
 ----------------------------
 

@@ -94,6 +94,7 @@ module l2trk_bank
   logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0] prod_pp;
   logic                                  integ_read;
   logic [3:0]                            integ_read_chan;
+  logic                                  integ_ready;
   logic                                  integ_clear;
   logic [3:0]                            integ_clear_chan;
   logic                                  integ_period;
@@ -295,6 +296,7 @@ module l2trk_bank
     .read_valid   (integ_read),
     .read_chan    (integ_read_chan),
     .read_period  (integ_period),
+    .read_ready   (integ_ready),
     .read_ic      (integ_ic),
     .read_is      (integ_is),
     .read_ie      (integ_ie),
@@ -355,6 +357,7 @@ module l2trk_bank
     .chan_enable        (chan_enable),
     .integ_read         (integ_read),
     .integ_read_chan    (integ_read_chan),
+    .integ_ready        (integ_ready),
     .integ_clear        (integ_clear),
     .integ_clear_chan   (integ_clear_chan),
     .integ_period       (integ_period),

@@ -16,10 +16,11 @@ module l2trk_integ
   input  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0]  prod_el,
   input  logic [SQUARE_PORTS-1:0][PRODUCT_W-1:0]  prod_pp,
 
-  // closed set, read by the loop unit, registered one cycle after the request
+  // closed set, read by the loop unit in a cycle without a product on the channel's port
   input  logic                                    read_valid,
   input  logic [3:0]                              read_chan,
   input  logic                                    read_period,
+  output logic                                    read_ready,
   output logic [INTEG_W-1:0]                      read_ic,
   output logic [INTEG_W-1:0]                      read_is,
   output logic [INTEG_W-1:0]                      read_ie,
@@ -33,7 +34,9 @@ module l2trk_integ
 
   // Accumulator groups are numbered 2*chan + period. Port p carries the
   // channels of lanes 2p and 2p+1 only, as the squarer sends them, so each
-  // group is written from one port and needs no input multiplexer.
+  // group is written from one port and needs no input multiplexer. The loop
+  // unit's read goes through the selection multiplexer of the channel's port
+  // and waits while that port has a product, so products never wait.
 
   localparam int GROUPS = 2 * BANK_CHANNELS;
   localparam int GROUP_W = 4 * INTEG_W;
@@ -65,8 +68,12 @@ module l2trk_integ
   logic [GROUP_W-1:0] total [GROUPS];
   logic [GROUPS-1:0]  stale;
   logic [GROUP_W-1:0] result [SQUARE_PORTS];
+  logic [GROUP_W-1:0] selected [SQUARE_PORTS];
   logic [GROUPS-1:0]  add;
   logic [GROUPS-1:0]  wipe;
+  logic [4:0]         read_group;
+
+  assign read_group = {read_chan, read_period};
 
   // Adders, one set per port
 
@@ -95,7 +102,8 @@ module l2trk_integ
     logic [4:0]         group;
     logic [GROUP_W-1:0] current;
 
-    assign group = {prod_chan[port], prod_period[port]};
+    // the product's group, or else the loop unit's read
+    assign group = prod_valid[port] ? {prod_chan[port], prod_period[port]} : read_group;
 
     // select among this port's own groups only
     always_comb begin
@@ -106,6 +114,8 @@ module l2trk_integ
         end
       end
     end
+
+    assign selected[port] = current;
 
     // add a quarter of each product, saturating
     assign result[port] = {accumulate(current[3*INTEG_W +: INTEG_W], prod_cd[port]),
@@ -156,31 +166,44 @@ module l2trk_integ
 
   // Read port
 
-  logic               read_gclk;
-  logic [4:0]         read_group;
-  logic [GROUP_W-1:0] read_value;
+  localparam int READ_PORT_W = (SQUARE_PORTS > 1) ? $clog2(SQUARE_PORTS) : 1;
 
-  assign read_group = {read_chan, read_period};
+  logic [READ_PORT_W-1:0] read_port;
+  logic [GROUP_W-1:0]     read_value;
 
-  l2trk_clkgate u_read_gate (
-    .clk     (clk),
-    .enable  (read_valid),
-    .scan_en (scan_en),
-    .gclk    (read_gclk)
-  );
-
-  always_ff @(posedge read_gclk) begin
-    read_value <= '0;
-    for (int k = 0; k < GROUPS; k++) begin
-      if (32'(read_group) == k && !stale[k]) begin
-        read_value <= total[k];
-      end
-    end
-  end
+  assign read_port = READ_PORT_W'(32'(read_chan) / PORT_CHANNELS);
+  assign read_ready = read_valid && !prod_valid[read_port];
+  assign read_value = selected[read_port];
 
   assign read_ic = read_value[3*INTEG_W +: INTEG_W];
   assign read_is = read_value[2*INTEG_W +: INTEG_W];
   assign read_ie = read_value[1*INTEG_W +: INTEG_W];
   assign read_ip = read_value[0*INTEG_W +: INTEG_W];
+
+  // A port carries at most PORT_CHANNELS products in a row, because no
+  // channel dumps twice within 16 samples, so a read waits no longer. The
+  // wait counter serves only this assertion and leaves no cells.
+  logic [7:0] read_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait <= '0;
+    end else if (read_valid && !read_ready) begin
+      read_wait <= read_wait + 8'd1;
+    end else begin
+      read_wait <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && read_valid) begin
+      assert (32'(read_wait) <= PORT_CHANNELS)
+        else $error("integrator read of channel %0d waited %0d cycles", read_chan, read_wait);
+      assert (32'(read_chan) < BANK_CHANNELS)
+        else $error("integrator read of channel %0d beyond the bank", read_chan);
+      assert (!(clear && {clear_chan, clear_period} == read_group))
+        else $error("integrator group %0d cleared while it is read", read_group);
+    end
+  end
 
 endmodule

@@ -24,6 +24,7 @@ module l2trk_loop
   // integrators
   output logic                      integ_read,
   output logic [3:0]                integ_read_chan,
+  input  logic                      integ_ready,
   output logic                      integ_clear,
   output logic [3:0]                integ_clear_chan,
   output logic                      integ_period,
@@ -102,6 +103,7 @@ module l2trk_loop
 
   typedef enum logic [4:0] {
     S_IDLE,
+    S_READ,
     S_INTEG,
     S_CODE_CHECK,
     S_CODE_DIV,
@@ -323,6 +325,12 @@ module l2trk_loop
             late_seen <= 1'b0;
             commit_seen <= 1'b0;
             cur_chan <= start_chan;
+            state <= S_READ;
+          end
+        end
+
+        S_READ: begin
+          if (integ_ready) begin
             state <= S_INTEG;
           end
         end
@@ -501,9 +509,9 @@ module l2trk_loop
     end
   end
 
-  // integrator read at the start and clear once read
-  assign integ_read = (state == S_IDLE) && start_pending && !stop;
-  assign integ_read_chan = start_chan;
+  // integrator read at the start, which waits for a cycle without products, and clear once read
+  assign integ_read = (state == S_READ) && !stop;
+  assign integ_read_chan = cur_chan;
   assign integ_clear = (state == S_INTEG) && !stop;
   assign integ_clear_chan = cur_chan;
   assign integ_period = closed_period;
@@ -642,23 +650,25 @@ module l2trk_loop
     if (!stop) begin
       case (state)
         // load the CORDIC and the code divider from the closed integrators
-        S_INTEG: begin
-          if (integ_ic[23]) begin
-            cordic_x <= 26'd0 - integ_ic_wide;
-            cordic_y <= 26'd0 - integ_is_wide;
-            cordic_z <= 16'h8000;
-          end else begin
-            cordic_x <= integ_ic_wide;
-            cordic_y <= integ_is_wide;
-            cordic_z <= 16'h0000;
+        S_READ: begin
+          if (integ_ready) begin
+            if (integ_ic[23]) begin
+              cordic_x <= 26'd0 - integ_ic_wide;
+              cordic_y <= 26'd0 - integ_is_wide;
+              cordic_z <= 16'h8000;
+            end else begin
+              cordic_x <= integ_ic_wide;
+              cordic_y <= integ_is_wide;
+              cordic_z <= 16'h0000;
+            end
+            hi <= {13'd0, integ_ie_mag[23:4]};
+            lo <= {integ_ie_mag[3:0], 28'd0};
+            op <= {8'd0, integ_ip};
+            error_negative <= integ_ie[23];
+            power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
+            quotient_over <= 1'b0;
+            cn0_zero <= 1'b0;
           end
-          hi <= {13'd0, integ_ie_mag[23:4]};
-          lo <= {integ_ie_mag[3:0], 28'd0};
-          op <= {8'd0, integ_ip};
-          error_negative <= integ_ie[23];
-          power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
-          quotient_over <= 1'b0;
-          cn0_zero <= 1'b0;
         end
 
         S_CODE_CHECK, S_CN_CHECK: begin

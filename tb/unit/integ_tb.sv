@@ -20,6 +20,7 @@ module integ_tb;
   logic                                    read_valid;
   logic [3:0]                              read_chan;
   logic                                    read_period;
+  logic                                    read_ready;
   logic [INTEG_W-1:0]                      read_ic;
   logic [INTEG_W-1:0]                      read_is;
   logic [INTEG_W-1:0]                      read_ie;
@@ -35,11 +36,10 @@ module integ_tb;
   // Reference model written from the specification
 
   int   total [BANK_CHANNELS][2][4];
-  int   expect_read [4];
-  logic read_due = 1'b0;
   int   cycle = 0;
   int   errors = 0;
   int   reads_checked = 0;
+  int   reads_waited = 0;
   int   saturated = 0;
 
   function automatic int accumulate(input int running, input logic [PRODUCT_W-1:0] product);
@@ -56,17 +56,32 @@ module integ_tb;
     return sum;
   endfunction
 
+  // A read is answered in the same cycle, from the state before it, unless
+  // the channel's port has a product in that cycle.
   task automatic check_read();
-    int got [4];
+    int  got [4];
+    int  port;
+    bit  ready;
+    port = int'(read_chan) / PORT_CHANNELS;
+    ready = !prod_valid[port];
+    if (read_ready !== ready) begin
+      errors++;
+      if (errors < 10) $display("ERROR cycle %0d: read_ready is %b, expected %b", cycle, read_ready, ready);
+    end
+    if (!ready) begin
+      reads_waited++;
+      return;
+    end
     got[0] = int'($signed(read_ic));
     got[1] = int'($signed(read_is));
     got[2] = int'($signed(read_ie));
     got[3] = int'($signed(read_ip));
     reads_checked++;
     for (int k = 0; k < 4; k++) begin
-      if (got[k] != expect_read[k]) begin
+      if (got[k] != total[read_chan][read_period][k]) begin
         errors++;
-        if (errors < 10) $display("ERROR cycle %0d: read accumulator %0d is %0d, expected %0d", cycle, k, got[k], expect_read[k]);
+        if (errors < 10) $display("ERROR cycle %0d: read accumulator %0d is %0d, expected %0d", cycle, k, got[k],
+                                  total[read_chan][read_period][k]);
       end
     end
   endtask
@@ -91,13 +106,13 @@ module integ_tb;
     end
   endtask
 
-  // read results are due one cycle after the request, from the state before it
   task automatic next_cycle();
     @(negedge clk);
-    if (read_due) check_read();
-    read_due = read_valid;
     if (read_valid) begin
-      for (int k = 0; k < 4; k++) expect_read[k] = total[read_chan][read_period][k];
+      check_read();
+    end else if (read_ready !== 1'b0) begin
+      errors++;
+      if (errors < 10) $display("ERROR cycle %0d: read_ready without a read", cycle);
     end
     if (clear) begin
       for (int k = 0; k < 4; k++) total[clear_chan][clear_period][k] = 0;
@@ -183,17 +198,21 @@ module integ_tb;
         read_chan = 4'($urandom_range(0, BANK_CHANNELS - 1));
         read_period = 1'($urandom);
       end
+      // the loop unit never clears the group that it reads in the same cycle
       if ($urandom_range(0, 24) == 0) begin
         clear = 1'b1;
         clear_chan = 4'($urandom_range(0, BANK_CHANNELS - 1));
         clear_period = 1'($urandom);
+        if (read_valid && clear_chan == read_chan && clear_period == read_period) begin
+          clear = 1'b0;
+        end
       end
       next_cycle();
     end
     next_cycle();
 
-    $display("integ_tb: %0d reads, %0d saturated adds", reads_checked, saturated);
-    if (errors == 0 && reads_checked > 1000 && saturated > 100) begin
+    $display("integ_tb: %0d reads, %0d waited for a product, %0d saturated adds", reads_checked, reads_waited, saturated);
+    if (errors == 0 && reads_checked > 1000 && reads_waited > 1000 && saturated > 100) begin
       $display("integ_tb: PASS");
     end else begin
       $error("integ_tb: FAIL with %0d errors", errors);

@@ -19,6 +19,7 @@ module loop_tb;
   logic [N-1:0]              chan_enable;
   logic                      integ_read;
   logic [3:0]                integ_read_chan;
+  logic                      integ_ready;
   logic                      integ_clear;
   logic [3:0]                integ_clear_chan;
   logic                      integ_period;
@@ -92,6 +93,7 @@ module loop_tb;
     .chan_enable        (chan_enable),
     .integ_read         (integ_read),
     .integ_read_chan    (integ_read_chan),
+    .integ_ready        (integ_ready),
     .integ_clear        (integ_clear),
     .integ_clear_chan   (integ_clear_chan),
     .integ_period       (integ_period),
@@ -238,15 +240,25 @@ module loop_tb;
     return 16'((index * 37 + 11) & 16'h07FF);
   endfunction
 
-  // integrators respond one cycle after the read
-  always_ff @(posedge clk) begin
-    if (integ_read) begin
-      integ_ic <= ic[integ_read_chan];
-      integ_is <= is_[integ_read_chan];
-      integ_ie <= ie[integ_read_chan];
-      integ_ip <= ip[integ_read_chan];
+  // Integrators answer a read in a cycle without products, here one in
+  // three cycles at random, and show noise while the read waits.
+  logic        integ_busy;
+  logic [95:0] integ_noise;
+  int          read_waits = 0;
+
+  always @(posedge clk) begin
+    integ_busy <= ($urandom % 3 == 0);
+    integ_noise <= {$urandom, $urandom, $urandom};
+    if (integ_read && !integ_ready) begin
+      read_waits <= read_waits + 1;
     end
   end
+
+  assign integ_ready = integ_read && !integ_busy;
+  assign integ_ic = integ_ready ? ic[integ_read_chan] : integ_noise[71:48];
+  assign integ_is = integ_ready ? is_[integ_read_chan] : integ_noise[47:24];
+  assign integ_ie = integ_ready ? ie[integ_read_chan] : integ_noise[23:0];
+  assign integ_ip = integ_ready ? ip[integ_read_chan] : integ_noise[95:72];
 
   // moment unit model: read w2, w3 and write zeros for each read entry
   int moment_queue [$];
@@ -554,7 +566,12 @@ module loop_tb;
       end
     end
 
-    $display("loop_tb: %0d checks, %0d errors", checks, errors);
+    if (read_waits == 0) begin
+      $display("FAIL no integrator read waited");
+      errors++;
+    end
+
+    $display("loop_tb: %0d checks, %0d errors, %0d cycles of integrator reads waited", checks, errors, read_waits);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", checks);
       $display("BENCH PASS");
