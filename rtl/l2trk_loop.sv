@@ -216,7 +216,6 @@ module l2trk_loop
   logic              error_negative;
   logic              power_invalid;
   logic              cn0_zero;
-  logic [31:0]       freq_next;
   logic [31:0]       car_rate;
   logic [31:0]       code_rate;
 
@@ -536,16 +535,11 @@ module l2trk_loop
 
   // phase error, half the CORDIC angle
   logic [31:0] error_word;
-  logic [31:0] error_ki;
-  logic [31:0] error_kp;
   assign error_word = {{17{cordic_z[15]}}, cordic_z[15:1]};
-  assign error_ki = error_word << gain_ki;
-  assign error_kp = error_word << gain_kp;
 
   // code discriminator, clamped to 16 bits
   logic [15:0] quotient;
   logic [15:0] code_error;
-  logic [31:0] code_error_kc;
   assign quotient = lo[15:0];
 
   always_comb begin
@@ -560,8 +554,6 @@ module l2trk_loop
     end
   end
 
-  assign code_error_kc = {{16{code_rate[15]}}, code_rate[15:0]} << gain_kc;
-
   // C/N0 from the moment ratio
   logic [7:0] cn0;
 
@@ -575,51 +567,170 @@ module l2trk_loop
     end
   end
 
-  // moment normalization
-  logic [5:0]  norm_shift;
-  logic [15:0] norm_m2;
-  logic [63:0] norm_m4_shifted;
-  logic [31:0] norm_m4;
-  assign norm_shift = moment_shift(state_rdata[47:0]);
-  assign norm_m2 = 16'(state_rdata[47:0] >> norm_shift);
-  assign norm_m4_shifted = state_rdata >> {car_rate[21:16], 1'b0};
-  assign norm_m4 = (norm_m4_shifted[63:32] != 32'd0) ? 32'hFFFFFFFF : norm_m4_shifted[31:0];
-
-  // shift-and-add multiply, one multiplier bit a cycle
-  logic        mul_extend;
-  logic [33:0] mul_addend;
-  logic [33:0] mul_sum;
-  assign mul_extend = mul_signed & op[31];
-  assign mul_addend = lo[0] ? {{2{mul_extend}}, op} : 34'd0;
-  assign mul_sum = {hi[32], hi} + mul_addend;
-
-  // restoring divide, one quotient bit a cycle
-  logic [32:0] div_shift;
-  logic [33:0] div_diff;
-  logic        check_over;
-  assign div_shift = {hi[31:0], lo[31]};
-  assign div_diff = {1'b0, div_shift} - {2'b0, op};
-  assign check_over = (hi >= {1'b0, op});
-
-  // CORDIC rotation toward the x axis
-  logic [25:0] cordic_x_shift;
-  logic [25:0] cordic_y_shift;
-  logic [15:0] cordic_angle;
-  assign cordic_x_shift = cordic_x >>> cordic_step;
-  assign cordic_y_shift = cordic_y >>> cordic_step;
-  assign cordic_angle = atan_step(cordic_step);
-
-  // integrator words widened for the CORDIC and the divider
-  logic [25:0] integ_ic_wide;
-  logic [25:0] integ_is_wide;
-  logic [23:0] integ_ie_mag;
-  assign integ_ic_wide = {{2{integ_ic[23]}}, integ_ic};
-  assign integ_is_wide = {{2{integ_is[23]}}, integ_is};
-  assign integ_ie_mag = integ_ie[23] ? 24'd0 - integ_ie : integ_ie;
-
-  // count times b, kept in the CORDIC x and y registers while a*a is formed
+  // count times b, kept in the CORDIC x and y registers while a*a is
+  // formed, and m2 before that
   logic [47:0] ratio_num;
   assign ratio_num = {cordic_y[21:0], cordic_x};
+
+  // Shared shifter
+  // One right shifter serves the CORDIC's y >>> n, the moment normalization
+  // and the three gain shifts, each in its own states, with every amount
+  // taken from a register. A gain shift e << k is the low word of
+  // {e, 15'd0} >> (15 - k), and 15 - k is ~k.
+  logic [5:0]  norm_shift;
+  logic [63:0] shift_in;
+  logic [6:0]  shift_amount;
+  logic [63:0] shift_out;
+  assign norm_shift = moment_shift(state_rdata[47:0]);
+
+  always_comb begin
+    shift_in = {{38{cordic_y[25]}}, cordic_y};
+    shift_amount = {3'd0, cordic_step};
+    case (state)
+      S_MOMENT_M4: begin
+        shift_in = state_rdata;
+        shift_amount = {car_rate[21:16], 1'b0};
+      end
+      S_CN_MUL_B: begin
+        shift_in = {16'd0, ratio_num};
+        shift_amount = {1'b0, car_rate[21:16]};
+      end
+      S_CODE_DATA: begin
+        shift_in = {17'd0, {16{code_rate[15]}}, code_rate[15:0], 15'd0};
+        shift_amount = {3'd0, ~gain_kc};
+      end
+      S_CAR_DATA: begin
+        shift_in = {17'd0, error_word, 15'd0};
+        shift_amount = {3'd0, ~gain_ki};
+      end
+      S_SUM_KP: begin
+        shift_in = {17'd0, error_word, 15'd0};
+        shift_amount = {3'd0, ~gain_kp};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign shift_out = shift_in >> shift_amount;
+
+  // moment normalization, m4 as it arrives and m2 while count times b is formed
+  logic [31:0] norm_m4;
+  assign norm_m4 = (shift_out[63:32] != 32'd0) ? 32'hFFFFFFFF : shift_out[31:0];
+
+  // Shared rate adder
+  // It takes the CORDIC's x step, the sign change of the closed IC, and the
+  // rate sums F + (e << KI), AID_CODE + (d << KC), A + CAR_IF, + F and
+  // + (e << KP), each in its own state. The new F is kept in car_rate
+  // during the aiding multiply and in op from then on.
+  logic [31:0] rate_left;
+  logic [31:0] rate_right;
+  logic        rate_subtract;
+  logic [31:0] rate_result;
+  logic [31:0] code_base;
+  assign code_base = state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET;
+
+  always_comb begin
+    rate_left = {{6{cordic_x[25]}}, cordic_x};
+    rate_right = shift_out[31:0];
+    rate_subtract = cordic_y[25];
+    case (state)
+      S_INTEG: begin
+        rate_left = 32'd0;
+        rate_right = {{6{cordic_x[25]}}, cordic_x};
+        rate_subtract = cordic_x[25];
+      end
+      S_CODE_DATA: begin
+        rate_left = code_base;
+        rate_subtract = 1'b0;
+      end
+      S_CAR_DATA: begin
+        rate_left = state_rdata[63:32];
+        rate_subtract = 1'b0;
+      end
+      S_SUM_IF: begin
+        rate_left = car_if;
+        rate_right = hi[31:0];
+        rate_subtract = 1'b0;
+      end
+      S_SUM_F: begin
+        rate_left = car_rate;
+        rate_right = op;
+        rate_subtract = 1'b0;
+      end
+      S_SUM_KP: begin
+        rate_left = car_rate;
+        rate_subtract = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign rate_result = rate_subtract ? rate_left - rate_right : rate_left + rate_right;
+
+  // CORDIC y adder and its x >>> n, also the sign change of the closed IS
+  logic [25:0] cross_left;
+  logic [25:0] cross_right;
+  logic        cross_subtract;
+  logic [25:0] cross_result;
+  logic [15:0] cordic_angle;
+
+  always_comb begin
+    if (state == S_INTEG) begin
+      cross_left = 26'd0;
+      cross_right = cordic_y;
+      cross_subtract = cordic_x[25];
+    end else begin
+      cross_left = cordic_y;
+      cross_right = cordic_x >>> cordic_step;
+      cross_subtract = !cordic_y[25];
+    end
+  end
+
+  assign cross_result = cross_left + (cross_right ^ {26{cross_subtract}}) + {25'd0, cross_subtract};
+  assign cordic_angle = atan_step(cordic_step);
+
+  // Shared step adder
+  // Shift-and-add multiply and restoring divide, one bit a cycle, the
+  // divider's overflow check, and the magnitude of the closed IE.
+  logic        mul_extend;
+  logic [32:0] div_shift;
+  logic [33:0] step_left;
+  logic [33:0] step_right;
+  logic        step_subtract;
+  logic [33:0] step_result;
+  logic        check_over;
+  assign mul_extend = mul_signed & op[31];
+  assign div_shift = {hi[31:0], lo[31]};
+
+  always_comb begin
+    step_left = {hi[32], hi};
+    step_right = lo[0] ? {{2{mul_extend}}, op} : 34'd0;
+    step_subtract = 1'b0;
+    case (state)
+      S_INTEG: begin
+        step_left = 34'd0;
+        step_right = {10'd0, hi[23:0]};
+        step_subtract = hi[23];
+      end
+      S_CODE_CHECK, S_CN_CHECK: begin
+        step_left = {1'b0, hi};
+        step_right = {2'b0, op};
+        step_subtract = 1'b1;
+      end
+      S_CODE_DIV, S_CN_DIV: begin
+        step_left = {1'b0, div_shift};
+        step_right = {2'b0, op};
+        step_subtract = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign step_result = step_subtract ? step_left - step_right : step_left + step_right;
+  assign check_over = !step_result[33];
 
   // Clock the arithmetic only while a channel is in work.
   assign arith_enable = cordic_busy
@@ -636,39 +747,38 @@ module l2trk_loop
 
   always_ff @(posedge clk_arith) begin
     if (cordic_busy && !stop) begin
+      cordic_x <= rate_result[25:0];
+      cordic_y <= cross_result;
       if (!cordic_y[25]) begin
-        cordic_x <= cordic_x + cordic_y_shift;
-        cordic_y <= cordic_y - cordic_x_shift;
         cordic_z <= cordic_z + cordic_angle;
       end else begin
-        cordic_x <= cordic_x - cordic_y_shift;
-        cordic_y <= cordic_y + cordic_x_shift;
         cordic_z <= cordic_z - cordic_angle;
       end
     end
 
     if (!stop) begin
       case (state)
-        // load the CORDIC and the code divider from the closed integrators
+        // take the closed integrators as they are
         S_READ: begin
           if (integ_ready) begin
-            if (integ_ic[23]) begin
-              cordic_x <= 26'd0 - integ_ic_wide;
-              cordic_y <= 26'd0 - integ_is_wide;
-              cordic_z <= 16'h8000;
-            end else begin
-              cordic_x <= integ_ic_wide;
-              cordic_y <= integ_is_wide;
-              cordic_z <= 16'h0000;
-            end
-            hi <= {13'd0, integ_ie_mag[23:4]};
-            lo <= {integ_ie_mag[3:0], 28'd0};
+            cordic_x <= {{2{integ_ic[23]}}, integ_ic};
+            cordic_y <= {{2{integ_is[23]}}, integ_is};
+            hi <= {9'd0, integ_ie};
             op <= {8'd0, integ_ip};
-            error_negative <= integ_ie[23];
-            power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
             quotient_over <= 1'b0;
             cn0_zero <= 1'b0;
           end
+        end
+
+        // turn a negative IC by half a cycle, and take the magnitude of IE for the divider
+        S_INTEG: begin
+          cordic_x <= rate_result[25:0];
+          cordic_y <= cross_result;
+          cordic_z <= {cordic_x[25], 15'd0};
+          hi <= {13'd0, step_result[23:4]};
+          lo <= {step_result[3:0], 28'd0};
+          error_negative <= hi[23];
+          power_invalid <= op[23] || (op[23:0] == 24'd0);
         end
 
         S_CODE_CHECK, S_CN_CHECK: begin
@@ -678,8 +788,8 @@ module l2trk_loop
         end
 
         S_CODE_DIV, S_CN_DIV: begin
-          hi <= div_diff[33] ? div_shift : div_diff[32:0];
-          lo <= {lo[30:0], ~div_diff[33]};
+          hi <= step_result[33] ? div_shift : step_result[32:0];
+          lo <= {lo[30:0], ~step_result[33]};
         end
 
         // keep the code error until the late half of the update
@@ -687,13 +797,15 @@ module l2trk_loop
           code_rate <= {16'd0, code_error};
         end
 
-        // count and normalized m2 arrive first, then m4
+        // count and m2 arrive first, then m4
         S_MOMENT: begin
           if (moment_count_valid && (moment_chan == cur_chan)) begin
             lo <= {16'd0, state_rdata[63:48]};
             hi <= 33'd0;
-            car_rate <= {10'd0, norm_shift, norm_m2};
-            cn0_zero <= (state_rdata[63:48] == 16'd0) || (norm_m2 == 16'd0);
+            cordic_x <= state_rdata[25:0];
+            cordic_y <= {4'd0, state_rdata[47:26]};
+            car_rate <= {10'd0, norm_shift, 16'd0};
+            cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
           end
         end
 
@@ -702,9 +814,15 @@ module l2trk_loop
           mul_signed <= 1'b0;
         end
 
-        S_AID_MUL, S_CN_MUL_B, S_CN_MUL_A: begin
-          hi <= mul_sum[33:1];
-          lo <= {mul_sum[0], lo[31:1]};
+        S_CN_MUL_B: begin
+          hi <= step_result[33:1];
+          lo <= {step_result[0], lo[31:1]};
+          car_rate[15:0] <= shift_out[15:0];
+        end
+
+        S_AID_MUL, S_CN_MUL_A: begin
+          hi <= step_result[33:1];
+          lo <= {step_result[0], lo[31:1]};
         end
 
         S_CN_SAVE: begin
@@ -728,11 +846,11 @@ module l2trk_loop
         end
 
         S_CODE_DATA: begin
-          code_rate <= (state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET) + code_error_kc;
+          code_rate <= rate_result;
         end
 
         S_CAR_DATA: begin
-          freq_next <= state_rdata[63:32] + error_ki;
+          car_rate <= rate_result;
           op <= state_rdata[31:0];
           lo <= AID_SCALE;
           hi <= 33'd0;
@@ -740,15 +858,12 @@ module l2trk_loop
         end
 
         S_SUM_IF: begin
-          car_rate <= hi[31:0] + car_if;
+          car_rate <= rate_result;
+          op <= car_rate;
         end
 
-        S_SUM_F: begin
-          car_rate <= car_rate + freq_next;
-        end
-
-        S_SUM_KP: begin
-          car_rate <= car_rate + error_kp;
+        S_SUM_F, S_SUM_KP: begin
+          car_rate <= rate_result;
         end
 
         default: begin
@@ -762,7 +877,7 @@ module l2trk_loop
     fsm_state_req = 1'b0;
     fsm_state_write = 1'b0;
     fsm_state_addr = {cur_chan, 2'd0};
-    fsm_state_wdata = {freq_next, 32'd0};
+    fsm_state_wdata = {op, 32'd0};
     fsm_state_wmask = {32'hFFFFFFFF, 32'd0};
     case (state)
       S_CODE_REQ: begin
