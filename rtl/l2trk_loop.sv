@@ -580,7 +580,7 @@ module l2trk_loop
   logic [5:0]  norm_shift;
   logic [63:0] shift_in;
   logic [6:0]  shift_amount;
-  logic [63:0] shift_out;
+  logic [31:0] shift_out;
   assign norm_shift = moment_shift(state_rdata[47:0]);
 
   always_comb begin
@@ -612,11 +612,23 @@ module l2trk_loop
     endcase
   end
 
-  assign shift_out = shift_in >> shift_amount;
+  assign shift_out = 32'(shift_in >> shift_amount);
 
-  // moment normalization, m4 as it arrives and m2 while count times b is formed
+  // Normalize m4 as it arrives and m2 while count times b is formed. b
+  // saturates when m4 has a bit at 32 + 2s or above, which the shifter's
+  // low word does not show.
   logic [31:0] norm_m4;
-  assign norm_m4 = (shift_out[63:32] != 32'd0) ? 32'hFFFFFFFF : shift_out[31:0];
+  logic [63:0] m4_high;
+  logic        m4_over;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      m4_high[bit_index] = (8'(bit_index) >= {1'b0, car_rate[21:16], 1'b0} + 8'd32) && state_rdata[bit_index];
+    end
+  end
+
+  assign m4_over = (m4_high != 64'd0);
+  assign norm_m4 = m4_over ? 32'hFFFFFFFF : shift_out;
 
   // Shared rate adder
   // It takes the CORDIC's x step, the sign change of the closed IC, and the
@@ -632,7 +644,7 @@ module l2trk_loop
 
   always_comb begin
     rate_left = {{6{cordic_x[25]}}, cordic_x};
-    rate_right = shift_out[31:0];
+    rate_right = shift_out;
     rate_subtract = cordic_y[25];
     case (state)
       S_INTEG: begin
@@ -669,7 +681,9 @@ module l2trk_loop
 
   assign rate_result = rate_subtract ? rate_left - rate_right : rate_left + rate_right;
 
-  // CORDIC y adder and its x >>> n, also the sign change of the closed IS
+  // CORDIC y adder and its x >>> n, also the sign change of the closed IS.
+  // The difference is written as an inverted operand and a carry, because
+  // a choice between a sum and a difference was built as two adders.
   logic [25:0] cross_left;
   logic [25:0] cross_right;
   logic        cross_subtract;
@@ -732,11 +746,170 @@ module l2trk_loop
   assign step_result = step_subtract ? step_left - step_right : step_left + step_right;
   assign check_over = !step_result[33];
 
-  // Clock the arithmetic only while a channel is in work.
-  assign arith_enable = cordic_busy
-                        || ((state != S_IDLE) && (state != S_LATE) && (state != S_READY)
-                            && (state != S_MOMENT) && !commit_states)
-                        || ((state == S_MOMENT) && moment_count_valid);
+  // Arithmetic registers
+  // Each wide register has a clock gate of its own that opens only in the
+  // cycles in which it loads, so its next value needs no hold path.
+  logic reading;
+  logic taking;
+  assign reading = (state == S_READ) && integ_ready;
+  assign taking = (state == S_MOMENT) && moment_count_valid && (moment_chan == cur_chan);
+
+  // select the next values
+  logic [25:0] x_next;
+  logic [25:0] y_next;
+  logic [15:0] z_next;
+  logic [32:0] hi_next;
+  logic [31:0] lo_next;
+  logic [31:0] op_next;
+  logic [31:0] car_next;
+  logic [31:0] code_next;
+
+  always_comb begin
+    x_next = rate_result[25:0];
+    y_next = cross_result;
+    z_next = cordic_y[25] ? cordic_z - cordic_angle : cordic_z + cordic_angle;
+    hi_next = step_result[33:1];
+    lo_next = {step_result[0], lo[31:1]};
+    op_next = car_rate;
+    car_next = rate_result;
+    code_next = rate_result;
+    case (state)
+      // take the closed integrators as they are
+      S_READ: begin
+        x_next = {{2{integ_ic[23]}}, integ_ic};
+        y_next = {{2{integ_is[23]}}, integ_is};
+        hi_next = {9'd0, integ_ie};
+        op_next = {8'd0, integ_ip};
+      end
+
+      // turn a negative IC by half a cycle, and take the magnitude of IE for the divider
+      S_INTEG: begin
+        z_next = {cordic_x[25], 15'd0};
+        hi_next = {13'd0, step_result[23:4]};
+        lo_next = {step_result[3:0], 28'd0};
+      end
+
+      S_CODE_DIV, S_CN_DIV: begin
+        hi_next = step_result[33] ? div_shift : step_result[32:0];
+        lo_next = {lo[30:0], ~step_result[33]};
+      end
+
+      // keep the code error until the late half of the update
+      S_CODE_KEEP: begin
+        code_next = {16'd0, code_error};
+      end
+
+      // count and m2 arrive first, then m4
+      S_MOMENT: begin
+        x_next = state_rdata[25:0];
+        y_next = {4'd0, state_rdata[47:26]};
+        hi_next = 33'd0;
+        lo_next = {16'd0, state_rdata[63:48]};
+        car_next = {10'd0, norm_shift, 16'd0};
+      end
+
+      S_MOMENT_M4: begin
+        op_next = norm_m4;
+      end
+
+      S_CN_MUL_B: begin
+        car_next = {car_rate[31:16], shift_out[15:0]};
+      end
+
+      S_CN_SAVE: begin
+        x_next = {hi[9:0], lo[31:16]};
+        y_next = {4'd0, hi[31:10]};
+        hi_next = 33'd0;
+        lo_next = {16'd0, car_rate[15:0]};
+        op_next = {16'd0, car_rate[15:0]};
+      end
+
+      S_CN_SETUP: begin
+        hi_next = {1'b0, ratio_num[39:8]};
+        lo_next = {ratio_num[7:0], 24'd0};
+        op_next = {hi[15:0], lo[31:16]};
+      end
+
+      // keep the weight and cn0 until the commit
+      S_TABLE_DATA: begin
+        x_next = {7'd0, table_rdata[10:0], cn0};
+      end
+
+      S_CAR_DATA: begin
+        hi_next = 33'd0;
+        lo_next = AID_SCALE;
+        op_next = state_rdata[31:0];
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // open each register's gate in the states that load it
+  logic [7:0] load;
+  logic [7:0] gclk_load;
+  assign load[0] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE)
+                   || (state == S_TABLE_DATA);
+  assign load[1] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE);
+  assign load[2] = cordic_busy || (state == S_INTEG);
+  assign load[3] = reading || (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
+                   || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
+                   || (state == S_CN_SETUP) || (state == S_CAR_DATA);
+  assign load[4] = (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
+                   || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
+                   || (state == S_CN_SETUP) || (state == S_CAR_DATA);
+  assign load[5] = reading || (state == S_MOMENT_M4) || (state == S_CN_SAVE) || (state == S_CN_SETUP)
+                   || (state == S_CAR_DATA) || (state == S_SUM_IF);
+  assign load[6] = taking || (state == S_CN_MUL_B) || (state == S_CAR_DATA) || (state == S_SUM_IF)
+                   || (state == S_SUM_F) || (state == S_SUM_KP);
+  assign load[7] = (state == S_CODE_KEEP) || (state == S_CODE_DATA);
+
+  for (genvar index = 0; index < 8; index++) begin : g_load
+    l2trk_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load[index] && !stop),
+      .scan_en (scan_en),
+      .gclk    (gclk_load[index])
+    );
+  end
+
+  always_ff @(posedge gclk_load[0]) begin
+    cordic_x <= x_next;
+  end
+
+  always_ff @(posedge gclk_load[1]) begin
+    cordic_y <= y_next;
+  end
+
+  always_ff @(posedge gclk_load[2]) begin
+    cordic_z <= z_next;
+  end
+
+  always_ff @(posedge gclk_load[3]) begin
+    hi <= hi_next;
+  end
+
+  always_ff @(posedge gclk_load[4]) begin
+    lo <= lo_next;
+  end
+
+  always_ff @(posedge gclk_load[5]) begin
+    op <= op_next;
+  end
+
+  always_ff @(posedge gclk_load[6]) begin
+    car_rate <= car_next;
+  end
+
+  always_ff @(posedge gclk_load[7]) begin
+    code_rate <= code_next;
+  end
+
+  // Clock the flags only while a channel is in work.
+  assign arith_enable = ((state != S_IDLE) && (state != S_LATE) && (state != S_READY)
+                         && (state != S_MOMENT) && !commit_states)
+                        || taking;
 
   l2trk_clkgate u_arith_gate (
     .clk     (clk),
@@ -746,37 +919,16 @@ module l2trk_loop
   );
 
   always_ff @(posedge clk_arith) begin
-    if (cordic_busy && !stop) begin
-      cordic_x <= rate_result[25:0];
-      cordic_y <= cross_result;
-      if (!cordic_y[25]) begin
-        cordic_z <= cordic_z + cordic_angle;
-      end else begin
-        cordic_z <= cordic_z - cordic_angle;
-      end
-    end
-
     if (!stop) begin
       case (state)
-        // take the closed integrators as they are
         S_READ: begin
           if (integ_ready) begin
-            cordic_x <= {{2{integ_ic[23]}}, integ_ic};
-            cordic_y <= {{2{integ_is[23]}}, integ_is};
-            hi <= {9'd0, integ_ie};
-            op <= {8'd0, integ_ip};
             quotient_over <= 1'b0;
             cn0_zero <= 1'b0;
           end
         end
 
-        // turn a negative IC by half a cycle, and take the magnitude of IE for the divider
         S_INTEG: begin
-          cordic_x <= rate_result[25:0];
-          cordic_y <= cross_result;
-          cordic_z <= {cordic_x[25], 15'd0};
-          hi <= {13'd0, step_result[23:4]};
-          lo <= {step_result[3:0], 28'd0};
           error_negative <= hi[23];
           power_invalid <= op[23] || (op[23:0] == 24'd0);
         end
@@ -787,83 +939,20 @@ module l2trk_loop
           end
         end
 
-        S_CODE_DIV, S_CN_DIV: begin
-          hi <= step_result[33] ? div_shift : step_result[32:0];
-          lo <= {lo[30:0], ~step_result[33]};
-        end
-
-        // keep the code error until the late half of the update
-        S_CODE_KEEP: begin
-          code_rate <= {16'd0, code_error};
-        end
-
-        // count and m2 arrive first, then m4
         S_MOMENT: begin
-          if (moment_count_valid && (moment_chan == cur_chan)) begin
-            lo <= {16'd0, state_rdata[63:48]};
-            hi <= 33'd0;
-            cordic_x <= state_rdata[25:0];
-            cordic_y <= {4'd0, state_rdata[47:26]};
-            car_rate <= {10'd0, norm_shift, 16'd0};
-            cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
-          end
+          cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
         end
 
         S_MOMENT_M4: begin
-          op <= norm_m4;
           mul_signed <= 1'b0;
         end
 
-        S_CN_MUL_B: begin
-          hi <= step_result[33:1];
-          lo <= {step_result[0], lo[31:1]};
-          car_rate[15:0] <= shift_out[15:0];
-        end
-
-        S_AID_MUL, S_CN_MUL_A: begin
-          hi <= step_result[33:1];
-          lo <= {step_result[0], lo[31:1]};
-        end
-
-        S_CN_SAVE: begin
-          cordic_x <= {hi[9:0], lo[31:16]};
-          cordic_y <= {4'd0, hi[31:10]};
-          op <= {16'd0, car_rate[15:0]};
-          lo <= {16'd0, car_rate[15:0]};
-          hi <= 33'd0;
-        end
-
         S_CN_SETUP: begin
-          op <= {hi[15:0], lo[31:16]};
-          hi <= {1'b0, ratio_num[39:8]};
-          lo <= {ratio_num[7:0], 24'd0};
           quotient_over <= (ratio_num[47:40] != 8'd0);
         end
 
-        // keep the weight and cn0 until the commit
-        S_TABLE_DATA: begin
-          cordic_x <= {7'd0, table_rdata[10:0], cn0};
-        end
-
-        S_CODE_DATA: begin
-          code_rate <= rate_result;
-        end
-
         S_CAR_DATA: begin
-          car_rate <= rate_result;
-          op <= state_rdata[31:0];
-          lo <= AID_SCALE;
-          hi <= 33'd0;
           mul_signed <= 1'b1;
-        end
-
-        S_SUM_IF: begin
-          car_rate <= rate_result;
-          op <= car_rate;
-        end
-
-        S_SUM_F, S_SUM_KP: begin
-          car_rate <= rate_result;
         end
 
         default: begin
