@@ -127,8 +127,8 @@ module l2trk_loop
     S_CAR_WAIT,
     S_CAR_DATA,
     S_AID_MUL,
+    S_SUM_AID,
     S_SUM_IF,
-    S_SUM_F,
     S_SUM_KP,
     S_READY,
     S_RATE,
@@ -451,15 +451,15 @@ module l2trk_loop
         S_AID_MUL: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            state <= S_SUM_IF;
+            state <= S_SUM_AID;
           end
         end
 
-        S_SUM_IF: begin
-          state <= S_SUM_F;
+        S_SUM_AID: begin
+          state <= S_SUM_IF;
         end
 
-        S_SUM_F: begin
+        S_SUM_IF: begin
           state <= S_SUM_KP;
         end
 
@@ -632,9 +632,9 @@ module l2trk_loop
 
   // Shared rate adder
   // It takes the CORDIC's x step, the sign change of the closed IC, and the
-  // rate sums F + (e << KI), AID_CODE + (d << KC), A + CAR_IF, + F and
-  // + (e << KP), each in its own state. The new F is kept in car_rate
-  // during the aiding multiply and in op from then on.
+  // rate sums AID_CODE + (d << KC), F + (e << KI), + A, + CAR_IF and
+  // + (e << KP), each in its own state. car_rate starts from the new F,
+  // which is kept in op once the aiding multiply has freed it.
   logic [31:0] rate_left;
   logic [31:0] rate_right;
   logic        rate_subtract;
@@ -660,14 +660,14 @@ module l2trk_loop
         rate_left = state_rdata[63:32];
         rate_subtract = 1'b0;
       end
-      S_SUM_IF: begin
-        rate_left = car_if;
+      S_SUM_AID: begin
+        rate_left = car_rate;
         rate_right = hi[31:0];
         rate_subtract = 1'b0;
       end
-      S_SUM_F: begin
+      S_SUM_IF: begin
         rate_left = car_rate;
-        rate_right = op;
+        rate_right = car_if;
         rate_subtract = 1'b0;
       end
       S_SUM_KP: begin
@@ -860,9 +860,9 @@ module l2trk_loop
                    || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
                    || (state == S_CN_SETUP) || (state == S_CAR_DATA);
   assign load[5] = reading || (state == S_MOMENT_M4) || (state == S_CN_SAVE) || (state == S_CN_SETUP)
-                   || (state == S_CAR_DATA) || (state == S_SUM_IF);
-  assign load[6] = taking || (state == S_CN_MUL_B) || (state == S_CAR_DATA) || (state == S_SUM_IF)
-                   || (state == S_SUM_F) || (state == S_SUM_KP);
+                   || (state == S_CAR_DATA) || (state == S_SUM_AID);
+  assign load[6] = taking || (state == S_CN_MUL_B) || (state == S_CAR_DATA) || (state == S_SUM_AID)
+                   || (state == S_SUM_IF) || (state == S_SUM_KP);
   assign load[7] = (state == S_CODE_KEEP) || (state == S_CODE_DATA);
 
   for (genvar index = 0; index < 8; index++) begin : g_load
