@@ -209,3 +209,13 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.4%
+   * - 014
+     - 073e365
+     - bank
+     - integrators and loop unit against the area budget, final stage
+     - +0.155
+     - 0
+     - +0.086
+     - 108 edges at global route, 0 after
+     - 0
+     - 70.9%, integrators 98,825 um2, loop unit 71,417 um2
