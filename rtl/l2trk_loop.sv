@@ -24,6 +24,7 @@ module l2trk_loop
   // integrators
   output logic                      integ_read,
   output logic [3:0]                integ_read_chan,
+  input  logic                      integ_ready,
   output logic                      integ_clear,
   output logic [3:0]                integ_clear_chan,
   output logic                      integ_period,
@@ -102,6 +103,7 @@ module l2trk_loop
 
   typedef enum logic [4:0] {
     S_IDLE,
+    S_READ,
     S_INTEG,
     S_CODE_CHECK,
     S_CODE_DIV,
@@ -125,8 +127,8 @@ module l2trk_loop
     S_CAR_WAIT,
     S_CAR_DATA,
     S_AID_MUL,
+    S_SUM_AID,
     S_SUM_IF,
-    S_SUM_F,
     S_SUM_KP,
     S_READY,
     S_RATE,
@@ -214,7 +216,6 @@ module l2trk_loop
   logic              error_negative;
   logic              power_invalid;
   logic              cn0_zero;
-  logic [31:0]       freq_next;
   logic [31:0]       car_rate;
   logic [31:0]       code_rate;
 
@@ -323,6 +324,12 @@ module l2trk_loop
             late_seen <= 1'b0;
             commit_seen <= 1'b0;
             cur_chan <= start_chan;
+            state <= S_READ;
+          end
+        end
+
+        S_READ: begin
+          if (integ_ready) begin
             state <= S_INTEG;
           end
         end
@@ -444,15 +451,15 @@ module l2trk_loop
         S_AID_MUL: begin
           count <= count - 5'd1;
           if (count == 5'd0) begin
-            state <= S_SUM_IF;
+            state <= S_SUM_AID;
           end
         end
 
-        S_SUM_IF: begin
-          state <= S_SUM_F;
+        S_SUM_AID: begin
+          state <= S_SUM_IF;
         end
 
-        S_SUM_F: begin
+        S_SUM_IF: begin
           state <= S_SUM_KP;
         end
 
@@ -501,9 +508,9 @@ module l2trk_loop
     end
   end
 
-  // integrator read at the start and clear once read
-  assign integ_read = (state == S_IDLE) && start_pending && !stop;
-  assign integ_read_chan = start_chan;
+  // integrator read at the start, which waits for a cycle without products, and clear once read
+  assign integ_read = (state == S_READ) && !stop;
+  assign integ_read_chan = cur_chan;
   assign integ_clear = (state == S_INTEG) && !stop;
   assign integ_clear_chan = cur_chan;
   assign integ_period = closed_period;
@@ -528,16 +535,11 @@ module l2trk_loop
 
   // phase error, half the CORDIC angle
   logic [31:0] error_word;
-  logic [31:0] error_ki;
-  logic [31:0] error_kp;
   assign error_word = {{17{cordic_z[15]}}, cordic_z[15:1]};
-  assign error_ki = error_word << gain_ki;
-  assign error_kp = error_word << gain_kp;
 
   // code discriminator, clamped to 16 bits
   logic [15:0] quotient;
   logic [15:0] code_error;
-  logic [31:0] code_error_kc;
   assign quotient = lo[15:0];
 
   always_comb begin
@@ -552,8 +554,6 @@ module l2trk_loop
     end
   end
 
-  assign code_error_kc = {{16{code_rate[15]}}, code_rate[15:0]} << gain_kc;
-
   // C/N0 from the moment ratio
   logic [7:0] cn0;
 
@@ -567,57 +567,349 @@ module l2trk_loop
     end
   end
 
-  // moment normalization
-  logic [5:0]  norm_shift;
-  logic [15:0] norm_m2;
-  logic [63:0] norm_m4_shifted;
-  logic [31:0] norm_m4;
-  assign norm_shift = moment_shift(state_rdata[47:0]);
-  assign norm_m2 = 16'(state_rdata[47:0] >> norm_shift);
-  assign norm_m4_shifted = state_rdata >> {car_rate[21:16], 1'b0};
-  assign norm_m4 = (norm_m4_shifted[63:32] != 32'd0) ? 32'hFFFFFFFF : norm_m4_shifted[31:0];
-
-  // shift-and-add multiply, one multiplier bit a cycle
-  logic        mul_extend;
-  logic [33:0] mul_addend;
-  logic [33:0] mul_sum;
-  assign mul_extend = mul_signed & op[31];
-  assign mul_addend = lo[0] ? {{2{mul_extend}}, op} : 34'd0;
-  assign mul_sum = {hi[32], hi} + mul_addend;
-
-  // restoring divide, one quotient bit a cycle
-  logic [32:0] div_shift;
-  logic [33:0] div_diff;
-  logic        check_over;
-  assign div_shift = {hi[31:0], lo[31]};
-  assign div_diff = {1'b0, div_shift} - {2'b0, op};
-  assign check_over = (hi >= {1'b0, op});
-
-  // CORDIC rotation toward the x axis
-  logic [25:0] cordic_x_shift;
-  logic [25:0] cordic_y_shift;
-  logic [15:0] cordic_angle;
-  assign cordic_x_shift = cordic_x >>> cordic_step;
-  assign cordic_y_shift = cordic_y >>> cordic_step;
-  assign cordic_angle = atan_step(cordic_step);
-
-  // integrator words widened for the CORDIC and the divider
-  logic [25:0] integ_ic_wide;
-  logic [25:0] integ_is_wide;
-  logic [23:0] integ_ie_mag;
-  assign integ_ic_wide = {{2{integ_ic[23]}}, integ_ic};
-  assign integ_is_wide = {{2{integ_is[23]}}, integ_is};
-  assign integ_ie_mag = integ_ie[23] ? 24'd0 - integ_ie : integ_ie;
-
-  // count times b, kept in the CORDIC x and y registers while a*a is formed
+  // count times b, kept in the CORDIC x and y registers while a*a is
+  // formed, and m2 before that
   logic [47:0] ratio_num;
   assign ratio_num = {cordic_y[21:0], cordic_x};
 
-  // Clock the arithmetic only while a channel is in work.
-  assign arith_enable = cordic_busy
-                        || ((state != S_IDLE) && (state != S_LATE) && (state != S_READY)
-                            && (state != S_MOMENT) && !commit_states)
-                        || ((state == S_MOMENT) && moment_count_valid);
+  // Shared shifter
+  // One right shifter serves the CORDIC's y >>> n, the moment normalization
+  // and the three gain shifts, each in its own states, with every amount
+  // taken from a register. A gain shift e << k is the low word of
+  // {e, 15'd0} >> (15 - k), and 15 - k is ~k.
+  logic [5:0]  norm_shift;
+  logic [63:0] shift_in;
+  logic [6:0]  shift_amount;
+  logic [31:0] shift_out;
+  assign norm_shift = moment_shift(state_rdata[47:0]);
+
+  always_comb begin
+    shift_in = {{38{cordic_y[25]}}, cordic_y};
+    shift_amount = {3'd0, cordic_step};
+    case (state)
+      S_MOMENT_M4: begin
+        shift_in = state_rdata;
+        shift_amount = {car_rate[21:16], 1'b0};
+      end
+      S_CN_MUL_B: begin
+        shift_in = {16'd0, ratio_num};
+        shift_amount = {1'b0, car_rate[21:16]};
+      end
+      S_CODE_DATA: begin
+        shift_in = {17'd0, {16{code_rate[15]}}, code_rate[15:0], 15'd0};
+        shift_amount = {3'd0, ~gain_kc};
+      end
+      S_CAR_DATA: begin
+        shift_in = {17'd0, error_word, 15'd0};
+        shift_amount = {3'd0, ~gain_ki};
+      end
+      S_SUM_KP: begin
+        shift_in = {17'd0, error_word, 15'd0};
+        shift_amount = {3'd0, ~gain_kp};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign shift_out = 32'(shift_in >> shift_amount);
+
+  // Normalize m4 as it arrives and m2 while count times b is formed. b
+  // saturates when m4 has a bit at 32 + 2s or above, which the shifter's
+  // low word does not show.
+  logic [31:0] norm_m4;
+  logic [63:0] m4_high;
+  logic        m4_over;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      m4_high[bit_index] = (8'(bit_index) >= {1'b0, car_rate[21:16], 1'b0} + 8'd32) && state_rdata[bit_index];
+    end
+  end
+
+  assign m4_over = (m4_high != 64'd0);
+  assign norm_m4 = m4_over ? 32'hFFFFFFFF : shift_out;
+
+  // Shared rate adder
+  // It takes the CORDIC's x step, the sign change of the closed IC, and the
+  // rate sums AID_CODE + (d << KC), F + (e << KI), + A, + CAR_IF and
+  // + (e << KP), each in its own state. car_rate starts from the new F,
+  // which is kept in op once the aiding multiply has freed it.
+  logic [31:0] rate_left;
+  logic [31:0] rate_right;
+  logic        rate_subtract;
+  logic [31:0] rate_result;
+  logic [31:0] code_base;
+  assign code_base = state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET;
+
+  always_comb begin
+    rate_left = {{6{cordic_x[25]}}, cordic_x};
+    rate_right = shift_out;
+    rate_subtract = cordic_y[25];
+    case (state)
+      S_INTEG: begin
+        rate_left = 32'd0;
+        rate_right = {{6{cordic_x[25]}}, cordic_x};
+        rate_subtract = cordic_x[25];
+      end
+      S_CODE_DATA: begin
+        rate_left = code_base;
+        rate_subtract = 1'b0;
+      end
+      S_CAR_DATA: begin
+        rate_left = state_rdata[63:32];
+        rate_subtract = 1'b0;
+      end
+      S_SUM_AID: begin
+        rate_left = car_rate;
+        rate_right = hi[31:0];
+        rate_subtract = 1'b0;
+      end
+      S_SUM_IF: begin
+        rate_left = car_rate;
+        rate_right = car_if;
+        rate_subtract = 1'b0;
+      end
+      S_SUM_KP: begin
+        rate_left = car_rate;
+        rate_subtract = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign rate_result = rate_subtract ? rate_left - rate_right : rate_left + rate_right;
+
+  // CORDIC y adder and its x >>> n, also the sign change of the closed IS.
+  // The difference is written as an inverted operand and a carry, because
+  // a choice between a sum and a difference was built as two adders.
+  logic [25:0] cross_left;
+  logic [25:0] cross_right;
+  logic        cross_subtract;
+  logic [25:0] cross_result;
+  logic [15:0] cordic_angle;
+
+  always_comb begin
+    if (state == S_INTEG) begin
+      cross_left = 26'd0;
+      cross_right = cordic_y;
+      cross_subtract = cordic_x[25];
+    end else begin
+      cross_left = cordic_y;
+      cross_right = cordic_x >>> cordic_step;
+      cross_subtract = !cordic_y[25];
+    end
+  end
+
+  assign cross_result = cross_left + (cross_right ^ {26{cross_subtract}}) + {25'd0, cross_subtract};
+  assign cordic_angle = atan_step(cordic_step);
+
+  // Shared step adder
+  // Shift-and-add multiply and restoring divide, one bit a cycle, the
+  // divider's overflow check, and the magnitude of the closed IE.
+  logic        mul_extend;
+  logic [32:0] div_shift;
+  logic [33:0] step_left;
+  logic [33:0] step_right;
+  logic        step_subtract;
+  logic [33:0] step_result;
+  logic        check_over;
+  assign mul_extend = mul_signed & op[31];
+  assign div_shift = {hi[31:0], lo[31]};
+
+  always_comb begin
+    step_left = {hi[32], hi};
+    step_right = lo[0] ? {{2{mul_extend}}, op} : 34'd0;
+    step_subtract = 1'b0;
+    case (state)
+      S_INTEG: begin
+        step_left = 34'd0;
+        step_right = {10'd0, hi[23:0]};
+        step_subtract = hi[23];
+      end
+      S_CODE_CHECK, S_CN_CHECK: begin
+        step_left = {1'b0, hi};
+        step_right = {2'b0, op};
+        step_subtract = 1'b1;
+      end
+      S_CODE_DIV, S_CN_DIV: begin
+        step_left = {1'b0, div_shift};
+        step_right = {2'b0, op};
+        step_subtract = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign step_result = step_subtract ? step_left - step_right : step_left + step_right;
+  assign check_over = !step_result[33];
+
+  // Arithmetic registers
+  // Each wide register has a clock gate of its own that opens only in the
+  // cycles in which it loads, so its next value needs no hold path.
+  logic reading;
+  logic taking;
+  assign reading = (state == S_READ) && integ_ready;
+  assign taking = (state == S_MOMENT) && moment_count_valid && (moment_chan == cur_chan);
+
+  // select the next values
+  logic [25:0] x_next;
+  logic [25:0] y_next;
+  logic [15:0] z_next;
+  logic [32:0] hi_next;
+  logic [31:0] lo_next;
+  logic [31:0] op_next;
+  logic [31:0] car_next;
+  logic [31:0] code_next;
+
+  always_comb begin
+    x_next = rate_result[25:0];
+    y_next = cross_result;
+    z_next = cordic_y[25] ? cordic_z - cordic_angle : cordic_z + cordic_angle;
+    hi_next = step_result[33:1];
+    lo_next = {step_result[0], lo[31:1]};
+    op_next = car_rate;
+    car_next = rate_result;
+    code_next = rate_result;
+    case (state)
+      // take the closed integrators as they are
+      S_READ: begin
+        x_next = {{2{integ_ic[23]}}, integ_ic};
+        y_next = {{2{integ_is[23]}}, integ_is};
+        hi_next = {9'd0, integ_ie};
+        op_next = {8'd0, integ_ip};
+      end
+
+      // turn a negative IC by half a cycle, and take the magnitude of IE for the divider
+      S_INTEG: begin
+        z_next = {cordic_x[25], 15'd0};
+        hi_next = {13'd0, step_result[23:4]};
+        lo_next = {step_result[3:0], 28'd0};
+      end
+
+      S_CODE_DIV, S_CN_DIV: begin
+        hi_next = step_result[33] ? div_shift : step_result[32:0];
+        lo_next = {lo[30:0], ~step_result[33]};
+      end
+
+      // keep the code error until the late half of the update
+      S_CODE_KEEP: begin
+        code_next = {16'd0, code_error};
+      end
+
+      // count and m2 arrive first, then m4
+      S_MOMENT: begin
+        x_next = state_rdata[25:0];
+        y_next = {4'd0, state_rdata[47:26]};
+        hi_next = 33'd0;
+        lo_next = {16'd0, state_rdata[63:48]};
+        car_next = {10'd0, norm_shift, 16'd0};
+      end
+
+      S_MOMENT_M4: begin
+        op_next = norm_m4;
+      end
+
+      S_CN_MUL_B: begin
+        car_next = {car_rate[31:16], shift_out[15:0]};
+      end
+
+      S_CN_SAVE: begin
+        x_next = {hi[9:0], lo[31:16]};
+        y_next = {4'd0, hi[31:10]};
+        hi_next = 33'd0;
+        lo_next = {16'd0, car_rate[15:0]};
+        op_next = {16'd0, car_rate[15:0]};
+      end
+
+      S_CN_SETUP: begin
+        hi_next = {1'b0, ratio_num[39:8]};
+        lo_next = {ratio_num[7:0], 24'd0};
+        op_next = {hi[15:0], lo[31:16]};
+      end
+
+      // keep the weight and cn0 until the commit
+      S_TABLE_DATA: begin
+        x_next = {7'd0, table_rdata[10:0], cn0};
+      end
+
+      S_CAR_DATA: begin
+        hi_next = 33'd0;
+        lo_next = AID_SCALE;
+        op_next = state_rdata[31:0];
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // open each register's gate in the states that load it
+  logic [7:0] load;
+  logic [7:0] gclk_load;
+  assign load[0] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE)
+                   || (state == S_TABLE_DATA);
+  assign load[1] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE);
+  assign load[2] = cordic_busy || (state == S_INTEG);
+  assign load[3] = reading || (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
+                   || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
+                   || (state == S_CN_SETUP) || (state == S_CAR_DATA);
+  assign load[4] = (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
+                   || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
+                   || (state == S_CN_SETUP) || (state == S_CAR_DATA);
+  assign load[5] = reading || (state == S_MOMENT_M4) || (state == S_CN_SAVE) || (state == S_CN_SETUP)
+                   || (state == S_CAR_DATA) || (state == S_SUM_AID);
+  assign load[6] = taking || (state == S_CN_MUL_B) || (state == S_CAR_DATA) || (state == S_SUM_AID)
+                   || (state == S_SUM_IF) || (state == S_SUM_KP);
+  assign load[7] = (state == S_CODE_KEEP) || (state == S_CODE_DATA);
+
+  for (genvar index = 0; index < 8; index++) begin : g_load
+    l2trk_clkgate u_gate (
+      .clk     (clk),
+      .enable  (load[index] && !stop),
+      .scan_en (scan_en),
+      .gclk    (gclk_load[index])
+    );
+  end
+
+  always_ff @(posedge gclk_load[0]) begin
+    cordic_x <= x_next;
+  end
+
+  always_ff @(posedge gclk_load[1]) begin
+    cordic_y <= y_next;
+  end
+
+  always_ff @(posedge gclk_load[2]) begin
+    cordic_z <= z_next;
+  end
+
+  always_ff @(posedge gclk_load[3]) begin
+    hi <= hi_next;
+  end
+
+  always_ff @(posedge gclk_load[4]) begin
+    lo <= lo_next;
+  end
+
+  always_ff @(posedge gclk_load[5]) begin
+    op <= op_next;
+  end
+
+  always_ff @(posedge gclk_load[6]) begin
+    car_rate <= car_next;
+  end
+
+  always_ff @(posedge gclk_load[7]) begin
+    code_rate <= code_next;
+  end
+
+  // Clock the flags only while a channel is in work.
+  assign arith_enable = ((state != S_IDLE) && (state != S_LATE) && (state != S_READY)
+                         && (state != S_MOMENT) && !commit_states)
+                        || taking;
 
   l2trk_clkgate u_arith_gate (
     .clk     (clk),
@@ -627,38 +919,18 @@ module l2trk_loop
   );
 
   always_ff @(posedge clk_arith) begin
-    if (cordic_busy && !stop) begin
-      if (!cordic_y[25]) begin
-        cordic_x <= cordic_x + cordic_y_shift;
-        cordic_y <= cordic_y - cordic_x_shift;
-        cordic_z <= cordic_z + cordic_angle;
-      end else begin
-        cordic_x <= cordic_x - cordic_y_shift;
-        cordic_y <= cordic_y + cordic_x_shift;
-        cordic_z <= cordic_z - cordic_angle;
-      end
-    end
-
     if (!stop) begin
       case (state)
-        // load the CORDIC and the code divider from the closed integrators
-        S_INTEG: begin
-          if (integ_ic[23]) begin
-            cordic_x <= 26'd0 - integ_ic_wide;
-            cordic_y <= 26'd0 - integ_is_wide;
-            cordic_z <= 16'h8000;
-          end else begin
-            cordic_x <= integ_ic_wide;
-            cordic_y <= integ_is_wide;
-            cordic_z <= 16'h0000;
+        S_READ: begin
+          if (integ_ready) begin
+            quotient_over <= 1'b0;
+            cn0_zero <= 1'b0;
           end
-          hi <= {13'd0, integ_ie_mag[23:4]};
-          lo <= {integ_ie_mag[3:0], 28'd0};
-          op <= {8'd0, integ_ip};
-          error_negative <= integ_ie[23];
-          power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
-          quotient_over <= 1'b0;
-          cn0_zero <= 1'b0;
+        end
+
+        S_INTEG: begin
+          error_negative <= hi[23];
+          power_invalid <= op[23] || (op[23:0] == 24'd0);
         end
 
         S_CODE_CHECK, S_CN_CHECK: begin
@@ -667,78 +939,20 @@ module l2trk_loop
           end
         end
 
-        S_CODE_DIV, S_CN_DIV: begin
-          hi <= div_diff[33] ? div_shift : div_diff[32:0];
-          lo <= {lo[30:0], ~div_diff[33]};
-        end
-
-        // keep the code error until the late half of the update
-        S_CODE_KEEP: begin
-          code_rate <= {16'd0, code_error};
-        end
-
-        // count and normalized m2 arrive first, then m4
         S_MOMENT: begin
-          if (moment_count_valid && (moment_chan == cur_chan)) begin
-            lo <= {16'd0, state_rdata[63:48]};
-            hi <= 33'd0;
-            car_rate <= {10'd0, norm_shift, norm_m2};
-            cn0_zero <= (state_rdata[63:48] == 16'd0) || (norm_m2 == 16'd0);
-          end
+          cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
         end
 
         S_MOMENT_M4: begin
-          op <= norm_m4;
           mul_signed <= 1'b0;
         end
 
-        S_AID_MUL, S_CN_MUL_B, S_CN_MUL_A: begin
-          hi <= mul_sum[33:1];
-          lo <= {mul_sum[0], lo[31:1]};
-        end
-
-        S_CN_SAVE: begin
-          cordic_x <= {hi[9:0], lo[31:16]};
-          cordic_y <= {4'd0, hi[31:10]};
-          op <= {16'd0, car_rate[15:0]};
-          lo <= {16'd0, car_rate[15:0]};
-          hi <= 33'd0;
-        end
-
         S_CN_SETUP: begin
-          op <= {hi[15:0], lo[31:16]};
-          hi <= {1'b0, ratio_num[39:8]};
-          lo <= {ratio_num[7:0], 24'd0};
           quotient_over <= (ratio_num[47:40] != 8'd0);
         end
 
-        // keep the weight and cn0 until the commit
-        S_TABLE_DATA: begin
-          cordic_x <= {7'd0, table_rdata[10:0], cn0};
-        end
-
-        S_CODE_DATA: begin
-          code_rate <= (state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET) + code_error_kc;
-        end
-
         S_CAR_DATA: begin
-          freq_next <= state_rdata[63:32] + error_ki;
-          op <= state_rdata[31:0];
-          lo <= AID_SCALE;
-          hi <= 33'd0;
           mul_signed <= 1'b1;
-        end
-
-        S_SUM_IF: begin
-          car_rate <= hi[31:0] + car_if;
-        end
-
-        S_SUM_F: begin
-          car_rate <= car_rate + freq_next;
-        end
-
-        S_SUM_KP: begin
-          car_rate <= car_rate + error_kp;
         end
 
         default: begin
@@ -752,7 +966,7 @@ module l2trk_loop
     fsm_state_req = 1'b0;
     fsm_state_write = 1'b0;
     fsm_state_addr = {cur_chan, 2'd0};
-    fsm_state_wdata = {freq_next, 32'd0};
+    fsm_state_wdata = {op, 32'd0};
     fsm_state_wmask = {32'hFFFFFFFF, 32'd0};
     case (state)
       S_CODE_REQ: begin

@@ -281,3 +281,13 @@ the placed or routed utilization of the core, SRAMs included.
      - 266 edges at global route, 0 after
      - 0
      - 72.1%
+   * - 020
+     - 073e365
+     - bank
+     - integrators and loop unit against the area budget, final stage
+     - +0.155
+     - 0
+     - +0.086
+     - 108 edges at global route, 0 after
+     - 0
+     - 70.9%, integrators 98,825 um2, loop unit 71,417 um2
