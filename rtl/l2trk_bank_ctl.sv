@@ -279,7 +279,7 @@ module l2trk_bank_ctl
   assign aid_fifo_push = aid_held && (aid_fifo_count != 2'(AID_DEPTH));
   assign aid_req = (aid_fifo_count != 2'd0);
   logic aid_grant;
-  assign aid_grant = state_gnt && aid_req;
+  assign aid_grant = state_gnt && aid_req && (cstate != C_STATE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,12 +397,15 @@ module l2trk_bank_ctl
     end
   end
 
-  // loop state: aiding before register access
+  // loop state: register access before aiding
+  // A register request waits for the loop state at most once per ring frame,
+  // while aiding queues its messages, so the request goes first to keep its
+  // answer within 24 cycles during a full-bank burst.
   assign state_req = aid_req || (cstate == C_STATE);
-  assign state_write = aid_req || cfg_is_write;
+  assign state_write = (cstate == C_STATE) ? cfg_is_write : aid_req;
 
   always_comb begin
-    if (aid_req) begin
+    if (aid_req && (cstate != C_STATE)) begin
       state_addr = {aid_fifo_chan[aid_fifo_head], 1'b0, aid_half};
       state_wdata = aid_half ? {31'd0, 1'b1, aid_fifo_word[aid_fifo_head][31:0]}
                              : {32'd0, aid_fifo_word[aid_fifo_head][63:32]};
@@ -440,7 +443,7 @@ module l2trk_bank_ctl
   logic       ring_granted;
   logic [63:0] sram_word;
 
-  assign state_granted = (cstate == C_STATE) && state_gnt && !aid_req;
+  assign state_granted = (cstate == C_STATE) && state_gnt;
   assign table_granted = (cstate == C_TABLE) && table_gnt;
   assign ring_granted = (cstate == C_RING) && ring_gnt;
 

@@ -66,3 +66,9 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# the bank's own testbench, which drives its ports directly
+[[extra_bench]]
+top = "bank_tb"
+files = ["tb/unit/bank_tb.sv"]
+plusargs = ["+seed=1"]
