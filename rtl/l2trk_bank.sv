@@ -303,7 +303,8 @@ module l2trk_bank
     .read_ip      (integ_ip),
     .clear        (integ_clear),
     .clear_chan   (integ_clear_chan),
-    .clear_period (integ_period)
+    .clear_period (integ_period),
+    .period       (proc_period)
   );
 
   l2trk_wring u_wring (

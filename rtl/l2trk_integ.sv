@@ -29,7 +29,10 @@ module l2trk_integ
   // clear one channel's accumulators of one set
   input  logic                                    clear,
   input  logic [3:0]                              clear_chan,
-  input  logic                                    clear_period
+  input  logic                                    clear_period,
+
+  // period bit of the samples that the lanes process
+  input  logic                                    period
 );
 
   // Accumulator groups are numbered 2*chan + period. Port p carries the
@@ -156,11 +159,25 @@ module l2trk_integ
     assign total[index] = value;
   end
 
+  // Start the set that opens from zero at each period toggle. A channel that
+  // the loop unit abandoned after an early epoch still holds its sums there.
+  logic               period_q;
+  logic               toggle;
+  logic [GROUPS-1:0]  opening;
+
+  assign toggle = (period != period_q);
+
+  for (genvar index = 0; index < GROUPS; index++) begin : g_opening
+    assign opening[index] = toggle && ((index % 2) == int'(period));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      period_q <= 1'b0;
       stale <= '1;
     end else begin
-      stale <= (stale | wipe) & ~add;
+      period_q <= period;
+      stale <= (stale | wipe | opening) & ~add;
     end
   end
 

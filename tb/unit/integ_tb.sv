@@ -28,6 +28,7 @@ module integ_tb;
   logic                                    clear;
   logic [3:0]                              clear_chan;
   logic                                    clear_period;
+  logic                                    period = 1'b0;
 
   l2trk_integ dut (.*);
 
@@ -41,6 +42,8 @@ module integ_tb;
   int   reads_checked = 0;
   int   reads_waited = 0;
   int   saturated = 0;
+  int   toggles = 0;
+  logic period_seen = 1'b0;
 
   function automatic int accumulate(input int running, input logic [PRODUCT_W-1:0] product);
     int sum;
@@ -116,6 +119,12 @@ module integ_tb;
     end
     if (clear) begin
       for (int k = 0; k < 4; k++) total[clear_chan][clear_period][k] = 0;
+    end
+    if (period != period_seen) begin
+      for (int chan = 0; chan < BANK_CHANNELS; chan++) begin
+        for (int k = 0; k < 4; k++) total[chan][period][k] = 0;
+      end
+      period_seen = period;
     end
     for (int port = 0; port < SQUARE_PORTS; port++) begin
       if (prod_valid[port]) begin
@@ -198,6 +207,15 @@ module integ_tb;
         read_chan = 4'($urandom_range(0, BANK_CHANNELS - 1));
         read_period = 1'($urandom);
       end
+      // toggle the period now and then, with no product of the opening set
+      // in that cycle, as the lanes' pipeline guarantees
+      if ($urandom_range(0, 199) == 0) begin
+        period = ~period;
+        toggles++;
+        for (int port = 0; port < SQUARE_PORTS; port++) begin
+          if (prod_valid[port] && prod_period[port] == period) prod_valid[port] = 1'b0;
+        end
+      end
       // the loop unit never clears the group that it reads in the same cycle
       if ($urandom_range(0, 24) == 0) begin
         clear = 1'b1;
@@ -211,8 +229,9 @@ module integ_tb;
     end
     next_cycle();
 
-    $display("integ_tb: %0d reads, %0d waited for a product, %0d saturated adds", reads_checked, reads_waited, saturated);
-    if (errors == 0 && reads_checked > 1000 && reads_waited > 1000 && saturated > 100) begin
+    $display("integ_tb: %0d reads, %0d waited for a product, %0d saturated adds, %0d period toggles",
+             reads_checked, reads_waited, saturated, toggles);
+    if (errors == 0 && reads_checked > 1000 && reads_waited > 1000 && saturated > 100 && toggles > 10) begin
       $display("integ_tb: PASS");
     end else begin
       $error("integ_tb: FAIL with %0d errors", errors);
