@@ -447,9 +447,8 @@ to the synthesized area in run 009.
    * - integrators
      - 113,300
      - 52,000
-     - at ``LANES`` = 2, one set of accumulators in flops and the closed set
-       in the loop state SRAM (see below); at 3 and more, both sets in flops
-       with one selection multiplexer for the products and the loop unit's
+     - the closed set in the loop state SRAM at ``LANES`` = 2 (see below),
+       else one selection multiplexer for the products and the loop unit's
        read
    * - squarer
      - 66,500
@@ -496,33 +495,16 @@ Closed set in the loop state
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 At ``LANES`` = 2 the loop state uses 24 of its 64 words, so the closed set
-(two words a channel) takes words 24 to 35. Each channel has one set of four
-accumulators in flops and a fresh flag.
-
-1. When the epoch sample reaches the bank, a copy sequencer takes the loop
-   state port at the highest priority, once the moment unit has finished
-   the entry in hand (at most four cycles).
-2. It copies first the channels that did not dump on the epoch sample, since
-   their sums are final, in slot order and then lane order. It copies a
-   channel that dumped on the epoch sample once that product has been added,
-   by cycle 12. That channel cannot dump again before cycle 48.
-3. A copy is two masked writes. It sets the channel's fresh flag, so that
-   the channel's next product loads ``sat24(p >>> 2)`` instead of adding,
-   and no clear is written.
-4. A product of the new period whose channel has not been copied waits in
-   the squarer's queue.
-5. The loop unit reads a channel's closed set from the loop state, two reads
-   at the start of its service.
-
-With every channel closing on the sample after the epoch sample, the copies
-start in cycle 5 and channel ``i`` is copied by cycle ``6 + 2i``. Its
-product is added in cycle ``max(10 + i, 7 + 2i)``, that is in cycles 10 to 17,
-against the bound of ``D + 10`` after its own sample (cycles 17 to 19). The
-observables are delayed by at most 12 cycles against their 300.
-
-At ``LANES`` = 3 and more the copies do not finish in time (30 writes at one
-a cycle at ``LANES`` = 5 against the deadline at cycle 19), and the loop state
-is full at 5. There both sets stay in flops.
+(two words a channel) could take words 24 to 35, with one set of
+accumulators in flops and a copy of each channel's sums after the epoch
+sample. That design was built and measured in run 021. It met the window
+close bound exactly (10 cycles) only with a third squarer queue entry per
+lane and a release of waiting products from the copy sequencer's pick, which
+gave back 17,700 of the 47,000 um2 that the integrators saved, and it left
+four mutants in the new logic that no test at the ports reaches. It was not
+taken. Both sets stay in flops at every value of ``LANES``, the loop unit
+reads them through the products' selection multiplexer (run 020), and the
+set that opens at each period toggle starts from zero.
 
 Inside a bank
 ~~~~~~~~~~~~~
