@@ -32,6 +32,12 @@ module l2trk_loop
   input  logic [INTEG_W-1:0]        integ_ie,
   input  logic [INTEG_W-1:0]        integ_ip,
 
+  // closed set copies into the loop state, ahead of every other request
+  input  logic                      copy_req,
+  input  logic [5:0]                copy_addr,
+  input  logic [63:0]               copy_wdata,
+  input  logic                      copy_hold,
+
   // squarer weights
   output logic                      weight_write,
   output logic [3:0]                weight_chan,
@@ -50,6 +56,7 @@ module l2trk_loop
 
   // moment unit, always granted
   output logic                      moment_take,
+  output logic                      moment_hold,
   input  logic                      moment_req,
   input  logic                      moment_write,
   input  logic [5:0]                moment_addr,
@@ -100,8 +107,18 @@ module l2trk_loop
   // the moment unit and the observable return to take the port first.
   localparam logic [5:0] LATE_OFFSET = 6'd48;
 
-  typedef enum logic [4:0] {
+  // At LANES = 2 the closed set is read from loop state words 24 + 2*chan
+  // (cd and sd sums) and 25 + 2*chan (el and pp sums).
+  localparam bit CLOSED_IN_STATE = (LANES == 2);
+  localparam logic [5:0] CLOSED_BASE = 6'd24;
+
+  typedef enum logic [5:0] {
     S_IDLE,
+    S_CLOSED_A,
+    S_CLOSED_A_WAIT,
+    S_CLOSED_A_DATA,
+    S_CLOSED_B,
+    S_CLOSED_B_WAIT,
     S_INTEG,
     S_CODE_CHECK,
     S_CODE_DIV,
@@ -323,8 +340,32 @@ module l2trk_loop
             late_seen <= 1'b0;
             commit_seen <= 1'b0;
             cur_chan <= start_chan;
-            state <= S_INTEG;
+            state <= CLOSED_IN_STATE ? S_CLOSED_A : S_INTEG;
           end
+        end
+
+        S_CLOSED_A: begin
+          if (fsm_gnt) begin
+            state <= S_CLOSED_A_WAIT;
+          end
+        end
+
+        S_CLOSED_A_WAIT: begin
+          state <= S_CLOSED_A_DATA;
+        end
+
+        S_CLOSED_A_DATA: begin
+          state <= S_CLOSED_B;
+        end
+
+        S_CLOSED_B: begin
+          if (fsm_gnt) begin
+            state <= S_CLOSED_B_WAIT;
+          end
+        end
+
+        S_CLOSED_B_WAIT: begin
+          state <= S_INTEG;
         end
 
         S_INTEG: begin
@@ -601,13 +642,34 @@ module l2trk_loop
   assign cordic_y_shift = cordic_y >>> cordic_step;
   assign cordic_angle = atan_step(cordic_step);
 
+  // closed sums, from the loop state or the integrators' read port
+  logic [INTEG_W-1:0] closed_ic;
+  logic [INTEG_W-1:0] closed_is;
+  logic [INTEG_W-1:0] closed_ie;
+  logic [INTEG_W-1:0] closed_ip;
+  logic               cordic_load;
+
+  if (CLOSED_IN_STATE) begin : g_closed_state
+    assign closed_ic = state_rdata[2*INTEG_W-1:INTEG_W];
+    assign closed_is = state_rdata[INTEG_W-1:0];
+    assign closed_ie = state_rdata[2*INTEG_W-1:INTEG_W];
+    assign closed_ip = state_rdata[INTEG_W-1:0];
+    assign cordic_load = (state == S_CLOSED_A_DATA);
+  end else begin : g_closed_integ
+    assign closed_ic = integ_ic;
+    assign closed_is = integ_is;
+    assign closed_ie = integ_ie;
+    assign closed_ip = integ_ip;
+    assign cordic_load = (state == S_INTEG);
+  end
+
   // integrator words widened for the CORDIC and the divider
   logic [25:0] integ_ic_wide;
   logic [25:0] integ_is_wide;
   logic [23:0] integ_ie_mag;
-  assign integ_ic_wide = {{2{integ_ic[23]}}, integ_ic};
-  assign integ_is_wide = {{2{integ_is[23]}}, integ_is};
-  assign integ_ie_mag = integ_ie[23] ? 24'd0 - integ_ie : integ_ie;
+  assign integ_ic_wide = {{2{closed_ic[23]}}, closed_ic};
+  assign integ_is_wide = {{2{closed_is[23]}}, closed_is};
+  assign integ_ie_mag = closed_ie[23] ? 24'd0 - closed_ie : closed_ie;
 
   // count times b, kept in the CORDIC x and y registers while a*a is formed
   logic [47:0] ratio_num;
@@ -639,24 +701,28 @@ module l2trk_loop
       end
     end
 
+    // load the CORDIC from the closed integrators
+    if (cordic_load && !stop) begin
+      if (closed_ic[23]) begin
+        cordic_x <= 26'd0 - integ_ic_wide;
+        cordic_y <= 26'd0 - integ_is_wide;
+        cordic_z <= 16'h8000;
+      end else begin
+        cordic_x <= integ_ic_wide;
+        cordic_y <= integ_is_wide;
+        cordic_z <= 16'h0000;
+      end
+    end
+
     if (!stop) begin
       case (state)
-        // load the CORDIC and the code divider from the closed integrators
+        // load the code divider from the closed integrators
         S_INTEG: begin
-          if (integ_ic[23]) begin
-            cordic_x <= 26'd0 - integ_ic_wide;
-            cordic_y <= 26'd0 - integ_is_wide;
-            cordic_z <= 16'h8000;
-          end else begin
-            cordic_x <= integ_ic_wide;
-            cordic_y <= integ_is_wide;
-            cordic_z <= 16'h0000;
-          end
           hi <= {13'd0, integ_ie_mag[23:4]};
           lo <= {integ_ie_mag[3:0], 28'd0};
-          op <= {8'd0, integ_ip};
-          error_negative <= integ_ie[23];
-          power_invalid <= integ_ip[23] || (integ_ip == 24'd0);
+          op <= {8'd0, closed_ip};
+          error_negative <= closed_ie[23];
+          power_invalid <= closed_ip[23] || (closed_ip == 24'd0);
           quotient_over <= 1'b0;
           cn0_zero <= 1'b0;
         end
@@ -755,6 +821,14 @@ module l2trk_loop
     fsm_state_wdata = {freq_next, 32'd0};
     fsm_state_wmask = {32'hFFFFFFFF, 32'd0};
     case (state)
+      S_CLOSED_A: begin
+        fsm_state_req = 1'b1;
+        fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b0};
+      end
+      S_CLOSED_B: begin
+        fsm_state_req = 1'b1;
+        fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b1};
+      end
       S_CODE_REQ: begin
         fsm_state_req = 1'b1;
         fsm_state_addr = {cur_chan, 2'd1};
@@ -778,10 +852,31 @@ module l2trk_loop
     endcase
   end
 
-  // loop state port: moment unit, observable return, sequencer, controller
-  assign obs_gnt = obs_req && !moment_req && !stop;
-  assign fsm_gnt = fsm_state_req && !moment_req && !obs_req && !stop;
-  assign ctl_gnt = ctl_req && !moment_req && !obs_req && !fsm_state_req && !stop;
+  // The moment unit starts no entry while the closed set is copied, nor
+  // after that while the requests that the copies kept waiting are served.
+  logic others_waiting;
+  logic drain_active;
+  logic drain_q;
+  logic copy_hold_q;
+
+  assign others_waiting = obs_req || fsm_state_req || ctl_req;
+  assign drain_active = (copy_hold_q || drain_q) && !copy_hold && others_waiting;
+  assign moment_hold = copy_hold || drain_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_hold_q <= 1'b0;
+      drain_q <= 1'b0;
+    end else begin
+      copy_hold_q <= copy_hold;
+      drain_q <= drain_active;
+    end
+  end
+
+  // loop state port: copies, moment unit, observable return, sequencer, controller
+  assign obs_gnt = obs_req && !copy_req && !moment_req && !stop;
+  assign fsm_gnt = fsm_state_req && !copy_req && !moment_req && !obs_req && !stop;
+  assign ctl_gnt = ctl_req && !copy_req && !moment_req && !obs_req && !fsm_state_req && !stop;
 
   always_comb begin
     state_mem_req = 1'b0;
@@ -791,6 +886,12 @@ module l2trk_loop
     state_mem_wmask = ctl_wmask;
     if (stop) begin
       state_mem_req = 1'b0;
+    end else if (copy_req) begin
+      state_mem_req = 1'b1;
+      state_mem_write = 1'b1;
+      state_mem_addr = copy_addr;
+      state_mem_wdata = copy_wdata;
+      state_mem_wmask = {64{1'b1}};
     end else if (moment_req) begin
       state_mem_req = 1'b1;
       state_mem_write = moment_write;
@@ -888,8 +989,13 @@ module l2trk_loop
     else $error("loop: m4 did not follow the count word");
 
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
-    (state == S_CODE_WAIT || state == S_CAR_WAIT) |=> state_mem_rvalid)
+    (state == S_CODE_WAIT || state == S_CAR_WAIT || state == S_CLOSED_A_WAIT || state == S_CLOSED_B_WAIT)
+    |=> state_mem_rvalid)
     else $error("loop: loop state read data missing");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    !(copy_req && moment_req))
+    else $error("loop: closed set copy met a moment unit access");
 
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_TABLE_WAIT) |=> table_mem_rvalid)
