@@ -120,6 +120,7 @@ module l2trk_integ
     logic [N-1:0]       fresh;
     logic [N-1:0]       copied;
     logic [N-1:0]       owed;
+    logic [N-1:0]       late;
     logic [N-1:0]       waiting;
     logic [N-1:0]       queued;
     logic [N-1:0]       in_flight;
@@ -202,30 +203,60 @@ module l2trk_integ
       assign blocking[chan] = head[chan] && (behind != '0);
     end
 
-    // pick the next channel: a blocking product, then the oldest waiting products, then slot order and lane order
+    // Pick the next channel: a blocking product, then the oldest waiting
+    // products, then in slot order and lane order the channels that had no
+    // product of the closing period in flight, then the others. Those cannot
+    // dump again within 48 cycles, so they wait for their last add.
     assign candidate = ~copied & ~in_copy & known & ~owed & ~open_dump;
     assign may_pick = copying && (copy_cycle >= FIRST_PICK) && !copy_first;
 
+    // first channel of a set in slot order and lane order, one-hot
+    function automatic logic [N-1:0] first_in_order(input logic [N-1:0] set);
+      logic [N-1:0] found;
+      logic         taken;
+      found = '0;
+      taken = 1'b0;
+      for (int order = 0; order < N; order++) begin
+        if (set[SLOTS * (order % LANES) + order / LANES] && !taken) begin
+          found[SLOTS * (order % LANES) + order / LANES] = 1'b1;
+          taken = 1'b1;
+        end
+      end
+      return found;
+    endfunction
+
+    logic [N-1:0] chosen;
+    logic [N-1:0] pick;
+    logic [N-1:0] release_head;
+
     always_comb begin
-      pick_valid = 1'b0;
+      if ((candidate & blocking) != '0) begin
+        chosen = candidate & blocking;
+      end else if ((candidate & head_now) != '0) begin
+        chosen = candidate & head_now;
+      end else if ((candidate & ~late) != '0) begin
+        chosen = candidate & ~late;
+      end else begin
+        chosen = candidate;
+      end
+    end
+
+    assign pick = may_pick ? first_in_order(chosen) : '0;
+
+    // Only a waiting product at its queue's head can go at the pick, so the
+    // squarer's release is taken from the first two classes alone. This
+    // keeps the path into the squarer's multipliers within the clock.
+    assign release_head = (may_pick && (candidate & blocking) != '0) ? first_in_order(candidate & blocking)
+                        : (may_pick && (candidate & head_now) != '0) ? first_in_order(candidate & head_now) & head : '0;
+    assign pick_valid = (pick != '0);
+
+    always_comb begin
       pick_chan = 4'd0;
-      for (int order = N - 1; order >= 0; order--) begin
-        if (candidate[SLOTS * (order % LANES) + order / LANES]) begin
-          pick_valid = 1'b1;
-          pick_chan = 4'(SLOTS * (order % LANES) + order / LANES);
+      for (int chan = 0; chan < N; chan++) begin
+        if (pick[chan]) begin
+          pick_chan = 4'(chan);
         end
       end
-      for (int order = N - 1; order >= 0; order--) begin
-        if (candidate[SLOTS * (order % LANES) + order / LANES] && head_now[SLOTS * (order % LANES) + order / LANES]) begin
-          pick_chan = 4'(SLOTS * (order % LANES) + order / LANES);
-        end
-      end
-      for (int order = N - 1; order >= 0; order--) begin
-        if (candidate[SLOTS * (order % LANES) + order / LANES] && blocking[SLOTS * (order % LANES) + order / LANES]) begin
-          pick_chan = 4'(SLOTS * (order % LANES) + order / LANES);
-        end
-      end
-      pick_valid = pick_valid && may_pick;
     end
 
     assign copy_last = copy_second && ((copied | in_copy) == '1);
@@ -279,7 +310,7 @@ module l2trk_integ
       for (int chan = 0; chan < N; chan++) begin
         prod_hold[2 * chan + 0] = holds_closing[chan] && (closing != 1'b0);
         prod_hold[2 * chan + 1] = holds_closing[chan] && (closing != 1'b1);
-        if (in_copy[chan] || (pick_valid && pick_chan == 4'(chan))) begin
+        if (in_copy[chan] || release_head[chan]) begin
           prod_hold[2 * chan +: 2] = 2'b00;
         end
       end
@@ -289,9 +320,11 @@ module l2trk_integ
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         owed <= '0;
+        late <= '0;
         waiting <= '0;
       end else begin
         owed <= (owed | open_dump) & ~added;
+        late <= epoch_now ? '0 : late | (holds_closing & (owed | open_dump));
         waiting <= (waiting | held_dump) & ~(copy_second ? in_copy : '0);
       end
     end
