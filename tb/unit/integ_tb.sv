@@ -5,7 +5,7 @@ module integ_tb;
 
   localparam int CYCLES = 30000;
   localparam int PORT_CHANNELS = 2 * SLOTS;
-  localparam int EPOCHS = 400;
+  localparam int EPOCHS = 1000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -330,7 +330,8 @@ module integ_tb;
   int          bursts = 0;
   logic        period_now;
   logic        hold_seen;
-  bit          tight;
+  bit          tight_epoch;
+  int          next_pattern = 0;
 
   // drive the lanes' dumps of this cycle
   always @(negedge clk) begin
@@ -445,14 +446,27 @@ module integ_tb;
   task automatic run_period(input int epoch);
     int samples;
     int pattern;
+    int after [BANK_CHANNELS];
+    int queue_case [BANK_CHANNELS];
+    bit tight_after;
     logic [BANK_CHANNELS-1:0] closing;
-    tight = ($urandom_range(0, 1) == 1);
+
+    // Pattern 7 puts channels 2 and 5 on the first sample after the epoch
+    // sample and channels 0, 3 and 4 on the second, with the samples three
+    // cycles apart. A queue of two entries a lane overflows there, as a
+    // model of the lanes, the squarer and the copies found.
+    queue_case = '{1, -1, 0, 1, 1, 0};
+    pattern = next_pattern;
+    next_pattern = int'($urandom_range(0, 7));
+    tight_after = tight_epoch;
+    tight_epoch = (next_pattern == 7) || ($urandom_range(0, 1) == 1);
     samples = 20 + int'($urandom_range(0, 40));
-    pattern = int'($urandom_range(0, 5));
+    for (int chan = 0; chan < BANK_CHANNELS; chan++) after[chan] = int'($urandom_range(0, 3)) - 1;
     for (int n = 0; n <= samples; n++) begin
       automatic bit is_epoch = (n == samples);
       automatic bit after_epoch = (n <= 2) && (epoch > 0);
       automatic bit quiet = (n >= samples - 16) || after_epoch;
+      automatic bit calm = (next_pattern == 7) && (n >= samples - 16);
       @(negedge clk);
 
       // Channels close at most once every 16 samples. The patterns put
@@ -462,13 +476,15 @@ module integ_tb;
       for (int chan = 0; chan < BANK_CHANNELS; chan++) begin
         automatic bit free = (tick - last_close[chan]) >= 48;
         automatic int draw = int'($urandom_range(0, 99));
-        if (!free) continue;
+        if (!free || calm) continue;
         case (pattern)
           0: closing[chan] = (draw < 12);
           1: closing[chan] = is_epoch || (!quiet && draw < 3);
           2: closing[chan] = (after_epoch && n == 0) || (!quiet && draw < 3);
           3: closing[chan] = (after_epoch && n == 1) || (!quiet && draw < 3);
           4: closing[chan] = (after_epoch && draw < 50) || (is_epoch && draw < 50);
+          5: closing[chan] = (after_epoch && n == after[chan]) || (!quiet && draw < 3);
+          7: closing[chan] = (after_epoch && n == queue_case[chan]) || (!quiet && draw < 3);
           default: closing[chan] = (n == samples - 1 && draw < 50) || (after_epoch && draw < 60);
         endcase
       end
@@ -493,7 +509,7 @@ module integ_tb;
       if (is_epoch) period_now = !period_now;
 
       // samples at the shortest spacing around the epoch sample half the time
-      if ((is_epoch || after_epoch) && tight) begin
+      if ((is_epoch && tight_epoch) || (after_epoch && tight_after)) begin
         @(negedge clk);
       end else begin
         repeat (int'($urandom_range(1, 3))) @(negedge clk);
@@ -512,6 +528,7 @@ module integ_tb;
     end
     period_now = 1'b0;
     hold_seen = 1'b0;
+    tight_epoch = 1'b0;
     $display("integ_tb: closed set copies over %0d periods", EPOCHS);
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin
       run_period(epoch);
