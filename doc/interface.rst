@@ -320,6 +320,29 @@ clear them.
      - ``m4[63:32]``
      - ``m4[31:0]``
 
+At ``LANES`` = 2 words 24 to 35 hold the closed set, the integrator sums of
+the period that ended at the last epoch sample, two words for each channel.
+The bank writes them after every epoch sample and the loop unit reads them
+at the channel's service. They are register-visible at bank addresses 0x200
+to 0x27F like the other words, and a register write to them changes the
+sums that the loop unit reads next.
+
+.. list-table:: Closed set words at ``LANES`` = 2
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:48
+     - Bits 47:24
+     - Bits 23:0
+   * - ``24 + 2*j``
+     - zero
+     - ``IC`` (sum of ``cd``)
+     - ``IS`` (sum of ``sd``)
+   * - ``25 + 2*j``
+     - zero
+     - ``IE`` (sum of ``el``)
+     - ``IP`` (sum of ``pp``)
+
 .. list-table:: Window ring entry
    :header-rows: 1
 
@@ -413,10 +436,12 @@ Requests that meet
      - Applied in arrival order. In the same cycle the aiding goes first and
        the register write stands.
    * - loop state
-     - moment unit, observable return, loop unit, aiding, register access
+     - closed set copy (``LANES`` = 2), moment unit, observable return, loop
+       unit, aiding, register access
      - Priority in that order. A waiting request is never lost. Words 0 and 1
        are written by half, so aiding and the loop unit never undo each
-       other's halves.
+       other's halves. The moment unit starts no entry during the copy, nor
+       after it while a request that the copy kept waiting is still waiting.
    * - moment words of a channel
      - moment unit, loop unit
      - Only the moment unit writes them. The loop unit's read-and-clear is an

@@ -471,23 +471,44 @@ accumulators in flops and a fresh flag.
 1. When the epoch sample reaches the bank, a copy sequencer takes the loop
    state port at the highest priority, once the moment unit has finished
    the entry in hand (at most four cycles).
-2. It copies first the channels that did not dump on the epoch sample, since
-   their sums are final, in slot order and then lane order. It copies a
-   channel that dumped on the epoch sample once that product has been added,
-   by cycle 12. That channel cannot dump again before cycle 48.
-3. A copy is two masked writes. It sets the channel's fresh flag, so that
-   the channel's next product loads ``sat24(p >>> 2)`` instead of adding,
-   and no clear is written.
+2. It copies first the channels that had no product of the closing period
+   in flight, since their sums are final, in slot order and then lane order.
+   It copies the others once that product has been added, by cycle 12. Such
+   a channel cannot dump again before cycle 48. A channel of slot ``s`` is
+   judged from cycle ``4 + s``, when its dump of the epoch sample leaves the
+   lane.
+3. A copy is two writes. It sets the channel's fresh flag, so that the
+   channel's next product loads ``sat24(p >>> 2)`` instead of adding, and no
+   clear is written.
 4. A product of the new period whose channel has not been copied waits in
-   the squarer's queue.
+   the squarer's queue, and goes when the copy of its channel is picked, so
+   that it is added in the cycle of the second write. A waiting product
+   holds up those behind it in its lane, so the sequencer picks first a
+   channel whose waiting product has others queued behind it, then the
+   oldest waiting products, then slot and lane order. The queue holds three
+   dumps a lane, one for each of the lane's channels.
 5. The loop unit reads a channel's closed set from the loop state, two reads
    at the start of its service.
 
 With every channel closing on the sample after the epoch sample, the copies
-start in cycle 5 and channel ``i`` is copied by cycle ``6 + 2i``. Its
-product is added in cycle ``max(10 + i, 7 + 2i)``, that is in cycles 10 to 17,
-against the bound of ``D + 10`` after its own sample (cycles 17 to 19). The
-observables are delayed by at most 12 cycles against their 300.
+start in cycle 5 and the ``i``-th channel in slot and lane order is copied
+by cycle ``6 + 2i``. Its product is added in cycle ``max(10 + i, 6 + 2i)``,
+that is in cycles 10 to 16, against 10 cycles after its lane's close (cycles
+14 to 16). The last channel meets the bound exactly, and run 019 measures 10
+cycles there. A cycle model of the lanes, the squarer's queues and the
+sequencer meets the bound in every case with each channel closing on one of
+the samples from the one before the epoch sample to the third after it, at
+three and four cycles a sample (run 019).
+
+The copies take the loop state port for at most 12 cycles, all of them by
+cycle 20. The observable return, the loop unit, aiding and register access
+therefore wait at most 16 cycles at the epoch sample (the moment unit's
+entry in hand and the copies), and the requests kept waiting are served
+before the moment unit starts its next entry. The moment unit waits until
+the copies are done and those requests have been served. The observables are
+delayed by at most 16 cycles against their 300. A register access can still
+wait longer behind aiding at its highest rate (finding 23), with or without
+the copies.
 
 At ``LANES`` = 3 and more the copies do not finish in time (30 writes at one
 a cycle at ``LANES`` = 5 against the deadline at cycle 19), and the loop state

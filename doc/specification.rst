@@ -394,6 +394,13 @@ toggles, every channel's accumulators in the set that opens also start from
 zero. A channel that the loop unit abandoned after an early epoch therefore
 carries no sums into the period after next.
 
+At ``LANES`` = 2 the bank keeps only the open set in registers. After the
+epoch sample it copies each channel's closed sums into loop state words 24
+to 35 (see :doc:`interface`), and the loop unit reads them from there. A
+product of the new period whose channel has not been copied yet waits in the
+squarer's dump queue, which holds three dumps a lane for that reason. The
+bound of 10 cycles above holds for these products as well.
+
 Window ring and C/N0 moments
 ----------------------------
 

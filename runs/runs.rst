@@ -220,3 +220,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      -
      - 16 of 16 SRAM faults reported alone, RTL and routed
+   * - 019
+     - 7fe842f
+     - bank
+     - closed set in the loop state at 2 lanes, routed bank alone and the
+       sign-off's functional checks
+     - +0.128
+     - 0
+     - +0.093
+     -
+     - 0
+     - 70.8%
