@@ -5,6 +5,7 @@ module l2trk_bank_ctl
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // bank pins
   input  logic [7:0]                  smp_data,
@@ -149,20 +150,16 @@ module l2trk_bank_ctl
   logic [11:0]          cfg_addr_q;
   logic [31:0]          cfg_wdata_q;
 
+  logic                 clk_sample;
+  logic                 clk_aid;
+  logic                 clk_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_q <= 1'b0;
-      smp_epoch_q <= 1'b0;
-      smp_data_q <= 8'd0;
       aid_valid_q <= 1'b0;
-      aid_chan_q <= 6'd0;
-      aid_type_q <= 2'd0;
-      aid_word_q <= 64'd0;
       cfg_write_q <= 1'b0;
       cfg_read_q <= 1'b0;
-      cfg_is_write <= 1'b0;
-      cfg_addr_q <= 12'd0;
-      cfg_wdata_q <= 32'd0;
       mem_bist_en <= 1'b0;
       mem_bist_op <= 2'd0;
       mem_bist_addr <= 8'd0;
@@ -170,28 +167,70 @@ module l2trk_bank_ctl
       mem_bist_clear <= 1'b0;
     end else begin
       smp_valid_q <= smp_valid;
-      if (smp_valid) begin
-        smp_epoch_q <= smp_epoch;
-        smp_data_q <= smp_data;
-      end
       aid_valid_q <= aid_valid;
-      if (aid_valid) begin
-        aid_chan_q <= aid_data[95:90];
-        aid_type_q <= aid_data[89:88];
-        aid_word_q <= aid_data[63:0];
-      end
       cfg_write_q <= cfg_write;
       cfg_read_q <= cfg_read;
-      if (cfg_write || cfg_read) begin
-        cfg_is_write <= cfg_write;
-        cfg_addr_q <= cfg_addr;
-        cfg_wdata_q <= cfg_wdata;
-      end
       mem_bist_en <= bist_en;
       mem_bist_op <= bist_op;
       mem_bist_addr <= bist_addr;
       mem_bist_pattern <= bist_pattern;
       mem_bist_clear <= bist_clear;
+    end
+  end
+
+  // load the sample, aiding and request words on their strobes
+  l2trk_clkgate u_sample_gate (
+    .clk     (clk),
+    .enable  (smp_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_sample)
+  );
+
+  l2trk_clkgate u_aid_gate (
+    .clk     (clk),
+    .enable  (aid_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_aid)
+  );
+
+  l2trk_clkgate u_request_gate (
+    .clk     (clk),
+    .enable  (cfg_write | cfg_read),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_epoch_q <= 1'b0;
+      smp_data_q <= 8'd0;
+    end else begin
+      smp_epoch_q <= smp_epoch;
+      smp_data_q <= smp_data;
+    end
+  end
+
+  always_ff @(posedge clk_aid or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_chan_q <= 6'd0;
+      aid_type_q <= 2'd0;
+      aid_word_q <= 64'd0;
+    end else begin
+      aid_chan_q <= aid_data[95:90];
+      aid_type_q <= aid_data[89:88];
+      aid_word_q <= aid_data[63:0];
+    end
+  end
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_is_write <= 1'b0;
+      cfg_addr_q <= 12'd0;
+      cfg_wdata_q <= 32'd0;
+    end else begin
+      cfg_is_write <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
     end
   end
 
@@ -301,10 +340,20 @@ module l2trk_bank_ctl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aid_fifo_push) begin
-      aid_fifo_chan[aid_fifo_tail] <= aid_chan_q[3:0];
-      aid_fifo_word[aid_fifo_tail] <= aid_word_q;
+  // clock each FIFO entry only when it is written
+  for (genvar entry = 0; entry < AID_DEPTH; entry++) begin : g_aid_entry
+    logic clk_entry;
+
+    l2trk_clkgate u_entry_gate (
+      .clk     (clk),
+      .enable  (aid_fifo_push & (aid_fifo_tail == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      aid_fifo_chan[entry] <= aid_chan_q[3:0];
+      aid_fifo_word[entry] <= aid_word_q;
     end
   end
 
@@ -452,21 +501,112 @@ module l2trk_bank_ctl
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register writes and read data, each group behind its own clock gate
+  logic        hold_take;
+  logic        loop_ctrl_write;
+  logic        car_if_write;
+  logic        rdata_load;
+  logic        clk_hold;
+  logic        clk_loop_ctrl;
+  logic        clk_car_if;
+  logic        clk_rdata;
+
+  assign hold_take = (cstate == C_HOLD) && (!hold_valid || ctx_hold_sel);
+  assign loop_ctrl_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h600);
+  assign car_if_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h601);
+  assign rdata_load = ((cstate == C_IDLE) && cfg_request) || ((cstate == C_CTX_READ) && !obs_rd_use)
+                      || (cstate == C_DATA);
+
+  l2trk_clkgate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_take),
+    .scan_en (scan_en),
+    .gclk    (clk_hold)
+  );
+
+  l2trk_clkgate u_loop_ctrl_gate (
+    .clk     (clk),
+    .enable  (loop_ctrl_write),
+    .scan_en (scan_en),
+    .gclk    (clk_loop_ctrl)
+  );
+
+  l2trk_clkgate u_car_if_gate (
+    .clk     (clk),
+    .enable  (car_if_write),
+    .scan_en (scan_en),
+    .gclk    (clk_car_if)
+  );
+
+  l2trk_clkgate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_load),
+    .scan_en (scan_en),
+    .gclk    (clk_rdata)
+  );
+
+  always_ff @(posedge clk_hold or negedge rst_n) begin
     if (!rst_n) begin
-      cstate <= C_IDLE;
-      csource <= D_STATE;
-      cfg_rdata <= 32'd0;
-      cfg_rvalid <= 1'b0;
-      hold_valid <= 1'b0;
       hold_chan <= 4'd0;
       hold_word <= 4'd0;
       hold_data <= 32'd0;
+    end else begin
+      hold_chan <= cfg_chan;
+      hold_word <= cfg_word;
+      hold_data <= cfg_wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_loop_ctrl or negedge rst_n) begin
+    if (!rst_n) begin
       loop_enable_q <= 1'b1;
       kp_q <= 4'd0;
       ki_q <= 4'd0;
       kc_q <= 4'd0;
+    end else begin
+      loop_enable_q <= cfg_wdata_q[0];
+      kp_q <= cfg_wdata_q[7:4];
+      ki_q <= cfg_wdata_q[11:8];
+      kc_q <= cfg_wdata_q[15:12];
+    end
+  end
+
+  always_ff @(posedge clk_car_if or negedge rst_n) begin
+    if (!rst_n) begin
       car_if_q <= 32'd0;
+    end else begin
+      car_if_q <= cfg_wdata_q;
+    end
+  end
+
+  // A request clears the read data, and a register read loads its value
+  // directly, since reg_value is 0 at every address outside 0x600 to 0x604.
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (cstate == C_CTX_READ) begin
+      cfg_rdata <= rd_value;
+    end else if (cstate == C_DATA) begin
+      if (csource == D_TABLE) begin
+        cfg_rdata <= {16'd0, sram_word[15:0]};
+      end else if (cfg_addr_q[0]) begin
+        cfg_rdata <= sram_word[63:32];
+      end else begin
+        cfg_rdata <= sram_word[31:0];
+      end
+    end else if (cfg_read_q) begin
+      cfg_rdata <= reg_value;
+    end else begin
+      cfg_rdata <= 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cstate <= C_IDLE;
+      csource <= D_STATE;
+      cfg_rvalid <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
       cfg_rvalid <= 1'b0;
       if (ctx_hold_sel) begin
@@ -476,7 +616,6 @@ module l2trk_bank_ctl
       case (cstate)
         C_IDLE: begin
           if (cfg_request) begin
-            cfg_rdata <= 32'd0;
             if (cfg_ctx) begin
               if (cfg_read_q) begin
                 cstate <= C_CTX_READ;
@@ -495,23 +634,12 @@ module l2trk_bank_ctl
               cstate <= C_RING;
             end else begin
               cfg_rvalid <= 1'b1;
-              if (cfg_read_q) begin
-                cfg_rdata <= reg_value;
-              end else if (cfg_addr_q == 12'h600) begin
-                loop_enable_q <= cfg_wdata_q[0];
-                kp_q <= cfg_wdata_q[7:4];
-                ki_q <= cfg_wdata_q[11:8];
-                kc_q <= cfg_wdata_q[15:12];
-              end else if (cfg_addr_q == 12'h601) begin
-                car_if_q <= cfg_wdata_q;
-              end
             end
           end
         end
 
         C_CTX_READ: begin
           if (!obs_rd_use) begin
-            cfg_rdata <= rd_value;
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end
@@ -526,11 +654,8 @@ module l2trk_bank_ctl
 
         // take the write into the hold once it is free
         C_HOLD: begin
-          if (!hold_valid || ctx_hold_sel) begin
+          if (hold_take) begin
             hold_valid <= 1'b1;
-            hold_chan <= cfg_chan;
-            hold_word <= cfg_word;
-            hold_data <= cfg_wdata_q;
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end
@@ -581,13 +706,6 @@ module l2trk_bank_ctl
         end
 
         C_DATA: begin
-          if (csource == D_TABLE) begin
-            cfg_rdata <= {16'd0, sram_word[15:0]};
-          end else if (cfg_addr_q[0]) begin
-            cfg_rdata <= sram_word[63:32];
-          end else begin
-            cfg_rdata <= sram_word[31:0];
-          end
           cfg_rvalid <= 1'b1;
           cstate <= C_IDLE;
         end
@@ -612,18 +730,37 @@ module l2trk_bank_ctl
     end
   end
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters, clocked only when they count
+  logic clk_samples;
+  logic clk_rejects;
+
+  l2trk_clkgate u_samples_gate (
+    .clk     (clk),
+    .enable  (smp_valid_q),
+    .scan_en (scan_en),
+    .gclk    (clk_samples)
+  );
+
+  l2trk_clkgate u_rejects_gate (
+    .clk     (clk),
+    .enable  (aid_window_reject & (window_rejects != 16'hFFFF)),
+    .scan_en (scan_en),
+    .gclk    (clk_rejects)
+  );
+
+  always_ff @(posedge clk_samples or negedge rst_n) begin
     if (!rst_n) begin
       samples_received <= 32'd0;
+    end else begin
+      samples_received <= samples_received + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_rejects or negedge rst_n) begin
+    if (!rst_n) begin
       window_rejects <= 16'd0;
     end else begin
-      if (smp_valid_q) begin
-        samples_received <= samples_received + 32'd1;
-      end
-      if (aid_window_reject && (window_rejects != 16'hFFFF)) begin
-        window_rejects <= window_rejects + 16'd1;
-      end
+      window_rejects <= window_rejects + 16'd1;
     end
   end
 
@@ -686,7 +823,7 @@ module l2trk_bank_ctl
   end
 
   // observable engine: rebuild each channel's words from the context
-  logic [31:0] obs_rate;
+  logic [36:0] obs_rate;
   logic [6:0]  obs_count;
   logic        cn0_pending;
   logic [1:0]  cn0_pipe;
@@ -696,11 +833,9 @@ module l2trk_bank_ctl
   logic        obs_enabled;
   logic [57:0] obs_minuend;
   logic [57:0] obs_difference;
-  logic [38:0] obs_product;
+  logic [57:0] obs_product;
   logic        obs_low_step;
   logic        obs_code_step;
-  logic [6:0]  obs_count_part;
-  logic [57:0] obs_sign_fix;
 
   logic [15:0] enable_wide;
   assign enable_wide = 16'(enable_mirror);
@@ -708,13 +843,18 @@ module l2trk_bank_ctl
   assign obs_minuend = obs_code_step ? obs_data[57:0] : {10'd0, obs_data[47:0]};
   assign obs_low_step = (ostate == O_CAR_SUB_LOW) || (ostate == O_CODE_SUB_LOW);
   assign obs_code_step = (ostate == O_CODE_SUB_LOW) || (ostate == O_CODE_SUB_HIGH);
-  assign obs_count_part = obs_low_step ? {3'd0, obs_count[3:0]} : {obs_count[6:4], 4'd0};
-  assign obs_product = 39'(obs_rate * obs_count_part);
 
-  // The carrier rate is signed: n*sext48(rate) = n*rate - n*2^32 for a negative rate.
-  assign obs_sign_fix = (obs_rate[31] && !obs_code_step)
-                        ? {19'd0, obs_count_part, 32'd0} : 58'd0;
-  assign obs_difference = obs_minuend - {19'd0, obs_product} + obs_sign_fix;
+  // Subtract n*rate as four rows of the rate a step, for the digits n[3:0]
+  // and then n[6:4], since n < 128. After SUB_LOW the rate moves up four bits
+  // and the count down one digit. The rate holds the carrier's sign above bit
+  // 31, so the rows give n*sext48(car_rate) directly.
+  logic [57:0] obs_row [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_row
+    assign obs_row[k] = obs_count[k] ? 58'($signed(obs_rate)) << k : 58'd0;
+  end
+  assign obs_product = obs_row[0] + obs_row[1] + obs_row[2] + obs_row[3];
+  assign obs_difference = obs_minuend - obs_product;
 
   always_comb begin
     obs_rd_use = 1'b0;
@@ -884,18 +1024,54 @@ module l2trk_bank_ctl
   assign cn0_hold = (ostate == O_CAR_PHASE) || (ostate == O_CAR_CYCLES) || (ostate == O_CAR_SUB_LOW)
                     || (ostate == O_CAR_SUB_HIGH) || (ostate == O_CAR_OUT) || (ostate == O_CAR_RATE);
 
+  // load the rate and the sample count behind their own clock gates
+  logic rate_load;
+  logic count_load;
+  logic clk_rate;
+  logic clk_count;
+
+  assign rate_load = (ostate == O_CAR_RATE) || (ostate == O_CODE_RATE) || obs_low_step;
+  assign count_load = ((ostate == O_CAR_PHASE) && burst2_safe) || ((ostate == O_CODE_PHASE) && burst3_safe)
+                      || obs_low_step;
+
+  l2trk_clkgate u_rate_gate (
+    .clk     (clk),
+    .enable  (rate_load),
+    .scan_en (scan_en),
+    .gclk    (clk_rate)
+  );
+
+  l2trk_clkgate u_count_gate (
+    .clk     (clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
+  always_ff @(posedge clk_rate) begin
+    if (obs_low_step) begin
+      obs_rate <= {obs_rate[32:0], 4'd0};
+    end else begin
+      obs_rate <= 37'($signed({rd_value[31] & (ostate == O_CAR_RATE), rd_value}));
+    end
+  end
+
+  always_ff @(posedge clk_count) begin
+    if (obs_low_step) begin
+      obs_count <= {4'd0, obs_count[6:4]};
+    end else begin
+      obs_count <= obs_enabled ? count_slot : 7'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cn0_ready && cn0_hold) begin
       obs_data[63:56] <= state_rdata[63:56];
     end
     case (ostate)
-      O_CAR_RATE, O_CODE_RATE: begin
-        obs_rate <= rd_value;
-      end
       O_CAR_PHASE: begin
         if (burst2_safe) begin
           obs_data[31:0] <= rd_value;
-          obs_count <= obs_enabled ? count_slot : 7'd0;
         end
       end
       O_CAR_CYCLES: begin
@@ -907,7 +1083,6 @@ module l2trk_bank_ctl
       O_CODE_PHASE: begin
         if (burst3_safe) begin
           obs_data <= {32'd0, rd_value};
-          obs_count <= obs_enabled ? count_slot : 7'd0;
         end
       end
       O_CODE_HALF: begin
