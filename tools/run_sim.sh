@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Run the top-level testbench in Poppy, one run per test.
-#   LANES=2|4|5  TESTS="a b"  SEED=N
+#   LANES=2|4|5  TESTS="a b"  SEED=N  WORK=DIR (build and log folder)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 lanes=${LANES:-}
 seed=${SEED:-1}
-work=/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}
+work=${WORK:-/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}}
 mkdir -p "$work"
 
 # file list
