@@ -102,12 +102,6 @@ module l2trk_bank_ctl
     C_DATA
   } cfg_state_t;
 
-  typedef enum logic [1:0] {
-    D_STATE,
-    D_TABLE,
-    D_RING
-  } cfg_source_t;
-
   typedef enum logic [3:0] {
     O_IDLE,
     O_START,
@@ -369,7 +363,6 @@ module l2trk_bank_ctl
 
   // register request sequencing
   cfg_state_t   cstate;
-  cfg_source_t  csource;
   logic         cfg_request;
   logic [3:0]   cfg_chan;
   logic [3:0]   cfg_word;
@@ -487,18 +480,21 @@ module l2trk_bank_ctl
   logic       state_granted;
   logic       table_granted;
   logic       ring_granted;
-  logic [63:0] sram_word;
+  logic [31:0] sram_half;
 
   assign state_granted = (cstate == C_STATE) && state_gnt && !aid_req;
   assign table_granted = (cstate == C_TABLE) && table_gnt;
   assign ring_granted = (cstate == C_RING) && ring_gnt;
 
+  // read data of an SRAM-backed address, by the address that is still held
   always_comb begin
-    case (csource)
-      D_TABLE: sram_word = {48'd0, table_rdata};
-      D_RING:  sram_word = ring_rdata;
-      default: sram_word = state_rdata;
-    endcase
+    if (cfg_addr_q[11:8] == 4'h1) begin
+      sram_half = {16'd0, table_rdata};
+    end else if (cfg_addr_q[11:9] == 3'b010) begin
+      sram_half = cfg_addr_q[0] ? ring_rdata[63:32] : ring_rdata[31:0];
+    end else begin
+      sram_half = cfg_addr_q[0] ? state_rdata[63:32] : state_rdata[31:0];
+    end
   end
 
   // register writes and read data, each group behind its own clock gate
@@ -587,13 +583,7 @@ module l2trk_bank_ctl
     end else if (cstate == C_CTX_READ) begin
       cfg_rdata <= rd_value;
     end else if (cstate == C_DATA) begin
-      if (csource == D_TABLE) begin
-        cfg_rdata <= {16'd0, sram_word[15:0]};
-      end else if (cfg_addr_q[0]) begin
-        cfg_rdata <= sram_word[63:32];
-      end else begin
-        cfg_rdata <= sram_word[31:0];
-      end
+      cfg_rdata <= sram_half;
     end else if (cfg_read_q) begin
       cfg_rdata <= reg_value;
     end else begin
@@ -604,7 +594,6 @@ module l2trk_bank_ctl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cstate <= C_IDLE;
-      csource <= D_STATE;
       cfg_rvalid <= 1'b0;
       hold_valid <= 1'b0;
     end else begin
@@ -662,7 +651,6 @@ module l2trk_bank_ctl
         end
 
         C_STATE: begin
-          csource <= D_STATE;
           if (stop) begin
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
@@ -677,7 +665,6 @@ module l2trk_bank_ctl
         end
 
         C_TABLE: begin
-          csource <= D_TABLE;
           if (stop) begin
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
@@ -692,7 +679,6 @@ module l2trk_bank_ctl
         end
 
         C_RING: begin
-          csource <= D_RING;
           if (stop) begin
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;

@@ -345,10 +345,25 @@ module l2trk_wring
   end
 
   // operands by step, products added at their weight
+  // The operand selects are registered a cycle ahead from the next state,
+  // which keeps the state decode off the multiplier's inputs.
+  logic x_high;
+  logic y_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_high <= 1'b0;
+      y_low <= 1'b0;
+    end else if (!stop) begin
+      x_high <= (mstate == M_PH0) || entry_load;
+      y_low <= moment_start || entry_square_a;
+    end
+  end
+
   assign power_low = entry_power[10:0];
   assign power_high = entry_power[21:11];
-  assign mult_x = ((mstate == M_PH1) || entry_square_a) ? power_high : power_low;
-  assign mult_y = ((mstate == M_PH0) || entry_square_b) ? power_low : power_high;
+  assign mult_x = x_high ? power_high : power_low;
+  assign mult_y = y_low ? power_low : power_high;
   assign product = 22'(mult_x * mult_y);
   assign addend = (mstate == M_PH2) ? power_square[43:12] : {10'd0, power_square[21:0]};
   assign product_sum = addend + {10'd0, product};
@@ -426,11 +441,16 @@ module l2trk_wring
   assign count_next = count_step[16] ? 16'hFFFF : count_step[15:0];
   assign m4_high = moment_low[48] ? count_step[15:0] : state_rdata[63:48];
 
+  // The write data is only taken in M_PH2 and M_PH3, so it is not cleared
+  // in the other states.
   always_comb begin
     moment_req = 1'b0;
     moment_write = 1'b0;
     moment_addr = {work_chan, 2'd2};
     moment_wdata = 64'd0;
+    if (!work_kind) begin
+      moment_wdata = {(mstate == M_PH2) ? count_next : m4_high, moment_low[47:0]};
+    end
     if (!stop) begin
       case (mstate)
         M_PH0: begin
@@ -443,17 +463,11 @@ module l2trk_wring
         M_PH2: begin
           moment_req = 1'b1;
           moment_write = 1'b1;
-          if (!work_kind) begin
-            moment_wdata = {count_next, moment_low[47:0]};
-          end
         end
         M_PH3: begin
           moment_req = 1'b1;
           moment_write = 1'b1;
           moment_addr = {work_chan, 2'd3};
-          if (!work_kind) begin
-            moment_wdata = {m4_high, moment_low[47:0]};
-          end
         end
         default: begin
         end
@@ -485,6 +499,10 @@ module l2trk_wring
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (mstate == M_PH0 || mstate == M_PH1 || mstate == M_PH2) |-> !entry_square_a && !entry_square_b)
     else $error("wring: moment multiplier taken by two steps");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    (x_high == ((mstate == M_PH1) || entry_square_a)) && (y_low == ((mstate == M_PH0) || entry_square_b)))
+    else $error("wring: multiplier operand selects out of step with the schedule");
 
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (mstate == M_PH0 || mstate == M_PH1) |-> !entry_load)
