@@ -284,8 +284,10 @@ module l2trk_bank_ctl
   logic             aid_window_reject;
   logic             aid_rates;
   logic             aid_held;
-  logic [3:0]       aid_fifo_chan [AID_DEPTH];
-  logic [63:0]      aid_fifo_word [AID_DEPTH];
+  // The entries are packed so that each stays a register behind its own
+  // gate, where an unpacked array with three write clocks reads as a memory.
+  logic [AID_DEPTH-1:0][3:0]  aid_fifo_chan;
+  logic [AID_DEPTH-1:0][63:0] aid_fifo_word;
   logic [1:0]       aid_fifo_head;
   logic [1:0]       aid_fifo_tail;
   logic [1:0]       aid_fifo_count;
