@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 top_netlist=${TOP_NETLIST:-$build/l2trk/final.v}
 bank_netlist=${BANK_NETLIST:-$build/l2trk_bank/final.v}
-work=${WORK:-/var/cache/l2trk/scratch/march}
+work=${WORK:-$build/sim/march}
 start=$(date +%s)
 
 fail() {

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=${WORK:-/var/cache/l2trk/scratch/reset_x}
+work=${WORK:-${BUILD:-build}/sim/reset_x}
 reset_ns=${RESET_NS:-200}
 start=$(date +%s)
 

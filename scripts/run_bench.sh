@@ -4,14 +4,14 @@
 #   TESTS="a b"   tests to run (default: all of designs/l2trk.json)
 #   SEED=N        random seed
 #   RANDOM_START=1  start flops, memories and bench variables from random values
-#   WORK=DIR      build and log folder (default under /var/cache/l2trk/scratch)
+#   WORK=DIR      build and log folder (default under build/sim)
 #   JOBS=N        build jobs (default 3)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 lanes=${LANES:-}
 seed=${SEED:-1}
-work=${WORK:-/var/cache/l2trk/scratch/tb/verilator${lanes:+_$lanes}}
+work=${WORK:-${BUILD:-build}/sim/verilator${lanes:+_$lanes}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 

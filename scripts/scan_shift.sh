@@ -9,7 +9,7 @@ top_netlist=${TOP_NETLIST:-$build/l2trk/final.v}
 bank_netlist=${BANK_NETLIST:-$build/l2trk_bank/final.v}
 top_chains=${TOP_CHAINS:-$build/l2trk/scan_chains.txt}
 bank_chains=${BANK_CHAINS:-$build/l2trk_bank/scan_chains.txt}
-work=${WORK:-/var/cache/l2trk/scratch/scan_shift}
+work=${WORK:-${BUILD:-build}/sim/scan_shift}
 start=$(date +%s)
 
 fail() {

@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=${WORK:-/var/cache/l2trk/scratch/window}
+work=${WORK:-${BUILD:-build}/sim/window}
 tests=${TESTS:-windows workload tracking pcode irregular backpressure ring}
 start=$(date +%s)
 
