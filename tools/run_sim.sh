@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Run the top-level testbench in Poppy, one run per test.
 #   LANES=2|4|5  TESTS="a b"  SEED=N
-#   WORK=DIR     file list and log folder (default under /var/cache/l2trk/scratch)
+#   WORK=DIR     file list and log folder (default under build/sim)
 #   JOBS=N       build threads (default 3)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 lanes=${LANES:-}
 seed=${SEED:-1}
-work=${WORK:-/var/cache/l2trk/scratch/tb/poppy${lanes:+_$lanes}}
+work=${WORK:-${BUILD:-build}/sim/poppy${lanes:+_$lanes}}
 mkdir -p "$work"
 
 # file list
