@@ -113,7 +113,8 @@ field is 0) before the channel's next sample. The top rejects a message with a
 channel of ``4*N`` or more or a type of 2 or 3, and counts it in
 ``AID_REJECTS``. The bank rejects a window message with a length under 8 and
 counts it in its ``AID_WINDOW_REJECTS``. The top sends a bank at most one
-message every eight cycles, and the bank queues four.
+message every eight cycles, and the bank queues four
+(seven at ``LANES`` = 4 and 5).
 
 Measurement record
 ------------------

@@ -86,7 +86,11 @@ module l2trk_bank_ctl
 );
 
   localparam int N = BANK_CHANNELS;
-  localparam int AID_DEPTH = 3;
+  // At four lanes and more the moment unit leaves the loop state free too
+  // rarely during a full-bank burst for aiding at its highest rate.
+  localparam int AID_DEPTH = (LANES >= 4) ? 6 : 3;
+  localparam int AID_PTR_W = $clog2(AID_DEPTH);
+  localparam int AID_COUNT_W = $clog2(AID_DEPTH + 1);
   localparam logic [25:0] CODE_PERIOD = 26'd30690000;
 
   typedef enum logic [3:0] {
@@ -253,9 +257,9 @@ module l2trk_bank_ctl
   logic             aid_held;
   logic [3:0]       aid_fifo_chan [AID_DEPTH];
   logic [63:0]      aid_fifo_word [AID_DEPTH];
-  logic [1:0]       aid_fifo_head;
-  logic [1:0]       aid_fifo_tail;
-  logic [1:0]       aid_fifo_count;
+  logic [AID_PTR_W-1:0]   aid_fifo_head;
+  logic [AID_PTR_W-1:0]   aid_fifo_tail;
+  logic [AID_COUNT_W-1:0] aid_fifo_count;
   logic             aid_fifo_push;
   logic             aid_half;
   logic             aid_req;
@@ -276,28 +280,28 @@ module l2trk_bank_ctl
     end
   end
 
-  assign aid_fifo_push = aid_held && (aid_fifo_count != 2'(AID_DEPTH));
-  assign aid_req = (aid_fifo_count != 2'd0);
+  assign aid_fifo_push = aid_held && (aid_fifo_count != AID_COUNT_W'(AID_DEPTH));
+  assign aid_req = (aid_fifo_count != '0);
   logic aid_grant;
   assign aid_grant = state_gnt && aid_req && (cstate != C_STATE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aid_fifo_head <= 2'd0;
-      aid_fifo_tail <= 2'd0;
-      aid_fifo_count <= 2'd0;
+      aid_fifo_head <= '0;
+      aid_fifo_tail <= '0;
+      aid_fifo_count <= '0;
       aid_half <= 1'b0;
     end else begin
       if (aid_fifo_push) begin
-        aid_fifo_tail <= (aid_fifo_tail == 2'(AID_DEPTH - 1)) ? 2'd0 : aid_fifo_tail + 2'd1;
+        aid_fifo_tail <= (aid_fifo_tail == AID_PTR_W'(AID_DEPTH - 1)) ? '0 : aid_fifo_tail + 1'b1;
       end
       if (aid_grant) begin
         aid_half <= ~aid_half;
         if (aid_half) begin
-          aid_fifo_head <= (aid_fifo_head == 2'(AID_DEPTH - 1)) ? 2'd0 : aid_fifo_head + 2'd1;
+          aid_fifo_head <= (aid_fifo_head == AID_PTR_W'(AID_DEPTH - 1)) ? '0 : aid_fifo_head + 1'b1;
         end
       end
-      aid_fifo_count <= aid_fifo_count + {1'b0, aid_fifo_push} - {1'b0, aid_grant && aid_half};
+      aid_fifo_count <= aid_fifo_count + AID_COUNT_W'(aid_fifo_push) - AID_COUNT_W'(aid_grant && aid_half);
     end
   end
 
