@@ -213,9 +213,10 @@ with ``+test=``.
        leaves the bank at 67 to 69%. The budget column did not follow from
        the changes.
      - serious
-     - The integrators' closed set moves into the loop state at ``LANES`` =
-       2 (finding 21), and each budget row follows its change. The run
-       total is corrected to 724,000 um2.
+     - Each budget row follows its change, and the run total is corrected
+       to 724,000 um2. The closed set in the loop state (finding 21) was
+       built and measured, and not taken; the result by unit stands in
+       ``runs/`` against the budget.
      - the bank area run in ``runs/``, against the budget by unit
    * - 21
      - The argument against a closed set in an SRAM used the loop state's
@@ -224,11 +225,11 @@ with ``+test=``.
        into the set being closed, and with every channel closing on the next
        sample the copies end by cycle 16 against deadlines of 17 to 19.
      - moderate
-     - At ``LANES`` = 2 one set stays in flops and the closed set is copied
-       into loop state words 24 to 35, channels without a dump on the epoch
-       sample first. Both sets stay in flops at 3 and more.
-     - ``+test=windows`` (full-bank burst on the epoch sample and the next)
-       with the window close assertion
+     - The design was built at ``LANES`` = 2 (run 021). It met the window
+       close bound exactly only with a third squarer queue entry per lane,
+       saved 31,600 um2 net and left four mutants in its new logic that no
+       port shows, so both sets stay in flops.
+     - run 021, ``make window-close``
    * - 22
      - At ``LANES`` = 5, with windows of 8 chips at one half-chip a sample,
        the bank makes 15 ring entries in 48 cycles, and the moment unit
@@ -247,9 +248,9 @@ with ``+test=``.
        bank controller, can then keep a register read of the loop state
        waiting past the 24 cycles that the bank's port allows.
      - moderate
-     - The bank's register bound is checked by an assertion in every run. A
-       test puts register reads of the loop state and aiding at its highest
-       rate on a full-bank burst.
+     - Register access to the loop state goes before aiding, and at
+       ``LANES`` = 4 and 5 the bank queues seven aiding messages. The
+       register bound is an assertion in every run.
      - ``+test=state_load`` (register reads and aiding on a burst)
    * - 24
      - A core reset leaves the loop state SRAM as it was, with a moment
@@ -278,9 +279,9 @@ with ``+test=``.
        um2 a flop with its logic: the integrators with both sets in flops,
        and the bank controller with its aiding queue of four.
      - moderate
-     - The integrators' row assumes the closed set in the loop state, and
-       the bank controller's row is raised to 74,000 um2 with a reserve of
-       30,000 in the total.
+     - The bank controller's row is raised to 74,000 um2 with a reserve of
+       30,000 in the total. The integrators' row was set for the closed set
+       in the loop state, which was not taken (run 021).
      - the bank area run in ``runs/``
    * - 27
      - Sharing one adder and one shifter in the loop unit stretches each
