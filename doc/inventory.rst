@@ -151,6 +151,11 @@ Integrators
      - 96
      - 96
 
+The read register has been gone since run 020, where the loop unit reads a
+channel's accumulators through the products' selection multiplexer. The
+counts above are the first estimate, and the measured figures by unit are in
+the bank area records in ``runs/``.
+
 Window ring and moments
 ~~~~~~~~~~~~~~~~~~~~~~~
 
