@@ -136,6 +136,19 @@ proc load_stage_scenes {stage} {
   set_routing_layers -signal $::routing_layers
 }
 
+# Slow every cell by the worst supply drop, for the repairs
+# Sign-off also times setup and hold with each cell slowed by its own static
+# drop, S x drop on top of the late derate, with S = 2.38 % a % at the slow
+# corner and a worst drop of 1.80 % of the supply. The repairs aim at that
+# worst case, so that no slack is left to the grid. Only the functional mode
+# is derated, since shift has tens of nanoseconds to spare.
+proc derate_for_supply_drop {} {
+  set scale [expr {1.0 + 2.38 * 1.80 / 100.0}]
+  set_mode func
+  set_timing_derate -late -cell_delay [expr {1.05 * $scale}]
+  set_timing_derate -late -cell_check $scale
+}
+
 # Read the constraints of both modes, the functional mode last
 proc read_constraints {} {
   foreach mode {shift func} {

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage_scenes place
+derate_for_supply_drop
 file delete $build/cts_latency.rpt
 
 # Build the trees
@@ -17,6 +18,7 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_constraints
+derate_for_supply_drop
 estimate_parasitics -placement
 
 # Report the tree

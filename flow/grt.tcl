@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage_scenes cts
+derate_for_supply_drop
 
 # Routing capacity
 # Leave most of Metal2 and half of Metal3 to pin access in the bank, which is
