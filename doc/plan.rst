@@ -758,6 +758,12 @@ flat run is the one that covers a bank's clock tree against the top's.
 ``make ir-timing`` runs all twelve scenes and ``make supply-sensitivity``
 derives S again.
 
+The layout is built for this check. The clock tree builder and the repairs
+after the tree and on the global routes time ``func`` with every cell's
+late delay and late check slowed by the worst drop, 1.80% at S = 2.38, so
+the repairs leave each path the slack that the drop takes. The routed
+levels are then timed without it, as sign-off does (run 022).
+
 RTL freeze
 ----------
 

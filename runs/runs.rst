@@ -271,3 +271,14 @@ the placed or routed utilization of the core, SRAMs included.
      - 98 edges at global route, 0 after
      - 0
      - 73.2%
+   * - 022
+     - 9ecf5fb
+     - bank, top, flat
+     - repairs under the worst supply drop, whole bank sign-off, top power
+       and IR, ``make flat ir-timing``
+     - +0.249 bank, +0.277 top
+     - 0
+     - +0.095 bank, +0.093 top
+     - 89 edges at global route, 0 after
+     - 0
+     - 73.8%
