@@ -291,3 +291,25 @@ the placed or routed utilization of the core, SRAMs included.
      - 108 edges at global route, 0 after
      - 0
      - 70.9%, integrators 98,825 um2, loop unit 71,417 um2
+   * - 021
+     - 7fe842f
+     - bank
+     - integrators' closed set in the loop state at LANES 2, final stage,
+       not taken (mutants 23 of 30)
+     - +0.128
+     - 0
+     - +0.093
+     -
+     - 0
+     - 70.8%
+   * - 022
+     - 9ecf5fb
+     - bank, top, flat
+     - repairs under the worst supply drop, whole bank sign-off, top power
+       and IR, ``make flat ir-timing``
+     - +0.249 bank, +0.277 top
+     - 0
+     - +0.095 bank, +0.093 top
+     - 89 edges at global route, 0 after
+     - 0
+     - 73.8%
