@@ -485,11 +485,12 @@ to the synthesized area in run 009.
      - 584,000
      -
 
-Run 009 estimated the lane, loop, window ring and observable changes at 2.3
-to 4.5 points and inferred clock gates at 2, so those changes alone would
-leave the bank at 67 to 69%. The closed set in the loop state saves about
-0.05 mm2 more (about 656 flops with the read register), which is what the
-62% target needs.
+Run 023 measured the result. The loop unit and the integrators came down by
+26,200 um2 (run 020), the other units stayed where they were (runs 018 and
+019), and the bank routed at 0.695 mm2, 71.1%. Run 023's record gives the
+figures by unit against this budget. The changes to the controller and the
+window ring (run 019) and the closed set in the loop state (run 021) would
+bring it to about 66%, but each left mutants under the bar.
 
 Closed set in the loop state
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -753,6 +754,6 @@ The RTL is frozen at its commit 66238f2. An RTL change from then on needs a
 reason from a sign-off report, a review finding or a failing test, which its
 commit message and the run record in ``runs/`` give. Coverage and mutants run
 at both levels in every landing check. The measured outlines, which join the
-limits, are the bank's 1,025 by 1,220 um at 73.4% routed utilization and the
-top's L of 3,160 by 2,635 um less the 1,264 by 1,054 um notch (6.994 mm2),
-from run 011.
+limits, are the bank's 1,025 by 1,220 um and the top's L of 3,160 by 2,635
+um less the 1,264 by 1,054 um notch (6.994 mm2). The bank routes at 71.1%
+(run 023).

@@ -313,3 +313,14 @@ the placed or routed utilization of the core, SRAMs included.
      - 89 edges at global route, 0 after
      - 0
      - 73.8%
+   * - 023
+     - 1171ee6
+     - bank, top, flat
+     - whole sign-off with the area changes and the review fixes, SIGNOFF
+       PASS at both levels; timing with the grid's drop and utilization open
+     - +0.211 bank, +0.062 top, +0.057 flat
+     - 0
+     - +0.080 bank, +0.099 top
+     -
+     - 0
+     - 71.1%
