@@ -598,6 +598,17 @@ of ``u_bank2``. That gave 2.0% of drop on VDD at the bank's middle, so the tap
 moved up the same edge (run 006 in ``runs/``). The coordinates are in
 ``flow/l2trk_taps.toml``.
 
+The north taps feed ``u_bank1`` from one end, so its whole current runs
+down the two straps under them, 610 um to the bank's middle. With only those
+two straps, ``u_bank1`` read 0.59% on VDD and 0.69% on VSS at its centre at
+workload power, against under 0.01% at the other banks (run 023). Each north
+tap therefore has a comb. In the 12 um margin between ``u_bank1`` and the
+core's north edge, a TopMetal1 bar joins the tap's strap to the next three
+straps of its net, on the side away from the other net's tap, and those
+straps are laid 16 um wide like the tap's. The other net's straps under the
+bar end at the bank's edge, and the core grid's shapes and vias of that net
+are taken out there. The comb took ``u_bank1`` to 0.28% and 0.29% (run 024).
+
 Power budget
 ------------
 
@@ -660,7 +671,8 @@ drop of both rails where it sits. No slack may be given up to the grid, so
 setup and hold must still pass at each level and flat, in both modes, with
 every cell slowed by its own drop. A cell's drop is the sum of its VDD and
 VSS drops at 1.25 times workload power, as the flat IR check finds them. The
-worst is 1.80% of the supply, at a top clock buffer in the pocket. The drop
+worst was 1.80% of the supply, at a top clock buffer in the pocket, before
+the north taps' combs (run 017), and is 0.97% with them (run 024). The drop
 is taken as the same fraction of the supply at either corner, because the
 supply current is almost all switching current, which scales with the
 supply.
@@ -734,8 +746,8 @@ side for an input. For an output the reference stands for the capture
 clock, so the check holds it where it was without the drop.
 
 The bank alone takes each cell at the worst of its four placements, which
-is ``u_bank1``, whose pins the top's grid feeds at 1.71% of drop, both
-rails together. The top takes each bank's timing view at the worst drop of
+is ``u_bank1``, whose pins the top's grid feeds at 0.71% of drop, both
+rails together (run 024). The top takes each bank's timing view at the worst drop of
 that bank's cells. A view's own setup and hold times are not scaled, so the
 flat run is the one that covers a bank's clock tree against the top's.
 ``make ir-timing`` runs all twelve scenes and ``make supply-sensitivity``
@@ -743,9 +755,12 @@ derives S again.
 
 The layout is built for this check. The clock tree builder and the repairs
 after the tree and on the global routes time ``func`` with every cell's
-late delay and late check slowed by the worst drop, 1.80% at S = 2.38, so
-the repairs leave each path the slack that the drop takes. The routed
-levels are then timed without it, as sign-off does (run 022).
+late delay and late check slowed by the worst drop before the combs, 1.80%
+at S = 2.38, so the repairs leave each path the slack that the drop takes.
+The routed levels are then timed without it, as sign-off does (run 022).
+The top's repairs also keep 0.1 ns of setup in hand, because the flat run
+timed the ports into the far banks up to 0.11 ns worse than the top's own
+view (``scan_in[31]`` into ``u_bank2``, run 024).
 
 RTL freeze
 ----------
