@@ -1,4 +1,4 @@
-# SPEF copy for flat layouts
+# SPEF copy and design read for flat layouts
 
 # Copy a SPEF for a flat netlist at a corner's capacitance
 # The layouts are flat and keep slashes inside names, which the reader would
@@ -33,4 +33,17 @@ proc convert_spef {source_path target_path scale} {
     error "convert_spef: no C_UNIT line in $source_path"
   }
   file rename -force $target_path.new $target_path
+}
+
+# Read the libraries and netlists of a timing run, and link the design
+proc read_timing_design {libraries netlists design} {
+  sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+  catch {suppress_message STA 1212}
+  foreach library $libraries {
+    read_liberty $library
+  }
+  foreach netlist $netlists {
+    read_verilog $netlist
+  }
+  return [link_design $design]
 }

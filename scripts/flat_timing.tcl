@@ -126,15 +126,7 @@ foreach path [list {*}$libraries {*}$netlists $sdc $top_spef $bank_spef] {
 
 # Read the libraries and both netlists
 puts "flat_timing: $scene: reading libraries and netlists"
-sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
-catch {suppress_message STA 1212}
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-if {![link_design $top]} {
+if {![read_timing_design $libraries $netlists $top]} {
   fail flat_timing "$scene: $top does not link"
 }
 

@@ -1,5 +1,7 @@
 # Clock figures for the integration notes
 
+source [file join [file dirname [info script]] .. flow spef.tcl]
+
 proc fail {message} {
   puts "integration_clocks: FAIL $message"
   exit 1
@@ -48,15 +50,7 @@ foreach path [list {*}$libraries {*}$netlists $top_spef $bank_spef $sdc] {
 
 # Read both levels flat
 puts "integration_clocks: $scene: reading libraries and netlists from $build"
-sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
-catch {suppress_message STA 1212}
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-if {![link_design $top]} {
+if {![read_timing_design $libraries $netlists $top]} {
   fail "$scene: $top does not link"
 }
 puts "integration_clocks: $scene: reading parasitics"

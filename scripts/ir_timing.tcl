@@ -1,5 +1,7 @@
 # Timing with the grid's static drop
 
+source [file join [file dirname [info script]] .. flow spef.tcl]
+
 foreach name {PDK_ROOT IR_LEVEL SIGNOFF_MODE CORNER} {
   if {![info exists ::env($name)]} {
     puts "ir_timing: FAIL $name is not set"
@@ -92,15 +94,7 @@ if {$step eq "check"} {
 
 # Read the libraries, the netlists and the parasitics
 puts "ir_timing: $scene: reading [file tail $cell_library] and the netlists"
-sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
-catch {suppress_message STA 1212}
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-if {![link_design $design]} {
+if {![read_timing_design $libraries $netlists $design]} {
   fail "$design does not link"
 }
 foreach {instance spef} $parasitics {
