@@ -324,3 +324,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 024
+     - 25c1af3
+     - top, flat
+     - combs at the north taps and 0.1 ns of setup kept at the top's
+       repairs; top sign-off, ``make flat ir-timing`` against run 023's bank
+     - +0.158 top, +0.158 flat
+     - 0
+     - +0.101 top
+     - 12 edges at global route, 0 after
+     - 0
+     - 71.1%
