@@ -360,7 +360,9 @@ def tap_currents(net, points, nodes, banks, bank_layers, bank_amps, total_amps):
     # bank's pin feeds that bank directly, and the bank passes on what its
     # other pins carry. That share is taken to leave the bank, and the sum
     # over every tap bounds the error of that choice.
-    quiet = 1e-10 * total_amps
+    # The solver leaves up to about 2e-11 A on dead-end wires, so a tenth of a
+    # microamp in a milliamp block counts as no current.
+    quiet = 1e-7 * total_amps
     inside = collections.defaultdict(set)
     for node, links in nodes.items():
         layer, x, y = node
