@@ -15,3 +15,4 @@ of every channel at each 1 ms epoch.
    integration
    inventory
    design_review
+   release

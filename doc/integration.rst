@@ -49,7 +49,9 @@ Supply
 
 Supply enters on TopMetal1 through six taps a rail. Each tap stands on one
 of the block's TopMetal1 straps, which is 16 um wide along the bank that it
-runs over. The sign-off's IR analysis feeds the block at exactly these
+runs over. Each north tap is also joined to the next three straps of its net
+by a TopMetal1 bar in the 12 um margin between ``u_bank1`` and the block's
+north edge. The sign-off's IR analysis feeds the block at exactly these
 points (``flow/l2trk_taps.toml``), so connect your grid to every one of
 them. The table gives each tap's current at workload power,
 which is the power-virus case, and at 1.25 times that power, for which the

@@ -335,3 +335,14 @@ the placed or routed utilization of the core, SRAMs included.
      - 12 edges at global route, 0 after
      - 0
      - 71.1%
+   * - 025
+     - c59098a
+     - bank, top, flat
+     - release 1.0: clean ``make signoff``, SIGNOFF PASS at both levels, and
+       ``signoff run --release`` PASS at both levels; utilization open
+     - +0.211 bank, +0.194 top, +0.158 flat
+     - 0
+     - +0.080 bank, +0.086 top
+     -
+     - 0
+     - 71.1%

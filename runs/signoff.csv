@@ -4,19 +4,19 @@ l2trk,bench_busy_end_ns,324425
 l2trk,bench_busy_start_ns,137214
 l2trk,bench_channel_msps,50
 l2trk,bench_samples_dropped,0
-l2trk,cell_area_um2,237278
+l2trk,cell_area_um2,240891
 l2trk,core_area_um2,4.32125e+06
 l2trk,die_area_um2,8.3266e+06
 l2trk,excepted_endpoints,1220
 l2trk,exceptions,14
-l2trk,hold_slack_ns,0.099037
+l2trk,hold_slack_ns,0.085834
 l2trk,max_delays_ns,31.45
 l2trk,period_ns,6.45
-l2trk,power_mw,129.69
-l2trk,setup_slack_ns,0.061872
+l2trk,power_mw,129.911
+l2trk,setup_slack_ns,0.19423
 l2trk,synth_cells,6609
 l2trk,timed_endpoints,13233
-l2trk,wire_length_um,1.86646e+06
+l2trk,wire_length_um,1.88168e+06
 l2trk_bank,bench_bist_cycles,12946
 l2trk_bank,bench_busy_end_ns,324425
 l2trk_bank,bench_busy_start_ns,137214
