@@ -149,6 +149,16 @@ proc derate_for_supply_drop {} {
   set_timing_derate -late -cell_check $scale
 }
 
+# Repair setup, then hold
+# The memories' data and address inputs take a larger hold margin, since
+# their hold times grow most between the estimate and extraction. The top
+# keeps 0.1 ns of setup in hand, because the flat run times its ports into
+# the far banks up to 0.11 ns worse than the top's own view does.
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin [dict get {l2trk_bank 0.0 l2trk 0.1} $::level]
+  repair_timing -hold -hold_margin 0.1
+}
+
 # Read the constraints of both modes, the functional mode last
 proc read_constraints {} {
   foreach mode {shift func} {

@@ -29,13 +29,7 @@ foreach scene {slow_func fast_func} {
 record cts_tree {*}[stage_figures] {*}[clock_figures $build/cts_latency.rpt]
 
 # Repair setup, then hold
-# The memories' data and address inputs take a larger hold margin, since
-# their hold times grow most between the estimate and extraction.
-# The top keeps 0.1 ns of setup in hand, because the flat run times its
-# ports into the far banks up to 0.11 ns worse than the top's own view does.
-set setup_margin [dict get {l2trk_bank 0.0 l2trk 0.1} $level]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.1
+repair_setup_and_hold
 detailed_placement
 check_placement
 

@@ -160,19 +160,24 @@ foreach bank [$block getInsts] {
 # through the margin. Under a bar, take out the other net's shapes and vias,
 # and lay its straps again up to the bank's edge.
 set layer [[ord::get_db_tech] findLayer TopMetal1]
+# Test whether a box comes within the gap of a bar
+proc near_bar {bar box_x0 box_y0 box_x1 box_y1} {
+  lassign $bar x0 y0 x1 y1 gap
+  expr {$box_x1 + $gap > $x0 && $box_x0 - $gap < $x1 && $box_y1 + $gap > $y0 && $box_y0 - $gap < $y1}
+}
 dict for {comb straps} $bars {
   set net_name [lindex $comb 0]
   set x0 [tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 0}]]
   set x1 [tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 1}]]
   set y0 [expr {[tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 2}]] + $bar_gap}]
   set y1 [$core yMax]
+  set bar [list $x0 $y0 $x1 $y1 $bar_gap]
   set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set cleared 0
   foreach swire [$other getSWires] {
     set boxes [$swire getWires]
     foreach box $boxes {
-      if {[$box xMax] + $bar_gap <= $x0 || [$box xMin] - $bar_gap >= $x1
-          || [$box yMax] + $bar_gap <= $y0 || [$box yMin] - $bar_gap >= $y1} {
+      if {![near_bar $bar [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         continue
       }
       if {![$box isVia] && [[$box getTechLayer] getName] ne "TopMetal1"} {
@@ -193,8 +198,7 @@ dict for {comb straps} $bars {
       set hit 0
       foreach shape $shapes {
         lassign $shape box_layer box_x0 box_y0 box_x1 box_y1
-        if {$box_layer eq $layer && $box_x1 + $bar_gap > $x0 && $box_x0 - $bar_gap < $x1
-            && $box_y1 + $bar_gap > $y0 && $box_y0 - $bar_gap < $y1} {
+        if {$box_layer eq $layer && [near_bar $bar $box_x0 $box_y0 $box_x1 $box_y1]} {
           set hit 1
         }
       }

@@ -25,11 +25,7 @@ record grt_route {*}[stage_figures]
 # Repair on the routes
 global_route -start_incremental
 repair_design
-# The top keeps 0.1 ns of setup in hand, because the flat run times its
-# ports into the far banks up to 0.11 ns worse than the top's own view does.
-set setup_margin [dict get {l2trk_bank 0.0 l2trk 0.1} $level]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 0.1
+repair_setup_and_hold
 detailed_placement
 global_route -end_incremental
 
