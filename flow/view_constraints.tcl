@@ -100,8 +100,8 @@ if {[llength $bare] || $partial > 0} {
 puts "view_constraints: $level $mode: parasitics on every driven net, $count inputs drive nothing"
 
 # Check the written constraints in a session of their own
-# The budget helper keeps each port with a reference pin across modes, so the
-# written file cannot be read beside the source in one session.
+# The sign-off's budget procedure keeps each port with a reference pin across
+# modes, so the written file cannot be read beside the source in one session.
 if {$step eq "check"} {
   foreach file [list $output.new $output.slacks] {
     if {![file readable $file]} {

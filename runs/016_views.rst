@@ -100,8 +100,8 @@ slack at every corner:
    view_constraints: l2trk_bank func: setup and hold slack at slow, typ, fast: 0.1625 0.3194 1.2960 0.1604 1.9395 0.0693
 
 These slacks are not sign-off's (+0.075 ns top setup, +0.076 ns top hold).
-The helper picks one reference register a clock for all three corners here,
-where sign-off picks one for each corner. The 25 bare inputs of the bank are
+The sign-off's budget procedure picks one reference register a clock for all
+three corners here, where sign-off picks one for each corner. The 25 bare inputs of the bank are
 ``aid_data[64]`` to ``[87]`` and ``test_mode``, which no logic reads.
 
 Read back
