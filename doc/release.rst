@@ -145,5 +145,8 @@ Known limitations
 Commit
 ------
 
-The release is commit c59098a. Later commits add only its records and
-documents.
+The release is commit c59098a. The commits after it add its records and
+documents, a fix to the tap table's threshold for no current (whose tables
+come from run 025's build), and a change that shares the flow's repair step
+and the comb's overlap test. A rebuild of both levels with that change at 14
+threads gave DEFs identical to run 025's.
