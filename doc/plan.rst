@@ -248,6 +248,35 @@ released through a two-flop synchronizer (``l2trk_rst_sync``) in its domain.
 With ``test_mode`` high the synchronizers pass the raw reset, so that scan
 controls every flop. In ``func`` ``test_mode`` is low and static.
 
+Core reset inside a bank
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 24,900 flops hang on the core reset, about 6,000 of them in each bank.
+Built as one net from the top's synchronizer, the router chained buffers
+across the top and again inside each bank, and that recovery path was the
+worst setup path at every level (4.6 ns of the 6.45 ns period after 2.25 ns
+of launch clock latency, flat with the supply drop, run 025). The core reset
+is therefore distributed as a tree by region:
+
+* Each bank registers its ``rst_core_n`` in a reset stage, one flop for each
+  unit of the bank (lanes, squarer, integrators, window ring, loop unit,
+  controller, BIST collars). Each stage flop is cleared asynchronously by the
+  bank's ``rst_core_n`` and loads 1 on ``clk_core``, so the hop from the
+  top's synchronizer to a bank ends at a few flops, and each unit's reset net
+  stays within its region.
+* With ``test_mode`` high the stage is bypassed and the bank's units take
+  ``rst_core_n`` as it arrives, as the synchronizers do.
+* The top's own units stay on the synchronizer's output.
+
+A bank therefore asserts its reset with the top and releases it one
+``clk_core`` cycle after the top. Every path from the top into a bank
+(samples, aiding, register requests, the BIST broadcast) starts from a
+register that its reset clears and that cannot load a transfer in the first
+cycle after the top's reset ends, so no transfer reaches a bank while the
+logic behind its ports is in reset. An assertion in each bank checks that no
+strobe arrives while its stage holds it in reset, and a test makes a register
+access to a bank in the first cycle after that bank's reset ends.
+
 Every reset must be held low for at least 200 ns. The slowest clock that
 has to see a reset is 50 ns (``clk_ring`` in ``func``, and every clock in
 ``shift``). A reset that crosses into another domain must first be sampled
@@ -488,24 +517,73 @@ to the synthesized area in run 009.
 Run 023 measured the result. The loop unit and the integrators came down by
 26,200 um2 (run 020), the other units stayed where they were (runs 018 and
 019), and the bank routed at 0.695 mm2, 71.1%. Run 023's record gives the
-figures by unit against this budget. The changes to the controller and the
-window ring (run 019) and the closed set in the loop state (run 021) would
-bring it to about 66%, but each left mutants under the bar.
+figures by unit against this budget.
+
+Release 1.1 takes the changes that were measured and left out, and adds
+three more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Measured
+   * - integrators, squarer, loop unit
+     - the closed set in the loop state at ``LANES`` = 2 (below)
+     - 31,600 um2 net, run 021
+   * - bank controller
+     - register groups behind clock gates, observable step on a 32 by 4
+       product
+     - 15,100 um2, run 019
+   * - window ring
+     - one 11 by 11 multiplier for ``a*a``, ``b*b`` and the three parts of
+       ``m*m``, one clock gate a staging entry
+     - 15,600 um2, run 019
+   * - squarer
+     - one stage of the taken scaled values, squared into the products in the
+       next cycle
+     - 3,100 um2, run 018
+   * - lanes
+     - no pure delay stage, the context shows a proc two cycles after it, and
+       the controller's history indices move one cycle earlier
+     - about 10,000 um2 in synthesis, run 018
+   * - lanes
+     - no context read port; a register read of a lane context waits for
+       its slot and takes the word from the pipeline's context stage
+     - about 9,100 um2 a lane in synthesis, run 018
+   * - repairs
+     - the setup margin of the repairs from the present drop map (0.97%
+       worst, run 024) instead of the 1.80% before the north taps' combs
+     - to be measured
+   * - core reset
+     - a reset stage in each bank, a tree by region (see `Core reset inside
+       a bank`_)
+     - to be measured
+
+A register read of a lane context today selects one of 30 words a lane
+combinationally. The pipeline reads each slot's whole context every third
+cycle, so the read is held until the pipeline presents the slot and takes
+its word from that stage. It waits three cycles at most, well inside the 24
+cycles that a bank has for ``cfg_rvalid``. Where the slot's context is
+written in the same cycle, the read returns the word as it stood before that
+write, as a register read that meets a write does today.
 
 Closed set in the loop state
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 At ``LANES`` = 2 the loop state uses 24 of its 64 words, so the closed set
-(two words a channel) could take words 24 to 35, with one set of
-accumulators in flops and a copy of each channel's sums after the epoch
-sample. That design was built and measured in run 021. It met the window
-close bound exactly (10 cycles) only with a third squarer queue entry per
-lane and a release of waiting products from the copy sequencer's pick, which
-gave back 17,700 of the 47,000 um2 that the integrators saved, and it left
-four mutants in the new logic that no test at the ports reaches. It was not
-taken. Both sets stay in flops at every value of ``LANES``, the loop unit
-reads them through the products' selection multiplexer (run 020), and the
-set that opens at each period toggle starts from zero.
+(two words a channel) takes words 24 to 35. One set of accumulators a channel
+stays in flops, and after every epoch sample a copy sequencer writes each
+channel's sums into the loop state, where the loop unit reads them. A
+product of the new period that meets its channel's copy waits until the copy
+is picked and is then added in the cycle of the second write. The squarer
+holds three dumps a lane, and the sequencer picks, in this order, a blocking
+product, the oldest waiting products, the channels without a closing product
+in flight, then the others. That order meets the window close bound of 10
+cycles under a full-bank burst on the sample after the epoch sample (run
+021, with a cycle model of the lanes, the queues and the sequencer). At 3
+lanes and more both sets stay in flops. The set that opens at each period
+toggle starts from zero.
 
 Inside a bank
 ~~~~~~~~~~~~~
