@@ -58,8 +58,8 @@ if {$level eq "l2trk_bank"} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-  check utilization [expr {abs($utilization - 62.0) <= 3.0}] \
-    "[format %.1f $utilization]% of the core, planned 62% within 3 points"
+  check utilization [expr {$utilization <= 62.0 && $utilization >= 59.0}] \
+    "[format %.1f $utilization]% of the core, planned 62% at most and 3 points below it at least"
 } else {
   set corners [[$block getDieAreaPolygon] getPoints]
   set points {}
