@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings 1 to 14 come from that
-review, findings 15 to 19 from a second review of the plan, and findings 20
-to 28 from the review of the bank area budget. Each row gives
+review, findings 15 to 19 from a second review of the plan, findings 20
+to 28 from the review of the bank area budget, and findings 29 to 40 from
+the review of release 1.1's area changes and the reset stage in each bank.
+Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
 with ``+test=``.
@@ -299,3 +301,190 @@ with ``+test=``.
      - The interface says that a bank answers 0 while its own ``bist_en`` is
        high and reaches the SRAM before that.
      - ``+test=bist``
+   * - 29
+     - The copy sequencer is a new user of the single-port loop state, but it
+       has no place in the order of the loop state's users, and the cycle
+       model of run 021 held only the lanes, the queues and the sequencer.
+       That model met the window close bound with no cycle to spare. With a
+       full-bank burst on the sample after the epoch sample, one read of
+       ``cn0`` by the observable return (which ranks second) in a cycle in
+       which a copy write was due adds that product in cycle 11. With lane
+       0's channels closing on the epoch sample and lane 1's on the next
+       sample, the moment unit takes the loop state in four of every five
+       cycles for 15 cycles, so lane 1's six copy writes get one cycle in
+       five and its last product waits about 25 cycles. If the copy instead
+       ranks above register access only, a register read of the loop state
+       waits for up to 12 more cycles on top of the moment unit (finding
+       23).
+     - serious
+     - The copy takes the loop state ahead of every other user from the
+       epoch sample until its last write. The interface's table of requests
+       that meet gains the copy, the 24-cycle register bound and the moment
+       unit's load are recounted with the 12 writes, and the cycle model
+       holds every user of the loop state.
+     - ``+test=windows`` (full-bank burst on the next sample with the
+       observable return running, and lane 0 on the epoch sample with lane
+       1 on the next), the assertion of the bound, ``+test=state_load``
+       (register reads during the copy), ``make window-close`` with every
+       user
+   * - 30
+     - The closed set was set aside because it left four mutants in the copy
+       logic that no test at the ports reaches, and the changes of run 019
+       left mutants under the bar as well. The plan now takes both without
+       naming a test that reaches them. The landing check runs mutants at
+       both levels, so the release 1.1 RTL cannot land as planned.
+     - serious
+     - Before the RTL changes, every mutant that survived runs 019 and 021
+       gets a case that reaches it or an assertion that sees it. The copy
+       needs assertions in the bank for what no port shows: no product with
+       the old period bit arrives after its channel's copy, and a waiting
+       product is added in the cycle of the second write.
+     - the mutant run of the landing check at both levels, with the new
+       cases in ``+test=windows`` and ``+test=early_epoch``
+   * - 31
+     - With one set of accumulators in flops, a product of the ending period
+       that is added after its channel's copy lands in the new period. The
+       plan lets the sequencer pick "the others", the channels with a
+       closing product in flight, without saying that their copy waits for
+       that product. A channel that closes on the epoch sample in slot 2
+       leaves the lane in cycle 6 and may reach the integrators only in
+       cycle 16, so it is not yet in the squarer's queue when the first
+       copies are picked. The closed sums then miss one window and the next
+       period starts with it. The specification still describes two sets
+       and a clear by the loop unit.
+     - moderate
+     - A channel's copy is picked only after its last dump with the old
+       period bit has been added, counted from the lane's close decision.
+       The specification's integrators section is rewritten for one set
+       and the copy at ``LANES`` = 2.
+     - ``+test=windows`` (full-bank burst on the epoch sample, closed sums
+       against the model), and the assertion of finding 30
+   * - 32
+     - The loop unit reads a channel's two closed words from the loop state
+       at the start of its service. If an early epoch's copy falls between
+       the two reads (the epoch sample at ``S + 64 + 64*j``, with the second
+       read held off the port by a higher user), channel ``j`` is served
+       from the sums of two different periods.
+     - moderate
+     - The loop unit reads both words in two consecutive cycles that no
+       other user can take. A channel whose two reads have not both ended
+       when the epoch sample arrives is abandoned with the others.
+     - ``+test=early_epoch`` (the epoch placed on the sample of a channel's
+       read, then the rates against the model)
+   * - 33
+     - The closed set takes loop state words 24 to 35, which registers
+       0x230 to 0x247 reach. The interface lists only words ``4*j + w``, and
+       the specification tells software to rewrite 0x200 to 0x27F after a
+       core reset. A register write there between a copy and the loop unit's
+       read replaces a channel's closed sums.
+     - moderate
+     - The interface gives words 24 to 35 as the closed set, readable and
+       ignoring writes. The rewrite after a core reset covers words 0 to
+       ``4*N - 1``.
+     - ``+test=ring`` (a write to word 24 ignored, the loop update
+       unchanged), ``+test=reset_core``
+   * - 34
+     - A register read of a lane context waits until the pipeline presents
+       its slot, and the lane makes its slots only from ``smp_valid``. With
+       ``rst_smp_n`` held, with ``clk_smp`` stopped, after a core reset
+       before the first sample, or at any time after ``CTRL.BIST_START``
+       (the fan-out stops until the next core reset), no slot is presented.
+       The read gets no ``cfg_rvalid`` within 24 cycles and the ring reports
+       a timeout. The read also stays pending in the bank, so the next
+       request to that bank meets it and takes its ``cfg_rvalid``. After
+       ``rst_ring_n`` the ring node's core side waits for an answer that does
+       not come. A disabled channel is not presented at all if the context
+       stage loads only on enabled slots.
+     - serious
+     - The lane loads the addressed slot into its context stage in any cycle
+       without a sample to process, whatever the channel's enable, so every
+       context read is answered within three cycles. The interface states
+       the bound.
+     - ``+test=reset_smp`` and ``+test=bist`` (context reads with no
+       samples), ``+test=ring`` (a read of a disabled channel), and an
+       assertion of the 24-cycle bound in every run
+   * - 35
+     - A read that meets a write is said to return the word as it stood
+       before the write. A loop write that is used from sample
+       ``S + 128 + 64*j`` and a window message applied before the channel's
+       next sample must be in the context stage when the slot is presented,
+       so a read from that stage returns the new word. For the words that a
+       sample changes (phases, ``win_left``, the generator) the stage holds
+       them before the presented sample, while the context registers show
+       them two cycles later. Which value a read returns is not defined, so
+       the model and the RTL can differ.
+     - moderate
+     - A read returns the context as the presented sample starts, with
+       every loop, aiding or register write that takes effect at that sample
+       included. The interface states the rule and the model follows it.
+     - ``+test=ring`` (reads on the sample of a loop write and of a window
+       message, against the model)
+   * - 36
+     - The lanes lose their context read port and a pure delay stage, but
+       the plan does not say where the observable step now reads the
+       context, nor whether ``D = 6`` still holds. If the observable step
+       takes the context stage, ``n`` must count the samples processed
+       before that stage's snapshot, or every carrier word is off by one
+       ``car_rate``. A change of ``D`` moves the period's completion in the
+       integrators, the loop unit and the model.
+     - moderate
+     - The plan names the observable step's source and the sample that
+       ``n`` counts from, and keeps ``D = 6`` or changes ``DUMP_LATENCY``
+       with every user.
+     - ``+test=tracking`` (observables against the model), ``+test=windows``
+       (the bound at ``D + 10``)
+   * - 37
+     - The stage flops are still cleared by the net from the top's
+       synchronizer at the west end, so the recovery path to ``u_bank2``
+       crosses about 3 mm of spine and then runs from the bank's pin to the
+       unit regions, up to 1.2 mm for the SRAM strips. The plan places no
+       stage flop and gives no budget for the bank's ``rst_core_n`` pin.
+       The top's own flops (the spine's tap registers at all four banks, the
+       FIFO's read side in the band, the pocket) stay on one net as before.
+       A stage flop that misses recovery releases its unit one cycle after
+       the others.
+     - moderate
+     - Each stage flop is placed beside the bank's reset pin. The plan gives
+       the recovery budget of each hop, the bank's constraints give
+       ``rst_core_n`` an input delay from it, and the spine and band units of
+       the top get their own stage in the same way.
+     - sign-off timing (recovery and removal at both corners, each level
+       and flat)
+   * - 38
+     - The planned test makes a register access to a bank in the first cycle
+       after that bank's reset ends. Through the ports that cannot happen,
+       because the ring node's synchronizer, the core bus and the spine's
+       tap register lie between the ring and the bank, so the test would
+       not reach the case that it names.
+     - minor
+     - The plan gives the earliest cycle in which each path can reach a
+       bank after its release, and the test makes each access in that
+       cycle. The assertion of no strobe in reset stays.
+     - ``+test=reset_core`` (aiding, a register access and a sample in the
+       earliest cycle of each path), and the assertion
+   * - 39
+     - With ``test_mode`` high the stage is bypassed, so no scan pattern
+       observes a stage flop or controls the bypass multiplexer's functional
+       input. Their faults are untestable, and in ``func`` the bypass input
+       is a second recovery path from the synchronizer unless ``test_mode``
+       is held at 0 in the constraints.
+     - minor
+     - The scan coverage lists these faults as untestable, and the ``func``
+       constraints hold ``test_mode`` at 0.
+     - scan shift simulation, sign-off timing in ``func``
+   * - 40
+     - The bank needs 111,000 um2 of savings (from 0.695 to 0.584 mm2). The
+       measured rows give 65,400 um2 routed and the two lane rows 28,200 um2
+       in synthesis, about 33,800 routed at a fifth more. That is about
+       99,200 um2 in all, which leaves the bank at about 63.0% (63.4% if
+       the lane figures are taken as routed). The two rows still to be
+       measured must find 12,000 to 17,000 um2, and the plan gives no total.
+       The run 021 figures in the plan's earlier text (47,000 saved, 17,700
+       given back) come to 29,300 um2, not 31,600. The fix of finding 34
+       also takes back part of the read port's saving.
+     - serious
+     - The table gets a total and the expected utilization. The repair area
+       at the 0.97% margin is measured on the run 025 database before the
+       RTL changes, further changes are named for what remains, and the
+       closed set's saving is split by unit.
+     - the bank area run in ``runs/``, against the budget by unit
