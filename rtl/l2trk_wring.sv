@@ -130,20 +130,22 @@ module l2trk_wring
     logic [1:0]               rd;
     logic [1:0]               count;
     logic                     pop;
-    logic                     clk_stage;
 
     assign pop = stage_write && !stage_take_read && (stage_lane == 3'(lane));
 
-    l2trk_clkgate u_stage_gate (
-      .clk     (clk),
-      .enable  (dump_valid[lane] & ~stop),
-      .scan_en (scan_en),
-      .gclk    (clk_stage)
-    );
+    // clock each entry only when the lane writes it
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic clk_entry;
 
-    always_ff @(posedge clk_stage) begin
-      if (dump_valid[lane] && !stop) begin
-        fifo[wr] <= '{
+      l2trk_clkgate u_entry_gate (
+        .clk     (clk),
+        .enable  (dump_valid[lane] & ~stop & (wr == 2'(entry))),
+        .scan_en (scan_en),
+        .gclk    (clk_entry)
+      );
+
+      always_ff @(posedge clk_entry) begin
+        fifo[entry] <= '{
           group:  group_in,
           slot:   dump_slot[lane],
           period: dump_period[lane],
@@ -301,36 +303,79 @@ module l2trk_wring
     .bist_fail    (bist_fail)
   );
 
-  // prompt power of the fetched entry, from the sums shifted right by 4
-  logic signed [10:0] power_i;
-  logic signed [10:0] power_q;
-  logic [21:0]        power_i_sq;
-  logic [21:0]        power_q_sq;
-  assign power_i = mem_rdata[29:19];
-  assign power_q = mem_rdata[14:4];
-  assign power_i_sq = 22'(power_i * power_i);
-  assign power_q_sq = 22'(power_q * power_q);
+  // One 11 by 11 multiplier serves the whole entry. The power register first
+  // holds the magnitudes {|a|, |b|}, then m. Every product takes one half of
+  // it for each operand: m*m as m[10:0]^2, m[21:11]^2 and m[10:0]*m[21:11] in
+  // M_PH0 to M_PH2, then a*a and b*b of the next entry.
+  logic               entry_load;
+  logic               entry_square_a;
+  logic               entry_square_b;
+  logic               clk_fetched;
+  logic [10:0]        magnitude_a;
+  logic [10:0]        magnitude_b;
+  logic [10:0]        power_low;
+  logic [10:0]        power_high;
+  logic [10:0]        mult_x;
+  logic [10:0]        mult_y;
+  logic [21:0]        product;
+  logic [31:0]        addend;
+  logic [31:0]        product_sum;
+
+  assign entry_load = fetch_pipe[1] && !stop;
+
+  // magnitudes of the sums shifted right by 4
+  assign magnitude_a = mem_rdata[29] ? 11'(-mem_rdata[29:19]) : mem_rdata[29:19];
+  assign magnitude_b = mem_rdata[14] ? 11'(-mem_rdata[14:4]) : mem_rdata[14:4];
+
+  l2trk_clkgate u_fetch_gate (
+    .clk     (clk),
+    .enable  (entry_load),
+    .scan_en (scan_en),
+    .gclk    (clk_fetched)
+  );
+
+  always_ff @(posedge clk_fetched or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_kind <= 1'b0;
+      entry_chan_q <= 4'd0;
+    end else begin
+      entry_kind <= mem_rdata[63];
+      entry_chan_q <= mem_rdata[62:59];
+    end
+  end
+
+  // operands by step, products added at their weight
+  assign power_low = entry_power[10:0];
+  assign power_high = entry_power[21:11];
+  assign mult_x = ((mstate == M_PH1) || entry_square_a) ? power_high : power_low;
+  assign mult_y = ((mstate == M_PH0) || entry_square_b) ? power_low : power_high;
+  assign product = 22'(mult_x * mult_y);
+  assign addend = (mstate == M_PH2) ? power_square[43:12] : {10'd0, power_square[21:0]};
+  assign product_sum = addend + {10'd0, product};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-      entry_kind <= 1'b0;
-      entry_chan_q <= 4'd0;
+      entry_square_a <= 1'b0;
+      entry_square_b <= 1'b0;
       entry_power <= 22'd0;
     end else if (!stop) begin
-      if (fetch_pipe[1]) begin
+      entry_square_a <= entry_load;
+      entry_square_b <= entry_square_a;
+      if (entry_load) begin
         entry_valid <= 1'b1;
-        entry_kind <= mem_rdata[63];
-        entry_chan_q <= mem_rdata[62:59];
-        entry_power <= power_i_sq + power_q_sq;
+        entry_power <= {magnitude_a, magnitude_b};
       end else if (moment_start) begin
         entry_valid <= 1'b0;
+      end
+      if (entry_square_b) begin
+        entry_power <= product_sum[21:0];
       end
     end
   end
 
   // A read entry waits until the loop unit can take the moments it returns.
-  assign moment_start = entry_valid && (!entry_kind || moment_take)
+  assign moment_start = entry_valid && !entry_square_a && (!entry_kind || moment_take)
                         && ((mstate == M_IDLE) || (mstate == M_PH4));
 
   // read, update and write back the moment words, one free cycle in five
@@ -355,19 +400,31 @@ module l2trk_wring
     end
   end
 
-  // square the power in two halves, m*m = m*m[10:0] + (m*m[21:11] << 11)
+  // m*m = m[10:0]^2 + (m[21:11]^2 << 22) + (m[10:0]*m[21:11] << 12)
   always_ff @(posedge clk) begin
     if (!stop) begin
-      if (mstate == M_PH1) begin
-        power_square <= 44'(entry_power * entry_power[10:0]);
+      if ((mstate == M_PH0) || entry_square_a) begin
+        power_square[21:0] <= product;
+      end else if (mstate == M_PH1) begin
+        power_square[43:22] <= product;
       end else if (mstate == M_PH2) begin
-        power_square <= power_square + (44'(entry_power * entry_power[21:11]) << 11);
+        power_square[43:12] <= product_sum;
       end
     end
   end
 
+  // one adder for the m2 word in M_PH2 and the m4 word in M_PH3
+  logic [47:0] moment_addend;
+  logic [48:0] moment_low;
+  logic [16:0] count_step;
   logic [15:0] count_next;
-  assign count_next = (state_rdata[63:48] == 16'hFFFF) ? 16'hFFFF : state_rdata[63:48] + 16'd1;
+  logic [15:0] m4_high;
+
+  assign moment_addend = (mstate == M_PH2) ? {26'd0, entry_power} : {4'd0, power_square};
+  assign moment_low = {1'b0, state_rdata[47:0]} + {1'b0, moment_addend};
+  assign count_step = {1'b0, state_rdata[63:48]} + 17'd1;
+  assign count_next = count_step[16] ? 16'hFFFF : count_step[15:0];
+  assign m4_high = moment_low[48] ? count_step[15:0] : state_rdata[63:48];
 
   always_comb begin
     moment_req = 1'b0;
@@ -387,7 +444,7 @@ module l2trk_wring
           moment_req = 1'b1;
           moment_write = 1'b1;
           if (!work_kind) begin
-            moment_wdata = {count_next, state_rdata[47:0] + {26'd0, entry_power}};
+            moment_wdata = {count_next, moment_low[47:0]};
           end
         end
         M_PH3: begin
@@ -395,7 +452,7 @@ module l2trk_wring
           moment_write = 1'b1;
           moment_addr = {work_chan, 2'd3};
           if (!work_kind) begin
-            moment_wdata = state_rdata + {20'd0, power_square};
+            moment_wdata = {m4_high, moment_low[47:0]};
           end
         end
         default: begin
@@ -424,5 +481,13 @@ module l2trk_wring
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     fetch_pipe[1] |-> mem_rvalid)
     else $error("wring: ring read data missing");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    (mstate == M_PH0 || mstate == M_PH1 || mstate == M_PH2) |-> !entry_square_a && !entry_square_b)
+    else $error("wring: moment multiplier taken by two steps");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    (mstate == M_PH0 || mstate == M_PH1) |-> !entry_load)
+    else $error("wring: entry fetched while its power register is in use");
 
 endmodule
