@@ -154,6 +154,7 @@ module l2trk_bank
   l2trk_bank_ctl u_ctl (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .smp_data         (smp_data),
     .smp_valid        (smp_valid),
     .smp_epoch        (smp_epoch),

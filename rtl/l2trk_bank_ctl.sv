@@ -5,6 +5,7 @@ module l2trk_bank_ctl
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // bank pins
   input  logic [7:0]                  smp_data,
@@ -153,20 +154,16 @@ module l2trk_bank_ctl
   logic [11:0]          cfg_addr_q;
   logic [31:0]          cfg_wdata_q;
 
+  logic                 clk_sample;
+  logic                 clk_aid;
+  logic                 clk_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_q <= 1'b0;
-      smp_epoch_q <= 1'b0;
-      smp_data_q <= 8'd0;
       aid_valid_q <= 1'b0;
-      aid_chan_q <= 6'd0;
-      aid_type_q <= 2'd0;
-      aid_word_q <= 64'd0;
       cfg_write_q <= 1'b0;
       cfg_read_q <= 1'b0;
-      cfg_is_write <= 1'b0;
-      cfg_addr_q <= 12'd0;
-      cfg_wdata_q <= 32'd0;
       mem_bist_en <= 1'b0;
       mem_bist_op <= 2'd0;
       mem_bist_addr <= 8'd0;
@@ -174,28 +171,70 @@ module l2trk_bank_ctl
       mem_bist_clear <= 1'b0;
     end else begin
       smp_valid_q <= smp_valid;
-      if (smp_valid) begin
-        smp_epoch_q <= smp_epoch;
-        smp_data_q <= smp_data;
-      end
       aid_valid_q <= aid_valid;
-      if (aid_valid) begin
-        aid_chan_q <= aid_data[95:90];
-        aid_type_q <= aid_data[89:88];
-        aid_word_q <= aid_data[63:0];
-      end
       cfg_write_q <= cfg_write;
       cfg_read_q <= cfg_read;
-      if (cfg_write || cfg_read) begin
-        cfg_is_write <= cfg_write;
-        cfg_addr_q <= cfg_addr;
-        cfg_wdata_q <= cfg_wdata;
-      end
       mem_bist_en <= bist_en;
       mem_bist_op <= bist_op;
       mem_bist_addr <= bist_addr;
       mem_bist_pattern <= bist_pattern;
       mem_bist_clear <= bist_clear;
+    end
+  end
+
+  // load the sample, aiding and request words on their strobes
+  l2trk_clkgate u_sample_gate (
+    .clk     (clk),
+    .enable  (smp_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_sample)
+  );
+
+  l2trk_clkgate u_aid_gate (
+    .clk     (clk),
+    .enable  (aid_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_aid)
+  );
+
+  l2trk_clkgate u_request_gate (
+    .clk     (clk),
+    .enable  (cfg_write | cfg_read),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_sample or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_epoch_q <= 1'b0;
+      smp_data_q <= 8'd0;
+    end else begin
+      smp_epoch_q <= smp_epoch;
+      smp_data_q <= smp_data;
+    end
+  end
+
+  always_ff @(posedge clk_aid or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_chan_q <= 6'd0;
+      aid_type_q <= 2'd0;
+      aid_word_q <= 64'd0;
+    end else begin
+      aid_chan_q <= aid_data[95:90];
+      aid_type_q <= aid_data[89:88];
+      aid_word_q <= aid_data[63:0];
+    end
+  end
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_is_write <= 1'b0;
+      cfg_addr_q <= 12'd0;
+      cfg_wdata_q <= 32'd0;
+    end else begin
+      cfg_is_write <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
     end
   end
 
@@ -255,8 +294,10 @@ module l2trk_bank_ctl
   logic             aid_window_reject;
   logic             aid_rates;
   logic             aid_held;
-  logic [3:0]       aid_fifo_chan [AID_DEPTH];
-  logic [63:0]      aid_fifo_word [AID_DEPTH];
+  // The entries are packed so that each stays a register behind its own
+  // gate, where an unpacked array with several write clocks reads as a memory.
+  logic [AID_DEPTH-1:0][3:0]  aid_fifo_chan;
+  logic [AID_DEPTH-1:0][63:0] aid_fifo_word;
   logic [AID_PTR_W-1:0]   aid_fifo_head;
   logic [AID_PTR_W-1:0]   aid_fifo_tail;
   logic [AID_COUNT_W-1:0] aid_fifo_count;
@@ -305,10 +346,20 @@ module l2trk_bank_ctl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aid_fifo_push) begin
-      aid_fifo_chan[aid_fifo_tail] <= aid_chan_q[3:0];
-      aid_fifo_word[aid_fifo_tail] <= aid_word_q;
+  // clock each FIFO entry only when it is written
+  for (genvar entry = 0; entry < AID_DEPTH; entry++) begin : g_aid_entry
+    logic clk_entry;
+
+    l2trk_clkgate u_entry_gate (
+      .clk     (clk),
+      .enable  (aid_fifo_push & (aid_fifo_tail == AID_PTR_W'(entry))),
+      .scan_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      aid_fifo_chan[entry] <= aid_chan_q[3:0];
+      aid_fifo_word[entry] <= aid_word_q;
     end
   end
 
@@ -459,21 +510,112 @@ module l2trk_bank_ctl
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register writes and read data, each group behind its own clock gate
+  logic        hold_take;
+  logic        loop_ctrl_write;
+  logic        car_if_write;
+  logic        rdata_load;
+  logic        clk_hold;
+  logic        clk_loop_ctrl;
+  logic        clk_car_if;
+  logic        clk_rdata;
+
+  assign hold_take = (cstate == C_HOLD) && (!hold_valid || ctx_hold_sel);
+  assign loop_ctrl_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h600);
+  assign car_if_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h601);
+  assign rdata_load = ((cstate == C_IDLE) && cfg_request) || ((cstate == C_CTX_READ) && !obs_rd_use)
+                      || (cstate == C_DATA);
+
+  l2trk_clkgate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_take),
+    .scan_en (scan_en),
+    .gclk    (clk_hold)
+  );
+
+  l2trk_clkgate u_loop_ctrl_gate (
+    .clk     (clk),
+    .enable  (loop_ctrl_write),
+    .scan_en (scan_en),
+    .gclk    (clk_loop_ctrl)
+  );
+
+  l2trk_clkgate u_car_if_gate (
+    .clk     (clk),
+    .enable  (car_if_write),
+    .scan_en (scan_en),
+    .gclk    (clk_car_if)
+  );
+
+  l2trk_clkgate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_load),
+    .scan_en (scan_en),
+    .gclk    (clk_rdata)
+  );
+
+  always_ff @(posedge clk_hold or negedge rst_n) begin
     if (!rst_n) begin
-      cstate <= C_IDLE;
-      csource <= D_STATE;
-      cfg_rdata <= 32'd0;
-      cfg_rvalid <= 1'b0;
-      hold_valid <= 1'b0;
       hold_chan <= 4'd0;
       hold_word <= 4'd0;
       hold_data <= 32'd0;
+    end else begin
+      hold_chan <= cfg_chan;
+      hold_word <= cfg_word;
+      hold_data <= cfg_wdata_q;
+    end
+  end
+
+  always_ff @(posedge clk_loop_ctrl or negedge rst_n) begin
+    if (!rst_n) begin
       loop_enable_q <= 1'b1;
       kp_q <= 4'd0;
       ki_q <= 4'd0;
       kc_q <= 4'd0;
+    end else begin
+      loop_enable_q <= cfg_wdata_q[0];
+      kp_q <= cfg_wdata_q[7:4];
+      ki_q <= cfg_wdata_q[11:8];
+      kc_q <= cfg_wdata_q[15:12];
+    end
+  end
+
+  always_ff @(posedge clk_car_if or negedge rst_n) begin
+    if (!rst_n) begin
       car_if_q <= 32'd0;
+    end else begin
+      car_if_q <= cfg_wdata_q;
+    end
+  end
+
+  // A request clears the read data, and a register read loads its value
+  // directly, since reg_value is 0 at every address outside 0x600 to 0x604.
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (cstate == C_CTX_READ) begin
+      cfg_rdata <= rd_value;
+    end else if (cstate == C_DATA) begin
+      if (csource == D_TABLE) begin
+        cfg_rdata <= {16'd0, sram_word[15:0]};
+      end else if (cfg_addr_q[0]) begin
+        cfg_rdata <= sram_word[63:32];
+      end else begin
+        cfg_rdata <= sram_word[31:0];
+      end
+    end else if (cfg_read_q) begin
+      cfg_rdata <= reg_value;
+    end else begin
+      cfg_rdata <= 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cstate <= C_IDLE;
+      csource <= D_STATE;
+      cfg_rvalid <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
       cfg_rvalid <= 1'b0;
       if (ctx_hold_sel) begin
@@ -483,7 +625,6 @@ module l2trk_bank_ctl
       case (cstate)
         C_IDLE: begin
           if (cfg_request) begin
-            cfg_rdata <= 32'd0;
             if (cfg_ctx) begin
               if (cfg_read_q) begin
                 cstate <= C_CTX_READ;
@@ -502,23 +643,12 @@ module l2trk_bank_ctl
               cstate <= C_RING;
             end else begin
               cfg_rvalid <= 1'b1;
-              if (cfg_read_q) begin
-                cfg_rdata <= reg_value;
-              end else if (cfg_addr_q == 12'h600) begin
-                loop_enable_q <= cfg_wdata_q[0];
-                kp_q <= cfg_wdata_q[7:4];
-                ki_q <= cfg_wdata_q[11:8];
-                kc_q <= cfg_wdata_q[15:12];
-              end else if (cfg_addr_q == 12'h601) begin
-                car_if_q <= cfg_wdata_q;
-              end
             end
           end
         end
 
         C_CTX_READ: begin
           if (!obs_rd_use) begin
-            cfg_rdata <= rd_value;
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end
@@ -533,11 +663,8 @@ module l2trk_bank_ctl
 
         // take the write into the hold once it is free
         C_HOLD: begin
-          if (!hold_valid || ctx_hold_sel) begin
+          if (hold_take) begin
             hold_valid <= 1'b1;
-            hold_chan <= cfg_chan;
-            hold_word <= cfg_word;
-            hold_data <= cfg_wdata_q;
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end
@@ -588,13 +715,6 @@ module l2trk_bank_ctl
         end
 
         C_DATA: begin
-          if (csource == D_TABLE) begin
-            cfg_rdata <= {16'd0, sram_word[15:0]};
-          end else if (cfg_addr_q[0]) begin
-            cfg_rdata <= sram_word[63:32];
-          end else begin
-            cfg_rdata <= sram_word[31:0];
-          end
           cfg_rvalid <= 1'b1;
           cstate <= C_IDLE;
         end
@@ -619,18 +739,37 @@ module l2trk_bank_ctl
     end
   end
 
-  // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters, clocked only when they count
+  logic clk_samples;
+  logic clk_rejects;
+
+  l2trk_clkgate u_samples_gate (
+    .clk     (clk),
+    .enable  (smp_valid_q),
+    .scan_en (scan_en),
+    .gclk    (clk_samples)
+  );
+
+  l2trk_clkgate u_rejects_gate (
+    .clk     (clk),
+    .enable  (aid_window_reject & (window_rejects != 16'hFFFF)),
+    .scan_en (scan_en),
+    .gclk    (clk_rejects)
+  );
+
+  always_ff @(posedge clk_samples or negedge rst_n) begin
     if (!rst_n) begin
       samples_received <= 32'd0;
+    end else begin
+      samples_received <= samples_received + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_rejects or negedge rst_n) begin
+    if (!rst_n) begin
       window_rejects <= 16'd0;
     end else begin
-      if (smp_valid_q) begin
-        samples_received <= samples_received + 32'd1;
-      end
-      if (aid_window_reject && (window_rejects != 16'hFFFF)) begin
-        window_rejects <= window_rejects + 16'd1;
-      end
+      window_rejects <= window_rejects + 16'd1;
     end
   end
 
@@ -703,11 +842,12 @@ module l2trk_bank_ctl
   logic        obs_enabled;
   logic [57:0] obs_minuend;
   logic [57:0] obs_difference;
-  logic [38:0] obs_product;
+  logic [3:0]  obs_digit;
+  logic [35:0] obs_product;
+  logic [57:0] obs_sign_fix;
+  logic [57:0] obs_step;
   logic        obs_low_step;
   logic        obs_code_step;
-  logic [6:0]  obs_count_part;
-  logic [57:0] obs_sign_fix;
 
   logic [15:0] enable_wide;
   assign enable_wide = 16'(enable_mirror);
@@ -715,13 +855,15 @@ module l2trk_bank_ctl
   assign obs_minuend = obs_code_step ? obs_data[57:0] : {10'd0, obs_data[47:0]};
   assign obs_low_step = (ostate == O_CAR_SUB_LOW) || (ostate == O_CODE_SUB_LOW);
   assign obs_code_step = (ostate == O_CODE_SUB_LOW) || (ostate == O_CODE_SUB_HIGH);
-  assign obs_count_part = obs_low_step ? {3'd0, obs_count[3:0]} : {obs_count[6:4], 4'd0};
-  assign obs_product = 39'(obs_rate * obs_count_part);
+
+  // Subtract n*rate one digit a step, n[3:0] and then n[6:4], since n < 128.
+  assign obs_digit = obs_low_step ? obs_count[3:0] : {1'b0, obs_count[6:4]};
+  assign obs_product = 36'(obs_rate * obs_digit);
 
   // The carrier rate is signed: n*sext48(rate) = n*rate - n*2^32 for a negative rate.
-  assign obs_sign_fix = (obs_rate[31] && !obs_code_step)
-                        ? {19'd0, obs_count_part, 32'd0} : 58'd0;
-  assign obs_difference = obs_minuend - {19'd0, obs_product} + obs_sign_fix;
+  assign obs_sign_fix = (obs_rate[31] && !obs_code_step) ? {22'd0, obs_digit, 32'd0} : 58'd0;
+  assign obs_step = {22'd0, obs_product} - obs_sign_fix;
+  assign obs_difference = obs_minuend - (obs_low_step ? obs_step : {obs_step[53:0], 4'd0});
 
   always_comb begin
     obs_rd_use = 1'b0;
@@ -891,18 +1033,45 @@ module l2trk_bank_ctl
   assign cn0_hold = (ostate == O_CAR_PHASE) || (ostate == O_CAR_CYCLES) || (ostate == O_CAR_SUB_LOW)
                     || (ostate == O_CAR_SUB_HIGH) || (ostate == O_CAR_OUT) || (ostate == O_CAR_RATE);
 
+  // load the rate and the sample count behind their own clock gates
+  logic rate_load;
+  logic count_load;
+  logic clk_rate;
+  logic clk_count;
+
+  assign rate_load = (ostate == O_CAR_RATE) || (ostate == O_CODE_RATE);
+  assign count_load = ((ostate == O_CAR_PHASE) && burst2_safe) || ((ostate == O_CODE_PHASE) && burst3_safe);
+
+  l2trk_clkgate u_rate_gate (
+    .clk     (clk),
+    .enable  (rate_load),
+    .scan_en (scan_en),
+    .gclk    (clk_rate)
+  );
+
+  l2trk_clkgate u_count_gate (
+    .clk     (clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
+  always_ff @(posedge clk_rate) begin
+    obs_rate <= rd_value;
+  end
+
+  always_ff @(posedge clk_count) begin
+    obs_count <= obs_enabled ? count_slot : 7'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (cn0_ready && cn0_hold) begin
       obs_data[63:56] <= state_rdata[63:56];
     end
     case (ostate)
-      O_CAR_RATE, O_CODE_RATE: begin
-        obs_rate <= rd_value;
-      end
       O_CAR_PHASE: begin
         if (burst2_safe) begin
           obs_data[31:0] <= rd_value;
-          obs_count <= obs_enabled ? count_slot : 7'd0;
         end
       end
       O_CAR_CYCLES: begin
@@ -914,7 +1083,6 @@ module l2trk_bank_ctl
       O_CODE_PHASE: begin
         if (burst3_safe) begin
           obs_data <= {32'd0, rd_value};
-          obs_count <= obs_enabled ? count_slot : 7'd0;
         end
       end
       O_CODE_HALF: begin
