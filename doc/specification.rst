@@ -430,6 +430,10 @@ it forms ``a = PI >>> 4`` and ``b = PQ >>> 4`` (11 bits each),
 * ``m2 = (m2 + m) mod 2^48``
 * ``m4 = (m4 + m*m) mod 2^64``
 
+Since ``|a|`` and ``|b|`` are at most 1,024, ``m`` is at most 2^21 and fits
+22 bits. The moment unit therefore forms ``m*m`` from the two 11-bit halves of
+``m``, on the same 11 by 11 multiplier as ``a*a`` and ``b*b``.
+
 For a read entry of channel ``j`` it sends ``count``, ``m2`` and ``m4`` to the
 loop unit and writes them as zeros. The moment unit is the only writer of the
 moment words. A read entry is placed into the window stream by the loop unit
@@ -527,6 +531,10 @@ processed. The bank reconstructs them from the current context and the number
 * carrier: ``({car_cycles, car_phase} - n*sext48(car_rate)) mod 2^48``;
 * code: ``P - n*code_rate``, where ``P = (2*x1_chip + half)*2^32 + code_phase``.
   If the result is negative, ``2 * 15,345,000 * 2^32`` is added.
+
+Because ``n`` is under 128, the product is subtracted in two steps of one
+digit each, ``n[3:0]`` and then ``n[6:4]`` at weight 16, so each step needs
+only a 32 by 4 product of the rate.
 
 Rates do not change before sample ``S + 128`` (loop writes come later, and
 register writes to a channel's context are held until its words have been
