@@ -45,11 +45,13 @@ module l2trk_lane
 
   // Pipeline and timing contract. A proc in cycle t reads its context in
   // cycle t (stage 0). Its NCO, window and generator fields are written back
-  // at the end of t+2, and its sums at the end of t+3, so the context shows
-  // the proc from t+3 on and the dump (dump_valid in t+3) is read straight
-  // from the old sums. A ctx_write or rate_write lands at the end of its own
-  // cycle and masks the write-back of the fields it wrote for every proc of
-  // that slot still in flight, so it stands and is seen by the next proc.
+  // at the end of t+1, and its sums at the end of t+3, so the context shows
+  // the proc from t+2 on and the dump (dump_valid in t+3) is read straight
+  // from the old sums. The dump stays in t+3 because the loop unit places its
+  // read entry in the dump cycle of slot 0. A ctx_write or rate_write lands at
+  // the end of its own cycle and masks the write-back of the fields it wrote
+  // for a proc of that slot still in flight, so it stands and is seen by the
+  // next proc.
 
   localparam int CHIP_W = 24;
   localparam int IQ_W = 6;
@@ -300,7 +302,7 @@ module l2trk_lane
   assign close_0 = go_0 && new_chip_0 && (win_left_0 == WINDOW_W'(1));
   assign win_left_new_0 = (win_left_0 == WINDOW_W'(1)) ? win_len_0 : win_left_0 - WINDOW_W'(1);
 
-  // Stages 1 and 2: carry the results to the write-back
+  // Stage 1: carry the results to the write-back
 
   typedef struct packed {
     logic [1:0]           slot;
@@ -327,11 +329,8 @@ module l2trk_lane
 
   flight_t              stage_0;
   flight_t              stage_1;
-  flight_t              stage_2;
   logic                 valid_1;
-  logic                 valid_2;
   logic [MASKS-1:0]     mask_1;
-  logic [MASKS-1:0]     mask_2;
 
   always_comb begin
     stage_0.slot = proc_slot;
@@ -359,23 +358,18 @@ module l2trk_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
       mask_1 <= '0;
-      mask_2 <= '0;
     end else begin
       valid_1 <= go_0;
-      valid_2 <= valid_1;
       mask_1 <= (ctx_slot == proc_slot) ? write_mask : '0;
-      mask_2 <= mask_1 | ((ctx_slot == stage_1.slot) ? write_mask : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     stage_1 <= stage_0;
-    stage_2 <= stage_1;
   end
 
-  // Stage 2: finish the fields and write them back
+  // Stage 1: finish the fields and write them back
 
   logic [CYCLE_W-1:0]   car_cycles_next;
   logic [11:0]          x1a_next;
@@ -384,56 +378,56 @@ module l2trk_lane
   logic [11:0]          x2b_next;
   logic [CHIP_W-1:0]    x1_chip_next;
   logic [CHIP_W-1:0]    x2_chip_next;
-  logic [1:0]           slot_2;
+  logic [1:0]           slot_1;
 
-  assign slot_2 = stage_2.slot;
+  assign slot_1 = stage_1.slot;
 
   // carry into the whole cycles
-  assign car_cycles_next = car_cycles[slot_2] + {CYCLE_W{stage_2.car_sign}} + CYCLE_W'(stage_2.car_carry);
+  assign car_cycles_next = car_cycles[slot_1] + {CYCLE_W{stage_1.car_sign}} + CYCLE_W'(stage_1.car_carry);
 
   // step the generator registers
   always_comb begin
-    if (stage_2.x1_end) begin
+    if (stage_1.x1_end) begin
       x1a_next = X1A_INIT;
       x1b_next = X1B_INIT;
       x1_chip_next = '0;
     end else begin
-      x1a_next = (x1a[slot_2] == X1A_FINAL) ? X1A_INIT : shift_x1a(x1a[slot_2]);
-      if (stage_2.x1b_hold) begin
-        x1b_next = x1b[slot_2];
+      x1a_next = (x1a[slot_1] == X1A_FINAL) ? X1A_INIT : shift_x1a(x1a[slot_1]);
+      if (stage_1.x1b_hold) begin
+        x1b_next = x1b[slot_1];
       end else begin
-        x1b_next = (x1b[slot_2] == X1B_FINAL) ? X1B_INIT : shift_x1b(x1b[slot_2]);
+        x1b_next = (x1b[slot_1] == X1B_FINAL) ? X1B_INIT : shift_x1b(x1b[slot_1]);
       end
-      x1_chip_next = x1_chip[slot_2] + CHIP_W'(1);
+      x1_chip_next = x1_chip[slot_1] + CHIP_W'(1);
     end
 
-    if (stage_2.x2_end) begin
+    if (stage_1.x2_end) begin
       x2a_next = X2A_INIT;
       x2b_next = X2B_INIT;
       x2_chip_next = '0;
     end else begin
-      if (stage_2.x2a_hold) begin
-        x2a_next = x2a[slot_2];
+      if (stage_1.x2a_hold) begin
+        x2a_next = x2a[slot_1];
       end else begin
-        x2a_next = (x2a[slot_2] == X2A_FINAL) ? X2A_INIT : shift_x2a(x2a[slot_2]);
+        x2a_next = (x2a[slot_1] == X2A_FINAL) ? X2A_INIT : shift_x2a(x2a[slot_1]);
       end
-      if (stage_2.x2b_hold) begin
-        x2b_next = x2b[slot_2];
+      if (stage_1.x2b_hold) begin
+        x2b_next = x2b[slot_1];
       end else begin
-        x2b_next = (x2b[slot_2] == X2B_FINAL) ? X2B_INIT : shift_x2b(x2b[slot_2]);
+        x2b_next = (x2b[slot_1] == X2B_FINAL) ? X2B_INIT : shift_x2b(x2b[slot_1]);
       end
-      x2_chip_next = x2_chip[slot_2] + CHIP_W'(1);
+      x2_chip_next = x2_chip[slot_1] + CHIP_W'(1);
     end
   end
 
-  logic signed [IQ_W-1:0] wiped_i_2;
-  logic signed [IQ_W-1:0] wiped_q_2;
+  logic signed [IQ_W-1:0] wiped_i_1;
+  logic signed [IQ_W-1:0] wiped_q_1;
 
-  logic signed [3:0] sample_i_2;
-  logic signed [3:0] sample_q_2;
+  logic signed [3:0] sample_i_1;
+  logic signed [3:0] sample_q_1;
 
-  assign sample_i_2 = stage_2.i;
-  assign sample_q_2 = stage_2.q;
+  assign sample_i_1 = stage_1.i;
+  assign sample_q_1 = stage_1.q;
 
   // wipe off the carrier
   always_comb begin
@@ -441,15 +435,15 @@ module l2trk_lane
     logic signed [IQ_W-1:0] q;
     logic signed [IQ_W-1:0] c;
     logic signed [IQ_W-1:0] s;
-    i = IQ_W'(sample_i_2);
-    q = IQ_W'(sample_q_2);
-    c = IQ_W'(cosine(stage_2.octant));
-    s = IQ_W'(sine(stage_2.octant));
-    wiped_i_2 = i * c + q * s;
-    wiped_q_2 = q * c - i * s;
+    i = IQ_W'(sample_i_1);
+    q = IQ_W'(sample_q_1);
+    c = IQ_W'(cosine(stage_1.octant));
+    s = IQ_W'(sine(stage_1.octant));
+    wiped_i_1 = i * c + q * s;
+    wiped_q_1 = q * c - i * s;
   end
 
-  // Stage 3: products, sums and the dump
+  // Stages 2 and 3: delay the wiped sample to the sums
 
   logic                   valid_3;
   logic                   close_3;
@@ -458,24 +452,42 @@ module l2trk_lane
   logic [2:0]             chips_3;
   logic signed [IQ_W-1:0] wiped_i_3;
   logic signed [IQ_W-1:0] wiped_q_3;
+  logic                   valid_2;
+  logic                   close_2;
+  logic [1:0]             slot_2;
+  logic                   period_2;
+  logic [2:0]             chips_2;
+  logic signed [IQ_W-1:0] wiped_i_2;
+  logic signed [IQ_W-1:0] wiped_q_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_2 <= 1'b0;
+      close_2 <= 1'b0;
       valid_3 <= 1'b0;
       close_3 <= 1'b0;
     end else begin
+      valid_2 <= valid_1;
+      close_2 <= valid_1 && stage_1.close;
       valid_3 <= valid_2;
-      close_3 <= valid_2 && stage_2.close;
+      close_3 <= close_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_3 <= stage_2.slot;
-    period_3 <= stage_2.period;
-    chips_3 <= stage_2.chips[3:1];
+    slot_2 <= stage_1.slot;
+    period_2 <= stage_1.period;
+    chips_2 <= stage_1.chips[3:1];
+    wiped_i_2 <= wiped_i_1;
+    wiped_q_2 <= wiped_q_1;
+    slot_3 <= slot_2;
+    period_3 <= period_2;
+    chips_3 <= chips_2;
     wiped_i_3 <= wiped_i_2;
     wiped_q_3 <= wiped_q_2;
   end
+
+  // Stage 3: products, sums and the dump
 
   logic [6*SUM_W-1:0] sums_3;
   logic [6*SUM_W-1:0] sums_next;
@@ -572,26 +584,26 @@ module l2trk_lane
     // decode the writers of this slot
     assign ctx_here = ctx_write && (ctx_slot == slot);
     assign rate_here = rate_write && (rate_slot == slot);
-    assign back_here = valid_2 && (slot_2 == slot);
+    assign back_here = valid_1 && (slot_1 == slot);
     assign word_here = ctx_here ? 10'(10'd1 << ctx_word) : '0;
     assign window_here = ctx_here && (ctx_word == 4'd13);
 
     assign load_enable = word_here[5];
     assign load_window = word_here[5] || window_here;
     assign load_left = word_here[5] || (window_here && window_left_given)
-                    || (back_here && stage_2.new_chip && !mask_2[M_WIN_LEFT]);
-    assign load_chips = word_here[5] || (back_here && stage_2.carry && !mask_2[M_CHIPS]);
+                    || (back_here && stage_1.new_chip && !mask_1[M_WIN_LEFT]);
+    assign load_chips = word_here[5] || (back_here && stage_1.carry && !mask_1[M_CHIPS]);
 
     assign load[G_CAR_RATE] = word_here[0] || rate_here;
     assign load[G_CODE_RATE] = word_here[3] || rate_here;
-    assign load[G_CAR_PHASE] = word_here[1] || (back_here && !mask_2[M_CAR_PHASE]);
-    assign load[G_CAR_CYCLES] = word_here[2] || (back_here && !mask_2[M_CAR_CYCLES]);
-    assign load[G_CODE_PHASE] = word_here[4] || (back_here && !mask_2[M_CODE_PHASE]);
+    assign load[G_CAR_PHASE] = word_here[1] || (back_here && !mask_1[M_CAR_PHASE]);
+    assign load[G_CAR_CYCLES] = word_here[2] || (back_here && !mask_1[M_CAR_CYCLES]);
+    assign load[G_CODE_PHASE] = word_here[4] || (back_here && !mask_1[M_CODE_PHASE]);
     assign load[G_CONTROL] = load_window || load_left || load_chips;
-    assign load[G_X1] = word_here[6] || (back_here && stage_2.step && !mask_2[M_X1]);
-    assign load[G_X2] = word_here[7] || (back_here && stage_2.step && !mask_2[M_X2]);
-    assign load[G_X1_CHIP] = word_here[8] || (back_here && stage_2.step && !mask_2[M_X1_CHIP]);
-    assign load[G_X2_CHIP] = word_here[9] || (back_here && stage_2.step && !mask_2[M_X2_CHIP]);
+    assign load[G_X1] = word_here[6] || (back_here && stage_1.step && !mask_1[M_X1]);
+    assign load[G_X2] = word_here[7] || (back_here && stage_1.step && !mask_1[M_X2]);
+    assign load[G_X1_CHIP] = word_here[8] || (back_here && stage_1.step && !mask_1[M_X1_CHIP]);
+    assign load[G_X2_CHIP] = word_here[9] || (back_here && stage_1.step && !mask_1[M_X2_CHIP]);
     assign load[G_SUMS] = valid_3 && (slot_3 == slot);
 
     // Open the gates during reset. A simulator that starts with the reset
@@ -625,7 +637,7 @@ module l2trk_lane
       if (!rst_n) begin
         car_phase_q <= '0;
       end else begin
-        car_phase_q <= word_here[1] ? ctx_wdata : stage_2.car_phase;
+        car_phase_q <= word_here[1] ? ctx_wdata : stage_1.car_phase;
       end
     end
 
@@ -641,7 +653,7 @@ module l2trk_lane
       if (!rst_n) begin
         code_phase_q <= '0;
       end else begin
-        code_phase_q <= word_here[4] ? ctx_wdata : stage_2.code_phase;
+        code_phase_q <= word_here[4] ? ctx_wdata : stage_1.code_phase;
       end
     end
 
@@ -665,12 +677,12 @@ module l2trk_lane
           end else if (window_here && window_left_given) begin
             win_left_q <= ctx_wdata[5:0];
           end else begin
-            win_left_q <= stage_2.win_left;
+            win_left_q <= stage_1.win_left;
           end
         end
         if (load_chips) begin
-          half_q <= word_here[5] ? ctx_wdata[0] : stage_2.chips[0];
-          chips_q <= word_here[5] ? ctx_wdata[3:1] : stage_2.chips[3:1];
+          half_q <= word_here[5] ? ctx_wdata[0] : stage_1.chips[0];
+          chips_q <= word_here[5] ? ctx_wdata[3:1] : stage_1.chips[3:1];
         end
       end
     end
