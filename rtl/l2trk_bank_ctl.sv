@@ -635,8 +635,8 @@ module l2trk_bank_ctl
   end
 
   // samples processed since the epoch sample, per slot
-  logic [4:1] valid_history;
-  logic [4:1] epoch_history;
+  logic [3:1] valid_history;
+  logic [3:1] epoch_history;
   logic [6:0] processed;
   logic       after3;
   logic       after4;
@@ -651,19 +651,19 @@ module l2trk_bank_ctl
       epoch_history <= '0;
       processed <= 7'd0;
     end else begin
-      valid_history <= {valid_history[3:1], smp_valid_q};
-      epoch_history <= {epoch_history[3:1], epoch_now};
-      if (valid_history[3] && epoch_history[3]) begin
+      valid_history <= {valid_history[2:1], smp_valid_q};
+      epoch_history <= {epoch_history[2:1], epoch_now};
+      if (valid_history[2] && epoch_history[2]) begin
         processed <= 7'd0;
-      end else if (valid_history[3] && (processed != 7'd127)) begin
+      end else if (valid_history[2] && (processed != 7'd127)) begin
         processed <= processed + 7'd1;
       end
     end
   end
 
-  // A slot's context shows a sample three cycles after its proc, at port cycle + 3 + slot.
-  assign after3 = valid_history[3] & ~epoch_history[3];
-  assign after4 = valid_history[4] & ~epoch_history[4];
+  // A slot's context shows a sample two cycles after its proc, at port cycle + 2 + slot.
+  assign after3 = valid_history[2] & ~epoch_history[2];
+  assign after4 = valid_history[3] & ~epoch_history[3];
   assign obs_slot = chan_slot(obs_chan);
 
   always_comb begin
@@ -678,16 +678,16 @@ module l2trk_bank_ctl
   always_comb begin
     case (obs_slot)
       2'd0: begin
+        burst2_safe = !valid_history[1];
+        burst3_safe = !valid_history[1] && !smp_valid_q;
+      end
+      2'd1: begin
         burst2_safe = !valid_history[2];
         burst3_safe = !valid_history[2] && !valid_history[1];
       end
-      2'd1: begin
+      default: begin
         burst2_safe = !valid_history[3];
         burst3_safe = !valid_history[3] && !valid_history[2];
-      end
-      default: begin
-        burst2_safe = !valid_history[4];
-        burst3_safe = !valid_history[4] && !valid_history[3];
       end
     endcase
   end
@@ -791,7 +791,7 @@ module l2trk_bank_ctl
         end
 
         O_START: begin
-          if (epoch_history[4]) begin
+          if (epoch_history[3]) begin
             ostate <= O_CAR_RATE;
           end
         end
