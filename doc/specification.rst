@@ -375,6 +375,13 @@ value. The products are:
      - ``PI*PI + PQ*PQ``
      - prompt power
 
+Since ``level`` is at most 127, every ``y`` lies between -127 and 127 and a
+square is at most 16,129. ``cd`` and ``pp`` fit in 15 bits and ``sd`` and
+``el`` in 16. The squarer holds the products at these widths and
+sign-extends them to ``PRODUCT_W`` bits at its ports. A dump takes two
+cycles from the queue to the products: the taken scaled values are held for
+one cycle and squared and combined in the next.
+
 Integrators
 -----------
 

@@ -38,9 +38,11 @@ module l2trk_square
   localparam int WEIGHT_W = 11;
   localparam logic [WEIGHT_W-1:0] WEIGHT_RESET = {4'd4, 7'd127};
   localparam int ENTRY_W = 6 * SAT_W + 3;
-  localparam int SQUARE_W = 2 * SAT_W - 1;
-  localparam int WIDE_W = 2 * SAT_W;
   localparam int BOUND = CLOSE_BOUND - 4;
+
+  // product widths by range, since a scaled value lies within +-127
+  localparam int NARROW_W = 2 * SAT_W - 1;
+  localparam int WIDE_W = 2 * SAT_W;
 
   // Weights, one clock gate per channel and period
 
@@ -175,17 +177,23 @@ module l2trk_square
 
     logic                  take_first;
     logic                  take_second;
+    logic                  take;
     logic [ENTRY_W-1:0]    taken;
     logic [3:0]            taken_chan;
 
-    logic                  valid_b;
-    logic [3:0]            chan_b;
-    logic                  period_b;
-    logic [SQUARE_W:0]     early_b;
-    logic [SQUARE_W:0]     late_b;
-    logic [SQUARE_W-1:0]   prompt_i_b;
-    logic [SQUARE_W-1:0]   prompt_q_b;
-    logic signed [SQUARE_W-1:0] cross_b;
+    logic                  valid_s;
+    logic [3:0]            chan_s;
+    logic                  period_s;
+    logic [6*SAT_W-1:0]    scaled_s;
+    logic                  gclk_s;
+
+    logic [3:0]                  chan_p;
+    logic                        period_p;
+    logic signed [NARROW_W-1:0]  cd_p;
+    logic signed [WIDE_W-1:0]    sd_p;
+    logic signed [WIDE_W-1:0]    el_p;
+    logic [NARROW_W-1:0]         pp_p;
+    logic                        gclk_p;
 
     // alternate between the two lanes when both wait
     if (SECOND != FIRST) begin : g_pair
@@ -208,52 +216,68 @@ module l2trk_square
     end
 
     assign pop[FIRST] = take_first;
+    assign take = take_first || take_second;
 
     assign taken = take_second ? head[SECOND] : head[FIRST];
     assign taken_chan = 4'(SLOTS * (take_second ? SECOND : FIRST)) + 4'(taken[ENTRY_W-1 -: 2]);
 
-    // square the scaled sums
+    // hold the taken scaled values
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid_b <= 1'b0;
+        valid_s <= 1'b0;
       end else begin
-        valid_b <= take_first || take_second;
+        valid_s <= take;
       end
     end
 
-    always_ff @(posedge clk) begin
-      logic signed [SAT_W-1:0] narrow;
-      logic signed [2*SAT_W-1:0] y [6];
-      for (int n = 0; n < 6; n++) begin
-        narrow = taken[(5 - n) * SAT_W +: SAT_W];
-        y[n] = WIDE_W'(narrow);
-      end
-      chan_b <= taken_chan;
-      period_b <= taken[ENTRY_W-3];
-      early_b <= (SQUARE_W + 1)'(y[0] * y[0]) + (SQUARE_W + 1)'(y[1] * y[1]);
-      late_b <= (SQUARE_W + 1)'(y[4] * y[4]) + (SQUARE_W + 1)'(y[5] * y[5]);
-      prompt_i_b <= SQUARE_W'(y[2] * y[2]);
-      prompt_q_b <= SQUARE_W'(y[3] * y[3]);
-      cross_b <= SQUARE_W'(y[2] * y[3]);
+    l2trk_clkgate u_gate_s (
+      .clk     (clk),
+      .enable  (take),
+      .scan_en (scan_en),
+      .gclk    (gclk_s)
+    );
+
+    always_ff @(posedge gclk_s) begin
+      chan_s <= taken_chan;
+      period_s <= taken[ENTRY_W-3];
+      scaled_s <= taken[6*SAT_W-1:0];
     end
 
-    // combine into the loop products
+    // square and combine into the loop products
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         prod_valid[port] <= 1'b0;
       end else begin
-        prod_valid[port] <= valid_b;
+        prod_valid[port] <= valid_s;
       end
     end
 
-    always_ff @(posedge clk) begin
-      prod_chan[port] <= chan_b;
-      prod_period[port] <= period_b;
-      prod_cd[port] <= PRODUCT_W'(prompt_i_b) - PRODUCT_W'(prompt_q_b);
-      prod_sd[port] <= PRODUCT_W'(cross_b) << 1;
-      prod_el[port] <= PRODUCT_W'(early_b) - PRODUCT_W'(late_b);
-      prod_pp[port] <= PRODUCT_W'(prompt_i_b) + PRODUCT_W'(prompt_q_b);
+    l2trk_clkgate u_gate_p (
+      .clk     (clk),
+      .enable  (valid_s),
+      .scan_en (scan_en),
+      .gclk    (gclk_p)
+    );
+
+    always_ff @(posedge gclk_p) begin
+      logic signed [SAT_W-1:0] y [6];
+      for (int n = 0; n < 6; n++) begin
+        y[n] = scaled_s[(5 - n) * SAT_W +: SAT_W];
+      end
+      chan_p <= chan_s;
+      period_p <= period_s;
+      cd_p <= NARROW_W'(y[2] * y[2] - y[3] * y[3]);
+      sd_p <= WIDE_W'(2 * y[2] * y[3]);
+      el_p <= WIDE_W'(y[0] * y[0] + y[1] * y[1] - y[4] * y[4] - y[5] * y[5]);
+      pp_p <= NARROW_W'(y[2] * y[2] + y[3] * y[3]);
     end
+
+    assign prod_chan[port] = chan_p;
+    assign prod_period[port] = period_p;
+    assign prod_cd[port] = PRODUCT_W'(cd_p);
+    assign prod_sd[port] = PRODUCT_W'(sd_p);
+    assign prod_el[port] = PRODUCT_W'(el_p);
+    assign prod_pp[port] = PRODUCT_W'(pp_p);
   end
 
   // Latency check: every dump reaches the product ports within BOUND cycles.
