@@ -542,7 +542,7 @@ three more:
    * - squarer
      - one stage of the taken scaled values, squared into the products in the
        next cycle
-     - 3,100 um2, run 018
+     - 3,100 um2, runs 018 and 026 (taken)
    * - lanes
      - no pure delay stage, the context shows a proc two cycles after it, and
        the controller's history indices move one cycle earlier
@@ -584,6 +584,21 @@ cycles under a full-bank burst on the sample after the epoch sample (run
 021, with a cycle model of the lanes, the queues and the sequencer). At 3
 lanes and more both sets stay in flops. The set that opens at each period
 toggle starts from zero.
+
+The copies write the loop state in every cycle from the first pick, cycle 5
+after the epoch sample was at the bank's port register, to about cycle 29.
+The window ring's moment unit must start no entry in that time, so it needs
+a hold input from the loop unit, which it does not have today. A register
+access to the loop state must also wait for the copies. Its answer has 24
+cycles, so it cannot wait for all of them. The cycle model
+(``scripts/closed_set_model.py --register``) shows that one cycle given to a
+register access anywhere from cycle 5 to cycle 16 takes the last product one
+or two cycles past the close bound, and that from cycle 17 on it changes
+nothing (run 026). The copies therefore keep the port up to cycle 16, and a
+register access goes ahead of them from cycle 17. The loop unit reads a
+channel's closed set from words 24 to 35 when the channel's service starts,
+in place of the read through the squarer port's selection multiplexer,
+which serves the two sets in flops at 3 lanes and more.
 
 Inside a bank
 ~~~~~~~~~~~~~

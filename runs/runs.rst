@@ -346,3 +346,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 026
+     - b19549b
+     - bank
+     - the squarer's stage of scaled values; bank function checks, layout
+       through final and ``make area``
+     - +0.212
+     - 0
+     - +0.108
+     -
+     - 0
+     - 71.0%
