@@ -72,3 +72,9 @@ to_ns = "busy_end_ns"
 top = "bank_tb"
 files = ["tb/unit/bank_tb.sv"]
 plusargs = ["+seed=1"]
+
+# corner cases of the bank at its ports
+[[extra_bench]]
+top = "bank_corner_tb"
+files = ["tb/unit/bank_corner_tb.sv"]
+plusargs = ["+test=saturation", "+test=clamp", "+test=bist_loop", "+test=bist_regs", "+test=burst"]
