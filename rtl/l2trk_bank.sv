@@ -308,11 +308,25 @@ module l2trk_bank
     .period       (proc_period)
   );
 
+  // hold the ring and the loop unit from the march to the next core reset
+  logic march_seen;
+  logic units_stop;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      march_seen <= 1'b0;
+    end else if (mem_bist_en) begin
+      march_seen <= 1'b1;
+    end
+  end
+
+  assign units_stop = mem_bist_en || march_seen;
+
   l2trk_wring u_wring (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
-    .stop               (mem_bist_en),
+    .stop               (units_stop),
     .dump_valid         (dump_valid),
     .dump_slot          (dump_slot),
     .dump_period        (dump_period),
@@ -350,7 +364,7 @@ module l2trk_bank
     .sample_valid       (sample_valid),
     .sample_epoch       (sample_epoch),
     .sample_period      (sample_period),
-    .stop               (mem_bist_en),
+    .stop               (units_stop),
     .loop_enable        (loop_enable),
     .gain_kp            (gain_kp),
     .gain_ki            (gain_ki),

@@ -73,9 +73,8 @@ top = "bank_tb"
 files = ["tb/unit/bank_tb.sv"]
 plusargs = ["+seed=1"]
 
-# corner cases of the bank at its ports; +test=bist_loop stands in the pending
-# list, since a failing run stops the coverage and mutants checks
+# corner cases of the bank at its ports
 [[extra_bench]]
 top = "bank_corner_tb"
 files = ["tb/unit/bank_corner_tb.sv"]
-plusargs = ["+test=saturation", "+test=clamp", "+test=bist_regs", "+test=burst"]
+plusargs = ["+test=saturation", "+test=clamp", "+test=bist_loop", "+test=bist_regs", "+test=burst"]
