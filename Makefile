@@ -70,6 +70,9 @@ define clock_figures
 	@rm -f $(BUILD)/$(1)/clock_slow.spef
 endef
 
+# Worst supply drop of each level, which the repairs after the tree aim at
+SUPPLY_DROPS := flow/supply_drops.tsv
+
 # Layout stages: level, stage, scripts, earlier outputs, extra environment
 define layout_rules
 $(BUILD)/$(1)/$(2).hash: FORCE | $(4)
@@ -80,14 +83,14 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 endef
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
 $(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
-$(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl,$(BANK_DIR)/place.odb,,))
-$(eval $(call layout_rules,$(BANK),grt,flow/grt.tcl,$(BANK_DIR)/cts.odb,,))
+$(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl $(SUPPLY_DROPS),$(BANK_DIR)/place.odb,,))
+$(eval $(call layout_rules,$(BANK),grt,flow/grt.tcl $(SUPPLY_DROPS),$(BANK_DIR)/cts.odb,,))
 $(eval $(call layout_rules,$(BANK),route,flow/route.tcl,$(BANK_DIR)/grt.odb,,))
 $(eval $(call layout_rules,$(BANK),final,flow/final.tcl,$(BANK_DIR)/route.odb,,))
 $(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/l2trk_taps.toml flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
 $(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
-$(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl,$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
-$(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl,$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl $(SUPPLY_DROPS),$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl $(SUPPLY_DROPS),$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 
 # Bank clock balance at the top, timed on the sign-off extraction of the routed top
@@ -254,6 +257,13 @@ area: $(BANK_DIR)/final.odb
 	for stage in floorplan place final; do \
 	  $(call layout_env,$(BANK)) STAGE=$$stage openroad -no_init -exit flow/area.tcl | grep '^area:' || exit 1; \
 	done
+
+# Renew the table of supply drops from this build's flat drop map, naming
+# the run that recorded the build
+.PHONY: drop-table
+drop-table:
+	@[ -n "$(DROP_RUN)" ] || { echo "drop_table: FAIL set DROP_RUN to the run that recorded the build"; exit 1; }
+	python3 scripts/drop_table.py --drops $(FLAT_DIR)/ir_drops.tsv --run $(DROP_RUN) --out $(SUPPLY_DROPS)
 
 # Floorplan and scan rules on the routed levels
 .PHONY: check-floorplan

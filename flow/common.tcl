@@ -17,6 +17,7 @@ set corner_files [dict get {
 } $corner]
 set memories {256x64 256x16 64x64 256x32}
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+set flow_dir [file dirname [file normalize [info script]]]
 
 # Signal routing of each level; TopMetal2 is the chip's
 set routing_layers [dict get {l2trk_bank Metal2-Metal5 l2trk Metal2-TopMetal1} $level]
@@ -139,11 +140,33 @@ proc load_stage_scenes {stage} {
 # Slow every cell by the worst supply drop, for the repairs
 # Sign-off also times setup and hold with each cell slowed by its own static
 # drop, S x drop on top of the late derate, with S = 2.38 % a % at the slow
-# corner and a worst drop of 1.80 % of the supply. The repairs aim at that
-# worst case, so that no slack is left to the grid. Only the functional mode
-# is derated, since shift has tens of nanoseconds to spare.
+# corner. The repairs slow every cell of the level by the worst drop of its
+# cells in the last drop map, as the table of drops gives it, so that no slack
+# is left to the grid. Only the functional mode is derated, since shift has
+# tens of nanoseconds to spare.
 proc derate_for_supply_drop {} {
-  set scale [expr {1.0 + 2.38 * 1.80 / 100.0}]
+  set table $::flow_dir/supply_drops.tsv
+  set drop {}
+  set handle [open $table]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match level\t* $line]} {
+      continue
+    }
+    set words [split $line \t]
+    if {[llength $words] != 4 || ![string is double -strict [lindex $words 1]] || [lindex $words 1] < 0} {
+      close $handle
+      error "derate_for_supply_drop: $table cannot be read at: $line"
+    }
+    if {[lindex $words 0] eq $::level} {
+      set drop [lindex $words 1]
+    }
+  }
+  close $handle
+  if {$drop eq ""} {
+    error "derate_for_supply_drop: $table has no drop of $::level"
+  }
+  set scale [expr {1.0 + 2.38 * $drop / 100.0}]
+  puts "derate_for_supply_drop: $::level at $drop % of the supply, late cell delays and checks times [format %.4f $scale]"
   set_mode func
   set_timing_derate -late -cell_delay [expr {1.05 * $scale}]
   set_timing_derate -late -cell_check $scale
