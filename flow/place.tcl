@@ -9,6 +9,13 @@ set density [dict get {l2trk_bank 0.72 l2trk 0.55} $level]
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Give every tied pin a tie of its own, to be merged with its neighbours
+# once placed
+# Synthesis ties the flops that have no reset to one cell, which the
+# repairs would otherwise drive through a tree of buffers and inverters.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Global placement, timing-driven
 global_placement -timing_driven -density $density -random_seed 1
 
