@@ -82,13 +82,13 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@grep -h '^record:' $(BUILD)/$(1)/$(2).log || true
 endef
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
-$(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl,$(BANK_DIR)/floorplan.odb,,))
+$(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
 $(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl $(SUPPLY_DROPS),$(BANK_DIR)/place.odb,,))
 $(eval $(call layout_rules,$(BANK),grt,flow/grt.tcl $(SUPPLY_DROPS),$(BANK_DIR)/cts.odb,,))
 $(eval $(call layout_rules,$(BANK),route,flow/route.tcl,$(BANK_DIR)/grt.odb,,))
 $(eval $(call layout_rules,$(BANK),final,flow/final.tcl,$(BANK_DIR)/route.odb,,))
 $(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/l2trk_taps.toml flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
-$(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl $(SUPPLY_DROPS),$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl $(SUPPLY_DROPS),$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK_VIEWS),BLOCKS=$(BANK),))

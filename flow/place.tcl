@@ -22,15 +22,6 @@ global_placement -timing_driven -density $density -random_seed 1
 # Stitch the scan chains by where the flops stand
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Buffer the resets by region
-# The setup repairs otherwise grow a reset's buffers into chains, in which the
-# flops that the recovery checks put last hang eight or more deep. The trees
-# are kept out of later repairs, which would deepen them again.
-source [file join [file dirname [info script]] fanout_tree.tcl]
-foreach net [reset_nets 64] {
-  buffer_by_region $net {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 8
-}
-
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
