@@ -251,12 +251,17 @@ endef
 $(eval $(call picture_rule,$(BANK),))
 $(eval $(call picture_rule,$(TOP),BLOCKS=$(BANK)))
 
-# Cell area of the bank by unit and kind, at the floorplan, placement and routed stages
+# Cell area of the bank by unit and kind, at the floorplan, placement and
+# routed stages, then the routed area by register group
 .PHONY: area
 area: $(BANK_DIR)/final.odb
 	for stage in floorplan place final; do \
 	  $(call layout_env,$(BANK)) STAGE=$$stage openroad -no_init -exit flow/area.tcl | grep '^area:' || exit 1; \
 	done
+	python3 scripts/area_groups.py $(BANK_DIR)/final.v $(BANK) $(CELL_LIB) > $(BANK_DIR)/area_groups.rpt \
+	  || { cat $(BANK_DIR)/area_groups.rpt; exit 1; }
+	@echo "area: register groups written to $(BANK_DIR)/area_groups.rpt"
+	@sed -n '/^unit /,/^$$/p' $(BANK_DIR)/area_groups.rpt
 
 # Renew the table of supply drops from this build's flat drop map, naming
 # the run that recorded the build

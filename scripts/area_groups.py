@@ -41,16 +41,25 @@ def read_library(path):
 def read_module(path, module):
     with open(path) as handle:
         text = handle.read()
-    start = text.find(f"module {module}(")
-    if start < 0:
+    found = re.search(rf"^module\s+{re.escape(module)}\s*\(", text, re.M)
+    if not found:
         fail(f"no module {module} in {path}")
+    start = found.start()
     body = text[start:text.index("endmodule", start)]
     cells = []
     pattern = re.compile(r"^\s+(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
     for master, name, pins in pattern.findall(body):
         if master in ("input", "output", "wire", "inout", "assign"):
             continue
-        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", pins, re.S)}
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\((.*?)\)\s*(?:,|$)", pins, re.S):
+            net = net.strip()
+            if net.startswith("{"):
+                # split a bus of a memory pin into its bits
+                for bit, part in enumerate(net.strip("{}").split(",")):
+                    connections[f"{pin}[{bit}]"] = part.strip()
+            else:
+                connections[pin] = net
         cells.append((master, name, connections))
     if not cells:
         fail(f"no cells in module {module}")
@@ -117,7 +126,7 @@ def main():
                     if is_flop[load]:
                         ends.add(group_of(cells[load][1]))
                     elif is_macro[load]:
-                        ends.add("macro pins")
+                        ends.add("memory " + group_of(cells[load][1]))
                     else:
                         ends |= reached[load]
             reached[index] = ends or {"unloaded"}
@@ -147,6 +156,19 @@ def main():
     for group in groups:
         print(f"{group:30s} {flop_count[group]:6d} {flop_area[group]:10.1f} {cone_area[group]:10.1f} "
               f"{flop_area[group] + cone_area[group]:10.1f}")
+
+    # sum the groups of each unit, named by the first level of the hierarchy
+    units = collections.Counter()
+    unit_flops = collections.Counter()
+    for group in groups:
+        unit = group.split("/")[0] if "/" in group else "other"
+        units[unit] += flop_area[group] + cone_area[group]
+        unit_flops[unit] += flop_count[group]
+    print()
+    print(f"{'unit':30s} {'flops':>6s} {'total_um2':>10s}")
+    for unit, area in units.most_common():
+        print(f"{unit:30s} {unit_flops[unit]:6d} {area:10.1f}")
+    print()
     total_flops = sum(flop_area.values())
     total_logic = sum(cone_area.values())
     print(f"{'all':30s} {sum(flop_count.values()):6d} {total_flops:10.1f} {total_logic:10.1f} "
