@@ -346,3 +346,15 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 029
+     - 33ef9e4
+     - bank, top, flat
+     - repairs at the present drop from a table of run 025's map, ties of
+       their own before placement, reset trees by region tried and taken
+       out; timing with every cell at the worst drop, flat skew
+     - +0.219 bank, +0.238 top, +0.117 flat
+     - 0
+     - +0.097 bank, +0.107 top
+     - 120 bank edges at global route, 0 after
+     - 0
+     - 70.8%
