@@ -62,9 +62,10 @@ Cases
 Each test prints ``BENCH PASS`` as its last line, or ``FAIL`` lines and
 ``BENCH FAIL`` with ``$error``, and a watchdog ends a run after 20 ms.
 Without ``+test`` every test but ``bist_loop`` runs, for the unit benches.
-``bist_loop`` fails on the present RTL and is left out of the sign-off's
-runs, because a failing run stops the sign-off's coverage and mutants checks
-of the bank. It stands in the pending list under ``bank_corner_bist_loop``.
+``bist_loop`` failed on the RTL of release 1.0 (see Findings). Once the
+bank held its window ring and loop unit stopped from the march to the next
+core reset, it passed, and it now runs in the bank's sign-off with the
+other four.
 
 Seen to fail
 ------------
@@ -206,3 +207,9 @@ the bank's own bench 0.1 s, the corner bench 1.5 s). The top-level bench
 alone took 34.8 s in run 025, so the 40 s budget is now close, and
 ``saturation`` is the corner bench's only long run. The default run passes
 in the four-state simulator (``make unit-benches``, 1426 checks).
+
+The bank now keeps a stop flag that its march sets and the core reset
+clears, and the window ring and loop unit take it with ``bist_en``. On that
+RTL every ``bist_loop`` pass succeeds (610 checks); on the RTL before the
+change the same build reports the ring pointers at 257 after the march and
+stops on the ring's assertion.
