@@ -72,3 +72,9 @@ to_ns = "busy_end_ns"
 top = "bank_tb"
 files = ["tb/unit/bank_tb.sv"]
 plusargs = ["+seed=1"]
+
+# the memory test compare of every collar, read against the wrong background
+[[extra_bench]]
+top = "bank_compare_tb"
+files = ["tb/unit/bank_compare_tb.sv"]
+plusargs = ["+seed=1"]
