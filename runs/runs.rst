@@ -346,3 +346,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 027
+     - 22a629c
+     - bank
+     - the controller and window ring changes of run 019 with the 32 by 4
+       observable step; bank function checks pass with the compare bench
+     - +0.064 bank
+     - 0
+     - +0.112 bank
+     - 100 edges at global route, 0 after
+     -
+     - 69.5%
