@@ -78,3 +78,9 @@ plusargs = ["+seed=1"]
 top = "bank_corner_tb"
 files = ["tb/unit/bank_corner_tb.sv"]
 plusargs = ["+test=saturation", "+test=clamp", "+test=bist_loop", "+test=bist_regs", "+test=burst"]
+
+# the memory test compare of every collar, read against the wrong background
+[[extra_bench]]
+top = "bank_compare_tb"
+files = ["tb/unit/bank_compare_tb.sv"]
+plusargs = ["+seed=1"]
