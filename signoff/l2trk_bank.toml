@@ -72,3 +72,9 @@ to_ns = "busy_end_ns"
 top = "bank_tb"
 files = ["tb/unit/bank_tb.sv"]
 plusargs = ["+seed=1"]
+
+# register writes that meet a proc of their slot
+[[extra_bench]]
+top = "bank_write_race_tb"
+files = ["tb/unit/bank_write_race_tb.sv"]
+plusargs = ["+seed=1"]
