@@ -346,3 +346,14 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 028
+     - 6a895d5
+     - bank
+     - lane without its pure delay stage, the controller's history one
+       cycle earlier; synthesis, layout to final and ``make area``
+     - +0.126
+     - 0
+     - +0.103
+     - 101 edges at global route, 0 after
+     - 0
+     - 69.9%
