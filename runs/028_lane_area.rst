@@ -143,17 +143,16 @@ channel, in consecutive cycles for one slot: ``car_phase`` and then
 ``car_cycles``, and ``code_phase``, ``half`` and ``x1_chip``. Its burst
 windows only ensure that no write-back of that slot falls between those
 reads. While samples flow, stage 0 shows a slot once in three or four
-cycles and always right after an update of that slot, so those reads
-cannot be served from stage 0 as the engine makes them.
+cycles, and a proc of that slot falls between any two showings, so those
+reads cannot be served from stage 0 as the engine makes them.
 
 Waiting for the slot would add two or three cycles to each of the six
 reads after the first, so a channel would take about twice its present 14
 cycles. At ``LANES`` = 5 (15 channels) the last word would then leave about
 400 cycles after the epoch sample, against the 300 that the specification
-allows. The
-engine would have to take each group of words at one showing of its slot,
-through a wider port and with its states rewritten, and that is a change
-to the observable engine, not to the read path.
+allows. The engine would have to take each group of words at one showing
+of its slot, through a wider port and with its states rewritten, and that
+is a change to the observable engine, not to the read path.
 
 Taking only the words that the observable engine never reads (word 5 but
 ``half``, and words 6, 7 and 9) out of the port, in a trial synthesis, made
