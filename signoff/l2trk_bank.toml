@@ -84,3 +84,9 @@ plusargs = ["+test=saturation", "+test=clamp", "+test=bist_loop", "+test=bist_re
 top = "bank_compare_tb"
 files = ["tb/unit/bank_compare_tb.sv"]
 plusargs = ["+seed=1"]
+
+# register writes that meet a proc of their slot
+[[extra_bench]]
+top = "bank_write_race_tb"
+files = ["tb/unit/bank_write_race_tb.sv"]
+plusargs = ["+seed=1"]
