@@ -36,8 +36,8 @@ module l2trk_bank
   output logic [2:0]  bist_fail,
 
   // scan
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -45,6 +45,17 @@ module l2trk_bank
 );
 
   localparam int N = BANK_CHANNELS;
+
+  // reset stage, one flop a unit
+  localparam int CTL_UNIT = LANES;
+  localparam int SQUARE_UNIT = LANES + 1;
+  localparam int INTEG_UNIT = LANES + 2;
+  localparam int WRING_UNIT = LANES + 3;
+  localparam int LOOP_UNIT = LANES + 4;
+  localparam int UNITS = LANES + 5;
+
+  logic [UNITS-1:0]                      stage_rst_n;
+  logic [UNITS-1:0]                      unit_rst_n;
 
   // BIST broadcast after the port register
   logic                                  mem_bist_en;
@@ -151,9 +162,25 @@ module l2trk_bank
   // Scan chains are stitched after placement, so the RTL leaves them open.
   assign scan_out = 8'd0;
 
+  // release every unit one cycle after the top
+  // Each unit has a flop of its own so that its reset net stays within the
+  // unit's region. The flops are equal, and synthesis keeps them apart only
+  // because the flow keeps every register, so check the netlist after a
+  // change to the synthesis settings.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stage_rst_n <= '0;
+    end else begin
+      stage_rst_n <= '1;
+    end
+  end
+
+  // Scan must control every flop, so test mode takes the bank's reset as it arrives.
+  assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : stage_rst_n;
+
   l2trk_bank_ctl u_ctl (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (unit_rst_n[CTL_UNIT]),
     .smp_data         (smp_data),
     .smp_valid        (smp_valid),
     .smp_epoch        (smp_epoch),
@@ -226,7 +253,7 @@ module l2trk_bank
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     l2trk_lane u_lane (
       .clk         (clk_core),
-      .rst_n       (rst_core_n),
+      .rst_n       (unit_rst_n[lane]),
       .scan_en     (scan_en),
       .proc_valid  (proc_valid),
       .proc_slot   (proc_slot),
@@ -258,7 +285,7 @@ module l2trk_bank
 
   l2trk_square u_square (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (unit_rst_n[SQUARE_UNIT]),
     .scan_en       (scan_en),
     .dump_valid    (dump_valid),
     .dump_slot     (dump_slot),
@@ -284,7 +311,7 @@ module l2trk_bank
 
   l2trk_integ u_integ (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (unit_rst_n[INTEG_UNIT]),
     .scan_en      (scan_en),
     .prod_valid   (prod_valid),
     .prod_chan    (prod_chan),
@@ -309,7 +336,7 @@ module l2trk_bank
 
   l2trk_wring u_wring (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (unit_rst_n[WRING_UNIT]),
     .scan_en            (scan_en),
     .stop               (mem_bist_en),
     .dump_valid         (dump_valid),
@@ -344,7 +371,7 @@ module l2trk_bank
 
   l2trk_loop u_loop (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (unit_rst_n[LOOP_UNIT]),
     .scan_en            (scan_en),
     .sample_valid       (sample_valid),
     .sample_epoch       (sample_epoch),
@@ -408,5 +435,25 @@ module l2trk_bank
     .bist_fail_state    (bist_fail[2]),
     .bist_fail_table    (bist_fail[1])
   );
+
+  // start the check with the first reset
+  // The start value keeps the assertion quiet while a simulation runs from a
+  // random or unknown state. Only the assertion reads these flops, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic bist_en_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+      bist_en_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
+    !(&unit_rst_n) |-> !(smp_valid || aid_valid || cfg_write || cfg_read || (bist_en && !bist_en_q)))
+    else $error("bank: strobe at a port while the reset stage holds the bank");
 
 endmodule
