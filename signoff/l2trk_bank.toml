@@ -51,8 +51,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # inputs that no logic reads
 [[allow]]
 what = "unread_input"
-names = ["aid_data[64]", "aid_data[65]", "aid_data[66]", "aid_data[67]", "aid_data[68]", "aid_data[69]", "aid_data[70]", "aid_data[71]", "aid_data[72]", "aid_data[73]", "aid_data[74]", "aid_data[75]", "aid_data[76]", "aid_data[77]", "aid_data[78]", "aid_data[79]", "aid_data[80]", "aid_data[81]", "aid_data[82]", "aid_data[83]", "aid_data[84]", "aid_data[85]", "aid_data[86]", "aid_data[87]", "test_mode"]
-reason = "aiding bits 87 to 64 are zero in every message type, and the bank has no reset synchronizer for test_mode to bypass"
+names = ["aid_data[64]", "aid_data[65]", "aid_data[66]", "aid_data[67]", "aid_data[68]", "aid_data[69]", "aid_data[70]", "aid_data[71]", "aid_data[72]", "aid_data[73]", "aid_data[74]", "aid_data[75]", "aid_data[76]", "aid_data[77]", "aid_data[78]", "aid_data[79]", "aid_data[80]", "aid_data[81]", "aid_data[82]", "aid_data[83]", "aid_data[84]", "aid_data[85]", "aid_data[86]", "aid_data[87]"]
+reason = "aiding bits 87 to 64 are zero in every message type"
 
 # scan
 [[inserted]]
@@ -71,4 +71,10 @@ to_ns = "busy_end_ns"
 [[extra_bench]]
 top = "bank_tb"
 files = ["tb/unit/bank_tb.sv"]
+plusargs = ["+seed=1"]
+
+# release of the bank's reset, with accesses in its first cycle
+[[extra_bench]]
+top = "bank_reset_tb"
+files = ["tb/unit/bank_reset_tb.sv"]
 plusargs = ["+seed=1"]
