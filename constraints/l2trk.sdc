@@ -26,12 +26,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode eq "func"} {
   # Functional mode: scan shift off, every flop takes its functional data.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: the reset synchronizers are in circuit.
+  # Functional mode: the reset synchronizers and the banks' reset stages are in circuit.
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # Shift mode: every flop takes its scan data input.
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: the reset synchronizers are bypassed so that scan controls every flop.
+  # Shift mode: the reset synchronizers and the banks' reset stages are bypassed so that scan controls every flop.
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -21,12 +21,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode eq "func"} {
   # Functional mode: scan shift off, every flop takes its functional data.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: the reset synchronizers are in circuit.
+  # Functional mode: the reset stage is in circuit.
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # Shift mode: every flop takes its scan data input.
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: the reset synchronizers are bypassed so that scan controls every flop.
+  # Shift mode: the reset stage is bypassed so that scan controls every flop.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -104,13 +104,16 @@ set_output_delay {*}$core -max $output_max $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs
 
 # Reset
+# In func the port reaches only the reset stage's flops, and each stage flop
+# releases its unit on the next edge, a recovery check of one cycle.
 set reset [get_ports rst_core_n]
 if {$mode eq "func"} {
   set_input_delay {*}$core -max $input_max $reset
   set_input_delay {*}$core -min 0.0 $reset
 } else {
   # In shift mode the reset comes straight from the top's port, past its
-  # synchronizer, so it is asynchronous here. Bound it to half the shift period.
+  # synchronizer and the bank's stage, so it is asynchronous here. Bound it
+  # to half the shift period.
   set_max_delay 25.0 -ignore_clock_latency -from $reset
   # The asynchronous reset has no hold relation to the clock.
   set_false_path -hold -from $reset

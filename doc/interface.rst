@@ -360,7 +360,8 @@ one.
      - Meaning
    * - ``clk_core``, ``rst_core_n``
      - in
-     - clock and the top's synchronized core reset
+     - clock and the top's synchronized core reset, released inside the bank
+       one cycle later
    * - ``smp_data[7:0]``, ``smp_valid``, ``smp_epoch``
      - in
      - sample ``{i, q}``, one-cycle strobe, epoch tag
@@ -385,6 +386,12 @@ one.
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in/out
      - scan
+
+The bank asserts its reset with ``rst_core_n`` and releases it on the first
+``clk_core`` edge after ``rst_core_n`` rises, so a strobe is taken from the
+second edge on. A strobe on the first edge is lost. The top's tap registers
+are cleared by the same reset and hold every strobe low on that edge. With
+``test_mode`` high the bank releases with ``rst_core_n``.
 
 A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
 been accepted. A held context write (see below) is accepted at once into a

@@ -259,11 +259,12 @@ of launch clock latency, flat with the supply drop, run 025). The core reset
 is therefore distributed as a tree by region:
 
 * Each bank registers its ``rst_core_n`` in a reset stage, one flop for each
-  unit of the bank (lanes, squarer, integrators, window ring, loop unit,
-  controller, BIST collars). Each stage flop is cleared asynchronously by the
+  unit of the bank (each lane, the squarer, integrators, window ring, loop
+  unit and controller). Each stage flop is cleared asynchronously by the
   bank's ``rst_core_n`` and loads 1 on ``clk_core``, so the hop from the
   top's synchronizer to a bank ends at a few flops, and each unit's reset net
-  stays within its region.
+  stays within its region. The BIST collars sit in the SRAM wrappers inside
+  the window ring and the loop unit, and take those units' flops.
 * With ``test_mode`` high the stage is bypassed and the bank's units take
   ``rst_core_n`` as it arrives, as the synchronizers do.
 * The top's own units stay on the synchronizer's output.

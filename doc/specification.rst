@@ -609,3 +609,19 @@ table.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``aid_ready`` is low, ``meas_valid`` is low, and samples are dropped.
+
+Reset of a bank
+~~~~~~~~~~~~~~~
+
+A bank takes the top's synchronized core reset and asserts its own reset
+with it, asynchronously. It releases its reset one ``clk_core`` cycle after
+the top, so the bank's first cycle out of reset is the cycle after the top's
+first one. With ``test_mode`` high the bank releases with the top.
+
+No transfer reaches a bank's ports while the logic behind them is in reset.
+The top's registers that drive the bank's strobes (``smp_valid``,
+``aid_valid``, ``cfg_write``, ``cfg_read`` and ``bist_en``) are cleared by
+the top's reset, so they are low until the top's first cycle has ended. A
+strobe that arrives in the bank's first cycle out of reset is taken. A strobe
+that arrives while the bank is still held is lost, and an assertion in the
+bank flags it.
