@@ -346,3 +346,15 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.1%
+   * - 031
+     - 536c125
+     - bank, top, flat
+     - a reset stage in each bank, one flop a unit; flow, ``make area`` and
+       ``make flat-timing`` (recovery +0.971 ns, from ``u_rst_core``
+       +1.421 ns)
+     - +0.087 bank, +0.229 top, +0.035 flat
+     - 0
+     - +0.083 bank, +0.095 top
+     - 46 (bank) and 1 (top) edges at global route, 0 after
+     - 0
+     - 71.8%
