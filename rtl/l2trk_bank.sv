@@ -54,7 +54,7 @@ module l2trk_bank
   localparam int LOOP_UNIT = LANES + 4;
   localparam int UNITS = LANES + 5;
 
-  logic [UNITS-1:0]                      stage_rst_n;
+  logic [UNITS-1:0]                      stage_rst;
   logic [UNITS-1:0]                      unit_rst_n;
 
   // BIST broadcast after the port register
@@ -166,17 +166,19 @@ module l2trk_bank
   // Each unit has a flop of its own so that its reset net stays within the
   // unit's region. The flops are equal, and synthesis keeps them apart only
   // because the flow keeps every register, so check the netlist after a
-  // change to the synthesis settings.
+  // change to the synthesis settings. The flops hold the units' reset active
+  // high, so that a two-state simulation, which starts every flop at 0, still
+  // sees the units' reset fall when rst_core_n falls.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      stage_rst_n <= '0;
+      stage_rst <= '1;
     end else begin
-      stage_rst_n <= '1;
+      stage_rst <= '0;
     end
   end
 
   // Scan must control every flop, so test mode takes the bank's reset as it arrives.
-  assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : stage_rst_n;
+  assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : ~stage_rst;
 
   l2trk_bank_ctl u_ctl (
     .clk              (clk_core),
@@ -335,14 +337,14 @@ module l2trk_bank
     .period       (proc_period)
   );
 
-  // hold the ring and the loop unit from the march to the next core reset
+  // hold the ring and the loop unit from the march's first operation to the next core reset
   logic march_seen;
   logic units_stop;
 
   always_ff @(posedge clk_core or negedge unit_rst_n[CTL_UNIT]) begin
     if (!unit_rst_n[CTL_UNIT]) begin
       march_seen <= 1'b0;
-    end else if (mem_bist_en) begin
+    end else if (mem_bist_en && (mem_bist_op != 2'd0)) begin
       march_seen <= 1'b1;
     end
   end
