@@ -399,6 +399,9 @@ one-entry hold and applied when the hold ends; a second held write waits for
 the first, and the ring may then report a timeout although the write is still
 applied. While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.
+The window ring and the loop unit stop while ``bist_en`` is high, and once a
+BIST operation has been issued they stay stopped until the next
+``rst_core_n``.
 Before the bank's own march begins, such an access still reaches the SRAM.
 
 Requests that meet
