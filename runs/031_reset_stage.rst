@@ -140,7 +140,8 @@ The mutant draw of the bank changed with the new RTL. A stage flop stuck at
 ``u_loop.u_arith_gate``, proved to change no output in run 025, now survives:
 its proof from a start of zeros finds a difference in the first frame. The
 likely cause is that the stage flops start at 0 there and hold the units in
-reset, which the proof did not meet before. With the extra
+reset, which the proof did not meet before. A second run of the mutants
+check gave the same proof result. With the extra
 benches the check passes, but by the top-level bench alone the bank catches
 25 of 30 drawn mutants (83.3%), under the 26 that a release needs. This is
 open.
