@@ -154,3 +154,16 @@ with the grid's drop (``make ir-timing``), flat skew and IR (``make flat``
 stopped at the IR step, which needs a sign-off report of the bank), the march
 and memory faults on the routed netlists, the window close check, equivalence
 and the other unit benches.
+
+After the merge
+---------------
+
+Merged with the other changes of release 1.1, the locked bank testbench
+failed: ``LOOP_CTRL`` read 0 after reset. A two-state simulation starts the
+stage flops at 0, so the units' reset never fell, and the registers that now
+sit behind clock gates see no clock edge during reset. The stage therefore
+holds the units' reset active high (``stage_rst``, inverted to each unit),
+which maps to the same flop and inverter, so the reset falls with
+``rst_core_n`` in every simulator. The bank testbench and every new bench of
+the bank pass on that RTL. The names in the tables above are those of this
+run's netlist (``stage_rst_n``).
