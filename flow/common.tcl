@@ -25,6 +25,7 @@ set_thread_count $::env(THREADS)
 
 # Steps that the layout tool may add to, in a hook file of its own
 proc after_wire_values {} {}
+proc repair_settings {} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -66,6 +67,7 @@ proc load_netlist {} {
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   after_wire_values
+  repair_settings
 }
 
 # Make routing tracks on the cells' grid
@@ -100,6 +102,7 @@ proc load_stage {stage} {
   }
   source $platform/setRC.tcl
   after_wire_values
+  repair_settings
   set_routing_layers -signal $::routing_layers
 }
 
@@ -134,6 +137,7 @@ proc load_stage_scenes {stage} {
   set_scene slow_func
   source $platform/setRC.tcl
   after_wire_values
+  repair_settings
   set_routing_layers -signal $::routing_layers
 }
 
