@@ -6,3 +6,13 @@ proc after_wire_values {} {
   global platform
   set_extraction_rules_file $platform/rcx_patterns.rules
 }
+
+# Give the bank's slack beyond the target back as area
+# Without this the bank's placement and setup repairs keep cells sized up on
+# paths that meet by far. The top keeps the default, because it was not
+# measured with it.
+proc repair_settings {} {
+  if {$::level eq "l2trk_bank"} {
+    set_opt_config -spend_slack 1
+  }
+}
