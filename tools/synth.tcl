@@ -74,6 +74,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Build timed fanout trees
+# By default a level of over 30,000 cells gets plain buffer trees, which
+# placement takes out and builds again by its own repairs. The trees that
+# synthesis times itself cost the routed bank less.
+set_layout_estimate -figures {hand_over 0}
+
 # Build
 synthesize -stages $out/stages
 report_results > $out/results.rpt
