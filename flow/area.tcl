@@ -88,7 +88,8 @@ proc kind_of {name master} {
     return fill
   }
   set cell [$master getName]
-  set added [expr {[string first / $name] < 0 && ![regexp {^_\d+_$} $name]}]
+  set leaf [lindex [split $name /] end]
+  set added [expr {![regexp {^_\d+_$} $leaf] && ([string first / $name] < 0 || [regexp {^sg13g2_(buf|inv|dlygate)} $cell])}]
   switch -regexp -- $cell {
     {^sg13g2_s?df} {return flop}
     {gcp_} {return clock_gate}
@@ -98,7 +99,7 @@ proc kind_of {name master} {
   if {!$added} {
     return [expr {[string match sg13g2_buf_* $cell] ? "synth_buffer" : "logic"}]
   }
-  switch -regexp -- $name {
+  switch -regexp -- $leaf {
     {^(clkbuf|clkload|cts)} {return clock_tree}
     {^hold} {return hold}
     {^scan} {return scan_buffer}
@@ -106,7 +107,7 @@ proc kind_of {name master} {
   if {[string match sg13g2_dlygate* $cell]} {
     return hold
   }
-  if {[regexp {^(input|output)\d} $name]} {
+  if {[regexp {^(input|output)\d} $leaf]} {
     return port_buffer
   }
   return repair_buffer
