@@ -403,3 +403,16 @@ the placed or routed utilization of the core, SRAMs included.
      - 46 (bank) and 1 (top) edges at global route, 0 after
      - 0
      - 71.8%
+   * - 033
+     - 6eaacdc
+     - bank, top, flat
+     - timed fanout trees from synthesis, spare slack given back as area
+       in the bank, repair buffers in units counted as added cells; clock
+       tree, density and tie changes tried and left out; flat skew and
+       timing
+     - +0.157 bank, +0.250 top, +0.139 flat
+     - 0
+     - +0.088 bank, +0.080 top
+     - 110 bank edges at global route, 0 after
+     - 0 bank, 1 open at the top after balance
+     - 67.9%
