@@ -110,9 +110,11 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-if {[llength $touched] > 0} {
-  detailed_route {*}[detailed_route_options balance]
-}
+
+# Route again even when no buffer was kept
+# Each trial buffer takes the detailed wires off the bank's clock net, and
+# removing it does not bring them back.
+detailed_route {*}[detailed_route_options balance]
 
 # Report
 set routing [routing_figures balance]
