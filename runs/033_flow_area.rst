@@ -194,30 +194,31 @@ Both levels
 -----------
 
 ``make flow`` then built the top on the new bank, with synthesis changed
-at the top too and its repairs as before. ``make flat-skew flat-timing``
-timed both levels flat:
+at the top too and its repairs as before. No bank needed a balance buffer
+(mean arrivals 2.060 to 2.082 ns), and the balance stage's check found one
+open on ``clknet_leaf_1_clk_core`` at ``u_bank1``'s clock pin. The stage's
+trial buffers take the detailed wires off a bank's clock net, and it routed
+again only where a buffer was kept. It now always routes again, and the
+open is gone. ``make flat-skew flat-timing`` then timed both levels flat:
 
 .. code-block:: text
 
+   record: balance wns_ns 0.266 tns_ns 0.000 hold_ns 0.306 utilization_pct 65.3 router_violations 0 antennas 0
    record: final wns_ns 0.250 tns_ns 0.000 hold_ns 0.080 utilization_pct 65.3 latency_ns 1.783-2.148 skew_ns 0.365
-   flat_skew: PASS func_slow target 2.110 ns, spread 0.210 ns, skew 0.405 ns, offsets +0.193/-0.212 ns, 24087 sinks (82 s)
-   flat_skew: PASS func_fast target 0.937 ns, spread 0.118 ns, skew 0.220 ns, offsets +0.095/-0.124 ns, 24087 sinks (89 s)
-   flat_timing: PASS func_slow setup 0.139 ns hold 0.263 ns (90 s)
-   flat_timing: PASS func_fast setup 1.737 ns hold 0.042 ns (95 s)
-   flat_timing: PASS shift_slow setup 16.364 ns hold 0.263 ns (85 s)
-   flat_timing: PASS shift_fast setup 21.561 ns hold 0.042 ns (97 s)
+   flat_skew: PASS func_slow target 2.127 ns, spread 0.193 ns, skew 0.397 ns, offsets +0.176/-0.221 ns, 24087 sinks (88 s)
+   flat_skew: PASS func_fast target 0.942 ns, spread 0.118 ns, skew 0.220 ns, offsets +0.090/-0.130 ns, 24087 sinks (93 s)
+   flat_timing: PASS func_slow setup 0.139 ns hold 0.263 ns (98 s)
+   flat_timing: PASS func_fast setup 1.743 ns hold 0.042 ns (97 s)
+   flat_timing: PASS shift_slow setup 16.364 ns hold 0.263 ns (99 s)
+   flat_timing: PASS shift_fast setup 21.561 ns hold 0.042 ns (96 s)
 
-The slow flat skew leaves 0.038 ns to its 0.25 ns window, against 0.013 ns
-at release 1.0. The top's balance stage added no buffer, but its check
-found one open on ``clknet_leaf_1_clk_core`` on Metal1 at (1503.34,
-1395.36) after the stage's detailed placement, where the routed stage had
-none. The final stage does not check the routes again, so this open stands
-in the top's layout.
+The slow flat skew leaves 0.029 ns to its 0.25 ns window, against 0.013 ns
+at release 1.0.
 
 Not run
 -------
 
 The whole sign-off of either level, ``make flat`` (its IR part needs both
 levels' sign-off), equivalence, scan shift and the drop timing. The supply
-drop table keeps run 025's figures. The open at the top is not mended, and
-whether the change of synthesis at the top led to it is not known.
+drop table keeps run 025's figures. The top was not built without the
+change of synthesis, so its share in the top's figures is not known.

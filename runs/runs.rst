@@ -404,15 +404,15 @@ the placed or routed utilization of the core, SRAMs included.
      - 0
      - 71.8%
    * - 033
-     - 6eaacdc
+     - b74c78e
      - bank, top, flat
      - timed fanout trees from synthesis, spare slack given back as area
-       in the bank, repair buffers in units counted as added cells; clock
-       tree, density and tie changes tried and left out; flat skew and
-       timing
+       in the bank, repair buffers in units counted as added cells, the
+       top routed again after balance; clock tree, density and tie changes
+       tried and left out; flat skew and timing
      - +0.157 bank, +0.250 top, +0.139 flat
      - 0
      - +0.088 bank, +0.080 top
      - 110 bank edges at global route, 0 after
-     - 0 bank, 1 open at the top after balance
+     - 0
      - 67.9%
