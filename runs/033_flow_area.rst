@@ -8,8 +8,10 @@ each bank) with run 029's flow. Every kind of added cell was traced to its
 nets in the routed bank, and each candidate change was judged on the routed
 bank. The bank was built with 4 threads on top of commit 958b86b and
 measured with ``make build/l2trk_bank/final.odb`` and ``make area``. Two
-changes were taken, and both sit in the synthesis script and the layout
-tool's hook file.
+changes to the bank's area were taken, one in the synthesis script and one
+in the layout tool's hook file. The area report now counts the repairs'
+cells inside the units as added cells, and the top's balance stage routes
+again when it keeps no buffer.
 
 Where the added area sits
 -------------------------
