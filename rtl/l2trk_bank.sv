@@ -102,6 +102,13 @@ module l2trk_bank
   logic [INTEG_W-1:0]                    integ_is;
   logic [INTEG_W-1:0]                    integ_ie;
   logic [INTEG_W-1:0]                    integ_ip;
+  logic [2*N-1:0]                        prod_hold;
+  logic                                  copy_req;
+  logic [5:0]                            copy_addr;
+  logic [63:0]                           copy_wdata;
+  logic                                  copy_hold;
+  logic                                  copy_yield;
+  logic                                  moment_hold;
 
   // loop unit side
   logic                                  sample_valid;
@@ -274,6 +281,7 @@ module l2trk_bank
     .weight_chan   (weight_chan),
     .weight_period (weight_period),
     .weight_value  (weight_value),
+    .prod_hold     (prod_hold),
     .prod_valid    (prod_valid),
     .prod_chan     (prod_chan),
     .prod_period   (prod_period),
@@ -284,28 +292,40 @@ module l2trk_bank
   );
 
   l2trk_integ u_integ (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .prod_valid   (prod_valid),
-    .prod_chan    (prod_chan),
-    .prod_period  (prod_period),
-    .prod_cd      (prod_cd),
-    .prod_sd      (prod_sd),
-    .prod_el      (prod_el),
-    .prod_pp      (prod_pp),
-    .read_valid   (integ_read),
-    .read_chan    (integ_read_chan),
-    .read_period  (integ_period),
-    .read_ready   (integ_ready),
-    .read_ic      (integ_ic),
-    .read_is      (integ_is),
-    .read_ie      (integ_ie),
-    .read_ip      (integ_ip),
-    .clear        (integ_clear),
-    .clear_chan   (integ_clear_chan),
-    .clear_period (integ_period),
-    .period       (proc_period)
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .sample_valid  (sample_valid),
+    .sample_epoch  (sample_epoch),
+    .sample_period (sample_period),
+    .dump_valid    (dump_valid),
+    .dump_slot     (dump_slot),
+    .dump_period   (dump_period),
+    .prod_valid    (prod_valid),
+    .prod_chan     (prod_chan),
+    .prod_period   (prod_period),
+    .prod_cd       (prod_cd),
+    .prod_sd       (prod_sd),
+    .prod_el       (prod_el),
+    .prod_pp       (prod_pp),
+    .prod_hold     (prod_hold),
+    .read_valid    (integ_read),
+    .read_chan     (integ_read_chan),
+    .read_period   (integ_period),
+    .read_ready    (integ_ready),
+    .read_ic       (integ_ic),
+    .read_is       (integ_is),
+    .read_ie       (integ_ie),
+    .read_ip       (integ_ip),
+    .clear         (integ_clear),
+    .clear_chan    (integ_clear_chan),
+    .clear_period  (integ_period),
+    .period        (proc_period),
+    .copy_req      (copy_req),
+    .copy_addr     (copy_addr),
+    .copy_wdata    (copy_wdata),
+    .copy_hold     (copy_hold),
+    .copy_yield    (copy_yield)
   );
 
   l2trk_wring u_wring (
@@ -322,6 +342,7 @@ module l2trk_bank
     .entry_chan         (entry_chan),
     .state_rdata        (state_rdata),
     .moment_take        (moment_take),
+    .moment_hold        (moment_hold),
     .moment_req         (moment_req),
     .moment_write       (moment_write),
     .moment_addr        (moment_addr),
@@ -367,6 +388,11 @@ module l2trk_bank
     .integ_is           (integ_is),
     .integ_ie           (integ_ie),
     .integ_ip           (integ_ip),
+    .copy_req           (copy_req),
+    .copy_addr          (copy_addr),
+    .copy_wdata         (copy_wdata),
+    .copy_hold          (copy_hold),
+    .copy_yield         (copy_yield),
     .weight_write       (weight_write),
     .weight_chan        (weight_chan),
     .weight_period      (weight_period),
@@ -378,6 +404,7 @@ module l2trk_bank
     .entry_insert       (entry_insert),
     .entry_chan         (entry_chan),
     .moment_take        (moment_take),
+    .moment_hold        (moment_hold),
     .moment_req         (moment_req),
     .moment_write       (moment_write),
     .moment_addr        (moment_addr),

@@ -33,6 +33,13 @@ module l2trk_loop
   input  logic [INTEG_W-1:0]        integ_ie,
   input  logic [INTEG_W-1:0]        integ_ip,
 
+  // closed set copies into the loop state, ahead of every other request
+  input  logic                      copy_req,
+  input  logic [5:0]                copy_addr,
+  input  logic [63:0]               copy_wdata,
+  input  logic                      copy_hold,
+  output logic                      copy_yield,
+
   // squarer weights
   output logic                      weight_write,
   output logic [3:0]                weight_chan,
@@ -51,6 +58,7 @@ module l2trk_loop
 
   // moment unit, always granted
   output logic                      moment_take,
+  output logic                      moment_hold,
   input  logic                      moment_req,
   input  logic                      moment_write,
   input  logic [5:0]                moment_addr,
@@ -101,9 +109,17 @@ module l2trk_loop
   // the moment unit and the observable return to take the port first.
   localparam logic [5:0] LATE_OFFSET = 6'd48;
 
-  typedef enum logic [4:0] {
+  // At LANES = 2 the closed set is read from loop state words 24 + 2*chan
+  // (cd and sd sums) and 25 + 2*chan (el and pp sums).
+  localparam bit CLOSED_IN_STATE = (LANES == 2);
+  localparam logic [5:0] CLOSED_BASE = 6'd24;
+
+  typedef enum logic [5:0] {
     S_IDLE,
     S_READ,
+    S_CLOSED_B,
+    S_CLOSED_SUMS,
+    S_CLOSED_DATA,
     S_INTEG,
     S_CODE_CHECK,
     S_CODE_DIV,
@@ -329,9 +345,21 @@ module l2trk_loop
         end
 
         S_READ: begin
-          if (integ_ready) begin
-            state <= S_INTEG;
+          if (CLOSED_IN_STATE ? fsm_gnt : integ_ready) begin
+            state <= CLOSED_IN_STATE ? S_CLOSED_B : S_INTEG;
           end
+        end
+
+        S_CLOSED_B: begin
+          state <= S_CLOSED_SUMS;
+        end
+
+        S_CLOSED_SUMS: begin
+          state <= S_CLOSED_DATA;
+        end
+
+        S_CLOSED_DATA: begin
+          state <= S_INTEG;
         end
 
         S_INTEG: begin
@@ -509,9 +537,9 @@ module l2trk_loop
   end
 
   // integrator read at the start, which waits for a cycle without products, and clear once read
-  assign integ_read = (state == S_READ) && !stop;
+  assign integ_read = (state == S_READ) && !stop && !CLOSED_IN_STATE;
   assign integ_read_chan = cur_chan;
-  assign integ_clear = (state == S_INTEG) && !stop;
+  assign integ_clear = (state == S_INTEG) && !stop && !CLOSED_IN_STATE;
   assign integ_clear_chan = cur_chan;
   assign integ_period = closed_period;
 
@@ -751,7 +779,30 @@ module l2trk_loop
   // cycles in which it loads, so its next value needs no hold path.
   logic reading;
   logic taking;
+  logic take_sums;
+  logic take_power;
+  logic [INTEG_W-1:0] closed_ic;
+  logic [INTEG_W-1:0] closed_is;
+  logic [INTEG_W-1:0] closed_ie;
+  logic [INTEG_W-1:0] closed_ip;
   assign reading = (state == S_READ) && integ_ready;
+
+  // closed sums from the loop state, a word a cycle, or from the integrators at once
+  if (CLOSED_IN_STATE) begin : g_closed_state
+    assign take_sums = (state == S_CLOSED_SUMS);
+    assign take_power = (state == S_CLOSED_DATA);
+    assign closed_ic = state_rdata[2*INTEG_W-1:INTEG_W];
+    assign closed_is = state_rdata[INTEG_W-1:0];
+    assign closed_ie = state_rdata[2*INTEG_W-1:INTEG_W];
+    assign closed_ip = state_rdata[INTEG_W-1:0];
+  end else begin : g_closed_integ
+    assign take_sums = reading;
+    assign take_power = reading;
+    assign closed_ic = integ_ic;
+    assign closed_is = integ_is;
+    assign closed_ie = integ_ie;
+    assign closed_ip = integ_ip;
+  end
   assign taking = (state == S_MOMENT) && moment_count_valid && (moment_chan == cur_chan);
 
   // select the next values
@@ -773,15 +824,17 @@ module l2trk_loop
     op_next = car_rate;
     car_next = rate_result;
     code_next = rate_result;
-    case (state)
-      // take the closed integrators as they are
-      S_READ: begin
-        x_next = {{2{integ_ic[23]}}, integ_ic};
-        y_next = {{2{integ_is[23]}}, integ_is};
-        hi_next = {9'd0, integ_ie};
-        op_next = {8'd0, integ_ip};
-      end
+    // take the closed integrators as they are
+    if (take_sums) begin
+      x_next = {{2{closed_ic[23]}}, closed_ic};
+      y_next = {{2{closed_is[23]}}, closed_is};
+    end
+    if (take_power) begin
+      hi_next = {9'd0, closed_ie};
+      op_next = {8'd0, closed_ip};
+    end
 
+    case (state)
       // turn a negative IC by half a cycle, and take the magnitude of IE for the divider
       S_INTEG: begin
         z_next = {cordic_x[25], 15'd0};
@@ -849,17 +902,17 @@ module l2trk_loop
   // open each register's gate in the states that load it
   logic [7:0] load;
   logic [7:0] gclk_load;
-  assign load[0] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE)
+  assign load[0] = cordic_busy || take_sums || (state == S_INTEG) || taking || (state == S_CN_SAVE)
                    || (state == S_TABLE_DATA);
-  assign load[1] = cordic_busy || reading || (state == S_INTEG) || taking || (state == S_CN_SAVE);
+  assign load[1] = cordic_busy || take_sums || (state == S_INTEG) || taking || (state == S_CN_SAVE);
   assign load[2] = cordic_busy || (state == S_INTEG);
-  assign load[3] = reading || (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
+  assign load[3] = take_power || (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
                    || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
                    || (state == S_CN_SETUP) || (state == S_CAR_DATA);
   assign load[4] = (state == S_INTEG) || (state == S_CODE_DIV) || (state == S_CN_DIV) || taking
                    || (state == S_AID_MUL) || (state == S_CN_MUL_B) || (state == S_CN_MUL_A) || (state == S_CN_SAVE)
                    || (state == S_CN_SETUP) || (state == S_CAR_DATA);
-  assign load[5] = reading || (state == S_MOMENT_M4) || (state == S_CN_SAVE) || (state == S_CN_SETUP)
+  assign load[5] = take_power || (state == S_MOMENT_M4) || (state == S_CN_SAVE) || (state == S_CN_SETUP)
                    || (state == S_CAR_DATA) || (state == S_SUM_AID);
   assign load[6] = taking || (state == S_CN_MUL_B) || (state == S_CAR_DATA) || (state == S_SUM_AID)
                    || (state == S_SUM_IF) || (state == S_SUM_KP);
@@ -920,14 +973,12 @@ module l2trk_loop
 
   always_ff @(posedge clk_arith) begin
     if (!stop) begin
-      case (state)
-        S_READ: begin
-          if (integ_ready) begin
-            quotient_over <= 1'b0;
-            cn0_zero <= 1'b0;
-          end
-        end
+      if (take_power) begin
+        quotient_over <= 1'b0;
+        cn0_zero <= 1'b0;
+      end
 
+      case (state)
         S_INTEG: begin
           error_negative <= hi[23];
           power_invalid <= op[23] || (op[23:0] == 24'd0);
@@ -969,6 +1020,14 @@ module l2trk_loop
     fsm_state_wdata = {op, 32'd0};
     fsm_state_wmask = {32'hFFFFFFFF, 32'd0};
     case (state)
+      S_READ: begin
+        fsm_state_req = CLOSED_IN_STATE;
+        fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b0};
+      end
+      S_CLOSED_B: begin
+        fsm_state_req = 1'b1;
+        fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b1};
+      end
       S_CODE_REQ: begin
         fsm_state_req = 1'b1;
         fsm_state_addr = {cur_chan, 2'd1};
@@ -992,10 +1051,19 @@ module l2trk_loop
     endcase
   end
 
-  // loop state port: moment unit, observable return, sequencer, controller
-  assign obs_gnt = obs_req && !moment_req && !stop;
-  assign fsm_gnt = fsm_state_req && !moment_req && !obs_req && !stop;
-  assign ctl_gnt = ctl_req && !moment_req && !obs_req && !fsm_state_req && !stop;
+  // The two reads of a channel's closed set go in consecutive cycles, so
+  // that a copy after an early epoch cannot fall between them. The moment
+  // unit starts no entry meanwhile, and the reads rank above the observable
+  // return.
+  logic closed_read;
+  assign closed_read = CLOSED_IN_STATE && ((state == S_READ) || (state == S_CLOSED_B));
+  assign moment_hold = copy_hold || closed_read;
+
+  // loop state port: copies, moment unit, closed set reads, observable return, sequencer, controller
+  assign obs_gnt = obs_req && !copy_req && !moment_req && !closed_read && !stop;
+  assign fsm_gnt = fsm_state_req && !copy_req && !moment_req && (closed_read || !obs_req) && !stop;
+  assign ctl_gnt = ctl_req && !copy_req && !moment_req && !obs_req && !fsm_state_req && !stop;
+  assign copy_yield = ctl_req && !ctl_gnt;
 
   always_comb begin
     state_mem_req = 1'b0;
@@ -1005,13 +1073,19 @@ module l2trk_loop
     state_mem_wmask = ctl_wmask;
     if (stop) begin
       state_mem_req = 1'b0;
+    end else if (copy_req) begin
+      state_mem_req = 1'b1;
+      state_mem_write = 1'b1;
+      state_mem_addr = copy_addr;
+      state_mem_wdata = copy_wdata;
+      state_mem_wmask = {64{1'b1}};
     end else if (moment_req) begin
       state_mem_req = 1'b1;
       state_mem_write = moment_write;
       state_mem_addr = moment_addr;
       state_mem_wdata = moment_wdata;
       state_mem_wmask = {64{1'b1}};
-    end else if (obs_req) begin
+    end else if (obs_req && !closed_read) begin
       state_mem_req = 1'b1;
       state_mem_addr = obs_addr;
     end else if (fsm_state_req) begin
@@ -1102,8 +1176,17 @@ module l2trk_loop
     else $error("loop: m4 did not follow the count word");
 
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
-    (state == S_CODE_WAIT || state == S_CAR_WAIT) |=> state_mem_rvalid)
+    (state == S_CODE_WAIT || state == S_CAR_WAIT || state == S_CLOSED_B || state == S_CLOSED_SUMS)
+    |=> state_mem_rvalid)
     else $error("loop: loop state read data missing");
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    (state == S_CLOSED_B) |-> fsm_gnt)
+    else $error("loop: second closed set read of channel %0d not granted", cur_chan);
+
+  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    !(copy_req && moment_req))
+    else $error("loop: closed set copy met a moment unit access");
 
   assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
     (state == S_TABLE_WAIT) |=> table_mem_rvalid)

@@ -24,6 +24,9 @@ module l2trk_square
   input  logic                                    weight_period,
   input  logic [10:0]                             weight_value,
 
+  // channel and period groups whose dumps wait in the queue
+  input  logic [2*BANK_CHANNELS-1:0]              prod_hold,
+
   // products to the integrators
   output logic [SQUARE_PORTS-1:0]                 prod_valid,
   output logic [SQUARE_PORTS-1:0][3:0]            prod_chan,
@@ -38,7 +41,12 @@ module l2trk_square
   localparam int WEIGHT_W = 11;
   localparam logic [WEIGHT_W-1:0] WEIGHT_RESET = {4'd4, 7'd127};
   localparam int ENTRY_W = 6 * SAT_W + 3;
-  localparam int BOUND = CLOSE_BOUND - 4;
+  localparam int BOUND = CLOSE_BOUND - 3;
+
+  // At LANES = 2 a lane's products of the opening period can wait for the
+  // closed set copy, and all three of its channels may dump meanwhile.
+  localparam int QUEUE_DEPTH = (LANES == 2) ? 3 : 2;
+  localparam logic [1:0] QUEUE_LAST = 2'(QUEUE_DEPTH - 1);
 
   // product widths by range, since a scaled value lies within +-127
   localparam int NARROW_W = 2 * SAT_W - 1;
@@ -89,9 +97,10 @@ module l2trk_square
     end
   endfunction
 
-  // Dump queue: scale on arrival, then two entries per lane
+  // Dump queue: scale on arrival, then QUEUE_DEPTH entries per lane
 
   logic [LANES-1:0]              head_valid;
+  logic [LANES-1:0]              head_ready;
   logic [LANES-1:0][ENTRY_W-1:0] head;
   logic [LANES-1:0]              pop;
 
@@ -114,11 +123,11 @@ module l2trk_square
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [WEIGHT_W-1:0] w;
     logic [ENTRY_W-1:0]  arriving;
-    logic [ENTRY_W-1:0]  entry [2];
+    logic [ENTRY_W-1:0]  entry [QUEUE_DEPTH];
     logic [1:0]          count;
-    logic                write_slot;
-    logic                read_slot;
-    logic [1:0]          gclk;
+    logic [1:0]          write_slot;
+    logic [1:0]          read_slot;
+    logic [QUEUE_DEPTH-1:0] gclk;
 
     // pick the weight of the dumping channel
     assign w = weight[2 * (SLOTS * lane + 32'(dump_slot[lane])) + 32'(dump_period[lane])];
@@ -128,12 +137,12 @@ module l2trk_square
                        scale(dump_pi[lane], w), scale(dump_pq[lane], w),
                        scale(dump_li[lane], w), scale(dump_lq[lane], w)};
 
-    for (genvar index = 0; index < 2; index++) begin : g_entry
+    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
       logic [ENTRY_W-1:0] value;
 
       l2trk_clkgate u_gate (
         .clk     (clk),
-        .enable  (dump_valid[lane] && write_slot == index),
+        .enable  (dump_valid[lane] && write_slot == 2'(index)),
         .scan_en (scan_en),
         .gclk    (gclk[index])
       );
@@ -148,18 +157,18 @@ module l2trk_square
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-        write_slot <= 1'b0;
-        read_slot <= 1'b0;
+        write_slot <= '0;
+        read_slot <= '0;
       end else begin
         count <= count + 2'(dump_valid[lane]) - 2'(pop[lane]);
         if (dump_valid[lane]) begin
-          write_slot <= !write_slot;
+          write_slot <= (write_slot == QUEUE_LAST) ? 2'd0 : write_slot + 2'd1;
         end
         if (pop[lane]) begin
-          read_slot <= !read_slot;
+          read_slot <= (read_slot == QUEUE_LAST) ? 2'd0 : read_slot + 2'd1;
         end
         if (checks_on) begin
-          assert (!(dump_valid[lane] && count == 2'd2 && !pop[lane]))
+          assert (!(dump_valid[lane] && count == 2'(QUEUE_DEPTH) && !pop[lane]))
             else $error("dump queue of lane %0d overflows", lane);
         end
       end
@@ -167,6 +176,8 @@ module l2trk_square
 
     assign head_valid[lane] = (count != '0);
     assign head[lane] = entry[read_slot];
+    assign head_ready[lane] = head_valid[lane]
+                              && !prod_hold[2 * (SLOTS * lane + 32'(head[lane][ENTRY_W-1 -: 2])) + 32'(head[lane][ENTRY_W-3])];
   end
 
   // Squaring ports, each serving two lanes in turn
@@ -199,8 +210,8 @@ module l2trk_square
     if (SECOND != FIRST) begin : g_pair
       logic last_second;
 
-      assign take_first = head_valid[FIRST] && (!head_valid[SECOND] || last_second);
-      assign take_second = head_valid[SECOND] && !take_first;
+      assign take_first = head_ready[FIRST] && (!head_ready[SECOND] || last_second);
+      assign take_second = head_ready[SECOND] && !take_first;
       assign pop[SECOND] = take_second;
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -211,7 +222,7 @@ module l2trk_square
         end
       end
     end else begin : g_single
-      assign take_first = head_valid[FIRST];
+      assign take_first = head_ready[FIRST];
       assign take_second = 1'b0;
     end
 
@@ -281,7 +292,10 @@ module l2trk_square
   end
 
   // Latency check: every dump reaches the product ports within BOUND cycles.
-  // The age counters serve only this assertion and leave no cells.
+  // The age counters serve only this assertion and leave no cells. The
+  // integrators add a product in the cycle in which it is valid, and a held
+  // dump can take the whole bound, so only the lane's three cycles from the
+  // close to the dump are left out.
 
   logic [BANK_CHANNELS-1:0] waiting;
   logic [2:0]               age [BANK_CHANNELS];

@@ -22,6 +22,7 @@ module l2trk_wring
   // moment words in the loop state
   input  logic [63:0]                  state_rdata,
   input  logic                         moment_take,
+  input  logic                         moment_hold,
   output logic                         moment_req,
   output logic                         moment_write,
   output logic [5:0]                   moment_addr,
@@ -374,8 +375,9 @@ module l2trk_wring
     end
   end
 
-  // A read entry waits until the loop unit can take the moments it returns.
-  assign moment_start = entry_valid && !entry_square_a && (!entry_kind || moment_take)
+  // A read entry waits until the loop unit can take the moments it returns,
+  // and no entry starts while the loop unit holds the loop state port.
+  assign moment_start = entry_valid && !entry_square_a && (!entry_kind || moment_take) && !moment_hold
                         && ((mstate == M_IDLE) || (mstate == M_PH4));
 
   // read, update and write back the moment words, one free cycle in five
