@@ -38,6 +38,12 @@ module loop_tb;
   logic                      entry_insert;
   logic [3:0]                entry_chan;
   logic                      moment_take;
+  logic                      moment_hold;
+  logic                      copy_req;
+  logic [5:0]                copy_addr;
+  logic [63:0]               copy_wdata;
+  logic                      copy_hold;
+  logic                      copy_yield;
   logic                      moment_req;
   logic                      moment_write;
   logic [5:0]                moment_addr;
@@ -101,6 +107,11 @@ module loop_tb;
     .integ_is           (integ_is),
     .integ_ie           (integ_ie),
     .integ_ip           (integ_ip),
+    .copy_req           (copy_req),
+    .copy_addr          (copy_addr),
+    .copy_wdata         (copy_wdata),
+    .copy_hold          (copy_hold),
+    .copy_yield         (copy_yield),
     .weight_write       (weight_write),
     .weight_chan        (weight_chan),
     .weight_period      (weight_period),
@@ -112,6 +123,7 @@ module loop_tb;
     .entry_insert       (entry_insert),
     .entry_chan         (entry_chan),
     .moment_take        (moment_take),
+    .moment_hold        (moment_hold),
     .moment_req         (moment_req),
     .moment_write       (moment_write),
     .moment_addr        (moment_addr),
@@ -352,12 +364,56 @@ module loop_tb;
         moment_age = 0;
       end else begin
         moment_age++;
-        if (moment_age > 6 && moment_take) begin
+        if (moment_age > 6 && moment_take && !moment_hold) begin
           moment_current = moment_queue.pop_front();
           moment_serve(moment_current);
           moment_age = 0;
         end
       end
+    end
+  end
+
+  // At LANES = 2 the closed set comes from the loop state: write it as the
+  // integrators do after the epoch sample, with the moment unit held.
+  int copies;
+  int closed_waits;
+
+  task automatic copy_closed();
+    copy_hold = 1'b1;
+    repeat (4) @(negedge clk);
+    for (int order = 0; order < N; order++) begin
+      automatic int j = 3 * (order % LANES) + order / LANES;
+      copy_req = 1'b1;
+      copy_addr = 6'(24 + 2 * j);
+      copy_wdata = {16'd0, ic[j], is_[j]};
+      @(negedge clk);
+      copy_addr = 6'(25 + 2 * j);
+      copy_wdata = {16'd0, ie[j], ip[j]};
+      @(negedge clk);
+      copies++;
+    end
+    copy_req = 1'b0;
+    copy_hold = 1'b0;
+  endtask
+
+  // check the port during a copy, and the two reads of a closed set in consecutive cycles
+  logic       closed_first_q = 1'b0;
+  logic [5:0] closed_addr_q;
+
+  always @(negedge clk) begin
+    if (rst_n && copy_req && (ctl_gnt || moment_req)) begin
+      $display("FAIL loop state granted to another request during a copy");
+      errors++;
+    end
+    if (rst_n && LANES == 2) begin
+      if (closed_first_q && !(dut.state_mem_req && !dut.state_mem_write && dut.state_mem_addr == closed_addr_q + 6'd1)) begin
+        $display("FAIL second closed set read not in the cycle after the first");
+        errors++;
+      end
+      closed_first_q = dut.state_mem_req && !dut.state_mem_write && !copy_req && dut.state_mem_addr >= 6'd24
+                       && dut.state_mem_addr < 6'(24 + 2 * N) && !dut.state_mem_addr[0];
+      closed_addr_q = dut.state_mem_addr;
+      if (moment_hold && !copy_hold) closed_waits++;
     end
   end
 
@@ -481,6 +537,12 @@ module loop_tb;
     moment_count_valid = 1'b0;
     moment_m4_valid = 1'b0;
     moment_chan = '0;
+    copy_req = 1'b0;
+    copy_addr = '0;
+    copy_wdata = '0;
+    copy_hold = 1'b0;
+    copies = 0;
+    closed_waits = 0;
     last_epoch_sample = 0;
     for (int j = 0; j < N; j++) rate_seen[j] = 0;
     repeat (4) @(negedge clk);
@@ -523,6 +585,11 @@ module loop_tb;
         sample_valid = 1'b1;
         sample_epoch = (k == 0);
         if (k == 0) last_epoch_sample = samples_seen + 1;
+        if (k == 0 && LANES == 2) begin
+          fork
+            copy_closed();
+          join_none
+        end
         @(negedge clk);
         sample_valid = 1'b0;
         sample_epoch = 1'b0;
@@ -566,7 +633,17 @@ module loop_tb;
       end
     end
 
-    if (read_waits == 0) begin
+    if (LANES == 2 && copies != N * EPOCHS) begin
+      $display("FAIL %0d closed set copies, expected %0d", copies, N * EPOCHS);
+      errors++;
+    end
+
+    if (LANES == 2 && closed_waits == 0) begin
+      $display("FAIL no closed set read held the moment unit");
+      errors++;
+    end
+
+    if (LANES != 2 && read_waits == 0) begin
       $display("FAIL no integrator read waited");
       errors++;
     end

@@ -23,6 +23,7 @@ module square_tb;
   logic [3:0]                              weight_chan;
   logic                                    weight_period;
   logic [10:0]                             weight_value;
+  logic [2*BANK_CHANNELS-1:0]              prod_hold = '0;
   logic [SQUARE_PORTS-1:0]                 prod_valid;
   logic [SQUARE_PORTS-1:0][3:0]            prod_chan;
   logic [SQUARE_PORTS-1:0]                 prod_period;

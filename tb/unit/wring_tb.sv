@@ -57,6 +57,7 @@ module wring_tb;
     .entry_chan         (entry_chan),
     .state_rdata        (state_rdata),
     .moment_take        (moment_take),
+    .moment_hold        (1'b0),
     .moment_req         (moment_req),
     .moment_write       (moment_write),
     .moment_addr        (moment_addr),
