@@ -321,6 +321,29 @@ clear them.
      - ``m4[63:32]``
      - ``m4[31:0]``
 
+At ``LANES`` = 2 words 24 to 35 hold the closed set of the last period, which
+the integrators copy there after every epoch sample (see the specification,
+section Integrators). Registers 0x230 to 0x247 read them. A register write
+there is accepted, but the next copy overwrites it, and a write between a
+copy and the loop unit's read of that channel changes the channel's update.
+At 3 lanes and more words ``4*N`` to 63 are unused.
+
+.. list-table:: Closed set words at ``LANES`` = 2 (``24 + 2*j + k``)
+   :header-rows: 1
+
+   * - ``k``
+     - Bits 63:48
+     - Bits 47:24
+     - Bits 23:0
+   * - 0
+     - zero
+     - ``IC``
+     - ``IS``
+   * - 1
+     - zero
+     - ``IE``
+     - ``IP``
+
 .. list-table:: Window ring entry
    :header-rows: 1
 
@@ -414,10 +437,16 @@ Requests that meet
      - Applied in arrival order. In the same cycle the aiding goes first and
        the register write stands.
    * - loop state
-     - moment unit, observable return, loop unit, aiding, register access
+     - closed set copy (``LANES`` = 2), moment unit, loop unit's closed set
+       reads, observable return, loop unit, register access, aiding
      - Priority in that order. A waiting request is never lost. Words 0 and 1
        are written by half, so aiding and the loop unit never undo each
-       other's halves.
+       other's halves. The copies start no later than cycle 5 after the
+       epoch sample is at the bank's port register and end by about cycle
+       29, and the moment unit starts no entry meanwhile. From cycle 17 a
+       waiting register access or aiding write goes ahead of the copies and
+       waits at most two cycles. The register read's answer within 24 cycles
+       allows for a wait up to cycle 17.
    * - moment words of a channel
      - moment unit, loop unit
      - Only the moment unit writes them. The loop unit's read-and-clear is an

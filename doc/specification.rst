@@ -387,19 +387,73 @@ Integrators
 
 The bank keeps a period bit. It toggles after the epoch sample, so the epoch
 sample and the samples before it belong to the ending period, and the windows
-that they close carry the old bit. There are two integrator sets, one for
-each value of the period bit, each with four 24-bit accumulators per channel.
-A product ``p`` is added as ``acc = sat24(acc + (p >>> 2))`` into the set that
-the dump's period bit names.
+that they close carry the old bit. A product ``p`` is added as
+``acc = sat24(acc + (p >>> 2))`` into the accumulators of the period that the
+dump's period bit names. Each channel has four 24-bit accumulators for each
+period, the open set and the closed set.
 
 Window close to integrator takes at most 10 cycles, with every channel of the
 bank closing on one sample. The ending period is therefore complete in cycle
-``D + 10 = 16`` after the epoch sample was valid at the bank's pins. The loop
-unit reads the closed set and clears each channel's accumulators after it has
-read them, before the set is used again one period later. When the period bit
-toggles, every channel's accumulators in the set that opens also start from
-zero. A channel that the loop unit abandoned after an early epoch therefore
-carries no sums into the period after next.
+``D + 10 = 16`` after the epoch sample was valid at the bank's pins.
+
+Closed set in the loop state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``LANES`` = 2 the integrators keep one set of accumulators a channel in
+flops, and the closed set is held in the loop state SRAM. After every epoch
+sample a copy sequencer writes each channel's closed sums into two loop state
+words, ``IC`` and ``IS`` into word ``24 + 2*j`` and ``IE`` and ``IP`` into
+word ``25 + 2*j`` (see :doc:`interface`), and the channel's accumulators then
+start the new period from zero. Cycles below count from the epoch sample at
+the bank's port register, which is cycle 1.
+
+The copies own the loop state port from their first write in cycle 5. The
+moment unit starts no entry from the epoch sample until the last copy, and
+the entry that it has in hand ends by cycle 4. Each copy is picked one cycle
+before its first write, and its two writes go in consecutive cycles. A
+channel is picked only once its dump of the epoch sample could have left the
+lane (cycle 4 plus its slot) and after its last product of the ending period
+has been added. Among the channels that may be picked the sequencer takes,
+in this order:
+
+#. a channel whose product of the new period waits at the head of its lane's
+   dump queue and holds up other products behind it,
+#. a channel whose product of the new period waits at the head of the queue,
+#. a channel that had no product of the ending period in flight at the epoch
+   sample,
+#. any other channel,
+
+and within one class the lowest slot, then the lowest lane. A product of the
+new period whose channel has not been copied waits in the squarer's dump
+queue, which holds three dumps a lane at ``LANES`` = 2. It is released in the
+cycle in which its channel is picked and reaches the integrators with the
+copy's second write, where it starts the channel's new sums. With every
+channel closing on the sample after the epoch sample the last product is
+then added in exactly the tenth cycle after its close.
+
+A register access to the loop state that waits in cycle 16 or later goes
+ahead of the copies. The sequencer makes no pick whose write would fall into
+the access's cycle, so the access waits at most two cycles for a copy in
+progress. Before cycle 17 the access waits, because one cycle taken from the
+copies there can take the last product of a full-bank burst past the close
+bound. All copies are written by about cycle 29.
+
+The loop unit reads a channel's two closed words at the start of the
+channel's service, in two consecutive cycles. While it waits for the first
+read the moment unit starts no entry, and the two reads go ahead of the
+observable return and of register access. A copy that follows an early epoch
+can therefore never fall between them. A read of channel ``j`` comes at
+sample ``S + 64 + 64*j``, long after the copies of epoch ``S``.
+
+Both sets in flops
+~~~~~~~~~~~~~~~~~~
+
+At ``LANES`` = 3 and more both sets stay in flops, one for each value of the
+period bit. The loop unit reads the closed set and clears each channel's
+accumulators after it has read them, before the set is used again one period
+later. When the period bit toggles, every channel's accumulators in the set
+that opens also start from zero. A channel that the loop unit abandoned after
+an early epoch therefore carries no sums into the period after next.
 
 The loop unit reads a channel's set at the start of the channel's service,
 through the selection of the channel's squarer port and in a cycle without a
@@ -407,10 +461,10 @@ product on that port, so products never wait. A port carries six channels at
 most, and a channel dumps at most once every 16 samples (a window of at least
 8 chips at no more than one half-chip a sample), that is once in 48 cycles,
 so its products are at least 48 - 10 = 38 cycles apart and a port is busy for
-at most six cycles in a row. A read therefore waits six cycles at most at any
-``LANES``. That is small beside the 189 cycles (63 samples) from a read entry
-to the channel's rate sample, and at ``LANES`` = 5 the last read (``j`` = 14,
-at sample ``S + 960``) still comes long after the period is complete.
+at most six cycles in a row. A read therefore waits six cycles at most. That
+is small beside the 189 cycles (63 samples) from a read entry to the
+channel's rate sample, and at ``LANES`` = 5 the last read (``j`` = 14, at
+sample ``S + 960``) still comes long after the period is complete.
 
 Window ring and C/N0 moments
 ----------------------------
@@ -467,8 +521,8 @@ samples after ``S``. If it comes earlier, the loop unit abandons the channels
 that it has not yet updated, and their rates stay as they were.
 
 The loop unit updates a channel only when the bank's ``LOOP_ENABLE`` bit is
-set and the channel is enabled, but it reads and clears its integrators and
-moments in every case.
+set and the channel is enabled, but it reads its closed integrators and reads
+and clears its moments in every case.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -618,9 +672,10 @@ it must clear.
 No reset clears an SRAM. After ``rst_core_n`` the loop state words, the
 weight table and the window ring hold what they held, and a channel's moment
 words may hold an update that the reset cut in half. Software therefore
-rewrites every channel's loop state words (bank registers 0x200 to 0x27F),
-which also clears the code rate received flag, as it reloads the weight
-table.
+rewrites every channel's loop state words 0 to ``4*N - 1`` (bank registers
+0x200 to ``0x200 + 8*N - 1``), which also clears the code rate received flag,
+as it reloads the weight table. The closed set words at ``LANES`` = 2 need no
+rewrite, since the copy after the next epoch sample replaces them.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``aid_ready`` is low, ``meas_valid`` is low, and samples are dropped.
