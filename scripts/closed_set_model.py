@@ -26,12 +26,18 @@ def first(chans):
     return None
 
 
-def run(closes, starts, depth, register=None):
+YIELD_CYCLE = 16  # a waiting register access stops the picks from this cycle
+
+
+def run(closes, starts, depth, register=None, arrive=None):
     """Cycles count as at the bank: the epoch sample is at the port register
     in cycle 1. closes[c] is the sample of channel c's close relative to the
     epoch sample, or None. starts[k] is the port register cycle of sample k.
     register is a cycle in which a register access holds the loop state
-    port, so that no copy write may fall on it, or None."""
+    port, so that no copy write may fall on it, or None. arrive is the cycle
+    in which a register access starts to wait, as the RTL serves it: it takes
+    the first cycle without a copy write, and while it waits from cycle 16 on
+    no pick is made, or None."""
     dumps = {}
     for chan, sample in enumerate(closes):
         if sample is not None:
@@ -53,6 +59,8 @@ def run(closes, starts, depth, register=None):
     older = [[False] * N for _ in range(N)]
     errors = []
     worst = 0
+    access_waiting = False
+    access_wait = 0
 
     for cycle in range(min(starts.values()) - 1, max(list(dumps) + [20]) + 24):
         in_copy = [(copy_first or copy_second) and copy_chan == c for c in range(N)]
@@ -70,6 +78,13 @@ def run(closes, starts, depth, register=None):
             else:
                 errors.append(("closing dump after its copy", chan, cycle))
 
+        # a register access takes the first cycle without a copy write
+        if arrive is not None and cycle == arrive:
+            access_waiting = True
+        if access_waiting and not (copy_first or copy_second):
+            access_waiting = False
+            access_wait = cycle - arrive
+
         # sequencer pick
         queued = [waiting[c] and not in_copy[c] for c in range(N)]
         in_flight = [owed[c] or waiting[c] for c in range(N)]
@@ -85,6 +100,7 @@ def run(closes, starts, depth, register=None):
         pick = None
         # a pick writes in the next two cycles, which must leave the register access its cycle
         yielding = register is not None and cycle + 1 <= register <= cycle + 2
+        yielding = yielding or (access_waiting and cycle >= YIELD_CYCLE)
         if copying and copy_cycle >= FIRST_PICK and not copy_first and not yielding:
             for group in ({c for c in candidate if blocking[c]}, {c for c in candidate if head_now[c]},
                           {c for c in candidate if not late[c]}, candidate):
@@ -161,7 +177,9 @@ def run(closes, starts, depth, register=None):
 
     if copying:
         errors.append(("copies not done",))
-    return errors, worst
+    if access_waiting:
+        errors.append(("register access never served", arrive))
+    return errors, max(worst, 0), access_wait
 
 
 def starts_of(gaps):
@@ -175,18 +193,19 @@ def starts_of(gaps):
 
 
 def sweep(arguments):
-    gaps, depth, register = arguments
+    gaps, depth, (register, arrive) = arguments
     starts = starts_of(gaps)
     failed = []
-    worst = 0
+    worst = waited = 0
     cases = 0
     for closes in itertools.product([None, -1, 0, 1, 2, 3], repeat=N):
         cases += 1
-        errors, latency = run(closes, starts, depth, register)
+        errors, latency, wait = run(closes, starts, depth, register, arrive)
         worst = max(worst, latency)
+        waited = max(waited, wait)
         if errors:
             failed.append((gaps, closes, errors[0]))
-    return cases, worst, failed
+    return cases, worst, failed, waited
 
 
 def main():
@@ -200,24 +219,34 @@ def main():
     parser.add_argument("--register", type=int, nargs="*", default=[],
                         help="also run each case with a register access holding the loop state port in this "
                         "cycle (the epoch sample is at the port register in cycle 1)")
+    parser.add_argument("--arrive", type=int, nargs="*", default=[],
+                        help="also run each case with a register access that starts to wait in this cycle and is "
+                        "served as the RTL serves it")
     parser.add_argument("--burst", action="store_true",
                         help="only full-bank bursts, every channel closing on one sample from -1 to 3")
     options = parser.parse_args()
-    registers = options.register or [None]
+    if options.register:
+        accesses = [(register, None) for register in options.register]
+    elif options.arrive:
+        accesses = [(None, arrive) for arrive in options.arrive]
+    else:
+        accesses = [(None, None)]
+    waited = 0
 
     if options.burst:
         cases = worst = 0
         failed = []
-        for register in registers:
+        for register, arrive in accesses:
             for a, b, c, d in itertools.product([3, 4], repeat=4):
                 gaps = (a, 3, b, c, d, 3)
                 for sample in (-1, 0, 1, 2, 3):
                     closes = (sample,) * N
-                    errors, latency = run(closes, starts_of(gaps), options.depth, register)
+                    errors, latency, wait = run(closes, starts_of(gaps), options.depth, register, arrive)
                     cases += 1
                     worst = max(worst, latency)
+                    waited = max(waited, wait)
                     if errors:
-                        failed.append((gaps, closes, errors[0] + (f"register cycle {register}",)))
+                        failed.append((gaps, closes, errors[0] + (f"access {register or arrive}",)))
         kind = "full-bank bursts, samples -1 to 3, 3 or 4 cycles apart"
     elif options.random:
         generator = random.Random(options.seed)
@@ -226,27 +255,35 @@ def main():
         for _ in range(options.random):
             gaps = [generator.choice([3, 4, 5]) for _ in range(6)]
             closes = tuple(generator.choice([None, -2, -1, 0, 1, 1, 2, 2, 3, 4]) for _ in range(N))
-            for register in registers:
-                errors, latency = run(closes, starts_of(gaps), options.depth, register)
+            for register, arrive in accesses:
+                errors, latency, wait = run(closes, starts_of(gaps), options.depth, register, arrive)
                 cases += 1
                 worst = max(worst, latency)
+                waited = max(waited, wait)
                 if errors:
-                    failed.append((gaps, closes, errors[0] + (f"register cycle {register}",)))
+                    failed.append((gaps, closes, errors[0] + (f"access {register or arrive}",)))
         kind = "random cases, samples -2 to 4, 3 to 5 cycles apart"
     else:
-        sweeps = [((a, 3, b, c, d, 3), options.depth, register)
-                  for register in registers for a, b, c, d in itertools.product([3, 4], repeat=4)]
+        sweeps = [((a, 3, b, c, d, 3), options.depth, access)
+                  for access in accesses for a, b, c, d in itertools.product([3, 4], repeat=4)]
         with multiprocessing.Pool(options.jobs) as pool:
             results = pool.map(sweep, sweeps)
         cases = sum(result[0] for result in results)
         worst = max(result[1] for result in results)
         failed = [case for result in results for case in result[2]]
+        waited = max(result[3] for result in results)
         kind = "cases, samples -1 to 3, 3 or 4 cycles apart"
 
     for gaps, closes, error in failed[:5]:
         print(f"closed_set_model: FAIL gaps {gaps} closes {closes}: {error}")
     verdict = "PASS" if not failed else "FAIL"
-    access = f", register access in cycle {' '.join(str(r) for r in registers)}" if options.register else ""
+    if options.register:
+        access = f", register access in cycle {' '.join(str(r) for r in options.register)}"
+    elif options.arrive:
+        access = (f", register access waiting from cycle {' '.join(str(a) for a in options.arrive)}, "
+                  f"longest wait {waited} cycles")
+    else:
+        access = ""
     print(f"closed_set_model: {verdict} {cases} {kind}, queue of {options.depth}{access}, "
           f"{len(failed)} failing, worst dump to add {worst} cycles (bound {BOUND})")
     return 0 if not failed else 1
