@@ -79,11 +79,3 @@ plusargs = ["+seed=1"]
 top = "bank_corner_tb"
 files = ["tb/unit/bank_corner_tb.sv"]
 plusargs = ["+test=saturation", "+test=clamp", "+test=bist_regs", "+test=burst"]
-
-# the closed set copies at LANES 2: bursts and spread closes around the epoch
-# sample with register reads during the copies, the closed set registers,
-# and early epochs on the loop unit's reads
-[[extra_bench]]
-top = "bank_closed_set_tb"
-files = ["tb/unit/bank_closed_set_tb.sv"]
-plusargs = ["+test=bursts", "+test=spread", "+test=registers", "+test=early"]

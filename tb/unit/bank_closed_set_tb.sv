@@ -237,8 +237,15 @@ module bank_closed_set_tb;
     cfg_wr(12'h600, 32'h0000_0001);
     for (int j = 0; j < N; j++) begin
       cfg_wr(12'((j << 4) | 0), $urandom);
+      cfg_wr(12'((j << 4) | 1), $urandom);
+      cfg_wr(12'((j << 4) | 2), 32'd0);
       cfg_wr(12'((j << 4) | 3), 32'hF000_0000);
+      cfg_wr(12'((j << 4) | 4), 32'd0);
       cfg_wr(12'((j << 4) | 5), {1'b1, 13'd0, 6'(win_len[j]), 6'(win_left[j]), 6'b000000});
+      cfg_wr(12'((j << 4) | 6), {8'd0, 12'h554, 12'h248});
+      cfg_wr(12'((j << 4) | 7), {8'd0, 12'h554, 12'h925});
+      cfg_wr(12'((j << 4) | 8), 32'd0);
+      cfg_wr(12'((j << 4) | 9), 32'd0);
       for (int w = 0; w < 4; w++) begin
         cfg_wr(word_addr(4 * j + w, 0), 32'd0);
         cfg_wr(word_addr(4 * j + w, 1), 32'd0);
@@ -263,10 +270,13 @@ module bank_closed_set_tb;
 
   // A loop state read that starts in a given cycle after the epoch sample
   // is at the port register, in parallel with the samples.
+  int reads_pending = 0;
+
   task automatic state_read_at(input int epoch, input int offset, input int word);
     logic [31:0] value;
     while (epochs_seen <= epoch || cycle - epoch_cycle + 1 < offset) @(negedge clk);
     cfg_rd(word_addr(word, $urandom_range(0, 1)), value);
+    reads_pending--;
   endtask
 
   // periods of the given length, the epoch placed on or near a burst
@@ -280,6 +290,7 @@ module bank_closed_set_tb;
         if (epoch && reads) begin
           automatic int seen = epochs_seen;
           automatic int word = int'($urandom_range(0, 4 * N + 2 * N - 1));
+          reads_pending++;
           fork
             state_read_at(seen, offset, word);
           join_none
@@ -288,7 +299,7 @@ module bank_closed_set_tb;
       end
     end
     repeat (40) @(negedge clk);
-    wait fork;
+    while (reads_pending > 0) @(negedge clk);
   endtask
 
   // the closed words as registers 0x230 to 0x247 read them
