@@ -210,7 +210,9 @@ module bank_closed_set_tb;
           fail($sformatf("second read of closed word %0d not in the next cycle", closed_addr_q));
         end
       end
-      closed_first_q = dut.u_loop.closed_read && dut.u_loop.fsm_gnt && !dut.u_loop.state_mem_addr[0];
+      // An epoch sample in the cycle of the first read abandons the channel.
+      closed_first_q = dut.u_loop.closed_read && dut.u_loop.fsm_gnt && !dut.u_loop.state_mem_addr[0]
+                       && !(dut.sample_valid && dut.sample_epoch);
       closed_addr_q = dut.u_loop.state_mem_addr;
     end
   end
@@ -235,6 +237,9 @@ module bank_closed_set_tb;
   // every channel on, windows of win_len chips starting win_left chips in
   task automatic setup_channels(input int win_len [N], input int win_left [N]);
     cfg_wr(12'h600, 32'h0000_0001);
+
+    // one weight in every table entry, shift 4 and level 127
+    for (int entry = 0; entry < 256; entry++) cfg_wr(12'h100 | 12'(entry), {16'd0, 5'd0, 4'd4, 7'd127});
     for (int j = 0; j < N; j++) begin
       cfg_wr(12'((j << 4) | 0), $urandom);
       cfg_wr(12'((j << 4) | 1), $urandom);
@@ -262,7 +267,13 @@ module bank_closed_set_tb;
     cfg_read = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
-    for (int j = 0; j < N; j++) in_flight[j] = 1'b0;
+    for (int j = 0; j < N; j++) begin
+      in_flight[j] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        sums[0][j][k] = 0;
+        sums[1][j][k] = 0;
+      end
+    end
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
