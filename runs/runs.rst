@@ -357,3 +357,15 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 71.0%
+   * - 032
+     - 0c54889
+     - bank
+     - the closed set in the loop state at ``LANES`` 2, with the register
+       access ahead of the copies from cycle 17; bank function checks
+       (mutants 23 of 30, bar 26), layout through final and ``make area``
+     - +0.263
+     - 0
+     - +0.104
+     -
+     - 0
+     - 66.1%
