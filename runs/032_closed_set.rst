@@ -77,83 +77,113 @@ runs with ``make unit-benches``.
 Area and timing
 ---------------
 
+Before is the main line's commit 83a2065, built and routed the same way.
 Synthesis by unit, ``make synth-bank``:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Flops
-     - um2
+     - Flops before
+     - Flops after
+     - um2 before
+     - um2 after
    * - integrators
-     - 2,645
+     - 1,165
      - 631
+     - 74,286
      - 50,528
    * - squarer
-     - 4,250
+     - 459
      - 565
+     - 55,405
      - 61,850
    * - loop unit (with its two SRAMs)
-     - 4,816
+     - 380
      - 381
+     - 138,005
      - 137,973
    * - window ring (with its SRAM)
-     - 3,088
      - 425
+     - 425
+     - 138,135
      - 139,325
    * - bank
-     - 33,269
+     - 5,479
      - 5,052
+     - 695,567
      - 680,795
 
-Synthesis estimates the clock met with 0.02 ns to spare, the latest path in
-lane 1.
+Synthesis estimates the clock met with 0.02 ns to spare (0.04 before), the
+latest path in lane 1.
 
 .. code-block:: text
 
    area: cells 634182 um2 at final, written to build/l2trk_bank/area_final.rpt
    record: final wns_ns 0.263 tns_ns 0.000 hold_ns 0.104 utilization_pct 66.1 latency_ns 1.252-1.542 skew_ns 0.291
 
-Routed cell area at final, ``make area``:
+Routed cell area at final, ``make area`` (um2):
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Flops
-     - um2
+     - Before
+     - After
    * - lane 0
-     - 1,190
+     - 135,231
      - 134,159
    * - lane 1
-     - 1,190
+     - 135,567
      - 133,378
    * - integrators
-     - 631
+     - 100,797
      - 62,860
    * - squarer
-     - 565
+     - 64,451
      - 72,306
    * - window ring and moments
-     - 425
+     - 58,631
      - 58,132
    * - loop unit
-     - 381
+     - 72,875
      - 73,089
    * - bank controller
-     - 670
+     - 85,161
      - 86,066
    * - port buffers and trees
-     -
+     - 14,887
      - 14,192
    * - bank cells
-     - 5,052
+     - 667,599
      - 634,182
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - routed utilization
+     - 68.9%
+     - 66.1%
+   * - setup WNS at final, slow (ns)
+     - +0.137
+     - +0.263
+   * - hold at final (ns)
+     - +0.112
+     - +0.104
+   * - clock latency, skew at final (ns)
+     - 1.244 to 1.510, 0.266
+     - 1.252 to 1.542, 0.291
+
+The integrators save 37,900 um2 routed and the squarer's third queue entry
+and release cost 7,900, so the bank's cells fall by 33,400 um2, 2.8 points,
+close to run 021's 31,600.
+
 Utilization is the routed cells and the three SRAMs (171,797 um2) over the
-core of 1,219,157 um2, 66.1%. The bank is 50,200 um2 above the 584,000 of
-the plan's 62%.
+core of 1,219,157 um2. The bank is 50,200 um2 above the 584,000 of the
+plan's 62%.
 
 Mutants
 -------
