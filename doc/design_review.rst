@@ -317,16 +317,17 @@ with ``+test=``.
        waits for up to 12 more cycles on top of the moment unit (finding
        23).
      - serious
-     - The copy takes the loop state ahead of every other user from the
-       epoch sample until its last write. The interface's table of requests
-       that meet gains the copy, the 24-cycle register bound and the moment
-       unit's load are recounted with the 12 writes, and the cycle model
-       holds every user of the loop state.
-     - ``+test=windows`` (full-bank burst on the next sample with the
-       observable return running, and lane 0 on the epoch sample with lane
-       1 on the next), the assertion of the bound, ``+test=state_load``
-       (register reads during the copy), ``make window-close`` with every
-       user
+     - The copy holds the loop state from the epoch sample until its last
+       write: the window ring's moment unit takes a hold input and starts no
+       entry in that time. A loop state access of the bank controller that
+       waits from cycle 16 on stops the copy's picks and takes the next free
+       cycle. The interface's table of requests that meet gives the copy its
+       place, and the cycle model serves every user as the design does.
+     - ``scripts/closed_set_model.py`` (2,400 full-bank bursts with a register
+       access waiting from every cycle 1 to 30, 27,000 random cases), ``make
+       window-close`` (10 cycles, run 032), the unit bench
+       ``bank_closed_set_tb`` (register answer within 22 cycles with the copies
+       in front)
    * - 30
      - The closed set was set aside because it left four mutants in the copy
        logic that no test at the ports reaches, and the changes of run 019
@@ -334,13 +335,12 @@ with ``+test=``.
        naming a test that reaches them. The landing check runs mutants at
        both levels, so the release 1.1 RTL cannot land as planned.
      - serious
-     - Before the RTL changes, every mutant that survived runs 019 and 021
-       gets a case that reaches it or an assertion that sees it. The copy
-       needs assertions in the bank for what no port shows: no product with
-       the old period bit arrives after its channel's copy, and a waiting
-       product is added in the cycle of the second write.
-     - the mutant run of the landing check at both levels, with the new
-       cases in ``+test=windows`` and ``+test=early_epoch``
+     - Every survivor of runs 019 and 021 and of the new RTL has a test at the
+       bank's ports in a bench of its own (``bank_corner_tb``,
+       ``bank_compare_tb``, ``bank_write_race_tb``, ``bank_closed_tb``) or an
+       argument in the run's mutant record where no port sequence shows it.
+     - the sign-off's mutants check of the bank, runs 027, 028, 032, 034 and
+       035
    * - 31
      - With one set of accumulators in flops, a product of the ending period
        that is added after its channel's copy lands in the new period. The
@@ -353,12 +353,14 @@ with ``+test=``.
        period starts with it. The specification still describes two sets
        and a clear by the loop unit.
      - moderate
-     - A channel's copy is picked only after its last dump with the old
-       period bit has been added, counted from the lane's close decision.
-       The specification's integrators section is rewritten for one set
-       and the copy at ``LANES`` = 2.
-     - ``+test=windows`` (full-bank burst on the epoch sample, closed sums
-       against the model), and the assertion of finding 30
+     - A product of the new period waits until its channel's copy is picked and
+       is then added in the cycle of the second write. The channels with a
+       closing product in flight are copied last, after that product. The
+       specification's integrators section describes one set and the copy at
+       ``LANES`` = 2.
+     - ``make window-close``, the cycle model, ``integ_tb`` and
+       ``bank_closed_set_tb`` (every copy against a model of the products by
+       period)
    * - 32
      - The loop unit reads a channel's two closed words from the loop state
        at the start of its service. If an early epoch's copy falls between
@@ -366,11 +368,10 @@ with ``+test=``.
        read held off the port by a higher user), channel ``j`` is served
        from the sums of two different periods.
      - moderate
-     - The loop unit reads both words in two consecutive cycles that no
-       other user can take. A channel whose two reads have not both ended
-       when the epoch sample arrives is abandoned with the others.
-     - ``+test=early_epoch`` (the epoch placed on the sample of a channel's
-       read, then the rates against the model)
+     - The loop unit reads a channel's two closed words in consecutive cycles,
+       ahead of the observable return and with the moment unit held, so no copy
+       falls between them.
+     - ``loop_tb`` (the two reads back to back), ``+test=tracking+early_epoch``
    * - 33
      - The closed set takes loop state words 24 to 35, which registers
        0x230 to 0x247 reach. The interface lists only words ``4*j + w``, and
@@ -378,11 +379,11 @@ with ``+test=``.
        core reset. A register write there between a copy and the loop unit's
        read replaces a channel's closed sums.
      - moderate
-     - The interface gives words 24 to 35 as the closed set, readable and
-       ignoring writes. The rewrite after a core reset covers words 0 to
-       ``4*N - 1``.
-     - ``+test=ring`` (a write to word 24 ignored, the loop update
-       unchanged), ``+test=reset_core``
+     - The interface gives words 24 to 35 as the closed set at ``LANES`` = 2. A
+       register write there is accepted and overwritten by the next copy, and a
+       write between a copy and the loop unit's read of that channel changes
+       that channel's update, which the interface states.
+     - ``bank_closed_set_tb`` (the closed set registers read against the model)
    * - 34
      - A register read of a lane context waits until the pipeline presents
        its slot, and the lane makes its slots only from ``smp_valid``. With
@@ -396,13 +397,11 @@ with ``+test=``.
        not come. A disabled channel is not presented at all if the context
        stage loads only on enabled slots.
      - serious
-     - The lane loads the addressed slot into its context stage in any cycle
-       without a sample to process, whatever the channel's enable, so every
-       context read is answered within three cycles. The interface states
-       the bound.
-     - ``+test=reset_smp`` and ``+test=bist`` (context reads with no
-       samples), ``+test=ring`` (a read of a disabled channel), and an
-       assertion of the 24-cycle bound in every run
+     - Not applicable. The lanes keep their context read port (run 028): the
+       observable engine reads it in back-to-back cycles, and a read that waits
+       for its slot would roughly double the observable time, past the bound at
+       ``LANES`` = 5.
+     - none needed, the plan records why the change was not made
    * - 35
      - A read that meets a write is said to return the word as it stood
        before the write. A loop write that is used from sample
@@ -414,11 +413,8 @@ with ``+test=``.
        them two cycles later. Which value a read returns is not defined, so
        the model and the RTL can differ.
      - moderate
-     - A read returns the context as the presented sample starts, with
-       every loop, aiding or register write that takes effect at that sample
-       included. The interface states the rule and the model follows it.
-     - ``+test=ring`` (reads on the sample of a loop write and of a window
-       message, against the model)
+     - Not applicable, for the reason of finding 34.
+     - none needed
    * - 36
      - The lanes lose their context read port and a pure delay stage, but
        the plan does not say where the observable step now reads the
@@ -428,11 +424,13 @@ with ``+test=``.
        ``car_rate``. A change of ``D`` moves the period's completion in the
        integrators, the loop unit and the model.
      - moderate
-     - The plan names the observable step's source and the sample that
-       ``n`` counts from, and keeps ``D = 6`` or changes ``DUMP_LATENCY``
-       with every user.
-     - ``+test=tracking`` (observables against the model), ``+test=windows``
-       (the bound at ``D + 10``)
+     - The lanes keep their read port, so the observable engine reads as
+       before. The lane without its delay stage still dumps in the third cycle
+       after the proc, so ``D`` = 6 holds, and the controller counts the
+       samples that a context shows one cycle earlier.
+     - ``+test=tracking+early_epoch`` and ``+test=windows+window_rate``
+       (observables and the window bound against the model), ``make window-
+       close`` (run 028)
    * - 37
      - The stage flops are still cleared by the net from the top's
        synchronizer at the west end, so the recovery path to ``u_bank2``
@@ -444,12 +442,13 @@ with ``+test=``.
        A stage flop that misses recovery releases its unit one cycle after
        the others.
      - moderate
-     - Each stage flop is placed beside the bank's reset pin. The plan gives
-       the recovery budget of each hop, the bank's constraints give
-       ``rst_core_n`` an input delay from it, and the spine and band units of
-       the top get their own stage in the same way.
-     - sign-off timing (recovery and removal at both corners, each level
-       and flat)
+     - Each bank has one stage flop a unit, placed with its unit by the placer.
+       The hop from the top's synchronizer to a bank's stage flops keeps +1.421
+       ns of recovery slack and the bank's own worst recovery path +0.971 ns
+       (run 031), so both are timed in one cycle with margin. The top's own
+       flops stay on the synchronizer's net.
+     - sign-off timing (recovery and removal at both corners, each level),
+       ``make flat`` and ``make ir-timing``
    * - 38
      - The planned test makes a register access to a bank in the first cycle
        after that bank's reset ends. Through the ports that cannot happen,
@@ -457,11 +456,14 @@ with ``+test=``.
        tap register lie between the ring and the bank, so the test would
        not reach the case that it names.
      - minor
-     - The plan gives the earliest cycle in which each path can reach a
-       bank after its release, and the test makes each access in that
-       cycle. The assertion of no strobe in reset stays.
-     - ``+test=reset_core`` (aiding, a register access and a sample in the
-       earliest cycle of each path), and the assertion
+     - The first-cycle test is made at the bank's own ports, where a register
+       access, a sample and an aiding message can arrive in the bank's first
+       cycle out of reset. At the top every strobe into a bank starts from a
+       register that the top's reset clears, so the first one reaches a bank on
+       the third edge, and the bank's assertion checks in every run that no
+       strobe arrives while its stage holds it.
+     - ``bank_reset_tb`` (accesses in the first cycle, strobes in the cycle
+       before dropped), the assertion in the bank in every bench run
    * - 39
      - With ``test_mode`` high the stage is bypassed, so no scan pattern
        observes a stage flop or controls the bypass multiplexer's functional
@@ -469,9 +471,11 @@ with ``+test=``.
        is a second recovery path from the synchronizer unless ``test_mode``
        is held at 0 in the constraints.
      - minor
-     - The scan coverage lists these faults as untestable, and the ``func``
-       constraints hold ``test_mode`` at 0.
-     - scan shift simulation, sign-off timing in ``func``
+     - The ``func`` constraints hold ``test_mode`` at 0 at both levels, so the
+       bypass is not a timed path in ``func``. The stage flops and the bypass
+       multiplexer's functional input are not observed by scan, which the test
+       notes list as untestable.
+     - sign-off timing in ``func``, scan shift simulation
    * - 40
      - The bank needs 111,000 um2 of savings (from 0.695 to 0.584 mm2). The
        measured rows give 65,400 um2 routed and the two lane rows 28,200 um2
@@ -483,8 +487,8 @@ with ``+test=``.
        given back) come to 29,300 um2, not 31,600. The fix of finding 34
        also takes back part of the read port's saving.
      - serious
-     - The table gets a total and the expected utilization. The repair area
-       at the 0.97% margin is measured on the run 025 database before the
-       RTL changes, further changes are named for what remains, and the
-       closed set's saving is split by unit.
-     - the bank area run in ``runs/``, against the budget by unit
+     - The plan's table gives each change with what it gained routed and the
+       total. Release 1.1 measures the result and keeps the bank's utilization
+       in the pending list with its figure and what limits it.
+     - the release 1.1 run in ``runs/`` against the budget by unit,
+       ``check_floorplan``

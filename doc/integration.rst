@@ -311,6 +311,11 @@ port per capture cycle.
 
 With ``test_mode`` high the reset synchronizers pass the raw resets, so
 scan controls every flop.
+The reset stage in each bank is bypassed in the same way, so no pattern
+observes its flops (one a unit of the bank) or the functional input of its
+bypass. Count their faults as untestable by scan. Every bench run checks
+their function instead, since a bank that leaves reset in the wrong cycle
+fails the bank's reset bench.
 
 Memory BIST
 -----------
