@@ -521,53 +521,49 @@ Run 023 measured the result. The loop unit and the integrators came down by
 figures by unit against this budget.
 
 Release 1.1 takes the changes that were measured and left out, and adds
-three more:
+three more. The gains below are routed cell area from ``make area``, each
+against the build before it, so a few thousand um2 of each come from the new
+placement alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Change
-     - Measured
+     - Routed gain (um2)
    * - integrators, squarer, loop unit
      - the closed set in the loop state at ``LANES`` = 2 (below)
-     - 31,600 um2 net, run 021
-   * - bank controller
+     - 33,400 (integrators 37,900 less, squarer 7,900 more), run 032
+   * - bank controller, window ring
      - register groups behind clock gates, observable step on a 32 by 4
-       product
-     - 15,100 um2, run 019
-   * - window ring
-     - one 11 by 11 multiplier for ``a*a``, ``b*b`` and the three parts of
-       ``m*m``, one clock gate a staging entry
-     - 15,600 um2, run 019
+       product; one 11 by 11 multiplier for ``a*a``, ``b*b`` and the three
+       parts of ``m*m``, one clock gate a staging entry
+     - 19,100 (ring 14,500, controller 4,700), run 027
+   * - lanes
+     - no pure delay stage, the context shows a proc two cycles after it,
+       and the controller's history indices move one cycle earlier
+     - 14,200 (lanes 11,700), run 028
    * - squarer
-     - one stage of the taken scaled values, squared into the products in the
-       next cycle
-     - 3,100 um2, runs 018 and 026 (taken)
-   * - lanes
-     - no pure delay stage, the context shows a proc two cycles after it, and
-       the controller's history indices move one cycle earlier
-     - about 10,000 um2 in synthesis, run 018
-   * - lanes
-     - no context read port; a register read of a lane context waits for
-       its slot and takes the word from the pipeline's context stage
-     - about 9,100 um2 a lane in synthesis, run 018
-   * - repairs
-     - the setup margin of the repairs from the present drop map (0.97%
-       worst, run 024) instead of the 1.80% before the north taps' combs
-     - to be measured
+     - one stage of the taken scaled values, squared into the products in
+       the next cycle
+     - 3,100, run 026
+   * - repairs and synthesis
+     - repairs aimed at the present worst drop (a table from the drop map),
+       ties of their own, repairs that give spare slack back as area,
+       fanout trees built by synthesis
+     - 3,400 (run 029) and 4,000 to 6,300 (run 033)
    * - core reset
-     - a reset stage in each bank, a tree by region (see `Core reset inside
-       a bank`_)
-     - to be measured
+     - a reset stage in each bank, one flop a unit (see `Core reset inside a
+       bank`_)
+     - none; the recovery paths gain 0.3 to 0.5 ns (run 031)
 
-A register read of a lane context today selects one of 30 words a lane
-combinationally. The pipeline reads each slot's whole context every third
-cycle, so the read is held until the pipeline presents the slot and takes
-its word from that stage. It waits three cycles at most, well inside the 24
-cycles that a bank has for ``cfg_rvalid``. Where the slot's context is
-written in the same cycle, the read returns the word as it stood before that
-write, as a register read that meets a write does today.
+The lanes keep their context read port. The observable engine reads it in
+back-to-back cycles for one slot, and a read that waits for the pipeline to
+present its slot would roughly double each channel's observable time, past
+the specification's bound at ``LANES`` = 5 (run 028). Taking only the words
+that the engine never reads off the port would save about 2,500 um2 a lane
+in synthesis, less the wait and the idle presentation that the register
+read would then need, so it was not done.
 
 Closed set in the loop state
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -586,20 +582,18 @@ cycles under a full-bank burst on the sample after the epoch sample (run
 lanes and more both sets stay in flops. The set that opens at each period
 toggle starts from zero.
 
-The copies write the loop state in every cycle from the first pick, cycle 5
-after the epoch sample was at the bank's port register, to about cycle 29.
-The window ring's moment unit must start no entry in that time, so it needs
-a hold input from the loop unit, which it does not have today. A register
-access to the loop state must also wait for the copies. Its answer has 24
-cycles, so it cannot wait for all of them. The cycle model
-(``scripts/closed_set_model.py --register``) shows that one cycle given to a
-register access anywhere from cycle 5 to cycle 16 takes the last product one
-or two cycles past the close bound, and that from cycle 17 on it changes
-nothing (run 026). The copies therefore keep the port up to cycle 16, and a
-register access goes ahead of them from cycle 17. The loop unit reads a
-channel's closed set from words 24 to 35 when the channel's service starts,
-in place of the read through the squarer port's selection multiplexer,
-which serves the two sets in flops at 3 lanes and more.
+The copies hold the loop state from the epoch sample until the last one.
+The window ring's moment unit takes a hold input from the loop unit and
+starts no entry in that time. A register access or aiding write that waits
+from cycle 16 after the epoch sample on stops the copies' picks and takes the
+next free cycle, so its answer stays within 24 cycles (22 at worst). The
+cycle model (``scripts/closed_set_model.py``) shows that giving such an
+access a cycle anywhere from cycle 5 to cycle 16 takes the last product past
+the close bound, and that from cycle 17 on it changes nothing (runs 026 and
+032). The loop unit reads a channel's two closed words in consecutive
+cycles when the channel's service starts, in place of the read through the
+squarer port's selection multiplexer, which still serves the two sets in
+flops at 3 lanes and more.
 
 Inside a bank
 ~~~~~~~~~~~~~
