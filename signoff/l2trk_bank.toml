@@ -96,3 +96,9 @@ plusargs = ["+seed=1"]
 top = "bank_reset_tb"
 files = ["tb/unit/bank_reset_tb.sv"]
 plusargs = ["+seed=1"]
+
+# closed set copies at the bank's ports, over three epochs
+[[extra_bench]]
+top = "bank_closed_tb"
+files = ["tb/unit/bank_closed_tb.sv"]
+plusargs = ["+test=closed"]
