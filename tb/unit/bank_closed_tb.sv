@@ -391,8 +391,9 @@ module bank_closed_tb;
   // Set-up shared by the tests
 
   // Every channel runs the same code from the same state, so all six close
-  // on one sample (a full-bank burst) about every 17 samples. The carrier
-  // phases differ, so the channels' sums differ.
+  // on one sample (a full-bank burst) about every 17 samples. With stagger
+  // the windows are 12 chips long and two chips apart, so each channel
+  // closes alone. The carrier phases differ, so the channels' sums differ.
   task automatic start_channels(input bit stagger);
     reset_bank();
     for (int e = 0; e < 256; e++) cfg_wr(12'h100 | 12'(e), {21'd0, 4'(SHIFT), 7'(LEVEL)});
