@@ -424,7 +424,9 @@ applied. While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.
 The window ring and the loop unit stop while ``bist_en`` is high, and once a
 BIST operation has been issued they stay stopped until the next
-``rst_core_n``.
+``rst_core_n``. A ``bist_en`` pulse without an operation may lose ring entries
+and moment updates that were in flight, so follow any use of ``bist_en``
+with a core reset, as after the march.
 Before the bank's own march begins, such an access still reaches the SRAM.
 
 Requests that meet
