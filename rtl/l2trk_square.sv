@@ -109,13 +109,19 @@ module l2trk_square
   // random or unknown state. Only the assertions read these flags, so
   // synthesis drops them.
   logic reset_seen = 1'b0;
+  logic reset_held = 1'b0;
   logic checks_on = 1'b0;
 
+  // A reset counts once it has held over a clock edge. The bank's reset stage
+  // can start a single unit in reset for one edge at power-up, before the
+  // bank's own reset, and the units around it are not reset then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_seen <= reset_seen | reset_held;
+      reset_held <= 1'b1;
       checks_on <= 1'b0;
     end else begin
+      reset_held <= 1'b0;
       checks_on <= reset_seen;
     end
   end
