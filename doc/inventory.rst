@@ -152,7 +152,9 @@ Integrators
      - 96
 
 The read register has been gone since run 020, where the loop unit reads a
-channel's accumulators through the products' selection multiplexer. The
+channel's accumulators through the products' selection multiplexer. At
+``LANES`` = 2 release 1.1 keeps one set in flops (576) and writes the closed
+set into loop state words 24 to 35 after each epoch sample (run 032). The
 counts above are the first estimate, and the measured figures by unit are in
 the bank area records in ``runs/``.
 
@@ -310,6 +312,49 @@ does not fit, and the engine is built at ``LANES`` of 2 (24 channels), the
 lowest value that the requirements accept. The placed bank then reaches
 71.6% utilization against the 62% target, which stays open until the shared
 units are made smaller.
+
+Release 1.1 (run 035) routes the bank with these flops by unit, against
+release 1.0 (run 025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - each lane
+     - 1,279
+     - 1,190
+     - no pure delay stage (run 028)
+   * - squarer
+     - 493
+     - 565
+     - a third dump a lane for the closed set, one stage of scaled values
+   * - integrators
+     - 1,165
+     - 631
+     - one set in flops, the closed set in the loop state
+   * - window ring and moments
+     - 423
+     - 425
+     - one multiplier, a clock gate a staging entry
+   * - loop unit
+     - 380
+     - 381
+     - the closed set reads
+   * - bank controller
+     - 672
+     - 670
+     - history one cycle shorter
+   * - reset stage and march flag
+     - 0
+     - 8
+     - one flop a unit and the stop after the march
+   * - bank
+     - 5,691
+     - 5,060
+     -
 
 The first synthesis was to confirm:
 
