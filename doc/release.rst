@@ -1,26 +1,94 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Rother-L2TRK is the block at commit c59098a: the L2
+Release 1.1 of Rother-L2TRK is the block at commit 4953359: the L2
 semi-codeless tracking engine with four banks of two lanes (24 channels) at
 155 MHz in IHP SG13G2, as one hard block ``l2trk`` with its banks placed
 inside it. It was built from a clean checkout with the locked limits beside
 it by ``make signoff``, and judged by ``signoff run --release`` at both
-levels (run 025 in ``runs/``).
+levels (run 035 in ``runs/``). Release 1.1 recovers the bank's area: the bank
+routes at 65.5% of its core, against 71.1% in release 1.0.
 
-The block is not signed off. ``make signoff`` gives SIGNOFF PASS at both
-levels and every project check passes except the bank's utilization, which
-is 71.1% against the plan's 62%.
-``signoff run --release`` gives SIGNOFF PASS at both levels:
+The block is not signed off. ``make signoff`` gives SIGNOFF OPEN at both
+levels, on the bank's mutants check alone:
 
 .. code-block:: text
 
-   SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS l2trk: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN l2trk_bank (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN l2trk (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
 
-The utilization is the plan's own target, which the sign-off command does
-not judge, so it stays open in ``signoff/pending`` and in the limitations
-below.
+``signoff run --release``, where only the design's own bench counts for
+mutants and nothing may be open, fails at both levels on the same item:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l2trk_bank (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL l2trk (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Every item that is open stands in ``signoff/pending`` and in the
+limitations below.
+
+What changed from release 1.0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Run
+   * - The integrators keep one set of accumulators a channel at ``LANES`` =
+       2, and a copy sequencer writes the closed set into loop state words
+       24 to 35 after each epoch sample, where the loop unit reads it. The
+       squarer holds three dumps a lane, and the moment unit holds off the
+       loop state during the copies.
+     - 33,400 um2 of the bank's routed cells
+     - 032
+   * - The bank controller's register groups load through clock gates, and
+       its observable step uses a 32 by 4 product. The window ring forms its
+       moments on one 11 by 11 multiplier, with a clock gate a staging entry.
+     - 19,100 um2
+     - 027
+   * - The lane writes its context back one cycle after the proc, without
+       the pure delay stage; the controller counts the samples that a context
+       shows one cycle earlier.
+     - 14,200 um2
+     - 028
+   * - The squarer registers the taken scaled values and squares them into
+       the products in the next cycle.
+     - 3,100 um2
+     - 026
+   * - The repairs aim at the present worst drop (a table of the drop map),
+       ties are given to their loads before placement, the bank's repairs
+       give spare slack back as area, and synthesis builds timed fanout
+       trees.
+     - 7,000 to 9,000 um2
+     - 029, 033
+   * - Each bank registers its core reset in a stage flop a unit, released
+       one ``clk_core`` cycle after the top; ``test_mode`` bypasses it.
+     - The core reset's recovery path was the worst setup path at every
+       level with the drop (+0.012 ns); it now has +1.2 ns.
+     - 031
+   * - A bank's window ring and loop unit stay stopped from the march's first
+       operation to the next core reset.
+     - The specification says so, and the units resumed when ``bist_en``
+       fell (found by a new bench of the bank).
+     - 030
+   * - A bank unit turns its checks on only after a reset that held over a
+       clock edge.
+     - A reset stage flop that starts at 1 gave one unit a one-edge reset at
+       power-up, and its checks then saw neighbours that were never reset.
+     - 035
+   * - Six benches of the bank at its ports (corner cases, collar compares,
+       write races, reset release, closed set copies), and ``check_floorplan``
+       holds the bank's utilization to 62% at most.
+     - Tests for the mutants that the changes left, and for behaviour that
+       the top-level bench does not reach.
+     - 030 to 034
+
+The testbench of release 1.0 is locked and unchanged. The specification,
+interface, plan, register inventory, integration notes and review table
+(findings 29 to 40) follow the design.
 
 Contents
 --------
@@ -58,32 +126,46 @@ Results
    * - Target
      - Limit
      - Release 1.0 (run 025)
+     - Release 1.1 (run 035)
    * - setup, every mode and corner
      - slack 0 or more
      - +0.211 ns bank, +0.194 ns top, +0.158 ns flat
+     - +0.166 ns bank, +0.221 ns top, +0.124 ns flat
    * - hold, every mode and corner
      - slack 0 or more
      - +0.080 ns bank, +0.086 ns top, +0.063 ns flat
+     - +0.081 ns bank, +0.078 ns top, +0.058 ns flat
    * - setup and hold with each cell's static drop
      - slack 0 or more
      - +0.065 ns bank, +0.012 ns top and flat; hold +0.060 ns
+     - +0.040 ns bank, +0.119 ns top, +0.040 ns flat; hold +0.053 ns
    * - core clock skew, flat
      - 0.6 ns, every sink within 0.25 ns of one target
      - 0.422 ns, offsets +0.185/-0.237 ns (slow)
+     - 0.446 ns, offsets +0.228/-0.218 ns (slow)
    * - static IR drop, flat, at 1.25 times workload power
      - 2%, and 1.5% at clock cells
      - 0.488% VDD, 0.485% VSS
+     - 0.427% VDD, 0.430% VSS
    * - power at workload
      - (estimate)
      - 129.9 mW, each bank 29.9 mW
+     - 105.1 mW, each bank 23.7 mW
    * - bank utilization
      - 62%
-     - 71.1% routed (open)
+     - 71.1% routed, 69.3% placed
+     - 65.5% routed, 63.8% placed (open)
    * - cells
      - about 125,000
      - 146,901 (35,179 a bank, 6,185 at the top)
+     - 137,422 (32,932 a bank, 6,577 at the top)
+   * - bank mutants, all benches and the top-level bench alone
+     - 26 of 30
+     - 27 and 26 of 30
+     - 25 and 23 of 30 (open)
    * - DRC, LVS, antennas, router violations
      - none
+     - none at both levels
      - none at both levels
 
 Building the views
@@ -99,7 +181,7 @@ clean checkout:
    * - Command
      - Builds
    * - ``make flow``
-     - both levels from the RTL to GDS under ``build/`` (about 4 minutes)
+     - both levels from the RTL to GDS under ``build/`` (about 5 minutes)
    * - ``make views``
      - every hand-off view of both levels under ``build/views/l2trk`` and
        ``build/views/l2trk_bank``, with ``manifest.csv``, and reads the
@@ -107,7 +189,7 @@ clean checkout:
    * - ``make signoff``
      - the flow, the sign-off of both levels and the project's own checks
        (about 45 minutes at 14 threads)
-   * - ``make integration-tables INTEGRATION_RUN=025``
+   * - ``make integration-tables INTEGRATION_RUN=035``
      - the generated tables of the integration notes from that build
 
 The views are those of *Integration notes*, section Hand-off views: GDS with
@@ -116,37 +198,54 @@ the kit's cells, SRAMs, fill cells and banks merged; a LEF abstract of class
 corners; the routed netlist with and without supply pins; SPEF at the three
 extraction corners; and the SDC of both modes. Nothing under ``build/`` is
 committed, so the release is the commit, and ``make`` rebuilds it. At a
-fixed thread count the build repeats exactly (``THREADS=14`` gave run 025).
+fixed thread count the build repeats exactly (``THREADS=14`` gave run 035,
+and ``THREADS=6`` gave the same layouts).
 
 Known limitations
 -----------------
 
-* The bank's utilization is 71.1% routed and 69.3% placed against the
-  plan's 62% (``signoff/pending``). The bank holds 0.695 mm2 of cells in its
-  fixed 1,025 by 1,220 um outline, of which the 5,691 scan flops take
-  0.36 mm2. Two changes that would reach about 66% were measured and not
-  taken, because each left mutants that no test at the ports reaches (runs
-  019 and 021).
+* The bank's utilization is 65.5% routed and 63.8% placed against the
+  plan's 62% (``signoff/pending``). The bank holds 0.627 mm2 of cells in its
+  fixed 1,025 by 1,220 um outline, 0.043 mm2 more than 62% leaves beside its
+  SRAMs. Its 5,060 scan flops take 0.32 mm2. The lanes keep their context
+  read port, because the observable engine reads it in back-to-back cycles
+  (run 028).
+* The bank's mutants check catches 25 of 30 with all its benches and 23 of
+  30 with the top-level bench alone, against 26. The survivors are redundant
+  logic, a reset-less pipe that empties before any read, and three mutants
+  that act only while the units are stopped for the memory test; the runs
+  give the argument for each. So the release runs fail on the bank's
+  mutants.
+* The flat timing check fails on its annotation rule with every slack met:
+  two inverters of each bank that the repairs left without a load drive nets
+  with no wire.
+* ``make views`` stops at the bank's constraint view: its check finds the
+  same two unloaded inverters without parasitics, so this release has no
+  hand-off views yet. ``make integration-tables`` stops on the same nets,
+  and the integration notes' generated tables are still those of run 025.
+* A ``bist_en`` pulse without a memory test operation loses ring entries and
+  moment updates in flight. The chip's march never does this, and a core
+  reset must follow any use of ``bist_en``.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre, so the tap currents and the top's drop are estimates.
   The flat IR check adds each bank's own drop and also judges every bank
-  cell at the top's worst drop (0.533%).
-* The flat clock skew at the slow corner leaves 0.013 ns to the 0.25 ns
-  window, at the earliest sinks of ``u_bank2``.
-* Timing with the drop keeps +0.012 ns at the top and flat. The flow's
-  repairs aim at the drop before the north taps' combs (1.80%), which is
-  more than the 0.97% that the block now has.
-* Mutants that no port shows stand as survivors (runs 012 and 014). The
-  march with a faulty SRAM runs in ``make bist-faults``, outside the
-  sign-off's mutants check.
+  cell at the top's worst drop (0.460%).
+* The flat clock skew at the slow corner leaves 0.022 ns to the 0.25 ns
+  window.
 * The chip's grid must hold each tap at its nominal level. Its own drop at
   the taps comes on top of the block's.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c59098a (run 025). It gave SIGNOFF PASS at both levels
+in ``make signoff`` and in ``signoff run --release``, with the bank at 71.1%
+of its core. Its figures are in the table above and in run 025's record.
 
 Commit
 ------
 
-The release is commit c59098a. The commits after it add its records and
-documents, a fix to the tap table's threshold for no current (whose tables
-come from run 025's build), and a change that shares the flow's repair step
-and the comb's overlap test. A rebuild of both levels with that change at 14
-threads gave DEFs identical to run 025's.
+The release is commit 4953359. The commits after it add its records and
+documents (the run record, the README, this note, the plan's result, the
+pending list's figures and the layout pictures) and
+change no RTL, constraint, flow or configuration file.

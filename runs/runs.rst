@@ -391,6 +391,17 @@ the placed or routed utilization of the core, SRAMs included.
      - 120 bank edges at global route, 0 after
      - 0
      - 70.8%
+   * - 030
+     - da2fa2c
+     - bank
+     - corner bench of the bank at its ports; found the units resuming
+       after the march, mended in the bank
+     -
+     -
+     -
+     -
+     -
+     -
    * - 031
      - 536c125
      - bank, top, flat
@@ -428,3 +439,27 @@ the placed or routed utilization of the core, SRAMs included.
      - 110 bank edges at global route, 0 after
      - 0
      - 67.9%
+   * - 034
+     - 11a4e63
+     - bank
+     - closed set bench at the bank's ports, survivor 3 caught, arguments
+       for four; the ``bist_en`` pulse without an operation found to lose
+       moment updates
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 035
+     - 4953359
+     - bank, top, flat
+     - release 1.1: clean ``make signoff``, SIGNOFF OPEN at both levels on
+       the bank's mutants (25 of 30); utilization, flat annotation and views
+       open
+     - +0.166 bank, +0.221 top, +0.124 flat
+     - 0
+     - +0.081 bank, +0.078 top
+     -
+     - 0
+     - 65.5%
