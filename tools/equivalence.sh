@@ -100,7 +100,7 @@ job() {
     if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
       echo "control_rule: off"
     fi
-    echo "budget_wall_s: 1200"
+    echo "budget_wall_s: 2400"
     echo "threads: $threads"
     echo "report_json: 'report_$name.json'"
     echo "log_file: 'eqcheck_$name.log'"
