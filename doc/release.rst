@@ -223,6 +223,9 @@ Known limitations
   same two unloaded inverters without parasitics, so this release has no
   hand-off views yet. ``make integration-tables`` stops on the same nets,
   and the integration notes' generated tables are still those of run 025.
+* ``make equivalence`` ends undecided on the bank: the checker finds no
+  relation once the units' resets come from the reset stage flops. The
+  sign-off's own equivalence check passes at both levels.
 * A ``bist_en`` pulse without a memory test operation loses ring entries and
   moment updates in flight. The chip's march never does this, and a core
   reset must follow any use of ``bist_en``.

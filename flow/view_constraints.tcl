@@ -191,7 +191,7 @@ foreach command {get_ports get_pins get_clocks get_cells get_nets all_clocks all
   ::record::install_$command
 }
 
-# Take the budget helper's procedure as soon as the constraints source it
+# Take the sign-off's budget procedure as soon as the constraints source it
 rename ::source ::record::real_source
 proc ::source {args} {
   set result [uplevel 1 [linsert $args 0 ::record::real_source]]

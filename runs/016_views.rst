@@ -86,7 +86,7 @@ Constraints and parasitics
 
 Each mode's SDC is generated in the timer with the slow, typical and fast
 corners loaded. The source runs as in sign-off, every constraint is written
-with its arguments as evaluated, so the budget helper's reference pin stands
+with its arguments as evaluated, so the sign-off's budget procedure's reference pin stands
 by name, and a comment block is kept where a line below it ran in that mode.
 A second session reads the written file alone and must give the same worst
 slack at every corner:
