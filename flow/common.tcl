@@ -184,6 +184,48 @@ proc derate_for_supply_drop {} {
 proc repair_setup_and_hold {} {
   repair_timing -setup -setup_margin [dict get {l2trk_bank 0.0 l2trk 0.1} $::level]
   repair_timing -hold -hold_margin 0.1
+  remove_unloaded_buffers
+}
+
+# Remove buffers and inverters whose output drives nothing
+# The setup repair can leave a rebuffered copy without loads. Its net has no
+# wire and so no parasitics, which the flat timing and view checks reject.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend unloaded $inst
+          }
+        }
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      break
+    }
+    foreach inst $unloaded {
+      set output_nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend output_nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $output_nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "flow: removed $removed buffers and inverters without loads"
 }
 
 # Read the constraints of both modes, the functional mode last

@@ -30,6 +30,7 @@ detailed_placement
 # Repair setup and legalize again
 estimate_parasitics -placement
 repair_timing -setup
+remove_unloaded_buffers
 detailed_placement
 optimize_mirroring
 check_placement
