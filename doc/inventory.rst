@@ -313,7 +313,7 @@ lowest value that the requirements accept. The placed bank then reaches
 71.6% utilization against the 62% target, which stays open until the shared
 units are made smaller.
 
-Release 1.1 (run 035) routes the bank with these flops by unit, against
+Release 1.1 (runs 035 and 036, one RTL) routes the bank with these flops by unit, against
 release 1.0 (run 025):
 
 .. list-table::

@@ -557,9 +557,10 @@ placement alone.
        bank`_)
      - none; the recovery paths gain 0.3 to 0.5 ns (run 031)
 
-Release 1.1 (run 035) routes the bank at 0.627 mm2 of cells, 65.5% of the
+Release 1.1 (run 036) routes the bank at 0.628 mm2 of cells, 65.6% of the
 core (63.8% placed), against 0.695 mm2 and 71.1% in release 1.0. That is
-0.043 mm2 over the budget. The flops alone take 0.32 mm2 (5,060 scan
+0.044 mm2 over the budget. (Run 035, the same RTL before the flow removed
+the cells that its repairs leave without loads, routed 0.627 mm2.) The flops alone take 0.32 mm2 (5,060 scan
 flops), and the kit's fanout limit of 8 sets most of the 0.046 mm2 of repair
 and clock tree cells.
 

@@ -1,13 +1,17 @@
 Release 1.1
 ===========
 
-Release 1.1 of Rother-L2TRK is the block at commit 4953359: the L2
+Release 1.1 of Rother-L2TRK is the block at commit 232fea1: the L2
 semi-codeless tracking engine with four banks of two lanes (24 channels) at
 155 MHz in IHP SG13G2, as one hard block ``l2trk`` with its banks placed
-inside it. It was built from a clean checkout with the locked limits beside
-it by ``make signoff``, and judged by ``signoff run --release`` at both
-levels (run 035 in ``runs/``). Release 1.1 recovers the bank's area: the bank
-routes at 65.5% of its core, against 71.1% in release 1.0.
+inside it. It was built from a clean checkout of 03323cf with the locked
+limits beside it by ``make signoff``; at 232fea1, which changes only the
+equivalence job's settings, that build then passed ``make equivalence``,
+was judged by ``signoff run --release`` at both levels and gave its views
+(run 036 in ``runs/``). Release 1.1 recovers the bank's area: the bank
+routes at 65.6% of its core, against 71.1% in release 1.0. Run 035 built the
+same RTL at 4953359, before the flow removed the buffers that its repairs
+leave without loads.
 
 The block is not signed off. ``make signoff`` gives SIGNOFF OPEN at both
 levels, on the bank's mutants check alone:
@@ -74,6 +78,14 @@ What changed from release 1.0
      - The specification says so, and the units resumed when ``bist_en``
        fell (found by a new bench of the bank).
      - 030
+   * - The flow removes buffers and inverters that a repair leaves without
+       a load, and the bank's equivalence job of the RTL runs without the
+       checker's control rule.
+     - The unloaded cells' nets had no parasitics, which stopped the flat
+       timing check, the views and the integration tables (run 035); the
+       rule found no partner for the reset stage flops, and the job ended
+       undecided.
+     - 036
    * - A bank unit turns its checks on only after a reset that held over a
        clock edge.
      - A reset stage flop that starts at 1 gave one unit a one-edge reset at
@@ -126,39 +138,39 @@ Results
    * - Target
      - Limit
      - Release 1.0 (run 025)
-     - Release 1.1 (run 035)
+     - Release 1.1 (run 036)
    * - setup, every mode and corner
      - slack 0 or more
      - +0.211 ns bank, +0.194 ns top, +0.158 ns flat
-     - +0.166 ns bank, +0.221 ns top, +0.124 ns flat
+     - +0.158 ns bank, +0.261 ns top, +0.121 ns flat
    * - hold, every mode and corner
      - slack 0 or more
      - +0.080 ns bank, +0.086 ns top, +0.063 ns flat
-     - +0.081 ns bank, +0.078 ns top, +0.058 ns flat
+     - +0.084 ns bank, +0.099 ns top, +0.065 ns flat
    * - setup and hold with each cell's static drop
      - slack 0 or more
      - +0.065 ns bank, +0.012 ns top and flat; hold +0.060 ns
-     - +0.040 ns bank, +0.119 ns top, +0.040 ns flat; hold +0.053 ns
+     - +0.021 ns bank, +0.114 ns top, +0.021 ns flat; hold +0.063 ns
    * - core clock skew, flat
      - 0.6 ns, every sink within 0.25 ns of one target
      - 0.422 ns, offsets +0.185/-0.237 ns (slow)
-     - 0.446 ns, offsets +0.228/-0.218 ns (slow)
+     - 0.399 ns, offsets +0.207/-0.192 ns (slow)
    * - static IR drop, flat, at 1.25 times workload power
      - 2%, and 1.5% at clock cells
      - 0.488% VDD, 0.485% VSS
-     - 0.427% VDD, 0.430% VSS
+     - 0.424% VDD, 0.437% VSS
    * - power at workload
      - (estimate)
      - 129.9 mW, each bank 29.9 mW
-     - 105.1 mW, each bank 23.7 mW
+     - 105.4 mW, each bank 23.8 mW
    * - bank utilization
      - 62%
      - 71.1% routed, 69.3% placed
-     - 65.5% routed, 63.8% placed (open)
+     - 65.6% routed, 63.8% placed (open)
    * - cells
      - about 125,000
      - 146,901 (35,179 a bank, 6,185 at the top)
-     - 137,422 (32,932 a bank, 6,577 at the top)
+     - 137,736 (32,932 a bank, 6,889 at the top)
    * - bank mutants, all benches and the top-level bench alone
      - 26 of 30
      - 27 and 26 of 30
@@ -189,7 +201,7 @@ clean checkout:
    * - ``make signoff``
      - the flow, the sign-off of both levels and the project's own checks
        (about 45 minutes at 14 threads)
-   * - ``make integration-tables INTEGRATION_RUN=035``
+   * - ``make integration-tables INTEGRATION_RUN=036``
      - the generated tables of the integration notes from that build
 
 The views are those of *Integration notes*, section Hand-off views: GDS with
@@ -198,15 +210,15 @@ the kit's cells, SRAMs, fill cells and banks merged; a LEF abstract of class
 corners; the routed netlist with and without supply pins; SPEF at the three
 extraction corners; and the SDC of both modes. Nothing under ``build/`` is
 committed, so the release is the commit, and ``make`` rebuilds it. At a
-fixed thread count the build repeats exactly (``THREADS=14`` gave run 035,
-and ``THREADS=6`` gave the same layouts).
+fixed thread count the build repeats exactly (``THREADS=6`` gave run 036;
+builds of 4953359 at 14 and at 6 threads gave the same layouts).
 
 Known limitations
 -----------------
 
-* The bank's utilization is 65.5% routed and 63.8% placed against the
-  plan's 62% (``signoff/pending``). The bank holds 0.627 mm2 of cells in its
-  fixed 1,025 by 1,220 um outline, 0.043 mm2 more than 62% leaves beside its
+* The bank's utilization is 65.6% routed and 63.8% placed against the
+  plan's 62% (``signoff/pending``). The bank holds 0.628 mm2 of cells in its
+  fixed 1,025 by 1,220 um outline, 0.044 mm2 more than 62% leaves beside its
   SRAMs. Its 5,060 scan flops take 0.32 mm2. The lanes keep their context
   read port, because the observable engine reads it in back-to-back cycles
   (run 028).
@@ -216,24 +228,18 @@ Known limitations
   that act only while the units are stopped for the memory test; the runs
   give the argument for each. So the release runs fail on the bank's
   mutants.
-* The flat timing check fails on its annotation rule with every slack met:
-  two inverters of each bank that the repairs left without a load drive nets
-  with no wire.
-* ``make views`` stops at the bank's constraint view: its check finds the
-  same two unloaded inverters without parasitics, so this release has no
-  hand-off views yet. ``make integration-tables`` stops on the same nets,
-  and the integration notes' generated tables are still those of run 025.
-* ``make equivalence`` ends undecided on the bank: the checker finds no
-  relation once the units' resets come from the reset stage flops. The
-  sign-off's own equivalence check passes at both levels.
 * A ``bist_en`` pulse without a memory test operation loses ring entries and
   moment updates in flight. The chip's march never does this, and a core
   reset must follow any use of ``bist_en``.
+* The equivalence jobs of the RTL do not judge glitches on clocks and
+  clears, at the top and in the bank (``tools/README.rst``).
+* Setup with the grid's static drop leaves +0.021 ns in the bank and flat,
+  on the window ring SRAM's read data into its register.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre, so the tap currents and the top's drop are estimates.
   The flat IR check adds each bank's own drop and also judges every bank
-  cell at the top's worst drop (0.460%).
-* The flat clock skew at the slow corner leaves 0.022 ns to the 0.25 ns
+  cell at the top's worst drop (0.472%).
+* The flat clock skew at the slow corner leaves 0.043 ns to the 0.25 ns
   window.
 * The chip's grid must hold each tap at its nominal level. Its own drop at
   the taps comes on top of the block's.
@@ -248,7 +254,10 @@ of its core. Its figures are in the table above and in run 025's record.
 Commit
 ------
 
-The release is commit 4953359. The commits after it add its records and
-documents (the run record, the README, this note, the plan's result, the
-pending list's figures and the layout pictures) and
-change no RTL, constraint, flow or configuration file.
+The release is commit 232fea1. Run 036's layouts were built at 03323cf;
+232fea1 changes only ``tools/equivalence.sh`` and ``tools/README.rst``,
+which no stage of ``make signoff`` reads. The commits after it add its
+records and documents (the run record, the README, this note, the plan's
+result, the inventory, the integration tables, the pending list's figures
+and the layout pictures) and change no RTL, constraint, flow or
+configuration file.
