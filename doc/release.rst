@@ -80,11 +80,11 @@ What changed from release 1.0
      - 030
    * - The flow removes buffers and inverters that a repair leaves without
        a load, and the bank's equivalence job of the RTL runs without the
-       checker's control rule.
+       checker's rule against glitches on clocks and clears.
      - The unloaded cells' nets had no parasitics, which stopped the flat
        timing check, the views and the integration tables (run 035); the
-       rule found no partner for the reset stage flops, and the job ended
-       undecided.
+       rule found no partner for the reset stage flops, and the job gave no
+       answer.
      - 036
    * - A bank unit turns its checks on only after a reset that held over a
        clock edge.

@@ -5,7 +5,7 @@ Run 035 left two open items that were not the design's: two inverters of
 each bank that the setup repair at placement left without a load, whose nets
 have no wire and so no parasitics (``make flat``, ``make views`` and ``make
 integration-tables`` stopped on them), and the bank's equivalence job of the
-RTL against the synthesized netlist, which ended undecided and so failed the
+RTL against the synthesized netlist, which gave no answer and so failed the
 landing checks. This run mends both and repeats the sign-off.
 
 Commit 03323cf removes buffers and inverters without loads after each setup
@@ -90,56 +90,25 @@ committed, the top's release run was repeated; its line is the one above.
 Equivalence
 -----------
 
-The bank's first job (the RTL against the synthesized netlist, mode
-``replace``, guided by the synthesis stages) ended undecided (exit 2) since
-the reset stage came in, at 1,200 s and at 2,400 s. The stage's flops are
-built as reset flops that hold the complement of their RTL registers, since
-the kit has no flop with a set alone, and the checker's control rule asks a
-register that drives a clear for a partner of its own in the reference.
-Trials on a wrapper of the window ring with one stage flop in front of its
-reset, synthesized by the flow's own script:
+The bank's first job (the RTL against the synthesized netlist, guided by the
+synthesis stages) gave no answer since the reset stage came in, neither in
+1,200 s nor in 2,400 s. The stage's flops are built as reset flops that hold
+the complement of their RTL registers, since the kit has no flop with a set
+alone, and the checker's rule against glitches on clocks and clears asks a
+register that drives a clear for a partner of its own in the reference. On
+a wrapper of the window ring with one stage flop before its reset, the job
+gave no answer after 840 s with the rule, stopped on that rule in two other
+forms (stage written active low; edges at a clear's release taken as
+settled), and proved equal in 3 s without it; the ring alone proved in 4 s.
+``tools/README.rst`` gives the trials and the checker's messages.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Job
-     - Result
-   * - the ring alone, reset at its port
-     - equivalent in 4 s
-   * - stage flop built, ring reset at the port
-     - equivalent
-   * - ring reset from the stage, as in the bank
-     - no answer after 840 s (stopped)
-   * - the same, stage written active low
-     - exit 2 after about 3 minutes: the test bypass multiplexer's gates
-       may pulse on the clear where the reference's cannot
-   * - the same, ``race: hold``
-     - exit 2 after about 4 minutes: the stage flop has no partner of its
-       own in the reference
-   * - the same, ``control_rule: off``
-     - equivalent in 3 s
-   * - the same, ``race: hold`` and ``control_rule: off``
-     - equivalent in 98 s
-
-``tools/equivalence.sh`` now turns the control rule off in the first job of
-a level with one clock, as it already did at the top, which has three; the
-layout job keeps it. The bank's first job then proves equivalent in 8 s on
-the build of CI's failing run, and on this run's build:
-
-.. code-block:: text
-
-   equivalence: l2trk_bank, job rtl
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 3
-   equivalence: l2trk_bank, job layout
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
-   equivalence: l2trk, job rtl
-   Verdict: EQUIVALENT (exit 0): ... mode replace ...
-   equivalence: l2trk, job layout
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
-
-The job without the rule was seen to fail on a bad input: with one
-``sg13g2_nand2_1`` of the integrators turned into an ``sg13g2_nor2_1`` in a
-copy of the synthesized netlist, it ends NOT-EQUIVALENT (exit 1) in about a
+``tools/equivalence.sh`` now leaves that rule out of the first job of a
+level with one clock, as it already did at the top, which has three clocks;
+the layout job keeps it. The bank's first job then proves equal in 8 s on
+the build of the landing check that had failed, and both jobs of both levels
+prove equal on this run's build. The job without the rule was seen to fail
+on a bad input: on a copy of the synthesized netlist with one NAND gate of
+the integrators made a NOR, it reports the two not equivalent in about a
 minute. What the change gives up: glitches on the bank's clocks and clears
 are not judged by the equivalence jobs of the RTL, as at the top. The
 sign-off's own equivalence check passes at both levels.

@@ -468,7 +468,7 @@ the placed or routed utilization of the core, SRAMs included.
      - bank, top, flat
      - release 1.1 rebuilt: the flow removes cells that repairs leave
        without loads, the bank's RTL equivalence job runs without the
-       control rule; SIGNOFF OPEN at both levels on the bank's mutants; flat
+       glitch rule; SIGNOFF OPEN at both levels on the bank's mutants; flat
        timing, equivalence and views pass
      - +0.158 bank, +0.261 top, +0.121 flat
      - 0
