@@ -97,9 +97,6 @@ job() {
     echo "liberty_files: $(list $(for lib in $libs; do realpath "$lib"; done))"
     echo "clock: $(list $clocks)"
     echo "constants: {scan_en: 0}"
-    if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
-      echo "control_rule: off"
-    fi
     echo "budget_wall_s: 1200"
     echo "threads: $threads"
     echo "report_json: 'report_$name.json'"
@@ -107,22 +104,21 @@ job() {
     printf '%s\n' "$@"
   } > "$work/job_$name.yaml"
 }
-# The RTL job
-# Glitches on clocks and clears go unjudged in this job (control_rule off):
-# the top has several clocks, and in the bank the units take their clears
-# from the reset stage's flops, which synthesis builds as reset flops that
-# hold the complement, since the kit has no flop with a set alone. The rule
-# asks a register that drives a clear for a partner of its own in the
+# Glitches on clocks and clears go unjudged in the RTL job (control_rule
+# off): the top has several clocks, and in the bank the units take their
+# clears from the reset stage's flops, which synthesis builds as reset flops
+# that hold the complement, since the kit has no flop with a set alone. The
+# rule asks a register that drives a clear for a partner of its own in the
 # reference, finds none for these, and the search then ran out of its
 # budget. The layout job keeps the rule on a single clock, where the stage
 # flops pair one to one.
-rtl_options=()
-if [ "$(wc -w <<< "$clocks")" -eq 1 ]; then
-  rtl_options+=("control_rule: off")
+layout_options=()
+if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
+  layout_options+=("control_rule: off")
 fi
 job rtl ref.v synth.v "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']" \
-  "reset: $(map $resets)" "reset_cycles: 4" "${rtl_options[@]}"
-job layout synth_unscanned.v last_unscanned.v "registers: paired" "mode: strict"
+  "reset: $(map $resets)" "reset_cycles: 4" "control_rule: off"
+job layout synth_unscanned.v last_unscanned.v "registers: paired" "mode: strict" "${layout_options[@]}"
 
 cd "$work"
 for name in rtl layout; do
