@@ -13,12 +13,13 @@ and hold repair of the flow (``remove_unloaded_buffers`` in
 ``flow/common.tcl``); the bank's placement stage removes six. Commit 232fea1
 changes only the equivalence job (below). A clean clone of 03323cf, with the
 locked limits beside it, ran ``make flow THREADS=6`` and ``make signoff
-THREADS=6 SIGNOFF_FLAGS=--record``; the clone was then brought to 232fea1,
-which changes nothing that ``make signoff`` reads, and ran the equivalence
-jobs of ``make equivalence``, ``signoff run signoff/l2trk_bank.toml
---release`` and ``signoff run signoff/l2trk.toml --release`` (each with its
-own ``--out``), ``make views`` and the integration tables. The RTL is that
-of run 035.
+THREADS=6 SIGNOFF_FLAGS=--record``. The equivalence jobs of ``make
+equivalence`` ran on that build with the script of 232fea1. The clone was
+then brought to 232fea1, which changes nothing that ``make signoff`` reads,
+and ran ``signoff run signoff/l2trk_bank.toml --release``, ``signoff run
+signoff/l2trk.toml --release`` (each with its own ``--out``), ``make views``
+and the integration tables; the top's release run was repeated at 9ecbbb1,
+which adds only this run's records (below). The RTL is that of run 035.
 
 ``make signoff``
 ----------------
@@ -85,7 +86,8 @@ A first release run of the top ended with ``record`` failing as well
 clone had been put back to run 035's figures while the run was under way.
 The top's synthesis gives 6,889 cells now against 6,577 in run 035, since it
 reads the bank's new timing views. With run 036's recorded figures, as
-committed, the top's release run was repeated; its line is the one above.
+committed (commit 9ecbbb1), the top's release run was repeated; its line
+is the one above.
 
 Equivalence
 -----------
