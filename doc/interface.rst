@@ -240,6 +240,11 @@ writes.
      - ``EPOCH_COUNT``
      - R
      - epochs seen, mod 2^16
+   * - 0x0007
+     - ``BIST_PAUSE``
+     - RW
+     - ``[15:0]`` write N to stop tracking for N cycles with ``bist_en`` high
+       and no BIST operation, reads the cycles left (reset 0)
 
 The fail bits are ``[2:0]`` top (carrier snapshot, code snapshot, output
 FIFO) and ``[5+3*k:3+3*k]`` bank ``k`` (window ring, weight table, loop
@@ -422,12 +427,16 @@ one-entry hold and applied when the hold ends; a second held write waits for
 the first, and the ring may then report a timeout although the write is still
 applied. While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.
-The window ring and the loop unit stop while ``bist_en`` is high, and once a
-BIST operation has been issued they stay stopped until the next
-``rst_core_n``. A ``bist_en`` pulse without an operation may lose ring entries
-and moment updates that were in flight, so follow any use of ``bist_en``
-with a core reset, as after the march.
-Before the bank's own march begins, such an access still reaches the SRAM.
+Raising ``bist_en`` stops the window ring and the loop unit at a clean
+boundary, and the collars take the SRAMs only if ``bist_en`` is still high 33
+cycles later. A BIST operation must reach the bank 34 cycles or more after
+``bist_en`` rises. If ``bist_en`` falls with no operation, the bank goes on
+from where it stopped and loses nothing. Once an operation has arrived, the
+window ring and the loop unit stay stopped until the next ``rst_core_n``.
+``smp_valid`` and ``aid_valid`` must be low while ``bist_en`` is high. The
+cycles are given in the specification, section Stop and resume.
+While another level's march runs, a register access to the bank still
+reaches its SRAMs.
 
 Requests that meet
 ------------------
@@ -472,6 +481,8 @@ Requests that meet
        stops the ring.
    * - every SRAM
      - functional units, BIST
-     - BIST stops the functional units first. The collar blocks functional
-       access from one cycle before ``A_BIST_EN`` rises to one cycle after it
-       falls.
+     - ``bist_en`` stops the functional units first, and the collar takes
+       the enable 32 cycles later, once every access in flight has completed.
+       The collar blocks functional access from one cycle before
+       ``A_BIST_EN`` rises to one cycle after it falls, and the units go on
+       only once the functional port is open again.

@@ -325,6 +325,36 @@ at a time (the top, then bank 0 to 3), which keeps the SRAM current near the
 power-virus case. It starts from ``CTRL.BIST_START`` and reports in
 ``BIST_STATUS``.
 
+Stop for the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A level's ``bist_en`` first stops its units, and its collars take the SRAMs
+only after a drain of 32 cycles. A stopped unit issues no new SRAM access,
+but every sequence that it has started completes, and a requester that waits
+for a grant simply keeps waiting. Nothing is frozen in mid-sequence, because
+an SRAM read returns its data two cycles after the request whether or not its
+requester is stopped, and the moment unit's and the loop unit's reads of the
+loop state follow each other back to back. The logic outside the SRAM
+sequences (lanes, squarer, integrators, the staging queue's input and the
+sequencer's arithmetic) keeps running, which costs no flop.
+
+The drain is sized by the longest sequence that can be in flight when the
+stop takes effect. At ``LANES`` = 2 that is the closed set copy, which ends by
+cycle 29 after the epoch sample reaches the bank's port register (see
+*Interface*, section Requests that meet). Since the top holds the samples
+two cycles before it raises a bank's ``bist_en``, the copy has ended by
+cycle 28 of the stop, and the moment unit's update (four cycles) and a
+granted read (two cycles) end sooner. The drain of 32 cycles leaves four
+cycles of margin. After ``bist_en`` falls, the units wait until the collar's
+functional port is open again, two cycles after the collar's enable falls.
+
+The controller waits 40 cycles after raising a level's ``bist_en`` before the
+first operation, which the bank needs 34 cycles after its port. The pause
+(``BIST_PAUSE``) runs the same sequence with no operation, at every level at
+once, so that the stop and resume can be tested at the top's ports. The
+drain counter, the collar enable copies and the pause counter add about 40
+flops to the top and 8 to each bank.
+
 Floorplan
 ---------
 

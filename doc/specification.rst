@@ -121,7 +121,7 @@ Every sample goes to all four banks on one bus (``smp_data = {i, q}``,
 banks see a sample in the same cycle. ``smp_valid`` is high for one cycle per
 sample and at least three cycles apart.
 
-While BIST runs, the fan-out reads nothing (see `Memory BIST`_).
+While BIST runs or a pause lasts, the fan-out reads nothing (see `Memory BIST`_).
 
 Correlator lane
 ---------------
@@ -628,18 +628,96 @@ Memory BIST
 -----------
 
 Writing 1 to ``CTRL.BIST_START`` starts the march. It stops the fan-out, the
-formatter and the output at once. A bank's window ring and loop unit stop
-when that bank's march begins, and with no samples they have no work before
-then. Everything stays stopped until the next ``rst_core_n``. The march runs one level at a
-time: the top's three SRAMs, then bank 0 to 3. For each level the controller
-raises that level's ``bist_en``, waits two cycles, runs March C- (write 0 up;
-read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1
-and write 0 down; read 0) over addresses 0 to 255 with background 0 = all
-zeros and 1 = all ones, waits four cycles, and lowers ``bist_en``. A 64-word
-SRAM ignores addresses 64 and up. The collar beside each SRAM compares the
-read data and keeps a sticky fail bit. At the end ``BIST_STATUS.DONE`` is set
-with the 15 fail bits. The march destroys every SRAM's contents, so a core
-reset and a reload of the tables must follow.
+formatter and the output at once, and they stay stopped until the next
+``rst_core_n``. The march runs one level at a time: the top's three SRAMs,
+then bank 0 to 3. For each level the controller raises that level's
+``bist_en``, waits 40 cycles while the level's units stop (see `Stop and
+resume`_), runs March C- (write 0 up; read 0 and write 1 up; read 1 and
+write 0 up; read 0 and write 1 down; read 1 and write 0 down; read 0) over
+addresses 0 to 255 with background 0 = all zeros and 1 = all ones, waits
+four cycles, and lowers ``bist_en``. A 64-word SRAM ignores addresses 64 and
+up. The collar beside each SRAM compares the read data and keeps a sticky
+fail bit. At the end ``BIST_STATUS.DONE`` is set with the 15 fail bits. The
+march destroys every SRAM's contents, so a core reset and a reload of the
+tables must follow.
+
+A bank's window ring and loop unit stop when that bank's ``bist_en`` rises.
+Once a BIST operation (``bist_op`` not 0) has reached a bank with its
+``bist_en`` high, they stay stopped until the next ``rst_core_n``, because the
+SRAMs then hold the march's data.
+
+Stop and resume
+~~~~~~~~~~~~~~~
+
+Raising ``bist_en`` stops the units that use a level's SRAMs at a clean
+boundary, and only then does the collar take the SRAMs. If ``bist_en`` falls
+before any operation, every unit goes on from where it stopped. No window
+entry, product, moment update, closed set copy, observable word or
+measurement word is lost or counted twice.
+
+In a bank, cycle 0 is the first cycle in which ``bist_en`` is high at the
+bank's port. The stop takes effect in cycle 1:
+
+- The staging queue goes on taking the lanes' dumps and the loop unit's read
+  entries, but writes nothing into the ring.
+- The ring fetches no entry. An entry already fetched is squared and waits.
+- The moment unit starts no entry. An update in progress completes its four
+  loop state accesses.
+- The loop unit's sequencer goes on computing up to its next SRAM access and
+  waits there. An access that was granted completes, and the second closed
+  set read at ``LANES`` = 2 follows the first as usual. Commits to the lanes
+  come at their usual sample.
+- A closed set copy in progress completes, and does not yield to register
+  or aiding requests while the bank is stopped.
+- The observable return, aiding writes and register accesses get no SRAM
+  access. A register access to an SRAM-backed address is answered at once
+  with 0, and a write there is ignored.
+- Lanes, squarer and integrators are not stopped. Without samples they have
+  no work beyond the dumps already in flight.
+
+If ``bist_en`` is still high in cycle 33, the collars take the enable then.
+Every functional access that started before has completed by then. The
+collar's BIST port is ready in cycle 35, so an operation must reach the bank
+in cycle 34 or later. When ``bist_en`` falls in cycle F, the collars release
+in cycle F + 1 and the functional port is open again in cycle F + 3. The
+units go on in cycle F + 1 if the collars never took the enable, and in
+cycle F + 3 if they did.
+
+While a bank's ``bist_en`` is high, ``smp_valid`` and ``aid_valid`` must be
+low at its port, and an assertion in the bank flags a sample or aiding
+message that arrives then. The top keeps this rule.
+
+At the top, a pause raises ``bist_en`` at every SRAM with no operation.
+Writing N (1 to 65535) to ``BIST_PAUSE`` starts one; reading it gives the
+cycles left. A write of 0, or a write while the march runs or after it, is
+ignored. A ``BIST_START`` during a pause ends the pause and starts the
+march. With cycle 0 the first cycle of a pause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - What stops
+   * - 0 to N + 5
+     - The fan-out reads no sample, the aiding input takes and dispatches no
+       message, the formatter starts no snapshot read or FIFO access, and
+       the output loads no new word. A word already on ``meas_data`` stays
+       until ``meas_ready`` takes it.
+   * - 2 to N + 1
+     - The banks' ``bist_en``, in cycles 3 to N + 2 at their ports.
+   * - 34 to N + 1
+     - The collars of the top's three SRAMs, for a pause longer than 32
+       cycles.
+
+Samples that arrive during a pause wait in the sample FIFO, so the engine
+loses none while the FIFO has room. The FIFO holds 16 samples, about 50
+core cycles at 50 MSa/s. A longer pause fills it, and further samples are
+dropped and counted in ``gap`` and ``SMP_DROPS`` as in any overflow. After
+the pause the fan-out reads the waiting samples in order, three cycles
+apart, which clears a full FIFO in about 10 us. An ``epoch`` pulse during
+the pause marks the first sample read after it, as it does whenever the FIFO
+holds samples. Aiding messages wait at the ``aid_*`` port, and ring requests
+go on (a read of an SRAM-backed bank address during a pause returns 0).
 
 Resets
 ------
