@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Findings 1 to 14 come from that
 review, findings 15 to 19 from a second review of the plan, findings 20
-to 28 from the review of the bank area budget, and findings 29 to 40 from
-the review of release 1.1's area changes and the reset stage in each bank.
+to 28 from the review of the bank area budget, findings 29 to 40 from
+the review of release 1.1's area changes and the reset stage in each bank,
+and findings 41 to 49 from the review of release 1.2's stop for the memory
+test.
 Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
@@ -492,3 +494,87 @@ with ``+test=``.
        in the pending list with its figure and what limits it.
      - the release 1.1 run in ``runs/`` against the budget by unit,
        ``check_floorplan``
+   * - 41
+     - A pause of N cycles stops the fan-out for N + 6 cycles. The FIFO's
+       write side sees reads three ``clk_smp`` cycles late, so only about 12
+       of its 16 entries are free when the fan-out stops. A pause of 31
+       cycles drops a sample at some clock phases, 34 cycles one or two, 60
+       cycles nine or ten, against the "about 50 cycles" first written.
+     - serious
+     - The specification gives the measured limit (30 cycles without loss)
+       and the drops of longer pauses, counted in ``gap`` and ``SMP_DROPS``.
+       The FIFO keeps 16 entries.
+     - ``+test=pause`` (short pauses lose nothing, a long pause drops and
+       counts samples)
+   * - 42
+     - After a bank's march its window ring and loop unit stay stopped, so a
+       register read of its loop state, weight table or window ring while a
+       later level marches is neither granted nor answered, and the ring
+       reports a timeout.
+     - serious
+     - From the first operation to the next core reset a register access to
+       an SRAM-backed address of the bank is answered at once with 0.
+     - ``+test=bist`` (reads of a bank that has marched, during a later
+       level)
+   * - 43
+     - The march did not stop the aiding input, so an aiding message reached
+       a bank whose ``bist_en`` was high, against the bank's port rule, and
+       the bank's queue overflowed after four messages.
+     - serious
+     - ``BIST_START`` stops the aiding input as a pause does, until the next
+       core reset.
+     - the bank's assertion on its ports, ``+test=bist`` with aiding during
+       the march
+   * - 44
+     - ``BIST_START`` pulls ``meas_valid`` low under a word that has not
+       moved, against the output handshake, also in the middle of a pause.
+     - serious
+     - Kept, because the march destroys the output FIFO and a core reset
+       follows. The interface lists it as the one exception to the
+       handshake.
+     - ``+test=bist`` (no word leaves during the march)
+   * - 45
+     - A register access that arrives in the two cycles after ``bist_en``
+       falls, while the collar still blocks the functional port, could be
+       granted and return the SRAM's stale output.
+     - minor
+     - Register accesses, the observable return and aiding writes are
+       granted only once the units go on (F + 3 after the collars took the
+       enable), within the 24-cycle answer.
+     - ``bank_closed_tb +test=stop``, the loop unit's assertions on missing
+       read data (now also while stopped)
+   * - 46
+     - An operation that reaches the bank before cycle 34 is silently
+       dropped by the collars, and the bank's BIST bench started its writes
+       one cycle after ``bist_en``, so words 0 to 33 went untested.
+     - minor
+     - Such an operation still stops the units until the core reset, and an
+       assertion in the bank flags it. The bank's BIST benches wait 40
+       cycles, as the controller does.
+     - the bank's assertion (seen to fire 32 times with the old one-cycle
+       wait), ``bank_bist_tb``, ``bank_compare_tb``, ``bank_corner_tb``
+   * - 47
+     - A second ``BIST_PAUSE`` write during a pause, and the register's read
+       value after cycle N, were not specified. A restart could drop the
+       banks' ``bist_en`` for a cycle and raise it again before the units had
+       gone on.
+     - minor
+     - A write during a pause is ignored, the register reads 0 from cycle N
+       on, and ``bist_en`` must stay low until the units have gone on.
+     - ``+test=pause``
+   * - 48
+     - A long pause just after the epoch sample holds the observable return,
+       so the last word leaves later than 300 cycles after the epoch sample.
+     - minor
+     - The 300-cycle bound counts only cycles in which the bank is not
+       stopped.
+     - ``+test=pause``
+   * - 49
+     - The drain was given as 32 cycles in one place and 33 in another, and
+       the copy's end was derived from the top's hold rather than the bank's
+       own port rule.
+     - minor
+     - The specification gives the collar's cycle once per level (bank
+       cycle 33, pause cycle 34) and the plan derives the copy's end (cycle
+       28) from the bank's rule, which leaves four cycles of margin.
+     - review of the documents

@@ -77,7 +77,9 @@ Handshakes
 A word moves on ``meas_*`` in every cycle in which ``meas_valid`` and
 ``meas_ready`` are both high. ``meas_valid`` never falls, and ``meas_data``
 never changes, until the word has moved. ``meas_ready`` loads the output
-register directly, so a word can move in every cycle.
+register directly, so a word can move in every cycle. The one exception is
+the start of the memory test, which withdraws a word that has not moved
+(see the specification, section Memory BIST).
 
 An aiding message moves in every cycle in which ``aid_valid`` and
 ``aid_ready`` are both high. ``aid_ready`` is registered: the unit keeps one
@@ -429,10 +431,11 @@ applied. While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.
 Raising ``bist_en`` stops the window ring and the loop unit at a clean
 boundary, and the collars take the SRAMs only if ``bist_en`` is still high 33
-cycles later. A BIST operation must reach the bank 34 cycles or more after
-``bist_en`` rises. If ``bist_en`` falls with no operation, the bank goes on
-from where it stopped and loses nothing. Once an operation has arrived, the
-window ring and the loop unit stay stopped until the next ``rst_core_n``.
+cycles after it rose. A BIST operation must reach the bank 34 cycles or more
+after ``bist_en`` rises. If ``bist_en`` falls with no operation, the bank goes
+on from where it stopped and loses nothing. Once an operation has arrived,
+the window ring and the loop unit stay stopped, and SRAM-backed addresses are
+answered at once with 0, until the next ``rst_core_n``.
 ``smp_valid`` and ``aid_valid`` must be low while ``bist_en`` is high. The
 cycles are given in the specification, section Stop and resume.
 While another level's march runs, a register access to the bank still
@@ -482,7 +485,9 @@ Requests that meet
    * - every SRAM
      - functional units, BIST
      - ``bist_en`` stops the functional units first, and the collar takes
-       the enable 32 cycles later, once every access in flight has completed.
+       the enable 33 cycles after ``bist_en`` rises at the bank's port (32 at
+       the top, counted from the banks' enable), once every access in flight
+       has completed.
        The collar blocks functional access from one cycle before
        ``A_BIST_EN`` rises to one cycle after it falls, and the units go on
        only once the functional port is open again.

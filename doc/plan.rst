@@ -339,13 +339,15 @@ sequences (lanes, squarer, integrators, the staging queue's input and the
 sequencer's arithmetic) keeps running, which costs no flop.
 
 The drain is sized by the longest sequence that can be in flight when the
-stop takes effect. At ``LANES`` = 2 that is the closed set copy, which ends by
-cycle 29 after the epoch sample reaches the bank's port register (see
-*Interface*, section Requests that meet). Since the top holds the samples
-two cycles before it raises a bank's ``bist_en``, the copy has ended by
-cycle 28 of the stop, and the moment unit's update (four cycles) and a
-granted read (two cycles) end sooner. The drain of 32 cycles leaves four
-cycles of margin. After ``bist_en`` falls, the units wait until the collar's
+stop takes effect. At ``LANES`` = 2 that is the closed set copy, whose last
+write comes in cycle 29 after the epoch sample reaches the bank's port
+register (see *Interface*, section Requests that meet). The copy yields to
+register and aiding requests only from its cycle 17 on, and not while the
+bank is stopped. The bank's rule allows the last sample at its pins one
+cycle before ``bist_en``, so the copy ends by cycle 28 of the stop, and an
+earlier epoch sample ends it sooner, yields included. The moment unit's
+update (four cycles) and a granted read (two cycles) end sooner still. The
+collars take the enable in cycle 33, which leaves four cycles of margin. After ``bist_en`` falls, the units wait until the collar's
 functional port is open again, two cycles after the collar's enable falls.
 
 The controller waits 40 cycles after raising a level's ``bist_en`` before the

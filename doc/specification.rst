@@ -583,7 +583,8 @@ Observables
 After the epoch sample every bank returns two 64-bit words per channel on its
 observable port, carrier word then code word, for ``j = 0 .. N-1``. ``obs_valid``
 is high for at most one cycle in four, and the last word leaves within 300
-cycles of the epoch sample at the bank's pins.
+cycles of the epoch sample at the bank's pins, not counting the cycles in
+which the bank is stopped for the memory test.
 
 The words give the context as it stood just after the epoch sample was
 processed. The bank reconstructs them from the current context and the number
@@ -628,8 +629,10 @@ Memory BIST
 -----------
 
 Writing 1 to ``CTRL.BIST_START`` starts the march. It stops the fan-out, the
-formatter and the output at once, and they stay stopped until the next
-``rst_core_n``. The march runs one level at a time: the top's three SRAMs,
+aiding input, the formatter and the output at once, and they stay stopped
+until the next ``rst_core_n``. A word on ``meas_data`` that has not moved is
+withdrawn, because the march destroys the output FIFO and a core reset
+follows. The march runs one level at a time: the top's three SRAMs,
 then bank 0 to 3. For each level the controller raises that level's
 ``bist_en``, waits 40 cycles while the level's units stop (see `Stop and
 resume`_), runs March C- (write 0 up; read 0 and write 1 up; read 1 and
@@ -644,7 +647,8 @@ tables must follow.
 A bank's window ring and loop unit stop when that bank's ``bist_en`` rises.
 Once a BIST operation (``bist_op`` not 0) has reached a bank with its
 ``bist_en`` high, they stay stopped until the next ``rst_core_n``, because the
-SRAMs then hold the march's data.
+SRAMs then hold the march's data, and from then on a register access to an
+SRAM-backed address of that bank is answered at once with 0.
 
 Stop and resume
 ~~~~~~~~~~~~~~~
@@ -675,22 +679,28 @@ bank's port. The stop takes effect in cycle 1:
 - Lanes, squarer and integrators are not stopped. Without samples they have
   no work beyond the dumps already in flight.
 
-If ``bist_en`` is still high in cycle 33, the collars take the enable then.
-Every functional access that started before has completed by then. The
-collar's BIST port is ready in cycle 35, so an operation must reach the bank
-in cycle 34 or later. When ``bist_en`` falls in cycle F, the collars release
-in cycle F + 1 and the functional port is open again in cycle F + 3. The
-units go on in cycle F + 1 if the collars never took the enable, and in
-cycle F + 3 if they did.
+If ``bist_en`` is still high in cycle 33, 32 cycles after the stop took
+effect, the collars take the enable then. Every functional access that
+started before has completed by then. The collar's BIST port is ready in
+cycle 35, so an operation must reach the bank in cycle 34 or later. An
+operation that arrives earlier is not carried out, still stops the units
+until the next ``rst_core_n``, and an assertion in the bank flags it. When
+``bist_en`` falls in cycle F, the collars release in cycle F + 1 and the
+functional port is open again in cycle F + 3. The units go on in cycle
+F + 1 if the collars never took the enable, and in cycle F + 3 if they did.
+Until then a register access, the observable return and aiding writes wait
+for the SRAM, and a register access is still answered within its 24
+cycles. ``bist_en`` must stay low until the units have gone on.
 
 While a bank's ``bist_en`` is high, ``smp_valid`` and ``aid_valid`` must be
 low at its port, and an assertion in the bank flags a sample or aiding
 message that arrives then. The top keeps this rule.
 
 At the top, a pause raises ``bist_en`` at every SRAM with no operation.
-Writing N (1 to 65535) to ``BIST_PAUSE`` starts one; reading it gives the
-cycles left. A write of 0, or a write while the march runs or after it, is
-ignored. A ``BIST_START`` during a pause ends the pause and starts the
+Writing N (1 to 65535) to ``BIST_PAUSE`` starts one. Reading it gives
+N minus the cycles elapsed in cycles 0 to N - 1 and 0 afterwards. A write of
+0, a write during a pause (cycles 0 to N + 5), or a write while the march
+runs or after it, is ignored. A ``BIST_START`` during a pause ends the pause and starts the
 march. With cycle 0 the first cycle of a pause:
 
 .. list-table::
@@ -710,9 +720,13 @@ march. With cycle 0 the first cycle of a pause:
        cycles.
 
 Samples that arrive during a pause wait in the sample FIFO, so the engine
-loses none while the FIFO has room. The FIFO holds 16 samples, about 50
-core cycles at 50 MSa/s. A longer pause fills it, and further samples are
-dropped and counted in ``gap`` and ``SMP_DROPS`` as in any overflow. After
+loses none while the FIFO has room. The FIFO holds 16 samples, but its write
+side sees reads three ``clk_smp`` cycles late, so about 12 are free when the
+fan-out stops. A pause of up to 30 cycles therefore loses no sample at any
+clock phase. A longer pause fills the FIFO, and further samples are dropped
+and counted in ``gap`` and ``SMP_DROPS`` as in any overflow. A pause that is
+long enough for the banks' collars to take the enable (34 cycles or more)
+drops one or two samples, and a pause of 60 cycles nine or ten. After
 the pause the fan-out reads the waiting samples in order, three cycles
 apart, which clears a full FIFO in about 10 us. An ``epoch`` pulse during
 the pause marks the first sample read after it, as it does whenever the FIFO
