@@ -369,7 +369,33 @@ module l2trk_bank
     end
   end
 
-  assign units_stop = mem_bist_en || march_seen;
+  // hand the SRAMs to the collars only after the units have drained
+  // A stopped unit starts no SRAM access but completes what it has started,
+  // and the longest such sequence, a closed set copy, ends 28 cycles into the
+  // stop. After bist_en falls the units wait until the collars' functional
+  // ports are open again.
+  localparam int DRAIN_CYCLES = 32;
+
+  logic [5:0] drain_count;
+  logic       collar_en;
+  logic [1:0] collar_release;
+
+  always_ff @(posedge clk_core or negedge unit_rst_n[CTL_UNIT]) begin
+    if (!unit_rst_n[CTL_UNIT]) begin
+      drain_count <= 6'd0;
+      collar_release <= 2'b00;
+    end else begin
+      if (!mem_bist_en) begin
+        drain_count <= 6'd0;
+      end else if (drain_count != 6'(DRAIN_CYCLES)) begin
+        drain_count <= drain_count + 6'd1;
+      end
+      collar_release <= {collar_release[0], collar_en};
+    end
+  end
+
+  assign collar_en = mem_bist_en && (drain_count == 6'(DRAIN_CYCLES));
+  assign units_stop = mem_bist_en || (|collar_release) || march_seen;
 
   l2trk_wring u_wring (
     .clk                (clk_core),
@@ -399,7 +425,7 @@ module l2trk_bank
     .ring_rdata         (ring_rdata),
     .ring_wptr          (ring_wptr),
     .ring_rptr          (ring_rptr),
-    .bist_en            (mem_bist_en),
+    .bist_en            (collar_en),
     .bist_op            (mem_bist_op),
     .bist_addr          (mem_bist_addr),
     .bist_pattern       (mem_bist_pattern),
@@ -471,7 +497,7 @@ module l2trk_bank
     .table_wdata        (table_wdata),
     .table_gnt          (table_gnt),
     .table_rdata        (table_rdata),
-    .bist_en            (mem_bist_en),
+    .bist_en            (collar_en),
     .bist_op            (mem_bist_op),
     .bist_addr          (mem_bist_addr),
     .bist_pattern       (mem_bist_pattern),
@@ -499,5 +525,9 @@ module l2trk_bank
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     !(&unit_rst_n) |-> !(smp_valid || aid_valid || cfg_write || cfg_read || (bist_en && !bist_en_q)))
     else $error("bank: strobe at a port while the reset stage holds the bank");
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
+    bist_en |-> !(smp_valid || aid_valid))
+    else $error("bank: sample or aiding message while bist_en is high");
 
 endmodule

@@ -273,7 +273,7 @@ module l2trk_loop
     if (!rst_n) begin
       sample_index <= 11'h7FF;
       closed_period <= 1'b0;
-    end else if (sample_valid && !stop) begin
+    end else if (sample_valid) begin
       sample_index <= index_now;
       if (sample_epoch) begin
         closed_period <= sample_period;
@@ -287,7 +287,7 @@ module l2trk_loop
     if (!rst_n) begin
       insert_pipe <= 3'b000;
       entry_chan <= 4'd0;
-    end else if (!stop) begin
+    end else begin
       insert_pipe <= {insert_pipe[1:0], start_event};
       if (start_event) begin
         entry_chan <= event_chan;
@@ -295,7 +295,7 @@ module l2trk_loop
     end
   end
 
-  assign entry_insert = insert_pipe[2] & ~stop;
+  assign entry_insert = insert_pipe[2];
 
   assign commit_states = (state == S_RATE) || (state == S_WRITE_F) || (state == S_WRITE_CN);
   logic [15:0] enable_wide;
@@ -315,7 +315,7 @@ module l2trk_loop
       count <= 5'd0;
       rate_delay <= 2'd0;
       cordic_step <= CORDIC_STEPS;
-    end else if (!stop) begin
+    end else begin
       if (cordic_busy) begin
         cordic_step <= cordic_step + 4'd1;
       end
@@ -430,7 +430,9 @@ module l2trk_loop
         end
 
         S_TABLE_REQ: begin
-          state <= S_TABLE_WAIT;
+          if (!stop) begin
+            state <= S_TABLE_WAIT;
+          end
         end
 
         S_TABLE_WAIT: begin
@@ -537,23 +539,23 @@ module l2trk_loop
   end
 
   // integrator read at the start, which waits for a cycle without products, and clear once read
-  assign integ_read = (state == S_READ) && !stop && !CLOSED_IN_STATE;
+  assign integ_read = (state == S_READ) && !CLOSED_IN_STATE;
   assign integ_read_chan = cur_chan;
-  assign integ_clear = (state == S_INTEG) && !stop && !CLOSED_IN_STATE;
+  assign integ_clear = (state == S_INTEG) && !CLOSED_IN_STATE;
   assign integ_clear_chan = cur_chan;
   assign integ_period = closed_period;
 
   // commit to the lane and the squarer
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      rate_write[lane] = (state == S_RATE) && (rate_delay == 2'd0) && !stop && (cur_lane == 3'(lane));
+      rate_write[lane] = (state == S_RATE) && (rate_delay == 2'd0) && (cur_lane == 3'(lane));
     end
   end
 
   assign rate_slot = cur_slot;
   assign rate_car = car_rate;
   assign rate_code = code_rate;
-  assign weight_write = (state == S_RATE) && (rate_delay == 2'd0) && !stop;
+  assign weight_write = (state == S_RATE) && (rate_delay == 2'd0);
   assign weight_chan = cur_chan;
   assign weight_period = closed_period;
   assign weight_value = cordic_x[18:8];
@@ -921,7 +923,7 @@ module l2trk_loop
   for (genvar index = 0; index < 8; index++) begin : g_load
     l2trk_clkgate u_gate (
       .clk     (clk),
-      .enable  (load[index] && !stop),
+      .enable  (load[index]),
       .scan_en (scan_en),
       .gclk    (gclk_load[index])
     );
@@ -972,44 +974,42 @@ module l2trk_loop
   );
 
   always_ff @(posedge clk_arith) begin
-    if (!stop) begin
-      if (take_power) begin
-        quotient_over <= 1'b0;
-        cn0_zero <= 1'b0;
+    if (take_power) begin
+      quotient_over <= 1'b0;
+      cn0_zero <= 1'b0;
+    end
+
+    case (state)
+      S_INTEG: begin
+        error_negative <= hi[23];
+        power_invalid <= op[23] || (op[23:0] == 24'd0);
       end
 
-      case (state)
-        S_INTEG: begin
-          error_negative <= hi[23];
-          power_invalid <= op[23] || (op[23:0] == 24'd0);
+      S_CODE_CHECK, S_CN_CHECK: begin
+        if (check_over) begin
+          quotient_over <= 1'b1;
         end
+      end
 
-        S_CODE_CHECK, S_CN_CHECK: begin
-          if (check_over) begin
-            quotient_over <= 1'b1;
-          end
-        end
+      S_MOMENT: begin
+        cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
+      end
 
-        S_MOMENT: begin
-          cn0_zero <= (state_rdata[63:48] == 16'd0) || (state_rdata[47:0] == 48'd0);
-        end
+      S_MOMENT_M4: begin
+        mul_signed <= 1'b0;
+      end
 
-        S_MOMENT_M4: begin
-          mul_signed <= 1'b0;
-        end
+      S_CN_SETUP: begin
+        quotient_over <= (ratio_num[47:40] != 8'd0);
+      end
 
-        S_CN_SETUP: begin
-          quotient_over <= (ratio_num[47:40] != 8'd0);
-        end
+      S_CAR_DATA: begin
+        mul_signed <= 1'b1;
+      end
 
-        S_CAR_DATA: begin
-          mul_signed <= 1'b1;
-        end
-
-        default: begin
-        end
-      endcase
-    end
+      default: begin
+      end
+    endcase
   end
 
   // loop state requests of the sequencer
@@ -1063,7 +1063,7 @@ module l2trk_loop
   assign obs_gnt = obs_req && !copy_req && !moment_req && !closed_read && !stop;
   assign fsm_gnt = fsm_state_req && !copy_req && !moment_req && (closed_read || !obs_req) && !stop;
   assign ctl_gnt = ctl_req && !copy_req && !moment_req && !obs_req && !fsm_state_req && !stop;
-  assign copy_yield = ctl_req && !ctl_gnt;
+  assign copy_yield = ctl_req && !ctl_gnt && !stop;
 
   always_comb begin
     state_mem_req = 1'b0;
@@ -1071,9 +1071,7 @@ module l2trk_loop
     state_mem_addr = ctl_addr;
     state_mem_wdata = ctl_wdata;
     state_mem_wmask = ctl_wmask;
-    if (stop) begin
-      state_mem_req = 1'b0;
-    end else if (copy_req) begin
+    if (copy_req) begin
       state_mem_req = 1'b1;
       state_mem_write = 1'b1;
       state_mem_addr = copy_addr;
@@ -1085,16 +1083,16 @@ module l2trk_loop
       state_mem_addr = moment_addr;
       state_mem_wdata = moment_wdata;
       state_mem_wmask = {64{1'b1}};
-    end else if (obs_req && !closed_read) begin
+    end else if (obs_req && !closed_read && !stop) begin
       state_mem_req = 1'b1;
       state_mem_addr = obs_addr;
-    end else if (fsm_state_req) begin
+    end else if (fsm_state_req && (!stop || (state == S_CLOSED_B))) begin
       state_mem_req = 1'b1;
       state_mem_write = fsm_state_write;
       state_mem_addr = fsm_state_addr;
       state_mem_wdata = fsm_state_wdata;
       state_mem_wmask = fsm_state_wmask;
-    end else if (ctl_req) begin
+    end else if (ctl_req && !stop) begin
       state_mem_req = 1'b1;
       state_mem_write = ctl_write;
     end
@@ -1181,7 +1179,7 @@ module l2trk_loop
     (state == S_MOMENT_M4) |-> moment_m4_valid)
     else $error("loop: m4 did not follow the count word");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (state == S_CODE_WAIT || state == S_CAR_WAIT || state == S_CLOSED_B || state == S_CLOSED_SUMS)
     |=> state_mem_rvalid)
     else $error("loop: loop state read data missing");
@@ -1190,11 +1188,11 @@ module l2trk_loop
     (state == S_CLOSED_B) |-> fsm_gnt)
     else $error("loop: second closed set read of channel %0d not granted", cur_chan);
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(copy_req && moment_req))
     else $error("loop: closed set copy met a moment unit access");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (state == S_TABLE_WAIT) |=> table_mem_rvalid)
     else $error("loop: weight table read data missing");
 

@@ -146,7 +146,7 @@ module l2trk_wring
 
       l2trk_clkgate u_entry_gate (
         .clk     (clk),
-        .enable  (dump_valid[lane] & ~stop & (wr == 2'(entry))),
+        .enable  (dump_valid[lane] & (wr == 2'(entry))),
         .scan_en (scan_en),
         .gclk    (clk_entry)
       );
@@ -167,7 +167,7 @@ module l2trk_wring
         wr <= 2'd0;
         rd <= 2'd0;
         count <= 2'd0;
-      end else if (!stop) begin
+      end else begin
         if (dump_valid[lane]) begin
           wr <= (wr == 2'(DEPTH - 1)) ? 2'd0 : wr + 2'd1;
         end
@@ -182,7 +182,7 @@ module l2trk_wring
     assign lane_busy[lane] = (count != 2'd0);
     assign lane_match[lane] = lane_busy[lane] && (fifo[rd].group == group_out);
 
-    assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       dump_valid[lane] |-> (count != 2'(DEPTH)))
       else $error("wring: staging FIFO of lane %0d overflows", lane);
   end
@@ -195,7 +195,7 @@ module l2trk_wring
       read_group <= 4'd0;
       group_in <= 4'd0;
       group_out <= 4'd0;
-    end else if (!stop) begin
+    end else begin
       if (any_input) begin
         group_in <= group_in + 4'd1;
       end
@@ -206,7 +206,7 @@ module l2trk_wring
       end else if (stage_write && stage_take_read) begin
         read_pending <= 1'b0;
       end
-      if ((stage_write && last_of_group) || (!stage_write && any_pending)) begin
+      if ((stage_write && last_of_group) || (!stage_write && any_pending && !stop)) begin
         group_out <= group_out + 4'd1;
       end
     end
@@ -328,7 +328,7 @@ module l2trk_wring
   logic [31:0]        addend;
   logic [31:0]        product_sum;
 
-  assign entry_load = fetch_pipe[1] && !stop;
+  assign entry_load = fetch_pipe[1];
 
   // magnitudes of the sums shifted right by 4
   assign magnitude_a = mem_rdata[29] ? 11'(-mem_rdata[29:19]) : mem_rdata[29:19];
@@ -366,7 +366,7 @@ module l2trk_wring
       entry_square_a <= 1'b0;
       entry_square_b <= 1'b0;
       entry_power <= 22'd0;
-    end else if (!stop) begin
+    end else begin
       entry_square_a <= entry_load;
       entry_square_b <= entry_square_a;
       if (entry_load) begin
@@ -383,7 +383,7 @@ module l2trk_wring
 
   // A read entry waits until the loop unit can take the moments it returns,
   // and no entry starts while the loop unit holds the loop state port.
-  assign moment_start = entry_valid && !entry_square_a && (!entry_kind || moment_take) && !moment_hold
+  assign moment_start = entry_valid && !entry_square_a && (!entry_kind || moment_take) && !moment_hold && !stop
                         && ((mstate == M_IDLE) || (mstate == M_PH4));
 
   // read, update and write back the moment words, one free cycle in five
@@ -392,7 +392,7 @@ module l2trk_wring
       mstate <= M_IDLE;
       work_kind <= 1'b0;
       work_chan <= 4'd0;
-    end else if (!stop) begin
+    end else begin
       case (mstate)
         M_PH0:   mstate <= M_PH1;
         M_PH1:   mstate <= M_PH2;
@@ -410,14 +410,12 @@ module l2trk_wring
 
   // m*m = m[10:0]^2 + (m[21:11]^2 << 22) + (m[10:0]*m[21:11] << 12)
   always_ff @(posedge clk) begin
-    if (!stop) begin
-      if ((mstate == M_PH0) || entry_square_a) begin
-        power_square[21:0] <= product;
-      end else if (mstate == M_PH1) begin
-        power_square[43:22] <= product;
-      end else if (mstate == M_PH2) begin
-        power_square[43:12] <= product_sum;
-      end
+    if ((mstate == M_PH0) || entry_square_a) begin
+      power_square[21:0] <= product;
+    end else if (mstate == M_PH1) begin
+      power_square[43:22] <= product;
+    end else if (mstate == M_PH2) begin
+      power_square[43:12] <= product_sum;
     end
   end
 
@@ -439,42 +437,40 @@ module l2trk_wring
     moment_write = 1'b0;
     moment_addr = {work_chan, 2'd2};
     moment_wdata = 64'd0;
-    if (!stop) begin
-      case (mstate)
-        M_PH0: begin
-          moment_req = 1'b1;
+    case (mstate)
+      M_PH0: begin
+        moment_req = 1'b1;
+      end
+      M_PH1: begin
+        moment_req = 1'b1;
+        moment_addr = {work_chan, 2'd3};
+      end
+      M_PH2: begin
+        moment_req = 1'b1;
+        moment_write = 1'b1;
+        if (!work_kind) begin
+          moment_wdata = {count_next, moment_low[47:0]};
         end
-        M_PH1: begin
-          moment_req = 1'b1;
-          moment_addr = {work_chan, 2'd3};
+      end
+      M_PH3: begin
+        moment_req = 1'b1;
+        moment_write = 1'b1;
+        moment_addr = {work_chan, 2'd3};
+        if (!work_kind) begin
+          moment_wdata = {m4_high, moment_low[47:0]};
         end
-        M_PH2: begin
-          moment_req = 1'b1;
-          moment_write = 1'b1;
-          if (!work_kind) begin
-            moment_wdata = {count_next, moment_low[47:0]};
-          end
-        end
-        M_PH3: begin
-          moment_req = 1'b1;
-          moment_write = 1'b1;
-          moment_addr = {work_chan, 2'd3};
-          if (!work_kind) begin
-            moment_wdata = {m4_high, moment_low[47:0]};
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
+      end
+      default: begin
+      end
+    endcase
   end
 
-  assign moment_count_valid = (mstate == M_PH2) && work_kind && !stop;
-  assign moment_m4_valid = (mstate == M_PH3) && work_kind && !stop;
+  assign moment_count_valid = (mstate == M_PH2) && work_kind;
+  assign moment_m4_valid = (mstate == M_PH3) && work_kind;
   assign moment_chan = work_chan;
 
   // ring invariants
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     entry_insert |-> !read_pending)
     else $error("wring: read entry inserted before the previous one drained");
 
@@ -482,19 +478,20 @@ module l2trk_wring
     stage_write |-> (8'(wptr + 8'd1) != rptr))
     else $error("wring: window ring overflows");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
-    !(any_pending && !stage_write))
+  // The stop is part of the property, since disable iff reads its value after the edge.
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !(any_pending && !stage_write && !stop))
     else $error("wring: staging queue stalled with entries pending");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     fetch_pipe[1] |-> mem_rvalid)
     else $error("wring: ring read data missing");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (mstate == M_PH0 || mstate == M_PH1 || mstate == M_PH2) |-> !entry_square_a && !entry_square_b)
     else $error("wring: moment multiplier taken by two steps");
 
-  assert property (@(posedge clk) disable iff (!rst_n || stop || !checks_on)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (mstate == M_PH0 || mstate == M_PH1) |-> !entry_load)
     else $error("wring: entry fetched while its power register is in use");
 
