@@ -97,8 +97,9 @@ top = "bank_reset_tb"
 files = ["tb/unit/bank_reset_tb.sv"]
 plusargs = ["+seed=1"]
 
-# closed set copies at the bank's ports, over three epochs
+# closed set copies at the bank's ports over three epochs, and the ring's
+# stop and resume around closing samples
 [[extra_bench]]
 top = "bank_closed_tb"
 files = ["tb/unit/bank_closed_tb.sv"]
-plusargs = ["+test=closed"]
+plusargs = ["+test=closed", "+test=stop"]

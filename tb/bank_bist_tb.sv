@@ -121,14 +121,14 @@ module bank_bist_tb;
     repeat (10) @(negedge clk);
     if (bist_fail !== 3'b000) fail($sformatf("fail bits %b after reset", bist_fail));
 
-    // clear, then raise the enable two cycles ahead of the first operation
+    // clear, then raise the enable 40 cycles ahead of the first operation, as the controller does
     $display("bank_bist: March C- over %0d words, expecting fail bits %b", WORDS, expected);
     bist_clear = 1'b1;
     @(negedge clk);
     bist_clear = 1'b0;
     bist_en = 1'b1;
     start = cycles;
-    @(negedge clk);
+    repeat (40) @(negedge clk);
 
     // w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up
     element(0, 0, 0, 1, 0);

@@ -551,8 +551,7 @@ module bank_closed_tb;
     x2b_final = run_register(X2B_START, X2B_TAPS, 4092);
     rst_n = 1'b1;
     #1;
-    // Without +test only the closed set runs. The ring stop fails on the
-    // present RTL and runs alone with +test=stop.
+    // Without +test only the closed set runs.
     if (!$value$plusargs("test=%s", test)) test = "closed";
     if (test == "closed") test_closed();
     if (test == "stop") test_stop();

@@ -103,10 +103,10 @@ module bank_compare_tb;
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
-    // take the memories and let the functional ports go quiet
+    // take the memories once the units have drained and the collars are ready
     $display("bank_compare_tb: memory test on %0d words of each SRAM", WORDS);
     bist_en = 1'b1;
-    repeat (6) @(negedge clk);
+    repeat (40) @(negedge clk);
     expect_fail(3'b000, "start");
 
     // Each background is read back as written, which must pass, and then as
