@@ -187,6 +187,8 @@ module l2trk_bank
   // Scan must control every flop, so test mode takes the bank's reset as it arrives.
   assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : ~stage_rst;
 
+  logic march_seen;
+
   l2trk_bank_ctl u_ctl (
     .clk              (clk_core),
     .rst_n            (unit_rst_n[CTL_UNIT]),
@@ -214,6 +216,7 @@ module l2trk_bank
     .mem_bist_addr    (mem_bist_addr),
     .mem_bist_pattern (mem_bist_pattern),
     .mem_bist_clear   (mem_bist_clear),
+    .march_seen       (march_seen),
     .proc_valid       (proc_valid),
     .proc_slot        (proc_slot),
     .proc_i           (proc_i),
@@ -358,7 +361,6 @@ module l2trk_bank
   );
 
   // hold the ring and the loop unit from the march's first operation to the next core reset
-  logic march_seen;
   logic units_stop;
 
   always_ff @(posedge clk_core or negedge unit_rst_n[CTL_UNIT]) begin
@@ -529,5 +531,9 @@ module l2trk_bank
   assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
     bist_en |-> !(smp_valid || aid_valid))
     else $error("bank: sample or aiding message while bist_en is high");
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
+    (mem_bist_en && (mem_bist_op != 2'd0)) |-> (collar_en && (collar_release == 2'b11)))
+    else $error("bank: BIST operation before the collars are ready");
 
 endmodule

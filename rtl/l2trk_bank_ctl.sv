@@ -28,6 +28,7 @@ module l2trk_bank_ctl
   input  logic [7:0]                  bist_addr,
   input  logic [1:0]                  bist_pattern,
   input  logic                        bist_clear,
+  input  logic                        march_seen,
 
   // BIST broadcast to the SRAM collars
   output logic                        mem_bist_en,
@@ -246,7 +247,7 @@ module l2trk_bank_ctl
   logic stop;
 
   assign epoch_now = smp_valid_q & smp_epoch_q;
-  assign stop = mem_bist_en;
+  assign stop = mem_bist_en || march_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
