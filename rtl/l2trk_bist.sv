@@ -9,9 +9,18 @@ module l2trk_bist
   // start from CTRL.BIST_START
   input  logic                  start,
 
+  // BIST_PAUSE write and read
+  input  logic                  pause_write,
+  input  logic [PAUSE_W-1:0]    pause_cycles,
+  output logic [PAUSE_W-1:0]    pause_left,
+
   // tracking stays stopped until the next reset
   output logic                  stop,
   output logic                  running,
+
+  // tracking held for a pause, and either hold in the next cycle
+  output logic                  pause,
+  output logic                  hold_next,
 
   // broadcast to the collars
   output logic                  top_en,
@@ -34,9 +43,11 @@ module l2trk_bist
   localparam logic [1:0] OP_READ = 2'd2;
   localparam int LEVELS = 1 + BANKS;
   localparam int LAST_ELEMENT = 5;
-  localparam int SETTLE_CYCLES = 2;
+  localparam int SETTLE_CYCLES = BIST_SETTLE_CYCLES;
   localparam int HOLD_CYCLES = 4;
   localparam int DRAIN_CYCLES = 8;
+  localparam int TOP_STEP = 2 + BIST_DRAIN_CYCLES;
+  localparam int TAIL_CYCLES = 4;
 
   typedef enum logic [2:0] {
     BIST_IDLE,
@@ -52,7 +63,7 @@ module l2trk_bist
   logic [2:0]   element;
   logic         second;
   logic [7:0]   step;
-  logic [3:0]   wait_count;
+  logic [5:0]   wait_count;
   logic         done;
   logic         element_double;
   logic         element_down;
@@ -61,6 +72,18 @@ module l2trk_bist
   logic [1:0]   next_pattern;
   logic [LEVELS-1:0] level_en;
   logic [3*BANKS+2:0] fail_bits;
+
+  // pause
+  logic         march_start;
+  logic         stop_next;
+  logic         pause_request;
+  logic         pause_last;
+  logic         pause_tail_phase;
+  logic         pause_next;
+  logic         pause_en;
+  logic         pause_top;
+  logic [5:0]   pause_step;
+  logic [1:0]   pause_tail;
 
   // March C- elements: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
   assign element_double = (element != 3'd0) && (element != 3'(LAST_ELEMENT));
@@ -112,15 +135,15 @@ module l2trk_bist
         end
         BIST_CLEAR: begin
           level_en <= LEVELS'(1) << level;
-          wait_count <= 4'(SETTLE_CYCLES - 2);
+          wait_count <= 6'(SETTLE_CYCLES - 2);
           element <= '0;
           second <= 1'b0;
           step <= '0;
           state <= BIST_SETTLE;
         end
         BIST_SETTLE: begin
-          wait_count <= wait_count - 4'd1;
-          if (wait_count == 4'd0) begin
+          wait_count <= wait_count - 6'd1;
+          if (wait_count == 6'd0) begin
             state <= BIST_MARCH;
           end
         end
@@ -134,7 +157,7 @@ module l2trk_bist
             if (step == 8'hFF) begin
               element <= element + 3'd1;
               if (element == 3'(LAST_ELEMENT)) begin
-                wait_count <= 4'(HOLD_CYCLES);
+                wait_count <= 6'(HOLD_CYCLES);
                 state <= BIST_HOLD;
               end
             end
@@ -144,16 +167,16 @@ module l2trk_bist
           op <= OP_NONE;
           addr <= '0;
           pattern <= '0;
-          wait_count <= wait_count - 4'd1;
-          if (wait_count == 4'd0) begin
+          wait_count <= wait_count - 6'd1;
+          if (wait_count == 6'd0) begin
             if (level == 3'(LEVELS - 1)) begin
               level_en <= '0;
-              wait_count <= 4'(DRAIN_CYCLES);
+              wait_count <= 6'(DRAIN_CYCLES);
               state <= BIST_DRAIN;
             end else begin
               level <= level + 3'd1;
               level_en <= LEVELS'(1) << (level + 3'd1);
-              wait_count <= 4'(SETTLE_CYCLES - 2);
+              wait_count <= 6'(SETTLE_CYCLES - 2);
               element <= '0;
               second <= 1'b0;
               step <= '0;
@@ -162,8 +185,8 @@ module l2trk_bist
           end
         end
         default: begin
-          wait_count <= wait_count - 4'd1;
-          if (wait_count == 4'd0) begin
+          wait_count <= wait_count - 6'd1;
+          if (wait_count == 6'd0) begin
             running <= 1'b0;
             done <= 1'b1;
             state <= BIST_IDLE;
@@ -173,8 +196,77 @@ module l2trk_bist
     end
   end
 
-  assign top_en = level_en[0];
-  assign bank_en = level_en[LEVELS-1:1];
+  // pause every level with no operation
+  // The banks' enable is high in cycles 2 to N + 1 of the pause. The top's
+  // comes 32 cycles later, in cycles 34 to N + 1, so that the observable words
+  // that the banks still send are written into the snapshots first. The units
+  // stay held four cycles after the enable falls, until every collar's
+  // functional port is open again.
+  assign march_start = (state == BIST_IDLE) & start;
+  assign stop_next = stop | march_start;
+  assign pause_request = pause_write & (pause_cycles != '0) & (state == BIST_IDLE) & ~done & ~pause;
+  assign pause_last = pause_en & (pause_left == PAUSE_W'(1));
+  assign pause_tail_phase = pause & ~pause_en & (pause_step > 6'd1);
+
+  always_comb begin
+    if (march_start) begin
+      pause_next = 1'b0;
+    end else if (pause_request) begin
+      pause_next = 1'b1;
+    end else if (pause_tail_phase && pause_tail == 2'(TAIL_CYCLES - 1)) begin
+      pause_next = 1'b0;
+    end else begin
+      pause_next = pause;
+    end
+  end
+
+  assign hold_next = stop_next | pause_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause <= 1'b0;
+      pause_en <= 1'b0;
+      pause_top <= 1'b0;
+      pause_step <= '0;
+      pause_tail <= '0;
+      pause_left <= '0;
+    end else begin
+      pause <= pause_next;
+      if (march_start) begin
+        pause_en <= 1'b0;
+        pause_top <= 1'b0;
+        pause_left <= '0;
+      end else if (pause_request) begin
+        pause_step <= '0;
+        pause_tail <= '0;
+        pause_left <= pause_cycles;
+      end else if (pause) begin
+        if (pause_step != 6'(TOP_STEP)) begin
+          pause_step <= pause_step + 6'd1;
+        end
+        if (pause_tail_phase) begin
+          pause_tail <= pause_tail + 2'd1;
+        end
+        if (pause_en) begin
+          pause_left <= pause_left - PAUSE_W'(1);
+        end
+        if (pause_last) begin
+          pause_en <= 1'b0;
+          pause_top <= 1'b0;
+        end else begin
+          if (pause_step == 6'd1) begin
+            pause_en <= 1'b1;
+          end
+          if (pause_en && pause_step == 6'(TOP_STEP - 1)) begin
+            pause_top <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign top_en = level_en[0] | pause_top;
+  assign bank_en = level_en[LEVELS-1:1] | {BANKS{pause_en}};
 
   // copy the fail bits, top first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,10 +295,16 @@ module l2trk_bist
     end
   end
 
-  // check one level at a time
+  // check one level at a time, and no operation in a pause
   always_ff @(posedge clk) begin
     if (checks_on && |level_en) begin
       assert ($onehot(level_en)) else $error("more than one BIST level enabled");
+    end
+    if (checks_on && pause) begin
+      assert (!running && op == OP_NONE && level_en == '0) else $error("BIST operation during a pause");
+    end
+    if (checks_on && (pause_en || pause_top)) begin
+      assert (pause) else $error("pause enable outside a pause");
     end
   end
 

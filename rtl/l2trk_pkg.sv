@@ -35,4 +35,12 @@ package l2trk_pkg;
   localparam int DUMP_LATENCY = 6;
   localparam int CLOSE_BOUND = 10;
 
+  // memory test stop
+  // A level's collars take bist_en 32 cycles after its units stop and are
+  // ready two cycles later. The controller's wait of 40 cycles also covers
+  // the tap and port stages in front of a bank.
+  localparam int BIST_DRAIN_CYCLES = 32;
+  localparam int BIST_SETTLE_CYCLES = 40;
+  localparam int PAUSE_W = 16;
+
 endpackage

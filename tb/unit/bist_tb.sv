@@ -9,8 +9,13 @@ module bist_tb;
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
   logic                  start = 1'b0;
+  logic                  pause_write = 1'b0;
+  logic [PAUSE_W-1:0]    pause_cycles = '0;
+  logic [PAUSE_W-1:0]    pause_left;
   logic                  stop;
   logic                  running;
+  logic                  pause;
+  logic                  hold_next;
   logic                  top_en;
   logic [BANKS-1:0]      bank_en;
   logic [1:0]            op;
@@ -31,18 +36,23 @@ module bist_tb;
   l2trk_bist u_bist (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (start),
-    .stop      (stop),
-    .running   (running),
-    .top_en    (top_en),
-    .bank_en   (bank_en),
-    .op        (op),
-    .addr      (addr),
-    .pattern   (pattern),
-    .clear     (clear),
-    .top_fail  (top_fail),
-    .bank_fail (bank_fail),
-    .status    (status)
+    .start        (start),
+    .pause_write  (pause_write),
+    .pause_cycles (pause_cycles),
+    .pause_left   (pause_left),
+    .stop         (stop),
+    .running      (running),
+    .pause        (pause),
+    .hold_next    (hold_next),
+    .top_en       (top_en),
+    .bank_en      (bank_en),
+    .op           (op),
+    .addr         (addr),
+    .pattern      (pattern),
+    .clear        (clear),
+    .top_fail     (top_fail),
+    .bank_fail    (bank_fail),
+    .status       (status)
   );
 
   // the top's three SRAMs, driven straight from the controller
@@ -151,6 +161,77 @@ module bist_tb;
     end
   end
 
+  // check that each level's first operation comes 40 cycles after its enable
+  logic [BANKS:0] level_en_last = '0;
+  int             settle [1 + BANKS];
+  logic           hold_expected = 1'b0;
+
+  always @(posedge clk) begin
+    logic [BANKS:0] level_en_now;
+    level_en_now = {bank_en, top_en};
+    for (int level = 0; level <= BANKS; level++) begin
+      if (level_en_now[level] && !level_en_last[level]) begin
+        settle[level] = 0;
+      end else if (level_en_now[level] && settle[level] >= 0) begin
+        settle[level]++;
+      end
+      if (running && level_en_now[level] && op != 2'd0 && settle[level] >= 0) begin
+        if (settle[level] != BIST_SETTLE_CYCLES) begin
+          $display("FAIL level %0d took its first operation %0d cycles after its enable", level, settle[level]);
+          errors++;
+        end
+        settle[level] = -1;
+      end
+    end
+    level_en_last <= level_en_now;
+    if (rst_n && hold_expected !== (stop | pause)) begin
+      $display("FAIL hold_next did not give the next cycle's hold");
+      errors++;
+    end
+    hold_expected <= hold_next;
+  end
+
+  // write BIST_PAUSE for one cycle
+  task automatic write_pause(input logic [PAUSE_W-1:0] cycles);
+    @(negedge clk);
+    pause_write = 1'b1;
+    pause_cycles = cycles;
+    @(negedge clk);
+    pause_write = 1'b0;
+    pause_cycles = $urandom;
+  endtask
+
+  // check a pause of N cycles against its cycle table, cycle 0 being the first with pause high
+  task automatic run_pause(input int cycles);
+    int top_first = cycles > BIST_DRAIN_CYCLES ? 2 + BIST_DRAIN_CYCLES : -1;
+    int wrong = 0;
+    write_pause(PAUSE_W'(cycles));
+    for (int cycle = 0; cycle <= cycles + 7; cycle++) begin
+      logic pause_now, bank_now, top_now;
+      pause_now = (cycle <= cycles + 5);
+      bank_now = (cycle >= 2) && (cycle <= cycles + 1);
+      top_now = (top_first >= 0) && (cycle >= top_first) && (cycle <= cycles + 1);
+      if (pause !== pause_now || bank_en !== {BANKS{bank_now}} || top_en !== top_now || op !== 2'd0
+          || running || stop) begin
+        if (wrong < 4) begin
+          $display("FAIL pause of %0d cycles, cycle %0d: pause %b, bank_en %b, top_en %b, op %0d", cycles, cycle,
+                   pause, bank_en, top_en, op);
+        end
+        wrong++;
+      end
+      if (cycle == 0 && pause_left != PAUSE_W'(cycles)) begin
+        $display("FAIL pause of %0d cycles reads %0d cycles left at its start", cycles, pause_left);
+        wrong++;
+      end
+      if (cycle == cycles + 2 && pause_left != '0) begin
+        $display("FAIL pause of %0d cycles reads %0d cycles left after its end", cycles, pause_left);
+        wrong++;
+      end
+      @(negedge clk);
+    end
+    errors += wrong;
+  endtask
+
   task automatic run_march(input logic [14:0] fails_expected);
     cycles = 0;
     for (int level = 0; level <= BANKS; level++) begin
@@ -183,6 +264,57 @@ module bist_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
+
+    $display("pauses of 1 to 300 cycles");
+    foreach (settle[level]) settle[level] = -1;
+    run_pause(1);
+    run_pause(5);
+    run_pause(32);
+    run_pause(33);
+    run_pause(300);
+
+    $display("a write of 0 starts no pause");
+    write_pause('0);
+    repeat (10) begin
+      if (pause || |bank_en || top_en) begin
+        $display("FAIL a write of 0 started a pause");
+        errors++;
+      end
+      @(negedge clk);
+    end
+
+    $display("BIST_START ends a pause");
+    write_pause(16'd1000);
+    repeat (100) @(negedge clk);
+    if (!pause || pause_left != 16'd1000 - 98) begin
+      $display("FAIL pause of 1000 cycles reads %0d cycles left after 100", pause_left);
+      errors++;
+    end
+    fork
+      begin
+        @(posedge running);
+        @(negedge clk);
+        if (pause || pause_left != '0) begin
+          $display("FAIL the march did not end the pause");
+          errors++;
+        end
+        write_pause(16'd50);
+        repeat (5) @(negedge clk);
+        if (pause) begin
+          $display("FAIL a pause started during the march");
+          errors++;
+        end
+      end
+      run_march(15'd0);
+    join
+
+    $display("a pause after the march is ignored");
+    write_pause(16'd20);
+    repeat (5) @(negedge clk);
+    if (pause || |bank_en || top_en) begin
+      $display("FAIL a pause started after the march");
+      errors++;
+    end
 
     $display("march without faults");
     run_march(15'd0);
