@@ -27,6 +27,9 @@ module l2trk_ring
   output logic                   out_enable,
   output logic                   bist_start,
   input  logic [16:0]            bist_status,
+  output logic                   pause_write,
+  output logic [PAUSE_W-1:0]     pause_cycles,
+  input  logic [PAUSE_W-1:0]     pause_left,
   input  logic [15:0]            smp_drops,
   input  logic [15:0]            rec_drops,
   input  logic [15:0]            aid_rejects,
@@ -257,6 +260,8 @@ module l2trk_ring
       top_rdata = {16'd0, aid_rejects};
     end else if (bus_addr[11:0] == 12'h006) begin
       top_rdata = {16'd0, epoch_count};
+    end else if (bus_addr[11:0] == 12'h007) begin
+      top_rdata = 32'(pause_left);
     end
   end
 
@@ -277,10 +282,12 @@ module l2trk_ring
       cfg_read <= '0;
       out_enable <= 1'b1;
       bist_start <= 1'b0;
+      pause_write <= 1'b0;
     end else begin
       cfg_write <= '0;
       cfg_read <= '0;
       bist_start <= 1'b0;
+      pause_write <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
           if (start) begin
@@ -297,6 +304,9 @@ module l2trk_ring
             if (bus_write && target == 4'd0 && bus_addr[11:0] == 12'h001) begin
               out_enable <= bus_wdata[0];
               bist_start <= bus_wdata[1];
+            end
+            if (bus_write && target == 4'd0 && bus_addr[11:0] == 12'h007) begin
+              pause_write <= 1'b1;
             end
             ack <= 1'b1;
             bus_state <= BUS_ACK;
@@ -335,6 +345,9 @@ module l2trk_ring
 
   assign cfg_addr = bus_addr[11:0];
   assign cfg_wdata = bus_wdata;
+
+  // the write data stays in place until the next request starts
+  assign pause_cycles = bus_wdata[PAUSE_W-1:0];
 
   // start the checks one cycle after the first reset
   // The start values keep the assertions quiet while a simulation runs from a

@@ -26,10 +26,14 @@ module ring_tb;
   logic [BANKS-1:0]       cfg_rvalid = '0;
   logic                   out_enable;
   logic                   bist_start;
+  logic                   pause_write;
+  logic [PAUSE_W-1:0]     pause_cycles;
 
   int unsigned errors = 0;
   int unsigned frames_checked = 0;
   int unsigned bist_starts = 0;
+  int unsigned pause_writes = 0;
+  logic [PAUSE_W-1:0] pause_value = '0;
   logic [31:0] bank_regs [BANKS][logic [11:0]];
 
   always #3.225 clk_core = ~clk_core;
@@ -67,6 +71,9 @@ module ring_tb;
     .out_enable   (out_enable),
     .bist_start   (bist_start),
     .bist_status  (17'h1_2345),
+    .pause_write  (pause_write),
+    .pause_cycles (pause_cycles),
+    .pause_left   (16'h0707),
     .smp_drops    (16'h0101),
     .rec_drops    (16'h0202),
     .aid_rejects  (16'h0303),
@@ -102,6 +109,10 @@ module ring_tb;
   end
 
   always @(posedge clk_core) begin
+    if (pause_write) begin
+      pause_writes <= pause_writes + 1;
+      pause_value <= pause_cycles;
+    end
     if (bist_start) begin
       bist_starts <= bist_starts + 1;
     end
@@ -234,7 +245,13 @@ module ring_tb;
     access(1'b0, 16'h0004, 32'd0, 8'd1, 32'h0202);
     access(1'b0, 16'h0005, 32'd0, 8'd1, 32'h0303);
     access(1'b0, 16'h0006, 32'd0, 8'd1, 32'h0404);
-    access(1'b0, 16'h0007, 32'd0, 8'd1, 32'd0);
+    access(1'b0, 16'h0007, 32'd0, 8'd1, 32'h0707);
+    access(1'b0, 16'h0008, 32'd0, 8'd1, 32'd0);
+    access(1'b1, 16'h0007, 32'hABCD_1234, 8'd1, 32'd0);
+    if (pause_writes != 1 || pause_value != 16'h1234) begin
+      $display("FAIL BIST_PAUSE: %0d writes, last value %04x", pause_writes, pause_value);
+      errors++;
+    end
     access(1'b0, 16'h5000, 32'd0, 8'd1, 32'd0);
     access(1'b1, 16'hF123, 32'h1234_5678, 8'd1, 32'd0);
     if (bist_starts != 1 || !out_enable) begin
