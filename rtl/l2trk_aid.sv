@@ -19,6 +19,10 @@ module l2trk_aid
   output logic             reject,
   output logic [15:0]      reject_count,
 
+  // tracking held for BIST, now and in the next cycle
+  input  logic             hold,
+  input  logic             hold_next,
+
   input  logic             scan_en
 );
 
@@ -95,8 +99,8 @@ module l2trk_aid
     end
   end
 
-  // dispatch the head, or drop it when rejected
-  assign head_leave = head_full & (head_reject | (spacing[head_bank] == 3'd0));
+  // dispatch the head, or drop it when rejected, while tracking is not held
+  assign head_leave = head_full & (head_reject | (spacing[head_bank] == 3'd0)) & ~hold;
   assign move = in_full & (~head_full | head_leave);
 
   always_comb begin
@@ -139,7 +143,7 @@ module l2trk_aid
   assign head_full_next = move | (head_full & ~head_leave);
   assign head_reject_next = move ? in_reject : head_reject;
   assign head_bank_next = move ? in_bank : head_bank;
-  assign head_leave_next = head_full_next & (head_reject_next | (spacing_next[head_bank_next] == 3'd0));
+  assign head_leave_next = head_full_next & (head_reject_next | (spacing_next[head_bank_next] == 3'd0)) & ~hold_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,7 +154,7 @@ module l2trk_aid
     end else begin
       head_full <= head_full_next;
       in_held <= in_full & ~move;
-      aid_ready <= ~head_full_next | head_leave_next;
+      aid_ready <= (~head_full_next | head_leave_next) & ~hold_next;
       spacing <= spacing_next;
     end
   end
@@ -187,6 +191,9 @@ module l2trk_aid
     end
     if (checks_on && |bank_valid) begin
       assert ($onehot(bank_valid)) else $error("aiding dispatched to more than one bank");
+    end
+    if (checks_on && hold) begin
+      assert (!aid_ready && bank_valid == '0) else $error("aiding taken or dispatched while tracking is held");
     end
   end
 

@@ -27,6 +27,7 @@ module l2trk_meas
   // control
   input  logic        out_enable,
   input  logic        bist_stop,
+  input  logic        pause,
 
   // measurement port
   output logic [63:0] meas_data,
@@ -77,6 +78,7 @@ module l2trk_meas
   logic          record_fits;
   logic          record_start;
   logic          record_drop;
+  logic          header_write;
   logic          fifo_write;
   logic [31:0]   fifo_wdata;
 
@@ -104,6 +106,10 @@ module l2trk_meas
   logic          load;
   logic          available;
 
+  // collar window for the checks
+  logic          fifo_bist_sel;
+  logic          fifo_bist_sel_last;
+
   // keep the epoch sample's index and count until its record
   l2trk_clkgate u_epoch_gate (
     .clk     (clk),
@@ -119,7 +125,9 @@ module l2trk_meas
 
   // collect the header flags since the last header
   // A rejected message counts for the record of the next epoch sample, so
-  // the flag is moved over at the epoch strobe.
+  // the flag is moved over at the epoch strobe. The flags clear only when the
+  // header word is written, since a pause can hold the formatter before it.
+  assign header_write = (format_state == FORMAT_HEADER_LOW) & ~pause;
   assign drops_sum = {1'b0, drops_pending} + {1'b0, epoch_drops};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,7 +138,7 @@ module l2trk_meas
       reject_pending <= 1'b0;
       rec_drops <= '0;
     end else begin
-      if (format_state == FORMAT_HEADER_LOW) begin
+      if (header_write) begin
         drops_pending <= epoch_strobe ? epoch_drops : 8'd0;
       end else if (epoch_strobe) begin
         drops_pending <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
@@ -144,11 +152,11 @@ module l2trk_meas
 
       if (epoch_strobe) begin
         reject_pending <= reject_pending | reject_seen;
-      end else if (format_state == FORMAT_HEADER_LOW) begin
+      end else if (header_write) begin
         reject_pending <= 1'b0;
       end
 
-      if (format_state == FORMAT_HEADER_LOW) begin
+      if (header_write) begin
         records_pending <= '0;
       end else if (record_drop && records_pending != 4'hF) begin
         records_pending <= records_pending + 4'd1;
@@ -174,7 +182,7 @@ module l2trk_meas
     end
   end
 
-  assign record_start = (format_state == FORMAT_IDLE) & complete_pending & ~bist_stop;
+  assign record_start = (format_state == FORMAT_IDLE) & complete_pending & ~bist_stop & ~pause;
   assign record_drop = record_start & ~record_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,6 +196,8 @@ module l2trk_meas
   end
 
   // walk the header, then carrier and code word of every channel
+  // A pause holds the walk in any state that reads or writes, and lets a
+  // granted read return its data, so the record goes on where it stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       format_state <= FORMAT_IDLE;
@@ -195,7 +205,7 @@ module l2trk_meas
       half <= '0;
     end else if (bist_stop) begin
       format_state <= FORMAT_IDLE;
-    end else begin
+    end else if (!pause || format_state == FORMAT_WAIT) begin
       case (format_state)
         FORMAT_IDLE: begin
           channel <= '0;
@@ -231,7 +241,7 @@ module l2trk_meas
     end
   end
 
-  assign snap_req = (format_state == FORMAT_READ) & ~bist_stop;
+  assign snap_req = (format_state == FORMAT_READ) & ~bist_stop & ~pause;
   assign snap_addr = channel;
 
   always_comb begin
@@ -249,12 +259,12 @@ module l2trk_meas
     endcase
   end
 
-  assign fifo_write = ~bist_stop & ((format_state == FORMAT_HEADER_LOW) | (format_state == FORMAT_HEADER_HIGH)
+  assign fifo_write = ~bist_stop & ~pause & ((format_state == FORMAT_HEADER_LOW) | (format_state == FORMAT_HEADER_HIGH)
                                     | (format_state == FORMAT_WRITE));
 
   // prefetch into the output queue while the formatter does not write
   assign committed = 3'(in_flight) + 3'(low_valid) + {queue_count, 1'b0};
-  assign fifo_read = ~fifo_write & ~bist_stop & (fifo_count != 9'd0) & (committed < 3'(PREFETCH_HALVES));
+  assign fifo_read = ~fifo_write & ~bist_stop & ~pause & (fifo_count != 9'd0) & (committed < 3'(PREFETCH_HALVES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,7 +337,7 @@ module l2trk_meas
   // load the output whenever the port takes a word or holds none
   assign load = meas_ready | ~meas_valid;
   assign available = (queue_count != 2'd0) & out_enable;
-  assign pop = load & available & ~bist_stop;
+  assign pop = load & available & ~bist_stop & ~pause;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,7 +360,7 @@ module l2trk_meas
       if (bist_stop) begin
         meas_valid <= 1'b0;
       end else if (load) begin
-        meas_valid <= available;
+        meas_valid <= available & ~pause;
       end
     end
   end
@@ -377,10 +387,27 @@ module l2trk_meas
     end
   end
 
-  // check that the queue never overflows
+  // follow the collar's window, in which it blocks the functional port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_bist_sel <= 1'b0;
+      fifo_bist_sel_last <= 1'b0;
+    end else begin
+      fifo_bist_sel <= bist_en;
+      fifo_bist_sel_last <= fifo_bist_sel;
+    end
+  end
+
+  // check that the queue never overflows, and that a pause loses no access
   always_ff @(posedge clk) begin
     if (checks_on && push) begin
       assert (queue_count != 2'd2 || pop) else $error("output queue overflow");
+    end
+    if (checks_on && !bist_stop && (bist_en || fifo_bist_sel || fifo_bist_sel_last)) begin
+      assert (!fifo_write && !fifo_read) else $error("output FIFO access while its collar blocks it");
+    end
+    if (checks_on && pause && !bist_stop) begin
+      assert (!pop && !snap_req && !fifo_write && !fifo_read) else $error("formatter or output active during a pause");
     end
   end
 

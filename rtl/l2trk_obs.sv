@@ -21,7 +21,8 @@ module l2trk_obs
   output logic [63:0]            snap_code,
   output logic                   snap_rvalid,
 
-  // memory BIST
+  // memory BIST, and a pause of tracking
+  input  logic                   pause,
   input  logic                   bist_en,
   input  logic [1:0]             bist_op,
   input  logic [7:0]             bist_addr,
@@ -57,6 +58,11 @@ module l2trk_obs
   logic [63:0]            code_wdata;
   logic [BANKS-1:0]       done_next;
   logic                   code_rvalid;
+
+  // collar window
+  logic                   bist_sel;
+  logic                   bist_sel_last;
+  logic                   blocked;
 
   // start the checks one cycle after the first reset
   // The start values keep the assertions quiet while a simulation runs from a
@@ -124,6 +130,22 @@ module l2trk_obs
     end
   end
 
+  // follow the collars' window, in which they block the functional port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_sel <= 1'b0;
+      bist_sel_last <= 1'b0;
+    end else begin
+      bist_sel <= bist_en;
+      bist_sel_last <= bist_sel;
+    end
+  end
+
+  // Hold the words in a pause while the collars block the snapshots, so that
+  // a word still on its way from a stopped bank is written afterwards. The
+  // march destroys the snapshots, so it needs no such hold.
+  assign blocked = pause & (bist_en | bist_sel | bist_sel_last);
+
   // write one carrier word and one code word a cycle, lowest bank first
   always_comb begin
     carrier_pick = '0;
@@ -137,6 +159,10 @@ module l2trk_obs
         code_pick = '0;
         code_pick[bank] = 1'b1;
       end
+    end
+    if (blocked) begin
+      carrier_pick = '0;
+      code_pick = '0;
     end
   end
 
@@ -215,10 +241,13 @@ module l2trk_obs
     end
   end
 
-  // check that both snapshots answer together
+  // check that both snapshots answer together, and that a pause loses no access
   always_ff @(posedge clk) begin
     if (checks_on && snap_rvalid) begin
       assert (code_rvalid) else $error("snapshot reads out of step");
+    end
+    if (checks_on && blocked) begin
+      assert (!(carrier_write || code_write || snap_req)) else $error("snapshot access while its collar blocks it");
     end
   end
 

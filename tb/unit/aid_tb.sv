@@ -15,6 +15,8 @@ module aid_tb;
   logic [BANKS-1:0] bank_valid;
   logic             reject;
   logic [15:0]      reject_count;
+  logic             hold = 1'b0;
+  logic             hold_next = 1'b0;
 
   int unsigned errors = 0;
   int unsigned sent = 0;
@@ -36,6 +38,8 @@ module aid_tb;
     .bank_valid   (bank_valid),
     .reject       (reject),
     .reject_count (reject_count),
+    .hold         (hold),
+    .hold_next    (hold_next),
     .scan_en      (1'b0)
   );
 
@@ -104,6 +108,20 @@ module aid_tb;
     end
   end
 
+  // hold as the BIST controller does, and check that nothing moves meanwhile
+  int unsigned held_cycles = 0;
+
+  always @(posedge clk) begin
+    hold <= hold_next;
+    if (hold) begin
+      held_cycles <= held_cycles + 1;
+      if (aid_ready || bank_valid != '0) begin
+        $display("FAIL aiding taken or dispatched while held");
+        errors <= errors + 1;
+      end
+    end
+  end
+
   initial begin
     int unsigned start_sent;
     int          start_cycle;
@@ -138,6 +156,18 @@ module aid_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (500) @(negedge clk);
+
+    $display("holds in traffic");
+    repeat (30) begin
+      offer_percent = $urandom_range(30, 100);
+      repeat ($urandom_range(5, 60)) @(negedge clk);
+      hold_next = 1'b1;
+      repeat ($urandom_range(1, 50)) @(negedge clk);
+      hold_next = 1'b0;
+    end
+    $display("aid_tb: %0d cycles held", held_cycles);
+    offer_percent = 100;
+    repeat (200) @(negedge clk);
     offer_percent = 0;
     repeat (50) @(negedge clk);
 

@@ -26,6 +26,8 @@ module meas_tb;
   logic                   aid_reject = 1'b0;
   logic                   out_enable = 1'b1;
   logic                   bist_stop = 1'b0;
+  logic                   pause = 1'b0;
+  logic                   top_en = 1'b0;
   logic [63:0]            meas_data;
   logic                   meas_valid;
   logic                   meas_ready = 1'b0;
@@ -59,7 +61,8 @@ module meas_tb;
     .snap_carrier (snap_carrier),
     .snap_code    (snap_code),
     .snap_rvalid  (snap_rvalid),
-    .bist_en      (1'b0),
+    .pause        (pause),
+    .bist_en      (top_en),
     .bist_op      (2'd0),
     .bist_addr    (8'd0),
     .bist_pattern (2'd0),
@@ -86,11 +89,12 @@ module meas_tb;
     .snap_rvalid  (snap_rvalid),
     .out_enable   (out_enable),
     .bist_stop    (bist_stop),
+    .pause        (pause),
     .meas_data    (meas_data),
     .meas_valid   (meas_valid),
     .meas_ready   (meas_ready),
     .rec_drops    (rec_drops),
-    .bist_en      (1'b0),
+    .bist_en      (top_en),
     .bist_op      (2'd0),
     .bist_addr    (8'd0),
     .bist_pattern (2'd0),
@@ -165,8 +169,11 @@ module meas_tb;
     end
   end
 
-  // each bank sends its words for an epoch, at most one in four cycles
+  // each bank sends its words for an epoch, at most one in four cycles, and
+  // at most one word during a pause, which may arrive while the collars block
   logic [15:0] bank_epoch = '0;
+  logic [BANKS-1:0] pause_word = '0;
+  logic             bank_stopped = 1'b0;
   logic [BANKS-1:0] bank_start = '0;
   logic [BANKS-1:0] bank_busy = '0;
 
@@ -187,6 +194,8 @@ module meas_tb;
           end
           repeat ($urandom_range(0, 3)) @(negedge clk);
           @(negedge clk);
+          while (bank_stopped && pause_word[bank]) @(negedge clk);
+          pause_word[bank] = bank_stopped;
           obs_data[bank] = value;
           obs_valid[bank] = 1'b1;
           @(negedge clk);
@@ -203,7 +212,7 @@ module meas_tb;
     logic [15:0] epoch_number;
     epoch_number = epoch_count + 16'd1;
     index_sent[epoch_number] = $urandom;
-    drops_sent[epoch_number] = ($urandom_range(0, 3) == 0) ? 8'($urandom_range(0, 200)) : 8'd0;
+    drops_sent[epoch_number] = (drops_always || $urandom_range(0, 3) == 0) ? 8'($urandom_range(1, 200)) : 8'd0;
     reject_sent[epoch_number] = 1'b0;
     @(negedge clk);
     epoch_strobe = 1'b1;
@@ -227,6 +236,40 @@ module meas_tb;
     end
     repeat (gap_cycles / 2) @(negedge clk);
   endtask
+
+  // hold tracking as the controller does for a pause of N cycles: the
+  // formatter and output in cycles 0 to N + 5, the collars in 34 to N + 1,
+  // and the banks, which go on a few cycles after the formatter
+  int unsigned pause_count = 0;
+  int unsigned pause_faults = 0;
+  int unsigned pause_blocked_words = 0;
+  bit          drops_always = 1'b0;
+
+  task automatic run_pause(input int cycles);
+    bank_stopped = 1'b1;
+    for (int cycle = 0; cycle <= cycles + 5; cycle++) begin
+      pause = 1'b1;
+      top_en = (cycles > 32) && (cycle >= 34) && (cycle <= cycles + 1);
+      @(negedge clk);
+    end
+    pause = 1'b0;
+    top_en = 1'b0;
+    repeat (4) @(negedge clk);
+    bank_stopped = 1'b0;
+    pause_word = '0;
+    pause_count++;
+  endtask
+
+  always @(posedge clk) begin
+    if (pause && (snap_req || u_meas.fifo_write || u_meas.fifo_read || u_meas.pop)) begin
+      $display("FAIL snapshot read, FIFO access or output load during a pause");
+      pause_faults++;
+      errors <= errors + 1;
+    end
+    if (pause && u_obs.blocked && |u_obs.held_full) begin
+      pause_blocked_words++;
+    end
+  end
 
   initial begin
     int unsigned start_words;
@@ -284,6 +327,52 @@ module meas_tb;
     end
     out_enable = 1'b1;
     send_epoch(1500);
+
+    $display("pauses during records");
+    ready_percent = 50;
+    begin : pauses
+      int records_before;
+      records_before = records_seen;
+      fork
+        for (int epoch_number = 0; epoch_number < 6; epoch_number++) begin
+          send_epoch(700);
+        end
+        repeat (24) begin
+          repeat ($urandom_range(40, 400)) @(negedge clk);
+          run_pause($urandom_range(0, 3) == 0 ? $urandom_range(1, 8) : $urandom_range(30, 200));
+        end
+      join
+      repeat (1500) @(negedge clk);
+      $display("meas_tb: %0d pauses, %0d cycles with a word held behind a blocked collar", pause_count,
+               pause_blocked_words);
+      if (records_seen != records_before + 6) begin
+        $display("FAIL %0d of 6 records after the pauses", records_seen - records_before);
+        errors++;
+      end
+      if (pause_blocked_words == 0) begin
+        $display("FAIL no word waited behind a blocked collar");
+        errors++;
+      end
+
+      // pause the formatter in the header, which must keep its flags
+      records_before = records_seen;
+      drops_always = 1'b1;
+      fork
+        for (int epoch_number = 0; epoch_number < 3; epoch_number++) begin
+          send_epoch(700);
+        end
+        repeat (3) begin
+          @(negedge clk iff u_meas.format_state == u_meas.FORMAT_HEADER_LOW);
+          run_pause(60);
+        end
+      join
+      drops_always = 1'b0;
+      repeat (1500) @(negedge clk);
+      if (records_seen != records_before + 3) begin
+        $display("FAIL %0d of 3 records after pauses in the header", records_seen - records_before);
+        errors++;
+      end
+    end
 
     $display("BIST stops the output");
     ready_percent = 20;
