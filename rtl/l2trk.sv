@@ -82,10 +82,16 @@ module l2trk
   logic [BANKS-1:0]       cfg_read;
   logic                   out_enable;
   logic                   bist_start;
+  logic                   pause_write;
+  logic [PAUSE_W-1:0]     pause_cycles;
 
   // BIST
   logic                   bist_stop;
   logic                   bist_running;
+  logic                   bist_pause;
+  logic                   hold;
+  logic                   hold_next;
+  logic [PAUSE_W-1:0]     pause_left;
   logic                   bist_top_en;
   logic [BANKS-1:0]       bist_bank_en;
   logic [1:0]             bist_op;
@@ -140,6 +146,9 @@ module l2trk
     .rst_out_n (ring_rst_n)
   );
 
+  // hold tracking for the march and for a pause
+  assign hold = bist_stop | bist_pause;
+
   // sample FIFO and fan-out
   l2trk_smp_fifo u_smp_fifo (
     .clk_smp    (clk_smp),
@@ -159,7 +168,7 @@ module l2trk
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .epoch        (epoch),
-    .bist_stop    (bist_stop),
+    .bist_stop    (hold),
     .fifo_empty   (fifo_empty),
     .fifo_entry   (fifo_entry),
     .fifo_pop     (fifo_pop),
@@ -184,6 +193,8 @@ module l2trk
     .bank_valid   (aid_bank_valid),
     .reject       (aid_reject),
     .reject_count (aid_rejects),
+    .hold         (hold),
+    .hold_next    (hold_next),
     .scan_en      (scan_en)
   );
 
@@ -200,6 +211,7 @@ module l2trk
     .snap_carrier (snap_carrier),
     .snap_code    (snap_code),
     .snap_rvalid  (snap_rvalid),
+    .pause        (bist_pause),
     .bist_en      (bist_top_en),
     .bist_op      (bist_op),
     .bist_addr    (bist_addr),
@@ -227,6 +239,7 @@ module l2trk
     .snap_rvalid  (snap_rvalid),
     .out_enable   (out_enable),
     .bist_stop    (bist_stop),
+    .pause        (bist_pause),
     .meas_data    (meas_data),
     .meas_valid   (meas_valid),
     .meas_ready   (meas_ready),
@@ -259,6 +272,9 @@ module l2trk
     .out_enable   (out_enable),
     .bist_start   (bist_start),
     .bist_status  (bist_status),
+    .pause_write  (pause_write),
+    .pause_cycles (pause_cycles),
+    .pause_left   (pause_left),
     .smp_drops    (smp_drops),
     .rec_drops    (rec_drops),
     .aid_rejects  (aid_rejects),
@@ -270,19 +286,40 @@ module l2trk
   l2trk_bist u_bist (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
-    .start     (bist_start),
-    .stop      (bist_stop),
-    .running   (bist_running),
-    .top_en    (bist_top_en),
-    .bank_en   (bist_bank_en),
-    .op        (bist_op),
-    .addr      (bist_addr),
-    .pattern   (bist_pattern),
-    .clear     (bist_clear),
-    .top_fail  (bist_top_fail),
-    .bank_fail (bank_bist_fail),
-    .status    (bist_status)
+    .start        (bist_start),
+    .pause_write  (pause_write),
+    .pause_cycles (pause_cycles),
+    .pause_left   (pause_left),
+    .stop         (bist_stop),
+    .running      (bist_running),
+    .pause        (bist_pause),
+    .hold_next    (hold_next),
+    .top_en       (bist_top_en),
+    .bank_en      (bist_bank_en),
+    .op           (bist_op),
+    .addr         (bist_addr),
+    .pattern      (bist_pattern),
+    .clear        (bist_clear),
+    .top_fail     (bist_top_fail),
+    .bank_fail    (bank_bist_fail),
+    .status       (bist_status)
   );
+
+  // start the checks one cycle after the first reset
+  // The start values keep the assertions quiet while a simulation runs from a
+  // random or unknown state. Only the assertions read these flags, so
+  // synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= reset_seen;
+    end
+  end
 
   // register every broadcast at each bank's tap
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_tap
@@ -359,11 +396,11 @@ module l2trk
       end
     end
 
-    // BIST broadcast, gated outside a march and open during reset, so that a
-    // reset that is low from the start still clears the taps
+    // BIST broadcast, gated outside a march or pause and open during reset,
+    // so that a reset that is low from the start still clears the taps
     l2trk_clkgate u_bist_gate (
       .clk     (clk_core),
-      .enable  (bist_running || !core_rst_n),
+      .enable  (bist_running || bist_pause || !core_rst_n),
       .scan_en (scan_en),
       .gclk    (bist_clk)
     );
@@ -381,6 +418,13 @@ module l2trk
         tap_bist_addr[bank] <= bist_addr;
         tap_bist_pattern[bank] <= bist_pattern;
         tap_bist_clear[bank] <= bist_clear;
+      end
+    end
+
+    // check that no sample or aiding message reaches a bank under BIST
+    always_ff @(posedge clk_core) begin
+      if (checks_on && tap_bist_en[bank]) begin
+        assert (!tap_smp_valid[bank] && !tap_aid_valid[bank]) else $error("sample or aiding message to a bank with bist_en high");
       end
     end
   end

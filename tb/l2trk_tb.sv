@@ -1904,9 +1904,9 @@ module l2trk_tb;
   // A bank's SRAM-backed registers read 0 while its own bist_en is high, and
   // reach the SRAM before its march begins. The bench cannot see bist_en, so
   // it times the levels from the start, which lies 30 to 140 cycles before
-  // the start's ring write returns. A level takes 2 + 10*256 + 4 cycles.
+  // the start's ring write returns. A level takes 40 + 10*256 + 4 cycles.
   task automatic bist_bank_access(realtime start);
-    localparam int LEVEL_CYCLES = 2 + 10 * 256 + 4;
+    localparam int LEVEL_CYCLES = 40 + 10 * 256 + 4;
     localparam int ENTRY = 'h5A;
     for (int level = 0; level <= BANKS; level++) begin
       realtime low = start + (level * LEVEL_CYCLES + 40) * core_period;
@@ -2043,8 +2043,8 @@ module l2trk_tb;
     ring_expect(16'h0001, 1, "CTRL");
     ring_write(16'h0000, 32'hFFFF_FFFF, -2);
     check_identity();
-    ring_write(16'h0007, 32'h1234_5678, -2);
-    ring_expect(16'h0007, 0, "unmapped top address");
+    ring_write(16'h0008, 32'h1234_5678, -2);
+    ring_expect(16'h0008, 0, "unmapped top address");
     ring_write(bank_addr(0, 'h700), 32'h1234_5678, -2);
     ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
     ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
