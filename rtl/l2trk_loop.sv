@@ -1104,6 +1104,7 @@ module l2trk_loop
   ) u_state (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (state_mem_req),
     .write        (state_mem_write),
     .addr         (state_mem_addr),
@@ -1133,6 +1134,7 @@ module l2trk_loop
   ) u_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (table_mem_req),
     .write        (table_mem_write),
     .addr         (table_mem_addr),

@@ -278,6 +278,7 @@ module l2trk_meas
   ) u_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (fifo_write | fifo_read),
     .write        (fifo_write),
     .addr         (fifo_write ? write_pointer[7:0] : read_pointer[7:0]),

@@ -166,6 +166,7 @@ module l2trk_obs
   ) u_carrier (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (carrier_write | snap_grant),
     .write        (carrier_write),
     .addr         (carrier_write ? carrier_addr : snap_addr),
@@ -187,6 +188,7 @@ module l2trk_obs
   ) u_code (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (code_write | snap_grant),
     .write        (code_write),
     .addr         (code_write ? code_addr : snap_addr),

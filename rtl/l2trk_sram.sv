@@ -7,6 +7,7 @@ module l2trk_sram #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // functional port, read data registered two cycles after the request
   input  logic              req,
@@ -38,6 +39,7 @@ module l2trk_sram #(
   logic [WIDTH-1:0]  mem_dout;
   logic              read_issued;
   logic              func_read_issued;
+  logic              clk_read;
 
   l2trk_bist_collar #(
     .WORDS (WORDS),
@@ -115,10 +117,17 @@ module l2trk_sram #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rdata <= mem_dout;
-    end
+  // Clock the read register only after a read, so that the macro's output
+  // goes straight to the flops. The read is the slowest path of the block.
+  l2trk_clkgate u_read_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    rdata <= mem_dout;
   end
 
 endmodule

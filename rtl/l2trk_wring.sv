@@ -295,6 +295,7 @@ module l2trk_wring
   ) u_ring (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .req          (mem_req),
     .write        (mem_write),
     .addr         (mem_addr),

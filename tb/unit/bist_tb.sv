@@ -55,6 +55,7 @@ module bist_tb;
     ) u_sram (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .req          (1'b0),
       .write        (1'b0),
       .addr         ('0),
@@ -110,6 +111,7 @@ module bist_tb;
       ) u_sram (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .req          (1'b0),
         .write        (1'b0),
         .addr         ('0),

@@ -85,6 +85,7 @@ module wring_tb;
   ) u_state (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .req          (moment_req | tb_req),
     .write        (moment_req ? moment_write : tb_write),
     .addr         (moment_req ? moment_addr : tb_addr),
