@@ -54,7 +54,7 @@ module l2trk_bank
   localparam int LOOP_UNIT = LANES + 4;
   localparam int UNITS = LANES + 5;
 
-  logic [UNITS-1:0]                      stage_rst;
+  logic [UNITS-1:0]                      stage_rst_n;
   logic [UNITS-1:0]                      unit_rst_n;
 
   // BIST broadcast after the port register
@@ -174,18 +174,21 @@ module l2trk_bank
   // unit's region. The flops are equal, and synthesis keeps them apart only
   // because the flow keeps every register, so check the netlist after a
   // change to the synthesis settings. The flops hold the units' reset active
-  // high, so that a two-state simulation, which starts every flop at 0, still
-  // sees the units' reset fall when rst_core_n falls.
+  // low, so that synthesis builds each as a reset flop of its register's
+  // polarity, which the equivalence checker can pair with the register.
+  // A two-state simulation starts the stage at 0 with the units held, so their
+  // reset first falls at the second reset pulse, and flops behind clock gates
+  // take their reset values only then. Pulse the reset twice in such a bench.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      stage_rst <= '1;
+      stage_rst_n <= '0;
     end else begin
-      stage_rst <= '0;
+      stage_rst_n <= '1;
     end
   end
 
   // Scan must control every flop, so test mode takes the bank's reset as it arrives.
-  assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : ~stage_rst;
+  assign unit_rst_n = test_mode ? {UNITS{rst_core_n}} : stage_rst_n;
 
   l2trk_bank_ctl u_ctl (
     .clk              (clk_core),
