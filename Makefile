@@ -289,10 +289,14 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 	exit $$status
 
 # Equivalence of each level's routed netlist with the RTL
-.PHONY: equivalence
-equivalence: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
+# The bank's RTL is compared once in each mode, with test_mode held.
+.PHONY: equivalence equivalence-bank equivalence-top
+equivalence: equivalence-bank equivalence-top
+equivalence-bank: $(BANK_DIR)/final.odb
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/final.v \
-	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n"
+	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n" \
+	  test_mode
+equivalence-top: $(TOP_DIR)/final.odb
 	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final.v \
 	  $(TOP_DIR)/synth/stages $(TOP_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
 	  "clk_core clk_smp clk_ring" "rst_core_n rst_smp_n rst_ring_n"
