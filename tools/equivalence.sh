@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last netlist with the RTL
 #
-# Usage: equivalence.sh LEVEL SYNTH_NETLIST LAST_NETLIST STAGES WORK "RTL FILES" "LIBERTY FILES" "BLACK BOXES" "CLOCKS" "RESETS"
+# Usage: equivalence.sh LEVEL SYNTH_NETLIST LAST_NETLIST STAGES WORK "RTL FILES" "LIBERTY FILES" "BLACK BOXES" "CLOCKS" "RESETS" [MODE_INPUT]
 # with THREADS and DEFINES (macros as NAME=VALUE) from the environment.
-# Two jobs: the RTL against the synthesized netlist, guided by the synthesis
-# stages, then the synthesized netlist against the last one register by
-# register. Each runs in WORK, a real folder, since the checker refuses
-# paths through a link and inputs in its own folder.
+# The RTL against the synthesized netlist, guided by the synthesis stages,
+# once for each value of MODE_INPUT if it is given, then the synthesized
+# netlist against the last one register by register. Each job runs in WORK,
+# a real folder, since the checker refuses paths through a link and inputs
+# in its own folder.
 set -euo pipefail
-level=$1 synthesized=$2 last=$3 stages=$4 work=$5 rtl=$6 libs=$7 boxes=$8 clocks=$9 resets=${10}
+level=$1 synthesized=$2 last=$3 stages=$4 work=$5 rtl=$6 libs=$7 boxes=$8 clocks=$9 resets=${10} mode_input=${11:-}
 threads=${THREADS:-8}
 
 work=$(realpath -m "$work")
@@ -84,10 +85,10 @@ map() {
   printf '}'
 }
 
-# Write one job: name, golden, candidate, then lines of its own
+# Write one job: name, golden, candidate, held inputs, then lines of its own
 job() {
-  local name=$1 golden=$2 candidate=$3
-  shift 3
+  local name=$1 golden=$2 candidate=$3 held=$4
+  shift 4
   {
     echo "input_paths:"
     echo "  - ['in/$golden', 'in/ref.v.boxes']"
@@ -96,7 +97,7 @@ job() {
     echo "verilog_design2_top: '$level'"
     echo "liberty_files: $(list $(for lib in $libs; do realpath "$lib"; done))"
     echo "clock: $(list $clocks)"
-    echo "constants: {scan_en: 0}"
+    echo "constants: {scan_en: 0$held}"
     echo "budget_wall_s: 1200"
     echo "threads: $threads"
     echo "report_json: 'report_$name.json'"
@@ -104,24 +105,31 @@ job() {
     printf '%s\n' "$@"
   } > "$work/job_$name.yaml"
 }
-# Glitches on clocks and clears go unjudged in the RTL job (control_rule
-# off): the top has several clocks, and in the bank the units take their
-# clears from the reset stage's flops, which synthesis builds as reset flops
-# that hold the complement, since the kit has no flop with a set alone. The
-# rule asks a register that drives a clear for a partner of its own in the
-# reference, finds none for these, and the search then ran out of its
-# budget. The layout job keeps the rule on a single clock, where the stage
-# flops pair one to one.
-layout_options=()
+# The control rule stays off at a level with several clocks, where glitches
+# on clocks and clears go unjudged.
+# The rule passes a register with a preset, which synthesis builds as a reset
+# flop holding the complement, only where its clear comes from one input or
+# one flop. A test multiplexer on the clears breaks that, and while it
+# switches it could pulse a clear. Run the RTL job with the mode input held
+# at 0 and again at 1, as the modes hold it in the constraints.
+options=()
 if [ "$(wc -w <<< "$clocks")" -gt 1 ]; then
-  layout_options+=("control_rule: off")
+  options+=("control_rule: off")
 fi
-job rtl ref.v synth.v "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']" \
-  "reset: $(map $resets)" "reset_cycles: 4" "control_rule: off"
-job layout synth_unscanned.v last_unscanned.v "registers: paired" "mode: strict" "${layout_options[@]}"
+rtl_options=("mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']"
+  "reset: $(map $resets)" "reset_cycles: 4" "${options[@]}")
+if [ -n "$mode_input" ]; then
+  job rtl ref.v synth.v ", $mode_input: 0" "${rtl_options[@]}"
+  job rtl_test ref.v synth.v ", $mode_input: 1" "${rtl_options[@]}"
+  jobs="rtl rtl_test layout"
+else
+  job rtl ref.v synth.v "" "${rtl_options[@]}"
+  jobs="rtl layout"
+fi
+job layout synth_unscanned.v last_unscanned.v "" "registers: paired" "mode: strict" "${options[@]}"
 
 cd "$work"
-for name in rtl layout; do
+for name in $jobs; do
   echo "equivalence: $level, job $name"
   status=0
   eqcheck --config "job_$name.yaml" > "run_$name.log" 2>&1 || status=$?
