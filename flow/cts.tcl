@@ -13,7 +13,15 @@ file delete $build/cts_latency.rpt
 # set a sink's early and late arrival 0.14 to 0.20 ns apart across its 1.3 ns
 # of insertion delay.
 set max_skew [dict get {l2trk_bank 0.1 l2trk 0.12} $level]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
+# Left to choose, the tree builder can balance the bank with about 130 buffers
+# of size 16 in its upper levels, about 6,000 um2, where inverter pairs and
+# buffers of size 8 serve as well, so the bank's list leaves that buffer out.
+if {$level eq "l2trk_bank"} {
+  set tree_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew -buf_list $tree_cells
+} else {
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
+}
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
