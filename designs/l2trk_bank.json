@@ -64,7 +64,8 @@
       "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
-      "+test=ring+holds"
+      "+test=ring+holds",
+      "+test=closed_set"
     ]
   },
   "spec": "doc/specification.rst",

@@ -478,6 +478,10 @@ package l2trk_model;
     bit obs_phase_known [N];
     bit obs_cn0_known [N];
 
+    // closed set in loop state words 24 to 35 at LANES = 2, copied at each epoch sample
+    bit [63:0] closed [N][2];
+    bit closed_known [N][2];
+
     function new(int b);
       index = b;
       for (int j = 0; j < N; j++) ctx[j] = new();
@@ -492,6 +496,7 @@ package l2trk_model;
         received_known[j] = 0;
         cn0_known[j] = 0;
         m_known[j] = 0;
+        closed_known[j] = '{0, 0};
       end
       core_reset();
     endfunction
@@ -536,6 +541,8 @@ package l2trk_model;
         m4[j] = 0;
         {freq_known[j], aid_car_known[j], aid_code_known[j], received_known[j], cn0_known[j]} = '1;
         m_known[j] = 4'hF;
+        closed[j] = '{0, 0};
+        closed_known[j] = '{1, 1};
       end
       for (int e = 0; e < 256; e++) begin
         table_position[e] = -2;
@@ -559,6 +566,7 @@ package l2trk_model;
       for (int j = 0; j < N; j++) begin
         {freq_known[j], aid_car_known[j], aid_code_known[j], received_known[j], cn0_known[j]} = '0;
         m_known[j] = 0;
+        closed_known[j] = '{0, 0};
       end
       for (int e = 0; e < 256; e++) begin
         table_position[e] = -1;
@@ -709,6 +717,13 @@ package l2trk_model;
         // rates. The set that opens starts from zero, since the loop unit
         // has not cleared the abandoned channels in it.
         pass_bit = period;
+        if (LANES == 2) begin
+          for (int j = 0; j < N; j++) begin
+            closed[j][0] = {16'b0, 24'(integ[period][j][0]), 24'(integ[period][j][1])};
+            closed[j][1] = {16'b0, 24'(integ[period][j][2]), 24'(integ[period][j][3])};
+            closed_known[j] = '{integ_known[period][j], integ_known[period][j]};
+          end
+        end
         period = ~period;
         for (int j = 0; j < N; j++) begin
           for (int k = 0; k < 4; k++) integ[period][j][k] = 0;
@@ -734,7 +749,10 @@ package l2trk_model;
         int word = addr[6:1];
         int j = word / 4;
         int w = word % 4;
-        if (j < N) begin
+        if (LANES == 2 && word >= 24 && word < 24 + 2 * N) begin
+          // The next copy overwrites the word, and the loop unit may read it first.
+          closed_known[(word - 24) / 2][word % 2] = 0;
+        end else if (j < N) begin
           case ({w[1:0], addr[0]})
             3'b000: begin aid_car[j] = d; aid_car_known[j] = 1; end
             3'b001: begin freq[j] = d; freq_known[j] = 1; end
@@ -777,6 +795,10 @@ package l2trk_model;
         int word = addr[6:1];
         int j = word / 4;
         int w = word % 4;
+        if (LANES == 2 && word >= 24 && word < 24 + 2 * N) begin
+          known = closed_known[(word - 24) / 2][word % 2];
+          return addr[0] ? closed[(word - 24) / 2][word % 2][63:32] : closed[(word - 24) / 2][word % 2][31:0];
+        end
         if (j >= N) return 0;
         case ({w[1:0], addr[0]})
           3'b000: begin known = aid_car_known[j]; return aid_car[j]; end

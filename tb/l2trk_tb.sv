@@ -2196,6 +2196,58 @@ module l2trk_tb;
       ring_expect_model(context_addr(b * BANK_CHANNELS + BANK_CHANNELS - 1, words[b]), "word after a held write");
   endtask
 
+  // First sample from a position on that closes a window of a channel.
+  function automatic int closing_sample(int c, int from);
+    Channel copy;
+    bit [5:0][14:0] dump;
+    model.run_to(smp_sent);
+    copy = model.bank[c / BANK_CHANNELS].ctx[c % BANK_CHANNELS].copy();
+    for (int p = smp_sent; p < smp_sent + 4 * EPOCH_SPACING; p++)
+      if (copy.step(0, 0, dump) && p >= from) return p;
+    return -1;
+  endfunction
+
+  function automatic bit [15:0] closed_addr(int b, int j, int k, int half);
+    return bank_addr(b, 'h200 | ((24 + 2 * j + k) << 1) | half);
+  endfunction
+
+  // closed_set: every channel keeps its reset code, so all close on one
+  // sample, and three epochs fall on such bursts. The last products of the
+  // ending period are still on their way while the copies start, and the
+  // three epochs cover both values of the period bit. Bank 0's closed words
+  // are read back after each epoch.
+  task automatic test_closed_set();
+    int first_record, position;
+    restart_run();
+    first_record = records_checked;
+    if (LANES != 2) begin
+      $display("closed_set: no closed set words at %0d lanes", LANES);
+      return;
+    end
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    for (int j = 0; j < BANK_CHANNELS; j++) ring_write(context_addr(j, 0), 32'h0131_7A00 * (j + 1), 0);
+    add_random_samples(3 * EPOCH_SPACING + 400);
+    smp_run = 1;
+
+    for (int e = 0; e < 3; e++) begin
+      position = closing_sample(BANK_CHANNELS - 1, 300 + e * EPOCH_SPACING);
+      for (int j = 0; j < BANK_CHANNELS; j++)
+        if (closing_sample(j, position) != position) fail($sformatf("closed_set: channel %0d does not close on sample %0d", j, position));
+      $display("closed_set: epoch %0d on sample %0d, where every channel closes a window", e, position);
+      epoch_at(position);
+      pause_at(position + 40);
+      model.run_to(smp_sent);
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        if (!(model.bank[0].closed_known[j][0] && model.bank[0].closed_known[j][1])) fail($sformatf("closed_set: the model lost channel %0d's sums", j));
+        for (int h = 0; h < 4; h++)
+          ring_expect_model(closed_addr(0, j, h / 2, h % 2), $sformatf("closed set of channel %0d after epoch %0d", j, e));
+      end
+      resume();
+    end
+    wait_samples_sent(3 * EPOCH_SPACING + 400);
+    wait_records(first_record + 3);
+  endtask
+
   // overflow: the front end runs faster than the fan-out reads, so the FIFO
   // fills and drops samples; every sample sent is received or counted
   task automatic test_overflow();
@@ -2244,7 +2296,7 @@ module l2trk_tb;
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
     TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
-    TEST_OVERFLOW
+    TEST_OVERFLOW, TEST_CLOSED_SET
   } test_t;
   test_t test_plan [$];
   string plan_names [$];
@@ -2270,6 +2322,7 @@ module l2trk_tb;
       "ring": return TEST_RING;
       "holds": return TEST_HOLDS;
       "overflow": return TEST_OVERFLOW;
+      "closed_set": return TEST_CLOSED_SET;
       default: return NO_TEST;
     endcase
   endfunction
@@ -2373,6 +2426,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_OVERFLOW);
     if (errors == 0) test_overflow();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_CLOSED_SET);
+    if (errors == 0) test_closed_set();
     tests_done++;
   end
 
