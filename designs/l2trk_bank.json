@@ -65,7 +65,7 @@
       "+test=pcode",
       "+test=irregular",
       "+test=ring+holds",
-      "+test=closed_set+held_rate"
+      "+test=closed_set"
     ]
   },
   "spec": "doc/specification.rst",

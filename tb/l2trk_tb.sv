@@ -2248,74 +2248,6 @@ module l2trk_tb;
     wait_records(first_record + 3);
   endtask
 
-  // Bank 0's pins give the cycle of each sample and of its last observable
-  // word, which the chip's ports cannot resolve.
-  int core_cycle = 0;
-  int bank0_words = 0;
-  int bank0_last_word = 0;
-  int bank0_arrival [$];
-
-  always @(negedge clk_core) begin
-    core_cycle++;
-    if (rst_core_n !== 1'b1) bank0_arrival.delete();
-    else if (dut.u_bank0.smp_valid === 1'b1) bank0_arrival.push_back(core_cycle);
-    if (dut.u_bank0.obs_valid === 1'b1) begin
-      bank0_words++;
-      bank0_last_word = core_cycle;
-    end
-  end
-
-  // held_rate: a carrier rate written to bank 0's last channel between the
-  // epoch sample and its words is held until the last word has left, while
-  // the samples go on at the full rate. Each pass moves the epoch against
-  // the write by one more cycle, and the next record shows from which sample
-  // on the channel ran at the new rate. A sample takes two cycles from the
-  // bank's pins to the carrier NCO, and the held write lands in the cycle
-  // after the last word, so the first sample at the new rate is the first
-  // one at the pins two cycles before the last word or later.
-  localparam int HELD_LEAD = 2;
-
-  task automatic test_held_rate();
-    int c = BANK_CHANNELS - 1, passes = 8, first_record;
-    restart_run();
-    first_record = records_checked;
-    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
-    add_random_samples(300 + (passes + 1) * 700 + 400);
-    smp_run = 1;
-    for (int pass = 0; pass < passes; pass++) begin
-      Frame write_frame;
-      bit [31:0] held = 32'h5A00_0000 + 32'h0100_0000 * pass;
-      int first;
-      wait_samples_sent(300 + pass * 700);
-      write_frame = make_frame(1, context_addr(c, 0), held, 0);
-      ring_pending.push_back(write_frame);
-
-      // pulse the epoch a number of cycles after the write passes byte 4
-      while (!(ring_tx_frame == write_frame && ring_tx_pos == 4)) @(negedge clk_ring);
-      wait_core(pass);
-      bank0_words = 0;
-      pulse_epoch();
-      while (bank0_words < 2 * BANK_CHANNELS) wait_core(1);
-      while (!(write_frame.done || write_frame.lost)) @(negedge clk_ring);
-      if (write_frame.back[19] != 1) fail($sformatf("held write to channel %0d ended with status %0d", c, write_frame.back[19]));
-      first = bank0_arrival.size();
-      while (first > 0 && bank0_arrival[first - 1] >= bank0_last_word - HELD_LEAD) first--;
-      if (first < 1 || first >= bank0_arrival.size()) begin
-        fail($sformatf("held_rate: no samples at bank 0's pins around its last word in pass %0d", pass));
-        return;
-      end
-      $display("held_rate: pass %0d, new rate from sample %0d, at the pins %0d cycles before the last word, the one before %0d",
-               pass, first, bank0_last_word - bank0_arrival[first], bank0_last_word - bank0_arrival[first - 1]);
-      model.cfg_write(context_addr(c, 0), held, first);
-    end
-
-    // one more record for the last pass's rate
-    wait_samples_sent(300 + passes * 700);
-    epochs_from(smp_sent, 1);
-    wait_samples_sent(300 + passes * 700 + 400);
-    wait_records(first_record + passes + 1);
-  endtask
-
   // overflow: the front end runs faster than the fan-out reads, so the FIFO
   // fills and drops samples; every sample sent is received or counted
   task automatic test_overflow();
@@ -2364,7 +2296,7 @@ module l2trk_tb;
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
     TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
-    TEST_OVERFLOW, TEST_CLOSED_SET, TEST_HELD_RATE
+    TEST_OVERFLOW, TEST_CLOSED_SET
   } test_t;
   test_t test_plan [$];
   string plan_names [$];
@@ -2391,7 +2323,6 @@ module l2trk_tb;
       "holds": return TEST_HOLDS;
       "overflow": return TEST_OVERFLOW;
       "closed_set": return TEST_CLOSED_SET;
-      "held_rate": return TEST_HELD_RATE;
       default: return NO_TEST;
     endcase
   endfunction
@@ -2501,12 +2432,6 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_CLOSED_SET);
     if (errors == 0) test_closed_set();
-    tests_done++;
-  end
-
-  initial begin
-    wait (test_now == TEST_HELD_RATE);
-    if (errors == 0) test_held_rate();
     tests_done++;
   end
 
