@@ -57,15 +57,14 @@
       "+test=tracking+early_epoch",
       "+test=reset_core",
       "+test=reset_smp+overflow",
-      "+test=reset_ring",
+      "+test=reset_ring+closed_set",
       "+test=reset_all",
       "+test=backpressure+state_load",
       "+test=bist",
       "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
-      "+test=ring+holds",
-      "+test=closed_set"
+      "+test=ring+holds"
     ]
   },
   "spec": "doc/specification.rst",
