@@ -57,7 +57,7 @@
       "+test=tracking+early_epoch",
       "+test=reset_core",
       "+test=reset_smp+overflow",
-      "+test=reset_ring",
+      "+test=reset_ring+closed_set",
       "+test=reset_all",
       "+test=backpressure+state_load",
       "+test=bist",
