@@ -85,6 +85,12 @@ module bank_corner_tb;
   // Reset and port access
 
   task automatic reset_bank();
+    // pulse the reset once ahead, because a two-state simulation starts the
+    // bank's reset stage at 0, so that only a second pulse reaches every unit
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
     rst_n = 1'b0;
     smp_valid = 1'b0;
     smp_epoch = 1'b0;
