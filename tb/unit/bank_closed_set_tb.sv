@@ -259,12 +259,6 @@ module bank_closed_set_tb;
   endtask
 
   task automatic reset_bank();
-    // pulse the reset once ahead, because a two-state simulation starts the
-    // bank's reset stage at 0, so that only a second pulse reaches every unit
-    rst_n = 1'b0;
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(negedge clk);
     rst_n = 1'b0;
     smp_valid = 1'b0;
     smp_epoch = 1'b0;
@@ -281,6 +275,12 @@ module bank_closed_set_tb;
       end
     end
     repeat (20) @(negedge clk);
+    // pulse the reset once more, because a two-state simulation starts the
+    // bank's reset stage at 0, so that the first pulse makes no edge at the units
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
   endtask

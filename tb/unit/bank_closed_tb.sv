@@ -78,12 +78,6 @@ module bank_closed_tb;
   // Reset and port access
 
   task automatic reset_bank();
-    // pulse the reset once ahead, because a two-state simulation starts the
-    // bank's reset stage at 0, so that only a second pulse reaches every unit
-    rst_n = 1'b0;
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(negedge clk);
     rst_n = 1'b0;
     smp_valid = 1'b0;
     smp_epoch = 1'b0;
@@ -96,6 +90,12 @@ module bank_closed_tb;
     bist_pattern = 2'd0;
     bist_clear = 1'b0;
     repeat (40) @(negedge clk);
+    // pulse the reset once more, because a two-state simulation starts the
+    // bank's reset stage at 0, so that the first pulse makes no edge at the units
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
   endtask

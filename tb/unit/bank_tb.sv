@@ -227,12 +227,6 @@ module bank_tb;
     // start high so that the reset has a falling edge in every simulator
     rst_n = 1'b1;
     #1;
-    // pulse the reset once ahead, because a two-state simulation starts the
-    // bank's reset stage at 0, so that only a second pulse reaches every unit
-    rst_n = 1'b0;
-    repeat (2) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(negedge clk);
     rst_n = 1'b0;
     aid_valid = 1'b0;
     aid_data = '0;
@@ -242,6 +236,12 @@ module bank_tb;
     cfg_read = 1'b0;
     bist_en = 1'b0;
     repeat (5) @(negedge clk);
+    // pulse the reset once more, because a two-state simulation starts the
+    // bank's reset stage at 0, so that the first pulse makes no edge at the units
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 

@@ -136,14 +136,14 @@ module bank_write_race_tb;
     // start high so that the reset has a falling edge in every simulator
     rst_n = 1'b1;
     #1;
-    // pulse the reset once ahead, because a two-state simulation starts the
-    // bank's reset stage at 0, so that only a second pulse reaches every unit
     rst_n = 1'b0;
-    repeat (2) @(negedge clk);
+    repeat (5) @(negedge clk);
+    // pulse the reset once more, because a two-state simulation starts the
+    // bank's reset stage at 0, so that the first pulse makes no edge at the units
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     rst_n = 1'b0;
-    repeat (5) @(negedge clk);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
