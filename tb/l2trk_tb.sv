@@ -195,6 +195,7 @@ module l2trk_tb;
     bit done;
     bit lost;
     int exec_position;
+    realtime exec_time;
   endclass
 
   Frame ring_pending [$];
@@ -286,7 +287,10 @@ module l2trk_tb;
         if (!ring_tx_frame.lost) ring_flight.push_back(ring_tx_frame);
         ring_frames++;
       end
-      if (ring_tx_pos == 8) ring_tx_frame.exec_position = smp_sent;
+      if (ring_tx_pos == 8) begin
+        ring_tx_frame.exec_position = smp_sent;
+        ring_tx_frame.exec_time = $realtime;
+      end
       ring_tx_pos++;
       if (ring_tx_pos == FRAME_BYTES) begin
         ring_tx_pos = -1;
@@ -2043,8 +2047,8 @@ module l2trk_tb;
     ring_expect(16'h0001, 1, "CTRL");
     ring_write(16'h0000, 32'hFFFF_FFFF, -2);
     check_identity();
-    ring_write(16'h0007, 32'h1234_5678, -2);
-    ring_expect(16'h0007, 0, "unmapped top address");
+    ring_write(16'h0008, 32'h1234_5678, -2);
+    ring_expect(16'h0008, 0, "unmapped top address");
     ring_write(bank_addr(0, 'h700), 32'h1234_5678, -2);
     ring_expect(bank_addr(0, 'h700), 0, "unmapped bank address");
     ring_expect(bank_addr(0, 'h0FA), 0, "context word 10");
@@ -2237,6 +2241,332 @@ module l2trk_tb;
     if (drops != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", drops, phase_drops));
   endtask
 
+  // Pause and resume ------------------------------------------------------
+
+  localparam bit [15:0] PAUSE_ADDR = 16'h0007;
+  localparam int PAUSE_TABLE_ENTRY = 'hA5;
+
+  // Pauses that the sample FIFO absorbs, and the offsets of the epoch pulse
+  // from byte 4 of the first of three pause frames sent back to back.
+  int pause_lengths [$] = '{1, 2, 3, 5, 8, 13, 31, 32, 33, 34, 21, 36, 40, 34, 33};
+  int pause_leads [$] = '{56, 36, 20};
+  int pause_epoch_lengths [$] = '{33, 13, 34, 8, 32, 40, 34, 31, 3};
+  int pause_count = 0;
+  int pause_idle_checks = 0;
+  int pause_aid_waits = 0;
+
+  function automatic Frame pause_request(int cycles);
+    return make_frame(1, PAUSE_ADDR, 32'(cycles), 0);
+  endfunction
+
+  task automatic frame_wait(Frame f, string what);
+    int waited = 0;
+    while (!f.done && !f.lost && waited < 2000) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (!f.done || f.lost || f.back[19] != 1)
+      fail($sformatf("%s (%h): ring status %0d", what, {f.bytes[2], f.bytes[3]}, f.done ? f.back[19] : 8'hFF));
+  endtask
+
+  // Read BIST_PAUSE and compare it with the cycles left of the pause that
+  // frame started. Both requests cross to the core on the same path, so their
+  // times at byte 8 differ by the cycles that have passed.
+  task automatic pause_expect_left(Frame started, int cycles, string what);
+    Frame f = make_frame(0, PAUSE_ADDR, 0, 0);
+    int passed, left;
+    ring_pending.push_back(f);
+    frame_wait(f, what);
+    passed = int'((f.exec_time - started.exec_time) / core_period + 0.5);
+    left = {f.back[22], f.back[23]};
+    if ({f.back[20], f.back[21]} != 0 || left < cycles - passed - 3 || left > cycles - passed + 3)
+      fail($sformatf("%s: BIST_PAUSE reads %0d, %0d cycles into a pause of %0d", what,
+                     {f.back[20], f.back[21], f.back[22], f.back[23]}, passed, cycles));
+    else
+      $display("  %s: %0d cycles left, %0d cycles into a pause of %0d", what, left, passed, cycles);
+  endtask
+
+  // Count the longest stretch of aid_ready low around a pause request, and
+  // whether messages were offered meanwhile.
+  task automatic pause_watch_ready(Frame f, int cycles, output int longest, output bit idle);
+    int stretch = 0;
+    longest = 0;
+    idle = 1;
+    while (!(ring_tx_frame == f && ring_tx_pos >= 6) && !f.done && !f.lost) @(posedge clk_ring);
+    repeat (cycles + 80) begin
+      @(negedge clk_core);
+      if (aid_queue.size() > 0 || aid_valid === 1'b1) idle = 0;
+      if (aid_ready === 1'b0) stretch++;
+      else stretch = 0;
+      if (stretch > longest) longest = stretch;
+    end
+  endtask
+
+  // One short pause. With no aiding on offer, aid_ready must stay low for the
+  // pause's cycles and no longer; with messages on offer they wait.
+  task automatic pause_short(int cycles, int messages);
+    Frame f = pause_request(cycles);
+    int longest;
+    bit idle;
+    ring_pending.push_back(f);
+    fork
+      pause_watch_ready(f, cycles, longest, idle);
+      begin
+        while (!(ring_tx_frame == f && ring_tx_pos >= 6) && !f.done) @(posedge clk_ring);
+        for (int k = 0; k < messages; k++) begin
+          int c = $urandom % CHANNELS;
+          bit [95:0] m = aid_rates(c, 32'($signed($urandom % 4000) - 2000) * 32'd4096,
+                                   CODE_RATE_RESET + 32'($urandom % 20000) - 32'd10000);
+          if (k == 2) m[95:90] = 6'(CHANNELS + $urandom % (64 - CHANNELS));
+          aid_queue.push_back(m);
+        end
+        frame_wait(f, $sformatf("pause of %0d cycles", cycles));
+      end
+    join
+    pause_count++;
+    if (messages > 0) pause_aid_waits++;
+    if (idle) begin
+      pause_idle_checks++;
+      if (longest < cycles + 4 || longest > cycles + 8)
+        fail($sformatf("pause of %0d cycles held aid_ready low for %0d cycles", cycles, longest));
+    end
+  endtask
+
+  // Short pauses at free phases between other ring traffic, until a sample.
+  task automatic pause_traffic(int limit, int aid_from, int aid_to, ref int step);
+    while (smp_sent < limit) begin
+      int cycles = pause_lengths[step % pause_lengths.size()];
+      bit aiding = smp_sent >= aid_from && smp_sent < aid_to && step % 3 != 2;
+      repeat ($urandom % 20) @(negedge clk_ring);
+      pause_short(cycles, aiding ? 4 : 0);
+      case (step % 4)
+        0: ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE after a short pause");
+        1: ring_expect(16'h0003, 0, "SMP_DROPS after a short pause");
+        default: read_window_entry(step % BANKS, 64);
+      endcase
+      step++;
+    end
+  endtask
+
+  // Three pauses sent back to back, the epoch pulse placed against the first,
+  // so that they meet the epoch sample, the closed set copies, the
+  // observable return and the record leaving.
+  task automatic pause_epoch(int position, int k);
+    Frame f [3];
+    realtime pulse;
+    wait_samples_sent(position);
+    for (int n = 0; n < 3; n++) begin
+      f[n] = pause_request(pause_epoch_lengths[(3 * k + n) % pause_epoch_lengths.size()]);
+      ring_pending.push_back(f[n]);
+    end
+    while (!(ring_tx_frame == f[0] && ring_tx_pos >= 4)) @(posedge clk_ring);
+    wait_core(pause_leads[k % pause_leads.size()] + $urandom % 6);
+    pulse_epoch();
+    pulse = $realtime - core_period;
+    for (int n = 0; n < 3; n++) frame_wait(f[n], "pause at the epoch");
+    pause_count += 3;
+    $display("epoch %0d near sample %0d, pauses of %0d, %0d and %0d cycles sent %0.0f, %0.0f and %0.0f cycles after the pulse",
+             k + 1, smp_sent, {f[0].bytes[6], f[0].bytes[7]}, {f[1].bytes[6], f[1].bytes[7]}, {f[2].bytes[6], f[2].bytes[7]},
+             (f[0].exec_time - pulse) / core_period, (f[1].exec_time - pulse) / core_period,
+             (f[2].exec_time - pulse) / core_period);
+  endtask
+
+  // A pause that the memory test ends: the SRAM-backed registers read 0,
+  // writes of 0 are ignored, and BIST_START ends the pause. The march also
+  // leaves every SRAM word at zero for the traffic that follows.
+  task automatic pause_march();
+    localparam int CYCLES = 2400;
+    Frame f = pause_request(CYCLES);
+    logic [31:0] status;
+    realtime start;
+    int cycles;
+    ring_pending.push_back(f);
+    frame_wait(f, "pause before the memory test");
+    pause_expect_left(f, CYCLES, "pause before the memory test");
+    ring_expect(16'h0002, 0, "BIST_STATUS during a pause");
+    ring_expect(bank_addr(0, 'h100 | PAUSE_TABLE_ENTRY), 0, "bank 0 weight table during a pause");
+    ring_expect(loop_addr(BANK_CHANNELS + 1, 1, 1), 0, "bank 1 loop state during a pause");
+    ring_expect(bank_addr(2, 'h401), 0, "bank 2 window ring during a pause");
+    ring_expect(loop_addr(3 * BANK_CHANNELS + 2, 2, 0), 0, "bank 3 moments during a pause");
+    ring_write(PAUSE_ADDR, 0, -2);
+    pause_expect_left(f, CYCLES, "after a write of 0");
+
+    ring_write(16'h0001, 32'h3, -2);
+    start = $realtime;
+    ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE once BIST_START has ended the pause");
+    ring_read_raw(16'h0002, status);
+    if (status[1:0] !== 2'b10) fail($sformatf("BIST_STATUS %b after BIST_START during a pause", status));
+    ring_write(PAUSE_ADDR, 100, -2);
+    ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE written while the march runs");
+    do begin
+      repeat (40) @(negedge clk_ring);
+      ring_read_raw(16'h0002, status);
+    end while (status[0] !== 1'b1 && $realtime - start < 200000.0);
+    cycles = int'(($realtime - start) / core_period);
+    if (status !== 32'h1) fail($sformatf("memory test started during a pause: status %b after %0d cycles", status, cycles));
+    if (cycles < 5 * 10 * 256) fail($sformatf("march started during a pause took only %0d cycles", cycles));
+    ring_write(PAUSE_ADDR, 100, -2);
+    ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE written after the march");
+    $display("  march started during a pause, done within %0d cycles", cycles);
+
+    #1;
+    rst_core_n = 0;
+    #200;
+    rst_core_n = 1;
+    wait_core(40);
+    model.core_reset();
+    model.bist_clear();
+    ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE after the core reset");
+  endtask
+
+  // A pause far longer than the FIFO lasts, while a record leaves: samples
+  // are dropped and counted, aiding and the output wait, ring requests go on
+  // and the SRAM-backed registers read 0 and ignore writes.
+  task automatic pause_long(int cycles, int b);
+    Frame f = pause_request(cycles);
+    bit [31:0] table_before, state_before, table_after, state_after, received [2], drops;
+    int moved = 0, taken = 0, ready_high = 0, watched = 0;
+    realtime last;
+    ring_read(bank_addr(b, 'h100 | PAUSE_TABLE_ENTRY), table_before);
+    ring_read(loop_addr(b * BANK_CHANNELS, 0, 1), state_before);
+
+    // aiding on offer as the pause starts
+    ring_pending.push_back(f);
+    while (!(ring_tx_frame == f && ring_tx_pos >= 7) && !f.done) @(posedge clk_ring);
+    for (int k = 0; k < 8; k++) aid_queue.push_back(aid_rates(b * BANK_CHANNELS + k % BANK_CHANNELS, 32'h0004_0000 * k, CODE_RATE_RESET));
+    aid_queue.push_back(aid_window(CHANNELS + 2, 20, 0));
+    frame_wait(f, "long pause");
+    last = f.exec_time + (cycles - 40) * core_period;
+    fork
+      begin
+        int words = meas_words, aids = aid_taken.size();
+        while ($realtime < last) begin
+          @(negedge clk_core);
+          watched++;
+          if (aid_ready !== 1'b0) ready_high++;
+        end
+        moved = meas_words - words;
+        taken = aid_taken.size() - aids;
+      end
+      begin
+        pause_expect_left(f, cycles, "long pause");
+        ring_read(bank_addr(b, 'h604), received[0]);
+        ring_expect(16'h0002, 0, "BIST_STATUS during a long pause");
+        ring_expect(bank_addr(b, 'h100 | PAUSE_TABLE_ENTRY), 0, "weight table during a long pause");
+        ring_expect(loop_addr(b * BANK_CHANNELS, 0, 1), 0, "loop state during a long pause");
+        ring_expect(bank_addr(b, 'h401), 0, "window ring during a long pause");
+        ring_write(bank_addr(b, 'h100 | PAUSE_TABLE_ENTRY), ~table_before, -2);
+        ring_write(loop_addr(b * BANK_CHANNELS, 0, 1), ~state_before, -2);
+        ring_write(PAUSE_ADDR, 0, -2);
+        ring_read(bank_addr(b, 'h604), received[1]);
+        pause_expect_left(f, cycles, "long pause after a write of 0");
+        if ($realtime > last) fail("the long pause ended before its ring requests");
+        if (received[1] != received[0]) fail($sformatf("bank %0d received %0d samples during a pause", b, received[1] - received[0]));
+      end
+    join
+    $display("  long pause of %0d cycles: %0d words moved, %0d aiding messages taken, aid_ready high in %0d of %0d cycles",
+             cycles, moved, taken, ready_high, watched);
+    if (moved > 1) fail($sformatf("%0d measurement words left during a pause", moved));
+    if (taken > 0 || ready_high > 0)
+      fail($sformatf("%0d aiding messages taken during a pause, aid_ready high in %0d cycles", taken, ready_high));
+    wait_core(60);
+    ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE after the long pause");
+    ring_read(bank_addr(b, 'h100 | PAUSE_TABLE_ENTRY), table_after);
+    ring_read(loop_addr(b * BANK_CHANNELS, 0, 1), state_after);
+    if (table_after != table_before || state_after != state_before)
+      fail($sformatf("writes during a pause reached the SRAMs: table %h to %h, loop state %h to %h", table_before,
+                     table_after, state_before, state_after));
+    ring_read(16'h0003, drops);
+    $display("  %0d samples dropped by the long pause", drops);
+    if (drops < cycles / 4) fail($sformatf("only %0d samples dropped by a pause of %0d cycles", drops, cycles));
+    aid_send_all();
+  endtask
+
+  // pause: BIST_PAUSE under full traffic, from one cycle up, with nothing
+  // lost while the FIFO has room, then one pause that overflows it
+  task automatic test_pause();
+    int epochs [5], first_record, step = 0, received, rejects = 0, aid_first;
+    bit [31:0] value;
+    restart_run();
+    first_record = records_checked;
+    epochs[0] = 300;
+    epochs[1] = epochs[0] + 2150;
+    epochs[2] = epochs[1] + 2150;
+    epochs[3] = epochs[2] + 1200;
+    epochs[4] = epochs[3] + 600;
+    pause_march();
+    aid_first = aid_taken.size();
+
+    // loops on in every bank, rates and windows for every channel
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0100_0000 * b);
+    for (int c = 0; c < CHANNELS; c++) begin
+      aid_queue.push_back(aid_rates(c, 32'($signed($urandom % 4000) - 2000) * 32'd4096,
+                                    CODE_RATE_RESET + 32'($urandom % 20000) - 32'd10000));
+      aid_queue.push_back(aid_window(c, 8 + (c * 11) % 56, 1 + c % 8));
+    end
+    aid_send_all();
+    ring_write(bank_addr(1, 'h100 | PAUSE_TABLE_ENTRY), table_value(PAUSE_TABLE_ENTRY), -2);
+    model.bank[1].table_position[PAUSE_TABLE_ENTRY] = 0;
+
+    // short pauses at the epochs and between them, aiding away from the loop passes
+    add_random_samples(epochs[4] + 400);
+    meas_ready_percent = 60;
+    smp_run = 1;
+    pause_traffic(epochs[0] - 80, 0, 0, step);
+    pause_epoch(epochs[0] - 40, 0);
+    pause_traffic(epochs[1] - 80, pass_end(epochs[0] + 60) + 40, epochs[1] - 300, step);
+    pause_epoch(epochs[1] - 40, 1);
+    pause_traffic(pass_end(epochs[1] + 60) + 20, 0, 0, step);
+    wait_records(first_record + 2);
+
+    // nothing lost or counted twice
+    pause_at(smp_sent);
+    wait_core(100);
+    $display("  %0d pauses so far, %0d with aiding waiting, aid_ready timed at %0d", pause_count, pause_aid_waits,
+             pause_idle_checks);
+    read_samples_received(received);
+    if (received != smp_total) fail($sformatf("banks received %0d of %0d samples across the pauses", received, smp_total));
+    ring_expect(16'h0003, 0, "SMP_DROPS after the short pauses");
+    ring_expect(16'h0004, 0, "REC_DROPS after the short pauses");
+    for (int b = 0; b < BANKS; b++) begin
+      int c = b * BANK_CHANNELS + (2 * b + 1) % BANK_CHANNELS;
+      expect_ring_pointer(b);
+      for (int h = 0; h < 4; h++) ring_expect_model(loop_addr(c, 2 + h / 2, h % 2), "moments after the pauses");
+      ring_expect_model(loop_addr(c, 0, 1), "F after the pauses");
+      ring_expect_model(loop_addr(c, 1, 1), "cn0 after the pauses");
+      ring_expect_model(context_addr(c, 0), "carrier rate after the pauses");
+    end
+    model.run_to(smp_sent);
+    check_window_reads(64);
+    window_reads.delete();
+
+    // loops off, so that the phases can be followed across the dropped samples
+    for (int b = 0; b < BANKS; b++) ring_write(bank_addr(b, 'h600), 0);
+    resume();
+    pause_traffic(epochs[2] - 80, smp_sent, epochs[2] - 300, step);
+    pause_epoch(epochs[2] - 40, 2);
+    while (meas_words < (first_record + 2) * RECORD_WORDS + 12) @(negedge clk_core);
+    pause_long(2600, 1);
+    wait_records(first_record + 3);
+    phase_start(last_record);
+
+    // tracking goes on, and the records count what the pause dropped
+    for (int k = 3; k < 5; k++) begin
+      wait_samples_sent(epochs[k]);
+      pulse_epoch();
+    end
+    wait_samples_sent(epochs[4] + 300);
+    wait_records(first_record + 5);
+    ring_read(16'h0003, value);
+    if (value != phase_drops) fail($sformatf("SMP_DROPS %0d, the records count %0d", value, phase_drops));
+    ring_expect(16'h0004, 0, "REC_DROPS after the long pause");
+    ring_expect(16'h0006, 5, "EPOCH_COUNT after the pauses");
+    for (int k = aid_first; k < aid_taken.size(); k++) if (aid_taken[k][95:90] >= CHANNELS) rejects++;
+    ring_expect(16'h0005, rejects, "AID_REJECTS after the pauses");
+    $display("  %0d pauses, %0d samples dropped by the long one and counted, %0d aiding messages rejected", pause_count,
+             phase_drops, rejects);
+  endtask
+
   // One process per test keeps each test in its own compiled unit. A run can
   // name several tests joined by '+', which then run one after the other
   // until one fails.
@@ -2244,7 +2574,7 @@ module l2trk_tb;
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
     TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
-    TEST_OVERFLOW
+    TEST_OVERFLOW, TEST_PAUSE
   } test_t;
   test_t test_plan [$];
   string plan_names [$];
@@ -2270,6 +2600,7 @@ module l2trk_tb;
       "ring": return TEST_RING;
       "holds": return TEST_HOLDS;
       "overflow": return TEST_OVERFLOW;
+      "pause": return TEST_PAUSE;
       default: return NO_TEST;
     endcase
   endfunction
@@ -2373,6 +2704,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_OVERFLOW);
     if (errors == 0) test_overflow();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_PAUSE);
+    if (errors == 0) test_pause();
     tests_done++;
   end
 
