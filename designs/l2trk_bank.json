@@ -60,7 +60,7 @@
       "+test=reset_ring",
       "+test=reset_all",
       "+test=backpressure+state_load",
-      "+test=bist",
+      "+test=bist+pause",
       "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",

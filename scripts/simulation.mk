@@ -1,8 +1,8 @@
-# Scan shift, memory march and faults, reset, window close and unit simulations
+# Scan shift, memory march and faults, reset, window close, pause and unit simulations
 
-.PHONY: simulation scan-shift march bist-faults bist-faults-rtl reset-x window-close unit-benches
+.PHONY: simulation scan-shift march bist-faults bist-faults-rtl reset-x window-close pause-cycles unit-benches
 
-simulation: scan-shift march bist-faults reset-x window-close unit-benches
+simulation: scan-shift march bist-faults reset-x window-close pause-cycles unit-benches
 
 scan-shift: $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb
 	BUILD=$(BUILD) scripts/scan_shift.sh
@@ -21,6 +21,9 @@ reset-x:
 
 window-close:
 	scripts/window_close.sh
+
+pause-cycles:
+	scripts/pause_cycles.sh
 
 unit-benches:
 	BUILD=$(BUILD) scripts/unit_benches.sh

@@ -2251,11 +2251,14 @@ module l2trk_tb;
   int pause_lengths [$] = '{1, 2, 3, 5, 8, 13, 31, 32, 33, 34, 21, 36, 40, 34, 33};
   int pause_leads [$] = '{56, 36, 20};
   int pause_epoch_lengths [$] = '{33, 13, 34, 8, 32, 40, 34, 31, 3};
+  int pause_written [$];
+  int pause_cut = -1;
   int pause_count = 0;
   int pause_idle_checks = 0;
   int pause_aid_waits = 0;
 
   function automatic Frame pause_request(int cycles);
+    pause_written.push_back(cycles);
     return make_frame(1, PAUSE_ADDR, 32'(cycles), 0);
   endfunction
 
@@ -2380,6 +2383,7 @@ module l2trk_tb;
     logic [31:0] status;
     realtime start;
     int cycles;
+    pause_cut = pause_written.size() - 1;
     ring_pending.push_back(f);
     frame_wait(f, "pause before the memory test");
     pause_expect_left(f, CYCLES, "pause before the memory test");
