@@ -6,7 +6,11 @@ module pause_monitor
   import l2trk_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n
+  input  logic rst_n,
+  input  logic aid_valid,
+  input  logic aid_ready,
+  input  logic meas_valid,
+  input  logic meas_ready
 );
 
   // A pause is a pulse of bist_en at all four bank ports at once. Its cycle
@@ -37,6 +41,8 @@ module pause_monitor
   bit valid_q = 0;
   bit moved_q = 0;
   bit stopped_q = 0;
+  int length;
+  int index;
   string lengths = "";
 
   function automatic void fault(string msg);
@@ -74,8 +80,8 @@ module pause_monitor
         if (last_move >= rise - 3) fault($sformatf("aiding message taken %0d cycles before bist_en rose at the banks", rise - last_move));
         if (last_load >= rise - 3) fault($sformatf("output word loaded %0d cycles before bist_en rose at the banks", rise - last_load));
       end else if (in_pause && !(|bank_en)) begin
-        int length = cycle - rise;
-        int index = pauses;
+        length = cycle - rise;
+        index = pauses;
         in_pause = 0;
         stop_until = cycle + 2;
         pauses++;
@@ -111,6 +117,10 @@ module pause_monitor
 endmodule
 
 bind l2trk pause_monitor u_pause_monitor (
-  .clk   (clk_core),
-  .rst_n (rst_core_n)
+  .clk        (clk_core),
+  .rst_n      (rst_core_n),
+  .aid_valid  (aid_valid),
+  .aid_ready  (aid_ready),
+  .meas_valid (meas_valid),
+  .meas_ready (meas_ready)
 );
