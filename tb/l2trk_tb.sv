@@ -2245,10 +2245,11 @@ module l2trk_tb;
 
   localparam bit [15:0] PAUSE_ADDR = 16'h0007;
   localparam int PAUSE_TABLE_ENTRY = 'hA5;
+  localparam int PAUSE_FULL_RATE = 24;
 
   // Pauses that the sample FIFO absorbs, and the offsets of the epoch pulse
   // from byte 4 of the first of three pause frames sent back to back.
-  int pause_lengths [$] = '{1, 2, 3, 5, 8, 13, 31, 32, 33, 34, 21, 36, 40, 34, 33};
+  int pause_lengths [$] = '{1, 2, 3, 5, 8, 13, 31, 32, 33, 34, 21, 36, 40, 34, 33, 24, 64};
   int pause_leads [$] = '{56, 36, 20};
   int pause_epoch_lengths [$] = '{33, 13, 34, 8, 32, 40, 34, 31, 3};
   int pause_written [$];
@@ -2262,6 +2263,18 @@ module l2trk_tb;
     return make_frame(1, PAUSE_ADDR, 32'(cycles), 0);
   endfunction
 
+  // At 50 MSa/s the FIFO absorbs a pause of about 30 cycles, because the
+  // write side learns of reads three sample clocks late, and it takes about
+  // 31 cycles a sample to catch up. For a longer pause the front end leaves a
+  // gap, so that samples still wait in the FIFO and none is lost.
+  task automatic pause_gap(Frame f, int cycles, int full_rate);
+    if (cycles <= full_rate) return;
+    while (!(ring_tx_frame == f && ring_tx_pos >= 8) && !f.done) @(posedge clk_ring);
+    smp_run = 0;
+    wait_core(cycles - full_rate);
+    smp_run = 1;
+  endtask
+
   task automatic frame_wait(Frame f, string what);
     int waited = 0;
     while (!f.done && !f.lost && waited < 2000) begin
@@ -2274,7 +2287,8 @@ module l2trk_tb;
 
   // Read BIST_PAUSE and compare it with the cycles left of the pause that
   // frame started. Both requests cross to the core on the same path, so their
-  // times at byte 8 differ by the cycles that have passed.
+  // times at byte 8 differ by the cycles that have passed. The count starts
+  // with bist_en, a few cycles after the write, hence the uneven margin.
   task automatic pause_expect_left(Frame started, int cycles, string what);
     Frame f = make_frame(0, PAUSE_ADDR, 0, 0);
     int passed, left;
@@ -2282,7 +2296,7 @@ module l2trk_tb;
     frame_wait(f, what);
     passed = int'((f.exec_time - started.exec_time) / core_period + 0.5);
     left = {f.back[22], f.back[23]};
-    if ({f.back[20], f.back[21]} != 0 || left < cycles - passed - 3 || left > cycles - passed + 3)
+    if ({f.back[20], f.back[21]} != 0 || left < cycles - passed - 2 || left > cycles - passed + 7)
       fail($sformatf("%s: BIST_PAUSE reads %0d, %0d cycles into a pause of %0d", what,
                      {f.back[20], f.back[21], f.back[22], f.back[23]}, passed, cycles));
     else
@@ -2314,6 +2328,7 @@ module l2trk_tb;
     ring_pending.push_back(f);
     fork
       pause_watch_ready(f, cycles, longest, idle);
+      pause_gap(f, cycles, PAUSE_FULL_RATE);
       begin
         while (!(ring_tx_frame == f && ring_tx_pos >= 6) && !f.done) @(posedge clk_ring);
         for (int k = 0; k < messages; k++) begin
@@ -2342,6 +2357,9 @@ module l2trk_tb;
       bit aiding = smp_sent >= aid_from && smp_sent < aid_to && step % 3 != 2;
       repeat ($urandom % 20) @(negedge clk_ring);
       pause_short(cycles, aiding ? 4 : 0);
+
+      // let the FIFO catch up, one sample in about 31 cycles, before the next pause
+      wait_core(12 * (cycles + 6) > 120 ? 12 * (cycles + 6) - 120 : 0);
       case (step % 4)
         0: ring_expect(PAUSE_ADDR, 0, "BIST_PAUSE after a short pause");
         1: ring_expect(16'h0003, 0, "SMP_DROPS after a short pause");
@@ -2358,9 +2376,14 @@ module l2trk_tb;
     Frame f [3];
     realtime pulse;
     wait_samples_sent(position);
+    wait_core(400);
     for (int n = 0; n < 3; n++) begin
-      f[n] = pause_request(pause_epoch_lengths[(3 * k + n) % pause_epoch_lengths.size()]);
+      automatic int cycles = pause_epoch_lengths[(3 * k + n) % pause_epoch_lengths.size()];
+      f[n] = pause_request(cycles);
       ring_pending.push_back(f[n]);
+      fork
+        pause_gap(f[n], cycles, 6);
+      join_none
     end
     while (!(ring_tx_frame == f[0] && ring_tx_pos >= 4)) @(posedge clk_ring);
     wait_core(pause_leads[k % pause_leads.size()] + $urandom % 6);
@@ -2368,6 +2391,7 @@ module l2trk_tb;
     pulse = $realtime - core_period;
     for (int n = 0; n < 3; n++) frame_wait(f[n], "pause at the epoch");
     pause_count += 3;
+    wait_core(600);
     $display("epoch %0d near sample %0d, pauses of %0d, %0d and %0d cycles sent %0.0f, %0.0f and %0.0f cycles after the pulse",
              k + 1, smp_sent, {f[0].bytes[6], f[0].bytes[7]}, {f[1].bytes[6], f[1].bytes[7]}, {f[2].bytes[6], f[2].bytes[7]},
              (f[0].exec_time - pulse) / core_period, (f[1].exec_time - pulse) / core_period,
@@ -2482,7 +2506,9 @@ module l2trk_tb;
                      table_after, state_before, state_after));
     ring_read(16'h0003, drops);
     $display("  %0d samples dropped by the long pause", drops);
-    if (drops < cycles / 4) fail($sformatf("only %0d samples dropped by a pause of %0d cycles", drops, cycles));
+    // The FIFO entry's gap saturates at 255, so one overflow longer than that counts 255.
+    if (drops != 255) fail($sformatf("a pause of %0d cycles, %0d samples sent during it, counted %0d dropped", cycles,
+                                     int'(cycles * core_period / 20.0), drops));
     aid_send_all();
   endtask
 
