@@ -2379,10 +2379,11 @@ module l2trk_tb;
     wait_core(400);
     for (int n = 0; n < 3; n++) begin
       automatic int cycles = pause_epoch_lengths[(3 * k + n) % pause_epoch_lengths.size()];
-      f[n] = pause_request(cycles);
-      ring_pending.push_back(f[n]);
+      automatic Frame request = pause_request(cycles);
+      f[n] = request;
+      ring_pending.push_back(request);
       fork
-        pause_gap(f[n], cycles, 6);
+        pause_gap(request, cycles, 6);
       join_none
     end
     while (!(ring_tx_frame == f[0] && ring_tx_pos >= 4)) @(posedge clk_ring);
@@ -2581,6 +2582,10 @@ module l2trk_tb;
     phase_start(last_record);
 
     // tracking goes on, and the records count what the pause dropped
+    // Keep the epochs apart however long the pause and its checks took.
+    if (epochs[3] < smp_sent + 300) epochs[3] = smp_sent + 300;
+    epochs[4] = epochs[3] + 600;
+    if (model.samples.size() < epochs[4] + 400) add_random_samples(epochs[4] + 400 - model.samples.size());
     for (int k = 3; k < 5; k++) begin
       wait_samples_sent(epochs[k]);
       pulse_epoch();
