@@ -2245,7 +2245,7 @@ module l2trk_tb;
 
   localparam bit [15:0] PAUSE_ADDR = 16'h0007;
   localparam int PAUSE_TABLE_ENTRY = 'hA5;
-  localparam int PAUSE_FULL_RATE = 24;
+  localparam int PAUSE_FULL_RATE = 20;
 
   // Pauses that the sample FIFO absorbs, and the offsets of the epoch pulse
   // from byte 4 of the first of three pause frames sent back to back.
@@ -2271,7 +2271,7 @@ module l2trk_tb;
     if (cycles <= full_rate) return;
     while (!(ring_tx_frame == f && ring_tx_pos >= 8) && !f.done) @(posedge clk_ring);
     smp_run = 0;
-    wait_core(cycles - full_rate);
+    wait_core(cycles + 6 - full_rate);
     smp_run = 1;
   endtask
 
