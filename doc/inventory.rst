@@ -356,6 +356,13 @@ release 1.0 (run 025):
      - 5,060
      -
 
+Release 1.2 (run 038) adds eight flops to the bank, beside the reset stage:
+the drain counter of the stop for the memory test (six) and the two copies
+of the collars' enable that hold the units until the functional port is open
+again. The bank then has 5,068 flops. The top gains 32, 29 of them in the
+BIST controller (the pause counter and the longer wait before a level's first
+operation) and one for ``BIST_PAUSE`` in the ring node, 2,523 in all.
+
 The first synthesis was to confirm:
 
 * the flop count of every unit against the tables above, at ``LANES`` of 4

@@ -726,7 +726,9 @@ fan-out stops. A pause of up to 30 cycles therefore loses no sample at any
 clock phase. A longer pause fills the FIFO, and further samples are dropped
 and counted in ``gap`` and ``SMP_DROPS`` as in any overflow. A pause that is
 long enough for the banks' collars to take the enable (34 cycles or more)
-drops one or two samples, and a pause of 60 cycles nine or ten. After
+drops one to four samples at the full rate, and a pause of 60 cycles about
+ten. Since one FIFO entry's ``gap`` saturates at 255, a single overflow adds
+at most 255 to ``SMP_DROPS``. After
 the pause the fan-out reads the waiting samples in order, three cycles
 apart, which clears a full FIFO in about 10 us. An ``epoch`` pulse during
 the pause marks the first sample read after it, as it does whenever the FIFO
