@@ -476,3 +476,26 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.6%
+   * - 037
+     - cab88f5
+     - bank
+     - stop for the memory test in the bank and the top, clock-gated SRAM
+       read registers; the bank's tree without size-16 buffers, 66.4% to
+       65.6% routed
+     - +0.181 bank
+     - 0
+     - +0.103 bank
+     -
+     - 0
+     - 65.6%
+   * - 038
+     - e3c4b3f
+     - bank, top, flat
+     - release 1.2: clean ``make signoff``, SIGNOFF PASS at both levels;
+       only the bank's utilization open
+     - +0.205 bank, +0.436 top, +0.130 flat
+     - 0
+     - +0.106 bank, +0.105 top
+     -
+     - 0
+     - 65.5%
