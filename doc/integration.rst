@@ -351,11 +351,16 @@ expect to reload the tables afterwards.
      - ``BIST_STATUS``
      - ``[16:2]``
      - fail bits, one an SRAM
+   * - 0x0007
+     - ``BIST_PAUSE``
+     - ``[15:0]``
+     - write N to stop tracking for N cycles with no operation, reads the
+       cycles left
 
 1. Write 1 to ``CTRL.BIST_START`` (0x3 to ``CTRL`` keeps the output
-   enable set). The fan-out, formatter and output stop at once, each
-   bank's window ring and loop unit stop when that bank's march begins,
-   and no measurement word leaves until the next core reset.
+   enable set). The fan-out, aiding input, formatter and output stop at
+   once, each bank's window ring and loop unit stop when that bank's march
+   begins, and no measurement word leaves until the next core reset.
 2. Read ``BIST_STATUS`` until bit 0 (done) is set. The march runs March C-
    on the top's SRAMs first and then on bank 0 to 3, one level at a time,
    with ten operations on each of 256 addresses.
@@ -364,6 +369,13 @@ expect to reload the tables afterwards.
 4. Assert ``rst_core_n`` for at least 200 ns.
 5. Reload the weight tables, the loop registers, the loop state and the
    channel contexts.
+
+``BIST_PAUSE`` raises the memory test's enable at every SRAM without an
+operation, so you can check the stop and resume in the chip. Tracking goes
+on afterwards with nothing lost, and no reset or reload is needed. A pause
+of up to 30 cycles loses no sample at the full rate; a longer one drops
+samples and counts them in ``SMP_DROPS`` (see the specification, section
+Stop and resume).
 
 .. include:: integration_tables.rst
    :start-after: .. memory-start
