@@ -1,38 +1,34 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of Rother-L2TRK is the block at commit 232fea1: the L2
+Release 1.2 of Rother-L2TRK is the block at commit e3c4b3f: the L2
 semi-codeless tracking engine with four banks of two lanes (24 channels) at
 155 MHz in IHP SG13G2, as one hard block ``l2trk`` with its banks placed
-inside it. It was built from a clean checkout of 03323cf with the locked
-limits beside it by ``make signoff``; at 232fea1, which changes only the
-equivalence job's settings, that build then passed ``make equivalence``,
-was judged by ``signoff run --release`` at both levels and gave its views
-(run 036 in ``runs/``). Release 1.1 recovers the bank's area: the bank
-routes at 65.6% of its core, against 71.1% in release 1.0. Run 035 built the
-same RTL at 4953359, before the flow removed the buffers that its repairs
-leave without loads.
+inside it. It was built from a clean checkout with the locked limits beside
+it by ``make signoff``, then judged by ``signoff run --release`` at both
+levels (at a078670, which adds only the run's figures to
+``runs/signoff.csv``), and gave its views (run 038 in ``runs/``). Release 1.2 stops the
+units for the memory test without loss, brings the bank's mutants to the
+release bar with the top-level bench alone, and keeps release 1.1's area.
 
-The block is not signed off. ``make signoff`` gives SIGNOFF OPEN at both
-levels, on the bank's mutants check alone:
-
-.. code-block:: text
-
-   SIGNOFF OPEN l2trk_bank (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF OPEN l2trk (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
-
-``signoff run --release``, where only the design's own bench counts for
-mutants and nothing may be open, fails at both levels on the same item:
+``make signoff`` gives SIGNOFF PASS at both levels, and so does ``signoff
+run --release``, where only the design's own bench counts for mutants and
+nothing may be open:
 
 .. code-block:: text
 
-   SIGNOFF FAIL l2trk_bank (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF FAIL l2trk (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS l2trk_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS l2trk: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults (--release)
+   SIGNOFF PASS l2trk: 31 passed; not applicable: frozen, rebuilt, faults (--release)
 
-Every item that is open stands in ``signoff/pending`` and in the
-limitations below.
+Every project check passes but ``check_floorplan``, on the bank's
+utilization (65.5% against 62%). The block is therefore not signed off, and
+the item stands in ``signoff/pending``. Three well-founded attempts
+(release 1.0's closure, the area runs 018 to 021, release 1.1) have missed
+62%, and this release keeps release 1.1's figure.
 
-What changed from release 1.0
+What changed from release 1.1
 -----------------------------
 
 .. list-table::
@@ -41,66 +37,50 @@ What changed from release 1.0
    * - Change
      - Why
      - Run
-   * - The integrators keep one set of accumulators a channel at ``LANES`` =
-       2, and a copy sequencer writes the closed set into loop state words
-       24 to 35 after each epoch sample, where the loop unit reads it. The
-       squarer holds three dumps a lane, and the moment unit holds off the
-       loop state during the copies.
-     - 33,400 um2 of the bank's routed cells
-     - 032
-   * - The bank controller's register groups load through clock gates, and
-       its observable step uses a 32 by 4 product. The window ring forms its
-       moments on one 11 by 11 multiplier, with a clock gate a staging entry.
-     - 19,100 um2
-     - 027
-   * - The lane writes its context back one cycle after the proc, without
-       the pure delay stage; the controller counts the samples that a context
-       shows one cycle earlier.
-     - 14,200 um2
-     - 028
-   * - The squarer registers the taken scaled values and squares them into
-       the products in the next cycle.
-     - 3,100 um2
-     - 026
-   * - The repairs aim at the present worst drop (a table of the drop map),
-       ties are given to their loads before placement, the bank's repairs
-       give spare slack back as area, and synthesis builds timed fanout
-       trees.
-     - 7,000 to 9,000 um2
-     - 029, 033
-   * - Each bank registers its core reset in a stage flop a unit, released
-       one ``clk_core`` cycle after the top; ``test_mode`` bypasses it.
-     - The core reset's recovery path was the worst setup path at every
-       level with the drop (+0.012 ns); it now has +1.2 ns.
-     - 031
-   * - A bank's window ring and loop unit stay stopped from the march's first
-       operation to the next core reset.
-     - The specification says so, and the units resumed when ``bist_en``
-       fell (found by a new bench of the bank).
-     - 030
-   * - The flow removes buffers and inverters that a repair leaves without
-       a load, and the bank's equivalence job of the RTL runs without the
-       checker's rule against glitches on clocks and clears.
-     - The unloaded cells' nets had no parasitics, which stopped the flat
-       timing check, the views and the integration tables (run 035); the
-       rule found no partner for the reset stage flops, and the job gave no
-       answer.
-     - 036
-   * - A bank unit turns its checks on only after a reset that held over a
-       clock edge.
-     - A reset stage flop that starts at 1 gave one unit a one-edge reset at
-       power-up, and its checks then saw neighbours that were never reset.
-     - 035
-   * - Six benches of the bank at its ports (corner cases, collar compares,
-       write races, reset release, closed set copies), and ``check_floorplan``
-       holds the bank's utilization to 62% at most.
-     - Tests for the mutants that the changes left, and for behaviour that
-       the top-level bench does not reach.
-     - 030 to 034
+   * - Raising ``bist_en`` stops a bank's units at a clean boundary: a
+       stopped unit starts no SRAM access, and every sequence it has started
+       completes. The collars take the enable only after a drain of 32
+       cycles, and the units go on once the functional port is open again.
+       After a march, SRAM-backed registers answer 0 at once. Assertions
+       flag a sample or aiding message while ``bist_en`` is high and an
+       operation before the collars are ready.
+     - ``bank_closed_tb +test=stop`` failed (18 of 407 checks): a
+       ``bist_en`` pulse without an operation lost ring entries and moment
+       updates in flight
+     - 037
+   * - The top's BIST controller waits 40 cycles before a level's first
+       operation. ``BIST_PAUSE`` (0x0007) stops tracking for N cycles with
+       ``bist_en`` high at every SRAM and no operation. The fan-out, aiding
+       input, formatter and output stop at a clean boundary, and the march
+       also stops the aiding input.
+     - the same rule at the top, testable from the chip's ports; review
+       findings 41 to 49
+     - 037
+   * - Each SRAM wrapper clocks its read register through a clock gate.
+     - The macro's output goes straight to the flops, which takes the
+       enable multiplexer off the window ring's read, the block's slowest
+       path, and lowers the bank's power.
+     - 037
+   * - The bank's tree builder uses every inverter and the buffers up to
+       size 8.
+     - With the read gates it built the upper levels of 130 buffers of size
+       16 and the bank routed at 66.4%.
+     - 037
+   * - The bank's reset stage holds the units' reset active low, and the
+       bank's RTL equivalence jobs run with the checker's control rule on,
+       one with ``test_mode`` at 0 and one at 1.
+     - The checker can pair the stage's flops with their registers, so the
+       bank's RTL jobs judge glitches on clocks and clears again.
+     - 038
+   * - The top-level bench gains the pause test (``+test=bist+pause``) and a
+       check of the closed set words at the epoch sample
+       (``+test=reset_ring+closed_set``). The bank's benches wait 40 cycles
+       before the first BIST operation and pulse the reset twice.
+     - the bank's mutants at the release bar with the top-level bench alone
+     - 038
 
-The testbench of release 1.0 is locked and unchanged. The specification,
-interface, plan, register inventory, integration notes and review table
-(findings 29 to 40) follow the design.
+The specification, interface, plan, register inventory and review table
+(findings 41 to 49) follow the design.
 
 Contents
 --------
@@ -137,44 +117,48 @@ Results
 
    * - Target
      - Limit
-     - Release 1.0 (run 025)
      - Release 1.1 (run 036)
+     - Release 1.2 (run 038)
    * - setup, every mode and corner
      - slack 0 or more
-     - +0.211 ns bank, +0.194 ns top, +0.158 ns flat
      - +0.158 ns bank, +0.261 ns top, +0.121 ns flat
+     - +0.205 ns bank, +0.436 ns top, +0.130 ns flat
    * - hold, every mode and corner
      - slack 0 or more
-     - +0.080 ns bank, +0.086 ns top, +0.063 ns flat
      - +0.084 ns bank, +0.099 ns top, +0.065 ns flat
+     - +0.106 ns bank, +0.105 ns top, +0.082 ns flat
    * - setup and hold with each cell's static drop
      - slack 0 or more
-     - +0.065 ns bank, +0.012 ns top and flat; hold +0.060 ns
      - +0.021 ns bank, +0.114 ns top, +0.021 ns flat; hold +0.063 ns
+     - +0.036 ns bank, +0.310 ns top, +0.036 ns flat; hold +0.080 ns
    * - core clock skew, flat
      - 0.6 ns, every sink within 0.25 ns of one target
-     - 0.422 ns, offsets +0.185/-0.237 ns (slow)
      - 0.399 ns, offsets +0.207/-0.192 ns (slow)
+     - 0.415 ns, offsets +0.193/-0.221 ns (slow)
    * - static IR drop, flat, at 1.25 times workload power
      - 2%, and 1.5% at clock cells
-     - 0.488% VDD, 0.485% VSS
      - 0.424% VDD, 0.437% VSS
+     - 0.377% VDD, 0.380% VSS
    * - power at workload
      - (estimate)
-     - 129.9 mW, each bank 29.9 mW
      - 105.4 mW, each bank 23.8 mW
+     - 98.3 mW, each bank 22.3 mW
    * - bank utilization
      - 62%
-     - 71.1% routed, 69.3% placed
      - 65.6% routed, 63.8% placed (open)
+     - 65.5% routed, 63.5% placed (open)
    * - cells
      - about 125,000
-     - 146,901 (35,179 a bank, 6,185 at the top)
      - 137,736 (32,932 a bank, 6,889 at the top)
-   * - bank mutants, all benches and the top-level bench alone
-     - 26 of 30
-     - 27 and 26 of 30
-     - 25 and 23 of 30 (open)
+     - 136,844 (32,598 a bank, 6,452 at the top)
+   * - bank mutants, the top-level bench alone
+     - 26 of 30 and 14 of 20
+     - 23 of 30 and 18 of 20
+     - 26 of 30 and 17 of 20
+   * - top mutants
+     - 26 of 30 and 14 of 20
+     - 26 of 30 and 17 of 20
+     - 26 of 30 and 14 of 20
    * - DRC, LVS, antennas, router violations
      - none
      - none at both levels
@@ -201,7 +185,7 @@ clean checkout:
    * - ``make signoff``
      - the flow, the sign-off of both levels and the project's own checks
        (about 45 minutes at 14 threads)
-   * - ``make integration-tables INTEGRATION_RUN=036``
+   * - ``make integration-tables INTEGRATION_RUN=038``
      - the generated tables of the integration notes from that build
 
 The views are those of *Integration notes*, section Hand-off views: GDS with
@@ -210,54 +194,58 @@ the kit's cells, SRAMs, fill cells and banks merged; a LEF abstract of class
 corners; the routed netlist with and without supply pins; SPEF at the three
 extraction corners; and the SDC of both modes. Nothing under ``build/`` is
 committed, so the release is the commit, and ``make`` rebuilds it. At a
-fixed thread count the build repeats exactly (``THREADS=6`` gave run 036;
-builds of 4953359 at 14 and at 6 threads gave the same layouts).
+fixed thread count the build repeats exactly (``THREADS=8`` gave run 038,
+with the same layouts as a build of the same RTL in another checkout).
 
 Known limitations
 -----------------
 
-* The bank's utilization is 65.6% routed and 63.8% placed against the
-  plan's 62% (``signoff/pending``). The bank holds 0.628 mm2 of cells in its
-  fixed 1,025 by 1,220 um outline, 0.044 mm2 more than 62% leaves beside its
-  SRAMs. Its 5,060 scan flops take 0.32 mm2. The lanes keep their context
-  read port, because the observable engine reads it in back-to-back cycles
-  (run 028).
-* The bank's mutants check catches 25 of 30 with all its benches and 23 of
-  30 with the top-level bench alone, against 26. The survivors are redundant
-  logic, a reset-less pipe that empties before any read, and three mutants
-  that act only while the units are stopped for the memory test; the runs
-  give the argument for each. So the release runs fail on the bank's
-  mutants.
-* A ``bist_en`` pulse without a memory test operation loses ring entries and
-  moment updates in flight. The chip's march never does this, and a core
-  reset must follow any use of ``bist_en``.
-* The equivalence jobs of the RTL do not judge glitches on clocks and
-  clears, at the top and in the bank (``tools/README.rst``).
-* Setup with the grid's static drop leaves +0.021 ns in the bank and flat,
-  on the window ring SRAM's read data into its register.
+* The bank's utilization is 65.5% routed and 63.5% placed against the
+  plan's 62% (``signoff/pending``). The bank holds 0.627 mm2 of cells in its
+  fixed 1,025 by 1,220 um outline, 0.043 mm2 more than 62% leaves beside its
+  SRAMs. Its 5,068 scan flops take 0.32 mm2. Three attempts (release 1.0's
+  closure, the area runs 018 to 021, release 1.1) have missed 62%.
+* Both levels meet the mutant bars exactly with the top-level bench alone.
+  Four of the top's survivors can be shown by short tests that are not yet
+  written (run 038), and one case of the top's survivor 93 was not
+  simulated.
+* A pause of more than 30 cycles at the full sample rate drops samples,
+  counted in ``SMP_DROPS``, because the FIFO's write side sees reads three
+  sample clocks late (finding 41).
+* The start of the march withdraws a word from ``meas_data`` that has not
+  moved, the one exception to the output handshake (finding 44).
+* At ``LANES`` = 5 the four-state simulator's run of
+  ``tracking+early_epoch`` passes the bench's checks but fires the squarer's
+  dump queue overflow and the window ring's stall assertions (5 times; 438
+  times at release 1.1, commit fac0f30, so not new). Verilator passes the
+  same run, and ``LANES`` 2 and 4 pass in both simulators. The build is at
+  ``LANES`` = 2.
+* The equivalence job of the top's RTL judges no glitches on clocks and
+  clears (three clocks, ``tools/README.rst``).
+* The flat clock skew at the slow corner leaves 0.029 ns to the 0.25 ns
+  window at its early side (0.043 ns in release 1.1). Setup with the grid's
+  drop leaves +0.036 ns in the bank and flat, on the controller's
+  observable step.
+* The bench's runs take 41 to 63 s together, over the sign-off's 40 s guide.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre, so the tap currents and the top's drop are estimates.
-  The flat IR check adds each bank's own drop and also judges every bank
-  cell at the top's worst drop (0.472%).
-* The flat clock skew at the slow corner leaves 0.043 ns to the 0.25 ns
-  window.
+  The flat IR check adds each bank's own drop.
 * The chip's grid must hold each tap at its nominal level. Its own drop at
   the taps comes on top of the block's.
 
-Release 1.0
------------
+Release 1.1 and 1.0
+-------------------
 
+Release 1.1 is commit 232fea1 (run 036). It took the bank from 71.1% to 65.6%
+of its core and gave SIGNOFF OPEN at both levels on the bank's mutants.
 Release 1.0 is commit c59098a (run 025). It gave SIGNOFF PASS at both levels
 in ``make signoff`` and in ``signoff run --release``, with the bank at 71.1%
-of its core. Its figures are in the table above and in run 025's record.
+of its core.
 
 Commit
 ------
 
-The release is commit 232fea1. Run 036's layouts were built at 03323cf;
-232fea1 changes only ``tools/equivalence.sh`` and ``tools/README.rst``,
-which no stage of ``make signoff`` reads. The commits after it add its
-records and documents (the run record, the README, this note, the plan's
-result, the inventory, the integration tables, the pending list's figures
-and the layout pictures) and change no RTL, constraint, flow or
-configuration file.
+The release is commit e3c4b3f, which run 038 built from a clean clone. The
+commits after it add its records and documents (the run record, the README,
+this note, the integration tables, the sign-off figures and the layout
+pictures) and change no RTL, bench, constraint, flow or configuration file.
