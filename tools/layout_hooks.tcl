@@ -16,3 +16,14 @@ proc repair_settings {} {
     set_opt_config -spend_slack 1
   }
 }
+
+# Try a change to the routed design and take it back, wires and all
+proc layout_trials {} {
+  return 1
+}
+proc trial_begin {} {
+  begin_trial
+}
+proc trial_undo {} {
+  end_trial -undo
+}
