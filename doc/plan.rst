@@ -215,12 +215,19 @@ are balanced to the same target as the banks' sinks, that is to the trunk
 latency plus the bank's insertion delay.
 
 A bank's timing view tells the top's tree builder only the bank's earliest
-and latest sink, without derates, so the tree leaves the banks early. The
-bank's view step therefore records the mean clock arrival of the bank's
-sinks at the slow corner, and a stage after the top's routing extracts the
-top, compares each bank's clock pin arrival plus that mean with the mean of
-the top's own sinks, and adds one buffer at a bank's clock pin where that
-brings the two nearer. Run 010 gives the figures.
+and latest sink, without derates and for an ideal edge at the bank's clock
+pin, so the tree leaves the banks apart from each other and from the top's
+own sinks. A slower edge at the pin delays every sink of the bank by about
+half of its transition time. The bank's view step therefore records its
+sinks' arrivals at the slow corner for an ideal edge and for a 0.1 ns edge.
+A stage after the top's routing extracts the top and works out the flat skew
+window from these figures. It then tries changes one at a time: resizes of
+the banks' leaf buffers, of the buffers that feed them and of their other
+branches, moves of the feeding buffers along the banks' row, and resizes of
+the leaf cells of the top's sinks nearest the window's edges. Each trial is
+routed, extracted and timed, and then taken back. The change that narrows
+the window most is kept, and the search stops when no change narrows it by
+2 ps or when a change would give a clock edge over 0.15 ns.
 
 Resets
 ------

@@ -46,19 +46,52 @@ if {[llength $pins] == 0} {
   error "clock_figure: no core clock sink"
 }
 
-# Write the mean of the sinks' early and late arrival, and each block's clock pin
-set total 0.0
-foreach pin $pins {
-  set total [expr {$total + [get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
+# Sum up the sinks' arrivals, derated as the flat skew check takes them
+proc sink_figures {pins} {
+  set total 0.0
+  set early 1e9
+  set late -1e9
+  foreach pin $pins {
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    set total [expr {$total + $min + $max}]
+    set early [expr {min($early, $min)}]
+    set late [expr {max($late, $max)}]
+  }
+  list [expr {$total / (2.0 * [llength $pins])}] $early $late
 }
-set mean [expr {$total / (2.0 * [llength $pins])}]
+
+# Write the sinks' mean, earliest and latest arrival
+lassign [sink_figures $pins] mean early late
 set handle [open $::env(CLOCK_FIGURE) w]
 puts $handle [format "clk_core mean_ns %.4f sinks %d" $mean [llength $pins]]
+puts $handle [format "clk_core input_slew_ns 0.000 mean_ns %.4f early_ns %.4f late_ns %.4f" $mean $early $late]
 puts [format "clock_figure: mean core clock arrival %.3f ns at %d sinks" $mean [llength $pins]]
+
+# Time a block again with a slow edge at its clock port
+# The views are timed with an ideal edge at the port, but at the top a leaf
+# buffer drives the port with a transition of about 0.1 ns, which delays every
+# sink of the block by about half of that. The top's balance interpolates.
+if {$blocks eq ""} {
+  set_input_transition 0.1 [get_ports clk_core]
+  lassign [sink_figures $pins] mean early late
+  puts $handle [format "clk_core input_slew_ns 0.100 mean_ns %.4f early_ns %.4f late_ns %.4f" $mean $early $late]
+  puts [format "clock_figure: mean core clock arrival %.3f ns with a 0.1 ns edge at the port" $mean]
+}
+
+# Write each block's clock pin and each of the level's own sinks
 foreach inst [expr {$blocks eq "" ? {} : [get_cells -filter "ref_name == $blocks"]}] {
   set pin [get_pins [get_full_name $inst]/clk_core]
-  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  puts $handle [format "pin %s arrival_ns %.4f" [get_full_name $inst] $arrival]
-  puts [format "clock_figure: %s/clk_core arrives at %.3f ns" [get_full_name $inst] $arrival]
+  set min [get_property $pin arrival_min_rise]
+  set max [get_property $pin arrival_max_rise]
+  puts $handle [format "pin %s arrival_ns %.4f early_ns %.4f late_ns %.4f slew_ns %.4f" [get_full_name $inst] \
+    [expr {($min + $max) / 2.0}] $min $max [get_property $pin slew_max_rise]]
+  puts [format "clock_figure: %s/clk_core arrives at %.3f ns" [get_full_name $inst] [expr {($min + $max) / 2.0}]]
+}
+if {$blocks ne ""} {
+  foreach pin $pins {
+    puts $handle [format "sink %s early_ns %.4f late_ns %.4f slew_ns %.4f" [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
 }
 close $handle

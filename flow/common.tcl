@@ -26,6 +26,9 @@ set_thread_count $::env(THREADS)
 # Steps that the layout tool may add to, in a hook file of its own
 proc after_wire_values {} {}
 proc repair_settings {} {}
+proc layout_trials {} { return 0 }
+proc trial_begin {} {}
+proc trial_undo {} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
