@@ -16,15 +16,7 @@ fail() {
 
 # list the sources with the monitor
 mkdir -p "$work" || fail "cannot make $work"
-{
-  scripts/rtl_sources.sh $lanes
-  echo tb/l2trk_model.sv
-  echo tb/l2trk_tb.sv
-  echo tb/pause_monitor.sv
-} > "$work/files.f" || fail "cannot list the sources"
-for file in $(grep -v '^+' "$work/files.f"); do
-  [ -s "$file" ] || fail "missing $file"
-done
+message=$(scripts/sim_files.sh "$work/files.f" "$lanes" tb/l2trk_model.sv tb/l2trk_tb.sv tb/pause_monitor.sv) || fail "$message"
 
 # run the bench's pause test with the monitor bound into the top
 echo "pause_cycles: test pause${lanes:+ at $lanes lanes}, bist_en, FIFO reads, aiding and output against each BIST_PAUSE write"

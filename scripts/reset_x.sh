@@ -15,13 +15,7 @@ fail() {
 
 # list the sources
 mkdir -p "$work" || fail "cannot make $work"
-{
-  scripts/rtl_sources.sh
-  echo tb/reset_x_tb.sv
-} > "$work/files.f" || fail "cannot list the sources"
-for file in $(grep -v '^+' "$work/files.f"); do
-  [ -s "$file" ] || fail "missing $file"
-done
+message=$(scripts/sim_files.sh "$work/files.f" "" tb/reset_x_tb.sv) || fail "$message"
 
 # simulate
 echo "reset_x: simulating the RTL in $work, resets low for $reset_ns ns"

@@ -22,15 +22,7 @@ bound=${BOUND:-$(sed -nE 's/^ *localparam int CLOSE_BOUND = ([0-9]+);.*/\1/p' rt
 
 # list the sources
 mkdir -p "$work" || fail "cannot make $work"
-{
-  scripts/rtl_sources.sh
-  echo tb/l2trk_model.sv
-  echo tb/l2trk_tb.sv
-  echo tb/window_close_monitor.sv
-} > "$work/files.f" || fail "cannot list the sources"
-for file in $(grep -v '^+' "$work/files.f"); do
-  [ -s "$file" ] || fail "missing $file"
-done
+message=$(scripts/sim_files.sh "$work/files.f" "" tb/l2trk_model.sv tb/l2trk_tb.sv tb/window_close_monitor.sv) || fail "$message"
 
 # Simulate each test with the monitor bound into every bank. A window is
 # timed from the cycle in which its lane closes it in stage 0 (close_0) to
