@@ -206,7 +206,7 @@ proc remove_unloaded_buffers {} {
         if {[$iterm isOutputSignal]} {
           set net [$iterm getNet]
           if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-            lappend unloaded $inst
+            lappend unloaded [list $inst $net]
           }
         }
       }
@@ -214,15 +214,10 @@ proc remove_unloaded_buffers {} {
     if {[llength $unloaded] == 0} {
       break
     }
-    foreach inst $unloaded {
-      set output_nets {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend output_nets [$iterm getNet]
-        }
-      }
+    foreach cell $unloaded {
+      lassign $cell inst net
       odb::dbInst_destroy $inst
-      foreach net $output_nets {
+      if {$net ne "NULL"} {
         odb::dbNet_destroy $net
       }
       incr removed
