@@ -1375,6 +1375,26 @@ module l2trk_tb;
 
   // Review tests of the bank ----------------------------------------------
 
+  // Load the weight-table entries that the pass of an epoch reads, from the
+  // model run over that pass, and read them back. Each pass needs its own,
+  // because an entry that was never written reads unknown in the four-state
+  // simulator and makes the rates unknown.
+  task automatic load_pass_entries(int epoch_position);
+    int loaded [$];
+    model.run_to(pass_end(epoch_position));
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        int e = model.bank[b].cn0[j];
+        if (!model.bank[b].cn0_known[j] || model.bank[b].table_position[e] != -1) continue;
+        ring_write(bank_addr(b, 'h100 | e), table_value(e), -2);
+        model.bank[b].table_position[e] = epoch_position;
+        loaded.push_back(b << 8 | e);
+      end
+    end
+    foreach (loaded[n]) ring_expect(bank_addr(loaded[n] >> 8, 'h100 | (loaded[n] & 255)), table_value(loaded[n] & 255), "weight table entry");
+    $display("  epoch at sample %0d, %0d weight-table entries loaded", epoch_position, loaded.size());
+  endtask
+
   // early_epoch: an epoch 300 samples after the previous one abandons the
   // channels that the loop unit has not reached, and their closed sums must
   // not reach the period after next
@@ -1386,6 +1406,13 @@ module l2trk_tb;
     unread = (epochs[1] - epochs[0] - 1) / 64;
     $display("epochs at %0d and %0d: channels %0d to %0d of each bank are not read", epochs[0], epochs[1], unread,
              BANK_CHANNELS - 1);
+
+    // Entries that an earlier test loaded are in the table from this test's
+    // first sample. Their positions count the earlier test's samples, so the
+    // model would take them as loaded only later.
+    for (int b = 0; b < BANKS; b++)
+      for (int e = 0; e < 256; e++)
+        if (model.bank[b].table_position[e] > 0) model.bank[b].table_position[e] = 0;
 
     // loops on, known loop state and moments for the channels of the first pass
     for (int b = 0; b < BANKS; b++) loop_setup(b, 1, 3 + b, 1, 2 + b % 3, 32'h0080_0000 * b);
@@ -1418,6 +1445,7 @@ module l2trk_tb;
     smp_run = 1;
     for (int k = 0; k < 3; k++) begin
       pause_at(epochs[k]);
+      if (k > 0) load_pass_entries(epochs[k]);
       pulse_epoch();
       wait_core(2);
       resume();
@@ -1431,6 +1459,7 @@ module l2trk_tb;
     end
     resume();
     pause_at(epochs[3]);
+    load_pass_entries(epochs[3]);
     pulse_epoch();
     wait_core(2);
     resume();
