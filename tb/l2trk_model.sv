@@ -215,12 +215,17 @@ package l2trk_model;
     return n;
   endfunction
 
+  // normalization shift of the moments
+  function automatic int moment_scale(longint unsigned m2);
+    int s = bit_length(m2) - 16;
+    return s < 0 ? 0 : s;
+  endfunction
+
   function automatic bit [7:0] cn0_of(int count, longint unsigned m2, longint unsigned m4);
     int s;
     longint unsigned a, b, q;
     longint v;
-    s = bit_length(m2) - 16;
-    if (s < 0) s = 0;
+    s = moment_scale(m2);
     a = m2 >> s;
     b = (2 * s >= 64) ? 0 : (m4 >> (2 * s));
     if (b > 64'hFFFF_FFFF) b = 64'hFFFF_FFFF;

@@ -1269,6 +1269,11 @@ module l2trk_tb;
     int total = 3 * EPOCH_SPACING + 600;
     start_run();
     for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+
+    // cn0 values for bank 1's records, which the empty cycles return at
+    // every phase of the observable engine against the samples
+    for (int j = 0; j < BANK_CHANNELS; j++) ring_write(loop_addr(BANK_CHANNELS + j, 1, 1), {8'(8'h31 + 13 * j), 24'd0}, 0);
+
     for (int k = 0; k < 6; k++) ring_write(context_addr(k * 9 % CHANNELS, 0), 32'h0123_4567 * (k + 1), 0);
     for (int k = 0; k < 3; k++) ring_write(context_addr(k * 17 % CHANNELS, 3), CODE_RATE_RESET + 32'h0010_0000 * (k + 1), 0);
     for (int c = 0; c < CHANNELS; c++) aid_queue.push_back(aid_window(c, 8 + (c * 13) % 56, 1 + c % 5));
@@ -2281,6 +2286,117 @@ module l2trk_tb;
     wait_records(first_record + 3);
   endtask
 
+  // moments: C/N0 and moment reads in their narrow cases. In bank 0 the read
+  // entry of channel 0 goes in while a burst still drains and just before the
+  // channel's own window. Bank 1 returns written cn0 values with its loop off
+  // and its moment unit mostly idle. In bank 2 channel 0 closes one strong
+  // window a period, so that m2 needs the normalization with s = 1.
+  task automatic test_moments();
+    // 0.06 half-chip a sample: one 63-chip window in 2,100 samples
+    bit [31:0] slow_rate = 32'd257_698_038;
+    int first_record, s1 = 300, s2 = -1, s3, from, read_entry = -1, burst = 0;
+    int starts [$];
+    int slow_channel = 2 * BANK_CHANNELS;
+    Channel replica;
+    bit [5:0][14:0] dump;
+    restart_run();
+    first_record = records_checked;
+
+    // loops off except in bank 2
+    for (int b = 0; b < BANKS; b++) loop_setup(b, b == 2, 0, 0, 0, 0);
+
+    // bank 1: distinct cn0 values and long windows
+    for (int j = 0; j < BANK_CHANNELS; j++) begin
+      ring_write(loop_addr(BANK_CHANNELS + j, 1, 1), {8'(8'h31 + 13 * j), 24'd0}, 0);
+      aid_queue.push_back(aid_window(BANK_CHANNELS + j, 63, 63));
+    end
+
+    $display("moments: bank 1 cn0 written as %0d to %0d with its loop off", 8'h31, 8'h31 + 13 * (BANK_CHANNELS - 1));
+
+    // bank 2 channel 0: slow code, first close one chip in, F and aiding at zero
+    ring_write(context_addr(slow_channel, 3), slow_rate, 0);
+    ring_write(loop_addr(slow_channel, 0, 1), 0, 0);
+    aid_queue.push_back(aid_rates(slow_channel, 0, slow_rate));
+    aid_queue.push_back(aid_window(slow_channel, 63, 1));
+
+    // bank 0: channels 1 to 5 run one sample ahead of channel 0
+    for (int j = 1; j < 6; j++) ring_write(context_addr(j, 4), CODE_RATE_RESET, 0);
+    aid_send_all();
+
+    // second epoch 64 samples before a prompt-chip start of bank 0 channel 0
+    chip_starts(model.bank[0].ctx[0], 0, 3 * EPOCH_SPACING, starts);
+    foreach (starts[k]) if (s2 < 0 && starts[k] >= s1 + EPOCH_SPACING + 64) s2 = starts[k] - 64;
+    s3 = s2 + EPOCH_SPACING;
+    $display("moments: epochs at %0d, %0d and %0d", s1, s2, s3);
+
+    // Samples follow channel 0 of bank 2 at the replica's phase (I = 5, Q = 0) on
+    // 6 samples in 13 and are zero between, so that a full window sums to a
+    // prompt I of about 4,400.
+    replica = model.bank[2].ctx[0].copy();
+    replica.code_rate = slow_rate;
+    for (int n = 0; n < s3 + 300; n++) begin
+      int sign = replica.prompt ? -1 : 1;
+      if (n % 13 < 6) model.add_sample(4'(2 * sign), 4'(sign));
+      else model.add_sample(0, 0);
+      void'(replica.step(0, 0, dump));
+    end
+    // A sample every fourth core cycle keeps the observable engine at a phase
+    // where its carrier phase read waits one cycle for the lanes, so that the
+    // cn0 answer comes back while the carrier word is still being formed.
+    // Bank 0's burst needs the full rate instead.
+    smp_half_period = 2.0 * core_period;
+    smp_run = 1;
+    epoch_at(s1);
+
+    // bank 0 channels 1 to 5 close on sample s2 + 63, channel 0 on s2 + 64
+    from = s2 - 150;
+    pause_at(from);
+    smp_half_period = 10.0;
+    model.run_to(from);
+    for (int j = 0; j < 6; j++) begin
+      int chips;
+      chip_starts(model.bank[0].ctx[j], from, 300, starts);
+      chips = find_in(starts, j == 0 ? s2 + 64 : s2 + 63) + 1;
+      if (chips < 1 || chips > 63) fail($sformatf("moments: bank 0 channel %0d cannot close on its sample", j));
+      aid_queue.push_back(aid_window(j, 63, chips));
+    end
+    aid_send_all();
+    resume();
+    epoch_at(s2);
+
+    // ring order around channel 0's read entry, then its moments
+    pause_at(s2 + 100);
+    model.run_to(smp_sent);
+    for (int e = model.bank[0].ring_count_at[s2 + 62]; e < model.bank[0].ring_count_at[s2 + 64]; e++) begin
+      bit [63:0] entry = model.bank[0].ring[e];
+      if (entry[63] && entry[62:59] == 0) read_entry = e;
+      else if (read_entry < 0) burst++;
+      expect_ring_entry(0, e, read_entry == e ? "read entry" : "window around the read entry");
+    end
+    if (read_entry < 0 || burst < 5 || model.bank[0].ring[read_entry + 1][62:59] != 0)
+      fail($sformatf("moments: read entry of bank 0 channel 0 at %0d after %0d windows", read_entry, burst));
+    for (int h = 0; h < 4; h++) ring_expect_model(loop_addr(0, 2 + h / 2, h % 2), "channel 0 moments after its read entry");
+    $display("  bank 0 channel 0: read entry behind %0d windows, %0d window counted since", burst, model.bank[0].m_count[0]);
+
+    // the strong window's moments need s = 1, with bit 32 of m4 set
+    begin
+      Bank bk = model.bank[2];
+      int s = moment_scale(bk.pass_m2[0]);
+      $display("  bank 2 channel 0 pass: count %0d, m2 %0d, m4 %0d, s %0d, m4[32] %0d, cn0 %0d", bk.pass_count[0],
+               bk.pass_m2[0], bk.pass_m4[0], s, bk.pass_m4[0][32],
+               cn0_of(bk.pass_count[0], bk.pass_m2[0], bk.pass_m4[0]));
+      if (!(bk.pass_count[0] == 1 && s == 1 && bk.pass_m4[0][32] && bk.pass_m4[0] < 64'h4_0000_0000))
+        fail("moments: bank 2 channel 0 does not reach the normalization with s = 1 and m4[32] set");
+    end
+    smp_half_period = 2.0 * core_period;
+    resume();
+
+    // the cn0 values return in the records of all three epochs
+    epoch_at(s3);
+    wait_samples_sent(s3 + 300);
+    wait_records(first_record + 3);
+  endtask
+
   // overflow: the front end runs faster than the fan-out reads, so the FIFO
   // fills and drops samples; every sample sent is received or counted
   task automatic test_overflow();
@@ -2690,7 +2806,7 @@ module l2trk_tb;
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
     TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
-    TEST_OVERFLOW, TEST_CLOSED_SET, TEST_PAUSE
+    TEST_OVERFLOW, TEST_CLOSED_SET, TEST_PAUSE, TEST_MOMENTS
   } test_t;
   test_t test_plan [$];
   string plan_names [$];
@@ -2718,6 +2834,7 @@ module l2trk_tb;
       "overflow": return TEST_OVERFLOW;
       "closed_set": return TEST_CLOSED_SET;
       "pause": return TEST_PAUSE;
+      "moments": return TEST_MOMENTS;
       default: return NO_TEST;
     endcase
   endfunction
@@ -2833,6 +2950,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_PAUSE);
     if (errors == 0) test_pause();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_MOMENTS);
+    if (errors == 0) test_moments();
     tests_done++;
   end
 
