@@ -64,7 +64,7 @@
       "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
-      "+test=ring+holds"
+      "+test=ring+holds+moments"
     ]
   },
   "spec": "doc/specification.rst",
