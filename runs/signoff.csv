@@ -4,19 +4,19 @@ l2trk,bench_busy_end_ns,324425
 l2trk,bench_busy_start_ns,137214
 l2trk,bench_channel_msps,50
 l2trk,bench_samples_dropped,0
-l2trk,cell_area_um2,236249
+l2trk,cell_area_um2,236268
 l2trk,core_area_um2,4.32125e+06
 l2trk,die_area_um2,8.3266e+06
 l2trk,excepted_endpoints,1284
 l2trk,exceptions,14
-l2trk,hold_slack_ns,0.104891
+l2trk,hold_slack_ns,0.10488
 l2trk,max_delays_ns,31.45
 l2trk,period_ns,6.45
-l2trk,power_mw,98.2667
-l2trk,setup_slack_ns,0.435943
+l2trk,power_mw,98.2735
+l2trk,setup_slack_ns,0.435941
 l2trk,synth_cells,6452
 l2trk,timed_endpoints,13431
-l2trk,wire_length_um,1.87161e+06
+l2trk,wire_length_um,1.87169e+06
 l2trk_bank,bench_bist_cycles,13465
 l2trk_bank,bench_busy_end_ns,324425
 l2trk_bank,bench_busy_start_ns,137214
