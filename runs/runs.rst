@@ -499,3 +499,16 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.5%
+   * - 039
+     - 543acd0
+     - bank, top, flat
+     - release 1.2 again: the top's clock balance on extracted trials
+       (flat skew window 0.050 ns from 0.029), the bench's weight-table
+       loads and moments test; clean ``make signoff``, SIGNOFF PASS at both
+       levels; only the bank's utilization open
+     - +0.205 bank, +0.436 top, +0.130 flat
+     - 0
+     - +0.106 bank, +0.105 top
+     -
+     - 0
+     - 65.5%
