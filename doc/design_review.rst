@@ -99,7 +99,9 @@ with ``+test=``.
      - The moment unit is the only writer of the moment words. The loop
        unit's read-and-clear is an entry in the window stream, ordered with
        the windows.
-     - ``+test=windows`` (windows on the channel that the loop unit serves)
+     - ``+test=windows`` (windows on the channel that the loop unit serves),
+       and ``+test=moments`` (a read entry queued behind older dumps, its
+       moments read back, run 039)
    * - 8
      - Aiding with a 1-chip window at ``LANES`` of 5 closes about one window
        a cycle in a bank, twice what the single-port loop state can absorb,

@@ -179,25 +179,40 @@ early and late arrivals.
    * - Part
      - Budget
      - Measured, slow (run 015)
+     - Measured, slow (run 039)
    * - on-chip variation, half a sink's early-late difference less half the
        root's common-path credit
      - 0.13 ns either side
      - 0.120 ns at the latest sink, 0.123 ns at the earliest
+     - 0.110 ns at the latest sink, 0.113 ns at the earliest
    * - a bank's own tree, midpoint spread of its sinks
      - 0.14 ns
      - 0.093 ns
+     - 0.122 ns
    * - the top's own sinks, midpoint spread
      - 0.14 ns
      - 0.135 ns
+     - 0.168 ns
    * - a level's mean against the target
      - 0.05 ns either side
      - -0.017 to +0.031 ns
+     - -0.021 to +0.013 ns
    * - every core sink against the target
      - 0.25 ns either side
      - -0.175 to +0.203 ns, skew 0.378 ns
+     - -0.200 to +0.190 ns, skew 0.391 ns
    * - reserve for lost common-path credit
      - 0.1 ns
      -
+     -
+
+The top's own sinks spread 0.168 ns in run 039, over their 0.14 ns budget,
+since the read registers of the top's SRAM wrappers now hang behind clock
+gates. The banks' means lie within 0.015 ns of each other there, so the
+window still keeps 0.050 ns at its early side and 0.060 ns at its late side.
+The top's own sinks bound it at both sides: the aiding input's registers are
+the earliest, and those of the code table's wrapper and the output FIFO's
+collar the latest.
 
 At the fast corner the flat skew is 0.233 ns, with every sink within
 -0.127 to +0.106 ns of the target.

@@ -1,15 +1,18 @@
 Release 1.2
 ===========
 
-Release 1.2 of Rother-L2TRK is the block at commit e3c4b3f: the L2
+Release 1.2 of Rother-L2TRK is the block at commit 543acd0: the L2
 semi-codeless tracking engine with four banks of two lanes (24 channels) at
 155 MHz in IHP SG13G2, as one hard block ``l2trk`` with its banks placed
 inside it. It was built from a clean checkout with the locked limits beside
 it by ``make signoff``, then judged by ``signoff run --release`` at both
-levels (at a078670, which adds only the run's figures to
-``runs/signoff.csv``), and gave its views (run 038 in ``runs/``). Release 1.2 stops the
-units for the memory test without loss, brings the bank's mutants to the
-release bar with the top-level bench alone, and keeps release 1.1's area.
+levels (at 1f3b5ea, which adds only the run's figures to
+``runs/signoff.csv``), and gave its views (run 039 in ``runs/``). Release
+1.2 stops the units for the memory test without loss, brings the bank's
+mutants to the release bar with the top-level bench alone, keeps release
+1.1's area, and keeps release 1.1's flat skew margin. Run 038 first built
+release 1.2 at e3c4b3f. Run 039 added the top's clock balance on extracted
+trials and the bench's fixes, and changed no RTL.
 
 ``make signoff`` gives SIGNOFF PASS at both levels, and so does ``signoff
 run --release``, where only the design's own bench counts for mutants and
@@ -78,6 +81,24 @@ What changed from release 1.1
        before the first BIST operation and pulse the reset twice.
      - the bank's mutants at the release bar with the top-level bench alone
      - 038
+   * - The top's clock balance after routing works from the banks' sinks
+       for the edge at each bank's clock pin, and tries resizes and moves of
+       the clock cells near the banks, each routed, extracted and timed.
+     - The flat skew window at the slow corner had shrunk from 0.043 ns to
+       0.029 ns: the banks were 0.069 ns apart, and the stage put them
+       about 0.05 ns earlier than they were. It is 0.050 ns now.
+     - 039
+   * - The bench's ``early_epoch`` test loads the weight-table entries of
+       every later pass before its epoch.
+     - At ``LANES`` = 5 the four-state simulator fired 438 assertions on
+       unknown weights from entries that were never loaded; every run now
+       passes at ``LANES`` 2, 4 and 5 in both simulators.
+     - 039
+   * - The bench gains a ``moments`` test (read entry behind older dumps,
+       m2 over 2^16) and non-zero cn0 values in ``irregular``.
+     - the top's mutants 2, 105 and 108 of run 038; the top now catches 27
+       of 30 and 16 of 20
+     - 039
 
 The specification, interface, plan, register inventory and review table
 (findings 41 to 49) follow the design.
@@ -118,7 +139,7 @@ Results
    * - Target
      - Limit
      - Release 1.1 (run 036)
-     - Release 1.2 (run 038)
+     - Release 1.2 (run 039)
    * - setup, every mode and corner
      - slack 0 or more
      - +0.158 ns bank, +0.261 ns top, +0.121 ns flat
@@ -134,7 +155,7 @@ Results
    * - core clock skew, flat
      - 0.6 ns, every sink within 0.25 ns of one target
      - 0.399 ns, offsets +0.207/-0.192 ns (slow)
-     - 0.415 ns, offsets +0.193/-0.221 ns (slow)
+     - 0.391 ns, offsets +0.190/-0.200 ns (slow)
    * - static IR drop, flat, at 1.25 times workload power
      - 2%, and 1.5% at clock cells
      - 0.424% VDD, 0.437% VSS
@@ -158,7 +179,7 @@ Results
    * - top mutants
      - 26 of 30 and 14 of 20
      - 26 of 30 and 17 of 20
-     - 26 of 30 and 14 of 20
+     - 27 of 30 and 16 of 20
    * - DRC, LVS, antennas, router violations
      - none
      - none at both levels
@@ -185,7 +206,7 @@ clean checkout:
    * - ``make signoff``
      - the flow, the sign-off of both levels and the project's own checks
        (about 45 minutes at 14 threads)
-   * - ``make integration-tables INTEGRATION_RUN=038``
+   * - ``make integration-tables INTEGRATION_RUN=039``
      - the generated tables of the integration notes from that build
 
 The views are those of *Integration notes*, section Hand-off views: GDS with
@@ -194,8 +215,9 @@ the kit's cells, SRAMs, fill cells and banks merged; a LEF abstract of class
 corners; the routed netlist with and without supply pins; SPEF at the three
 extraction corners; and the SDC of both modes. Nothing under ``build/`` is
 committed, so the release is the commit, and ``make`` rebuilds it. At a
-fixed thread count the build repeats exactly (``THREADS=8`` gave run 038,
-with the same layouts as a build of the same RTL in another checkout).
+fixed thread count the build repeats exactly (``THREADS=8`` gave run 039,
+with the same layouts as a build of b71b372 in another checkout, and the
+bank's the same as run 038's).
 
 Known limitations
 -----------------
@@ -205,28 +227,24 @@ Known limitations
   fixed 1,025 by 1,220 um outline, 0.043 mm2 more than 62% leaves beside its
   SRAMs. Its 5,068 scan flops take 0.32 mm2. Three attempts (release 1.0's
   closure, the area runs 018 to 021, release 1.1) have missed 62%.
-* Both levels meet the mutant bars exactly with the top-level bench alone.
-  Four of the top's survivors can be shown by short tests that are not yet
-  written (run 038), and one case of the top's survivor 93 was not
-  simulated.
+* The bank meets its mutant bar exactly with the top-level bench alone.
+  The top's survivor 109 can be shown by a sketched test that is not
+  written, and one case of the top's survivor 93 was not simulated
+  (run 039).
 * A pause of more than 30 cycles at the full sample rate drops samples,
   counted in ``SMP_DROPS``, because the FIFO's write side sees reads three
   sample clocks late (finding 41).
 * The start of the march withdraws a word from ``meas_data`` that has not
   moved, the one exception to the output handshake (finding 44).
-* At ``LANES`` = 5 the four-state simulator's run of
-  ``tracking+early_epoch`` passes the bench's checks but fires the squarer's
-  dump queue overflow and the window ring's stall assertions (5 times; 438
-  times at release 1.1, commit fac0f30, so not new). Verilator passes the
-  same run, and ``LANES`` 2 and 4 pass in both simulators. The build is at
-  ``LANES`` = 2.
 * The equivalence job of the top's RTL judges no glitches on clocks and
-  clears (three clocks, ``tools/README.rst``).
-* The flat clock skew at the slow corner leaves 0.029 ns to the 0.25 ns
-  window at its early side (0.043 ns in release 1.1). Setup with the grid's
-  drop leaves +0.036 ns in the bank and flat, on the controller's
-  observable step.
-* The bench's runs take 41 to 63 s together, over the sign-off's 40 s guide.
+  clears. With the control rule on it ends undecided on the three clocks
+  and on the synchronizers that reset to 1 (``tools/README.rst``).
+* The top's own core sinks spread 0.168 ns at their midpoints, over the
+  plan's 0.14 ns budget, and bound the flat skew window, which keeps
+  0.050 ns at the slow corner. Setup with the grid's drop leaves +0.036 ns
+  in the bank and flat, on the controller's observable step.
+* The bench's runs take 52 to 56 s together in the sign-off, over its 40 s
+  guide.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre, so the tap currents and the top's drop are estimates.
   The flat IR check adds each bank's own drop.
@@ -245,7 +263,8 @@ of its core.
 Commit
 ------
 
-The release is commit e3c4b3f, which run 038 built from a clean clone. The
+The release is commit 543acd0, which run 039 built from a clean clone. The
 commits after it add its records and documents (the run record, the README,
-this note, the integration tables, the sign-off figures and the layout
-pictures) and change no RTL, bench, constraint, flow or configuration file.
+this note, the plan's skew table, the integration tables, the sign-off
+figures, the tools' notes and the layout picture) and change no RTL, bench,
+constraint, flow or configuration file.
