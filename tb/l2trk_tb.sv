@@ -1046,7 +1046,6 @@ module l2trk_tb;
     int follow [$] = '{0, BANK_CHANNELS, 1, BANK_CHANNELS + 1, 3 * BANK_CHANNELS, 3 * BANK_CHANNELS + 1,
                        3 * BANK_CHANNELS + 2};
     int follow_satellite [$] = '{0, 0, 1, 1, 0, 1, 0};
-    int loaded [$];
     start_run();
 
     // two satellites and the channels that follow them
@@ -1082,7 +1081,7 @@ module l2trk_tb;
     epoch_at(epoch_position[0]);
 
     for (int k = 1; k < epochs; k++) begin
-      int target = epoch_position[k], written = 0;
+      int target = epoch_position[k];
       pass_pause = pass_end(epoch_position[k - 1]);
       add_signal_samples(pass_pause + 100 - model.samples.size(), 2);
       pause_at(pass_pause);
@@ -1116,19 +1115,8 @@ module l2trk_tb;
       model.mark_epoch(target);
       model.run_to(pass_end(target));
       pause_at(target);
-      for (int b = 0; b < BANKS; b++) begin
-        for (int j = 0; j < BANK_CHANNELS; j++) begin
-          int e = model.bank[b].cn0[j];
-          if (!model.bank[b].cn0_known[j] || model.bank[b].table_position[e] != -1) continue;
-          ring_write(bank_addr(b, 'h100 | e), table_value(e), -2);
-          model.bank[b].table_position[e] = target;
-          loaded.push_back(b << 8 | e);
-          written++;
-        end
-      end
-      foreach (loaded[n]) ring_expect(bank_addr(loaded[n] >> 8, 'h100 | (loaded[n] & 255)), table_value(loaded[n] & 255), "weight table entry");
-      loaded.delete();
-      $display("epoch %0d at sample %0d, %0d weight-table entries loaded", k + 1, target, written);
+      $display("epoch %0d at sample %0d", k + 1, target);
+      load_pass_entries(target);
       epoch_at(target);
     end
     wait_samples_sent(pass_end(epoch_position[epochs - 1]));
