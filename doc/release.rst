@@ -266,5 +266,9 @@ Commit
 The release is commit 543acd0, which run 039 built from a clean clone. The
 commits after it add its records and documents (the run record, the README,
 this note, the plan's skew table, the integration tables, the sign-off
-figures, the tools' notes and the layout picture) and change no RTL, bench,
-constraint, flow or configuration file.
+figures, the tools' notes and the layout picture, and a pending row) and
+change no RTL, constraint, flow or configuration file. One changes the
+bench: 23f5d26 has the tracking test load its weight-table entries through
+the task that ``early_epoch`` uses. The ring traffic and checks are the
+same (the same log but for two print lines, at ``LANES`` 2, 4 and 5), and
+CI's function sign-off of both levels ran on it (run 039).

@@ -277,6 +277,20 @@ manifests name 1f3b5ea, the clone's commit when the views were built.
 ``make integration-tables INTEGRATION_RUN=039 INTEGRATION_COMMIT=543acd0``
 regenerated ``doc/integration_tables.rst``.
 
+After the release commit
+------------------------
+
+23f5d26 has ``test_tracking`` load its weight-table entries through
+``load_pass_entries``, the task that ``early_epoch`` uses, in place of the
+same loop written out. ``tracking+early_epoch`` gives the same log but for
+two print lines at ``LANES`` 2, 4 and 5 in the four-state simulator (9, 7,
+15 and 12 entries loaded, 432 record words and 335 ring frames at
+``LANES`` 2), and the same record words and frames in Verilator. CI on a
+clean clone of 23f5d26 ran both levels' function sign-off (lock, design,
+bench, coverage, mutants) with the figures of run 039: bank 28 of 30 and 17
+of 20 with all its benches, coverage 99.2% and 98.3%; top 27 of 30 and 16
+of 20, coverage 99.0% and 97.4%. The release runs were not repeated on it.
+
 Not run
 -------
 
