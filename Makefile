@@ -44,19 +44,22 @@ endef
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=constraints/$(1).sdc \
   THREADS=$(THREADS) SIGNOFF_MODE=func
 
-# Synthesis
+# Synthesis: level, black boxes, their views, earlier outputs, level folder,
+# sources
 define synthesis_rules
-$(BUILD)/$(1)/synth.hash: FORCE | $(4)
-	$$(call hash_inputs,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3) $$(RTL_DEFINES))
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
-	@mkdir -p $(BUILD)/$(1)/synth
-	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_RTL="$$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
+$(5)/synth.hash: FORCE | $(4)
+	$$(call hash_inputs,$(6) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3) $$(RTL_DEFINES))
+$(5)/synth/$(1).v: $(5)/synth.hash
+	@mkdir -p $(5)/synth
+	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(6)" SYNTH_SDC=constraints/$(1).sdc \
 	  SYNTH_LIBS="$$(CELL_LIB) $$(MEMORY_LIBS) $(3)" SYNTH_LEFS="$$(TECH_LEFS)" SYNTH_BLACKBOX="$(2)" SYNTH_DEFINES="$$(RTL_DEFINES)" \
-	  $$(SYNTHESIZE) $(1) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log; cat $(BUILD)/$(1)/synth/units.rpt
+	  $$(SYNTHESIZE) $(1) $(5)/synth > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(5)/synth.log; cat $(5)/synth/units.rpt
 endef
-$(eval $(call synthesis_rules,$(BANK),,,))
-$(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS)))
+ifndef CHECKS_ONLY
+$(eval $(call synthesis_rules,$(BANK),,,,$(BANK_DIR),$(RTL_FILES)))
+$(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS),$(TOP_DIR),$(RTL_FILES)))
+endif
 
 # Core clock figures of a routed level at the slow corner: level, extra
 # environment, DEF, netlist to write (empty: the level's final.v), figure
@@ -81,14 +84,15 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call layout_env,$(1)) $(5) $$(LAYOUT) flow/$(2)$(6).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@grep -h '^record:' $(BUILD)/$(1)/$(2).log || true
 endef
+ifndef CHECKS_ONLY
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
 $(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
-$(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl $(SUPPLY_DROPS),$(BANK_DIR)/place.odb,,))
+$(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl flow/spares.tcl $(SUPPLY_DROPS),$(BANK_DIR)/place.odb,,))
 $(eval $(call layout_rules,$(BANK),grt,flow/grt.tcl $(SUPPLY_DROPS),$(BANK_DIR)/cts.odb,,))
 $(eval $(call layout_rules,$(BANK),route,flow/route.tcl,$(BANK_DIR)/grt.odb,,))
 $(eval $(call layout_rules,$(BANK),final,flow/final.tcl,$(BANK_DIR)/route.odb,,))
 $(eval $(call layout_rules,$(TOP),floorplan,flow/floorplan_top.tcl flow/grid_top.tcl flow/l2trk_taps.toml flow/scan_swap.tcl,$(TOP_DIR)/synth/$(TOP).v $(BANK_VIEWS),NETLIST=$(TOP_DIR)/synth/$(TOP).v BLOCKS=$(BANK),_top))
-$(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
+$(eval $(call layout_rules,$(TOP),place,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(TOP_DIR)/floorplan.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),cts,flow/cts.tcl $(SUPPLY_DROPS),$(TOP_DIR)/place.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),grt,flow/grt.tcl $(SUPPLY_DROPS),$(TOP_DIR)/cts.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
 $(eval $(call layout_rules,$(TOP),route,flow/route.tcl,$(TOP_DIR)/grt.odb $(BANK_VIEWS),BLOCKS=$(BANK),))
@@ -103,6 +107,7 @@ $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.hash
 	  > $(TOP_DIR)/balance.log 2>&1 || { tail -20 $(TOP_DIR)/balance.log; exit 1; }
 	@grep -h '^record:' $(TOP_DIR)/balance.log || true
 $(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/balance.odb $(BANK_VIEWS),BLOCKS=$(BANK) ROUTED_STAGE=balance,))
+endif
 
 # Layout streams: the DEF with the kit's cells and memories, and at the top the bank's stream
 # KLayout finds LEF and GDS files from the DEF's folder, so the bank's are given whole.
@@ -113,15 +118,15 @@ memory_files = $(foreach m,$(2),$(KIT)/sg13g2_sram/$(1)/RM_IHPSG13_1P_$(m)_c2_bm
 BANK_MEMORIES := 256x64 256x16 64x64
 TOP_MEMORIES := 64x64 256x32
 define gds_rule
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(4)
-	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd out=$$@ -rd top=$(1) -rd tech=$(GDS_TECH) -rd layer_map=$(GDS_MAP) \
+$(5)/final.gds: $(5)/final.odb flow/gds.py $(4)
+	klayout -zz -rd def_file=$(5)/final.def -rd out=$$@ -rd top=$(1) -rd tech=$(GDS_TECH) -rd layer_map=$(GDS_MAP) \
 	  -rd "lefs=$(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(call memory_files,lef,$(2)) $(3)" \
-	  -rd "layouts=$(CELL_GDS) $(call memory_files,gds,$(2)) $(4)" -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
-	@cat $(BUILD)/$(1)/gds.log
+	  -rd "layouts=$(CELL_GDS) $(call memory_files,gds,$(2)) $(4)" -r flow/gds.py > $(5)/gds.log 2>&1 \
+	  || { tail -20 $(5)/gds.log; exit 1; }
+	@cat $(5)/gds.log
 endef
-$(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,))
-$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds)))
+$(eval $(call gds_rule,$(BANK),$(BANK_MEMORIES),,,$(BANK_DIR)))
+$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds),$(TOP_DIR)))
 
 # Timing views of a level in one mode: level, extra environment, mode
 # One session a corner, since a view written with several corners loaded takes

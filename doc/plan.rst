@@ -379,6 +379,100 @@ once, so that the stop and resume can be tested at the top's ports. The
 drain counter, the collar enable copies and the pause counter add about 40
 flops to the top and 8 to each bank.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes after tapeout. They
+stand in clusters spread over the standard-cell rows, so that a fix can be
+made on cells near the logic that it changes, with new wires and vias alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Reach
+     - Area
+   * - bank
+     - 9
+     - 375 um
+     - 1,911 um2, 0.16 points of the core
+   * - top
+     - 24
+     - 300 um
+     - 5,095 um2, 0.07% of the outline
+
+The reach is the largest Manhattan distance from a standard cell to the
+middle of its nearest cluster, measured on the routed level
+(``make check-floorplan``, rule ``spares``); run 040 measured 354 um in the
+bank and 258 um at the top. The bank's count is set by its area, since the
+spares may cost at most 0.3 points of its routed utilization, and the top's
+by its reach.
+
+Every cluster holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, a polarity fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - AND and OR terms
+   * - ``sg13g2_nand2b_1``, ``sg13g2_nor2b_1``
+     - 1 each
+     - terms with one inverted input
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, such as a new condition on a register's
+       next state
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, such as a new load enable
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a longer new wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register, scanned and resettable
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - the cluster's ties, eight inputs each at most
+
+A spare gate's inputs are tied low through its cluster's tie cells and its
+output is left unconnected. The flop's data input is tied low and its reset
+high. The clock gate's clock, enable and test enable are tied low. Every
+spare is marked do-not-touch, so that no repair removes or resizes it, and
+``check_floorplan`` checks each cluster's mix, ties and loads.
+
+The spare flop is clocked by the core clock's tree and sits in a scan chain
+in the base, so that using one changes no clock wiring and it is scanned
+with its chain. The top's spare flops are sinks of the tree from the start,
+because the top's leaves are nearly all full. The bank's spares are placed
+once its tree is built, because the bank's tree changes shape with any
+change to the placement under it: in a trial of run 040, spares placed
+before it gave the bank 0.2 ns more insertion delay, and the flat skew
+lost 0.04 ns. Each bank spare flop stands among the flops of the nearest leaf
+that clocks flops alone and has room under the fanout limit of 8, and joins
+the chain after the nearest core-clock flop. A used spare flop that needs a
+reset takes ``RESET_B`` from the nearest net of its domain's synchronized
+reset in the change, since the tie leaves it without one; its scan pins stay
+as built. Its hold is timed at sign-off like every other register. A used
+clock gate joins its clock pin to a nearby leaf of the tree, which is a clock
+wiring change and needs the skew checked again.
+
+In equivalence the spares are extra cells whose outputs reach no register or
+port. The spare flops are registers with a constant next state and no load
+but the scan path, which both the sign-off and the project's checks accept
+without a listing.
+
 Floorplan
 ---------
 

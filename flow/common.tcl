@@ -227,6 +227,15 @@ proc remove_unloaded_buffers {} {
 }
 
 # Read the constraints of both modes, the functional mode last
+# Mark the spare flops do-not-touch, or free them
+proc mark_spare_flops {mark} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      $inst setDoNotTouch $mark
+    }
+  }
+}
+
 proc read_constraints {} {
   foreach mode {shift func} {
     set_mode $mode

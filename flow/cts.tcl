@@ -5,6 +5,10 @@ load_stage_scenes place
 derate_for_supply_drop
 file delete $build/cts_latency.rpt
 
+# Free the top's spare flops for the tree builder, which stops on a
+# do-not-touch sink
+mark_spare_flops 0
+
 # Build the trees
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at
 # most eight sinks. The tree builder judges the skew limit without the 5%
@@ -22,6 +26,13 @@ if {$level eq "l2trk_bank"} {
 } else {
   clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 }
+
+# The bank's spare cells, now that its tree is built, and the do-not-touch
+# mark again on the top's spare flops, now leaves of the tree
+if {$level eq "l2trk_bank"} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+mark_spare_flops 1
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

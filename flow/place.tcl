@@ -19,8 +19,14 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # Global placement, timing-driven
 global_placement -timing_driven -density $density -random_seed 1
 
+# The top's spare cells, before the stitch takes their flops
+if {$level eq "l2trk"} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Stitch the scan chains by where the flops stand
 source [file join [file dirname [info script]] scan_stitch.tcl]
+mark_spare_flops 1
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement

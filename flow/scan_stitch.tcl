@@ -277,6 +277,8 @@ foreach chain $chains {
 }
 
 # Write the chains, scan input first, one flop a line
+# The bank's tree stage adds its spare flops to scan_chains.txt from the copy
+# in place_chains.txt.
 set handle [open $build/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -304,3 +306,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
+file copy -force $build/scan_chains.txt $build/place_chains.txt

@@ -59,7 +59,7 @@ if {$level eq "l2trk_bank"} {
   }
   set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
   check utilization [expr {$utilization <= 62.0 && $utilization >= 59.0}] \
-    "[format %.1f $utilization]% of the core, planned 62% at most and 3 points below it at least"
+    "[format %.2f $utilization]% of the core, planned 62% at most and 3 points below it at least"
 } else {
   set corners [[$block getDieAreaPolygon] getPoints]
   set points {}
@@ -435,6 +435,110 @@ if {$level eq "l2trk"} {
   }
   check taps [expr {$count == 12 && [llength $missing] == 0}] "$count taps[expr {[llength $missing] ? ", off their straps: [join $missing {, }]" : " on their straps"}]"
 }
+
+# Spare cells: the plan's clusters, each with its mix, tied inputs and
+# unloaded gate outputs, its flop on the core clock's tree, and every cell
+# within the plan's reach of a cluster. A used spare (an output with a load)
+# is listed and exempt from the tie and load rules; a flop's scan path
+# through buffers and lockup latches is not a load.
+set spare_plan [dict get {l2trk_bank {9 375.0} l2trk {24 300.0}} $level]
+lassign $spare_plan spare_clusters spare_reach
+set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand2b_1 1 sg13g2_nor2b_1 1 sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1}
+set clusters {}
+foreach inst $cells {
+  if {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set spare_faults {}
+set used {}
+set centres {}
+set spare_area 0.0
+dict for {cluster insts} $clusters {
+  set count {}
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    dict incr count [$master getName]
+    set box [$inst getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [loads_through_buffers $net] {
+          lassign $load kind load_pin
+          if {$kind eq "port" ? ![string match scan_out* $load_pin]
+              : [[$load_pin getMTerm] getName] ne "SCD" && ![string match sg13g2_dllrq* [[[$load_pin getInst] getMaster] getName]]} {
+            incr loads
+          }
+        }
+      }
+    }
+    if {$loads > 0} {
+      lappend used [$inst getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE} || ($pin eq "CLK" && ![string match *sdf* [$master getName]])} {
+        if {$net eq "NULL"} {
+          lappend spare_faults "[$inst getName]/$pin is open"
+        } elseif {[lsearch -glob [lmap t [$net getITerms] {[[$t getInst] getMaster] getName}] sg13g2_tie*] < 0} {
+          lappend spare_faults "[$inst getName]/$pin is not tied"
+        }
+      }
+    }
+    if {[string match *sdf* [$master getName]] && [clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} {
+      lappend spare_faults "[$inst getName] is not clocked from clk_core"
+    }
+  }
+  foreach {master wanted} $spare_mix {
+    if {![dict exists $count $master] || [dict get $count $master] != $wanted} {
+      lappend spare_faults "cluster $cluster has [expr {[dict exists $count $master] ? [dict get $count $master] : 0}] $master, wanted $wanted"
+    }
+  }
+  lappend centres [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set reach 0.0
+set farthest ""
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || [llength $centres] == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest [$inst getName]
+  }
+}
+set reach [um $reach]
+foreach fault [lrange $spare_faults 0 4] {
+  puts "check_floorplan:   $fault"
+}
+set share [expr {100.0 * $spare_area / ([um [$core dx]] * [um [$core dy]])}]
+check spares [expr {[dict size $clusters] == $spare_clusters && [llength $spare_faults] == 0 && $reach <= $spare_reach}] \
+  "[dict size $clusters] clusters (planned $spare_clusters), [format %.0f $spare_area] um2 ([format %.2f $share] points of the core's box), [llength $spare_faults] faults, used [llength $used][expr {[llength $used] ? " ([join $used {, }])" : ""}], every cell within [format %.1f $reach] um of a cluster (planned $spare_reach at most; farthest $farthest)"
 
 if {$failures} {
   puts "check_floorplan: $level FAILED ($failures rules)"

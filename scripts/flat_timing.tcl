@@ -155,11 +155,21 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # Check the annotation
-with_output_to_variable annotation {report_parasitic_annotation}
+# An output pin on no net, such as an unused spare cell's, has no wire to
+# annotate, so it is counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
   fail flat_timing "$scene: the parasitic annotation report was not understood"
 }
-puts "flat_timing: $scene: $unannotated drivers without parasitics"
+set open_outputs 0
+foreach line [lrange [split [string trim $annotation] \n] 1 end] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output" && [$pin net] eq "NULL"} {
+    incr open_outputs
+  }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+puts "flat_timing: $scene: $unannotated drivers without parasitics, $open_outputs outputs on no net"
 
 # Report the worst paths
 if {"timing" in $checks} {
