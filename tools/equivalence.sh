@@ -58,6 +58,65 @@ for source, target in zip(sys.argv[2::2], sys.argv[3::2]):
     open(target, "w").write(text[:start.start()] + header + body + text[end:])
 PYTHON
 
+# Take the unused spare cells off the last netlist's copy for the layout job
+# A spare is unused while its output reaches only scan inputs or other
+# unused spares. An unused spare flop is bypassed in its chain: its loads
+# take its scan input's net.
+python3 - "$work/in/last_unscanned.v" <<'PYTHON'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+cell = re.compile(r"^\s*(sg13g2_\w+)\s+(spare_c\d+_\w+)\s*\((.*?)\);\n", re.M | re.S)
+spares = {}
+for match in cell.finditer(text):
+    pins = dict(re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", match.group(3)))
+    spares[match.group(2)] = (match, pins)
+outputs = {"Y", "X", "Q", "GCLK", "L_LO", "L_HI"}
+loads = {}
+for match in re.finditer(r"\.(\w+)\(\s*(\S+?)\s*\)", text):
+    loads.setdefault(match.group(2), []).append((match.group(1), match.start()))
+def owner(position):
+    for name, (match, pins) in spares.items():
+        if match.start() <= position < match.end():
+            return name
+    return None
+unused = set(spares)
+changed = True
+while changed:
+    changed = False
+    for name in sorted(unused):
+        match, pins = spares[name]
+        for pin, net in pins.items():
+            if pin not in outputs:
+                continue
+            for load_pin, position in loads.get(net, []):
+                if match.start() <= position < match.end() or load_pin == "SCD":
+                    continue
+                if owner(position) not in unused:
+                    unused.discard(name)
+                    changed = True
+                    break
+            if name not in unused:
+                break
+bypass = {}
+for name in unused:
+    pins = spares[name][1]
+    if "SCD" in pins and "Q" in pins:
+        bypass[pins["Q"]] = pins["SCD"]
+for name in sorted(unused, key=lambda name: -spares[name][0].start()):
+    match = spares[name][0]
+    text = text[:match.start()] + text[match.end():]
+for net, source in bypass.items():
+    while source in bypass:
+        source = bypass[source]
+    spaced = source + " " if source.startswith("\\") else source
+    text = re.sub(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", lambda m: f".{m.group(1)}({spaced})", text)
+open(path, "w").write(text)
+print(f"equivalence: {len(unused)} unused spare cells of {len(spares)} taken off the layout job, {len(bypass)} flops bypassed")
+PYTHON
+
 # The golden's unknowns may take any value where the findings name them
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
