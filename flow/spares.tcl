@@ -175,9 +175,8 @@ proc spare_tie {cluster level_name} {
     set spare_ties(count/$key) [expr {$count + 1}]
     set master [expr {$level_name eq "lo" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
     set pin [expr {$level_name eq "lo" ? "L_LO" : "L_HI"}]
-    set name spare_${cluster}_tie${level_name}$count
-    set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $spare_block $name]
+    set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] spare_${cluster}_tie${level_name}$count]
+    set net [odb::dbNet_create $spare_block spare_${cluster}_${level_name}$count]
     [$inst findITerm $pin] connect $net
     $inst setDoNotTouch 1
     lappend spare_new $inst
@@ -373,14 +372,7 @@ foreach centre $centres {
 
 # Keep the ties' nets as they are
 foreach net [$spare_block getNets] {
-  if {[string match spare_*_tie* [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-
-# Keep the ties' nets as they are
-foreach net [$spare_block getNets] {
-  if {[string match spare_*_tie* [$net getName]]} {
+  if {[regexp {^spare_c\d+_(lo|hi)\d+$} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
