@@ -14,10 +14,11 @@
 # spares go in after the tree so that the tree and the placement under it
 # are those of the bank without them. At the top the spare flop takes the
 # core clock's port net, for the tree builder to give it a leaf, and the
-# stitch puts it into a chain. A used spare is thus clocked and scanned as
-# built. Every spare is marked do-not-touch, so that no repair removes or
-# resizes it; the top's flops get the mark once the tree is built, since the
-# tree builder stops on a do-not-touch sink.
+# scan enable's, and the stitch puts it into a chain. A used spare is thus
+# clocked and scanned as built. Every spare is marked do-not-touch, so that
+# no repair removes or resizes it; the top's flops get the mark once they are
+# stitched and again once the tree is built, since the tree builder stops on
+# a do-not-touch sink.
 
 set spare_block [ord::get_db_block]
 set spare_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -356,6 +357,7 @@ foreach centre $centres {
       spare_lay_out [list $inst] $flop_place
     } elseif {$suffix eq "flop"} {
       [$inst findITerm CLK] connect [[$spare_block findBTerm clk_core] getNet]
+      [$inst findITerm SCE] connect [[$spare_block findBTerm scan_en] getNet]
       [$inst findITerm Q] connect [odb::dbNet_create $spare_block spare_${cluster}_q]
       lappend spare_new $inst
     } else {
