@@ -60,8 +60,8 @@ PYTHON
 
 # Take the unused spare cells off the last netlist's copy for the layout job
 # A spare is unused while its output reaches only scan inputs or other
-# unused spares. An unused spare flop is bypassed in its chain: its loads
-# take its scan input's net.
+# unused spares, directly or through buffers. An unused spare flop is
+# bypassed in its chain: its loads take its scan input's net.
 python3 - "$work/in/last_unscanned.v" <<'PYTHON'
 import re
 import sys
@@ -77,11 +77,35 @@ outputs = {"Y", "X", "Q", "GCLK", "L_LO", "L_HI"}
 loads = {}
 for match in re.finditer(r"\.(\w+)\(\s*(\S+?)\s*\)", text):
     loads.setdefault(match.group(2), []).append((match.group(1), match.start()))
+buffers = {}
+for match in re.finditer(r"^\s*(sg13g2_(?:buf|dlygate)\w*)\s+(\S+)\s*\((.*?)\);\n", text, re.M | re.S):
+    pins = dict(re.findall(r"\.(\w+)\(\s*(\S+?)\s*\)", match.group(3)))
+    buffers[match.start()] = (match.end(), pins)
 def owner(position):
     for name, (match, pins) in spares.items():
         if match.start() <= position < match.end():
             return name
     return None
+def buffer_at(position):
+    for start, (end, pins) in buffers.items():
+        if start <= position < end:
+            return pins
+    return None
+# Whether a net reaches anything beyond scan inputs, unused spares and
+# buffers that lead only there
+def reaches_function(net, inside, unused, depth=0):
+    for load_pin, position in loads.get(net, []):
+        if inside[0] <= position < inside[1] or load_pin == "SCD":
+            continue
+        if owner(position) in unused:
+            continue
+        pins = buffer_at(position)
+        if pins is not None and load_pin == "A" and depth < 8 and "X" in pins:
+            start = [key for key, value in buffers.items() if value[1] is pins][0]
+            if not reaches_function(pins["X"], (start, buffers[start][0]), unused, depth + 1):
+                continue
+        return True
+    return False
 unused = set(spares)
 changed = True
 while changed:
@@ -89,16 +113,9 @@ while changed:
     for name in sorted(unused):
         match, pins = spares[name]
         for pin, net in pins.items():
-            if pin not in outputs:
-                continue
-            for load_pin, position in loads.get(net, []):
-                if match.start() <= position < match.end() or load_pin == "SCD":
-                    continue
-                if owner(position) not in unused:
-                    unused.discard(name)
-                    changed = True
-                    break
-            if name not in unused:
+            if pin in outputs and reaches_function(net, (match.start(), match.end()), unused):
+                unused.discard(name)
+                changed = True
                 break
 bypass = {}
 for name in unused:
