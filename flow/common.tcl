@@ -226,7 +226,6 @@ proc remove_unloaded_buffers {} {
   puts "flow: removed $removed buffers and inverters without loads"
 }
 
-# Read the constraints of both modes, the functional mode last
 # Mark the spare flops do-not-touch, or free them
 proc mark_spare_flops {mark} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -236,6 +235,7 @@ proc mark_spare_flops {mark} {
   }
 }
 
+# Read the constraints of both modes, the functional mode last
 proc read_constraints {} {
   foreach mode {shift func} {
     set_mode $mode

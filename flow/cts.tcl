@@ -27,10 +27,13 @@ if {$level eq "l2trk_bank"} {
   clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 }
 
-# The bank's spare cells, now that its tree is built, and the do-not-touch
-# mark again on the top's spare flops, now leaves of the tree
+# The bank's spare cells, now that its tree is built, with its chain list;
+# the top's chain list as stitched, and the do-not-touch mark again on the
+# top's spare flops, now leaves of the tree
 if {$level eq "l2trk_bank"} {
   source [file join [file dirname [info script]] spares.tcl]
+} else {
+  file copy -force $build/place_chains.txt $build/scan_chains.txt
 }
 mark_spare_flops 1
 

@@ -195,9 +195,12 @@ foreach clock [lsort [dict keys $shares]] {
       set upward [expr {!$upward}]
     }
 
-    # Never end a chain on a synchronizer's first stage
+    # Never end a chain on a synchronizer's first stage, nor on a spare flop,
+    # which stands in its cluster away from the chain's other flops and
+    # would drive the scan output from there (a top spare flop that ended
+    # chain 5 missed the output budget by 0.141 ns in flat timing)
     set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [lindex $order $end] in $first_stages} {
+    while {$end > 0 && ([lindex $order $end] in $first_stages || [string match spare_* [lindex $order $end]])} {
       incr end -1
     }
     if {$end < [llength $order] - 1} {
@@ -277,9 +280,9 @@ foreach chain $chains {
 }
 
 # Write the chains, scan input first, one flop a line
-# The bank's tree stage adds its spare flops to scan_chains.txt from the copy
-# in place_chains.txt.
-set handle [open $build/scan_chains.txt w]
+# The tree stage writes scan_chains.txt from this list, with the bank's
+# spare flops added.
+set handle [open $build/place_chains.txt w]
 set index 0
 foreach chain $chains {
   lassign $chain clock order
@@ -306,4 +309,3 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-file copy -force $build/scan_chains.txt $build/place_chains.txt

@@ -299,8 +299,46 @@ proc spare_link {flop link} {
   $scan_in disconnect
   [$flop findITerm SCD] connect $chain_net
   $scan_in connect [[$flop findITerm Q] getNet]
-  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$flop findITerm SCE] connect [spare_enable [$next findITerm SCE] {*}[spare_centre $flop]]
   dict set spare_inserted $before [$flop getName]
+}
+
+# A scan enable net for a spare flop: the next flop's if it has room under
+# the fanout limit, else the nearest one that has
+proc spare_enable {next_pin x y} {
+  global spare_block spare_tie_fanout
+  set net [$next_pin getNet]
+  if {[spare_loads $net] < $spare_tie_fanout} {
+    return $net
+  }
+  set best ""
+  foreach candidate [$spare_block getNets] {
+    if {[spare_loads $candidate] >= $spare_tie_fanout} {
+      continue
+    }
+    set driver ""
+    set enables 0
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr enables
+      }
+    }
+    if {$driver eq "" || $enables == 0} {
+      continue
+    }
+    lassign [spare_centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no scan enable net with room"
+  }
+  return $best
 }
 set spare_inserted {}
 

@@ -440,7 +440,8 @@ if {$level eq "l2trk"} {
 # unloaded gate outputs, its flop on the core clock's tree, and every cell
 # within the plan's reach of a cluster. A used spare (an output with a load)
 # is listed and exempt from the tie and load rules; a flop's scan path
-# through buffers and lockup latches is not a load.
+# through buffers and lockup latches is not a load. A spare flop's scan
+# enable must come from scan_en on a net of eight loads at most.
 set spare_plan [dict get {l2trk_bank {9 375.0} l2trk {24 300.0}} $level]
 lassign $spare_plan spare_clusters spare_reach
 set spare_mix {sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand2b_1 1 sg13g2_nor2b_1 1 sg13g2_a21oi_1 1
@@ -493,8 +494,16 @@ dict for {cluster insts} $clusters {
         }
       }
     }
-    if {[string match *sdf* [$master getName]] && [clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} {
-      lappend spare_faults "[$inst getName] is not clocked from clk_core"
+    if {[string match *sdf* [$master getName]]} {
+      if {[clock_port [[$inst findITerm CLK] getNet]] ne "clk_core"} {
+        lappend spare_faults "[$inst getName] is not clocked from clk_core"
+      }
+      set enable [[$inst findITerm SCE] getNet]
+      if {$enable eq "NULL" || [clock_port $enable] ne "scan_en"} {
+        lappend spare_faults "[$inst getName]/SCE does not come from scan_en"
+      } elseif {[llength [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 8} {
+        lappend spare_faults "[$inst getName]/SCE is on a net of more than 8 loads"
+      }
     }
   }
   foreach {master wanted} $spare_mix {
