@@ -511,16 +511,25 @@ module l2trk_bank
     .bist_fail_table    (bist_fail[1])
   );
 
-  // start the check with the first reset
+  // start the check once the reset has held for two clock edges
   // The start value keeps the assertion quiet while a simulation runs from a
-  // random or unknown state. Only the assertion reads these flops, so
-  // synthesis drops them.
-  logic reset_seen = 1'b0;
+  // random or unknown state. A reset pulse that a random start of the top's
+  // synchronizer shows for less than two edges clears no pipeline, so it
+  // does not count.
+  // Only the assertion reads these flops, so synthesis drops them.
+  logic [1:0] reset_edges = 2'd0;
+  logic reset_seen;
   logic bist_en_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+  assign reset_seen = reset_edges == 2'd2;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      reset_seen <= 1'b1;
       bist_en_q <= 1'b0;
     end else begin
       bist_en_q <= bist_en;
