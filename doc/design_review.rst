@@ -6,8 +6,11 @@ through it and recomputing its budgets. Findings 1 to 14 come from that
 review, findings 15 to 19 from a second review of the plan, findings 20
 to 28 from the review of the bank area budget, findings 29 to 40 from
 the review of release 1.1's area changes and the reset stage in each bank,
-and findings 41 to 49 from the review of release 1.2's stop for the memory
-test.
+findings 41 to 49 from the review of release 1.2's stop for the memory
+test, and findings 50 to 63 from the review of release 1.3's spare cells and
+of release 1.3.1, the metal-only revision that mends finding 44. That
+review was made on a build of 66f5b16, before release 1.3's sign-off, and
+its figures come from that build.
 Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
@@ -531,10 +534,14 @@ with ``+test=``.
      - ``BIST_START`` pulls ``meas_valid`` low under a word that has not
        moved, against the output handshake, also in the middle of a pause.
      - serious
-     - Kept, because the march destroys the output FIFO and a core reset
-       follows. The interface lists it as the one exception to the
-       handshake.
-     - ``+test=bist`` (no word leaves during the march)
+     - Release 1.3.1: the march keeps a word that has not moved on
+       ``meas_data`` until ``meas_ready`` takes it, and loads none after
+       it until the core reset. The interface lists no exception to the
+       handshake. Until then (releases 1.2 and 1.3) the word was withdrawn.
+     - ``+test=bist``: a word held across the start of the march for 4,000
+       cycles, and one released in the cycle the stop takes effect; the
+       handshake check has no exception during the march (fails on release
+       1.3's RTL)
    * - 45
      - A register access that arrives in the two cycles after ``bist_en``
        falls, while the collar still blocks the functional port, could be
@@ -580,3 +587,266 @@ with ``+test=``.
        cycle 33, pause cycle 34) and the plan derives the copy's end (cycle
        28) from the bank's rule, which leaves four cycles of margin.
      - review of the documents
+   * - 50
+     - ``BIST_START`` is written while a word waits on ``meas_data`` with
+       ``meas_ready`` low, and ``meas_ready`` stays low for 4,000 cycles,
+       past the march of the top's three SRAMs (about 2,600 cycles, the
+       output FIFO included). The start reaches the controller in cycle -1,
+       and the edge that ends it raises the stop. From cycle 0 ``aid_ready``
+       is low, the fan-out, the formatter and the output queue's pop are
+       stopped, and ``meas_valid`` takes ``meas_valid & ~meas_ready`` on
+       every edge, so it stays high. ``meas_data`` loads only on a pop and
+       keeps the word, and the march writes the FIFO's SRAM, never the queue
+       or the output register. The word leaves in the cycle in which
+       ``meas_ready`` rises, and ``meas_valid`` is low from the next cycle
+       until the core reset. Release 1.3 withdrew the word in cycle 1.
+     - none
+     - None needed.
+     - ``+test=bist`` (word held 4,000 cycles into the march, two errors on
+       the release 1.3 RTL), at ``LANES`` = 2, 4 and 5 in Verilator and at
+       2 in the four-state simulator, and ``make march`` on the revised
+       routed top
+   * - 51
+     - ``meas_ready`` rises in cycle 0, 1 or -1 of the march. From cycle 0
+       the held word leaves at the end of cycle 0, as it did in release 1.3,
+       so that case alone does not tell the revision from the old design.
+       From cycle 1 it leaves at the end of cycle 1, where release 1.3 had
+       withdrawn it. From cycle -1 the held word leaves on the edge that
+       raises the stop, and the same edge loads the next queued word,
+       because the pop is decided in cycle -1. That word is on ``meas_data``
+       in cycle 0 and is kept like a held one until it is taken. The revised
+       bench tests only cycles 0 and 4,000, and ``meas_ready`` never falls in
+       a march once the held word has left, so a design that raises
+       ``meas_valid`` again with the stale word whenever ``meas_ready`` is
+       low (``meas_valid <= ~meas_ready`` under the stop) passes it.
+     - minor
+     - The bench also releases the word in cycles -1 and 1, checks that in
+       the first case exactly the next word leaves, in cycle 0, and takes
+       words at random for 600 cycles once the held word has left.
+     - ``+test=bist`` with the added cases: the mutant above passes the
+       revised bench and fails the extended one (508 errors), the revised
+       RTL and routed top pass, and release 1.3's routed top fails (7
+       errors)
+   * - 52
+     - A core reset while a word is held, before any march and 600 cycles
+       into one. ``rst_core_n`` clears ``meas_valid`` asynchronously, so it
+       is low within the reset as the specification requires (section
+       Resets), and the controller returns to idle with the stop cleared.
+       The queue count and the FIFO pointers are cleared, and ``meas_data``,
+       which has no reset, keeps the old word behind a low ``meas_valid``.
+       The netlist patch leaves the register's reset pin as it was. No word
+       leaves until the next record, which arrives whole. The revised bench
+       had neither case.
+     - none
+     - None in the design. The bench adds both cases, and the interface
+       names the core reset as the one way a word that has not moved is
+       withdrawn (finding 61).
+     - ``+test=bist`` with the added cases (``meas_valid`` low in the reset,
+       no word for 400 cycles after it, the next record checked whole)
+   * - 53
+     - A pause of 2,400 cycles starts while a word is held, and
+       ``BIST_START`` is written 100 cycles into it. During the pause the
+       output loads only when the port takes a word or holds none, and the
+       pop is blocked, so the word stays. The start of the march clears the
+       pause and raises the stop on the same edge, so the held-word rule of
+       the stop follows the pause's with no cycle between them in which the
+       word could be withdrawn or replaced. The word leaves when
+       ``meas_ready`` rises, in cycle 200 of the march in the test. In the
+       netlist the pause term stays in the base's next state, which the
+       patch keeps. The revised bench started its only march in a pause from
+       idle, with no word on the port.
+     - none
+     - None in the design. The bench adds the case, and the pause monitor
+       accepts more than one pause ended by ``BIST_START``.
+     - ``+test=bist`` with the added case (word held through the pause and
+       released in cycle 200 of the march, failing on the release 1.3 RTL)
+   * - 54
+     - A later change takes a spare flop. The plan takes its reset from the
+       nearest net of its domain's synchronized reset, keeps its scan pins as
+       built and times its hold at sign-off. In the bank each unit's reset
+       passes a multiplexer after its stage flop, which ``test_mode`` turns
+       to ``rst_core_n``, and the stage flops' own outputs are synchronized
+       reset nets too. A spare flop reset from one of them would be reset by
+       shift data in test. A new reset load also needs recovery and removal
+       timing and room under the fanout limit of 8. For scan, the metal-only
+       stage cannot take a spare flop at all, because it counts the next
+       flop's scan input on the flop's output as a use and stops (a trial on
+       ``spare_c01_flop`` of the top stopped there). For hold, the cluster's
+       buffer and two inverters are the only delay that a metal-only change
+       can add, and a bank spare flop stands up to 171 um from its cluster,
+       on a clock leaf that need not be its data source's. At the top the
+       spare flops' scan enable is open (finding 55).
+     - minor
+     - The plan takes a used flop's reset from the net after its unit's
+       test-mode multiplexer, or a buffer of it, with recovery, removal and
+       fanout checked, and names the cluster's buffer and inverter pair for
+       a hold miss. The metal-only stage's spare check ignores loads on scan
+       inputs, as ``check_floorplan`` does.
+     - a trial of the metal-only stage on a spare flop, sign-off timing of
+       recovery and removal
+   * - 55
+     - The top's 24 spare flops are created at placement, after the scan
+       swap has joined every scan flop's ``SCE`` to ``scan_en``, and the
+       stitch connects only their scan input and output. Their ``SCE`` pins
+       are open in the routed top of release 1.3 and so of release 1.3.1. In
+       shift their multiplexer select floats, and the six top chains that
+       hold them (chains 0 to 5, two to nine spares each) do not shift. The
+       equivalence job of the routed top stops on the open pin of
+       ``spare_c18_flop``, so ``make equivalence`` fails at 66f5b16 and gives
+       no verdict on either netlist. In function an open gate input can sit
+       between the rails and draw current, and a later change that uses a
+       top spare flop would get a flop whose select floats. The bank's spare
+       flops take the next flop's scan enable and shift. Rule ``spares`` of
+       ``check_floorplan`` exempts ``SCE`` from its tie check and checks no
+       connection for it, and rule ``scan`` checks only the cell type, so
+       both pass.
+     - serious
+     - Mended in release 1.3 before its sign-off: the top's spare step joins
+       each new flop's ``SCE`` to ``scan_en``, as the scan swap does, and
+       rule ``spares`` requires every spare flop's ``SCE`` to come from
+       ``scan_en`` on a net of eight loads at most (seen to fail on the
+       build with the open pins).
+     - ``make scan-shift`` (6 of 40 chains fail at 66f5b16, all 40 shift with
+       the 24 pins joined to ``scan_en`` in a copy of the netlist), ``make
+       equivalence-top``, rule ``spares`` once extended
+   * - 56
+     - The equivalence job of a routed level takes a spare off only when
+       every load of its output is a scan input or another unused spare. At
+       the top the repairs put buffers on the scan path of three spare flops
+       (``spare_c06_q`` drives two slew buffers toward ``scan_out[5]``,
+       ``spare_c18_q`` a rebuffer and ``spare_c20_q`` a hold buffer). These
+       stay in the job as registers with no partner, so with the open pins
+       of finding 55 joined the top's layout job still ends undecided, for
+       release 1.3 and for the revision. The revision's statement that its
+       netlist is proved equal to the resynthesised RTL register by register
+       is therefore not shown by ``make equivalence-eco``, which fails.
+     - serious
+     - Mended in release 1.3 before its sign-off: the equivalence job
+       follows a spare's loads through buffers and delay cells to scan
+       inputs, in a commit of its own in ``tools/``; the top's layout job
+       then takes all 384 spares off and is equivalent.
+     - ``make equivalence-top``, ``make equivalence-eco`` (with findings 55
+       and 56 mended in a copy of the revised netlist the layout job is
+       equivalent register by register)
+   * - 57
+     - The netlist patch keeps the base's next state of ``meas_valid`` (net
+       ``u_meas/_0794_``, an ``o21ai`` output) and ORs in ``meas_valid &
+       ~meas_ready`` through three spares of cluster c01. Synthesis folded
+       the register's enable into that net, so it is the whole next state:
+       0 under the stop, ``~pause & out_enable & queued`` when the port takes
+       a word or holds none, and ``meas_valid`` otherwise. Outside the stop
+       the added term is 1 only when a word is held and not taken, where the
+       base's next state is already 1. Under the stop the base gives 0 and
+       the sum is the held term. The sum equals the revised RTL for every
+       input combination, and equals the resynthesised next state
+       ``(meas_valid & ~meas_ready) | (~bist_stop & ~pause & out_enable &
+       queued)``. The register's scan path and reset are unchanged.
+     - none
+     - None needed.
+     - the top's layout equivalence job on the revised netlist (equivalent
+       register by register once findings 55 and 56 are mended in a copy,
+       not equivalent with the two inputs of the new ``nor2b`` swapped),
+       ``make march`` on the revised routed top with the extended bench
+   * - 58
+     - The patch adds the ``nor2b`` input to ``meas_valid``'s register output
+       and routes the register's next state through ``nor2`` and ``inv`` at
+       cluster c01, 137 to 148 um away. The stage's figures were reproduced
+       on a rebuild of 66f5b16. The register output already runs west past
+       the cluster to the output buffer, so the branch adds about 2 fF and
+       the output path loses 12 ps, from 2.030 to 2.018 ns of slack against
+       the 3.2 ns budget at the slow corner. From ``meas_ready`` (2.6 ns) the
+       worst path to the register goes from 2.214 to 1.646 ns, because the
+       base's last gate now drives the wire to the spares and the two spare
+       gates drive it back (0.57 ns). The paths from ``meas_ready`` to the
+       ``meas_data`` enables, which the stage does not list, lose 19 ps
+       (0.781 to 0.762 ns). Every path into the register now passes two more
+       gates and about 280 um of wire, so hold improves: 0.171 to 0.200 ns
+       at the fast corner, 0.546 to 0.623 ns at the slow one, and 0.195 to
+       0.198 ns at the output. The level's worst setup (0.331 ns) and hold
+       (0.099 ns) do not change.
+     - none
+     - None needed. Listing the endpoints of the loaded input net as well
+       would show the ``meas_data`` paths in the stage's report.
+     - the metal-only stage's slacks before and after, sign-off timing of
+       the revised top
+   * - 59
+     - A later change in the bank, with 9 clusters of 12 cells and a reach
+       of 354 um. It can mend a few gates near a cluster on a path with
+       slack, such as a new term on a register's next state, a polarity, a
+       select or a repeater, and one new register a cluster. It cannot mend
+       a change that needs more flops than one, because the bank's 9 spare
+       flops are one a cluster and each stands up to 171 um from its
+       cluster. It cannot change an SRAM's pins, only the logic in front of
+       them within the memory inputs' timing. It cannot add a clock gate,
+       because flops moved to a spare gate arrive about 0.2 ns later than
+       their leaf, against the bank tree's 0.1 ns bound and the flat
+       window's 0.05 ns margin, and no metal-only change rebalances a tree.
+       It cannot change a path with less than about 1 ns of slack, since the
+       top's patch cost 0.57 ns for a 140 um detour, and 1,976 of the bank's
+       13,610 endpoints have less than 1 ns. It cannot add a bit to a lane's
+       context registers, which sit behind one clock gate a slot, while the
+       spare flops sit on ungated leaves. Every bank change also changes all
+       four banks and needs the bank's views, the top's timing, the flat
+       skew and the drop checked again, and the metal-only stage is written
+       for the top only.
+     - minor
+     - The plan, section Spare cells, lists what the spares can and cannot
+       mend. The bank's spare flops stand up to 171 um from their clusters,
+       so their reach is larger than the gates'.
+     - the bank's spare step (flop distances from their clusters), the
+       routed bank's slack distribution, the top's patch as a measured
+       detour
+   * - 60
+     - Each bank spare flop takes the scan-enable net of the flop after it
+       in its chain. Five of the nine nets (clusters c02, c04, c05, c06 and
+       c07) then drive nine loads, over the fanout limit of 8 that the plan
+       keeps on the clock leaves. The timer does not report them because
+       ``scan_en`` is a constant in both modes, so neither sign-off nor
+       ``check_floorplan`` sees the excess.
+     - minor
+     - Mended in release 1.3 before its sign-off: the spare step takes the
+       next flop's scan-enable net only if it has room, else the nearest one
+       that has, and rule ``spares`` counts the loads (it failed on the five
+       nets of the earlier build).
+     - a count of loads on the spare flops' scan-enable nets in the routed
+       bank, rule ``spares`` once extended
+   * - 61
+     - Release 1.3.1 keeps a held word through the march, but the interface,
+       section Handshakes, still gives the start of the memory test as the
+       one exception that withdraws a word, the specification, section
+       Memory BIST, says that a word that has not moved is withdrawn, and
+       finding 44 says the withdrawal was kept. A testbench or receiver
+       written from the documents expects ``meas_valid`` low in cycle 1 of
+       the march, and the revision's sign-off configuration names the
+       unchanged specification.
+     - minor
+     - The interface states that a word stays on ``meas_data`` until it is
+       taken and that only a core reset withdraws one, the specification
+       that a word on ``meas_data`` stays until it is taken and none
+       follows, and finding 44 gives the fix of release 1.3.1.
+     - review of the documents
+   * - 62
+     - The spare mix, ties and marks. Every cluster holds the plan's 12
+       cells, three low ties of eight inputs and one high tie for the flop's
+       reset, and rule ``spares`` passes at both levels (9 and 24 clusters,
+       reach 353.6 and 258.1 um). All 144 bank spares, all 384 top spares
+       and their 36 and 96 tie nets carry the do-not-touch mark in the
+       routed databases, and the metal-only stage puts the mark back on the
+       three cells it uses. The repairs may still buffer a spare flop's
+       output net, which is not marked (finding 56).
+     - none
+     - None needed.
+     - ``make check-floorplan`` (rule ``spares``), the marks read from the
+       routed databases
+   * - 63
+     - The plan gives the spare figures and the trial of bank spares placed
+       before the tree as run 040, but ``runs/`` has no record of run 040.
+       The spare step marks the tie nets do-not-touch in two identical
+       loops, the comment on reading the constraints in the flow's common
+       procedures now stands above the new procedure for the spare flops'
+       marks, and the revised RTL's comment names a review finding instead
+       of the rule that it keeps.
+     - minor
+     - Run 040 is recorded in ``runs/``. The loop was merged, the comment
+       put back above its procedure, and the RTL comment states the rule.
+     - review of the documents and scripts

@@ -359,8 +359,10 @@ expect to reload the tables afterwards.
 
 1. Write 1 to ``CTRL.BIST_START`` (0x3 to ``CTRL`` keeps the output
    enable set). The fan-out, aiding input, formatter and output stop at
-   once, each bank's window ring and loop unit stop when that bank's march
-   begins, and no measurement word leaves until the next core reset.
+   once, and each bank's window ring and loop unit stop when that bank's
+   march begins. A word already on ``meas_data`` stays there until your
+   receiver takes it; after that no measurement word leaves until the next
+   core reset.
 2. Read ``BIST_STATUS`` until bit 0 (done) is set. The march runs March C-
    on the top's SRAMs first and then on bank 0 to 3, one level at a time,
    with ten operations on each of 256 addresses.
@@ -413,6 +415,20 @@ The node sits on the chip's 8-bit register ring in ``clk_ring`` and
 forwards every byte two cycles later. You address it by hop count. A read
 or a write completes within the 24-byte frame, with the status in byte 19.
 Addresses 0x1000 to 0x4FFF reach bank 0 to 3.
+
+Spare cells and metal-only revisions
+------------------------------------
+
+Both levels carry spare cells in clusters (nine in each bank, 24 at the
+top; see the *Design plan*, section Spare cells), so that a fault found
+after tapeout can be mended in metal and vias alone. A metal-only revision
+keeps the outline, the pins and their order, the placement, every cell and
+the clock tree, and changes no layer below Metal1. Its LEF, Liberty views
+and pin positions therefore equal the base release's within the Liberty
+figures of the touched paths, and the chip's base masks stay as they are.
+Release 1.3.1 is such a revision of release 1.3: it changes the
+measurement output's handshake at the start of the memory test (see
+`Memory BIST`_) on three spare cells of the top.
 
 Hand-off views
 --------------

@@ -77,9 +77,11 @@ Handshakes
 A word moves on ``meas_*`` in every cycle in which ``meas_valid`` and
 ``meas_ready`` are both high. ``meas_valid`` never falls, and ``meas_data``
 never changes, until the word has moved. ``meas_ready`` loads the output
-register directly, so a word can move in every cycle. The one exception is
-the start of the memory test, which withdraws a word that has not moved
-(see the specification, section Memory BIST).
+register directly, so a word can move in every cycle. The start of the
+memory test is no exception: a word on ``meas_data`` when the march stops
+the output stays there until it moves, and no word follows it until the
+next ``rst_core_n`` (see the specification, section Memory BIST). Only
+``rst_core_n`` takes ``meas_valid`` low under a word that has not moved.
 
 An aiding message moves in every cycle in which ``aid_valid`` and
 ``aid_ready`` are both high. ``aid_ready`` is registered: the unit keeps one

@@ -462,11 +462,29 @@ before it gave the bank 0.2 ns more insertion delay, and the flat skew
 lost 0.04 ns. Each bank spare flop stands among the flops of the nearest leaf
 that clocks flops alone and has room under the fanout limit of 8, and joins
 the chain after the nearest core-clock flop. A used spare flop that needs a
-reset takes ``RESET_B`` from the nearest net of its domain's synchronized
-reset in the change, since the tie leaves it without one; its scan pins stay
-as built. Its hold is timed at sign-off like every other register. A used
-clock gate joins its clock pin to a nearby leaf of the tree, which is a clock
-wiring change and needs the skew checked again.
+reset takes ``RESET_B`` in the change from its unit's reset after the
+test-mode multiplexer (in the bank, not a reset stage flop's own output,
+which shift data would drive in test), or a buffer of it, with recovery,
+removal and the fanout limit checked, since the tie leaves it without one.
+Its scan pins stay as built, and the metal-only stage counts the next
+flop's scan input on its output as free. Its hold is timed at sign-off like
+every other register, and the cluster's buffer and inverter pair are the
+delay that a change can add for a hold miss. A used clock gate joins its
+clock pin to a nearby leaf of the tree, which is a clock wiring change and
+needs the skew checked again.
+
+A change with the spares can add a few gates near a cluster on a path with
+slack: a new term on a register's next state, a polarity, a select or a
+repeater, and one new register a cluster. The top's first change, three
+gates 140 um from their register, cost 0.57 ns on the register's input path
+(run 041). It cannot add more than one register in one place, change an
+SRAM's pins, add a bit to a lane's context registers (which sit behind one
+clock gate a slot, while the spare flops sit on ungated leaves), gate a
+clock without rebalancing a tree that no metal-only change can rebalance,
+or mend a path with less than about 1 ns of slack (1,976 of the bank's
+13,610 endpoints). A change in the bank also changes all four banks and
+needs the bank's views, the top's timing, the flat skew and the drop
+checked again.
 
 In equivalence the spares are extra cells whose outputs reach no register or
 port. The spare flops are registers with a constant next state and no load

@@ -630,9 +630,10 @@ Memory BIST
 
 Writing 1 to ``CTRL.BIST_START`` starts the march. It stops the fan-out, the
 aiding input, the formatter and the output at once, and they stay stopped
-until the next ``rst_core_n``. A word on ``meas_data`` that has not moved is
-withdrawn, because the march destroys the output FIFO and a core reset
-follows. The march runs one level at a time: the top's three SRAMs,
+until the next ``rst_core_n``. A word already on ``meas_data`` stays there,
+with ``meas_valid`` high, until ``meas_ready`` takes it, and no word follows
+it until the next ``rst_core_n``, because the march destroys the output FIFO
+behind it. The march runs one level at a time: the top's three SRAMs,
 then bank 0 to 3. For each level the controller raises that level's
 ``bist_en``, waits 40 cycles while the level's units stop (see `Stop and
 resume`_), runs March C- (write 0 up; read 0 and write 1 up; read 1 and
