@@ -80,7 +80,8 @@ proc mode_slacks {name} {
 }
 
 # Check that the parasitics annotate every driven net
-# Only inputs that drive nothing inside, such as unread inputs, may stay bare.
+# Only inputs that drive nothing inside, such as unread inputs, and output
+# pins on no net, such as an unused spare cell's, may stay bare.
 define_mode $mode
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated} $annotation -> count names partial]} {
@@ -90,6 +91,10 @@ set bare {}
 foreach name $names {
   set port [get_ports -quiet $name]
   set net [get_nets -quiet $name]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output" && [$pin net] eq "NULL"} {
+    continue
+  }
   if {$port eq "" || [get_property $port direction] ne "input" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0)} {
     lappend bare $name
   }

@@ -68,8 +68,18 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 sta::set_analysis_type_cmd on_chip_variation
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || $unannotated > 0} {
+# Output pins on no net, such as unused spare cells', have no wire to annotate
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+  fail "$scene: the parasitic annotation report was not understood"
+}
+foreach line [lrange [split [string trim $annotation] \n] 1 end] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] == 1 && [get_property $pin direction] eq "output" && [$pin net] eq "NULL"} {
+    incr unannotated -1
+  }
+}
+if {$unannotated > 0} {
   fail "$scene: drivers without parasitics"
 }
 set handle [open $figures w]
