@@ -363,6 +363,14 @@ again. The bank then has 5,068 flops. The top gains 32, 29 of them in the
 BIST controller (the pause counter and the longer wait before a level's first
 operation) and one for ``BIST_PAUSE`` in the ring node, 2,523 in all.
 
+Release 1.3 (run 040) adds one spare scan flop with reset to each of the
+bank's nine spare clusters and the top's 24 (*Design plan*, section Spare
+cells). They hold no state of the design: their data inputs are tied low
+until a metal-only change uses them, and they sit in the scan chains. With
+the clusters' gates and ties they take 1,911 um2 of the bank, 0.16 points
+of its core, and 5,095 um2 of the top. Release 1.3.1 (run 041) uses three
+spare gates of the top and no spare flop.
+
 The first synthesis was to confirm:
 
 * the flop count of every unit against the tables above, at ``LANES`` of 4

@@ -1,38 +1,122 @@
-Release 1.2
-===========
+Releases
+========
 
-Release 1.2 of Rother-L2TRK is the block at commit 543acd0: the L2
-semi-codeless tracking engine with four banks of two lanes (24 channels) at
-155 MHz in IHP SG13G2, as one hard block ``l2trk`` with its banks placed
-inside it. It was built from a clean checkout with the locked limits beside
-it by ``make signoff``, then judged by ``signoff run --release`` at both
-levels (at 1f3b5ea, which adds only the run's figures to
-``runs/signoff.csv``), and gave its views (run 039 in ``runs/``). Release
-1.2 stops the units for the memory test without loss, brings the bank's
-mutants to the release bar with the top-level bench alone, keeps release
-1.1's area, and keeps release 1.1's flat skew margin. Run 038 first built
-release 1.2 at e3c4b3f. Run 039 added the top's clock balance on extracted
-trials and the bench's fixes, and changed no RTL.
+Rother-L2TRK is the L2 semi-codeless tracking engine with four banks of two
+lanes (24 channels) at 155 MHz in IHP SG13G2, delivered as one hard block
+``l2trk`` with its banks placed inside it. Each release below was built
+from a clean checkout of its commit with the locked limits beside it by
+``make signoff``, then judged by ``signoff run --release`` at both levels.
+Nothing under ``build/`` is committed, so a release is its commit, and
+``make`` rebuilds it.
 
-``make signoff`` gives SIGNOFF PASS at both levels, and so does ``signoff
-run --release``, where only the design's own bench counts for mutants and
-nothing may be open:
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a metal-only revision of release 1.3, at commit 32ac486
+(run 041). It mends review finding 44: the start of the memory test no
+longer withdraws a word from ``meas_data`` that has not moved. The word
+stays valid until ``meas_ready`` takes it, and no word follows until the
+next core reset, so the output handshake has no exception. Its base masks
+are release 1.3's: the outline, pins, placement, cells and clock tree are
+the same, and only wires and vias below TopMetal1 change.
+
+The RTL and bench changes stand as ``eco/finding44.patch``, which make
+applies to a copy of the committed sources under ``build/eco/src``, so that
+the base's sources stay as they are and ``make flow`` rebuilds release
+1.3's layout. ``flow/eco.tcl`` then applies ``eco/finding44.tcl`` to the
+routed top: the new next state of ``u_meas.meas_valid``, derived from the
+resynthesised RTL, on a NOR2 with an inverted input, a NOR2 and an inverter
+of the nearest spare cluster, 82 to 93 um from the register. It destroys
+the wires of the eight touched nets, routes them again and fails on any
+added, removed, resized or moved cell, router violation or antenna. The
+bank is release 1.3's.
+
+``make signoff`` at the revision's commit rebuilds the base, applies the
+stage, and signs off the bank and the revised top with
+``signoff/l2trk_eco.toml``, whose ``[frozen]`` table keeps the ports, pins,
+pin order, outline, placement, base layers and clock tree of release 1.3's
+routed top, and every wire on TopMetal1 and TopMetal2:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2trk_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS l2trk-eco: 31 passed; not applicable: rebuilt, faults, record
+   frozen: 0 cells added, removed, resized or moved, 9 nets rerouted
+
+``signoff run --release`` passes at the revised top:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2trk-eco: 32 passed; not applicable: rebuilt, faults (--release)
+   SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults (--release, at 32ac486)
+
+The project's own checks run on the revision in the patched copy and pass
+but the bank's utilization, as at release 1.3. The top-level bench holds a
+word across the start of the march, releases it in the cycle in which the
+stop takes effect and one cycle before and after, resets the core with a
+word held, and starts the march during a pause; it fails on release 1.3's
+RTL (``make eco-test-base``) and passes on the revised RTL at ``LANES`` 2,
+4 and 5 in both simulators and on the revised routed netlist (the
+sign-off's gate-level runs). The revised netlist is equivalent to the
+resynthesised RTL register by register (``make equivalence-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Touched path
+     - Before
+     - After
+   * - ``meas_ready`` into ``u_meas.meas_valid``, setup (slow)
+     - +2.187 ns
+     - +1.720 ns
+   * - into ``u_meas.meas_valid``, hold (fast)
+     - +0.191 ns
+     - +0.236 ns
+   * - ``meas_valid`` out against its 3.2 ns budget, setup
+     - +2.261 ns
+     - +2.213 ns
+   * - ``meas_valid`` out, hold
+     - +0.104 ns
+     - +0.119 ns
+
+The hand-off views of the revision (``make eco-views``) equal release
+1.3's in outline and pins, since the frozen check keeps both.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ce4a24b (run 040). It adds spare cells for
+metal-only changes to both levels: 9 clusters in each bank and 24 at the
+top, each with two inverters, a NAND2 and a NOR2 with and without an
+inverted input, an AND-OR and an OR-AND gate, a 2:1 mux, a buffer, a scan
+flop with reset and a clock gate (``doc/plan.rst``, section Spare cells).
+The RTL is release 1.2's but for the start of the bank's port assertions
+(which synthesis drops).
+
+``make signoff-base`` at the revision's commit builds release 1.3 in the
+same way; run 040 ran ``make signoff`` at release 1.3's own commit:
 
 .. code-block:: text
 
    SIGNOFF PASS l2trk_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS l2trk: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run --release``, where only the design's own bench counts for
+mutants and nothing may be open, passes at both levels (the bank's
+mutants 26 of 30 and 17 of 20 by the top-level bench alone):
+
+.. code-block:: text
+
    SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults (--release)
    SIGNOFF PASS l2trk: 31 passed; not applicable: frozen, rebuilt, faults (--release)
 
-Every project check passes but ``check_floorplan``, on the bank's
-utilization (65.5% against 62%). The block is therefore not signed off, and
-the item stands in ``signoff/pending``. Three well-founded attempts
-(release 1.0's closure, the area runs 018 to 021, release 1.1) have missed
-62%, and this release keeps release 1.1's figure.
-
-What changed from release 1.1
------------------------------
+Every project check passes but ``check_floorplan`` on the bank's
+utilization (65.73% against 62%, the spares 0.16 points of it). Release
+1.2's margins of flat skew and flat hold are not held: the window leaves
+0.036 ns at the slow corner (0.050 ns at release 1.2) and flat hold is
++0.069 ns (+0.082 ns). Setup with the grid's drop improved to +0.051 ns in
+the bank and flat (+0.036 ns). The three items stand in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -40,235 +124,61 @@ What changed from release 1.1
    * - Change
      - Why
      - Run
-   * - Raising ``bist_en`` stops a bank's units at a clean boundary: a
-       stopped unit starts no SRAM access, and every sequence it has started
-       completes. The collars take the enable only after a drain of 32
-       cycles, and the units go on once the functional port is open again.
-       After a march, SRAM-backed registers answer 0 at once. Assertions
-       flag a sample or aiding message while ``bist_en`` is high and an
-       operation before the collars are ready.
-     - ``bank_closed_tb +test=stop`` failed (18 of 407 checks): a
-       ``bist_en`` pulse without an operation lost ring entries and moment
-       updates in flight
-     - 037
-   * - The top's BIST controller waits 40 cycles before a level's first
-       operation. ``BIST_PAUSE`` (0x0007) stops tracking for N cycles with
-       ``bist_en`` high at every SRAM and no operation. The fan-out, aiding
-       input, formatter and output stop at a clean boundary, and the march
-       also stops the aiding input.
-     - the same rule at the top, testable from the chip's ports; review
-       findings 41 to 49
-     - 037
-   * - Each SRAM wrapper clocks its read register through a clock gate.
-     - The macro's output goes straight to the flops, which takes the
-       enable multiplexer off the window ring's read, the block's slowest
-       path, and lowers the bank's power.
-     - 037
-   * - The bank's tree builder uses every inverter and the buffers up to
-       size 8.
-     - With the read gates it built the upper levels of 130 buffers of size
-       16 and the bank routed at 66.4%.
-     - 037
-   * - The bank's reset stage holds the units' reset active low, and the
-       bank's RTL equivalence jobs run with the checker's control rule on,
-       one with ``test_mode`` at 0 and one at 1.
-     - The checker can pair the stage's flops with their registers, so the
-       bank's RTL jobs judge glitches on clocks and clears again.
-     - 038
-   * - The top-level bench gains the pause test (``+test=bist+pause``) and a
-       check of the closed set words at the epoch sample
-       (``+test=reset_ring+closed_set``). The bank's benches wait 40 cycles
-       before the first BIST operation and pulse the reset twice.
-     - the bank's mutants at the release bar with the top-level bench alone
-     - 038
-   * - The top's clock balance after routing works from the banks' sinks
-       for the edge at each bank's clock pin, and tries resizes and moves of
-       the clock cells near the banks, each routed, extracted and timed.
-     - The flat skew window at the slow corner had shrunk from 0.043 ns to
-       0.029 ns: the banks were 0.069 ns apart, and the stage put them
-       about 0.05 ns earlier than they were. It is 0.050 ns now.
-     - 039
-   * - The bench's ``early_epoch`` test loads the weight-table entries of
-       every later pass before its epoch.
-     - At ``LANES`` = 5 the four-state simulator fired 438 assertions on
-       unknown weights from entries that were never loaded; every run now
-       passes at ``LANES`` 2, 4 and 5 in both simulators.
-     - 039
-   * - The bench gains a ``moments`` test (read entry behind older dumps,
-       m2 over 2^16) and non-zero cn0 values in ``irregular``.
-     - the top's mutants 2, 105 and 108 of run 038; the top now catches 27
-       of 30 and 16 of 20
-     - 039
+   * - Spare cells in both levels, do-not-touch, inputs tied, outputs open;
+       the bank's placed after its tree, the top's flops sinks of its tree
+       and in its chains; no chain ends on a spare flop
+     - a fault found after tapeout could only be mended by new base masks
+     - 040
+   * - ``check_floorplan`` rule ``spares``: mix, ties, loads, clock, scan
+       enable and reach of every cluster
+     - the plan's figures, checked on the routed levels
+     - 040
+   * - Equivalence takes unused spares off the routed netlist's copy and
+       bypasses unused spare flops in their chains
+     - the spare flops have no partner in the synthesized netlist
+     - 040
+   * - The bank's port assertions start after a reset of two clock edges
+     - a gate-level run of the top from a random start fired one 7 ns in
+     - 040
 
-The specification, interface, plan, register inventory and review table
-(findings 41 to 49) follow the design.
+Release 1.2 and earlier
+-----------------------
 
-Contents
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Where
-   * - RTL of both levels, one module per file
-     - ``rtl/``, ``LANES`` in ``rtl/l2trk_pkg.sv``
-   * - testbench, reference model and unit testbenches
-     - ``tb/``, ``tests/cases/``
-   * - constraints of both modes
-     - ``constraints/``
-   * - synthesis, floorplan, grid, scan, placement, clock tree, routing,
-       balance and final stages
-     - ``flow/``, with the tools' own scripts in ``tools/``
-   * - sign-off configurations, limits and the pending list
-     - ``signoff/``
-   * - the project's own checks
-     - ``scripts/``
-   * - specification, interface, plan, integration notes, register
-       inventory, review table and this note
-     - ``doc/``
-   * - run records and layout pictures
-     - ``runs/``
-
-Results
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Limit
-     - Release 1.1 (run 036)
-     - Release 1.2 (run 039)
-   * - setup, every mode and corner
-     - slack 0 or more
-     - +0.158 ns bank, +0.261 ns top, +0.121 ns flat
-     - +0.205 ns bank, +0.436 ns top, +0.130 ns flat
-   * - hold, every mode and corner
-     - slack 0 or more
-     - +0.084 ns bank, +0.099 ns top, +0.065 ns flat
-     - +0.106 ns bank, +0.105 ns top, +0.082 ns flat
-   * - setup and hold with each cell's static drop
-     - slack 0 or more
-     - +0.021 ns bank, +0.114 ns top, +0.021 ns flat; hold +0.063 ns
-     - +0.036 ns bank, +0.310 ns top, +0.036 ns flat; hold +0.080 ns
-   * - core clock skew, flat
-     - 0.6 ns, every sink within 0.25 ns of one target
-     - 0.399 ns, offsets +0.207/-0.192 ns (slow)
-     - 0.391 ns, offsets +0.190/-0.200 ns (slow)
-   * - static IR drop, flat, at 1.25 times workload power
-     - 2%, and 1.5% at clock cells
-     - 0.424% VDD, 0.437% VSS
-     - 0.377% VDD, 0.380% VSS
-   * - power at workload
-     - (estimate)
-     - 105.4 mW, each bank 23.8 mW
-     - 98.3 mW, each bank 22.3 mW
-   * - bank utilization
-     - 62%
-     - 65.6% routed, 63.8% placed (open)
-     - 65.5% routed, 63.5% placed (open)
-   * - cells
-     - about 125,000
-     - 137,736 (32,932 a bank, 6,889 at the top)
-     - 136,844 (32,598 a bank, 6,452 at the top)
-   * - bank mutants, the top-level bench alone
-     - 26 of 30 and 14 of 20
-     - 23 of 30 and 18 of 20
-     - 26 of 30 and 17 of 20
-   * - top mutants
-     - 26 of 30 and 14 of 20
-     - 26 of 30 and 17 of 20
-     - 27 of 30 and 16 of 20
-   * - DRC, LVS, antennas, router violations
-     - none
-     - none at both levels
-     - none at both levels
-
-Building the views
-------------------
-
-You need the tools in ``tools/README.rst``, the kit in
-``$PDK_ROOT/ihp-sg13g2`` and the OpenROAD flow's platform files. From a
-clean checkout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - Builds
-   * - ``make flow``
-     - both levels from the RTL to GDS under ``build/`` (about 5 minutes)
-   * - ``make views``
-     - every hand-off view of both levels under ``build/views/l2trk`` and
-       ``build/views/l2trk_bank``, with ``manifest.csv``, and reads the
-       top's back in the timer and KLayout
-   * - ``make signoff``
-     - the flow, the sign-off of both levels and the project's own checks
-       (about 45 minutes at 14 threads)
-   * - ``make integration-tables INTEGRATION_RUN=039``
-     - the generated tables of the integration notes from that build
-
-The views are those of *Integration notes*, section Hand-off views: GDS with
-the kit's cells, SRAMs, fill cells and banks merged; a LEF abstract of class
-``BLOCK``; Liberty in ``func`` and ``shift`` at the slow, typical and fast
-corners; the routed netlist with and without supply pins; SPEF at the three
-extraction corners; and the SDC of both modes. Nothing under ``build/`` is
-committed, so the release is the commit, and ``make`` rebuilds it. At a
-fixed thread count the build repeats exactly (``THREADS=8`` gave run 039,
-with the same layouts as a build of b71b372 in another checkout, and the
-bank's the same as run 038's).
+Release 1.2 is commit 543acd0 (run 039): the stop for the memory test
+without loss, the bank's mutants at the release bar and the top's clock
+balance on extracted trials, with SIGNOFF PASS at both levels in ``make
+signoff`` and ``--release`` and only the bank's utilization (65.5%) open.
+Release 1.1 is commit 232fea1 (run 036). It took the bank from 71.1% to
+65.6% of its core and gave SIGNOFF OPEN at both levels on the bank's
+mutants. Release 1.0 is commit c59098a (run 025). It gave SIGNOFF PASS at
+both levels with the bank at 71.1% of its core. Each stays buildable from
+its commit.
 
 Known limitations
 -----------------
 
-* The bank's utilization is 65.5% routed and 63.5% placed against the
-  plan's 62% (``signoff/pending``). The bank holds 0.627 mm2 of cells in its
-  fixed 1,025 by 1,220 um outline, 0.043 mm2 more than 62% leaves beside its
-  SRAMs. Its 5,068 scan flops take 0.32 mm2. Three attempts (release 1.0's
-  closure, the area runs 018 to 021, release 1.1) have missed 62%.
-* The bank meets its mutant bar exactly with the top-level bench alone.
-  The top's survivor 109 can be shown by a sketched test that is not
-  written, and one case of the top's survivor 93 was not simulated
-  (run 039).
+* The bank's utilization, 65.73% routed and 63.5% placed against 62%.
+* The flat skew window (0.036 ns left at the slow corner) and flat hold
+  (+0.069 ns) are below release 1.2's.
+* A spare flop used later has no reset in the base, and the plan's rule
+  for giving it one is untried. The bank's spare flops stand up to 171 um
+  from their clusters.
 * A pause of more than 30 cycles at the full sample rate drops samples,
-  counted in ``SMP_DROPS``, because the FIFO's write side sees reads three
-  sample clocks late (finding 41).
-* The start of the march withdraws a word from ``meas_data`` that has not
-  moved, the one exception to the output handshake (finding 44).
+  counted in ``SMP_DROPS`` (finding 41).
 * The equivalence job of the top's RTL judges no glitches on clocks and
-  clears. With the control rule on it ends undecided on the three clocks
-  and on the synchronizers that reset to 1 (``tools/README.rst``).
-* The top's own core sinks spread 0.168 ns at their midpoints, over the
-  plan's 0.14 ns budget, and bound the flat skew window, which keeps
-  0.050 ns at the slow corner. Setup with the grid's drop leaves +0.036 ns
-  in the bank and flat, on the controller's observable step.
-* The bench's runs take 52 to 56 s together in the sign-off, over its 40 s
-  guide.
+  clears (``tools/README.rst``).
+* The bench's runs take 55 s (release 1.3) and 65 s (release 1.3.1)
+  together in the sign-off, over its 40 s guide.
 * The top's IR analysis loads each bank as one instance drawn on one line
-  across its centre, so the tap currents and the top's drop are estimates.
-  The flat IR check adds each bank's own drop.
-* The chip's grid must hold each tap at its nominal level. Its own drop at
-  the taps comes on top of the block's.
+  across its centre; the flat IR check adds each bank's own drop. The
+  chip's grid must hold each tap at its nominal level.
 
-Release 1.1 and 1.0
--------------------
+Commits
+-------
 
-Release 1.1 is commit 232fea1 (run 036). It took the bank from 71.1% to 65.6%
-of its core and gave SIGNOFF OPEN at both levels on the bank's mutants.
-Release 1.0 is commit c59098a (run 025). It gave SIGNOFF PASS at both levels
-in ``make signoff`` and in ``signoff run --release``, with the bank at 71.1%
-of its core.
+Release 1.3 is commit ce4a24b and release 1.3.1 commit 32ac486, which runs
+040 and 041 built from clean clones. The commits after 32ac486 add the
+runs' figures to ``runs/signoff.csv``, their records, pictures and
+documents, and the tools' notes; the release runs compared against those
+figures.
 
-Commit
-------
-
-The release is commit 543acd0, which run 039 built from a clean clone. The
-commits after it add its records and documents (the run record, the README,
-this note, the plan's skew table, the integration tables, the sign-off
-figures, the tools' notes and the layout picture, and a pending row) and
-change no RTL, constraint, flow or configuration file. One changes the
-bench: 23f5d26 has the tracking test load its weight-table entries through
-the task that ``early_epoch`` uses. The ring traffic and checks are the
-same (the same log but for two print lines, at ``LANES`` 2, 4 and 5), and
-CI's function sign-off of both levels ran on it (run 039).

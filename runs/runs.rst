@@ -512,3 +512,28 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.5%
+   * - 040
+     - ce4a24b
+     - bank, top, flat
+     - release 1.3: spare cells in both levels (9 clusters in each bank,
+       24 at the top); clean ``make signoff``, SIGNOFF PASS at both levels;
+       the bank's utilization and the flat skew and hold margins open
+     - +0.202 bank, +0.300 top, +0.142 flat
+     - 0
+     - +0.115 bank, +0.086 top, +0.069 flat
+     -
+     - 0
+     - 65.73%
+   * - 041
+     - 32ac486
+     - bank, top, flat
+     - release 1.3.1: metal-only revision of release 1.3's top for review
+       finding 44 on three spare cells; clean ``make signoff`` of the base
+       and the stage, SIGNOFF PASS at both levels with the frozen check
+       passing at the top
+     - +0.202 bank, +0.300 top
+     - 0
+     - +0.115 bank, +0.086 top
+     -
+     - 0
+     - 65.73%
