@@ -89,7 +89,7 @@ def owner(position):
 def buffer_at(position):
     for start, (end, pins) in buffers.items():
         if start <= position < end:
-            return pins
+            return start, end, pins
     return None
 # Whether a net reaches anything beyond scan inputs, unused spares and
 # buffers that lead only there
@@ -99,10 +99,9 @@ def reaches_function(net, inside, unused, depth=0):
             continue
         if owner(position) in unused:
             continue
-        pins = buffer_at(position)
-        if pins is not None and load_pin == "A" and depth < 8 and "X" in pins:
-            start = [key for key, value in buffers.items() if value[1] is pins][0]
-            if not reaches_function(pins["X"], (start, buffers[start][0]), unused, depth + 1):
+        buffer = buffer_at(position)
+        if buffer is not None and load_pin == "A" and depth < 8 and "X" in buffer[2]:
+            if not reaches_function(buffer[2]["X"], buffer[:2], unused, depth + 1):
                 continue
         return True
     return False
