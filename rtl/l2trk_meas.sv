@@ -358,8 +358,10 @@ module l2trk_meas
         queue_read <= ~queue_read;
       end
       queue_count <= queue_count + 2'(push) - 2'(pop);
+      // keep a word that has not moved until the port takes it, and load
+      // none after it, until the core reset
       if (bist_stop) begin
-        meas_valid <= 1'b0;
+        meas_valid <= meas_valid & ~meas_ready;
       end else if (load) begin
         meas_valid <= available & ~pause;
       end

@@ -88,7 +88,7 @@ module pause_monitor
         lengths = {lengths, $sformatf(" %0d", length)};
         if (index >= l2trk_tb.pause_written.size()) begin
           fault($sformatf("pause of %0d cycles at the banks without a BIST_PAUSE write", length));
-        end else if (l2trk_tb.pause_cut == index) begin
+        end else if (index inside {l2trk_tb.pause_cuts}) begin
           cut++;
           if (length > l2trk_tb.pause_written[index])
             fault($sformatf("pause ended by BIST_START lasted %0d cycles, %0d written", length, l2trk_tb.pause_written[index]));

@@ -124,9 +124,9 @@ module meas_tb;
       $display("FAIL word changed or vanished before it moved");
       errors <= errors + 1;
     end
-    held_valid <= meas_valid & ~meas_ready & ~bist_stop;
+    held_valid <= meas_valid & ~meas_ready;
     held_data <= meas_data;
-    if (meas_valid && bist_stop && $past(bist_stop)) begin
+    if (meas_valid && bist_stop && $past(bist_stop) && !($past(meas_valid) && !$past(meas_ready))) begin
       $display("FAIL word shown while BIST runs");
       errors <= errors + 1;
     end
