@@ -151,6 +151,9 @@ module l2trk_bank
   logic [63:0]                           state_wmask;
   logic                                  state_gnt;
   logic [63:0]                           state_rdata;
+  logic [3:0]                            aid_head_chan;
+  logic                                  aid_head_split;
+  logic                                  aid_wait;
   logic                                  table_req;
   logic                                  table_write;
   logic [7:0]                            table_addr;
@@ -251,6 +254,9 @@ module l2trk_bank
     .state_wmask      (state_wmask),
     .state_gnt        (state_gnt),
     .state_rdata      (state_rdata),
+    .aid_head_chan    (aid_head_chan),
+    .aid_head_split   (aid_head_split),
+    .aid_wait         (aid_wait),
     .table_req        (table_req),
     .table_write      (table_write),
     .table_addr       (table_addr),
@@ -496,6 +502,9 @@ module l2trk_bank
     .ctl_wmask          (state_wmask),
     .ctl_gnt            (state_gnt),
     .state_rdata        (state_rdata),
+    .aid_head_chan      (aid_head_chan),
+    .aid_head_split     (aid_head_split),
+    .aid_wait           (aid_wait),
     .table_req          (table_req),
     .table_write        (table_write),
     .table_addr         (table_addr),

@@ -71,6 +71,9 @@ module l2trk_bank_ctl
   output logic [63:0]                 state_wmask,
   input  logic                        state_gnt,
   input  logic [63:0]                 state_rdata,
+  output logic [3:0]                  aid_head_chan,
+  output logic                        aid_head_split,
+  input  logic                        aid_wait,
   output logic                        table_req,
   output logic                        table_write,
   output logic [7:0]                  table_addr,
@@ -324,8 +327,13 @@ module l2trk_bank_ctl
 
   assign aid_fifo_push = aid_held && (aid_fifo_count != AID_COUNT_W'(AID_DEPTH));
   assign aid_req = (aid_fifo_count != '0);
+  // The loop unit holds a message back while it reads the message's channel.
+  logic aid_send;
   logic aid_grant;
-  assign aid_grant = state_gnt && aid_req && (cstate != C_STATE);
+  assign aid_send = aid_req && !aid_wait;
+  assign aid_grant = state_gnt && aid_send && (cstate != C_STATE);
+  assign aid_head_chan = aid_fifo_chan[aid_fifo_head];
+  assign aid_head_split = aid_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,11 +394,16 @@ module l2trk_bank_ctl
   logic         ctx_cfg_sel;
   logic         ctx_hold_sel;
   logic         ctx_aid_sel;
-  logic         hold_valid;
-  logic [3:0]   hold_chan;
-  logic [3:0]   hold_word;
-  logic [31:0]  hold_data;
-  logic         hold_release;
+  logic [1:0]        hold_valid;
+  logic [1:0][3:0]   hold_chan;
+  logic [1:0][3:0]   hold_word;
+  logic [1:0][31:0]  hold_data;
+  logic [1:0]        hold_ready;
+  logic              hold_old;
+  logic              hold_pick;
+  logic              hold_slot;
+  logic              hold_full;
+  logic              hold_release;
   logic [4:0]   cfg_age;
   logic         cfg_busy;
 
@@ -402,8 +415,21 @@ module l2trk_bank_ctl
   assign cfg_sram = (cfg_addr_q[11:8] == 4'h1) || (cfg_addr_q[11:7] == 5'b00100)
                     || (cfg_addr_q[11:9] == 3'b010);
 
-  // Writes to a channel's context wait from the epoch sample until its words are sent.
-  assign hold_release = hold_valid && !(obs_window && (hold_chan >= obs_chan));
+  // Writes to a channel's context wait from the epoch sample until its words
+  // are sent. The hold has two entries, so that both held writes that can
+  // reach the bank while its observables are sent are accepted at once. An
+  // entry is applied once its channel's words are sent, the older first when
+  // both are ready; two writes to one channel are therefore applied in their
+  // order, and a later write to a channel that is no longer held finds no
+  // entry for it.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_ready
+    assign hold_ready[entry] = hold_valid[entry] && !(obs_window && (hold_chan[entry] >= obs_chan));
+  end
+  assign hold_release = |hold_ready;
+  assign hold_pick = hold_ready[hold_old] ? hold_old : !hold_old;
+  assign hold_full = &hold_valid;
+  // a free entry, or the one applied in this cycle
+  assign hold_slot = !hold_valid[0] ? 1'b0 : (!hold_valid[1] ? 1'b1 : hold_pick);
 
   // context write port: aiding first, then a released hold, then the register write
   assign ctx_aid_sel = aid_window_ok;
@@ -418,9 +444,9 @@ module l2trk_bank_ctl
       ctx_word = 4'd13;
       ctx_wdata = aid_word_q[31:0];
     end else if (ctx_hold_sel) begin
-      ctx_chan = hold_chan;
-      ctx_word = hold_word;
-      ctx_wdata = hold_data;
+      ctx_chan = hold_chan[hold_pick];
+      ctx_word = hold_word[hold_pick];
+      ctx_wdata = hold_data[hold_pick];
     end else begin
       ctx_chan = cfg_chan;
       ctx_word = cfg_word;
@@ -457,11 +483,11 @@ module l2trk_bank_ctl
   // A register request waits for the loop state at most once per ring frame,
   // while aiding queues its messages, so the request goes first to keep its
   // answer within 24 cycles during a full-bank burst.
-  assign state_req = aid_req || (cstate == C_STATE);
+  assign state_req = aid_send || (cstate == C_STATE);
   assign state_write = (cstate == C_STATE) ? cfg_is_write : aid_req;
 
   always_comb begin
-    if (aid_req && (cstate != C_STATE)) begin
+    if (aid_send && (cstate != C_STATE)) begin
       state_addr = {aid_fifo_chan[aid_fifo_head], 1'b0, aid_half};
       state_wdata = aid_half ? {31'd0, 1'b1, aid_fifo_word[aid_fifo_head][31:0]}
                              : {32'd0, aid_fifo_word[aid_fifo_head][63:32]};
@@ -516,23 +542,25 @@ module l2trk_bank_ctl
   logic        loop_ctrl_write;
   logic        car_if_write;
   logic        rdata_load;
-  logic        clk_hold;
+  logic [1:0]  clk_hold;
   logic        clk_loop_ctrl;
   logic        clk_car_if;
   logic        clk_rdata;
 
-  assign hold_take = (cstate == C_HOLD) && (!hold_valid || ctx_hold_sel);
+  assign hold_take = (cstate == C_HOLD) && (!hold_full || ctx_hold_sel);
   assign loop_ctrl_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h600);
   assign car_if_write = (cstate == C_IDLE) && cfg_write_q && !cfg_read_q && (cfg_addr_q == 12'h601);
   assign rdata_load = ((cstate == C_IDLE) && cfg_request) || ((cstate == C_CTX_READ) && !obs_rd_use)
                       || (cstate == C_DATA);
 
-  l2trk_clkgate u_hold_gate (
-    .clk     (clk),
-    .enable  (hold_take),
-    .scan_en (scan_en),
-    .gclk    (clk_hold)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_gate
+    l2trk_clkgate u_hold_gate (
+      .clk     (clk),
+      .enable  (hold_take & (hold_slot == 1'(entry))),
+      .scan_en (scan_en),
+      .gclk    (clk_hold[entry])
+    );
+  end
 
   l2trk_clkgate u_loop_ctrl_gate (
     .clk     (clk),
@@ -555,15 +583,17 @@ module l2trk_bank_ctl
     .gclk    (clk_rdata)
   );
 
-  always_ff @(posedge clk_hold or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_chan <= 4'd0;
-      hold_word <= 4'd0;
-      hold_data <= 32'd0;
-    end else begin
-      hold_chan <= cfg_chan;
-      hold_word <= cfg_word;
-      hold_data <= cfg_wdata_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_entry
+    always_ff @(posedge clk_hold[entry] or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_chan[entry] <= 4'd0;
+        hold_word[entry] <= 4'd0;
+        hold_data[entry] <= 32'd0;
+      end else begin
+        hold_chan[entry] <= cfg_chan;
+        hold_word[entry] <= cfg_word;
+        hold_data[entry] <= cfg_wdata_q;
+      end
     end
   end
 
@@ -616,11 +646,12 @@ module l2trk_bank_ctl
       cstate <= C_IDLE;
       csource <= D_STATE;
       cfg_rvalid <= 1'b0;
-      hold_valid <= 1'b0;
+      hold_valid <= 2'b00;
+      hold_old <= 1'b0;
     end else begin
       cfg_rvalid <= 1'b0;
       if (ctx_hold_sel) begin
-        hold_valid <= 1'b0;
+        hold_valid[hold_pick] <= 1'b0;
       end
 
       case (cstate)
@@ -662,10 +693,12 @@ module l2trk_bank_ctl
           end
         end
 
-        // take the write into the hold once it is free
+        // take the write into a free entry of the hold; the other entry, if
+        // it is valid, is then the older
         C_HOLD: begin
           if (hold_take) begin
-            hold_valid <= 1'b1;
+            hold_valid[hold_slot] <= 1'b1;
+            hold_old <= !hold_slot;
             cfg_rvalid <= 1'b1;
             cstate <= C_IDLE;
           end
@@ -1143,9 +1176,28 @@ module l2trk_bank_ctl
     end
   end
 
+  // A held write that finds both entries of the hold taken waits for room,
+  // which the stated ring and observable timing allow only when a stop has
+  // lengthened the observable window. Only the assertions read this flag.
+  logic window_stopped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_stopped <= 1'b0;
+    end else if (epoch_now) begin
+      window_stopped <= 1'b0;
+    end else if (stop && obs_window) begin
+      window_stopped <= 1'b1;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !(cfg_busy && !cfg_rvalid && (cfg_age >= 5'd23)))
+    !(cfg_busy && !cfg_rvalid && (cfg_age >= 5'd23) && !((cstate == C_HOLD) && hold_full)))
     else $error("bank_ctl: register request not answered within 24 cycles");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    ((cstate == C_HOLD) && hold_full && (cfg_age >= 5'd23)) |-> window_stopped)
+    else $error("bank_ctl: held write waits for room in the hold without a stop");
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     cfg_request |-> (cstate == C_IDLE))

@@ -81,6 +81,14 @@ module l2trk_loop
   output logic                      ctl_gnt,
   output logic [63:0]               state_rdata,
 
+  // A rates message is written as two halves, word 0 then word 1. The
+  // controller names the channel of the message at the head of its queue
+  // and whether its first half is written; the loop unit holds the message
+  // back while it reads that channel's two words.
+  input  logic [3:0]                aid_head_chan,
+  input  logic                      aid_head_split,
+  output logic                      aid_wait,
+
   // controller access to the weight table
   input  logic                      table_req,
   input  logic                      table_write,
@@ -237,6 +245,7 @@ module l2trk_loop
 
   // loop state and weight table ports
   logic              fsm_state_req;
+  logic              rates_split;
   logic              fsm_state_write;
   logic [5:0]        fsm_state_addr;
   logic [63:0]       fsm_state_wdata;
@@ -1029,7 +1038,7 @@ module l2trk_loop
         fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b1};
       end
       S_CODE_REQ: begin
-        fsm_state_req = 1'b1;
+        fsm_state_req = !rates_split;
         fsm_state_addr = {cur_chan, 2'd1};
       end
       S_CAR_REQ: begin
@@ -1050,6 +1059,13 @@ module l2trk_loop
       end
     endcase
   end
+
+  // An update reads both words of exactly one rates message: it starts its
+  // two reads (word 1, then word 0) only while no message for its channel is
+  // written by half, and no half of such a message is written between them.
+  assign rates_split = aid_head_split && (aid_head_chan == cur_chan);
+  assign aid_wait = ((state == S_CODE_WAIT) || (state == S_CODE_DATA) || (state == S_CAR_REQ))
+                    && (aid_head_chan == cur_chan);
 
   // The two reads of a channel's closed set go in consecutive cycles, so
   // that a copy after an early epoch cannot fall between them. The moment

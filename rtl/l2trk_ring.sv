@@ -43,6 +43,7 @@ module l2trk_ring
   localparam int STATUS_BYTE = 19;
   localparam int BUS_TIMEOUT = 32;
 
+  localparam logic [1:0] STATUS_NONE = 2'd0;
   localparam logic [1:0] STATUS_DONE = 2'd1;
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
 
@@ -83,6 +84,8 @@ module l2trk_ring
   logic [3:0]  target;
   logic        target_bank;
   logic [BANKS-1:0] bank_select;
+  logic        bank_answer;
+  logic        bank_late;
   logic [31:0] top_rdata;
   logic [31:0] bank_rdata;
   logic [1:0]  response_status;
@@ -272,6 +275,22 @@ module l2trk_ring
     end
   end
 
+  // The answer of the bank that the request went to. A bank request that
+  // has timed out stays in progress in its bank until its late answer
+  // comes, and the bus starts no bank request meanwhile, so that no request
+  // overwrites a bank's request registers or takes another's answer.
+  assign bank_answer = |(cfg_rvalid & bank_select);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      bank_late <= 1'b0;
+    end else if (bus_state == BUS_WAIT && !bank_answer && timer == 6'(BUS_TIMEOUT - 1)) begin
+      bank_late <= 1'b1;
+    end else if (|cfg_rvalid) begin
+      bank_late <= 1'b0;
+    end
+  end
+
   // run the request on the bus
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -295,7 +314,10 @@ module l2trk_ring
           end
         end
         BUS_DECODE: begin
-          if (target_bank) begin
+          if (target_bank && bank_late) begin
+            ack <= 1'b1;
+            bus_state <= BUS_ACK;
+          end else if (target_bank) begin
             cfg_write <= bank_select & {BANKS{bus_write}};
             cfg_read <= bank_select & {BANKS{~bus_write}};
             timer <= '0;
@@ -314,7 +336,7 @@ module l2trk_ring
         end
         BUS_WAIT: begin
           timer <= timer + 6'd1;
-          if (|cfg_rvalid || timer == 6'(BUS_TIMEOUT - 1)) begin
+          if (bank_answer || timer == 6'(BUS_TIMEOUT - 1)) begin
             ack <= 1'b1;
             bus_state <= BUS_ACK;
           end
@@ -331,10 +353,15 @@ module l2trk_ring
 
   // hold the answer for the ring side
   always_ff @(posedge clk_core) begin
-    if (bus_state == BUS_DECODE && !target_bank) begin
+    if (bus_state == BUS_DECODE && target_bank) begin
+      // no answer yet; a bank request that is not started, while an
+      // earlier one is late, keeps it
+      response_status <= STATUS_NONE;
+      response_rdata <= 32'd0;
+    end else if (bus_state == BUS_DECODE) begin
       response_status <= STATUS_DONE;
       response_rdata <= (target == 4'd0 && !bus_write) ? top_rdata : 32'd0;
-    end else if (bus_state == BUS_WAIT && |cfg_rvalid) begin
+    end else if (bus_state == BUS_WAIT && bank_answer) begin
       response_status <= STATUS_DONE;
       response_rdata <= bank_rdata;
     end else if (bus_state == BUS_WAIT && timer == 6'(BUS_TIMEOUT - 1)) begin
