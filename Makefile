@@ -56,10 +56,8 @@ $(5)/synth/$(1).v: $(5)/synth.hash
 	  $$(SYNTHESIZE) $(1) $(5)/synth > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(5)/synth.log; cat $(5)/synth/units.rpt
 endef
-ifndef CHECKS_ONLY
 $(eval $(call synthesis_rules,$(BANK),,,,$(BANK_DIR),$(RTL_FILES)))
 $(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS),$(TOP_DIR),$(RTL_FILES)))
-endif
 
 # Core clock figures of a routed level at the slow corner: level, extra
 # environment, DEF, netlist to write (empty: the level's final.v), figure
@@ -84,7 +82,6 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call layout_env,$(1)) $(5) $$(LAYOUT) flow/$(2)$(6).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@grep -h '^record:' $(BUILD)/$(1)/$(2).log || true
 endef
-ifndef CHECKS_ONLY
 $(eval $(call layout_rules,$(BANK),floorplan,flow/floorplan_bank.tcl flow/grid_bank.tcl flow/scan_swap.tcl,$(BANK_DIR)/synth/$(BANK).v,NETLIST=$(BANK_DIR)/synth/$(BANK).v,_bank))
 $(eval $(call layout_rules,$(BANK),place,flow/place.tcl flow/scan_stitch.tcl,$(BANK_DIR)/floorplan.odb,,))
 $(eval $(call layout_rules,$(BANK),cts,flow/cts.tcl flow/spares.tcl $(SUPPLY_DROPS),$(BANK_DIR)/place.odb,,))
@@ -107,7 +104,6 @@ $(TOP_DIR)/balance.odb: $(TOP_DIR)/balance.hash
 	  > $(TOP_DIR)/balance.log 2>&1 || { tail -20 $(TOP_DIR)/balance.log; exit 1; }
 	@grep -h '^record:' $(TOP_DIR)/balance.log || true
 $(eval $(call layout_rules,$(TOP),final,flow/final.tcl,$(TOP_DIR)/balance.odb $(BANK_VIEWS),BLOCKS=$(BANK) ROUTED_STAGE=balance,))
-endif
 
 # Layout streams: the DEF with the kit's cells and memories, and at the top the bank's stream
 # KLayout finds LEF and GDS files from the DEF's folder, so the bank's are given whole.
@@ -178,97 +174,6 @@ $(foreach stage,$(TOP_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 # Both levels through detailed routing and their streams, and the whole flow
 route: $(BANK_DIR)/final.gds $(BANK_VIEWS) $(TOP_DIR)/final.gds
 flow: route
-
-# Metal-only revision of the top
-# The revision's RTL and bench changes stand as a patch in eco/, which is
-# applied to a copy of the committed sources. The base's sources stay as
-# they are, so that the flow above rebuilds the base layout; the revision's
-# stage then patches the routed top on spare cells and reroutes only the
-# nets that it touches. The revision's own checks run in the copy, on a
-# build folder whose bank is the base's and whose top is the revision's.
-ECO_PATCH := eco/finding44.patch
-ECO_NETLIST_PATCH := eco/finding44.tcl
-ECO_ROOT := $(BUILD)/eco
-ECO_SRC := $(ECO_ROOT)/src
-ECO_DIR := $(ECO_ROOT)/$(TOP)
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_TRACKED = $(shell git ls-files | grep -v '^build$$')
-.PHONY: eco eco-sources signoff-eco eco-checks equivalence-eco eco-views eco-test-base
-
-# Patched copy of the committed sources
-$(ECO_ROOT)/src.hash: FORCE
-	$(call hash_inputs,$(sort $(ECO_TRACKED) $(ECO_PATCH)),)
-$(ECO_SRC)/patched: $(ECO_ROOT)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git ls-files -z | grep -zv '^build$$' | xargs -0 cp --parents -p -t $(ECO_SRC)
-	patch -p1 --batch --forward -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_ROOT)/patch.log 2>&1 \
-	  || { cat $(ECO_ROOT)/patch.log; echo "eco: $(ECO_PATCH) does not apply to the committed sources"; exit 1; }
-	@cat $(ECO_ROOT)/patch.log
-	touch $@
-eco-sources: $(ECO_SRC)/patched
-
-# Resynthesis of the patched top, the reference of the revision's netlist
-ifndef CHECKS_ONLY
-$(eval $(call synthesis_rules,$(TOP),$(BANK),$(BANK_DIR)/abstract/$(BANK)_slow.lib,$(BANK_VIEWS) $(ECO_SRC)/patched,$(ECO_DIR),$(ECO_RTL_FILES)))
-endif
-
-# The metal-only stage on the routed base top
-# A base that cannot be rebuilt from this checkout stops here, since the
-# stage reads nothing but the base's final database.
-$(ECO_DIR)/eco.hash: FORCE | $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(ECO_DIR)/synth/$(TOP).v
-	$(call hash_inputs,flow/eco.tcl $(ECO_NETLIST_PATCH) $(FLOW_COMMON) constraints/$(TOP).sdc $(TOP_DIR)/final.odb $(BANK_VIEWS),)
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.hash
-	@[ -f $(TOP_DIR)/final.odb ] || { echo "eco: the base top $(TOP_DIR)/final.odb was not built"; exit 1; }
-	cp $(TOP_DIR)/final.odb $(ECO_DIR)/base.odb
-	cp $(TOP_DIR)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-	LEVEL=$(TOP) BUILD_DIR=$(ECO_DIR) BUILD_ROOT=$(BUILD) SDC=constraints/$(TOP).sdc THREADS=$(THREADS) SIGNOFF_MODE=func \
-	  BLOCKS=$(BANK) ECO_NETLIST_PATCH=$(ECO_NETLIST_PATCH) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -h '^record:\|^eco:' $(ECO_DIR)/eco.log || true
-$(eval $(call gds_rule,$(TOP),$(TOP_MEMORIES),$(abspath $(BANK_DIR)/abstract/$(BANK).lef),$(abspath $(BANK_DIR)/final.gds),$(ECO_DIR)))
-
-# The revision's handshake test on release 1.3's RTL, where it must fail:
-# the patched bench with the base's measurement unit
-ECO_BASE_TEST = $(abspath $(ECO_ROOT)/base_test)
-eco-test-base: $(ECO_SRC)/patched
-	rm -rf $(ECO_BASE_TEST)
-	mkdir -p $(ECO_BASE_TEST)
-	cp -a -p $(ECO_SRC)/. $(ECO_BASE_TEST)/
-	cp -p $(filter %l2trk_meas.sv,$(RTL_FILES)) $(ECO_BASE_TEST)/rtl/
-	cd $(ECO_BASE_TEST) && TESTS=bist LANES=2 WORK=sim JOBS=$(THREADS) bash scripts/run_bench.sh > $(ECO_BASE_TEST)/bench.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q 'meas_valid fell before the word moved' $(ECO_BASE_TEST)/sim/bist.log; then \
-	    echo "eco_test_base: PASS the handshake test fails on release 1.3's RTL (exit $$status)"; \
-	    grep -m 2 'meas_valid fell\|moved after the march' $(ECO_BASE_TEST)/sim/bist.log; \
-	  else \
-	    echo "eco_test_base: FAIL the handshake test did not fail on release 1.3's RTL as expected (exit $$status)"; \
-	    tail -20 $(ECO_BASE_TEST)/bench.log; exit 1; \
-	  fi
-
-# Pictures of the revised top, whole and at the change, with the touched nets
-$(ECO_DIR)/l2trk_eco.png: $(ECO_DIR)/final.gds flow/eco_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(ECO_DIR)/final.gds -rd def_file=$(ECO_DIR)/final.def \
-	  -rd nets=$(ECO_DIR)/eco_nets.txt -rd layers=$(PLATFORM)/sg13g2.lyp -rd out=$@ -r flow/eco_picture.py
-
-# The revision's build folder: the base's bank, its sign-off and the revised top
-$(ECO_ROOT)/$(BANK):
-	@mkdir -p $(ECO_ROOT)/signoff
-	ln -sfn ../$(BANK) $@
-	ln -sfn ../../signoff/$(BANK) $(ECO_ROOT)/signoff/$(BANK)
-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/l2trk_eco.png $(ECO_ROOT)/$(BANK)
-
-# Sign-off of the revised top, and its own checks in the patched copy
-signoff-eco: eco
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_ROOT)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
-ECO_MAKE = $(MAKE) -C $(ECO_SRC) CHECKS_ONLY=1 BUILD=$(abspath $(ECO_ROOT)) THREADS=$(THREADS) \
-  VIEW_COMMIT=$$(git describe --always --abbrev=7 --dirty)
-eco-checks: eco
-	$(ECO_MAKE) -k flat ir-timing simulation check-floorplan
-equivalence-eco: eco
-	$(ECO_MAKE) equivalence-top
-eco-views: eco
-	$(ECO_MAKE) views
 
 # Hand-off views of both levels under build/views/LEVEL, with a manifest
 # Each file's record holds the stage and commit that made it, and the manifest
@@ -409,17 +314,13 @@ ci:
 # Tables of the integration notes
 include scripts/integration.mk
 
-# Whole sign-off of release 1.3.1: the base from a clean build, the bank
-# first, then the revised top and the project's own checks on it
+# Whole sign-off from a clean build: the bank first, then the top and the
+# project's own checks
 # The own checks keep going past a failing one, so that every pending item
-# is measured again. signoff-base signs off release 1.3's top instead.
-.PHONY: signoff signoff-base
+# is measured again.
+.PHONY: signoff
 SIGNOFF_FLAGS ?=
-signoff: flow eco
-	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_ROOT)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k eco-checks THREADS=$(THREADS)
-signoff-base: flow
+signoff: flow
 	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k flat ir-timing simulation check-floorplan THREADS=$(THREADS)

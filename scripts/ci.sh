@@ -62,11 +62,6 @@ mkdir -p build/ci
 step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.toml --only lock,design,bench,coverage,mutants
 step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,coverage,mutants
 
-# the metal-only revision's function: its patched sources and bench
-step eco-sources make eco-sources
-step eco-function signoff_step build/ci/l2trk_eco.function signoff/l2trk_eco.toml --only lock,design,bench,coverage,mutants
-step eco-test-base make eco-test-base THREADS="$threads"
-
 # the window rate test at LANES 5, which the sign-off bench does not build
 step bench-lanes5 env LANES=5 TESTS=window_rate WORK=build/ci/bench_lanes5 JOBS="$threads" bash scripts/run_bench.sh
 
@@ -80,12 +75,6 @@ step flow-results python3 scripts/check_flow.py build/l2trk_bank build/l2trk
 step early make early THREADS="$threads"
 step floorplan floorplan_step
 step equivalence make equivalence THREADS="$threads"
-
-# the metal-only revision on the routed base: the stage, what it keeps of the
-# base, and its netlist against the resynthesised RTL
-step eco make eco THREADS="$threads"
-step eco-frozen signoff_step build/ci/l2trk_eco.frozen signoff/l2trk_eco.toml --only lock,frozen
-step eco-equivalence make equivalence-eco THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
