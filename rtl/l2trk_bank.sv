@@ -153,6 +153,7 @@ module l2trk_bank
   logic [63:0]                           state_rdata;
   logic [3:0]                            aid_head_chan;
   logic                                  aid_head_split;
+  logic [31:0]                           aid_head_code;
   logic                                  aid_wait;
   logic                                  table_req;
   logic                                  table_write;
@@ -256,6 +257,7 @@ module l2trk_bank
     .state_rdata      (state_rdata),
     .aid_head_chan    (aid_head_chan),
     .aid_head_split   (aid_head_split),
+    .aid_head_code    (aid_head_code),
     .aid_wait         (aid_wait),
     .table_req        (table_req),
     .table_write      (table_write),
@@ -504,6 +506,7 @@ module l2trk_bank
     .state_rdata        (state_rdata),
     .aid_head_chan      (aid_head_chan),
     .aid_head_split     (aid_head_split),
+    .aid_head_code      (aid_head_code),
     .aid_wait           (aid_wait),
     .table_req          (table_req),
     .table_write        (table_write),

@@ -73,6 +73,7 @@ module l2trk_bank_ctl
   input  logic [63:0]                 state_rdata,
   output logic [3:0]                  aid_head_chan,
   output logic                        aid_head_split,
+  output logic [31:0]                 aid_head_code,
   input  logic                        aid_wait,
   output logic                        table_req,
   output logic                        table_write,
@@ -334,6 +335,7 @@ module l2trk_bank_ctl
   assign aid_grant = state_gnt && aid_send && (cstate != C_STATE);
   assign aid_head_chan = aid_fifo_chan[aid_fifo_head];
   assign aid_head_split = aid_half;
+  assign aid_head_code = aid_fifo_word[aid_fifo_head][31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -82,11 +82,12 @@ module l2trk_loop
   output logic [63:0]               state_rdata,
 
   // A rates message is written as two halves, word 0 then word 1. The
-  // controller names the channel of the message at the head of its queue
-  // and whether its first half is written; the loop unit holds the message
-  // back while it reads that channel's two words.
+  // controller names the message at the head of its queue and whether its
+  // first half is written; the loop unit holds the message back while it
+  // reads that channel's two words.
   input  logic [3:0]                aid_head_chan,
   input  logic                      aid_head_split,
+  input  logic [31:0]               aid_head_code,
   output logic                      aid_wait,
 
   // controller access to the weight table
@@ -679,7 +680,7 @@ module l2trk_loop
   logic        rate_subtract;
   logic [31:0] rate_result;
   logic [31:0] code_base;
-  assign code_base = state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET;
+  assign code_base = rates_split ? aid_head_code : (state_rdata[32] ? state_rdata[31:0] : CODE_RATE_RESET);
 
   always_comb begin
     rate_left = {{6{cordic_x[25]}}, cordic_x};
@@ -1038,7 +1039,7 @@ module l2trk_loop
         fsm_state_addr = CLOSED_BASE + {1'b0, cur_chan, 1'b1};
       end
       S_CODE_REQ: begin
-        fsm_state_req = !rates_split;
+        fsm_state_req = 1'b1;
         fsm_state_addr = {cur_chan, 2'd1};
       end
       S_CAR_REQ: begin
@@ -1060,9 +1061,11 @@ module l2trk_loop
     endcase
   end
 
-  // An update reads both words of exactly one rates message: it starts its
-  // two reads (word 1, then word 0) only while no message for its channel is
-  // written by half, and no half of such a message is written between them.
+  // An update takes both rates of exactly one message. It reads word 1 and
+  // then word 0, and no half of a message for its channel is written in
+  // between. When a message for the channel has only its first half (word 0)
+  // written, the code rate comes from that message in the queue rather than
+  // from word 1, so that the loop does not wait for the second half.
   assign rates_split = aid_head_split && (aid_head_chan == cur_chan);
   assign aid_wait = ((state == S_CODE_WAIT) || (state == S_CODE_DATA) || (state == S_CAR_REQ))
                     && (aid_head_chan == cur_chan);

@@ -85,7 +85,7 @@ module l2trk_ring
   logic        target_bank;
   logic [BANKS-1:0] bank_select;
   logic        bank_answer;
-  logic        bank_late;
+  logic [BANKS-1:0] bank_late;
   logic [31:0] top_rdata;
   logic [31:0] bank_rdata;
   logic [1:0]  response_status;
@@ -271,23 +271,28 @@ module l2trk_ring
   always_comb begin
     bank_rdata = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_rdata = bank_rdata | (cfg_rdata[bank] & {32{cfg_rvalid[bank]}});
+      bank_rdata = bank_rdata | (cfg_rdata[bank] & {32{cfg_rvalid[bank] & bank_select[bank]}});
     end
   end
 
   // The answer of the bank that the request went to. A bank request that
   // has timed out stays in progress in its bank until its late answer
-  // comes, and the bus starts no bank request meanwhile, so that no request
-  // overwrites a bank's request registers or takes another's answer.
+  // comes, and the bus starts no request to that bank meanwhile, so that no
+  // request overwrites the bank's request registers or takes another's
+  // answer.
   assign bank_answer = |(cfg_rvalid & bank_select);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      bank_late <= 1'b0;
-    end else if (bus_state == BUS_WAIT && !bank_answer && timer == 6'(BUS_TIMEOUT - 1)) begin
-      bank_late <= 1'b1;
-    end else if (|cfg_rvalid) begin
-      bank_late <= 1'b0;
+      bank_late <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bus_state == BUS_WAIT && bank_select[bank] && !bank_answer && timer == 6'(BUS_TIMEOUT - 1)) begin
+          bank_late[bank] <= 1'b1;
+        end else if (cfg_rvalid[bank]) begin
+          bank_late[bank] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -314,7 +319,7 @@ module l2trk_ring
           end
         end
         BUS_DECODE: begin
-          if (target_bank && bank_late) begin
+          if (target_bank && |(bank_late & bank_select)) begin
             ack <= 1'b1;
             bus_state <= BUS_ACK;
           end else if (target_bank) begin
@@ -354,8 +359,8 @@ module l2trk_ring
   // hold the answer for the ring side
   always_ff @(posedge clk_core) begin
     if (bus_state == BUS_DECODE && target_bank) begin
-      // no answer yet; a bank request that is not started, while an
-      // earlier one is late, keeps it
+      // no answer yet; a request that is not started, while an earlier
+      // one to its bank is late, keeps it
       response_status <= STATUS_NONE;
       response_rdata <= 32'd0;
     end else if (bus_state == BUS_DECODE) begin

@@ -1,5 +1,5 @@
 # Tracking engine top level: modes, memories, crossings, scan and power,
-# shared by the release and its metal-only revision
+# shared with the metal-only revision kept in eco/
 
 # modes
 [[mode]]

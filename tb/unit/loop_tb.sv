@@ -143,6 +143,7 @@ module loop_tb;
     .state_rdata        (state_rdata),
     .aid_head_chan      (4'd0),
     .aid_head_split     (1'b0),
+    .aid_head_code      (32'd0),
     .aid_wait           (),
     .table_req          (table_req),
     .table_write        (table_write),
