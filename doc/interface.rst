@@ -405,7 +405,8 @@ one.
      - register request, one-cycle strobe, one at a time
    * - ``cfg_rdata[31:0]``, ``cfg_rvalid``
      - out
-     - read data, one-cycle strobe, within 24 cycles of the request
+     - read data, one-cycle strobe, within 24 cycles of the request (a held
+       write that waits for room in the hold is answered later, see below)
    * - ``obs_data[63:0]``, ``obs_valid``
      - out
      - observables after each epoch
@@ -426,10 +427,20 @@ are cleared by the same reset and hold every strobe low on that edge. With
 ``test_mode`` high the bank releases with ``rst_core_n``.
 
 A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
-been accepted. A held context write (see below) is accepted at once into a
-one-entry hold and applied when the hold ends; a second held write waits for
-the first, and the ring may then report a timeout although the write is still
-applied. While the bank's ``bist_en`` is high, a register access to an
+been accepted. A register write to a channel's context that arrives between
+the epoch sample and the sending of that channel's observable words is held.
+The hold has two entries. A held write is accepted at once into a free entry,
+answered within 24 cycles like every request, and applied once that channel's
+words have been sent. When both entries are ready the older goes first, so
+writes to one channel are applied in the order in which they arrived. A held
+write that finds both entries taken waits for room, and its ``cfg_rvalid``
+comes late. At 155 MHz, with ring frames at least 24 ``clk_ring`` cycles
+(186 core cycles) apart and the observable words sent within 300 cycles of
+the epoch sample, at most two held writes can reach a bank in one such
+window. A held write can therefore wait only when a stop for the memory test
+(``BIST_PAUSE`` or ``bist_en``) lengthens the window.
+
+While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.
 Raising ``bist_en`` stops the window ring and the loop unit at a clean
 boundary, and the collars take the SRAMs only if ``bist_en`` is still high 33
