@@ -195,12 +195,20 @@ are forwarded unchanged.
    * - 19
      - status: 0 not executed, 1 done, 2 timeout
    * - 20 to 23
-     - read data, most significant byte first
+     - read data, most significant byte first, 0 for a write and unless the
+       status is 1
 
 The executing node replaces bytes 19 to 23. It starts the request on the core
-bus after byte 7. The status is timeout if the bus has not answered within 32
-core cycles, or if the answer has not reached the ring side by the time byte
-19 passes (for example during a core reset).
+bus after byte 7. Status 1 means that the request was carried out as sent.
+Status 2 is given when the bank has not answered within 32 core cycles, or
+when the answer has not reached the ring side by the time byte 19 passes (for
+example during a core reset). The request may then have been carried out, or
+may still be. A bank request that times out stays in progress in its bank,
+which carries it out as sent. Until that answer comes, the node starts no
+other bank request. A frame to any bank then gets status 0 with read data 0
+and is not carried out, while frames to the top's own registers are served.
+Status 0 therefore means that the request was not carried out, and you can
+send it again. The node takes only the addressed bank's answer.
 
 Address map
 ~~~~~~~~~~~
