@@ -111,14 +111,24 @@ Aiding message
    * - ``[5:0]``
      - type 1: prompt chips left in the current window, or 0 to leave it
 
-A rates message is stored in the loop state and used at the channel's next
-loop update. A window message sets ``win_len`` (and ``win_left`` unless the
-field is 0) before the channel's next sample. The top rejects a message with a
-channel of ``4*N`` or more or a type of 2 or 3, and counts it in
-``AID_REJECTS``. The bank rejects a window message with a length under 8 and
-counts it in its ``AID_WINDOW_REJECTS``. The top sends a bank at most one
-message every eight cycles, and the bank queues four
-(seven at ``LANES`` = 4 and 5).
+A message reaches the bank's pins 3 core cycles after it moves on ``aid_*``,
+when no other message waits in the aiding input and the bank has received
+none in the seven cycles before. The top sends a bank at most one message
+every eight cycles, and the bank queues four rates messages (seven at
+``LANES`` = 4 and 5). The top rejects a message with a channel of ``4*N`` or
+more or a type of 2 or 3, and counts it in ``AID_REJECTS``.
+
+A rates message is stored in the channel's loop state words 0 and 1, in two
+half accesses (see `Requests that meet`_). When no other message waits and
+the loop state is free, the first half is written 6 core cycles after the
+message moves on ``aid_*`` and the second 7 cycles after. Every loop update
+uses both rates of exactly one message. The specification, section Schedule,
+gives the sample from which a message counts for the next update.
+
+A window message sets ``win_len`` (and ``win_left`` unless the field is 0)
+for every sample of the channel that reaches the bank's pins after the
+message. The bank rejects a window message with a length under 8 and counts
+it in its ``AID_WINDOW_REJECTS``.
 
 Measurement record
 ------------------
@@ -486,7 +496,12 @@ Requests that meet
        reads, observable return, loop unit, register access, aiding
      - Priority in that order. A waiting request is never lost. Words 0 and 1
        are written by half, so aiding and the loop unit never undo each
-       other's halves. The copies start no later than cycle 5 after the
+       other's halves. The aiding writes a rates message as word 0 and then
+       word 1. For a channel's update the loop unit reads word 1 and then
+       word 0. It starts these reads only while no message for that channel
+       is half written, and the aiding writes no half of a message for that
+       channel between the two reads, so every update uses both rates of
+       exactly one message. The copies start no later than cycle 5 after the
        epoch sample is at the bank's port register and end by about cycle
        29, and the moment unit starts no entry meanwhile. From cycle 17 a
        waiting register access or aiding write goes ahead of the copies and

@@ -508,17 +508,46 @@ Schedule
 ~~~~~~~~
 
 Let ``S`` be the epoch sample. The loop unit serves the local channels
-``j = 0 .. N-1`` in order. For channel ``j``:
+``j = 0 .. N-1`` in order, counting samples as they reach the bank. For
+channel ``j``:
 
 * the read entry of channel ``j`` enters the window stream just before the
-  dumps of sample ``S + 64 + 64*j`` (counting samples as they reach the bank),
-* the new carrier and code rates are used from sample ``S + 128 + 64*j`` on,
-  that is, step 2 and 3 of that sample already add the new words.
+  dumps of sample ``S + 64 + 64*j``,
+* the update reads the aiding words once sample ``S + 112 + 64*j`` has
+  reached the bank (see below),
+* once sample ``S + 127 + 64*j`` has been processed, the loop unit writes the
+  new rates into the lane and the new weight into the squarer, and then ``F``
+  and ``cn0`` into the loop state. The new carrier and code rates are used
+  from sample ``S + 128 + 64*j`` on, that is, steps 2 and 3 of that sample
+  already add the new words.
+
+The update reads ``LOOP_CTRL``, ``CAR_IF``, the channel's enable and its
+weight-table entry at different points of its service. A write to any of
+them while the update is under way (samples ``S + 64 + 64*j`` to
+``S + 127 + 64*j``) may count for this update or the next, and the gains of
+one ``LOOP_CTRL`` write may divide between the two. A register write to the
+channel's rates, ``F`` or ``cn0`` after the loop unit's writes stands until
+the next update.
+
+The update reads loop state word 1 and then word 0, which hold the aiding
+rates, from the second cycle after sample ``S + 112 + 64*j`` is valid at the
+bank's pins. A rates message counts for this update if its first half has
+been written by then, and for the next update otherwise, and an update
+always uses both rates of one message (see :doc:`interface`, section Aiding
+message). A message that moves on ``aid_*`` at least 5 core cycles before
+sample ``S + 112 + 64*j`` is valid at the bank's pins therefore counts for
+this update when no other message waits and the loop state is free. One
+that moves after that sample has reached the bank counts for the next
+update, and one in between may count for either.
 
 The last channel finishes 1,024 samples after ``S`` at ``LANES`` = 5, well
-inside the 10,000-cycle budget. The next epoch must come at least 2,048
-samples after ``S``. If it comes earlier, the loop unit abandons the channels
-that it has not yet updated, and their rates stay as they were.
+inside the 10,000-cycle budget. Epochs must be at least 2,048 samples apart.
+A closer epoch is outside this specification. The loop unit then abandons
+the channels that it has not yet updated, and the records may not be exact.
+A channel counts as updated once the loop unit's writes for it have started.
+An abandoned channel keeps its rates, ``F``, ``cn0`` and weight, and loses
+the moments read for it. If the early epoch sample is itself the sample of a
+read entry, no read entry is placed.
 
 The loop unit updates a channel only when the bank's ``LOOP_ENABLE`` bit is
 set and the channel is enabled, but it reads its closed integrators and reads
