@@ -109,8 +109,9 @@ exceed the rate at which the fan-out reads (155/3 = 51.7 MSa/s), or samples
 are dropped and counted.
 
 The ``epoch`` input is a one-cycle pulse in ``clk_core`` every 1 ms. Two
-epochs must be at least 2,048 samples apart, or the loops skip the channels
-that they have not reached.
+epochs must be at least 2,048 samples apart. Closer epochs are outside the
+specification. The loops then skip the channels that they have not reached,
+and the records may not be exact.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
