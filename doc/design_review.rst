@@ -534,10 +534,9 @@ with ``+test=``.
      - ``BIST_START`` pulls ``meas_valid`` low under a word that has not
        moved, against the output handshake, also in the middle of a pause.
      - serious
-     - Release 1.3.1: the march keeps a word that has not moved on
-       ``meas_data`` until ``meas_ready`` takes it, and loads none after
-       it until the core reset. The interface lists no exception to the
-       handshake. Until then (releases 1.2 and 1.3) the word was withdrawn.
+     - The march keeps a word that has not moved on ``meas_data`` until
+       ``meas_ready`` takes it, and loads none after it until the core reset.
+       The interface lists no exception to the handshake.
      - ``+test=bist``: a word held across the start of the march for 4,000
        cycles, and one released in the cycle the stop takes effect; the
        handshake check has no exception during the march (fails on release

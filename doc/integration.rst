@@ -431,9 +431,6 @@ keeps the outline, the pins and their order, the placement, every cell and
 the clock tree, and changes no layer below Metal1. Its LEF, Liberty views
 and pin positions therefore equal the base release's within the Liberty
 figures of the touched paths, and the chip's base masks stay as they are.
-Release 1.3.1 is such a revision of release 1.3: it changes the
-measurement output's handshake at the start of the memory test (see
-`Memory BIST`_) on three spare cells of the top.
 
 Hand-off views
 --------------
