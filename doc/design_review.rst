@@ -10,7 +10,8 @@ findings 41 to 49 from the review of release 1.2's stop for the memory
 test, and findings 50 to 63 from the review of release 1.3's spare cells and
 of release 1.3.1, the metal-only revision that mends finding 44. That
 review was made on a build of 66f5b16, before release 1.3's sign-off, and
-its figures come from that build.
+its figures come from that build. Findings 64 and 65 are faults in the bank
+controller, the ring node and the loop unit.
 Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
@@ -849,3 +850,47 @@ with ``+test=``.
      - Run 040 is recorded in ``runs/``. The loop was merged, the comment
        put back above its procedure, and the RTL comment states the rule.
      - review of the documents and scripts
+   * - 64
+     - At ``LANES`` = 2, with ``LOOP_ENABLE`` 0 and bank 0's ``CAR_IF`` at
+       0x13572468, a ring write of ``BIST_PAUSE`` = 1500 is followed by an
+       epoch, a write of 0x01234569 to 0x1050 (bank 0, channel 5,
+       ``car_rate``) in the next frame, which is held, a write of 0x40000002
+       to 0x1053 (channel 5, ``code_rate``) in the frame after, which waits
+       for the first, and twelve reads of 0x1601 back to back. The bank's
+       assertion on the 24-cycle answer fires. With assertions off, the first
+       five reads return status 2 and the sixth status 1 with data 0,
+       channel 5's ``code_rate`` is never written, and channel 0's
+       ``car_phase`` takes bytes 4 to 7 of a later read frame. The bank's
+       sequencer waited without bound for its one-entry hold and then loaded
+       the request registers, which a later request had overwritten. The
+       ring node timed out after 32 cycles, started the next request and
+       took any bank's ``cfg_rvalid`` as its answer.
+     - serious
+     - The hold has two entries, so both held writes that can reach a bank
+       in one observable window are accepted at once and answered within 24
+       cycles. Entries are applied once their channel's words are sent, the
+       older first. A held write waits for room only when a stop for the
+       memory test lengthens the window, and an assertion flags a wait
+       without one. A bank request that times out stays in progress in its
+       bank. Until its answer comes the ring node starts no other bank
+       request and gives bank frames status 0, and it takes only the
+       addressed bank's answer.
+     - ``+test=held_writes+rates_pair`` (test ``held_writes``), the ring
+       unit testbench ``tb/unit/ring_tb.sv``
+   * - 65
+     - At ``LANES`` = 2, with bank 0's ``LOOP_CTRL`` at 0x0001 (gains 0) and
+       channel 0's ``code_rate`` at 0x90000000, a rates message for channel
+       0 is taken on ``aid_*`` just after sample ``S + 114``, 14 samples
+       before the rate sample ``S + 128``. The update takes ``car_rate``
+       from the new message and ``code_rate`` from the previous message's
+       ``AID_CODE``. The loop unit read word 1 and then word 0 two grants
+       apart and granted the aiding's half write between them. The other
+       order (the aiding writes word 0, the loop unit reads both words, the
+       aiding writes word 1) was open too.
+     - serious
+     - The loop unit starts its two reads only while no message for the
+       channel is half written, and the aiding writes no half of a message
+       for that channel between them, so every update uses both rates of
+       exactly one message. The specification gives the sample from which a
+       message counts for the next update.
+     - ``+test=held_writes+rates_pair`` (test ``rates_pair``)
