@@ -879,8 +879,7 @@ with ``+test=``.
        unit testbench ``tb/unit/ring_tb.sv``
    * - 65
      - At ``LANES`` = 2, with bank 0's ``LOOP_CTRL`` at 0x0001 (gains 0) and
-       channel 0's ``code_rate`` at 0x90000000, a rates message for channel
-       0 is taken on ``aid_*`` just after sample ``S + 114``, 14 samples
+       ``code_rate`` 0x90000000, a rates message for channel 0 is taken on ``aid_*`` just after sample ``S + 114``, 14 samples
        before the rate sample ``S + 128``. The update takes ``car_rate``
        from the new message and ``code_rate`` from the previous message's
        ``AID_CODE``. The loop unit read word 1 and then word 0 two grants
