@@ -141,7 +141,8 @@ A record is ``1 + 2*4*N`` words (49 at ``LANES`` = 2, 97 at 4).
    * - Bits
      - Field
    * - ``[63:48]``
-     - epoch count, mod 2^16, counting dropped records
+     - epoch samples since the core reset, this one included (1 in the
+       first record), mod 2^16, counting dropped records
    * - ``[47:16]``
      - index of the epoch sample, dropped samples counted
    * - ``[15:8]``
@@ -267,6 +268,10 @@ writes.
      - RW
      - ``[15:0]`` write N to stop tracking for N cycles with ``bist_en`` high
        and no BIST operation, reads the cycles left (reset 0)
+
+While the output enable is 0, no word is loaded onto ``meas_data`` after the
+one that is there. Records are still formed and wait in the output FIFO, and
+they are dropped and counted when it lacks room.
 
 The fail bits are ``[2:0]`` top (carrier snapshot, code snapshot, output
 FIFO) and ``[5+3*k:3+3*k]`` bank ``k`` (window ring, weight table, loop
@@ -483,10 +488,12 @@ Requests that meet
      - Outcome
    * - a channel's context words
      - loop unit, register write
-     - The loop unit writes at its stated sample. A register write in the same
-       cycle is applied one cycle later and stands. A register write that
-       arrives between the epoch sample and the channel's observable words is
-       held until they have been sent.
+     - The loop unit writes the new rates once sample ``S + 127 + 64*j``
+       has been processed (see the specification, section Schedule), and a
+       register write after that stands. A register write in the same cycle
+       is applied one cycle later and stands. A register write that arrives
+       between the epoch sample and the channel's observable words is held
+       until they have been sent (see `Bank ports`_).
    * - a channel's window fields (context word 5)
      - aiding window message, register write
      - Applied in arrival order. In the same cycle the aiding goes first and

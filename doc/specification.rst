@@ -108,8 +108,9 @@ Fan-out and epoch tag
 The fan-out reads one entry when the FIFO is not empty and at least three core
 cycles have passed since its previous read. It keeps a 32-bit sample index
 that starts at 0 after ``rst_core_n`` and advances by ``1 + gap`` for every
-entry read, so the index of a sample counts dropped samples as well as read
-ones.
+entry read. The index of a sample is the number of samples before it since
+the core reset, read or counted as dropped, its own entry's ``gap``
+included.
 
 ``epoch`` is a one-cycle pulse in ``clk_core``. The first sample read after an
 ``epoch`` pulse is the epoch sample. More than one pulse before the next read
@@ -385,11 +386,11 @@ one cycle and squared and combined in the next.
 Integrators
 -----------
 
-The bank keeps a period bit. It toggles after the epoch sample, so the epoch
-sample and the samples before it belong to the ending period, and the windows
-that they close carry the old bit. A product ``p`` is added as
-``acc = sat24(acc + (p >>> 2))`` into the accumulators of the period that the
-dump's period bit names. Each channel has four 24-bit accumulators for each
+The bank keeps a period bit, which is 0 after ``rst_core_n``. It toggles
+after the epoch sample, so the epoch sample and the samples before it belong
+to the ending period, and the windows that they close carry the old bit. A
+product ``p`` is added as ``acc = sat24(acc + (p >>> 2))`` into the
+accumulators of the period that the dump's period bit names. Each channel has four 24-bit accumulators for each
 period, the open set and the closed set.
 
 Window close to integrator takes at most 10 cycles, with every channel of the
@@ -642,8 +643,10 @@ record into the output FIFO (256x32, two entries per 64-bit word, low half
 first): a header word, then for ``c = 0 .. 4*N-1`` the carrier word and the
 code word. If the FIFO has no room for the whole record
 when the formatter starts, the record is dropped and counted in the next
-header. The output drains through ``meas_data`` with ``meas_valid`` and
-``meas_ready``. Word formats are in :doc:`interface`.
+header. The room check counts the entries in the output FIFO's SRAM, not the
+words already read ahead into the output registers. The output drains through
+``meas_data`` with ``meas_valid`` and ``meas_ready``. Word formats are in
+:doc:`interface`.
 
 Register ring
 -------------
@@ -787,7 +790,8 @@ it must clear.
        ring side by byte 19. The SRAMs keep their contents (see below).
    * - ``rst_smp_n``
      - The FIFO is emptied and the write side drops samples until both sides
-       are out of reset. Tracking goes on without samples.
+       are out of reset. Those that arrive after the write side's own reset
+       has ended are counted. Tracking goes on without samples.
    * - ``rst_ring_n``
      - The ring node's ``clk_ring`` side returns to its reset state and
        frames in flight are lost. ``ring_tx_sof`` is low and ``ring_tx_data``
