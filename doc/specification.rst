@@ -390,8 +390,9 @@ The bank keeps a period bit, which is 0 after ``rst_core_n``. It toggles
 after the epoch sample, so the epoch sample and the samples before it belong
 to the ending period, and the windows that they close carry the old bit. A
 product ``p`` is added as ``acc = sat24(acc + (p >>> 2))`` into the
-accumulators of the period that the dump's period bit names. Each channel has four 24-bit accumulators for each
-period, the open set and the closed set.
+accumulators of the period that the dump's period bit names. Each channel
+has four 24-bit accumulators for each period, the open set and the closed
+set.
 
 Window close to integrator takes at most 10 cycles, with every channel of the
 bank closing on one sample. The ending period is therefore complete in cycle
