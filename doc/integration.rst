@@ -404,10 +404,12 @@ You send L1 aiding as 96-bit messages on ``aid_data`` with ``aid_valid``. A
 message moves in each cycle in which ``aid_valid`` and ``aid_ready`` are
 both high. ``aid_ready`` comes from a register, so the block still takes a
 message that you offer in the cycle after it falls. A rates message (type
-0) takes effect at the channel's next loop update. A window message (type
-1) sets the channel's window before its next sample. Messages with a bad
-channel or type, and windows shorter than 8 chips, are rejected and
-counted.
+0) takes effect at one of the channel's loop updates, always with both of
+its rates. A window message (type 1) sets the channel's window for the
+samples that follow it. *Interface*, section Aiding message, gives the
+delays from ``aid_*``, and the specification, section Schedule, the update
+at which a rates message counts. Messages with a bad channel or type, and
+windows shorter than 8 chips, are rejected and counted.
 
 Register ring
 -------------
