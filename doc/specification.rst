@@ -532,15 +532,20 @@ channel's rates, ``F`` or ``cn0`` after the loop unit's writes stands until
 the next update.
 
 The update reads loop state word 1 and then word 0, which hold the aiding
-rates, from the second cycle after sample ``S + 112 + 64*j`` is valid at the
-bank's pins. A rates message counts for this update if its first half has
-been written by then, and for the next update otherwise, and an update
-always uses both rates of one message (see :doc:`interface`, section Aiding
-message). A message that moves on ``aid_*`` at least 5 core cycles before
-sample ``S + 112 + 64*j`` is valid at the bank's pins therefore counts for
-this update when no other message waits and the loop state is free. One
-that moves after that sample has reached the bank counts for the next
-update, and one in between may count for either.
+rates. It starts these reads in the second cycle after sample
+``S + 112 + 64*j`` is valid at the bank's pins, or later when its earlier
+steps take longer, but always at least 32 cycles before sample
+``S + 127 + 64*j`` is valid there. A rates message counts for
+this update if its first half has been written before the reads start, and
+for the next update otherwise, and an update always uses both rates of one
+message (see :doc:`interface`, section Aiding message). Therefore, when no
+other message waits and the loop state is free, a message that moves on
+``aid_*`` at least 5 core cycles before sample ``S + 112 + 64*j`` is valid
+at the bank's pins counts for this update. One that moves 38 cycles or less
+before sample ``S + 127 + 64*j`` is valid there counts for the next update,
+and one in between may count for either. At the full sample rate (one sample
+every three core cycles) that second point is 7 cycles after sample
+``S + 112 + 64*j`` is valid at the bank's pins.
 
 The last channel finishes 1,024 samples after ``S`` at ``LANES`` = 5, well
 inside the 10,000-cycle budget. Epochs must be at least 2,048 samples apart.
