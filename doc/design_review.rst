@@ -11,7 +11,8 @@ test, and findings 50 to 63 from the review of release 1.3's spare cells and
 of release 1.3.1, the metal-only revision that mends finding 44. That
 review was made on a build of 66f5b16, before release 1.3's sign-off, and
 its figures come from that build. Findings 64 and 65 are faults in the bank
-controller, the ring node and the loop unit.
+controller, the ring node and the loop unit, and findings 66 to 69 come from
+the review of their fix, made on its first version (b48a076).
 Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
@@ -872,9 +873,9 @@ with ``+test=``.
        older first. A held write waits for room only when a stop for the
        memory test lengthens the window, and an assertion flags a wait
        without one. A bank request that times out stays in progress in its
-       bank. Until its answer comes the ring node starts no other bank
-       request and gives bank frames status 0, and it takes only the
-       addressed bank's answer.
+       bank. Until its answer comes the ring node starts no other request to
+       that bank and gives that bank's frames status 0, and it takes only
+       the addressed bank's answer.
      - ``+test=held_writes+rates_pair`` (test ``held_writes``), the ring
        unit testbench ``tb/unit/ring_tb.sv``
    * - 65
@@ -887,9 +888,61 @@ with ``+test=``.
        order (the aiding writes word 0, the loop unit reads both words, the
        aiding writes word 1) was open too.
      - serious
-     - The loop unit starts its two reads only while no message for the
-       channel is half written, and the aiding writes no half of a message
-       for that channel between them, so every update uses both rates of
-       exactly one message. The specification gives the sample from which a
-       message counts for the next update.
+     - The aiding writes no half of a message for the channel between the
+       loop unit's two reads. If a message for the channel has only word 0
+       written when the loop unit reads word 1, the loop unit takes the code
+       rate from that message in the aiding queue. Every update therefore
+       uses both rates of exactly one message. The specification gives the
+       sample from which a message counts for the next update.
      - ``+test=held_writes+rates_pair`` (test ``rates_pair``)
+   * - 66
+     - The first fix of finding 65 made the loop unit wait, before reading
+       word 1, while a message for its channel had only word 0 written. At
+       ``LANES`` = 2, with samples every three cycles and full-bank moment
+       bursts, three rates messages for channel 0 eight cycles apart around
+       the late sample ``S + 112`` and a register read of 0x200 just after
+       it, the port served the register read, then the aiding's second half,
+       then the loop's reads. The loop reached its ready state 5 cycles
+       after the rate sample, and the assertion "channel 0 not ready at its
+       rate sample" fired in 165 of 4,896 trials of a bank-level sweep of
+       epoch phase, aiding offset and read offset. The parent commit failed
+       none.
+     - serious
+     - The loop unit no longer waits. It reads word 1 at once and takes the
+       code rate from the half-written message at the head of the aiding
+       queue (94a479f). The same sweep fires nothing.
+     - the bank-level sweep (not in the repository), the loop's assertion in
+       every bench
+   * - 67
+     - With the first fix of finding 64, a third held write to bank 1 during
+       a long ``BIST_PAUSE`` timed out and made the ring node give status 0
+       to frames for all four banks until the pause and the window ended,
+       up to about 65,800 cycles. The node's late flag also cleared on any
+       bank's answer.
+     - minor
+     - One late flag per bank, set for the addressed bank at its timeout and
+       cleared by that bank's answer. Only frames to a late bank get status
+       0, and read data is taken from the addressed bank alone (94a479f).
+     - ring unit testbench ``tb/unit/ring_tb.sv``
+   * - 68
+     - A register write to word 5 of channel ``c`` arrives in the
+       observable window and is held. An aiding window message for ``c``
+       arrives after it and is applied at once. The held write is applied
+       later and overwrites ``win_len`` and ``win_left``, against the rule
+       that window fields are applied in arrival order. This was so with
+       the one-entry hold too.
+     - minor
+     - Not changed in the design. *Interface*, Requests that meet, states
+       that a held register write stands over a window message that arrived
+       after it.
+     - none
+   * - 69
+     - In the cycle in which the epoch sample is at the bank's port register,
+       the observable engine still names channel ``N``, so a context write
+       whose request is decoded in that cycle is not held and reaches the
+       context one cycle later, after the epoch sample. Found by reading the
+       RTL. Whether an observable word then differs from the stated rule was
+       not shown.
+     - note
+     - Not changed. Open.
+     - none

@@ -419,8 +419,8 @@ forwards every byte two cycles later. You address it by hop count. Every
 request is answered in its own 24-byte frame, with the status in byte 19.
 Status 1 means that it was carried out and 0 that it was not, so you can send
 it again. Status 2 means that a bank did not answer in time. That bank still
-carries out the request, and until it has, the node answers every other bank
-request with status 0 (see *Interface*, section Frame). Addresses 0x1000 to
+carries out the request, and until it has, the node answers every other
+request to that bank with status 0 (see *Interface*, section Frame). Addresses 0x1000 to
 0x4FFF reach bank 0 to 3.
 
 Spare cells and metal-only revisions

@@ -216,10 +216,11 @@ when the answer has not reached the ring side by the time byte 19 passes (for
 example during a core reset). The request may then have been carried out, or
 may still be. A bank request that times out stays in progress in its bank,
 which carries it out as sent. Until that answer comes, the node starts no
-other bank request. A frame to any bank then gets status 0 with read data 0
-and is not carried out, while frames to the top's own registers are served.
-Status 0 therefore means that the request was not carried out, and you can
-send it again. The node takes only the addressed bank's answer.
+other request to that bank. A frame to that bank then gets status 0 with
+read data 0 and is not carried out, while frames to the other banks and to
+the top's own registers are served. Status 0 therefore means that the
+request was not carried out, and you can send it again. The node takes only
+the addressed bank's answer.
 
 Address map
 ~~~~~~~~~~~
@@ -497,7 +498,9 @@ Requests that meet
    * - a channel's window fields (context word 5)
      - aiding window message, register write
      - Applied in arrival order. In the same cycle the aiding goes first and
-       the register write stands.
+       the register write stands. A register write that is held (see
+       `Bank ports`_) is applied when the hold releases it, so it stands over
+       an aiding window message that arrived after it.
    * - loop state
      - closed set copy (``LANES`` = 2), moment unit, loop unit's closed set
        reads, observable return, loop unit, register access, aiding
@@ -505,10 +508,11 @@ Requests that meet
        are written by half, so aiding and the loop unit never undo each
        other's halves. The aiding writes a rates message as word 0 and then
        word 1. For a channel's update the loop unit reads word 1 and then
-       word 0. It starts these reads only while no message for that channel
-       is half written, and the aiding writes no half of a message for that
-       channel between the two reads, so every update uses both rates of
-       exactly one message. The copies start no later than cycle 5 after the
+       word 0, and the aiding writes no half of a message for that channel
+       between the two reads. If a message for the channel has only word 0
+       written when the loop unit reads word 1, the loop unit takes the code
+       rate from that message in the bank's aiding queue. So every update
+       uses both rates of exactly one message. The copies start no later than cycle 5 after the
        epoch sample is at the bank's port register and end by about cycle
        29, and the moment unit starts no entry meanwhile. From cycle 17 a
        waiting register access or aiding write goes ahead of the copies and
