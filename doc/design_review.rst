@@ -894,7 +894,9 @@ with ``+test=``.
        rate from that message in the aiding queue. Every update therefore
        uses both rates of exactly one message. The specification gives the
        sample from which a message counts for the next update.
-     - ``+test=held_writes+rates_pair`` (test ``rates_pair``)
+     - ``+test=held_writes+rates_pair`` (test ``rates_pair``), bank unit
+       testbench ``tb/unit/bank_rates_tb.sv`` (446 of its trials mix the
+       rates on the RTL before the fix)
    * - 66
      - The first fix of finding 65 made the loop unit wait, before reading
        word 1, while a message for its channel had only word 0 written. At
@@ -911,8 +913,9 @@ with ``+test=``.
      - The loop unit no longer waits. It reads word 1 at once and takes the
        code rate from the half-written message at the head of the aiding
        queue (94a479f). The same sweep fires nothing.
-     - the bank-level sweep (not in the repository), the loop's assertion in
-       every bench
+     - bank unit testbench ``tb/unit/bank_rates_tb.sv`` (1,496 trials of
+       epoch phase, aiding offset and read offset; 130 fail on the first
+       fix), the loop's assertion in every bench
    * - 67
      - With the first fix of finding 64, a third held write to bank 1 during
        a long ``BIST_PAUSE`` timed out and made the ring node give status 0
