@@ -81,7 +81,8 @@
       "+test=windows+window_rate",
       "+test=pcode",
       "+test=irregular",
-      "+test=ring+holds+moments"
+      "+test=ring+holds+moments",
+      "+test=held_writes+rates_pair"
     ]
   },
   "spec": "doc/specification.rst",

@@ -195,6 +195,7 @@ module l2trk_tb;
     logic [7:0] raw [FRAME_BYTES];
     bit done;
     bit lost;
+    int idle_before;
     int exec_position;
     realtime exec_time;
   endclass
@@ -277,7 +278,8 @@ module l2trk_tb;
 
     // sending side
     ring_since_sof++;
-    if (ring_tx_pos < 0 && ring_since_sof >= FRAME_BYTES && ring_pending.size() > 0 && !ring_send_hold) begin
+    if (ring_tx_pos < 0 && ring_pending.size() > 0 && ring_since_sof >= FRAME_BYTES + ring_pending[0].idle_before
+        && !ring_send_hold) begin
       ring_tx_frame = ring_pending.pop_front();
       ring_tx_pos = 0;
       ring_since_sof = 0;
@@ -3018,6 +3020,345 @@ module l2trk_tb;
              phase_drops, rejects);
   endtask
 
+  // Held writes and rates pairs --------------------------------------------
+
+  localparam bit [31:0] HELD_CAR_IF = 32'h1357_2468;
+  localparam int HELD_PAUSE = 1500;
+
+  // Queue a frame behind the others, after a number of idle bytes.
+  function automatic Frame queue_frame(bit write, bit [15:0] addr, bit [31:0] data, int idle = 0);
+    Frame f = make_frame(write, addr, data, 0);
+    f.idle_before = idle;
+    ring_pending.push_back(f);
+    return f;
+  endfunction
+
+  task automatic frames_wait(Frame frames [$]);
+    foreach (frames[k]) begin
+      int waited = 0;
+      while (!frames[k].done && !frames[k].lost && waited < 4000) begin
+        @(negedge clk_ring);
+        waited++;
+      end
+      if (!frames[k].done || frames[k].lost) begin
+        fail($sformatf("ring frame %h never returned", {frames[k].bytes[2], frames[k].bytes[3]}));
+        frames[k].lost = 1;
+      end
+    end
+  endtask
+
+  function automatic bit [7:0] frame_status(Frame f);
+    return f.lost ? 8'hFF : f.back[19];
+  endfunction
+
+  function automatic bit [31:0] frame_data(Frame f);
+    return {f.back[20], f.back[21], f.back[22], f.back[23]};
+  endfunction
+
+  // Pulse the epoch as a frame passes byte 4 and let the epoch sample alone
+  // through, so that the frame's request reaches the banks after it.
+  task automatic epoch_against(Frame f, output realtime pulse);
+    while (!(ring_tx_frame == f && ring_tx_pos >= 4)) @(negedge clk_ring);
+    @(negedge clk_core);
+    model.mark_epoch(smp_sent);
+    epoch <= 1;
+    smp_stop_at = smp_sent + 1;
+    pulse = $realtime;
+    @(negedge clk_core);
+    epoch <= 0;
+    wait_samples_sent(smp_stop_at);
+  endtask
+
+  function automatic int cycles_after(Frame f, realtime pulse);
+    return int'((f.exec_time - pulse) / core_period);
+  endfunction
+
+  // Read every context word of a bank, frame after frame, and compare it with the model.
+  task automatic check_context(int b, string what);
+    Frame frames [$];
+    int checked = 0;
+    for (int j = 0; j < BANK_CHANNELS; j++)
+      for (int w = 0; w < 10; w++) frames.push_back(queue_frame(0, bank_addr(b, (j << 4) | w), $urandom));
+    frames_wait(frames);
+    model.run_to(smp_sent);
+    foreach (frames[k]) begin
+      bit [11:0] addr = {frames[k].bytes[2][3:0], frames[k].bytes[3]};
+      bit known;
+      bit [31:0] expected = model.bank[b].cfg_read(addr, known);
+      if (frame_status(frames[k]) != 1) fail($sformatf("%s: context read %h status %0d", what, addr, frame_status(frames[k])));
+      else if (known && frame_data(frames[k]) !== expected)
+        fail($sformatf("%s: bank %0d channel %0d word %0d reads %h, model %h", what, b, addr[7:4], addr[3:0],
+                       frame_data(frames[k]), expected));
+      else if (known) checked++;
+    end
+    $display("  %s: %0d context words of bank %0d checked", what, checked, b);
+  endtask
+
+  // A pause, two held writes to one channel of bank 0 and twelve CAR_IF
+  // reads back to back, the first after a number of idle bytes.
+  task automatic held_pair(int c, int idle, bit [31:0] car_rate, bit [31:0] code_rate);
+    Frame pause, writes [$], reads [$];
+    realtime pulse;
+    pause_at(smp_sent);
+    pause = queue_frame(1, PAUSE_ADDR, HELD_PAUSE);
+    writes.push_back(queue_frame(1, context_addr(c, 0), car_rate));
+    writes.push_back(queue_frame(1, context_addr(c, 3), code_rate));
+    for (int k = 0; k < 12; k++) reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom, k == 0 ? idle : 0));
+    epoch_against(pause, pulse);
+    frames_wait(reads);
+
+    // both writes accepted at once, every read served
+    if (frame_status(pause) != 1) fail($sformatf("BIST_PAUSE write status %0d", frame_status(pause)));
+    foreach (writes[k]) begin
+      if (frame_status(writes[k]) != 1)
+        fail($sformatf("held write %0d to channel %0d, %0d idle bytes: status %0d", k + 1, c, idle, frame_status(writes[k])));
+      else model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, {writes[k].bytes[4], writes[k].bytes[5],
+                                                                   writes[k].bytes[6], writes[k].bytes[7]}, smp_sent);
+    end
+    foreach (reads[k])
+      if (frame_status(reads[k]) != 1 || frame_data(reads[k]) !== HELD_CAR_IF)
+        fail($sformatf("CAR_IF read %0d behind two held writes, %0d idle bytes: status %0d data %h", k + 1, idle,
+                       frame_status(reads[k]), frame_data(reads[k])));
+    $display("  pause and two held writes to channel %0d at cycles %0d, %0d and %0d of the epoch, reads from cycle %0d",
+             c, cycles_after(pause, pulse), cycles_after(writes[0], pulse), cycles_after(writes[1], pulse),
+             cycles_after(reads[0], pulse));
+    ring_expect_model(context_addr(c, 0), "car_rate after two held writes");
+    ring_expect_model(context_addr(c, 3), "code_rate after two held writes");
+  endtask
+
+  // A third held write in a long pause finds the hold full and times out.
+  // Bank frames then go unexecuted until its answer comes, while the top's
+  // own registers are served.
+  task automatic held_third(int c);
+    Frame pause, writes [$], after [$], top, other;
+    bit [31:0] values [3] = '{32'h0246_8ACE, 32'h2C3E_5A70, 32'h0FED_CBA9};
+    bit [31:0] other_value;
+    int unexecuted = 0, served = 0;
+    realtime pulse;
+    ring_read(bank_addr(1, 'h601), other_value);
+    pause_at(smp_sent);
+    pause = queue_frame(1, PAUSE_ADDR, HELD_PAUSE);
+    writes.push_back(queue_frame(1, context_addr(c, 0), values[0]));
+    writes.push_back(queue_frame(1, context_addr(c, 3), values[1]));
+    writes.push_back(queue_frame(1, context_addr(c, 0), values[2]));
+    after.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
+    other = queue_frame(1, bank_addr(1, 'h601), ~other_value);
+    after.push_back(other);
+    top = queue_frame(0, 16'h0000, $urandom);
+    for (int k = 0; k < 10; k++) after.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
+    epoch_against(pause, pulse);
+    frames_wait(after);
+
+    if (frame_status(writes[0]) != 1 || frame_status(writes[1]) != 1)
+      fail($sformatf("first two held writes: status %0d and %0d", frame_status(writes[0]), frame_status(writes[1])));
+    if (frame_status(writes[2]) != 2) fail($sformatf("third held write in a pause: status %0d, expected 2", frame_status(writes[2])));
+    if (frame_status(top) != 1 || frame_data(top) !== {16'h4C32, 8'h00, 8'(LANES)})
+      fail($sformatf("ID read while a held write is late: status %0d data %h", frame_status(top), frame_data(top)));
+
+    // status 0 until the late answer, then 1 again
+    foreach (after[k]) begin
+      bit [7:0] status = frame_status(after[k]);
+      bit [31:0] data = frame_data(after[k]);
+      if (status == 0 && served == 0) begin
+        unexecuted++;
+        if (data != 0) fail($sformatf("bank frame %0d after the late write: status 0 with data %h", k + 1, data));
+      end else if (status == 1 && after[k] != other) begin
+        served++;
+        if (data !== HELD_CAR_IF) fail($sformatf("bank frame %0d after the late write: CAR_IF %h", k + 1, data));
+      end else begin
+        fail($sformatf("bank frame %0d after the late write: status %0d data %h, after %0d unexecuted and %0d served",
+                       k + 1, status, data, unexecuted, served));
+      end
+    end
+    if (unexecuted < 2 || served < 2)
+      fail($sformatf("after the late write %0d bank frames unexecuted and %0d served", unexecuted, served));
+    $display("  third held write at cycle %0d of the epoch: status %0d, then %0d bank frames unexecuted, %0d served",
+             cycles_after(writes[2], pulse), frame_status(writes[2]), unexecuted, served);
+
+    // all three writes landed in order, the unexecuted one did not
+    foreach (writes[k]) model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
+    ring_expect_model(context_addr(c, 0), "car_rate after the late third write");
+    ring_expect_model(context_addr(c, 3), "code_rate after the late third write");
+    ring_expect(bank_addr(1, 'h601), other_value, "bank 1 CAR_IF after an unexecuted write");
+  endtask
+
+  // Two held writes without a pause, the second a frame behind the first.
+  // Only at 4 and 5 lanes does the observable window last long enough for
+  // the second to be held too.
+  task automatic held_pair_no_pause(int c);
+    Frame writes [$], reads [$];
+    bit [31:0] values [2] = '{32'h0314_1593, 32'h2718_2818};
+    realtime pulse;
+    pause_at(smp_sent);
+    writes.push_back(queue_frame(1, context_addr(c, 0), values[0]));
+    writes.push_back(queue_frame(1, context_addr(c, 3), values[1]));
+    for (int k = 0; k < 3; k++) reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
+    epoch_against(writes[0], pulse);
+    frames_wait(writes);
+    frames_wait(reads);
+    foreach (writes[k]) begin
+      if (frame_status(writes[k]) != 1)
+        fail($sformatf("write %0d to channel %0d after the epoch, no pause: status %0d", k + 1, c, frame_status(writes[k])));
+      else model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
+    end
+    foreach (reads[k])
+      if (frame_status(reads[k]) != 1 || frame_data(reads[k]) !== HELD_CAR_IF)
+        fail($sformatf("CAR_IF read %0d behind two writes: status %0d data %h", k + 1, frame_status(reads[k]),
+                       frame_data(reads[k])));
+    $display("  two writes to channel %0d without a pause at cycles %0d and %0d of the epoch", c,
+             cycles_after(writes[0], pulse), cycles_after(writes[1], pulse));
+  endtask
+
+  // held_writes: context writes held in the observable window, two in the
+  // hold while CAR_IF is read frame after frame, a third one that times out,
+  // and every context word of bank 0 checked at the end
+  task automatic test_held_writes();
+    int first_record, epochs = 0;
+    int idles [6] = '{2, 0, 1, 3, 4, 6};
+    restart_run();
+    first_record = records_checked;
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
+    ring_write(bank_addr(0, 'h601), HELD_CAR_IF);
+    add_random_samples(1000);
+    smp_run = 1;
+    wait_samples_sent(40);
+
+    // sweep the first read against the hold
+    foreach (idles[k]) begin
+      int c = BANK_CHANNELS - 1 - k % 3;
+      held_pair(c, idles[k], 32'h0123_4569 + 32'h0101_0101 * k, 32'h4000_0002 + 32'h0011_0000 * k);
+      epochs++;
+      resume();
+      wait_samples_sent(smp_sent + 30);
+    end
+
+    held_third(BANK_CHANNELS - 1);
+    epochs++;
+    resume();
+    wait_samples_sent(smp_sent + 30);
+
+    held_pair_no_pause(BANK_CHANNELS - 1);
+    epochs++;
+    resume();
+    wait_samples_sent(smp_sent + 30);
+
+    pause_at(smp_sent);
+    check_context(0, "after the held writes");
+    resume();
+    wait_records(first_record + epochs);
+  endtask
+
+  // The carrier aiding term, L1 rate scaled by 60/77.
+  function automatic bit [31:0] aid_term(bit [31:0] aid_car);
+    longint a = (longint'(signed'(aid_car)) * 64'sd13073155) >>> 24;
+    return 32'(a);
+  endfunction
+
+  // rates_pair: rates messages swept across the samples before each
+  // channel's commit, one channel an offset, over two epochs. Zero samples
+  // give every update the phase error of a zero CORDIC input and d = 0, so
+  // with the gains at 0 car_rate = CAR_IF + F + e + A(AID_CAR) and
+  // code_rate = AID_CODE. Each pair read back must come from one message.
+  task automatic test_rates_pair();
+    localparam int PERIODS = 2;
+    localparam int USED = CHANNELS < 24 ? CHANNELS : 24;
+    localparam int SPAN = 84;
+    bit [31:0] code_rate = LANES == 2 ? 32'h9000_0000 : 32'h8000_0000;
+    bit [95:0] previous [USED], latest [USED];
+    bit [31:0] freq [USED], car_if [BANKS];
+    int first_record, e, epoch_position = 300, fresh = 0, stale = 0;
+    Frame frames [$];
+    restart_run();
+    first_record = records_checked;
+    e = cordic_phase(0, 0) >>> 1;
+
+    // loops on with zero gains, F and a first message for every channel used
+    for (int b = 0; b < BANKS; b++) begin
+      car_if[b] = 32'h0100_0000 * (b + 1);
+      loop_setup(b, 1, 0, 0, 0, car_if[b]);
+    end
+    for (int j = 0; j < BANK_CHANNELS; j++) ring_write(context_addr(j, 3), code_rate);
+    for (int u = 0; u < USED; u++) begin
+      freq[u] = $urandom;
+      ring_write(loop_addr(u, 0, 1), freq[u]);
+      previous[u] = aid_rates(u, $urandom, 32'h2000_0000 + ($urandom & 32'h5FFF_FFFF));
+      aid_queue.push_back(previous[u]);
+    end
+    aid_send_all();
+    aid_to_model = 0;
+    add_zero_samples(PERIODS * EPOCH_SPACING + 2000);
+    smp_run = 1;
+
+    for (int p = 0; p < PERIODS; p++) begin
+      int used_new [$], used_old [$];
+      epoch_at(epoch_position);
+      $display("rates_pair: epoch on sample %0d", epoch_position);
+
+      // one message a channel, from 100 samples before its commit window on
+      for (int u = 0; u < USED; u++) begin
+        automatic int step = ((u * PERIODS + p) * SPAN) / (USED * PERIODS);
+        automatic int sample = epoch_position + 64 * (u % BANK_CHANNELS) + 100 + step / 3;
+        automatic int cycles = step % 3;
+        automatic bit [95:0] message;
+        do message = aid_rates(u, $urandom, 32'h2000_0000 + ($urandom & 32'h5FFF_FFFF));
+        while (aid_term(message[63:32]) == aid_term(previous[u][63:32]) || message[31:0] == previous[u][31:0]);
+        latest[u] = message;
+        fork
+          begin
+            wait_samples_sent(sample + 1);
+            wait_core(cycles);
+            aid_queue.push_back(message);
+          end
+        join_none
+      end
+
+      // read both rates of every channel once the pass is over
+      wait_samples_sent(pass_end(epoch_position));
+      frames.delete();
+      for (int u = 0; u < USED; u++) begin
+        frames.push_back(queue_frame(0, context_addr(u, 0), $urandom));
+        frames.push_back(queue_frame(0, context_addr(u, 3), $urandom));
+      end
+      frames_wait(frames);
+      for (int u = 0; u < USED; u++) begin
+        int b = u / BANK_CHANNELS, j = u % BANK_CHANNELS;
+        int step = ((u * PERIODS + p) * SPAN) / (USED * PERIODS);
+        bit [31:0] car = frame_data(frames[2 * u]), code = frame_data(frames[2 * u + 1]);
+        bit [31:0] base;
+        freq[u] += 32'(e);
+        base = car_if[b] + freq[u] + 32'(e);
+        if (frame_status(frames[2 * u]) != 1 || frame_status(frames[2 * u + 1]) != 1)
+          fail($sformatf("rates of channel %0d: status %0d and %0d", u, frame_status(frames[2 * u]),
+                         frame_status(frames[2 * u + 1])));
+        else if (car == base + aid_term(latest[u][63:32]) && code == latest[u][31:0]) begin
+          used_new.push_back(step);
+          model.aid(latest[u], epoch_position + 65 + 64 * j);
+        end else if (car == base + aid_term(previous[u][63:32]) && code == previous[u][31:0]) begin
+          used_old.push_back(step);
+          model.aid(latest[u], epoch_position + 129 + 64 * j);
+        end else begin
+          fail($sformatf("channel %0d, message at sample S+%0d+64*%0d and %0d cycles: car_rate %h, code_rate %h; new message gives %h, %h, previous %h, %h",
+                         u, 100 + step / 3, j, step % 3, car, code, base + aid_term(latest[u][63:32]),
+                         latest[u][31:0], base + aid_term(previous[u][63:32]), previous[u][31:0]));
+          model.aid(latest[u], epoch_position + 65 + 64 * j);
+        end
+        previous[u] = latest[u];
+      end
+      used_new.sort();
+      used_old.sort();
+      $display("  %0d updates from the new message (last at S+%0d.%0d), %0d from the previous (first at S+%0d.%0d)",
+               used_new.size(), used_new.size() ? 100 + used_new[$] / 3 : 0, used_new.size() ? used_new[$] % 3 : 0,
+               used_old.size(), used_old.size() ? 100 + used_old[0] / 3 : 0, used_old.size() ? used_old[0] % 3 : 0);
+      fresh += used_new.size();
+      stale += used_old.size();
+      epoch_position += EPOCH_SPACING;
+      if (epoch_position < smp_sent + 10) epoch_position = smp_sent + 10;
+    end
+    wait_records(first_record + PERIODS);
+    aid_to_model = 1;
+    $display("  rates_pair: %0d updates took the new message, %0d the previous", fresh, stale);
+  endtask
+
   // One process per test keeps each test in its own compiled unit. A run can
   // name several tests joined by '+', which then run one after the other
   // until one fails.
@@ -3025,7 +3366,7 @@ module l2trk_tb;
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
     TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
-    TEST_OVERFLOW, TEST_CLOSED_SET, TEST_PAUSE, TEST_MOMENTS
+    TEST_OVERFLOW, TEST_CLOSED_SET, TEST_PAUSE, TEST_MOMENTS, TEST_HELD_WRITES, TEST_RATES_PAIR
   } test_t;
   test_t test_plan [$];
   string plan_names [$];
@@ -3054,6 +3395,8 @@ module l2trk_tb;
       "closed_set": return TEST_CLOSED_SET;
       "pause": return TEST_PAUSE;
       "moments": return TEST_MOMENTS;
+      "held_writes": return TEST_HELD_WRITES;
+      "rates_pair": return TEST_RATES_PAIR;
       default: return NO_TEST;
     endcase
   endfunction
@@ -3175,6 +3518,18 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_MOMENTS);
     if (errors == 0) test_moments();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_HELD_WRITES);
+    if (errors == 0) test_held_writes();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_RATES_PAIR);
+    if (errors == 0) test_rates_pair();
     tests_done++;
   end
 
