@@ -81,7 +81,13 @@ module ring_tb;
     .scan_en      (1'b0)
   );
 
-  // stand-in banks: answer after a random delay, never at address 0xFFF
+  // stand-in banks: answer after a random delay, and at address 0xFFF only
+  // after LATE_CYCLES, well past the node's timeout
+  localparam int LATE_CYCLES = 450;
+  logic late_busy = 1'b0;
+  int unsigned late_writes = 0;
+  logic [31:0] late_data = '0;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     initial begin
       forever begin
@@ -93,18 +99,35 @@ module ring_tb;
           is_write = cfg_write[bank];
           addr = cfg_addr;
           wdata = cfg_wdata;
-          repeat (2 + $urandom_range(0, 22)) @(posedge clk_core);
-          if (addr != 12'hFFF) begin
-            if (is_write) begin
-              bank_regs[bank][addr] = wdata;
-            end
-            cfg_rdata[bank] <= is_write ? 32'd0 : (bank_regs[bank].exists(addr) ? bank_regs[bank][addr] : 32'd0);
-            cfg_rvalid[bank] <= 1'b1;
-            @(posedge clk_core);
-            cfg_rvalid[bank] <= 1'b0;
+          if (addr == 12'hFFF) begin
+            late_busy = 1'b1;
+            repeat (LATE_CYCLES) @(posedge clk_core);
+          end else begin
+            repeat (2 + $urandom_range(0, 22)) @(posedge clk_core);
           end
+          if (is_write) begin
+            bank_regs[bank][addr] = wdata;
+            if (addr == 12'hFFF) begin
+              late_writes++;
+              late_data = wdata;
+            end
+          end
+          cfg_rdata[bank] <= is_write ? 32'd0 : (bank_regs[bank].exists(addr) ? bank_regs[bank][addr] : 32'd0);
+          cfg_rvalid[bank] <= 1'b1;
+          @(posedge clk_core);
+          cfg_rvalid[bank] <= 1'b0;
+          late_busy = 1'b0;
         end
       end
+    end
+  end
+
+  // No bank request may start while a late one is in progress. The check
+  // runs on the falling edge, where a strobe and the flag never change together.
+  always @(negedge clk_core) begin
+    if (late_busy && (|cfg_write || |cfg_read)) begin
+      $display("FAIL bank request to address %03x while a late request is in progress", cfg_addr);
+      errors++;
     end
   end
 
@@ -270,8 +293,36 @@ module ring_tb;
       for (int word = 0; word < 4; word++) begin
         access(1'b0, {4'(bank + 1), 12'(word * 3)}, 32'd0, 8'd1, values[bank][word]);
       end
+    end
+
+    $display("late bank answers");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int other;
+      logic [31:0] late_value;
+      int writes_before;
+      other = (bank + 1) % BANKS;
+      late_value = $urandom;
+      writes_before = late_writes;
+
+      // Frames go back to back, 186 core cycles apart, so the two after the
+      // late one fall inside its 450 cycles and the third after it.
+      send_frame(8'd0, 1'b1, {4'(bank + 1), 12'hFFF}, late_value, 8'd2, 32'd0, 0);
+      send_frame(8'd0, 1'b1, {4'(other + 1), 12'(3)}, ~values[other][1], 8'd0, 32'd0, 0);
+      send_frame(8'd0, 1'b0, 16'h0006, 32'd0, 8'd1, 32'h0404, 0);
+      send_frame(8'd0, 1'b0, {4'(other + 1), 12'(3)}, 32'd0, 8'd1, values[other][1], 0);
+      if (late_writes != writes_before + 1 || late_data != late_value) begin
+        $display("FAIL late write to bank %0d: %0d carried out, last data %08x", bank, late_writes - writes_before,
+                 late_data);
+        errors++;
+      end
+
+      send_frame(8'd0, 1'b0, {4'(bank + 1), 12'hFFF}, 32'd0, 8'd2, 32'd0, 0);
+      send_frame(8'd0, 1'b0, {4'(bank + 1), 12'(0)}, 32'd0, 8'd0, 32'd0, 0);
+      send_frame(8'd0, 1'b1, 16'h0001, 32'h0000_0001, 8'd1, 32'd0, 0);
+      access(1'b0, {4'(bank + 1), 12'(0)}, 32'd0, 8'd1, values[bank][0]);
       access(1'b0, {4'(bank + 1), 12'hFFF}, 32'd0, 8'd2, 32'd0);
-      access(1'b1, {4'(bank + 1), 12'hFFF}, 32'd0, 8'd2, 32'd0);
+      wait (!late_busy);
+      repeat (4) @(negedge clk_ring);
     end
 
     $display("ring reset alone in a frame");
