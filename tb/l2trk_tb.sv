@@ -3254,11 +3254,20 @@ module l2trk_tb;
     return 32'(a);
   endfunction
 
-  // rates_pair: rates messages swept across the samples before each
-  // channel's commit, one channel an offset, over two epochs. Zero samples
-  // give every update the phase error of a zero CORDIC input and d = 0, so
-  // with the gains at 0 car_rate = CAR_IF + F + e + A(AID_CAR) and
-  // code_rate = AID_CODE. Each pair read back must come from one message.
+  // Time of a message for channel j: the sample after S + 64*j, and core cycles after it.
+  function automatic string step_name(int step);
+    return $sformatf("+%0d.%0d", 100 + step / 3, step % 3);
+  endfunction
+
+  // rates_pair: one rates message a channel, taken from sample S + 100 to
+  // S + 127 of the channel's update window, on zero samples with the gains
+  // at 0, so that car_rate = CAR_IF + F + e + A(AID_CAR) and code_rate =
+  // AID_CODE. The first epoch sweeps the whole span, the second steps one
+  // core cycle at a time across the point where the updates turn from the
+  // new message to the previous one. Each pair read back must come from one
+  // message. A third epoch would need the memory test first, because the
+  // four-state simulator then feeds the unwritten moments through cn0 and
+  // the weight table into the integrators.
   task automatic test_rates_pair();
     localparam int PERIODS = 2;
     localparam int USED = CHANNELS < 24 ? CHANNELS : 24;
@@ -3266,7 +3275,8 @@ module l2trk_tb;
     bit [31:0] code_rate = LANES == 2 ? 32'h9000_0000 : 32'h8000_0000;
     bit [95:0] previous [USED], latest [USED];
     bit [31:0] freq [USED], car_if [BANKS];
-    int first_record, e, epoch_position = 300, fresh = 0, stale = 0;
+    int steps [USED];
+    int first_record, e, epoch_position = 300, fresh = 0, stale = 0, turn = SPAN / 2;
     Frame frames [$];
     restart_run();
     first_record = records_checked;
@@ -3286,19 +3296,26 @@ module l2trk_tb;
     end
     aid_send_all();
     aid_to_model = 0;
-    add_zero_samples(PERIODS * EPOCH_SPACING + 2000);
     smp_run = 1;
 
     for (int p = 0; p < PERIODS; p++) begin
       int used_new [$], used_old [$];
+      if (model.samples.size() < epoch_position + 4000) add_zero_samples(epoch_position + 4000 - model.samples.size());
       epoch_at(epoch_position);
-      $display("rates_pair: epoch on sample %0d", epoch_position);
 
-      // one message a channel, from 100 samples before its commit window on
+      // Steps are core cycles from sample S + 64*j + 100, three to a sample.
       for (int u = 0; u < USED; u++) begin
-        automatic int step = ((u * PERIODS + p) * SPAN) / (USED * PERIODS);
-        automatic int sample = epoch_position + 64 * (u % BANK_CHANNELS) + 100 + step / 3;
-        automatic int cycles = step % 3;
+        steps[u] = p == 0 ? (u * SPAN) / USED : turn - USED / 2 + u;
+        if (steps[u] < 0) steps[u] = 0;
+        if (steps[u] >= SPAN) steps[u] = SPAN - 1;
+      end
+      $display("rates_pair: epoch S on sample %0d, messages from S%s+64j to S%s+64j", epoch_position,
+               step_name(steps[0]), step_name(steps[USED - 1]));
+
+      // one message a channel, in time with the samples
+      for (int u = 0; u < USED; u++) begin
+        automatic int sample = epoch_position + 64 * (u % BANK_CHANNELS) + 100 + steps[u] / 3;
+        automatic int cycles = steps[u] % 3;
         automatic bit [95:0] message;
         do message = aid_rates(u, $urandom, 32'h2000_0000 + ($urandom & 32'h5FFF_FFFF));
         while (aid_term(message[63:32]) == aid_term(previous[u][63:32]) || message[31:0] == previous[u][31:0]);
@@ -3320,35 +3337,40 @@ module l2trk_tb;
         frames.push_back(queue_frame(0, context_addr(u, 3), $urandom));
       end
       frames_wait(frames);
+
+      // new pair, previous pair or a mix, and the model told which
       for (int u = 0; u < USED; u++) begin
         int b = u / BANK_CHANNELS, j = u % BANK_CHANNELS;
-        int step = ((u * PERIODS + p) * SPAN) / (USED * PERIODS);
         bit [31:0] car = frame_data(frames[2 * u]), code = frame_data(frames[2 * u + 1]);
         bit [31:0] base;
         freq[u] += 32'(e);
         base = car_if[b] + freq[u] + 32'(e);
-        if (frame_status(frames[2 * u]) != 1 || frame_status(frames[2 * u + 1]) != 1)
+        if (frame_status(frames[2 * u]) != 1 || frame_status(frames[2 * u + 1]) != 1) begin
           fail($sformatf("rates of channel %0d: status %0d and %0d", u, frame_status(frames[2 * u]),
                          frame_status(frames[2 * u + 1])));
-        else if (car == base + aid_term(latest[u][63:32]) && code == latest[u][31:0]) begin
-          used_new.push_back(step);
+        end else if (car == base + aid_term(latest[u][63:32]) && code == latest[u][31:0]) begin
+          used_new.push_back(steps[u]);
           model.aid(latest[u], epoch_position + 65 + 64 * j);
         end else if (car == base + aid_term(previous[u][63:32]) && code == previous[u][31:0]) begin
-          used_old.push_back(step);
+          used_old.push_back(steps[u]);
           model.aid(latest[u], epoch_position + 129 + 64 * j);
         end else begin
-          fail($sformatf("channel %0d, message at sample S+%0d+64*%0d and %0d cycles: car_rate %h, code_rate %h; new message gives %h, %h, previous %h, %h",
-                         u, 100 + step / 3, j, step % 3, car, code, base + aid_term(latest[u][63:32]),
-                         latest[u][31:0], base + aid_term(previous[u][63:32]), previous[u][31:0]));
+          fail($sformatf("channel %0d, message at S%s+64j: car_rate %h, code_rate %h; new message gives %h, %h, previous %h, %h",
+                         u, step_name(steps[u]), car, code, base + aid_term(latest[u][63:32]), latest[u][31:0],
+                         base + aid_term(previous[u][63:32]), previous[u][31:0]));
+          used_old.push_back(steps[u]);
           model.aid(latest[u], epoch_position + 65 + 64 * j);
         end
         previous[u] = latest[u];
       end
       used_new.sort();
       used_old.sort();
-      $display("  %0d updates from the new message (last at S+%0d.%0d), %0d from the previous (first at S+%0d.%0d)",
-               used_new.size(), used_new.size() ? 100 + used_new[$] / 3 : 0, used_new.size() ? used_new[$] % 3 : 0,
-               used_old.size(), used_old.size() ? 100 + used_old[0] / 3 : 0, used_old.size() ? used_old[0] % 3 : 0);
+      if (used_new.size() > 0 && used_old.size() > 0)
+        $display("  %0d updates from the new message, the last at S%s, %0d from the previous, the first at S%s (+64j)",
+                 used_new.size(), step_name(used_new[$]), used_old.size(), step_name(used_old[0]));
+      else
+        $display("  %0d updates from the new message, %0d from the previous", used_new.size(), used_old.size());
+      if (p == 0 && used_new.size() > 0 && used_old.size() > 0) turn = (used_new[$] + used_old[0] + 1) / 2;
       fresh += used_new.size();
       stale += used_old.size();
       epoch_position += EPOCH_SPACING;
