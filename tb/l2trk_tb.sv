@@ -3055,18 +3055,23 @@ module l2trk_tb;
     return {f.back[20], f.back[21], f.back[22], f.back[23]};
   endfunction
 
-  // Pulse the epoch as a frame passes byte 4 and let the epoch sample alone
-  // through, so that the frame's request reaches the banks after it.
-  task automatic epoch_against(Frame f, output realtime pulse);
+  // Pulse the epoch a number of core cycles after a frame passes byte 4.
+  // The frame's request reaches the banks about 40 cycles after that byte,
+  // so a delay up to about 30 cycles puts it after the epoch sample. With
+  // the samples stopped and the FIFO empty the epoch sample is the next
+  // one, and it goes through alone. Otherwise the record names it.
+  task automatic epoch_against(Frame f, int delay, bit alone, output realtime pulse);
     while (!(ring_tx_frame == f && ring_tx_pos >= 4)) @(negedge clk_ring);
-    @(negedge clk_core);
-    model.mark_epoch(smp_sent);
+    wait_core(delay + 1);
+    if (alone) begin
+      model.mark_epoch(smp_sent);
+      smp_stop_at = smp_sent + 1;
+    end
     epoch <= 1;
-    smp_stop_at = smp_sent + 1;
     pulse = $realtime;
     @(negedge clk_core);
     epoch <= 0;
-    wait_samples_sent(smp_stop_at);
+    if (alone) wait_samples_sent(smp_stop_at);
   endtask
 
   function automatic int cycles_after(Frame f, realtime pulse);
@@ -3104,7 +3109,7 @@ module l2trk_tb;
     writes.push_back(queue_frame(1, context_addr(c, 0), car_rate));
     writes.push_back(queue_frame(1, context_addr(c, 3), code_rate));
     for (int k = 0; k < 12; k++) reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom, k == 0 ? idle : 0));
-    epoch_against(pause, pulse);
+    epoch_against(pause, 0, 1, pulse);
     frames_wait(reads);
 
     // both writes accepted at once, every read served
@@ -3146,7 +3151,7 @@ module l2trk_tb;
     after.push_back(other);
     top = queue_frame(0, 16'h0000, $urandom);
     for (int k = 0; k < 10; k++) after.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
-    epoch_against(pause, pulse);
+    epoch_against(pause, 0, 1, pulse);
     frames_wait(after);
 
     if (frame_status(writes[0]) != 1 || frame_status(writes[1]) != 1)
@@ -3182,24 +3187,36 @@ module l2trk_tb;
     ring_expect(bank_addr(1, 'h601), other_value, "bank 1 CAR_IF after an unexecuted write");
   endtask
 
-  // Two held writes without a pause, the second a frame behind the first.
-  // Only at 4 and 5 lanes does the observable window last long enough for
-  // the second to be held too.
-  task automatic held_pair_no_pause(int c);
+  // Two held writes without a pause, the second a frame behind the first,
+  // with the samples running. Only at 4 and 5 lanes does the observable
+  // window last long enough for the second to be held too.
+  task automatic held_pair_no_pause(int c, int delay);
     Frame writes [$], reads [$];
     bit [31:0] values [2] = '{32'h0314_1593, 32'h2718_2818};
+    bit [31:0] control;
+    bit known;
+    int records;
     realtime pulse;
+
+    // Switch the channel off, so that its context stands still and the
+    // writes may land at any sample.
     pause_at(smp_sent);
-    writes.push_back(queue_frame(1, context_addr(c, 0), values[0]));
-    writes.push_back(queue_frame(1, context_addr(c, 3), values[1]));
+    model.run_to(smp_sent);
+    control = model.bank[0].cfg_read(12'((c << 4) | 5), known);
+    ring_write(context_addr(c, 5), control & 32'h7FFF_FFFF);
+    resume();
+    wait_samples_sent(smp_sent + 20);
+
+    records = records_checked;
+    writes.push_back(queue_frame(1, context_addr(c, 0), values[0] + delay));
+    writes.push_back(queue_frame(1, context_addr(c, 3), values[1] + delay));
     for (int k = 0; k < 3; k++) reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
-    epoch_against(writes[0], pulse);
-    frames_wait(writes);
+    epoch_against(writes[0], delay, 0, pulse);
     frames_wait(reads);
     foreach (writes[k]) begin
       if (frame_status(writes[k]) != 1)
         fail($sformatf("write %0d to channel %0d after the epoch, no pause: status %0d", k + 1, c, frame_status(writes[k])));
-      else model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
+      else model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k] + delay, smp_sent);
     end
     foreach (reads[k])
       if (frame_status(reads[k]) != 1 || frame_data(reads[k]) !== HELD_CAR_IF)
@@ -3207,6 +3224,11 @@ module l2trk_tb;
                        frame_data(reads[k])));
     $display("  two writes to channel %0d without a pause at cycles %0d and %0d of the epoch", c,
              cycles_after(writes[0], pulse), cycles_after(writes[1], pulse));
+
+    // The record names the epoch sample, so it must be in before the model runs on.
+    wait_records(records + 1);
+    ring_expect_model(context_addr(c, 0), "car_rate after two writes without a pause");
+    ring_expect_model(context_addr(c, 3), "code_rate after two writes without a pause");
   endtask
 
   // held_writes: context writes held in the observable window, two in the
@@ -3215,11 +3237,12 @@ module l2trk_tb;
   task automatic test_held_writes();
     int first_record, epochs = 0;
     int idles [6] = '{2, 0, 1, 3, 4, 6};
+    int delays [3] = '{18, 24, 30};
     restart_run();
     first_record = records_checked;
     for (int b = 0; b < BANKS; b++) loop_setup(b, 0, 0, 0, 0, 0);
     ring_write(bank_addr(0, 'h601), HELD_CAR_IF);
-    add_random_samples(1000);
+    add_random_samples(1500);
     smp_run = 1;
     wait_samples_sent(40);
 
@@ -3237,15 +3260,16 @@ module l2trk_tb;
     resume();
     wait_samples_sent(smp_sent + 30);
 
-    held_pair_no_pause(BANK_CHANNELS - 1);
-    epochs++;
-    resume();
-    wait_samples_sent(smp_sent + 30);
+    // the second write close to the end of the window
+    foreach (delays[k]) begin
+      held_pair_no_pause(BANK_CHANNELS - 1, delays[k]);
+      epochs++;
+    end
+    wait_records(first_record + epochs);
 
     pause_at(smp_sent);
     check_context(0, "after the held writes");
     resume();
-    wait_records(first_record + epochs);
   endtask
 
   // The carrier aiding term, L1 rate scaled by 60/77.
@@ -3270,7 +3294,7 @@ module l2trk_tb;
   // the weight table into the integrators.
   task automatic test_rates_pair();
     localparam int PERIODS = 2;
-    localparam int USED = CHANNELS < 24 ? CHANNELS : 24;
+    localparam int USED = BANK_CHANNELS * ((24 + BANK_CHANNELS - 1) / BANK_CHANNELS);
     localparam int SPAN = 84;
     bit [31:0] code_rate = LANES == 2 ? 32'h9000_0000 : 32'h8000_0000;
     bit [95:0] previous [USED], latest [USED];
@@ -3282,10 +3306,13 @@ module l2trk_tb;
     first_record = records_checked;
     e = cordic_phase(0, 0) >>> 1;
 
-    // loops on with zero gains, F and a first message for every channel used
+    // Loops on with zero gains in whole banks, F and a first message for
+    // every channel of them. The other banks keep their loops off, since
+    // their unwritten loop state would turn the rates unknown in the
+    // four-state simulator.
     for (int b = 0; b < BANKS; b++) begin
       car_if[b] = 32'h0100_0000 * (b + 1);
-      loop_setup(b, 1, 0, 0, 0, car_if[b]);
+      loop_setup(b, b < USED / BANK_CHANNELS, 0, 0, 0, car_if[b]);
     end
     for (int j = 0; j < BANK_CHANNELS; j++) ring_write(context_addr(j, 3), code_rate);
     for (int u = 0; u < USED; u++) begin
