@@ -83,8 +83,8 @@ module ring_tb;
 
   // stand-in banks: answer after a random delay, and at address 0xFFF only
   // after LATE_CYCLES, well past the node's timeout
-  localparam int LATE_CYCLES = 450;
-  logic late_busy = 1'b0;
+  localparam int LATE_CYCLES = 840;
+  logic [BANKS-1:0] late_busy = '0;
   int unsigned late_writes = 0;
   logic [31:0] late_data = '0;
 
@@ -100,7 +100,7 @@ module ring_tb;
           addr = cfg_addr;
           wdata = cfg_wdata;
           if (addr == 12'hFFF) begin
-            late_busy = 1'b1;
+            late_busy[bank] = 1'b1;
             repeat (LATE_CYCLES) @(posedge clk_core);
           end else begin
             repeat (2 + $urandom_range(0, 22)) @(posedge clk_core);
@@ -116,18 +116,21 @@ module ring_tb;
           cfg_rvalid[bank] <= 1'b1;
           @(posedge clk_core);
           cfg_rvalid[bank] <= 1'b0;
-          late_busy = 1'b0;
+          late_busy[bank] = 1'b0;
         end
       end
     end
   end
 
-  // No bank request may start while a late one is in progress. The check
-  // runs on the falling edge, where a strobe and the flag never change together.
+  // No request may start in a bank while its late one is in progress, while
+  // the other banks stay open. The check runs on the falling edge, where a
+  // strobe and the flag never change together.
   always @(negedge clk_core) begin
-    if (late_busy && (|cfg_write || |cfg_read)) begin
-      $display("FAIL bank request to address %03x while a late request is in progress", cfg_addr);
-      errors++;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (late_busy[bank] && (cfg_write[bank] || cfg_read[bank])) begin
+        $display("FAIL request to bank %0d address %03x while its late request is in progress", bank, cfg_addr);
+        errors++;
+      end
     end
   end
 
@@ -304,24 +307,30 @@ module ring_tb;
       late_value = $urandom;
       writes_before = late_writes;
 
-      // Frames go back to back, 186 core cycles apart, so the two after the
-      // late one fall inside its 450 cycles and the third after it.
+      // Frames go back to back, 186 core cycles apart, so the four after the
+      // late one fall inside its 840 cycles and the fifth after it.
       send_frame(8'd0, 1'b1, {4'(bank + 1), 12'hFFF}, late_value, 8'd2, 32'd0, 0);
-      send_frame(8'd0, 1'b1, {4'(other + 1), 12'(3)}, ~values[other][1], 8'd0, 32'd0, 0);
+      send_frame(8'd0, 1'b1, {4'(bank + 1), 12'(3)}, ~values[bank][1], 8'd0, 32'd0, 0);
+      send_frame(8'd0, 1'b1, {4'(other + 1), 12'(3)}, ~values[other][1], 8'd1, 32'd0, 0);
+      values[other][1] = ~values[other][1];
       send_frame(8'd0, 1'b0, 16'h0006, 32'd0, 8'd1, 32'h0404, 0);
       send_frame(8'd0, 1'b0, {4'(other + 1), 12'(3)}, 32'd0, 8'd1, values[other][1], 0);
+      send_frame(8'd0, 1'b0, {4'(bank + 1), 12'(3)}, 32'd0, 8'd1, values[bank][1], 0);
       if (late_writes != writes_before + 1 || late_data != late_value) begin
         $display("FAIL late write to bank %0d: %0d carried out, last data %08x", bank, late_writes - writes_before,
                  late_data);
         errors++;
       end
 
+      // late read, then the same bank, the top and the next bank
       send_frame(8'd0, 1'b0, {4'(bank + 1), 12'hFFF}, 32'd0, 8'd2, 32'd0, 0);
       send_frame(8'd0, 1'b0, {4'(bank + 1), 12'(0)}, 32'd0, 8'd0, 32'd0, 0);
       send_frame(8'd0, 1'b1, 16'h0001, 32'h0000_0001, 8'd1, 32'd0, 0);
+      send_frame(8'd0, 1'b0, {4'(other + 1), 12'(0)}, 32'd0, 8'd1, values[other][0], 0);
+      send_frame(8'd0, 1'b1, {4'(bank + 1), 12'(0)}, ~values[bank][0], 8'd0, 32'd0, 0);
       access(1'b0, {4'(bank + 1), 12'(0)}, 32'd0, 8'd1, values[bank][0]);
       access(1'b0, {4'(bank + 1), 12'hFFF}, 32'd0, 8'd2, 32'd0);
-      wait (!late_busy);
+      wait (late_busy == '0);
       repeat (4) @(negedge clk_ring);
     end
 
