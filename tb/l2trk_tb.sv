@@ -3132,8 +3132,8 @@ module l2trk_tb;
   endtask
 
   // A third held write in a long pause finds the hold full and times out.
-  // Bank frames then go unexecuted until its answer comes, while the top's
-  // own registers are served.
+  // Frames to bank 0 then go unexecuted until its answer comes, while bank 1
+  // and the top's own registers are served.
   task automatic held_third(int c);
     Frame pause, writes [$], after [$], top, other;
     bit [31:0] values [3] = '{32'h0246_8ACE, 32'h2C3E_5A70, 32'h0FED_CBA9};
@@ -3160,14 +3160,21 @@ module l2trk_tb;
     if (frame_status(top) != 1 || frame_data(top) !== {16'h4C32, 8'h00, 8'(LANES)})
       fail($sformatf("ID read while a held write is late: status %0d data %h", frame_status(top), frame_data(top)));
 
-    // status 0 until the late answer, then 1 again
+    if (frame_status(other) != 1 || frame_data(other) != 0)
+      fail($sformatf("bank 1 write while bank 0 is late: status %0d data %h", frame_status(other), frame_data(other)));
+
+    // bank 0 at status 0 until the late answer, then 1 again
     foreach (after[k]) begin
       bit [7:0] status = frame_status(after[k]);
       bit [31:0] data = frame_data(after[k]);
-      if (status == 0 && served == 0) begin
+      if (after[k] == other) begin
+        if (unexecuted == 0 || served != 0)
+          fail($sformatf("bank 1 write not inside the late time: after %0d unexecuted and %0d served", unexecuted,
+                         served));
+      end else if (status == 0 && served == 0) begin
         unexecuted++;
         if (data != 0) fail($sformatf("bank frame %0d after the late write: status 0 with data %h", k + 1, data));
-      end else if (status == 1 && after[k] != other) begin
+      end else if (status == 1) begin
         served++;
         if (data !== HELD_CAR_IF) fail($sformatf("bank frame %0d after the late write: CAR_IF %h", k + 1, data));
       end else begin
@@ -3180,11 +3187,12 @@ module l2trk_tb;
     $display("  third held write at cycle %0d of the epoch: status %0d, then %0d bank frames unexecuted, %0d served",
              cycles_after(writes[2], pulse), frame_status(writes[2]), unexecuted, served);
 
-    // all three writes landed in order, the unexecuted one did not
+    // all three writes landed in order, and the bank 1 write too
     foreach (writes[k]) model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
+    model.cfg_write(bank_addr(1, 'h601), ~other_value, smp_sent);
     ring_expect_model(context_addr(c, 0), "car_rate after the late third write");
     ring_expect_model(context_addr(c, 3), "code_rate after the late third write");
-    ring_expect(bank_addr(1, 'h601), other_value, "bank 1 CAR_IF after an unexecuted write");
+    ring_expect(bank_addr(1, 'h601), ~other_value, "bank 1 CAR_IF after a write while bank 0 is late");
   endtask
 
   // Two held writes without a pause, the second a frame behind the first,
