@@ -79,6 +79,13 @@ resynthesised RTL register by register (``make equivalence-eco``).
      - +0.104 ns
      - +0.119 ns
 
+From release 1.4 on, the base holds this change in its RTL. The stage, its
+patches, its design description and its sign-off configuration stay in
+``eco/`` outside the build and CI (``eco/eco.tcl``, ``eco/finding44.tcl``,
+``eco/finding44.patch``, ``eco/l2trk_eco.json``, ``eco/l2trk_eco.toml``).
+They run as described here at commits 32ac486 to 1edd954, where the stage
+is ``flow/eco.tcl`` and ``make signoff`` applies it.
+
 The hand-off views of the revision (``make eco-views``) equal release
 1.3's in outline and pins, since the frozen check keeps both.
 
