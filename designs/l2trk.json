@@ -80,9 +80,8 @@
       "+test=bist+pause",
       "+test=windows+window_rate",
       "+test=pcode",
-      "+test=irregular",
-      "+test=ring+holds+moments",
-      "+test=held_writes+rates_pair"
+      "+test=irregular+held_writes+rates_pair",
+      "+test=ring+holds+moments"
     ]
   },
   "spec": "doc/specification.rst",

@@ -876,7 +876,7 @@ with ``+test=``.
        bank. Until its answer comes the ring node starts no other request to
        that bank and gives that bank's frames status 0, and it takes only
        the addressed bank's answer.
-     - ``+test=held_writes+rates_pair`` (test ``held_writes``), the ring
+     - ``+test=irregular+held_writes+rates_pair`` (test ``held_writes``), the ring
        unit testbench ``tb/unit/ring_tb.sv``
    * - 65
      - At ``LANES`` = 2, with bank 0's ``LOOP_CTRL`` at 0x0001 (gains 0) and
@@ -894,7 +894,7 @@ with ``+test=``.
        rate from that message in the aiding queue. Every update therefore
        uses both rates of exactly one message. The specification gives the
        sample from which a message counts for the next update.
-     - ``+test=held_writes+rates_pair`` (test ``rates_pair``), bank unit
+     - ``+test=irregular+held_writes+rates_pair`` (test ``rates_pair``), bank unit
        testbench ``tb/unit/bank_rates_tb.sv`` (446 of its trials mix the
        rates on the RTL before the fix)
    * - 66
