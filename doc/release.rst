@@ -9,6 +9,39 @@ from a clean checkout of its commit with the locked limits beside it by
 Nothing under ``build/`` is committed, so a release is its commit, and
 ``make`` rebuilds it.
 
+Release 1.4
+-----------
+
+Release 1.4 is at commit 2e8d5c8 (run 042). It mends two faults of the
+bank that lost or corrupted data with legal input, and its base holds the
+change of release 1.3.1. Both levels were laid out again.
+
+* A register write to a channel's context that arrives while the bank
+  sends its observables is held. The hold now has two entries, so both
+  held writes that can reach a bank in one observable window are accepted
+  at once and answered within 24 cycles. Before, a second held write
+  waited without bound and then took its address and data from request
+  registers that a later request had overwritten (review finding 64).
+* The ring node keeps a bank request that times out in progress. It starts
+  no request to that bank until the late answer comes, gives that bank's
+  frames status 0 meanwhile, and takes only the addressed bank's answer.
+  Status 1 therefore means that the request was carried out as sent.
+* A loop update uses both rates of exactly one aiding message. Before, it
+  could take the carrier rate of one message and the code rate of another
+  (finding 65).
+* The start of the memory test keeps a held word on ``meas_data`` until it
+  moves (finding 44), now in the base RTL.
+
+``make signoff`` gives SIGNOFF PASS at both levels, and ``signoff run
+--release`` passes at both. Every one of the project's own checks passes
+but the bank's utilization (66.06%). The margins of release 1.3 are not
+held: setup with the drop is +0.002 ns, the flat skew window leaves 0.006
+ns, flat setup is +0.086 ns and flat hold +0.056 ns (run 042,
+``signoff/pending``). The new tests ``held_writes`` and ``rates_pair`` of
+the top-level bench, the ring node's unit bench and the bank's sweep
+``bank_rates_tb`` fail on the RTL before the fix and pass on release 1.4 at
+``LANES`` 2, 4 and 5 in both simulators.
+
 Release 1.3.1
 -------------
 

@@ -537,3 +537,16 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.73%
+   * - 042
+     - 2e8d5c8
+     - bank, top, flat
+     - release 1.4: two-entry hold of context writes, the ring node's late
+       answer, the rates message pair, finding 44 in the base; ``make
+       signoff`` with SIGNOFF PASS at both levels; the bank's utilization
+       and the margins of release 1.3 open
+     - +0.224 bank, +0.319 top, +0.086 flat
+     - 0
+     - +0.087 bank, +0.059 top, +0.056 flat
+     -
+     - 0
+     - 66.06%
