@@ -42,6 +42,11 @@ the top-level bench, the ring node's unit bench and the bank's sweep
 ``bank_rates_tb`` fail on the RTL before the fix and pass on release 1.4 at
 ``LANES`` 2, 4 and 5 in both simulators.
 
+The floorplan stage placed the top's pins anew for the new netlist. Against
+release 1.3, 12 of the 25 rows of the pin table in the integration notes
+moved, by up to 35 um along their edges, and ``clk_core`` comes in on
+Metal3 instead of Metal5.
+
 Release 1.3.1
 -------------
 

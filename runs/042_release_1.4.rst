@@ -168,6 +168,11 @@ and was not laid out, because it would have rebuilt the top's tree, whose
 window then comes out anew, with no time left for a second layout. The
 margins stand in ``signoff/pending``.
 
+The floorplan stage placed the top's pins anew for the new netlist: 12 of
+the 25 rows of the pin table moved, by up to 35 um along their edges, and
+``clk_core`` comes in on Metal3 instead of Metal5. The integration tables
+were generated again from this build.
+
 Release runs, equivalence and views
 -----------------------------------
 
