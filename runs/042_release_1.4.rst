@@ -176,8 +176,27 @@ were generated again from this build.
 Release runs, equivalence and views
 -----------------------------------
 
-See the README for the results of ``signoff run --release``, ``make
-equivalence`` and ``make views`` on this build.
+``signoff run --release`` at both levels, on the same build, compared
+against this run's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l2trk: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make equivalence`` at both levels:
+
+.. code-block:: text
+
+   equivalence: 144 unused spare cells of 144 taken off the layout job, 9 flops bypassed
+   equivalence: l2trk_bank PASSED
+   equivalence: 384 unused spare cells of 384 taken off the layout job, 24 flops bypassed
+   equivalence: l2trk PASSED
+
+``make views`` gave ``check_views: 9 passed, 0 failed``. Its manifests name
+``2e8d5c8-dirty``, since the clone then held this run's figures in
+``runs/signoff.csv``, uncommitted. The integration tables were generated
+from this build.
 
 Not run on this build: the kit's stricter antenna deck, metal density, make
 area.
