@@ -238,6 +238,12 @@ package l2trk_model;
     return v[7:0];
   endfunction
 
+  // carrier aiding term, the L1 rate scaled by 60/77
+  function automatic bit [31:0] aid_term(bit [31:0] aid_car);
+    longint a = (longint'(signed'(aid_car)) * 64'sd13073155) >>> 24;
+    return 32'(a);
+  endfunction
+
   function automatic bit [31:0] code_discriminator(longint ie, longint ip, bit [3:0] kc, bit [31:0] aid_code);
     longint d;
     if (ip <= 0) d = 0;
@@ -657,7 +663,6 @@ package l2trk_model;
 
     function void loop_update(int j);
       int phi, e;
-      longint a_term;
       bit [31:0] code_base;
       bit rate_known, new_cn0_known;
       bit [7:0] new_cn0;
@@ -669,8 +674,7 @@ package l2trk_model;
       phi = cordic_phase(pass_integ[j][0], pass_integ[j][1]);
       e = phi >>> 1;
       freq[j] = freq[j] + (32'(e) << ki);
-      a_term = (longint'(signed'(aid_car[j])) * 64'sd13073155) >>> 24;
-      ctx[j].car_rate = car_if + freq[j] + (32'(e) << kp) + 32'(a_term);
+      ctx[j].car_rate = car_if + freq[j] + (32'(e) << kp) + aid_term(aid_car[j]);
 
       // code loop
       code_base = code_received[j] ? aid_code[j] : CODE_RATE_RESET;

@@ -333,12 +333,20 @@ module l2trk_tb;
     end
   endtask
 
+  function automatic bit [7:0] frame_status(Frame f);
+    return f.lost ? 8'hFF : f.back[19];
+  endfunction
+
+  function automatic bit [31:0] frame_data(Frame f);
+    return {f.back[20], f.back[21], f.back[22], f.back[23]};
+  endfunction
+
   task automatic ring_access(bit write, bit [15:0] addr, bit [31:0] wdata,
                              output bit [7:0] status, output bit [31:0] rdata);
     Frame f = make_frame(write, addr, wdata, 0);
     ring_send(f);
-    status = f.lost ? 8'hFF : f.back[19];
-    rdata = {f.back[20], f.back[21], f.back[22], f.back[23]};
+    status = frame_status(f);
+    rdata = frame_data(f);
   endtask
 
   // Write through the ring and give the write to the model at a sample position.
@@ -3047,14 +3055,6 @@ module l2trk_tb;
     end
   endtask
 
-  function automatic bit [7:0] frame_status(Frame f);
-    return f.lost ? 8'hFF : f.back[19];
-  endfunction
-
-  function automatic bit [31:0] frame_data(Frame f);
-    return {f.back[20], f.back[21], f.back[22], f.back[23]};
-  endfunction
-
   // Pulse the epoch a number of core cycles after a frame passes byte 4.
   // The frame's request reaches the banks about 40 cycles after that byte,
   // so a delay up to about 30 cycles puts it after the epoch sample. With
@@ -3279,12 +3279,6 @@ module l2trk_tb;
     check_context(0, "after the held writes");
     resume();
   endtask
-
-  // The carrier aiding term, L1 rate scaled by 60/77.
-  function automatic bit [31:0] aid_term(bit [31:0] aid_car);
-    longint a = (longint'(signed'(aid_car)) * 64'sd13073155) >>> 24;
-    return 32'(a);
-  endfunction
 
   // Time of a message for channel j: the sample after S + 64*j, and core cycles after it.
   function automatic string step_name(int step);
