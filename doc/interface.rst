@@ -453,16 +453,25 @@ are cleared by the same reset and hold every strobe low on that edge. With
 A write request also gets ``cfg_rvalid``, with ``cfg_rdata`` 0, when it has
 been accepted. A register write to a channel's context that arrives between
 the epoch sample and the sending of that channel's observable words is held.
-The hold has two entries. A held write is accepted at once into a free entry,
-answered within 24 cycles like every request, and applied once that channel's
-words have been sent. When both entries are ready the older goes first, so
-writes to one channel are applied in the order in which they arrived. A held
-write that finds both entries taken waits for room, and its ``cfg_rvalid``
-comes late. At 155 MHz, with ring frames at least 24 ``clk_ring`` cycles
-(186 core cycles) apart and the observable words sent within 300 cycles of
-the epoch sample, at most two held writes can reach a bank in one such
-window. A held write can therefore wait only when a stop for the memory test
-(``BIST_PAUSE`` or ``bist_en``) lengthens the window.
+A held write is accepted at once into a free entry of the hold, answered
+within 24 cycles like every request, and applied once that channel's words
+have been sent. When two entries are ready the older goes first, so writes
+to one channel are applied in the order in which they arrived.
+
+The hold has an entry for every held write that can reach a bank in one
+window. Ring frames are at least 24 ``clk_ring`` cycles (186 core cycles)
+apart at 155 MHz. At ``LANES`` = 2 the last observable word leaves less than
+186 cycles after the epoch sample, so one held write at most arrives in the
+window and the hold has one entry. At ``LANES`` = 3 to 5 the words take up
+to 300 cycles (see the specification, section Observables), and the hold
+has two entries. Stopped cycles are not counted in either figure.
+
+A stop for the memory test (``BIST_PAUSE`` or ``bist_en``) in the window can
+lengthen it, so a further held write can find every entry taken. That write
+waits for room, and its ``cfg_rvalid`` comes later than 24 cycles. The ring
+node then answers the frame with status 2 and gives the bank's frames status
+0 until the answer comes (see `Frame`_), and the write is carried out
+as sent once an entry is free.
 
 While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.

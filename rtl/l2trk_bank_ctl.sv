@@ -98,6 +98,10 @@ module l2trk_bank_ctl
   localparam int AID_PTR_W = $clog2(AID_DEPTH);
   localparam int AID_COUNT_W = $clog2(AID_DEPTH + 1);
   localparam logic [25:0] CODE_PERIOD = 26'd30690000;
+  // At two lanes the observables are sent in less than one ring frame, so
+  // only one held write can reach the bank in the window without a stop.
+  localparam int HOLD_ENTRIES = (LANES == 2) ? 1 : 2;
+  localparam int WINDOW_FRAME = 186;
 
   typedef enum logic [3:0] {
     C_IDLE,
@@ -396,11 +400,11 @@ module l2trk_bank_ctl
   logic         ctx_cfg_sel;
   logic         ctx_hold_sel;
   logic         ctx_aid_sel;
-  logic [1:0]        hold_valid;
-  logic [1:0][3:0]   hold_chan;
-  logic [1:0][3:0]   hold_word;
-  logic [1:0][31:0]  hold_data;
-  logic [1:0]        hold_ready;
+  logic [HOLD_ENTRIES-1:0]        hold_valid;
+  logic [HOLD_ENTRIES-1:0][3:0]   hold_chan;
+  logic [HOLD_ENTRIES-1:0][3:0]   hold_word;
+  logic [HOLD_ENTRIES-1:0][31:0]  hold_data;
+  logic [HOLD_ENTRIES-1:0]        hold_ready;
   logic              hold_old;
   logic              hold_pick;
   logic              hold_slot;
@@ -418,20 +422,26 @@ module l2trk_bank_ctl
                     || (cfg_addr_q[11:9] == 3'b010);
 
   // Writes to a channel's context wait from the epoch sample until its words
-  // are sent. The hold has two entries, so that both held writes that can
-  // reach the bank while its observables are sent are accepted at once. An
+  // are sent. The hold has an entry for every held write that can reach the
+  // bank while its observables are sent, so each is accepted at once. An
   // entry is applied once its channel's words are sent, the older first when
   // both are ready; two writes to one channel are therefore applied in their
   // order, and a later write to a channel that is no longer held finds no
   // entry for it.
-  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_ready
+  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold_ready
     assign hold_ready[entry] = hold_valid[entry] && !(obs_window && (hold_chan[entry] >= obs_chan));
   end
   assign hold_release = |hold_ready;
-  assign hold_pick = hold_ready[hold_old] ? hold_old : !hold_old;
   assign hold_full = &hold_valid;
-  // a free entry, or the one applied in this cycle
-  assign hold_slot = !hold_valid[0] ? 1'b0 : (!hold_valid[1] ? 1'b1 : hold_pick);
+
+  if (HOLD_ENTRIES == 1) begin : g_hold_one
+    assign hold_pick = 1'b0;
+    assign hold_slot = 1'b0;
+  end else begin : g_hold_two
+    assign hold_pick = hold_ready[hold_old] ? hold_old : !hold_old;
+    // a free entry, or the one applied in this cycle
+    assign hold_slot = !hold_valid[0] ? 1'b0 : (!hold_valid[1] ? 1'b1 : hold_pick);
+  end
 
   // context write port: aiding first, then a released hold, then the register write
   assign ctx_aid_sel = aid_window_ok;
@@ -544,7 +554,7 @@ module l2trk_bank_ctl
   logic        loop_ctrl_write;
   logic        car_if_write;
   logic        rdata_load;
-  logic [1:0]  clk_hold;
+  logic [HOLD_ENTRIES-1:0] clk_hold;
   logic        clk_loop_ctrl;
   logic        clk_car_if;
   logic        clk_rdata;
@@ -555,7 +565,7 @@ module l2trk_bank_ctl
   assign rdata_load = ((cstate == C_IDLE) && cfg_request) || ((cstate == C_CTX_READ) && !obs_rd_use)
                       || (cstate == C_DATA);
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_gate
+  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold_gate
     l2trk_clkgate u_hold_gate (
       .clk     (clk),
       .enable  (hold_take & (hold_slot == 1'(entry))),
@@ -585,7 +595,7 @@ module l2trk_bank_ctl
     .gclk    (clk_rdata)
   );
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_hold_entry
+  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold_entry
     always_ff @(posedge clk_hold[entry] or negedge rst_n) begin
       if (!rst_n) begin
         hold_chan[entry] <= 4'd0;
@@ -648,7 +658,7 @@ module l2trk_bank_ctl
       cstate <= C_IDLE;
       csource <= D_STATE;
       cfg_rvalid <= 1'b0;
-      hold_valid <= 2'b00;
+      hold_valid <= '0;
       hold_old <= 1'b0;
     end else begin
       cfg_rvalid <= 1'b0;
@@ -1178,7 +1188,7 @@ module l2trk_bank_ctl
     end
   end
 
-  // A held write that finds both entries of the hold taken waits for room,
+  // A held write that finds every entry of the hold taken waits for room,
   // which the stated ring and observable timing allow only when a stop has
   // lengthened the observable window. Only the assertions read this flag.
   logic window_stopped;
@@ -1192,6 +1202,24 @@ module l2trk_bank_ctl
       window_stopped <= 1'b1;
     end
   end
+
+  // Count the window's cycles without a stop. A one-entry hold needs them to
+  // stay under one ring frame, so that no second held write can arrive.
+  logic [8:0] window_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_cycles <= '0;
+    end else if (epoch_now) begin
+      window_cycles <= 9'd1;
+    end else if (obs_active && !stop && (window_cycles != '1)) begin
+      window_cycles <= window_cycles + 9'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    (HOLD_ENTRIES > 1) || (window_cycles < 9'(WINDOW_FRAME)))
+    else $error("bank_ctl: observable window as long as a ring frame with a one-entry hold");
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(cfg_busy && !cfg_rvalid && (cfg_age >= 5'd23) && !((cstate == C_HOLD) && hold_full)))
