@@ -80,8 +80,16 @@ if {[llength $gates]} {
 # synthesis times itself cost the routed bank less.
 set_layout_estimate -figures {hand_over 0}
 
-# Build
-synthesize -stages $out/stages
+# Build at the level's effort
+# The default effort's result hangs on the order in which gates are met, by
+# up to 2% of the bank's area. High effort also builds at medium and keeps
+# the better of the two.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+puts "synth.tcl: effort $effort"
+synthesize -effort $effort -stages $out/stages
 report_results > $out/results.rpt
 report_estimate > $out/estimate.rpt
 report_cell_usage > $out/cells.rpt

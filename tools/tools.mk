@@ -6,6 +6,10 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr -version 2>/dev/n
 # Synthesis, a Tcl script with the level's top and output folder as words
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# Synthesis effort by level: the bank at high effort for its area
+SYNTH_EFFORT_l2trk_bank := high
+SYNTH_EFFORT_l2trk := medium
+
 # Layout, one script a stage, with the tool's own settings in a hook file
 LAYOUT_HOOK_FILES := tools/layout_hooks.tcl
 LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOK_FILES) laypnr -exit
