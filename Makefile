@@ -48,10 +48,10 @@ layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) SDC=constrai
 # sources
 define synthesis_rules
 $(5)/synth.hash: FORCE | $(4)
-	$$(call hash_inputs,$(6) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3) $$(RTL_DEFINES))
+	$$(call hash_inputs,$(6) constraints/$(1).sdc tools/synth.tcl $(4),$(2) $(3) $$(RTL_DEFINES) $$(SYNTH_EFFORT_$(1)))
 $(5)/synth/$(1).v: $(5)/synth.hash
 	@mkdir -p $(5)/synth
-	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_RTL="$(6)" SYNTH_SDC=constraints/$(1).sdc \
+	SIGNOFF_MODE=func SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$$(SYNTH_EFFORT_$(1)) SYNTH_RTL="$(6)" SYNTH_SDC=constraints/$(1).sdc \
 	  SYNTH_LIBS="$$(CELL_LIB) $$(MEMORY_LIBS) $(3)" SYNTH_LEFS="$$(TECH_LEFS)" SYNTH_BLACKBOX="$(2)" SYNTH_DEFINES="$$(RTL_DEFINES)" \
 	  $$(SYNTHESIZE) $(1) $(5)/synth > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(5)/synth.log; cat $(5)/synth/units.rpt
