@@ -3033,6 +3033,15 @@ module l2trk_tb;
   localparam bit [31:0] HELD_CAR_IF = 32'h1357_2468;
   localparam int HELD_PAUSE = 1500;
 
+  // The hold has an entry for every held write that can reach a bank in one
+  // observable window. At two lanes the window is shorter than a ring frame
+  // (186 cycles), so there is one entry, and at three to five lanes it lasts
+  // up to 300 cycles, with two entries.
+  localparam int HOLD_ENTRIES = LANES == 2 ? 1 : 2;
+  localparam int HOLD_WINDOW = LANES == 2 ? 186 : 300;
+  // Allow for the ring crossings, the banks' restart after a stop and the late answer itself.
+  localparam int LATE_SLACK = 64;
+
   // Queue a frame behind the others, after a number of idle bytes.
   function automatic Frame queue_frame(bit write, bit [15:0] addr, bit [31:0] data, int idle = 0);
     Frame f = make_frame(write, addr, data, 0);
@@ -3099,99 +3108,168 @@ module l2trk_tb;
     $display("  %s: %0d context words of bank %0d checked", what, checked, b);
   endtask
 
+  // Check frames sent behind a late bank 0 write, in the order they were
+  // sent. A bank 0 frame gets status 0 with data 0 until the late answer and
+  // status 1 with its data after it, and the answer can come only once the
+  // pause has ended and within one observable window of that. Frames to the
+  // other banks and the top must be served while bank 0 is late.
+  task automatic check_late_time(Frame pause, Frame frames [$], bit [31:0] expected [$], string what,
+                                 output int unexecuted, output int served);
+    unexecuted = 0;
+    served = 0;
+    foreach (frames[k]) begin
+      bit [7:0] status = frame_status(frames[k]);
+      bit [31:0] data = frame_data(frames[k]);
+      bit [15:0] addr = {frames[k].bytes[2], frames[k].bytes[3]};
+      int since = int'((frames[k].exec_time - pause.exec_time) / core_period);
+      if (addr[15:12] != 1) begin
+        if (status != 1 || data !== expected[k])
+          fail($sformatf("%s: frame %0d to %h while bank 0 is late: status %0d data %h, expected %h", what, k + 1,
+                         addr, status, data, expected[k]));
+        if (unexecuted == 0 || served != 0)
+          fail($sformatf("%s: frame %0d to %h not inside the late time, after %0d unexecuted and %0d served", what,
+                         k + 1, addr, unexecuted, served));
+      end else if (status == 0 && served == 0) begin
+        unexecuted++;
+        if (data != 0) fail($sformatf("%s: frame %0d to %h status 0 with data %h", what, k + 1, addr, data));
+        if (since >= HELD_PAUSE + HOLD_WINDOW + LATE_SLACK)
+          fail($sformatf("%s: frame %0d to %h still unexecuted %0d cycles after the pause", what, k + 1, addr, since));
+      end else if (status == 1) begin
+        served++;
+        if (data !== expected[k])
+          fail($sformatf("%s: frame %0d to %h reads %h, expected %h", what, k + 1, addr, data, expected[k]));
+        if (since < HELD_PAUSE)
+          fail($sformatf("%s: frame %0d to %h served %0d cycles after the pause, before it ended", what, k + 1, addr,
+                         since));
+      end else begin
+        fail($sformatf("%s: frame %0d to %h status %0d data %h, after %0d unexecuted and %0d served", what, k + 1,
+                       addr, status, data, unexecuted, served));
+      end
+    end
+    if (unexecuted < 2 || served < 2)
+      fail($sformatf("%s: %0d bank frames unexecuted and %0d served", what, unexecuted, served));
+  endtask
+
+  function automatic bit [31:0] frame_wdata(Frame f);
+    return {f.bytes[4], f.bytes[5], f.bytes[6], f.bytes[7]};
+  endfunction
+
   // A pause, two held writes to one channel of bank 0 and twelve CAR_IF
-  // reads back to back, the first after a number of idle bytes.
+  // reads back to back, the first after a number of idle bytes. With one
+  // entry the second write finds the hold taken and is answered late.
   task automatic held_pair(int c, int idle, bit [31:0] car_rate, bit [31:0] code_rate);
     Frame pause, writes [$], reads [$];
+    bit [31:0] expected [$];
+    int unexecuted, served;
     realtime pulse;
     pause_at(smp_sent);
     pause = queue_frame(1, PAUSE_ADDR, HELD_PAUSE);
     writes.push_back(queue_frame(1, context_addr(c, 0), car_rate));
     writes.push_back(queue_frame(1, context_addr(c, 3), code_rate));
-    for (int k = 0; k < 12; k++) reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom, k == 0 ? idle : 0));
+    for (int k = 0; k < 12; k++) begin
+      reads.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom, k == 0 ? idle : 0));
+      expected.push_back(HELD_CAR_IF);
+    end
     epoch_against(pause, 0, 1, pulse);
     frames_wait(reads);
 
-    // both writes accepted at once, every read served
-    if (frame_status(pause) != 1) fail($sformatf("BIST_PAUSE write status %0d", frame_status(pause)));
+    // writes up to the entry count accepted at once, the next one late
+    if (frame_status(pause) != 1 || frame_data(pause) != 0)
+      fail($sformatf("BIST_PAUSE write status %0d data %h", frame_status(pause), frame_data(pause)));
     foreach (writes[k]) begin
-      if (frame_status(writes[k]) != 1)
-        fail($sformatf("held write %0d to channel %0d, %0d idle bytes: status %0d", k + 1, c, idle, frame_status(writes[k])));
-      else model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, {writes[k].bytes[4], writes[k].bytes[5],
-                                                                   writes[k].bytes[6], writes[k].bytes[7]}, smp_sent);
+      bit [7:0] status = frame_status(writes[k]);
+      bit [7:0] wanted = k < HOLD_ENTRIES ? 1 : 2;
+      if (status != wanted || frame_data(writes[k]) != 0)
+        fail($sformatf("held write %0d to channel %0d, %0d idle bytes: status %0d data %h, expected status %0d", k + 1,
+                       c, idle, status, frame_data(writes[k]), wanted));
+      if (status == 1 || status == 2)
+        model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, frame_wdata(writes[k]), smp_sent);
     end
-    foreach (reads[k])
-      if (frame_status(reads[k]) != 1 || frame_data(reads[k]) !== HELD_CAR_IF)
-        fail($sformatf("CAR_IF read %0d behind two held writes, %0d idle bytes: status %0d data %h", k + 1, idle,
-                       frame_status(reads[k]), frame_data(reads[k])));
-    $display("  pause and two held writes to channel %0d at cycles %0d, %0d and %0d of the epoch, reads from cycle %0d",
+
+    // every read served, or held back until the late answer
+    if (HOLD_ENTRIES > 1) begin
+      foreach (reads[k])
+        if (frame_status(reads[k]) != 1 || frame_data(reads[k]) !== HELD_CAR_IF)
+          fail($sformatf("CAR_IF read %0d behind two held writes, %0d idle bytes: status %0d data %h", k + 1, idle,
+                         frame_status(reads[k]), frame_data(reads[k])));
+      unexecuted = 0;
+      served = reads.size();
+    end else begin
+      check_late_time(pause, reads, expected, $sformatf("CAR_IF reads behind a late held write, %0d idle bytes", idle),
+                      unexecuted, served);
+    end
+    $display("  pause and held writes to channel %0d at cycles %0d, %0d, %0d (status %0d, %0d), reads from %0d: %0d unexecuted, %0d served",
              c, cycles_after(pause, pulse), cycles_after(writes[0], pulse), cycles_after(writes[1], pulse),
-             cycles_after(reads[0], pulse));
+             frame_status(writes[0]), frame_status(writes[1]), cycles_after(reads[0], pulse), unexecuted, served);
     ring_expect_model(context_addr(c, 0), "car_rate after two held writes");
     ring_expect_model(context_addr(c, 3), "code_rate after two held writes");
   endtask
 
-  // A third held write in a long pause finds the hold full and times out.
-  // Frames to bank 0 then go unexecuted until its answer comes, while bank 1
-  // and the top's own registers are served.
+  // Held writes in a long pause, one more than the hold has entries, and
+  // another behind them. The first past the entries times out and is
+  // carried out late. Bank 0 frames behind it go unexecuted until its answer
+  // comes, while bank 1 and the top's own registers are served.
   task automatic held_third(int c);
-    Frame pause, writes [$], after [$], top, other;
-    bit [31:0] values [3] = '{32'h0246_8ACE, 32'h2C3E_5A70, 32'h0FED_CBA9};
-    bit [31:0] other_value;
-    int unexecuted = 0, served = 0;
+    Frame pause, writes [$], behind [$], top, other;
+    bit [31:0] values [4] = '{32'h0246_8ACE, 32'h2C3E_5A70, 32'h0FED_CBA9, 32'h3A5C_7E91};
+    // At one entry the second write is the late one. It goes to word 0 like
+    // the first, so that the order in which the two are applied shows.
+    int words [4] = '{0, HOLD_ENTRIES == 1 ? 0 : 3, 0, 3};
+    bit [31:0] expected [$];
+    bit [31:0] other_value, car_rate, code_rate;
+    int unexecuted, served;
     realtime pulse;
     ring_read(bank_addr(1, 'h601), other_value);
+    ring_read(context_addr(c, 0), car_rate);
+    ring_read(context_addr(c, 3), code_rate);
     pause_at(smp_sent);
     pause = queue_frame(1, PAUSE_ADDR, HELD_PAUSE);
-    writes.push_back(queue_frame(1, context_addr(c, 0), values[0]));
-    writes.push_back(queue_frame(1, context_addr(c, 3), values[1]));
-    writes.push_back(queue_frame(1, context_addr(c, 0), values[2]));
-    after.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
-    other = queue_frame(1, bank_addr(1, 'h601), ~other_value);
-    after.push_back(other);
-    top = queue_frame(0, 16'h0000, $urandom);
-    for (int k = 0; k < 10; k++) after.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
-    epoch_against(pause, 0, 1, pulse);
-    frames_wait(after);
-
-    if (frame_status(writes[0]) != 1 || frame_status(writes[1]) != 1)
-      fail($sformatf("first two held writes: status %0d and %0d", frame_status(writes[0]), frame_status(writes[1])));
-    if (frame_status(writes[2]) != 2) fail($sformatf("third held write in a pause: status %0d, expected 2", frame_status(writes[2])));
-    if (frame_status(top) != 1 || frame_data(top) !== {16'h4C32, 8'h00, 8'(LANES)})
-      fail($sformatf("ID read while a held write is late: status %0d data %h", frame_status(top), frame_data(top)));
-
-    if (frame_status(other) != 1 || frame_data(other) != 0)
-      fail($sformatf("bank 1 write while bank 0 is late: status %0d data %h", frame_status(other), frame_data(other)));
-
-    // bank 0 at status 0 until the late answer, then 1 again
-    foreach (after[k]) begin
-      bit [7:0] status = frame_status(after[k]);
-      bit [31:0] data = frame_data(after[k]);
-      if (after[k] == other) begin
-        if (unexecuted == 0 || served != 0)
-          fail($sformatf("bank 1 write not inside the late time: after %0d unexecuted and %0d served", unexecuted,
-                         served));
-      end else if (status == 0 && served == 0) begin
-        unexecuted++;
-        if (data != 0) fail($sformatf("bank frame %0d after the late write: status 0 with data %h", k + 1, data));
-      end else if (status == 1) begin
-        served++;
-        if (data !== HELD_CAR_IF) fail($sformatf("bank frame %0d after the late write: CAR_IF %h", k + 1, data));
-      end else begin
-        fail($sformatf("bank frame %0d after the late write: status %0d data %h, after %0d unexecuted and %0d served",
-                       k + 1, status, data, unexecuted, served));
-      end
+    foreach (values[k]) writes.push_back(queue_frame(1, context_addr(c, words[k]), values[k]));
+    for (int k = HOLD_ENTRIES + 1; k < writes.size(); k++) begin
+      behind.push_back(writes[k]);
+      expected.push_back(0);
     end
-    if (unexecuted < 2 || served < 2)
-      fail($sformatf("after the late write %0d bank frames unexecuted and %0d served", unexecuted, served));
-    $display("  third held write at cycle %0d of the epoch: status %0d, then %0d bank frames unexecuted, %0d served",
-             cycles_after(writes[2], pulse), frame_status(writes[2]), unexecuted, served);
+    behind.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
+    expected.push_back(HELD_CAR_IF);
+    other = queue_frame(1, bank_addr(1, 'h601), ~other_value);
+    behind.push_back(other);
+    expected.push_back(0);
+    top = queue_frame(0, 16'h0000, $urandom);
+    behind.push_back(top);
+    expected.push_back({16'h4C32, 8'h00, 8'(LANES)});
+    for (int k = 0; k < 10; k++) begin
+      behind.push_back(queue_frame(0, bank_addr(0, 'h601), $urandom));
+      expected.push_back(HELD_CAR_IF);
+    end
+    epoch_against(pause, 0, 1, pulse);
+    frames_wait(behind);
 
-    // all three writes landed in order, and the bank 1 write too
-    foreach (writes[k]) model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
-    model.cfg_write(bank_addr(1, 'h601), ~other_value, smp_sent);
-    ring_expect_model(context_addr(c, 0), "car_rate after the late third write");
-    ring_expect_model(context_addr(c, 3), "code_rate after the late third write");
+    // writes into the hold, the late one, and the refused ones
+    if (frame_status(pause) != 1 || frame_data(pause) != 0)
+      fail($sformatf("BIST_PAUSE write status %0d data %h", frame_status(pause), frame_data(pause)));
+    foreach (writes[k]) begin
+      bit [7:0] status = frame_status(writes[k]);
+      bit [7:0] wanted = k < HOLD_ENTRIES ? 1 : (k == HOLD_ENTRIES ? 2 : 0);
+      if (status != wanted || frame_data(writes[k]) != 0)
+        fail($sformatf("held write %0d of %0d in a pause, %0d hold entries: status %0d data %h, expected status %0d",
+                       k + 1, writes.size(), HOLD_ENTRIES, status, frame_data(writes[k]), wanted));
+      if (status == 1 || status == 2) model.cfg_write({writes[k].bytes[2], writes[k].bytes[3]}, values[k], smp_sent);
+      if (wanted != 0 && words[k] == 0) car_rate = values[k];
+      if (wanted != 0 && words[k] == 3) code_rate = values[k];
+    end
+
+    check_late_time(pause, behind, expected, "frames behind the late held write", unexecuted, served);
+    $display("  %0d writes in a pause at cycles %0d to %0d of the epoch: status %0d %0d %0d %0d, then %0d bank frames unexecuted, %0d served",
+             writes.size(), cycles_after(writes[0], pulse), cycles_after(writes[writes.size() - 1], pulse),
+             frame_status(writes[0]), frame_status(writes[1]), frame_status(writes[2]), frame_status(writes[3]),
+             unexecuted, served);
+
+    // carried out writes applied in order, refused ones not at all
+    if (frame_status(other) == 1) model.cfg_write(bank_addr(1, 'h601), ~other_value, smp_sent);
+    ring_expect(context_addr(c, 0), car_rate, "car_rate after the late held write");
+    ring_expect(context_addr(c, 3), code_rate, "code_rate after the late held write");
+    ring_expect_model(context_addr(c, 0), "car_rate after the late held write");
+    ring_expect_model(context_addr(c, 3), "code_rate after the late held write");
     ring_expect(bank_addr(1, 'h601), ~other_value, "bank 1 CAR_IF after a write while bank 0 is late");
   endtask
 
@@ -3239,9 +3317,10 @@ module l2trk_tb;
     ring_expect_model(context_addr(c, 3), "code_rate after two writes without a pause");
   endtask
 
-  // held_writes: context writes held in the observable window, two in the
-  // hold while CAR_IF is read frame after frame, a third one that times out,
-  // and every context word of bank 0 checked at the end
+  // held_writes: context writes held in the observable window, two to one
+  // channel while CAR_IF is read frame after frame, one more than the hold's
+  // entries so that it times out, and every context word of bank 0 checked
+  // at the end
   task automatic test_held_writes();
     int first_record, epochs = 0;
     int idles [6] = '{2, 0, 1, 3, 4, 6};
