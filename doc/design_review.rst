@@ -867,12 +867,13 @@ with ``+test=``.
        ring node timed out after 32 cycles, started the next request and
        took any bank's ``cfg_rvalid`` as its answer.
      - serious
-     - The hold has two entries, so both held writes that can reach a bank
-       in one observable window are accepted at once and answered within 24
-       cycles. Entries are applied once their channel's words are sent, the
-       older first. A held write waits for room only when a stop for the
-       memory test lengthens the window, and an assertion flags a wait
-       without one. A bank request that times out stays in progress in its
+     - The hold has an entry for every held write that can reach a bank in
+       one observable window (one at ``LANES`` = 2, two at 3 to 5), so each
+       is accepted at once and answered within 24 cycles. Entries are
+       applied once their channel's words are sent, the older first. A held
+       write waits for room only when a stop for the memory test lengthens
+       the window, and assertions flag a wait without one and, with one
+       entry, a window as long as a ring frame. A bank request that times out stays in progress in its
        bank. Until its answer comes the ring node starts no other request to
        that bank and gives that bank's frames status 0, and it takes only
        the addressed bank's answer.

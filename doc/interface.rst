@@ -468,10 +468,9 @@ has two entries. Stopped cycles are not counted in either figure.
 
 A stop for the memory test (``BIST_PAUSE`` or ``bist_en``) in the window can
 lengthen it, so a further held write can find every entry taken. That write
-waits for room, and its ``cfg_rvalid`` comes later than 24 cycles. The ring
-node then answers the frame with status 2 and gives the bank's frames status
-0 until the answer comes (see `Frame`_), and the write is carried out
-as sent once an entry is free.
+waits for room and is carried out as sent once an entry is free. Its
+``cfg_rvalid`` comes later than 24 cycles, so the ring node gives its frame
+status 2 (see `Frame`_).
 
 While the bank's ``bist_en`` is high, a register access to an
 SRAM-backed address is answered at once with 0 and a write there is ignored.

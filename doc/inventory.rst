@@ -371,11 +371,12 @@ the clusters' gates and ties they take 1,911 um2 of the bank, 0.16 points
 of its core, and 5,095 um2 of the top. Release 1.3.1 (run 041) uses three
 spare gates of the top and no spare flop.
 
-Release 1.4 (run 042) adds 42 flops to the bank controller, 712 in all: the
-second entry of the hold of context writes (channel, word and data, 40
-flops), its valid bit and the bit that names the older entry. The bank then
-has 5,110 flops before its spares. The ring node gains a late flag for each
-bank, and the top has 2,527 flops.
+The hold of context writes has one entry at ``LANES`` = 2 (channel, word
+and data, 40 flops, and a valid bit). At ``LANES`` = 3 to 5 it has a second
+entry, which adds 42 flops to the bank controller: the entry, its valid bit
+and the bit that names the older entry. At ``LANES`` = 2 the bank
+controller therefore has 670 flops and the bank 5,068 before its spares.
+The ring node has a late flag for each bank, and the top has 2,527 flops.
 
 The first synthesis was to confirm:
 
