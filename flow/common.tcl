@@ -182,10 +182,11 @@ proc derate_for_supply_drop {} {
 # Repair setup, then hold
 # The memories' data and address inputs take a larger hold margin, since
 # their hold times grow most between the estimate and extraction. The top
-# keeps 0.1 ns of setup in hand, because the flat run times its ports into
-# the far banks up to 0.11 ns worse than the top's own view does.
+# keeps 0.25 ns of setup in hand, because the flat run times paths from a
+# bank's outputs up to 0.21 ns worse than the top's own view does: the view
+# takes an ideal edge at the bank's clock pin.
 proc repair_setup_and_hold {} {
-  repair_timing -setup -setup_margin [dict get {l2trk_bank 0.0 l2trk 0.1} $::level]
+  repair_timing -setup -setup_margin [dict get {l2trk_bank 0.0 l2trk 0.25} $::level]
   repair_timing -hold -hold_margin 0.1
   remove_unloaded_buffers
 }
