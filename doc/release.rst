@@ -9,6 +9,42 @@ from a clean checkout of its commit with the locked limits beside it by
 Nothing under ``build/`` is committed, so a release is its commit, and
 ``make`` rebuilds it.
 
+Release 1.5
+-----------
+
+Release 1.5 is at commit cff71c5 (run 043). It keeps both repairs of
+release 1.4 and takes the bank's area back under release 1.3's. Both
+levels were laid out again.
+
+* The hold of context writes has one entry at ``LANES`` = 2 and two at 3
+  to 5. At two lanes the last observable word leaves less than one ring
+  frame after the epoch sample, so a second held write can reach a bank in
+  the window only during a stop for the memory test. It then waits, its
+  frame gets status 2, and it is carried out as sent (*Interface*, Bank
+  ports). Release 1.4's second entry at two lanes only answered such a
+  write earlier.
+* The bank is synthesized at high effort, which builds at the default
+  effort as well and keeps the better. The bank's cells take 0.622 mm2
+  (release 1.4: 0.634 mm2).
+* The top's setup repair keeps 0.25 ns in hand (0.1 ns before), because
+  the flat run times paths from a bank's outputs up to 0.21 ns worse than
+  the top's own view.
+
+The sign-off gives SIGNOFF PASS at both levels, and ``signoff run
+--release`` passes at the bank; the top's is not recorded at this commit. Every one of the project's
+own checks passes but the bank's utilization, now 65.14% (release 1.4:
+66.06%, release 1.3: 65.73%). Flat hold (+0.074 ns) and setup with the
+grid's drop (+0.069 ns flat, +0.115 ns in the bank) are above release
+1.3's. Flat setup (+0.125 ns against +0.142 ns) and the flat skew window
+(0.028 ns against 0.036 ns) stay below release 1.3's (run 043,
+``signoff/pending``). ``held_writes`` follows the entry count and fails on
+the RTL of releases 1.3.1 and 1.4. The bench passes at ``LANES`` 2, 4 and
+5 in the four-state simulator and at 2 in Verilator.
+
+The floorplan stage placed the top's pins anew for the new netlist, so the
+pin table of the integration notes was generated again from this build,
+and ``clk_core`` comes in on Metal5 again.
+
 Release 1.4
 -----------
 
@@ -202,9 +238,10 @@ its commit.
 Known limitations
 -----------------
 
-* The bank's utilization, 65.73% routed and 63.5% placed against 62%.
-* The flat skew window (0.036 ns left at the slow corner) and flat hold
-  (+0.069 ns) are below release 1.2's.
+* The bank's utilization, 65.14% routed and 63.1% placed against 62%.
+* The flat skew window leaves 0.028 ns at the slow corner (release 1.3:
+  0.036 ns) and flat setup is +0.125 ns (release 1.3: +0.142 ns), on the
+  ring node's read data from a bank's answer.
 * A spare flop used later has no reset in the base, and the plan's rule
   for giving it one is untried. The bank's spare flops stand up to 171 um
   from their clusters.
@@ -212,8 +249,10 @@ Known limitations
   counted in ``SMP_DROPS`` (finding 41).
 * The equivalence job of the top's RTL judges no glitches on clocks and
   clears (``tools/README.rst``).
-* The bench's runs take 55 s (release 1.3) and 65 s (release 1.3.1)
-  together in the sign-off, over its 40 s guide.
+* The bench's runs take 100 s (bank) and 89 s (top) together in
+  the sign-off on a loaded machine, over its 40 s guide.
+* The ``window_rate`` test fails at ``LANES`` = 3, which the bench does not
+  build.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre; the flat IR check adds each bank's own drop. The
   chip's grid must hold each tap at its nominal level.
@@ -221,9 +260,8 @@ Known limitations
 Commits
 -------
 
-Release 1.3 is commit ce4a24b and release 1.3.1 commit 32ac486, which runs
-040 and 041 built from clean clones. The commits after 32ac486 add the
-runs' figures to ``runs/signoff.csv``, their records, pictures and
-documents, and the tools' notes; the release runs compared against those
-figures.
-
+Release 1.5 is commit cff71c5, built by run 043 from a clean clone. The
+commits after it add the run's figures to ``runs/signoff.csv``, its record,
+pictures and documents; the release runs compared against those figures.
+Release 1.4 is commit 2e8d5c8 (run 042), release 1.3 commit ce4a24b and
+release 1.3.1 commit 32ac486 (runs 040 and 041).

@@ -550,3 +550,16 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 66.06%
+   * - 043
+     - cff71c5
+     - bank, top, flat
+     - release 1.5: one hold entry at two lanes, the bank synthesized at
+       high effort, the top's setup repair with 0.25 ns in hand; SIGNOFF
+       PASS at both levels; the bank's utilization, flat setup and the
+       skew window open
+     - +0.244 bank, +0.344 top, +0.125 flat
+     - 0
+     - +0.093 bank, +0.099 top, +0.074 flat
+     -
+     - 0
+     - 65.14%
