@@ -239,8 +239,7 @@ Release runs, equivalence and views
 .. code-block:: text
 
    SIGNOFF PASS l2trk_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The top's ``--release`` run is not recorded at this commit.
+   SIGNOFF PASS l2trk: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make equivalence`` at both levels:
 
