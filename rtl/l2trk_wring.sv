@@ -90,6 +90,8 @@ module l2trk_wring
   logic [7:0]               wptr;
   logic [7:0]               rptr;
   logic                     fetch;
+  logic                     fetch_ready;
+  logic                     stage_go;
   logic [1:0]               fetch_pipe;
   logic                     mem_req;
   logic                     mem_write;
@@ -206,7 +208,7 @@ module l2trk_wring
       end else if (stage_write && stage_take_read) begin
         read_pending <= 1'b0;
       end
-      if ((stage_write && last_of_group) || (!stage_write && any_pending && !stop)) begin
+      if ((stage_write && last_of_group) || (!stage_write && any_pending && stage_go)) begin
         group_out <= group_out + 4'd1;
       end
     end
@@ -225,7 +227,7 @@ module l2trk_wring
   end
 
   assign any_pending = read_pending || (|lane_busy);
-  assign stage_write = (read_match || (|lane_match)) && !stop;
+  assign stage_write = (read_match || (|lane_match)) && stage_go;
   assign stage_take_read = read_match;
   assign match_set = {read_match, lane_match};
   assign last_of_group = ((match_set & (match_set - 1'b1)) == '0);
@@ -271,9 +273,22 @@ module l2trk_wring
   assign ring_wptr = wptr;
   assign ring_rptr = rptr;
 
-  // ring port: staging queue, moment unit, register reads
-  assign fetch = !stop && (rptr != wptr) && !stage_write
-                 && (fetch_pipe == 2'b00) && !entry_valid;
+  // ring port: staging queue and moment unit, then register reads
+  // At LANES = 2 the staging queue goes first. At 3 lanes and more a
+  // full-bank burst keeps the moment unit busy for nearly the whole spacing
+  // of the bursts, and a run of 3*LANES staging writes would hold its next
+  // fetch back by up to that many cycles. There the fetch goes first, at
+  // most one cycle in five, and the staging queue writes in the next cycle.
+  assign fetch_ready = !stop && (rptr != wptr) && (fetch_pipe == 2'b00) && !entry_valid;
+
+  if (LANES >= 3) begin : g_fetch_first
+    assign fetch = fetch_ready;
+    assign stage_go = !stop && !fetch_ready;
+  end else begin : g_stage_first
+    assign fetch = fetch_ready && !stage_write;
+    assign stage_go = !stop;
+  end
+
   assign ring_gnt = ring_req && !stage_write && !fetch && !stop;
   assign mem_req = stage_write || fetch || ring_gnt;
   assign mem_write = stage_write;
@@ -481,7 +496,7 @@ module l2trk_wring
 
   // The stop is part of the property, since disable iff reads its value after the edge.
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-    !(any_pending && !stage_write && !stop))
+    !(any_pending && !stage_write && stage_go))
     else $error("wring: staging queue stalled with entries pending");
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
