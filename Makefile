@@ -293,14 +293,28 @@ early: $(BANK_DIR)/place.odb $(TOP_DIR)/place.odb
 # The bank's RTL is compared once in each mode, with test_mode held.
 .PHONY: equivalence equivalence-bank equivalence-top
 equivalence: equivalence-bank equivalence-top
+
+# Equivalence of a level's netlists with the RTL: level, build folder, work
+# folder, black boxes, clocks, resets, mode input
+define equivalence_level
+	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(1) $(2)/$(1)/synth/$(1).v $(2)/$(1)/final.v \
+	  $(2)/$(1)/synth/stages $(3) "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(4)" "$(5)" "$(6)" $(7)
+endef
 equivalence-bank: $(BANK_DIR)/final.odb
-	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(BANK) $(BANK_DIR)/synth/$(BANK).v $(BANK_DIR)/final.v \
-	  $(BANK_DIR)/synth/stages $(BANK_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "" "clk_core" "rst_core_n" \
-	  test_mode
+	$(call equivalence_level,$(BANK),$(BUILD),$(BANK_DIR)/equivalence,,clk_core,rst_core_n,test_mode)
 equivalence-top: $(TOP_DIR)/final.odb
-	THREADS=$(THREADS) DEFINES="$(RTL_DEFINES)" $(EQUIVALENCE_LEVEL) $(TOP) $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/final.v \
-	  $(TOP_DIR)/synth/stages $(TOP_DIR)/equivalence "$(RTL_FILES)" "$(CELL_LIB) $(MEMORY_LIBS)" "$(BANK)" \
-	  "clk_core clk_smp clk_ring" "rst_core_n rst_smp_n rst_ring_n"
+	$(call equivalence_level,$(TOP),$(BUILD),$(TOP_DIR)/equivalence,$(BANK),clk_core clk_smp clk_ring,rst_core_n rst_smp_n rst_ring_n,)
+
+# The RTL against the netlists of an earlier build, which is not rebuilt
+# (REFERENCE, its build folder), for an RTL change that must leave them as
+# they are
+REFERENCE ?=
+.PHONY: equivalence-reference
+equivalence-reference:
+	@for level in $(BANK) $(TOP); do test -s "$(REFERENCE)/$$level/final.v" -a -s "$(REFERENCE)/$$level/synth/$$level.v" \
+	  || { echo "equivalence-reference: no netlists of $$level under REFERENCE='$(REFERENCE)'"; exit 1; }; done
+	$(call equivalence_level,$(BANK),$(REFERENCE),$(BUILD)/reference/$(BANK),,clk_core,rst_core_n,test_mode)
+	$(call equivalence_level,$(TOP),$(REFERENCE),$(BUILD)/reference/$(TOP),$(BANK),clk_core clk_smp clk_ring,rst_core_n rst_smp_n rst_ring_n,)
 
 # Landing checks, the README's test command
 .PHONY: ci
