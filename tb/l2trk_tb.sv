@@ -1820,6 +1820,210 @@ module l2trk_tb;
     end
   endtask
 
+  // Send register writes back to back and give them to the model at one sample.
+  task automatic ring_write_all(bit [15:0] addr [$], bit [31:0] data [$], int position);
+    Frame frames [$];
+    foreach (addr[k]) frames.push_back(queue_frame(1, addr[k], data[k]));
+    frames_wait(frames);
+    foreach (frames[k]) begin
+      if (frame_status(frames[k]) != 1) fail($sformatf("ring write %h status %0d", addr[k], frame_status(frames[k])));
+      model.cfg_write(addr[k], data[k], position);
+    end
+  endtask
+
+  // Read bank registers back to back and compare them with the model at the
+  // sample reached when the last one returns.
+  task automatic ring_expect_model_all(bit [15:0] addr [$], string what, output bit [31:0] data [$]);
+    Frame frames [$];
+    foreach (addr[k]) frames.push_back(queue_frame(0, addr[k], 0));
+    frames_wait(frames);
+    model.run_to(smp_sent);
+    data.delete();
+    foreach (frames[k]) begin
+      bit [31:0] expected;
+      bit known;
+      data.push_back(frame_data(frames[k]));
+      expected = model.bank[addr[k][15:12] - 1].cfg_read(addr[k][11:0], known);
+      if (frame_status(frames[k]) != 1) fail($sformatf("ring read %h status %0d", addr[k], frame_status(frames[k])));
+      else if (!known) fail($sformatf("%s (%h) not predictable", what, addr[k]));
+      else if (data[k] !== expected) fail($sformatf("%s (%h) reads %h, model %h", what, addr[k], data[k], expected));
+    end
+  endtask
+
+  // Read the carrier and code rates of channels and compare them with the model.
+  task automatic expect_rates(int channels [$], bit [31:0] top_rate, string what);
+    bit [15:0] addr [$];
+    bit [31:0] data [$];
+    foreach (channels[k]) begin
+      addr.push_back(context_addr(channels[k], 0));
+      addr.push_back(context_addr(channels[k], 3));
+    end
+    ring_expect_model_all(addr, what, data);
+    foreach (channels[k])
+      if (data[2 * k + 1] > top_rate)
+        fail($sformatf("%s: channel %0d code rate %h above %h", what, channels[k], data[2 * k + 1], top_rate));
+  endtask
+
+  // window_loops: the loops on while every channel of a bank closes its
+  // shortest window on one sample at the highest code rate, with the rates of
+  // each update read back through the ring
+  task automatic test_window_loops();
+    bit [31:0] rate = LANES >= 4 ? 32'h8000_0000 : 32'hFFFF_FFFF;
+    int kp [BANKS] = '{0, 1, 2, 2};
+    int ki [BANKS] = '{2, 0, 1, 2};
+    int epochs [3], first_record, first_unknown, total, next = 0, from_table = 0, from_zero = 0;
+    int order [$], last [BANKS] = '{default: -1};
+    bit needed [BANKS][256];
+    bit [15:0] addr [$];
+    bit [31:0] data [$];
+    Engine preview;
+    restart_run();
+    clear_memories();
+    first_record = records_checked;
+    first_unknown = unknown_words;
+    foreach (epochs[k]) epochs[k] = 200 + k * EPOCH_SPACING;
+    total = pass_end(epochs[2]) + 100;
+    $display("loops on, every channel at code rate %h with %0d-chip windows, epochs at %0d, %0d and %0d", rate,
+             MIN_WINDOW_CHIPS, epochs[0], epochs[1], epochs[2]);
+
+    // loops on with KC = 0
+    for (int b = 0; b < BANKS; b++) loop_setup(b, 1, kp[b], ki[b], 0, 32'h0010_0000 * b);
+
+    // Every channel of a bank starts from one context. With KC = 0 the code
+    // rate stays within 2^17 under the top rate, so the code phase falls by
+    // less than 2^17 a sample against the carry boundary. From near the top
+    // of its range no phase gets close to the boundary in the run, no channel
+    // misses a carry that the others take, and each bank closes all its
+    // windows on one sample to the end.
+    for (int c = 0; c < CHANNELS; c++) begin
+      addr.push_back(loop_addr(c, 1, 0));
+      data.push_back(rate - 32'h1_0000);
+      addr.push_back(loop_addr(c, 1, 1));
+      data.push_back({8'(17 * c), 23'b0, 1'b1});
+      addr.push_back(context_addr(c, 3));
+      data.push_back(rate);
+      addr.push_back(context_addr(c, 4));
+      data.push_back(32'hFFFF_FF00 - 32'h0100_0000 * (c / BANK_CHANNELS));
+      addr.push_back(context_addr(c, 5));
+      data.push_back(32'h8000_8200);
+    end
+    ring_write_all(addr, data, 0);
+
+    // The samples run without a pause, so the bench's model cannot run ahead
+    // of them to find the weight-table entries that each pass reads. A second
+    // model with every entry loaded runs the whole traffic first.
+    add_random_samples(total);
+    preview = new();
+    preview.bist_clear();
+    preview.samples = model.samples;
+    preview.events = model.events;
+    foreach (epochs[k]) preview.mark_epoch(epochs[k]);
+    for (int b = 0; b < BANKS; b++)
+      for (int e = 0; e < 256; e++) preview.bank[b].table_position[e] = 0;
+    foreach (epochs[k]) begin
+      for (int j = 0; j < BANK_CHANNELS; j++) begin
+        preview.run_to(epochs[k] + 129 + 64 * j);
+        for (int b = 0; b < BANKS; b++) needed[b][preview.bank[b].cn0[j]] = 1;
+      end
+    end
+    addr.delete();
+    data.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < 256; e++) begin
+        if (!needed[b][e]) continue;
+        addr.push_back(bank_addr(b, 'h100 | e));
+        data.push_back(table_value(e));
+      end
+    end
+    ring_write_all(addr, data, 0);
+    $display("  %0d weight-table entries loaded for the three passes", addr.size());
+
+    // read the banks in turn, lowest channels first
+    for (int k = 0; k < CHANNELS; k++) order.push_back((k % BANKS) * BANK_CHANNELS + k / BANKS);
+
+    smp_run = 1;
+    foreach (epochs[k]) begin
+      int from, count = 0;
+      // At the full rate the fan-out reads a sample about two samples after the
+      // bench drives it, so the pulse follows the planned epoch sample by two.
+      wait_samples_sent(epochs[k] + 2);
+      pulse_epoch();
+      wait_records(first_record + k + 1);
+      $display("epoch %0d at sample %0d", k + 1, last_record[0][47:16]);
+      if (last_record[0][47:16] != epochs[k])
+        $display("  epoch %0d came %0d samples off the plan, so some weights may come from cleared entries", k + 1,
+                 int'(last_record[0][47:16]) - epochs[k]);
+      if (k + 1 == $size(epochs)) break;
+
+      // rates of this pass, from its last update up to the next epoch
+      wait_samples_sent(epochs[k] + 144 + 64 * (BANK_CHANNELS - 1));
+      from = smp_sent;
+      while (smp_sent + 150 < epochs[k + 1]) begin
+        int channel [$];
+        channel.push_back(order[next % CHANNELS]);
+        expect_rates(channel, rate, $sformatf("pass %0d rates", k + 1));
+        next++;
+        count++;
+      end
+      $display("  pass %0d: rates of %0d channels read from sample %0d to %0d", k + 1, count, from, smp_sent);
+    end
+    wait_samples_sent(total);
+    wait_core(200);
+    model.run_to(smp_sent);
+
+    // every window in a full-bank burst
+    for (int b = 0; b < BANKS; b++) begin
+      Bank bk = model.bank[b];
+      int bursts = 0, stray = 0;
+      for (int p = 0; p < smp_sent; p++) begin
+        int windows = 0;
+        for (int e = p > 0 ? bk.ring_count_at[p - 1] : 0; e < bk.ring_count_at[p]; e++)
+          if (!bk.ring[e][63]) windows++;
+        if (windows == BANK_CHANNELS) begin
+          bursts++;
+          last[b] = p;
+        end else if (windows > 0) begin
+          stray++;
+        end
+      end
+      $display("  bank %0d: %0d full-bank bursts, the last on sample %0d", b, bursts, last[b]);
+      if (stray > 0 || bursts < total / (LANES >= 4 ? 32 : 16) - 1)
+        fail($sformatf("bank %0d: %0d full-bank bursts and %0d samples with fewer windows", b, bursts, stray));
+      expect_ring_pointer(b);
+    end
+
+    // The upper halves of the last burst's entries give the channels in close
+    // order in every bank. The sums are read in bank 0, and the moments of
+    // each bank's last channel.
+    addr.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      if (last[b] < 1) continue;
+      for (int e = model.bank[b].ring_count_at[last[b] - 1]; e < model.bank[b].ring_count_at[last[b]]; e++) begin
+        if (b == 0) addr.push_back(bank_addr(b, 'h400 | ((e & 255) << 1)));
+        addr.push_back(bank_addr(b, 'h400 | ((e & 255) << 1) | 1));
+      end
+      for (int h = 0; h < 4; h++) addr.push_back(loop_addr(b * BANK_CHANNELS + BANK_CHANNELS - 1, 2 + h / 2, h % 2));
+    end
+    ring_expect_model_all(addr, "last burst and moments", data);
+
+    // rates of the last pass, every channel
+    expect_rates(order, rate, "pass 3 rates");
+    $display("  pass 3: rates of all %0d channels read", CHANNELS);
+
+    // weights of the last two passes
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < BANK_CHANNELS; j++) begin
+          weight_t w = model.bank[b].weight[p][j];
+          if (w.from_table && model.bank[b].table_position[w.entry] >= 0) from_table++;
+          else from_zero++;
+        end
+      end
+    end
+    $display("  %0d weights of the last two passes from loaded entries, %0d from cleared ones", from_table, from_zero);
+    if (unknown_words != first_unknown) fail($sformatf("%0d record words not predictable", unknown_words - first_unknown));
+  endtask
+
   // Common traffic for the reset runs: loops off, some rates changed, records checked.
   task automatic reset_traffic_setup();
     start_run();
@@ -3494,7 +3698,7 @@ module l2trk_tb;
   // until one fails.
   typedef enum {
     NO_TEST, TEST_WORKLOAD, TEST_TRACKING, TEST_PCODE, TEST_WINDOWS, TEST_IRREGULAR, TEST_BACKPRESSURE,
-    TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE,
+    TEST_EARLY_EPOCH, TEST_STATE_LOAD, TEST_WINDOW_RATE, TEST_WINDOW_LOOPS,
     TEST_RESET_CORE, TEST_RESET_SMP, TEST_RESET_RING, TEST_RESET_ALL, TEST_BIST, TEST_RING, TEST_HOLDS,
     TEST_OVERFLOW, TEST_CLOSED_SET, TEST_PAUSE, TEST_MOMENTS, TEST_HELD_WRITES, TEST_RATES_PAIR
   } test_t;
@@ -3514,6 +3718,7 @@ module l2trk_tb;
       "early_epoch": return TEST_EARLY_EPOCH;
       "state_load": return TEST_STATE_LOAD;
       "window_rate": return TEST_WINDOW_RATE;
+      "window_loops": return TEST_WINDOW_LOOPS;
       "reset_core": return TEST_RESET_CORE;
       "reset_smp": return TEST_RESET_SMP;
       "reset_ring": return TEST_RESET_RING;
@@ -3582,6 +3787,12 @@ module l2trk_tb;
   initial begin
     wait (test_now == TEST_WINDOW_RATE);
     if (errors == 0) test_window_rate();
+    tests_done++;
+  end
+
+  initial begin
+    wait (test_now == TEST_WINDOW_LOOPS);
+    if (errors == 0) test_window_loops();
     tests_done++;
   end
 
