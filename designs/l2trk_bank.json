@@ -61,7 +61,7 @@
       "+test=reset_all",
       "+test=backpressure+state_load",
       "+test=bist+pause",
-      "+test=windows+window_rate",
+      "+test=windows+window_rate+window_loops",
       "+test=pcode",
       "+test=irregular+held_writes+rates_pair",
       "+test=ring+holds+moments"

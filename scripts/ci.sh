@@ -62,8 +62,10 @@ mkdir -p build/ci
 step bank-function signoff_step build/ci/l2trk_bank.function signoff/l2trk_bank.toml --only lock,design,bench,coverage,mutants
 step top-function signoff_step build/ci/l2trk.function signoff/l2trk.toml --only lock,design,bench,coverage,mutants
 
-# the window rate test at LANES 5, which the sign-off bench does not build
-step bench-lanes5 env LANES=5 TESTS=window_rate WORK=build/ci/bench_lanes5 JOBS="$threads" bash scripts/run_bench.sh
+# the highest window rate, with the loops off and on, at LANES 3 and 5, which
+# the sign-off bench does not build
+step bench-lanes3 env LANES=3 TESTS="window_rate window_loops" WORK=build/ci/bench_lanes3 JOBS="$threads" bash scripts/run_bench.sh
+step bench-lanes5 env LANES=5 TESTS="window_rate window_loops" WORK=build/ci/bench_lanes5 JOBS="$threads" bash scripts/run_bench.sh
 
 # RTL simulations of the project's own: window close bound, reset to known
 # outputs, the march with faulty SRAMs and the unit testbenches

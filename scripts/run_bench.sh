@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Build the top-level testbench in Verilator and run every test.
-#   LANES=2|4|5   lanes per bank (default: the package's)
+#   LANES=N       lanes per bank, 2 to 5 (default: the package's)
 #   TESTS="a b"   tests to run (default: all of designs/l2trk.json)
 #   SEED=N        random seed
 #   RANDOM_START=1  start flops, memories and bench variables from random values
