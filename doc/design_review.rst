@@ -12,7 +12,8 @@ of release 1.3.1, the metal-only revision that mends finding 44. That
 review was made on a build of 66f5b16, before release 1.3's sign-off, and
 its figures come from that build. Findings 64 and 65 are faults in the bank
 controller, the ring node and the loop unit, and findings 66 to 69 come from
-the review of their fix, made on its first version (b48a076).
+the review of their fix, made on its first version (b48a076). Finding 70 is
+a fault of the window ring at three lanes.
 Each row gives
 the failing case, its severity, the fix now in the design, and the run or
 check that shows it. The runs are those of the top-level testbench, selected
@@ -950,3 +951,23 @@ with ``+test=``.
      - note
      - Not changed. Open.
      - none
+   * - 70
+     - At ``LANES`` = 3, with every channel of a bank in step at
+       ``code_rate`` 0xFFFFFFFF and 8-chip windows, each bank closes nine
+       windows on one sample every 16 samples. The nine staging writes of
+       each burst held the moment unit's next fetch back by up to nine
+       cycles, so a burst took about 55 cycles of moment work against 48 to
+       50 cycles between bursts. The ring's backlog grew, the read entries
+       came later from channel to channel, and the loop unit became ready
+       for its rate sample up to 50 samples late, so new rates came late
+       and records were wrong. At ``LANES`` = 5 the same cause left the
+       loop unit ready one cycle before its rate sample in the worst phase
+       of the bursts.
+     - moderate
+     - At 3 lanes and more the moment unit's fetch goes ahead of the
+       staging queue's writes (22c4e78). The specification gives the moment
+       unit's load at every ``LANES``. At ``LANES`` = 2 the logic is as
+       before, and the RTL is equivalent to release 1.5's netlists.
+     - ``+test=window_rate`` and ``+test=window_loops`` at ``LANES`` = 3
+       and 5, ``window_loops`` at 2 in ``+test=windows+window_rate+window_loops``,
+       the loop's assertion in every bench (run 044)

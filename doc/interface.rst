@@ -535,8 +535,10 @@ Requests that meet
      - The loop unit goes first. A register access waits.
    * - window ring
      - staging queue, moment unit, register read
-     - Priority in that order. A register read takes a free cycle and never
-       stops the ring.
+     - Priority in that order at ``LANES`` = 2. At 3 lanes and more the
+       moment unit's fetch goes first, at most one cycle in five, so a
+       full-bank burst's writes do not hold it up. A register read takes a
+       free cycle and never stops the ring.
    * - every SRAM
      - functional units, BIST
      - ``bist_en`` stops the functional units first, and the collar takes

@@ -478,12 +478,39 @@ window ring SRAM. The ring entry formats are in :doc:`interface`.
 
 The moment unit takes five cycles for an entry. A channel closes a window at
 most once every 16 samples (8 chips at one half-chip a sample), which is 48
-cycles, so the bank makes at most ``3*LANES`` entries in 48 cycles. At
-``LANES`` = 2 the moment unit is busy 30 cycles in 48 and the ring holds at
-most one burst. At ``LANES`` = 4 and 5 it cannot keep up with that rate, so
+cycles, so the bank makes at most ``3*LANES`` window entries in 48 cycles,
+and the loop unit adds one read entry every 64 samples (192 cycles). At
+``LANES`` = 4 and 5 the moment unit cannot keep up with that window rate, so
 there ``code_rate`` must stay at or below 2^31 (0.5 half-chip a sample, 12.5
-Mchip/s at 50 MSa/s, against 10.23 nominal), which halves the window rate and
-keeps the moment unit busy at most 75 cycles in 96 at ``LANES`` = 5.
+Mchip/s at 50 MSa/s, against 10.23 nominal), which halves it. The moment
+unit is then busy at most this many cycles in 192:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 2
+     - 3
+     - 4
+     - 5
+   * - highest ``code_rate``
+     - 2^32 - 1
+     - 2^32 - 1
+     - 2^31
+     - 2^31
+   * - window entries, cycles
+     - 120
+     - 180
+     - 120
+     - 150
+   * - with the read entry
+     - 125
+     - 185
+     - 125
+     - 155
+
+At ``LANES`` = 3 to 5 the staging queue's writes into the ring do not hold
+the moment unit up (see :doc:`interface`, section Requests that meet).
 
 The moment unit reads the ring in order. For a window entry of channel ``j``
 it forms ``a = PI >>> 4`` and ``b = PQ >>> 4`` (11 bits each),
