@@ -9,6 +9,34 @@ from a clean checkout of its commit with the locked limits beside it by
 Nothing under ``build/`` is committed, so a release is its commit, and
 ``make`` rebuilds it.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 is at commit 6e0e660 (run 044). It mends the window ring at
+``LANES`` = 3 to 5 and keeps release 1.5's logic, netlists and layout at
+``LANES`` = 2.
+
+* At 3 lanes and more the moment unit's fetch goes ahead of the staging
+  queue's writes into the ring. Before, the writes of a full-bank burst
+  held the fetch back by up to ``3*LANES`` cycles. At ``LANES`` = 3, with
+  every channel of a bank in step at the highest code rate, the ring's
+  backlog grew, loop updates came up to 50 samples late and records were
+  wrong (review finding 70). At ``LANES`` = 5 the loop unit was ready one
+  cycle before its rate sample in the worst phase of the bursts, and it is
+  now ready at least 6 cycles before.
+* The specification gives the moment unit's load at every ``LANES``.
+
+The RTL at ``LANES`` = 2 is equivalent to release 1.5's netlists (``make
+equivalence-reference``), and a clean build reproduced release 1.5's DEF
+and netlists at both levels, so every layout figure is release 1.5's (run
+043). Run 044 signed that layout off again with the new RTL and bench:
+SIGNOFF PASS at both levels (bank 29 passed, top 30), and ``signoff run
+--release`` passes at both (bank 30, top 31). Every one of the project's
+own checks gives release 1.5's figures and passes but the bank's
+utilization (65.14%). The new test ``window_loops`` fails at ``LANES`` = 3
+on release 1.5 and passes at 2 to 5. The bench passes at ``LANES`` 2 to 5
+in both simulators.
+
 Release 1.5
 -----------
 
@@ -251,8 +279,6 @@ Known limitations
   clears (``tools/README.rst``).
 * The bench's runs take 100 s (bank) and 89 s (top) together in
   the sign-off on a loaded machine, over its 40 s guide.
-* The ``window_rate`` test fails at ``LANES`` = 3, which the bench does not
-  build.
 * The top's IR analysis loads each bank as one instance drawn on one line
   across its centre; the flat IR check adds each bank's own drop. The
   chip's grid must hold each tap at its nominal level.
@@ -260,7 +286,9 @@ Known limitations
 Commits
 -------
 
-Release 1.5 is commit cff71c5, built by run 043 from a clean clone. The
+Release 1.5.1 is commit 6e0e660, signed off by run 044 on a clean clone
+whose build equals run 043's layout. Release 1.5 is commit cff71c5, built
+by run 043 from a clean clone. The
 commits after it add the run's figures to ``runs/signoff.csv``, its record,
 pictures and documents; the release runs compared against those figures.
 Release 1.4 is commit 2e8d5c8 (run 042), release 1.3 commit ce4a24b and

@@ -563,3 +563,17 @@ the placed or routed utilization of the core, SRAMs included.
      -
      - 0
      - 65.14%
+   * - 044
+     - 6e0e660
+     - bank, top, flat
+     - release 1.5.1: the moment unit's fetch ahead of the staging writes
+       at 3 lanes and more; the RTL at ``LANES`` = 2 equivalent to run
+       043's netlists and run 043's layout rebuilt exactly; SIGNOFF PASS
+       at both levels; the bank's utilization, flat setup and the skew
+       window open
+     - +0.244 bank, +0.344 top, +0.125 flat
+     - 0
+     - +0.093 bank, +0.099 top, +0.074 flat
+     -
+     - 0
+     - 65.14%
