@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Run the top-level testbench in Poppy, one run per test.
-#   LANES=2|4|5  TESTS="a b"  SEED=N
+#   LANES=2..5  TESTS="a b"  SEED=N
 #   WORK=DIR     file list and log folder (default under build/sim)
 #   JOBS=N       build threads (default 3)
 set -euo pipefail
