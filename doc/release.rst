@@ -20,8 +20,8 @@ Release 1.5.1 is at commit 6e0e660 (run 044). It mends the window ring at
   queue's writes into the ring. Before, the writes of a full-bank burst
   held the fetch back by up to ``3*LANES`` cycles. At ``LANES`` = 3, with
   every channel of a bank in step at the highest code rate, the ring's
-  backlog grew, loop updates came up to 50 samples late and records were
-  wrong (review finding 70). At ``LANES`` = 5 the loop unit was ready one
+  backlog grew, the loop unit became ready up to 50 samples after its
+  rate sample, and records were wrong (review finding 70). At ``LANES`` = 5 the loop unit was ready one
   cycle before its rate sample in the worst phase of the bursts, and it is
   now ready at least 6 cycles before.
 * The specification gives the moment unit's load at every ``LANES``.
