@@ -1827,6 +1827,7 @@ module l2trk_tb;
     frames_wait(frames);
     foreach (frames[k]) begin
       if (frame_status(frames[k]) != 1) fail($sformatf("ring write %h status %0d", addr[k], frame_status(frames[k])));
+      if (frame_data(frames[k]) != 0) fail($sformatf("ring write %h returned data %h", addr[k], frame_data(frames[k])));
       model.cfg_write(addr[k], data[k], position);
     end
   endtask
